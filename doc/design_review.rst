@@ -7,8 +7,8 @@ design work, with concrete cases for normal operation, limits, errors, mode
 changes and the area and timing budgets. Every fault below was shown with a
 failing case, and each is fixed in the PTRK block specification. Cases R1 to
 R11 come from the first pass and R12 to R16 from a second pass over the
-corrected plan. Work that changes the architecture is checked in the same way,
-and its faults are added here.
+corrected plan. R17 to R19 were found in later work. Work that changes the
+architecture is checked in the same way, and its faults are added here.
 
 A fault is rated high when it breaks a requirement in normal operation or at
 a stated limit, and medium when it gives wrong results in a case that is
@@ -149,6 +149,16 @@ Faults
 |      | correction, which the model does apply. A    |          |                                              |                            |
 |      | 200-word burst ended at once differed from   |          |                                              |                            |
 |      | symbol 192 on.                               |          |                                              |                            |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R19  | With the sample path in channel B and the    | high     | The sample path, the input stage and the     | runs place-6, place-7 and  |
+|      | context engine in channel A, the restored    |          | output stage join the engines in one channel | route-1, global route of   |
+|      | state, the corrections and the pilot results |          | between the state rows (channel A), the      | the placed design,         |
+|      | crossed row 2 through its 40 um corridors,   |          | mirrored state row moves south beside the    | placement density per      |
+|      | about 110% of their tracks. The placer then  |          | buffers, and the narrow channel between them | band, floorplan check      |
+|      | spread the sample path's units over both     |          | takes the buffers' read ports. About 260     |                            |
+|      | channels (-5.9 ns at placement, run route-1) |          | wires still cross row 2.                     |                            |
+|      | and global routing overflowed in the         |          |                                              |                            |
+|      | corridors and over the macros.               |          |                                              |                            |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 
 Tests and runs

@@ -3,20 +3,27 @@ PTRK physical plan
 ====================
 
 The floorplan follows the data flow of the block. The 192-bit state word
-leaves six macros at once, goes to both update engines and comes back, so the
-six state macros stand in two rows that face one channel (channel A), and that
-traffic never crosses a macro. The datapath runs from the sample pins on the
-west edge through the interpolator, the derotator and the pilot correlator in
-channel B to the decoder pins on the east edge. The two burst buffers stand in
-a third row below channel B, with their read ports facing the output stage.
-The buffer write path, the register file and the AHB-Lite pins share channel C
-along the south edge.
+leaves six macros at once, goes to the update engine and comes back, and the
+restored state goes on to the timing and carrier accumulators within a few
+cycles. The six state macros therefore stand in two rows that face one large
+channel (channel A), which holds the context engine, the update engine and the
+whole sample path from the input stage through the interpolator, the derotator
+and the pilot correlator to the output stage. The sample pins enter channel A
+from the west edge and the decoder pins leave it on the east edge. The two
+burst buffers stand in a third row along the south, with their read ports
+facing a narrow channel (channel B) under the mirrored state row and their
+write ports facing channel C, which also holds the register file beside the
+AHB-Lite pins.
 
-All figures in this document are planned. The cell counts are the estimates
-made for each unit before synthesis, at 10.5 um2 a cell and 400,000 um2 in
-all, and the macro sizes are the kit's. The first synthesis replaces the
-estimates. Where a measured figure will stand beside a planned one, the text
-says (measured: see runs/).
+The first plan put channel B, with the sample path, between the two state
+rows, so that the restored state, the corrections and the pilot results
+crossed row 2 in its 40 um corridors. Runs place-2 to place-6 showed the units
+of the sample path spread over both channels and global routing overflowing
+(runs/placement.rst), and the floorplan was changed to the one described here
+(run place-7).
+
+Figures marked planned are the estimates made before synthesis, at 10.5 um2 a
+cell and 400,000 um2 in all. Measured figures name their run in runs/.
 
 Outline
 =======
@@ -28,76 +35,84 @@ core area minus the macro area, and it starts at 48%. The planned cell area of
 2,546,686 um2.
 
 The width is set by row 3, the widest row: a west strip of 170 um for the
-input stage, the two buffers of 683.1 um, the 40 um gap between them and 43.8
+buffer write path, the two buffers of 683.1 um, the 40 um gap between them and 43.8
 um east of ``u_buf1`` for its read-port pins, 1,620 um in all. The height then
 follows from the area, 2,546,686 / 1,620 = 1,572 um. The planned core is 1,620
 by 1,572 um, an aspect of 1.03, and the die adds 10 um on each side for the
 pins and the strap ends, 1,640 by 1,592 um. The floorplan script snaps both to
-the site grid. The synthesized area is (measured: see runs/), and the outline
-is computed again from it by the same rule and frozen at RTL freeze. It does
-not grow after that.
+the site grid. The outline is computed again by the same rule from the synthesized area
+and frozen at RTL freeze. It does not grow after that. From synth-6 (476,143
+um2) the core is 1,620.12 by 1,670.08 um, an aspect of 1.03, at a
+utilization of 47.98%.
 
 Macro rows
 ==========
 
+The bands below are those of run place-7, whose outline the floorplan script
+computed from the synthesized area of synth-6 (476,143 um2). The script sets
+channel C from the area of its units, channel B at 48.3 um before the rows are
+put on the 6.9 um grid, and gives channel A the rest.
+
 +----------------+--------------+------------+------------------------------------------------------------+
-| band, from the | y (um)       | height     | contents                                                   |
-| north          |              | (um)       |                                                            |
+| band, from the | y in the     | height     | contents                                                   |
+| north          | core (um)    | (um)       |                                                            |
 +================+==============+============+============================================================+
-| north margin   | 1,557.5 to   | 14         | taps, ties for the unused port-1 pins of row 1             |
-|                | 1,571.5      |            |                                                            |
+| north margin   | 1,652.8 to   | 17.3       | taps, ties for the unused port-1 pins of row 1             |
+|                | 1,670.1      |            |                                                            |
 +----------------+--------------+------------+------------------------------------------------------------+
-| row 1          | 1,160.0 to   | 397.5      | ``u_state0`` to ``u_state2``, R0, port 0 facing south into |
-|                | 1,557.5      |            | channel A                                                  |
+| row 1          | 1,255.3 to   | 397.5      | ``u_state0`` to ``u_state2``, R0, port 0 facing south into |
+|                | 1,652.8      |            | channel A                                                  |
 +----------------+--------------+------------+------------------------------------------------------------+
-| channel A      | 1,000.0 to   | 160        | state channel: address, capture and write registers of the |
-|                | 1,160.0      |            | state macros, context engine, update engines, room for ECO |
-|                |              |            | 1                                                          |
+| channel A      | 900.7 to     | 354.6      | capture and write registers of the state macros, context   |
+|                | 1,255.3      |            | engine, update engine, input stage, timing accumulator,    |
+|                |              |            | interpolator, carrier NCO, derotator, pilot correlator,    |
+|                |              |            | output stage, room for ECO 1                               |
 +----------------+--------------+------------+------------------------------------------------------------+
-| row 2          | 602.5 to     | 397.5      | ``u_state3`` to ``u_state5``, MX, port 0 facing north into |
-|                | 1,000.0      |            | channel A                                                  |
+| row 2          | 503.2 to     | 397.5      | ``u_state3`` to ``u_state5``, MX, port 0 facing north into |
+|                | 900.7        |            | channel A                                                  |
 +----------------+--------------+------------+------------------------------------------------------------+
-| channel B      | 472.5 to     | 130        | timing accumulator and interpolator, carrier NCO and       |
-|                | 602.5        |            | derotator (west), pilot correlator (centre), output stage  |
-|                |              |            | (east)                                                     |
+| channel B      | 452.2 to     | 51.0       | read ports of the buffers, port 1 of row 2 (expiry scan)   |
+|                | 503.2        |            |                                                            |
 +----------------+--------------+------------+------------------------------------------------------------+
-| row 3          | 56.0 to      | 416.5      | west strip (input stage), ``u_buf0`` and ``u_buf1``, R0,   |
-|                | 472.5        |            | read port facing north into channel B                      |
+| row 3          | 35.7 to      | 416.5      | west strip, ``u_buf0`` and ``u_buf1``, R0, read port       |
+|                | 452.2        |            | facing north into channel B                                |
 +----------------+--------------+------------+------------------------------------------------------------+
-| channel C      | 0 to 56.0    | 56         | buffer write path and counters, buffer read addresses,     |
+| channel C      | 0 to 35.7    | 35.7       | buffer write path and counters, buffer read addresses,     |
 |                |              |            | register file, handshakes                                  |
 +----------------+--------------+------------+------------------------------------------------------------+
 
 +------------+------------------------------------+--------------+------------------+--------+
 | instance   | macro                              | size (um)    | origin x, y (um) | orient |
 +============+====================================+==============+==================+========+
-| u_state0   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 40.0, 1,160.0    | R0     |
+| u_state0   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 40.0, 1,255.3    | R0     |
 |            |                                    | 397.5        |                  |        |
 +------------+------------------------------------+--------------+------------------+--------+
-| u_state1   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 559.8, 1,160.0   | R0     |
+| u_state1   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 559.8, 1,255.3   | R0     |
 |            |                                    | 397.5        |                  |        |
 +------------+------------------------------------+--------------+------------------+--------+
-| u_state2   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 1,079.6, 1,160.0 | R0     |
+| u_state2   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 1,079.6, 1,255.3 | R0     |
 |            |                                    | 397.5        |                  |        |
 +------------+------------------------------------+--------------+------------------+--------+
-| u_state3   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 40.0, 602.5      | MX     |
+| u_state3   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 40.0, 503.2      | MX     |
 |            |                                    | 397.5        |                  |        |
 +------------+------------------------------------+--------------+------------------+--------+
-| u_state4   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 559.8, 602.5     | MX     |
+| u_state4   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 559.8, 503.2     | MX     |
 |            |                                    | 397.5        |                  |        |
 +------------+------------------------------------+--------------+------------------+--------+
-| u_state5   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 1,079.6, 602.5   | MX     |
+| u_state5   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 1,079.6, 503.2   | MX     |
 |            |                                    | 397.5        |                  |        |
 +------------+------------------------------------+--------------+------------------+--------+
-| u_buf0     | sky130_sram_2kbyte_1rw1r_32x512_8  | 683.1 x      | 170.0, 56.0      | R0     |
+| u_buf0     | sky130_sram_2kbyte_1rw1r_32x512_8  | 683.1 x      | 170.0, 35.7      | R0     |
 |            |                                    | 416.54       |                  |        |
 +------------+------------------------------------+--------------+------------------+--------+
-| u_buf1     | sky130_sram_2kbyte_1rw1r_32x512_8  | 683.1 x      | 893.1, 56.0      | R0     |
+| u_buf1     | sky130_sram_2kbyte_1rw1r_32x512_8  | 683.1 x      | 893.1, 35.7      | R0     |
 |            |                                    | 416.54       |                  |        |
 +------------+------------------------------------+--------------+------------------+--------+
 
-Coordinates are the lower-left corners in the core, planned, snapped to the
-placement grid by the script, which finds each macro by its instance name.
+Coordinates are the lower-left corners in the core, snapped to the placement
+grid by the script, which finds each macro by its instance name. The top edge
+of every macro lies 0.8 um above a multiple of 6.9 um, the global-route cell,
+so that no routing cell is cut by a macro edge.
 
 A state macro in R0 has port 0's data, write mask and clock on its south edge,
 and the port's address, select and write enable on its west edge, 128 to 171
@@ -108,20 +123,20 @@ core edge and 40 um apart so that these corridors can hold the address
 registers, which take the beam straight from the ports in the strobe's cycle.
 The rows end 60.7 um from the east core edge.
 
-Port 1 of row 1 is unused, and its pins are tied where they are. Port 1 of row
-2 serves the expiry scan. In MX its read data and clock face channel B, while
-most of its address pins face channel A. Its capture registers sit at the data
-pins, where the scan's compare is made, and only its result crosses
-to channel A.
+Port 1 of row 1 is unused, and its pins are tied where they are. Port 1 of
+``u_state4`` and ``u_state5`` serves the expiry scan. In MX its read data and
+clock face channel B, while most of its address pins face channel A. Its
+capture registers sit at the data pins in channel B.
 
 A buffer macro in R0 has its write port's data on the south edge and its
 address, clock and select on the west edge. Its read port has data, clock and
 two address bits on the north edge, five address bits and the select on the
-east edge, and two address bits on the south edge. The read side carries the
-decoder's tight loop (PTRK integration notes, Port budgets and edges), so the
-read data go straight north into the output stage. The write side has no such
-loop, and the derotated symbols reach it from channel B through the west strip
-and channel C. The 40 um gap holds the read address and select of ``u_buf0``
+east edge, and two address bits on the south edge. The read data are captured
+beside the macro in channel B and reach the output stage in channel A through
+the corridors of row 2, a whole cycle after capture, ahead of the skid buffer
+that serves the decoder's tight loop (PTRK integration notes, Port budgets and
+edges). The derotated symbols reach the write side from channel A through the
+west margin of row 2, the west strip and channel C. The 40 um gap holds the read address and select of ``u_buf0``
 and the write address and clock of ``u_buf1``, and the 43.8 um east margin
 holds the read address and select of ``u_buf1``. The read address registers
 sit in channel C below the gap and below the east margin.
@@ -133,143 +148,127 @@ Each unit is placed in the band that its connections point to. With the
 planned cell counts the areas are:
 
 +------------------------------------------+----------------+----------------+------------------+
-| unit                                     | cells          | area (um2)     | band             |
+| unit                                     | cells, planned | area (um2),    | band             |
+|                                          |                | planned        |                  |
 +==========================================+================+================+==================+
 | context engine                           | 3,000          | 31,500         | channel A        |
 +------------------------------------------+----------------+----------------+------------------+
 | update engines, two                      | 12,000         | 126,000        | channel A        |
 +------------------------------------------+----------------+----------------+------------------+
-| timing accumulator and interpolator      | 4,500          | 47,250         | channel B        |
+| input stage                              | 1,500          | 15,750         | channel A, west  |
 +------------------------------------------+----------------+----------------+------------------+
-| carrier NCO and derotator                | 3,500          | 36,750         | channel B        |
+| timing accumulator and interpolator      | 4,500          | 47,250         | channel A        |
 +------------------------------------------+----------------+----------------+------------------+
-| pilot correlator                         | 4,000          | 42,000         | channel B        |
+| carrier NCO and derotator                | 3,500          | 36,750         | channel A        |
 +------------------------------------------+----------------+----------------+------------------+
-| output stage                             | 2,500          | 26,250         | channel B        |
+| pilot correlator                         | 4,000          | 42,000         | channel A        |
 +------------------------------------------+----------------+----------------+------------------+
-| burst buffer control                     | 2,000          | 21,000         | channel C        |
+| output stage                             | 2,500          | 26,250         | channel A, east  |
++------------------------------------------+----------------+----------------+------------------+
+| burst buffer control                     | 2,000          | 21,000         | channel C, west  |
+|                                          |                |                | strip            |
 +------------------------------------------+----------------+----------------+------------------+
 | register file and handshakes             | 3,000          | 31,500         | channel C        |
 +------------------------------------------+----------------+----------------+------------------+
-| input stage                              | 1,500          | 15,750         | west strip       |
-+------------------------------------------+----------------+----------------+------------------+
-| macro wrappers, clock gates,             | 2,000          | 21,000         | corridors, at    |
-| synchronizers                            |                |                | the macros       |
+| macro wrappers, clock gates,             | 2,000          | 21,000         | corridors,       |
+| synchronizers                            |                |                | channel B, at    |
+|                                          |                |                | the macros       |
 +------------------------------------------+----------------+----------------+------------------+
 | total                                    | 38,000         | 399,000        |                  |
 +------------------------------------------+----------------+----------------+------------------+
 
-The corridors between the state macros and the margins beside them cover
-201,211 um2 and hold only the macros' own registers. The channels and the west
-strip therefore carry nearly all the cells, and the channel heights are set
-from the unit areas so that no channel starts above the mean density of the
-three:
+The first synthesis came out at 1.8 times the planned cell count and 1.19
+times the planned area (runs/synthesis.rst). The corridors between the state
+macros and the margins beside them hold only the macros' own registers and
+what the placer puts there under their caps, so channel A carries nearly all
+the logic. Its height follows from the area of channel C's units, because
+channel B is fixed. The densities of run place-7 after the flow's buffering
+and sizing (``3_4_place_resized.odb``) were:
 
-+--------------+--------------+--------------+--------------+--------------+----------------+
-| band         | height (um)  | area (um2)   | cells (um2)  | start        | height at the  |
-|              |              |              |              | density      | mean           |
-+==============+==============+==============+==============+==============+================+
-| channel A    | 160          | 259,200      | 157,500      | 61%          | 150            |
-+--------------+--------------+--------------+--------------+--------------+----------------+
-| channel B    | 130          | 210,600      | 152,250      | 72%          | 145            |
-+--------------+--------------+--------------+--------------+--------------+----------------+
-| channel C    | 56           | 90,720       | 52,500       | 58%          | 50             |
-+--------------+--------------+--------------+--------------+--------------+----------------+
-| three        | 346          | 560,520      | 362,250      | 65%          | 345            |
-| channels     |              |              |              |              |                |
-+--------------+--------------+--------------+--------------+--------------+----------------+
-| west strip   |              | 70,812       | 15,750       | 22%          |                |
-+--------------+--------------+--------------+--------------+--------------+----------------+
-| corridors,   |              | 201,211      | 21,000       | 10%          |                |
-| margins      |              |              |              |              |                |
-+--------------+--------------+--------------+--------------+--------------+----------------+
++--------------------------+--------------+--------------+
+| band                     | free area    | density      |
+|                          | (um2)        |              |
++==========================+==============+==============+
+| channel A                | 574,500      | 69%          |
++--------------------------+--------------+--------------+
+| channel B                | 82,600       | 75%          |
++--------------------------+--------------+--------------+
+| channel C                | 57,800       | 69%          |
++--------------------------+--------------+--------------+
+| corridors of row 1       | 72,800       | 32%          |
++--------------------------+--------------+--------------+
+| corridors of row 2       | 72,800       | 34%          |
++--------------------------+--------------+--------------+
+| west strip, gap and east | 105,800      | 67%          |
+| margin of row 3          |              |              |
++--------------------------+--------------+--------------+
 
-The heights in the table of bands put channel B above the mean with these
-estimates, because the output stage joins the interpolator, the derotator and
-the correlator there. A growth of about 13% through scan, the clock tree and
-repair would take channel B to about 81%. The first synthesis sets the three
-heights from measured areas by the same rule, which with the estimates above
-gives 150, 145 and 50 um. Channel A keeps its room for ECO 1 in either split.
-The measured densities are (measured: see runs/). If the first synthesis
-exceeds the planned area, ``NUM_ENGINES`` goes to 1, which frees about 63,000
-um2 in channel A.
-
-Crossings between channels A and B
-----------------------------------
+Crossings through row 2
+-----------------------
 
 The macros block met1 to met4 over their whole area, and met5 carries power
 only, so every wire between channel A and the bands south of row 2 passes
 through the 180.7 um of row 2 that no macro covers: the west margin, the two
 gaps and the east margin. The vertical layers there give about 390 met2 and
 196 met4 tracks, and the met4 straps take about one sixth of the met4 tracks,
-so about 550 tracks remain before pin access. The signal tables of PTRK
-microarchitecture give the demand:
+so about 550 tracks remain before pin access. With the sample path in channel
+A, the traffic through row 2 is:
 
 +--------------------------------------------------------+------------+
-| signals between channel B or the west strip and        | wires      |
-| channel A                                              |            |
+| signals between channel A and the bands south of row 2 | wires      |
 +========================================================+============+
-| timing accumulator: predicted and final psi and r,     | 127        |
-| rate correction, handshakes                            |            |
+| derotated symbols and flags to the buffers' write      | 45         |
+| ports, write addresses and enables                     |            |
 +--------------------------------------------------------+------------+
-| carrier NCO: predicted and final theta and f,          | 110        |
-| frequency correction, handshakes                       |            |
-+--------------------------------------------------------+------------+
-| shared phase correction and apply index                | 58         |
-+--------------------------------------------------------+------------+
-| pilot block results                                    | 87         |
-+--------------------------------------------------------+------------+
-| residual correction to the output stage                | 46         |
-+--------------------------------------------------------+------------+
-| strobe and ended-burst details from the input stage,   | 88         |
-| raw strobe and beam                                    |            |
+| buffer read data and flags to the output stage, read   | 50         |
+| addresses and enables                                  |            |
 +--------------------------------------------------------+------------+
 | configuration transfer and status word, channel C to   | 90         |
 | channel A                                              |            |
 +--------------------------------------------------------+------------+
-| expiry scan result from port 1 of row 2                | 10         |
+| expiry scan, port 1 of ``u_state4`` and ``u_state5``   | 75         |
 +--------------------------------------------------------+------------+
-| total                                                  | 616        |
+| total                                                  | 260        |
 +--------------------------------------------------------+------------+
 
-The crossing is the tightest resource of this floorplan, at about 110% of the
-raw tracks. The first global route reports the overflow in each corridor
-(measured: see runs/). If it overflows, the remedies in order of cost are to
-send the configuration and status words over fewer wires in several transfers,
-to place the carrier accumulator in channel A and send only its rotation angle
-down, and to widen the core, which adds about 3 tracks per micron.
+That is about half of the tracks, against about 110% for the restored state,
+corrections and pilot results that crossed row 2 in the first plan. Global
+routing of run place-7 reports its congestion in runs/placement.rst.
 
 Keep-outs and density caps
 ==========================
 
 +--------------------------------+--------------------------------+------------------------------------------+
-| region                         | rule, planned                  | reason                                   |
+| region                         | rule                           | reason                                   |
 +================================+================================+==========================================+
 | every macro                    | placement halo of 2 um         | pin access at the macro edges            |
 +--------------------------------+--------------------------------+------------------------------------------+
 | corridors and margins beside   | partial blockage at twice the  | room for the macros' own registers, the  |
-| rows 1 and 2, and the north    | state wrappers' area over the  | ties and the taps only, so that the      |
-| margin                         | corridor area, between 20% and | corridors stay open for the crossing     |
-|                                | 60%                            | wires                                    |
+| rows 1 and 2, and the north    | state wrappers' area over the  | ties and the taps, so that the corridors |
+| margin                         | corridor area, between 40% and | of row 2 stay open for the crossing      |
+|                                | 60%                            | wires and keep room for their buffers    |
 +--------------------------------+--------------------------------+------------------------------------------+
 | gap and east margin of row 3   | the same rule with the buffer  | room for the buffers' own registers      |
 |                                | wrappers' area                 |                                          |
 +--------------------------------+--------------------------------+------------------------------------------+
-| channels A and C               | partial blockage, 75% density  | free sites for ECO 1 in channel A and    |
+| channels A and C               | partial blockage, 85% density  | free sites for ECO 1 in channel A and    |
 |                                |                                | ECO 2 in channel C after the clock tree  |
-|                                |                                | and repair, which add up to ten points   |
+|                                |                                | and repair                               |
 +--------------------------------+--------------------------------+------------------------------------------+
-| whole core                     | global placement density of    | the placer's target                      |
-|                                | 68%                            |                                          |
+| whole core                     | global placement density of    | the placer's starting target, which it   |
+|                                | 68%                            | raises to fit the free area              |
 +--------------------------------+--------------------------------+------------------------------------------+
 
 The caps are partial placement blockages that the floorplan script draws from
-the macros' positions and the synthesized wrapper areas. ECO 1 is about 110
-gates (about 1,200 um2) in the predict path, and the cap on channel A keeps at
-least a quarter of that channel free. ECO 2 is a sticky flag with its set,
-clear and read logic and one more bit through the status handshake, a few
-dozen cells in channels B and C. The free sites left after routing are
-(measured: see runs/).
+the macros' positions and the synthesized wrapper areas. They steer global
+placement only and are removed before the first legalization, because the
+legalizer ran for more than an hour with them in place (runs/placement.rst).
+At 75% on the channels the placer raised its own target to 0.93 (run place-4),
+so the channels are capped at 85%. ECO 1 is about 110 gates (about 1,200 um2)
+in the predict path in channel A. ECO 2 is a sticky flag with its set, clear
+and read logic and one more bit through the status handshake, a few dozen
+cells in channels A and C. The free sites left after routing are recorded in
+runs/.
 
 Pins
 ====
@@ -277,11 +276,11 @@ Pins
 +---------+------------------------------------------------+--------+--------+------------------------------------+
 | edge    | ports, in order from the south or the west     | pins   | layer  | position                           |
 +=========+================================================+========+========+====================================+
-| west    | ``smp_data``, ``smp_valid``, ``clk_core``,     | 84     | met3   | evenly from the bottom of row 3 to |
-|         | ``rst_core_n``, ``bst_strobe``, ``bst_beam``,  |        |        | the top of channel B               |
+| west    | ``smp_data``, ``smp_valid``, ``clk_core``,     | 84     | met3   | evenly over channel A              |
+|         | ``rst_core_n``, ``bst_strobe``, ``bst_beam``,  |        |        |                                    |
 |         | ``bst_time``                                   |        |        |                                    |
 +---------+------------------------------------------------+--------+--------+------------------------------------+
-| east    | ``dec_bp``, ``dec_valid``, ``dec_flags``,      | 35     | met3   | evenly over channel B              |
+| east    | ``dec_bp``, ``dec_valid``, ``dec_flags``,      | 35     | met3   | evenly over channel A              |
 |         | ``dec_sym``                                    |        |        |                                    |
 +---------+------------------------------------------------+--------+--------+------------------------------------+
 | south   | ``scan_en``, ``scan_mode``, ``scan_in``,       | 108    | met2   | evenly from 100 um inside each     |
@@ -293,7 +292,7 @@ The pin script places the ports by name, evenly over each span and on the
 routing tracks. Burst control is at the north end of the west edge because
 ``bst_beam`` is registered beside all six state macros in the strobe's cycle,
 with 6.96 ns inside the block. The farthest of those registers, west of
-``u_state2``, is about 1.06 mm east and 0.8 mm north of the burst control
+``u_state2``, is about 1.06 mm east and 0.2 mm north of the burst control
 pins. The decoder pins face the output stage, and the south pins run along
 channel C, where the register file is placed beside them. The pin order goes
 to the neighbours (PTRK integration notes, Port budgets and edges) and is
@@ -327,17 +326,15 @@ drawn evenly, a strap drops I R / 8 at its middle, which gives about 35 mV per
 watt of block power. The limit of 3% (54 mV at 1.8 V) is therefore met
 by the met5 straps alone up to about 1.5 W, and the met4 straps and met1 rails
 add their own local drop. The eight macros at 5 mW each draw 40 mW. The
-block's power and drop are (measured: see runs/).
+block's power and drop are recorded in runs/ from the sign-off run.
 
 Clock tree
 ==========
 
-clk_core enters at the west edge between the sample and burst control pins,
-about 380 um above the south core edge in the west strip. With the planned
-cell counts the centre of the sinks lies about 700 um above that edge, so the
-trunk runs north through the west strip into channel B and east along it. It
-branches north through the corridors of row 2 into channel A, and south
-through the west strip and the buffer gap into channel C.
+clk_core enters at the west edge between the sample and burst control pins, at
+the height of channel A, where most of its registers are. The flow's tree
+builder clusters the registers by location and buffers the tree from that
+pin, with branches through the corridors of row 2 to channels B and C.
 
 Each group of registers that shares an enable sits behind one clock gate
 (``ptrk_clock_gate``), placed with its group, and the tree is built below each
@@ -347,15 +344,14 @@ shift.
 Each state macro's clock pin faces channel A, beside its data pins. The
 macro's read data are valid after the falling edge, so about 5 ns remain to
 the capture register, a figure that rests on the kit's typical-only macro
-model. The capture, address and write registers of each macro hang from the
-same leaf buffer as the macro's clock pin, which keeps their skew to it small.
-The buffers' write clocks enter from the west strip and the gap, and their
-read clocks from channel B, each balanced with the registers at its port in
-the same way. The unused port-1 clocks are tied.
+model. The capture, address and write registers of each macro sit beside its pins,
+and ``scripts/clock_tree.tcl`` reports each macro's clock arrival against the
+mean of its wrapper's registers and fails beyond 0.3 ns. The unused port-1
+clocks are tied.
 
 clk_fabric enters at the south edge beside the AHB-Lite pins and serves the
 register file and the fabric sides of the handshakes in channel C. The
-insertion delay and skew of both trees are (measured: see runs/). The tree is
+insertion delay and skew of both trees are recorded in runs/. The tree is
 frozen for the late changes, and their new flip-flops join existing leaves.
 
 Scan
@@ -363,9 +359,9 @@ Scan
 
 All flip-flops are mux-D scan flops. clk_core has eight chains and clk_fabric
 one, and no chain mixes the domains or ends on a synchronizer's first stage.
-The chains are stitched by location after global placement. The core chains
-are divided among the bands by their planned cell counts: three in channel A,
-three in channel B, and two for channel C, the west strip and the corridors.
-Each chain starts and ends at the south edge, and the chains of a band are
-balanced in length. The chain lengths are (measured: see runs/). The new
-flip-flops of the late changes join the chains beside them.
+The chains are stitched by location after global placement: the flops of each
+clock are ordered in a serpentine over 20 um bands from the south and cut into
+chains of equal length, and each chain ends in a last stage beside its
+``scan_out`` pin on the south edge. The chain lengths are in the flow's
+``scan_chains.txt`` and in runs/. The new flip-flops of the late changes join
+the chains beside them.

@@ -30,11 +30,10 @@ if {[llength $state_macros] != 6 || [llength $buffer_macros] != 2} {
 
 # unit area by channel
 set channel_units {
-  a {u_context}
-  b {u_timing_nco u_farrow u_nco u_derotator u_pilot_corr u_output}
+  a {u_context u_input u_timing_nco u_farrow u_nco u_derotator u_pilot_corr u_output}
   c {u_burst_buf u_regfile u_cdc_config u_cdc_status u_core_regs}
 }
-set channel_area [dict create a 0.0 b 0.0 c 0.0]
+set channel_area [dict create a 0.0 c 0.0]
 set units [open $::env(PTRK_UNITS)]
 gets $units
 while {[gets $units line] >= 0} {
@@ -47,14 +46,18 @@ while {[gets $units line] >= 0} {
 }
 close $units
 
-# channel heights in proportion to their units, rows from the north
+# Channel A takes every unit that exchanges words with the state each cycle.
+# Channel B, between the mirrored state row and the buffers, carries the
+# buffers' read ports and port 1 of the mirrored state macros, and channel C
+# the buffers' write ports and the register file.
 set north_margin 14.0
-set stack_height [expr {$core_y1 - $core_y0 - $north_margin - 2 * $state_height - $buffer_height}]
+set read_channel 48.3
+set stack_height [expr {$core_y1 - $core_y0 - $north_margin - 2 * $state_height - $buffer_height - $read_channel}]
 set total_area [tcl::mathop::+ {*}[dict values $channel_area]]
 if {$total_area <= 0} {
   utl::error FLW 921 "no unit area for the channels in $::env(PTRK_UNITS)"
 }
-set channel_height [dict map {channel area} $channel_area { expr {$stack_height * $area / $total_area} }]
+set channel_c [expr {$stack_height * [dict get $channel_area c] / $total_area}]
 
 # top edges of the macros sit 0.8 um above a multiple of 6.9 um
 proc macro_top {y} {
@@ -64,10 +67,13 @@ set row1_y [expr {[macro_top [expr {$core_y1 - $north_margin}]] - $state_height}
 if {$row1_y + $state_height > $core_y1 - $north_margin} {
   set row1_y [expr {$row1_y - 6.9}]
 }
-set row2_y [expr {[macro_top [expr {$row1_y - [dict get $channel_height a]}]] - $state_height}]
-set row3_y [expr {[macro_top [expr {$row2_y - [dict get $channel_height b]}]] - $buffer_height}]
+set row3_y [expr {[macro_top [expr {$core_y0 + $channel_c + $buffer_height}]] - $buffer_height}]
+set row2_y [expr {[macro_top [expr {$row3_y + $buffer_height + $read_channel + $state_height}]] - $state_height}]
 if {$row3_y - $core_y0 < 20.0} {
   utl::error FLW 922 [format "channel C is %.1f um high" [expr {$row3_y - $core_y0}]]
+}
+if {$row1_y - $row2_y - $state_height < 200.0} {
+  utl::error FLW 923 [format "channel A is %.1f um high" [expr {$row1_y - $row2_y - $state_height}]]
 }
 
 set bands [dict create \

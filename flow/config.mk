@@ -44,12 +44,35 @@ export PLACE_DENSITY = 0.68
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = flow/padding.tcl
+export PRE_DETAIL_PLACE_TCL = flow/legalize.tcl
 export POST_DETAIL_PLACE_TCL = flow/placed.tcl
+
+# clock tree, then repair against the propagated clocks
+export PRE_CTS_TCL = flow/legalize.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/tree.tcl
+export HOLD_SLACK_MARGIN = 0.05
+# The flow's metric reports took three to five minutes a stage with
+# thousands of failing endpoints. The hooks write their own slack reports,
+# and global placement keeps the flow's report for CI.
+export SKIP_REPORT_METRICS = 1
+export TNS_END_PERCENT = 20
 
 # routing
 export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
-export PRE_CTS_TCL = flow/padding.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = flow/antennas.tcl
+# The overflow is reported and recorded rather than stopping the run, so that
+# detailed routing and sign-off have a layout to judge.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+# Repair with global-route parasitics takes hours while setup misses by
+# nanoseconds, so the tree stage's repair is the last before routing.
+export SKIP_INCREMENTAL_REPAIR = 1
+# Detailed routing stops after twelve passes, so that a congested layout still
+# reaches sign-off, which reports what is left. One round of antenna repair
+# follows.
+export DETAILED_ROUTE_END_ITERATION = 12
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1

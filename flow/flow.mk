@@ -50,15 +50,43 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(PTRK_SYNTH_DIR)/ptrk.v $(KIT_VIEWS) $(FLOW_IN
 global-place: $(GLOBAL_ODB)
 
 $(GLOBAL_ODB): $(FLOW_RESULTS)/2_floorplan.odb
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) SKIP_REPORT_METRICS=0 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	echo "global_place: $$(grep -h '^tns max\|^wns max' $(FLOW_REPORTS)/3_global_place.rpt | paste -sd ' ')"
 
 place: $(PLACED_ODB)
 
 $(PLACED_ODB): $(GLOBAL_ODB)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	echo "detailed_place: $$(grep -h '^tns max\|^wns max' $(FLOW_REPORTS)/3_detailed_place.rpt | paste -sd ' ')"
-	cat $(FLOW_REPORTS)/3_repaired.rpt
+	cat $(FLOW_REPORTS)/3_placed.rpt
+
+CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
+GRT_ODB := $(FLOW_RESULTS)/5_1_grt.odb
+ROUTED_ODB := $(FLOW_RESULTS)/5_route.odb
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
+
+.PHONY: tree global-route route final gds
+tree: $(CTS_ODB)
+global-route: $(GRT_ODB)
+route: $(ROUTED_ODB)
+final: $(FINAL_ODB)
+gds: $(FINAL_GDS)
+
+$(CTS_ODB): $(PLACED_ODB)
+	$(ORFS) do-4_1_cts do-4_cts
+	cat $(FLOW_REPORTS)/4_repaired.rpt
+
+$(GRT_ODB): $(CTS_ODB)
+	$(ORFS) do-5_1_grt
+
+$(ROUTED_ODB): $(GRT_ODB)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FINAL_ODB): $(ROUTED_ODB)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FINAL_GDS): $(FINAL_ODB)
+	$(ORFS) do-gds
 
 congestion: $(PLACED_ODB)
 	ODB=$(PLACED_ODB) REPORTS=$(FLOW_REPORTS) $(OPENROAD) flow/congestion.tcl | tee $(FLOW_LOGS)/congestion.log

@@ -41,13 +41,13 @@ proc place_side {side names low high die_x1} {
 set die [$block getDieArea]
 set die_x1 [expr {[$die xMax] / $micron}]
 
-# west, from channel B down through the input strip
+# west, beside channel A where the sample path sits
 set west [ports_like {smp_data* smp_valid clk_core rst_core_n bst_strobe bst_beam* bst_time*}]
-place_side west $west [lindex [dict get $bands row3] 0] [lindex [dict get $bands b] 1] $die_x1
+place_side west $west {*}[dict get $bands a] $die_x1
 
-# east, beside channel B
+# east, beside channel A where the output stage sits
 set east [ports_like {dec_bp* dec_valid dec_flags* dec_sym*}]
-place_side east $east {*}[dict get $bands b] $die_x1
+place_side east $east {*}[dict get $bands a] $die_x1
 
 # south, under channel C
 set south [ports_like {scan_en scan_mode scan_in* scan_out* clk_fabric rst_fabric_n ahb_*}]

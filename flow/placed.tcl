@@ -3,16 +3,12 @@ check_supply_pins
 check_supply_grid
 check_constrained
 
-# Setup repair on the placed design, so that the placed timing is judged as
-# the tree stage will start from. The flow itself repairs setup only after
-# the tree.
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.1 -repair_tns 20 -sequence unbuffer,sizeup,swap,buffer
-detailed_placement
-check_placement
+# Setup repair waits for the tree, against propagated clocks. A repair here
+# ran for more than 15 minutes on the first of 756 failing endpoints (run
+# route-1), so the placed figure is that of the flow's buffering and sizing.
 estimate_parasitics -placement
 
-set report [open $::env(REPORTS_DIR)/3_repaired.rpt w]
+set report [open $::env(REPORTS_DIR)/3_placed.rpt w]
 puts $report [format "worst setup slack %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $report [format "total negative slack %.1f ns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 close $report

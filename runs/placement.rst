@@ -191,3 +191,102 @@ inside the timing accumulator (-6.83 ns, 415 endpoints), whose cells the
 placer spreads between the input strip and channel B, followed by the
 interpolator's first stage and the derotator. The run stopped at global
 placement, so there is no resized or routed figure for it.
+
+Legalization with the density caps
+-----------------------------------
+
+Detailed placement had not finished in runs place-3 to place-5. On the
+resized database of place-5, the legalizer finished in 5 seconds once the
+density caps (partial placement blockages) were removed::
+
+  Total cells:                   81574
+  Diamond Move Success:          81574 (100.00%)
+  average displacement        2.3 u
+  max displacement          193.4 u
+
+With the caps in place it had run for 35 to 78 minutes on one thread without
+finishing (runs place-3 to place-5). The caps serve global placement only, so ``flow/legalize.tcl`` removes them
+ahead of the first legalization, and detailed placement now takes about a
+minute.
+
+route-1: the first floorplan through the clock tree
+---------------------------------------------------
+
+Run route-1 took synth-6 (the current RTL, 69,885 cells, 476,143 um2, the
+netlist of place-6) through the first floorplan with the new legalization
+and the clock-tree stage. After the flow's buffering, sizing and
+legalization (``3_detailed_place.rpt``)::
+
+  tns max -906.97
+  wns max -5.87
+
+Global routing of that database by ``flow/congestion.tcl``, before the clock
+tree, with the same layer adjustments as the flow
+(``route-1/placed-global-route.txt``)::
+
+  met1            152860        151029           98.80%            11 /  2 / 25100
+  met2            168623        182757          108.38%             2 / 14 / 31605
+  met3            182019        143527           78.85%            13 /  2 / 11378
+  met4            115304         72524           62.90%             2 /  6 / 7268
+
+The worst groups at placement (``route-1/unit-paths.txt``) are the
+interpolator's first product (-5.87 ns, with cells and buffers strung up the
+west corridor of row 2 to y = 1,120 um), the timing correction from the
+context engine in channel A into the timing accumulator in channel B (-5.81
+ns, crossing row 2 twice), the derotator (-4.33 ns) and the timing
+accumulator itself (-3.74 ns).
+
+The tree took 28 seconds. Setup repair against the propagated clocks
+(``flow/tree.tcl``, the worst 20% of the failing endpoints) then ran for 17
+minutes and left, after legalization (``4_repaired.rpt``)::
+
+  worst setup slack -3.283 ns
+  total negative slack -797.8 ns
+  worst hold slack -0.199 ns
+
+place-7: one channel between the state rows
+-------------------------------------------
+
+Run place-7 took the same netlist through the floorplan of R19 in
+``doc/design_review.rst``: the sample path, the input stage and the output
+stage join the engine in channel A between the state rows (354.6 um high),
+row 2 moves south beside the buffers with a channel of 51 um between them for
+the buffers' read ports, and the sample and decoder pins move to the height
+of channel A. Density after the flow's buffering and sizing, by band:
+
+==================  ==========  =========
+band                route-1     place-7
+==================  ==========  =========
+channel A           64%         69%
+channel B           75%         75%
+channel C           61%         69%
+row 1 corridors     29%         32%
+row 2 corridors     31%         34%
+==================  ==========  =========
+
+Global routing by ``flow/congestion.tcl`` on the legalized database
+(``place-7/global-route.txt``)::
+
+  met1            151993        148674           97.82%             8 /  1 / 25502
+  met2            168620        176420          104.63%             1 / 11 / 27511
+  met3            181939        131704           72.39%            15 /  1 / 7201
+  met4            115302         68844           59.71%             1 /  4 / 3661
+
+==========================  ==========  =========
+figure                      route-1     place-7
+==========================  ==========  =========
+total overflow              75,351      63,875
+wire length (m)             5.54        5.41
+placed WNS (ns)             -5.87       -5.50
+placed TNS (ns)             -907        -2,241
+==========================  ==========  =========
+
+The overflow fell by 15% and the paths between the state channel and the
+accumulators are gone from the worst list (``place-7/unit-paths.txt``: the
+timing correction into the timing accumulator is -1.46 ns, the update engine
+-1.96 ns). Both layouts still overflow on met1 and met2, the layers of the
+cells' own pins, while met3 and met4 have room, so the remaining overflow
+comes from the density inside the channels more than from the traffic
+between them. The timing accumulator's own loop is now the worst group
+(-5.68 ns, 383 endpoints): its cells are spread from x = 180 um to the north
+margin at x = 1,180 um, and the total negative slack grew.

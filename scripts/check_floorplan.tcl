@@ -158,10 +158,8 @@ foreach bterm [$block getBTerms] {
   set edge [expr {$x < 1.0 ? "west" : ($x > $die_x1 - 1.0 ? "east" : ($y < 1.0 ? "south" : "north"))}]
   if {$edge ne $side} {
     lappend wrong "$name on $edge"
-  } elseif {$side eq "west" && [dict size $boxes] == 8 && ($y < [lindex $buffer0 1] || $y > [lindex [dict get $boxes u_state3] 1])} {
-    lappend wrong "$name at y $y, beside neither channel B nor the input strip"
-  } elseif {$side eq "east" && [dict size $boxes] == 8 && ($y < [lindex $buffer0 3] || $y > [lindex [dict get $boxes u_state3] 1])} {
-    lappend wrong "$name at y $y, not beside channel B"
+  } elseif {$side in {west east} && [dict size $boxes] == 8 && ($y < [lindex [dict get $boxes u_state3] 3] || $y > [lindex [dict get $boxes u_state0] 1])} {
+    lappend wrong "$name at y $y, not beside channel A"
   }
   foreach pin [$bterm getBPins] {
     foreach shape [$pin getBoxes] {

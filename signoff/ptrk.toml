@@ -1,4 +1,4 @@
-include = ["signoff/ptrk.limits.toml", "signoff/ptrk-$variant.toml"]
+include = ["signoff/ptrk.limits.toml", "signoff/ptrk-$variant.toml", "signoff/ptrk-power.toml"]
 name = "ptrk-$variant"
 design = "design.json"
 
