@@ -66,10 +66,9 @@ Budgets are counted from the mean clock arrival at the block's port
 registers, so the chip's timing takes the block's insertion delay from the
 Liberty view. The insertion delays are (measured: see runs/).
 
-The pins are placed by the flow on the edges above, with the west pins at the
-height of channel B and the west strip, the decoder pins at the height of
-channel B, and the AHB-Lite and scan pins along channel C (PTRK physical
-plan, Pins). Signals use met1 to met4 only. The Makefile writes the
+The pins are placed by the flow on the edges above, with the west and decoder
+pins at the height of channel A and the AHB-Lite and scan pins along channel C
+(PTRK physical plan, Pins). Signals use met1 to met4 only. The Makefile writes the
 pin order, with each pin's edge, layer and position, to the pin-order file
 (``build/ptrk/pin_order.txt``), and the neighbours take their order from it. The pins are frozen with the base database and do not
 move for the late changes.

@@ -346,8 +346,8 @@ macro's read data are valid after the falling edge, so about 5 ns remain to
 the capture register, a figure that rests on the kit's typical-only macro
 model. The capture, address and write registers of each macro sit beside its pins,
 and ``scripts/clock_tree.tcl`` reports each macro's clock arrival against the
-mean of its wrapper's registers and fails beyond 0.3 ns. The unused port-1
-clocks are tied.
+mean of its wrapper's registers and fails beyond 0.3 ns. The port-1 clock of
+every state macro is on the tree, the unused ones too.
 
 clk_fabric enters at the south edge beside the AHB-Lite pins and serves the
 register file and the fabric sides of the handshakes in channel C. The

@@ -10,6 +10,11 @@ in every enable word":
   all: 90%, 27 of 30 caught (1 other proved equivalent, 1 set aside)
   control: 90%, 18 of 20 caught (5 set aside)
 
+The same checks on the RTL of commit "RTL: register the input word and the
+restored state beside the accumulators" (run signoff-rtl-1, ``--only
+lock,design,bench,coverage,mutants,size,goals``) gave the same figures and the
+same five survivors, with line coverage at 97.6% and branch coverage at 96.1%.
+
 The first draw, before those bench changes, caught 25 of 30 and failed the
 bar of 85%. Two survivors then had an effect at the ports and now fail a run.
 A beam-enable word whose set bit was stuck (``u_context.u_beams``, word 5)

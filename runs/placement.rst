@@ -209,8 +209,8 @@ finishing (runs place-3 to place-5). The caps serve global placement only, so ``
 ahead of the first legalization, and detailed placement now takes about a
 minute.
 
-route-1: the first floorplan through the clock tree
----------------------------------------------------
+route-1: the first floorplan with the new legalization
+------------------------------------------------------
 
 Run route-1 took synth-6 (the current RTL, 69,885 cells, 476,143 um2, the
 netlist of place-6) through the first floorplan with the new legalization
@@ -236,13 +236,7 @@ context engine in channel A into the timing accumulator in channel B (-5.81
 ns, crossing row 2 twice), the derotator (-4.33 ns) and the timing
 accumulator itself (-3.74 ns).
 
-The tree took 28 seconds. Setup repair against the propagated clocks
-(``flow/tree.tcl``, the worst 20% of the failing endpoints) then ran for 17
-minutes and left, after legalization (``4_repaired.rpt``)::
-
-  worst setup slack -3.283 ns
-  total negative slack -797.8 ns
-  worst hold slack -0.199 ns
+The clock tree and the routing of route-1 are recorded in ``routing.rst``.
 
 place-7: one channel between the state rows
 -------------------------------------------
@@ -290,3 +284,33 @@ comes from the density inside the channels more than from the traffic
 between them. The timing accumulator's own loop is now the worst group
 (-5.68 ns, 383 endpoints): its cells are spread from x = 180 um to the north
 margin at x = 1,180 um, and the total negative slack grew.
+
+place-8 and place-9: the north corridors and the placer's mode
+---------------------------------------------------------------
+
+Two more runs took the same netlist and floorplan through placement, to see
+whether the remaining overflow on met1 and met2 follows from the density caps
+or from the placer. Run place-8 leaves the corridors of row 1 and the north
+margin without caps, since no route between channels passes there. Run
+place-9 does the same and places for routability instead of timing
+(``GPL_ROUTABILITY_DRIVEN`` 1, ``GPL_TIMING_DRIVEN`` 0). Figures after the
+flow's buffering, sizing and legalization, and from ``flow/congestion.tcl``:
+
+========================  ==========  =========  =========
+figure                    place-7     place-8    place-9
+========================  ==========  =========  =========
+placer's target density   0.90        0.85       0.75
+wire length (m)           5.41        5.14       5.41
+placed WNS (ns)           -5.50       -4.66      -11.36
+placed TNS (ns)           -2,241      -1,713     -3,944
+met1 usage                97.8%       95.5%      100.7%
+met2 usage                104.6%      105.2%     109.4%
+total overflow            63,875      65,581     74,890
+========================  ==========  =========  =========
+
+Without the caps on the north corridors the placer packs channel A less
+tightly, the wires are 5% shorter and timing improves, but the overflow stays
+where it was. Placement for routability at a lower target density overflows
+more, with the same wire length, and misses timing by twice as much. The overflow on met1 and met2
+is therefore not a matter of the caps or of the placer's mode, and the
+timing-driven placement of place-7 goes on to routing (run route-2).

@@ -1,0 +1,72 @@
+Clock tree and routing
+======================
+
+route-1: the first floorplan
+----------------------------
+
+The tree of run route-1 took 28 seconds. Setup repair against the propagated
+clocks (``flow/tree.tcl``, the worst 20% of the failing endpoints) then ran
+for 17 minutes and left, after legalization (``route-1/tree-repaired.txt``)::
+
+  worst setup slack -3.283 ns
+  total negative slack -797.8 ns
+  worst hold slack -0.199 ns
+
+The run was stopped in global routing, once run place-7 had shown the new
+floorplan to route with less overflow (``placement.rst``).
+
+route-2: the floorplan of place-7
+---------------------------------
+
+Run route-2 took the placed database of place-7 on through the flow. After
+the tree and its repair, which inserted 1,140 hold buffers and stopped with
+setup and hold misses left (``RSZ-0062``, ``RSZ-0064``), the slack was
+(``route-2/tree-repaired.txt``)::
+
+  worst setup slack -3.881 ns
+  total negative slack -952.5 ns
+  worst hold slack -0.214 ns
+
+The tree is the stock one of the flow. ``scripts/clock_tree.tcl`` read, with
+placement parasitics at ss_100C_1v60 (``route-2/clock-tree.txt``)::
+
+  clock      group               pins    min ns   mean ns    max ns   skew ns
+  clk_core   registers           6835     4.837     5.773     6.448     1.611
+  clk_core   port registers       135     5.398     5.625     6.309     0.911
+  clk_fabric registers            634     3.800     4.013     4.271     0.471
+
+and 11 of the 16 macro clock pins more than 300 ps from the mean of their
+wrapper's registers, so the script fails on this tree. With the limit set to
+0 ps it failed on all 16, as it must. The clock port alone takes 1.28 ns,
+because the port's driver (``sky130_fd_sc_hd__buf_2`` in the constraints)
+drives 0.23 pF to the first buffers, and the tree builder puts three to five
+``delaybuf`` cells on many branches to balance the clock gates and macros,
+which it treats as one macro tree of 118 sinks, against the register tree of
+3,070 sinks.
+
+Four settings of the tree builder were tried on the placed database of
+place-7, each with placement parasitics, before repair:
+
+=====================================  ===============  ==========
+setting added to the flow's            clk_core         WNS (ns)
+                                       latency (ns)
+=====================================  ===============  ==========
+none (the flow's)                      4.51 to 6.48     -8.58
+balanced levels                        4.51 to 6.48     -8.58
+macro clusters of 4 within 100 um      4.55 to 6.93     -8.00
+sink clusters of 15 within 50 um       4.51 to 6.48     -8.39
+=====================================  ===============  ==========
+
+The settings are ``-balance_levels``, ``-macro_clustering_size 4
+-macro_clustering_max_diameter 100`` and ``-sink_clustering_size 15
+-sink_clustering_max_diameter 50``. A macro cluster size of 1 crashed the tree builder (signal 11). None of these
+changes the spread, so the tree needs its own structure: a buffer at the
+clock port, and the clock gates and macros hung from the register tree rather
+than a tree of their own.
+
+The worst path after the repair is inside the derotator's last rotation stage
+(``route-2/worst-path.txt``): 14.1 ns from ``y4`` to ``out_y`` through about
+40 cells. The capture branch is 0.54 ns earlier than the launch branch, of
+which the pessimism credit gives back 0.45 ns, so the logic itself is too
+deep. That stage needs another pipeline register, which adds one cycle to the
+context switch (23 of 24).
