@@ -21,4 +21,9 @@ place-4    resized placement   -5.01      -1,033      --        --          --  
 synth-5    synthesis           +1.05      --          --        --          --     472,472     ``synthesis.rst``, mapped per channel, before placement
 place-5    global route        -6.68      -1,513      --        117,096     --     614,384     ``placement.rst``, ``place-5/``, slack after resizing
 place-6    global placement    -6.64      -841        --        --          --     613,978     ``placement.rst``, ``place-6/``, CI path
+synth-6    synthesis           --         --          --        --          --     476,143     ``synthesis.rst``, current RTL, the netlist of the runs below
+route-1    clock tree          -3.28      -798        -0.20     75,351      --     665,198     ``routing.rst``, ``route-1/``, first floorplan, overflow of the placed design
+place-7    placement           -5.50      -2,241      --        63,875      --     605,098     ``placement.rst``, ``place-7/``, one channel between the state rows
+place-8    placement           -4.66      -1,713      --        65,581      --     610,365     ``placement.rst``, ``place-8/``, no caps on the north corridors
+place-9    placement           -11.36     -3,944      --        74,890      --     552,411     ``placement.rst``, ``place-9/``, placed for routability
 =========  ==================  =========  ==========  ========  ==========  =====  ==========  ==========================================

@@ -70,3 +70,10 @@ The worst path after the repair is inside the derotator's last rotation stage
 which the pessimism credit gives back 0.45 ns, so the logic itself is too
 deep. That stage needs another pipeline register, which adds one cycle to the
 context switch (23 of 24).
+
+The scan flush (``scripts/scan_flush.sh``) on the database after the tree and
+its repair, with the clock and hold buffers in the chains' paths, passed on
+all nine chains (``route-2/scan-flush-tree.txt``)::
+
+  scan_netlist: 7469 scan flops, 7469 listed in 9 chains
+  scan_flush PASS: 9 chains over 4600 shift cycles

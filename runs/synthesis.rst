@@ -137,3 +137,13 @@ run        cells       area (um2)  worst clk_core slack before placement
 =========  ==========  ==========  ============================================
 synth-5    69,543      472,472     +1.05 ns (interpolator, sample stage)
 =========  ==========  ==========  ============================================
+
+synth-6: registers beside the accumulators
+------------------------------------------
+
+The RTL of commit "RTL: register the input word and the restored state beside
+the accumulators" adds 147 flops beside the timing and carrier accumulators.
+The same script maps it to 69,885 cells and 476,143 um2 (``flat_stat.txt``),
+the netlist of runs place-6 to place-9, route-1 and route-2. The per-unit
+table of this netlist gives the context engine with its update engine 19,990
+cells, the interpolator 18,340 and the output stage 8,626.
