@@ -67,12 +67,12 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = flow/antennas.tcl
 # The overflow is reported and recorded rather than stopping the run, so that
 # detailed routing and sign-off have a layout to judge.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Repair with global-route parasitics takes hours while setup misses by
 # nanoseconds, so the tree stage's repair is the last before routing.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Detailed routing stops after twelve passes, so that a congested layout still
-# reaches sign-off, which reports what is left. One round of antenna repair
-# follows.
-export DETAILED_ROUTE_END_ITERATION = 12
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Detailed routing stops after six passes, so that a congested layout still
+# reaches sign-off, which reports what is left. Antennas are repaired after
+# global routing only, since each later round routes the whole block again.
+export DETAILED_ROUTE_END_ITERATION = 6
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
