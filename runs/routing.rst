@@ -77,3 +77,27 @@ all nine chains (``route-2/scan-flush-tree.txt``)::
 
   scan_netlist: 7469 scan flops, 7469 listed in 9 chains
   scan_flush PASS: 9 chains over 4600 shift cycles
+
+Global routing of route-2 first ran for more than 40 minutes without ending:
+after each set of overflow passes the router took the wide-spacing rule off
+another batch of the tree's nets and started the passes again. The rules are
+now taken off all 272 such nets before routing (``flow/route_layers.tcl``).
+The next attempt finished its main route in 8.7 minutes, after 8.4 minutes of
+pin access (``route-2/global-route.txt``)::
+
+  met1            151872        146335           96.35%             7 /  4 / 29330
+  met2            168620        170067          100.86%             1 /  9 / 28622
+  met3            181941        133125           73.17%            11 /  2 / 12434
+  met4            115316         72043           62.47%             1 /  6 / 6974
+  Total           617749        521570           84.43%            20 / 21 / 77360
+
+It then stopped with ``GRT-0116`` in the flow's incremental route after its
+power recovery, which does not take the overflow allowance of the main route.
+The hook now adds it to that call as well, and the stage was run again.
+
+The overflow by band, from the first 20,000 congested routing cells that the
+report lists (``route-2/congestion-bands.txt``, map in
+``route-2/congestion.png``, overflow in red, routes over macros in orange),
+is highest in channel A, 2,773 in its own cells, nine tenths of it
+between x = 600 and 900 um, and in the routes that the router pushed over the
+macros of rows 2 and 3 (10,486 and 8,044).
