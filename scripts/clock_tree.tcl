@@ -45,28 +45,72 @@ foreach clock {clk_core clk_fabric} {
   dict set register_pins $clock $pins
 }
 
-# registers on port paths
-set skipped {clk_core clk_fabric rst_core_n rst_fabric_n scan_en scan_mode}
-set port_pins [dict create clk_core {} clk_fabric {}]
-foreach port [all_inputs] {
-  if {[get_full_name $port] in $skipped} continue
-  foreach cell [all_fanout -from $port -endpoints_only -only_cells -flat] {
-    foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
-      foreach clock {clk_core clk_fabric} {
-        if {$pin in [dict get $register_pins $clock]} {
-          dict lappend port_pins $clock $pin
+# registers on port paths, found through the logic between port and flop
+proc register_clock_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+      return [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return {}
+}
+
+proc fanout_registers {net depth} {
+  set found {}
+  if {$depth > 4 || $net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend found {*}[register_clock_pin $inst]
+    } elseif {![[$inst getMaster] isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend found {*}[fanout_registers [$output getNet] [expr {$depth + 1}]]
         }
       }
     }
   }
+  return $found
 }
-foreach port [all_outputs] {
-  foreach cell [all_fanin -to $port -startpoints_only -only_cells -flat] {
-    foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
-      foreach clock {clk_core clk_fabric} {
-        if {$pin in [dict get $register_pins $clock]} {
-          dict lappend port_pins $clock $pin
+
+proc fanin_registers {net depth} {
+  set found {}
+  if {$depth > 4 || $net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend found {*}[register_clock_pin $inst]
+    } elseif {![[$inst getMaster] isBlock]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend found {*}[fanin_registers [$input getNet] [expr {$depth + 1}]]
         }
+      }
+    }
+  }
+  return $found
+}
+
+set skipped {clk_core clk_fabric rst_core_n rst_fabric_n scan_en scan_mode}
+set port_pins [dict create clk_core {} clk_fabric {}]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [string map {\\ {}} [$bterm getName]]
+  if {$name in $skipped || [$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    set pins [fanout_registers [$bterm getNet] 0]
+  } else {
+    set pins [fanin_registers [$bterm getNet] 0]
+  }
+  foreach pin $pins {
+    foreach clock {clk_core clk_fabric} {
+      if {$pin in [dict get $register_pins $clock]} {
+        dict lappend port_pins $clock $pin
       }
     }
   }
@@ -100,7 +144,7 @@ foreach cell [get_cells -hierarchical *u_sram] {
       lappend flops [arrival $pin]
     }
   }
-  foreach macro_pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+  foreach macro_pin [get_pins [get_full_name $cell]/clk*] {
     set macro_arrival [arrival $macro_pin]
     if {![llength $flops]} {
       puts $report [format "%-8s %-6s %9.3f %9s %9s  FAIL no wrapper flops" $wrapper [get_property $macro_pin lib_pin_name] $macro_arrival - -]
