@@ -130,14 +130,14 @@ Faults
 |      | symbol came in cycle 18, so the switch took  |          | (interpolator, rotators, and registers for   |                            |
 |      | 19 cycles, over the bound of 18.             |          | the restored state and the input word beside |                            |
 |      |                                              |          | the accumulators), the first derotated       |                            |
-|      |                                              |          | symbol comes in cycle 20, and 22 at worst,   |                            |
+|      |                                              |          | symbol comes in cycle 21, and 23 at worst,   |                            |
 |      |                                              |          | within the one-engine bound of 24.           |                            |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 | R17  | A burst whose first word gives no symbol,    | medium   | None for two engines. The block is built     | context-switch probe, case |
 |      | after an old word that gave two, puts the    |          | with one engine, whose bound of 24 holds     | switch_tight (two-engine   |
-|      | first derotated symbol one more cycle later. |          | with two cycles to spare. A two-engine build | build: 19 cycles, fails)   |
-|      | Even the schedule of cycle 17 then took 19   |          | does not meet its bound and is not offered.  |                            |
-|      | cycles with two engines, over their bound of |          |                                              |                            |
+|      | first derotated symbol one more cycle later. |          | with one cycle to spare. A two-engine build  | build: 19 cycles, fails,   |
+|      | Even the schedule of cycle 17 then took 19   |          | does not meet its bound and is not offered.  | measured before the sixth  |
+|      | cycles with two engines, over their bound of |          |                                              | rotator stage)             |
 |      | 18.                                          |          |                                              |                            |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 | R18  | A strobe that breaks the guard drops the old | medium   | Open. The burst already counts as a protocol | reproduced outside the     |

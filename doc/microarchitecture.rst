@@ -145,7 +145,7 @@ carrier_corr_freq    20    in     sat_20(d_rate >>> 8)
 carrier_corr_applied 1     out    pulse
 live_theta           24    out    theta for the next symbol
 live_freq            20    out    f
-der_valid            1     out    derotated symbol, in cycle 20 for the first of a burst
+der_valid            1     out    derotated symbol, in cycle 21 for the first of a burst
 der_i, der_q         12    out
 der_start, der_acq,  1     out    tags
 der_pilot,

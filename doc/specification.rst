@@ -421,8 +421,8 @@ Cycle 1 is the cycle after the rising edge that registers ``bst_strobe``. The
 bound is 18 cycles with two engines and 24 with one, from cycle 1 to the cycle
 in which the burst's first derotated symbol leaves the derotator. The block is
 built with one engine, and the schedule below meets the one-engine bound with
-three cycles to spare after a word that gives two symbols. The pipeline after
-the holding registers fixes cycle 20 (21 after such a word) whatever the
+two cycles to spare after a word that gives two symbols. The pipeline after
+the holding registers fixes cycle 21 (22 after such a word) whatever the
 number of engines, so ``NUM_ENGINES`` = 2 would not meet its bound of 18.
 
 ====== ===================================================================
@@ -439,14 +439,14 @@ cycle  step
        theta and f in the carrier accumulator's by cycle 11
 10     first word, psi and r registered beside the timing accumulator
 11-14  timing control and interpolation
-15-19  carrier accumulator and derotation
-20     first derotated symbol
+15-20  carrier accumulator and derotation
+21     first derotated symbol
 ====== ===================================================================
 
 The input delay line holds each word long enough that a burst's first word
 reaches the timing accumulator's input register in cycle 10. A word of the old
 burst that gives two symbols delays the new burst's first symbol by one cycle,
-to cycle 21.
+to cycle 22.
 
 Expiry scan
 -----------

@@ -1,5 +1,5 @@
 module ptrk_output #(
-  parameter SKID_DEPTH = 11
+  parameter SKID_DEPTH = 12
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -172,12 +172,23 @@ module ptrk_rotator #(
   wire [32:0] x_cross_one = turn4 ? 33'd19898 : 33'd0;
   wire [32:0] y_cross_one = turn4 ? 33'd0 : 33'd19898;
 
-  wire [32:0] x_scaled = (x_base << 14) + (x_base << 12) - (x_base << 9) - (x_base << 6) - (x_base << 3) + (x_base << 1)
-                       + (x_cross << 14) + (x_cross << 12) - (x_cross << 9) - (x_cross << 6) - (x_cross << 3) + (x_cross << 1)
-                       + x_cross_one + 33'd131072;
-  wire [32:0] y_scaled = (y_base << 14) + (y_base << 12) - (y_base << 9) - (y_base << 6) - (y_base << 3) + (y_base << 1)
-                       + (y_cross << 14) + (y_cross << 12) - (y_cross << 9) - (y_cross << 6) - (y_cross << 3) + (y_cross << 1)
-                       + y_cross_one + 33'd131072;
+  // The gain sums of x4 and of its cross term are registered apart and added in
+  // the next stage, because the whole sum, rounding and saturation took about
+  // 14 ns at the slow corner (run route-2).
+  wire [32:0] x_gain = (x_base << 14) + (x_base << 12) - (x_base << 9) - (x_base << 6) - (x_base << 3) + (x_base << 1);
+  wire [32:0] x_cross_gain = (x_cross << 14) + (x_cross << 12) - (x_cross << 9) - (x_cross << 6) - (x_cross << 3) + (x_cross << 1)
+                           + x_cross_one + 33'd131072;
+  wire [32:0] y_gain = (y_base << 14) + (y_base << 12) - (y_base << 9) - (y_base << 6) - (y_base << 3) + (y_base << 1);
+  wire [32:0] y_cross_gain = (y_cross << 14) + (y_cross << 12) - (y_cross << 9) - (y_cross << 6) - (y_cross << 3) + (y_cross << 1)
+                           + y_cross_one + 33'd131072;
+
+  reg [32:0] x_gain5;
+  reg [32:0] x_cross_gain5;
+  reg [32:0] y_gain5;
+  reg [32:0] y_cross_gain5;
+
+  wire [32:0] x_scaled = x_gain5 + x_cross_gain5;
+  wire [32:0] y_scaled = y_gain5 + y_cross_gain5;
 
   wire signed [14:0] x_rounded = x_scaled[32:18];
   wire signed [14:0] y_rounded = y_scaled[32:18];
@@ -187,22 +198,23 @@ module ptrk_rotator #(
   wire y_high = !y_rounded[14] && (y_rounded[13:11] != 3'b000);
   wire y_low = y_rounded[14] && (y_rounded[13:11] != 3'b111);
 
-  reg [11:0] x5;
-  reg [11:0] y5;
+  reg [11:0] x6;
+  reg [11:0] y6;
 
   // pipeline registers
-  reg [4:0] valid_pipe;
+  reg [5:0] valid_pipe;
   reg [TAG_W-1:0] tag1;
   reg [TAG_W-1:0] tag2;
   reg [TAG_W-1:0] tag3;
   reg [TAG_W-1:0] tag4;
   reg [TAG_W-1:0] tag5;
+  reg [TAG_W-1:0] tag6;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      valid_pipe <= 5'd0;
+      valid_pipe <= 6'd0;
     else
-      valid_pipe <= {valid_pipe[3:0], in_valid};
+      valid_pipe <= {valid_pipe[4:0], in_valid};
   end
 
   always @(posedge clk) begin
@@ -228,24 +240,30 @@ module ptrk_rotator #(
     turn4 <= turn3[2];
     tag4 <= tag3;
 
-    if (x_high)
-      x5 <= 12'h7ff;
-    else if (x_low)
-      x5 <= 12'h800;
-    else
-      x5 <= x_rounded[11:0];
-    if (y_high)
-      y5 <= 12'h7ff;
-    else if (y_low)
-      y5 <= 12'h800;
-    else
-      y5 <= y_rounded[11:0];
+    x_gain5 <= x_gain;
+    x_cross_gain5 <= x_cross_gain;
+    y_gain5 <= y_gain;
+    y_cross_gain5 <= y_cross_gain;
     tag5 <= tag4;
+
+    if (x_high)
+      x6 <= 12'h7ff;
+    else if (x_low)
+      x6 <= 12'h800;
+    else
+      x6 <= x_rounded[11:0];
+    if (y_high)
+      y6 <= 12'h7ff;
+    else if (y_low)
+      y6 <= 12'h800;
+    else
+      y6 <= y_rounded[11:0];
+    tag6 <= tag5;
   end
 
-  assign out_valid = valid_pipe[4];
-  assign out_x = x5;
-  assign out_y = y5;
-  assign out_tag = tag5;
+  assign out_valid = valid_pipe[5];
+  assign out_x = x6;
+  assign out_y = y6;
+  assign out_tag = tag6;
 
 endmodule

@@ -68,8 +68,12 @@ The worst path after the repair is inside the derotator's last rotation stage
 (``route-2/worst-path.txt``): 14.1 ns from ``y4`` to ``out_y`` through about
 40 cells. The capture branch is 0.54 ns earlier than the launch branch, of
 which the pessimism credit gives back 0.45 ns, so the logic itself is too
-deep. That stage needs another pipeline register, which adds one cycle to the
-context switch (23 of 24).
+deep. After route-2 the RTL was changed (commit "RTL: sixth rotator stage"):
+the gain sums of ``x4`` and of its cross term are registered apart and added
+in a sixth stage, for both rotators. The context-switch probe then measured
+23 cycles at worst against the bound of 24, and the output stage's skid buffer
+grew from 11 to 12 entries to keep one symbol per cycle. No physical run of
+that RTL has been made yet.
 
 The scan flush (``scripts/scan_flush.sh``) on the database after the tree and
 its repair, with the clock and hold buffers in the chains' paths, passed on

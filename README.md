@@ -30,7 +30,7 @@ nanoseconds (below).
 | clk_core setup, ss_100C_1v60 | WNS no worse than -0.6 ns placed; met at sign-off | -5.50 ns placed (TNS -2,241 ns); -3.88 ns after the tree and its repair (TNS -953 ns) | place-7; route-2 |
 | hold | no violation | -0.214 ns after the tree and its repair (placement parasitics, the flow's corners) | route-2 |
 | symbols per cycle, workload run | 1.0 | 1.0 | signoff-rtl-1, bench test=workload |
-| context switch, strobe to first derotated symbol | 24 cycles (one engine) | 22 at worst | context-switch probe |
+| context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst | context-switch probe |
 | standard cells | about 38,000 | 69,885 | synth-6 |
 | utilization at the start | 48% | 47.98% | place-7 |
 | aspect ratio | at most 1.4 | 1.03 | place-7 |
