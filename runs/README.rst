@@ -3,7 +3,9 @@ Runs
 
 Every run that decided something, in order. Slack is setup slack at
 ss_100C_1v60 in mode func, from the flow's own reports (OpenROAD, estimated
-placement parasitics, ideal clocks). Area is standard-cell area without the
+placement parasitics, ideal clocks before the tree and propagated clocks
+after it). Hold is the flow's worst hold slack over its slow and fast
+corners. Area is standard-cell area without the
 macros. A dash means that the stage did not produce the figure.
 
 =========  ==================  =========  ==========  ========  ==========  =====  ==========  ==========================================
@@ -26,4 +28,5 @@ route-1    clock tree          -3.28      -798        -0.20     75,351      --  
 place-7    placement           -5.50      -2,241      --        63,875      --     605,098     ``placement.rst``, ``place-7/``, one channel between the state rows
 place-8    placement           -4.66      -1,713      --        65,581      --     610,365     ``placement.rst``, ``place-8/``, no caps on the north corridors
 place-9    placement           -11.36     -3,944      --        74,890      --     552,411     ``placement.rst``, ``place-9/``, placed for routability
+route-2    global route        -3.88      -953        -0.21     77,360      --     656,655     ``routing.rst``, ``route-2/``, floorplan of place-7, slack after the tree
 =========  ==================  =========  ==========  ========  ==========  =====  ==========  ==========================================

@@ -72,8 +72,9 @@ deep. After route-2 the RTL was changed (commit "RTL: sixth rotator stage"):
 the gain sums of ``x4`` and of its cross term are registered apart and added
 in a sixth stage, for both rotators. The context-switch probe then measured
 23 cycles at worst against the bound of 24, and the output stage's skid buffer
-grew from 11 to 12 entries to keep one symbol per cycle. No physical run of
-that RTL has been made yet.
+grew from 11 to 12 entries to keep one symbol per cycle. Run signoff-rot-1
+(``--only lock,design,bench``) passed all eleven bench runs at 1.0 symbol per
+cycle. No physical run of that RTL has been made yet.
 
 The scan flush (``scripts/scan_flush.sh``) on the database after the tree and
 its repair, with the clock and hold buffers in the chains' paths, passed on

@@ -29,7 +29,7 @@ nanoseconds (below).
 |---|---|---|---|
 | clk_core setup, ss_100C_1v60 | WNS no worse than -0.6 ns placed; met at sign-off | -5.50 ns placed (TNS -2,241 ns); -3.88 ns after the tree and its repair (TNS -953 ns) | place-7; route-2 |
 | hold | no violation | -0.214 ns after the tree and its repair (placement parasitics, the flow's corners) | route-2 |
-| symbols per cycle, workload run | 1.0 | 1.0 | signoff-rtl-1, bench test=workload |
+| symbols per cycle, workload run | 1.0 | 1.0 | signoff-rot-1, bench test=workload |
 | context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst | context-switch probe |
 | standard cells | about 38,000 | 69,885 | synth-6 |
 | utilization at the start | 48% | 47.98% | place-7 |
@@ -37,7 +37,7 @@ nanoseconds (below).
 | mutants caught (all, control logic) | 85%, 70% | 90%, 90% | signoff-rtl-1 (runs/mutants.rst) |
 | line and branch coverage | 90% | 97.6%, 96.1% | signoff-rtl-1 |
 | global routing overflow | none | 63,875 of the placed design (met2 at 104.6%); 77,360 after the tree (met2 at 100.9%) | place-7; route-2 |
-| macro clock pins against their wrapper's registers | within 0.3 ns | 11 of 16 pins beyond (clock_tree script) | route-2 |
+| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 11 of 16 pins beyond 0.3 ns (`scripts/clock_tree.tcl`) | route-2 |
 | scan flush, all nine chains | no lost or stuck bit | passes after the tree | route-2 |
 | DRC, LVS, antennas, IR drop | no violation, 3% per rail | not run, no final database yet | |
 
@@ -45,8 +45,9 @@ Figures from synthesis, placement and the tree use the SRAMs' typical-only
 timing view with a 10% derate, so the macro paths are estimates. Placed
 figures come from the flow's estimated parasitics with ideal clocks, the tree
 figures from placement parasitics with propagated clocks. Run signoff-rtl-1 is
-`signoff run --only lock,design,bench,coverage,mutants,size,goals` on the
-current RTL. `runs/README.rst` holds the table of all runs and the record of
+`signoff run --only lock,design,bench,coverage,mutants,size,goals` on the RTL
+before the sixth rotator stage, and signoff-rot-1 is `--only
+lock,design,bench` on the current RTL, whose mutants run in CI. `runs/README.rst` holds the table of all runs and the record of
 each.
 
 ## Status
@@ -63,9 +64,9 @@ clock tree.
 Open:
 
 - Setup timing. The worst paths after the tree are logic depth rather than
-  wire: the derotator's last rotation stage (14.1 ns through about 40 cells)
-  and the timing accumulator's one-cycle loop. Each needs an RTL change
-  (`runs/routing.rst`). The stock clock tree spreads clk_core's arrivals over
+  wire: the rotators' gain correction (14.1 ns through about 40 cells), which
+  the RTL now splits over a sixth stage with no physical run of it yet, and
+  the timing accumulator's one-cycle loop (`runs/routing.rst`). The stock clock tree spreads clk_core's arrivals over
   1.6 ns, and 11 of the 16 macro clock pins lie more than 0.3 ns from their
   wrappers' registers.
 - Routability. The new floorplan (`doc/physical_plan.rst`, review row R19)
