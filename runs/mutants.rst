@@ -14,6 +14,10 @@ The same checks on the RTL of commit "RTL: register the input word and the
 restored state beside the accumulators" (run signoff-rtl-1, ``--only
 lock,design,bench,coverage,mutants,size,goals``) gave the same figures and the
 same five survivors, with line coverage at 97.6% and branch coverage at 96.1%.
+On commit "RTL: sixth rotator stage", a clean-clone run of ``make test``
+caught 28 of 30 (93%; 2 others proved equivalent, among them the unreset
+``u_state4.read1_pending``) and 18 of 20 control mutants (90%), with the
+other four survivors of the table below.
 
 The first draw, before those bench changes, caught 25 of 30 and failed the
 bar of 85%. Two survivors then had an effect at the ports and now fail a run.

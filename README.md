@@ -34,7 +34,7 @@ nanoseconds (below).
 | standard cells | about 38,000 | 69,885 | synth-6 |
 | utilization at the start | 48% | 47.98% | place-7 |
 | aspect ratio | at most 1.4 | 1.03 | place-7 |
-| mutants caught (all, control logic) | 85%, 70% | 90%, 90% | signoff-rtl-1 (runs/mutants.rst) |
+| mutants caught (all, control logic) | 85%, 70% | 93%, 90% | clean-clone CI run of the current RTL (runs/mutants.rst) |
 | line and branch coverage | 90% | 97.6%, 96.1% | signoff-rtl-1 |
 | global routing overflow | none | 63,875 of the placed design (met2 at 104.6%); 77,360 after the tree (met2 at 100.9%) | place-7; route-2 |
 | macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 11 of 16 pins beyond 0.3 ns (`scripts/clock_tree.tcl`) | route-2 |
