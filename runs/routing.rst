@@ -98,7 +98,12 @@ pin access (``route-2/global-route.txt``)::
 
 It then stopped with ``GRT-0116`` in the flow's incremental route after its
 power recovery, which does not take the overflow allowance of the main route.
-The hook now adds it to that call as well, and the stage was run again.
+The hook now adds it to that call as well, and the stage was run again. That
+third attempt finished the main route with the same overflow. The antenna
+repair that follows (``flow/antennas.tcl``, five passes) found 1,575
+violations, inserted 3,529 diodes, found 1,489, and was still rerouting the
+changed nets through the congested channels more than 50 minutes later, when
+this record was written. Detailed routing has not started in any run.
 
 The overflow by band, from the first 20,000 congested routing cells that the
 report lists (``route-2/congestion-bands.txt``, map in
