@@ -101,7 +101,7 @@ power recovery, which does not take the overflow allowance of the main route.
 The hook now adds it to that call as well, and the stage was run again. That
 third attempt finished the main route with the same overflow. The antenna
 repair that follows (``flow/antennas.tcl``, five passes) found 1,575
-violations, inserted 3,529 diodes, found 1,489, and was still rerouting the
+violations and then 1,489, inserted 3,529 diodes, and was still rerouting the
 changed nets through the congested channels more than 50 minutes later, when
 this record was written. Detailed routing has not started in any run.
 
