@@ -101,8 +101,9 @@ Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK at
     make image         # the layout picture of the placed database
     make cases         # regenerate tests/cases from the reference model
 
-`make test` took 30 minutes on a clean clone (8 cores, run place-6), most
-of it in the bench and mutant runs and in timing-driven global placement.
+`make test` took 30 minutes on a clean clone (8 cores, run place-6), and 36
+minutes on commit "RTL: sixth rotator stage" beside a routing run, most of it
+in the bench and mutant runs and in timing-driven global placement.
 Build results go to `build/`. The documents are in `doc/`: the block
 specification, the interface, the microarchitecture, the physical plan, the
 integration notes and the design review.
