@@ -14,6 +14,10 @@ test: ci
 
 ci: lock cases-check bench reset-x reset-x-fault context-switch context-switch-fault global-place early check-floorplan check-floorplan-fault
 
+# Timing-driven global placement takes about 18 minutes, and none of the
+# checks that CI makes on the placed database depends on it.
+ci: PLACE_MODE = GPL_TIMING_DRIVEN=0
+
 lock:
 	$(SIGNOFF) lock
 

@@ -50,7 +50,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(PTRK_SYNTH_DIR)/ptrk.v $(KIT_VIEWS) $(FLOW_IN
 global-place: $(GLOBAL_ODB)
 
 $(GLOBAL_ODB): $(FLOW_RESULTS)/2_floorplan.odb
-	$(ORFS) SKIP_REPORT_METRICS=0 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) SKIP_REPORT_METRICS=0 $(PLACE_MODE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	echo "global_place: $$(grep -h '^tns max\|^wns max' $(FLOW_REPORTS)/3_global_place.rpt | paste -sd ' ')"
 
 place: $(PLACED_ODB)
