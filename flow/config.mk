@@ -48,7 +48,7 @@ export PRE_DETAIL_PLACE_TCL = flow/legalize.tcl
 export POST_DETAIL_PLACE_TCL = flow/placed.tcl
 
 # clock tree, then repair against the propagated clocks
-export PRE_CTS_TCL = flow/legalize.tcl
+export PRE_CTS_TCL = flow/clock_root.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/tree.tcl
 export HOLD_SLACK_MARGIN = 0.05
