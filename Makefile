@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ptrk.toml
 VARIANT ?= base
 
-.PHONY: all test ci lock bench cases cases-check early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault image scan-flush scan-flush-fault
+.PHONY: all test ci lock bench cases cases-check early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault pin-order image scan-flush scan-flush-fault
 
 all: place
 
@@ -79,12 +79,16 @@ scan-flush-fault: $(GLOBAL_ODB)
 	grep -q '^chain 3 FAIL' $(FLOW_DIR)/scan_flush_fault/run.log
 	test $$(grep -c '^chain [0-8] PASS' $(FLOW_DIR)/scan_flush_fault/run.log) = 8
 
+pin-order: $(FINAL_ODB)
+	mkdir -p build/ptrk
+	ODB=$(FINAL_ODB) OUT=build/ptrk/pin_order.txt $(OPENROAD) scripts/pin_order.tcl
+
 image: $(PLACED_ODB)
 	ODB=$(PLACED_ODB) IMAGE=$(FLOW_DIR)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
 
 # The whole build, the project's own checks on the final database, then the
 # sign-off command. Run with make -k to see every failure in one pass.
-signoff: gds final-checks reset-x context-switch
+signoff: gds final-checks reset-x context-switch pin-order
 	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT)
 
 # The feed points follow the outline, which is fixed, so the generated table
