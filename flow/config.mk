@@ -63,8 +63,12 @@ export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl
+# Antennas are not repaired in this flow yet. After the diodes of one pass
+# (3,529 in run route-2) the global router rerouted their nets by ripping up
+# the nets near every overflowed edge, and it had not finished after 30
+# minutes with one pass or 50 with five. Sign-off's antenna check reports
+# what is left until the overflow is gone.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export POST_GLOBAL_ROUTE_TCL = flow/antennas.tcl
 # The overflow is reported and recorded rather than stopping the run, so that
 # detailed routing and sign-off have a layout to judge.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
@@ -72,7 +76,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # nanoseconds, so the tree stage's repair is the last before routing.
 export SKIP_INCREMENTAL_REPAIR = 1
 # Detailed routing stops after three passes, so that a congested layout still
-# reaches sign-off, which reports what is left. Antennas are repaired after
-# global routing only, since each later round routes the whole block again.
+# reaches sign-off, which reports what is left. A repair of antennas after
+# detailed routing would route the whole block again.
 export DETAILED_ROUTE_END_ITERATION = 3
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
