@@ -84,8 +84,10 @@ module ptrk_burst_buf (
   end
 
   always @(posedge clk) begin
-    if (write)
-      write_addr <= write_addr_now + 9'd1;
+    if (start)
+      write_addr <= 9'd1;
+    else if (write)
+      write_addr <= write_addr + 9'd1;
     buf_write_addr <= write_addr_now;
     buf_write_data <= {write_flags, der_q, der_i};
   end
@@ -127,6 +129,26 @@ module ptrk_burst_buf (
   wire [1:0] full_now = {fill1[9], fill0[9]};
   wire [1:0] ready_now = occupied & (refined_seen | full_now | {!live, live});
 
+  // Each fill count is chosen among its outcomes with der_valid and der_start
+  // last, because these come from the derotator's output registers across the
+  // floorplan.
+  wire issue_ready = active && (fill_reader != 10'd0) && read_room;
+  wire [9:0] fill0_up = fill0 + 10'd1;
+  wire [9:0] fill0_down = fill0 - 10'd1;
+  wire [9:0] fill1_up = fill1 + 10'd1;
+  wire [9:0] fill1_down = fill1 - 10'd1;
+
+  wire reads0 = issue_ready && !reader;
+  wire reads1 = issue_ready && reader;
+  wire [9:0] fill0_idle = reads0 ? fill0_down : fill0;
+  wire [9:0] fill1_idle = reads1 ? fill1_down : fill1;
+  wire [9:0] fill0_written = reads0 ? fill0 : fill0_up;
+  wire [9:0] fill1_written = reads1 ? fill1 : fill1_up;
+  wire [9:0] fill0_symbol = (!live && !fill0[9]) ? fill0_written : fill0_idle;
+  wire [9:0] fill1_symbol = (live && !fill1[9]) ? fill1_written : fill1_idle;
+  wire [9:0] fill0_start = live ? 10'd1 : fill0_idle;
+  wire [9:0] fill1_start = live ? fill1_idle : 10'd1;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       occupied <= 2'b00;
@@ -137,19 +159,16 @@ module ptrk_burst_buf (
       occupied <= start_into | (occupied & ~finish_from);
       ready <= ~start_into & (ready | ready_now);
 
-      if (start_into[0])
-        fill0 <= 10'd1;
-      else if (write_into[0] && !read_from[0])
-        fill0 <= fill0 + 10'd1;
-      else if (read_from[0] && !write_into[0])
-        fill0 <= fill0 - 10'd1;
-
-      if (start_into[1])
-        fill1 <= 10'd1;
-      else if (write_into[1] && !read_from[1])
-        fill1 <= fill1 + 10'd1;
-      else if (read_from[1] && !write_into[1])
-        fill1 <= fill1 - 10'd1;
+      if (start) begin
+        fill0 <= fill0_start;
+        fill1 <= fill1_start;
+      end else if (der_valid) begin
+        fill0 <= fill0_symbol;
+        fill1 <= fill1_symbol;
+      end else begin
+        fill0 <= fill0_idle;
+        fill1 <= fill1_idle;
+      end
     end
   end
 

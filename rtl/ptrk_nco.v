@@ -37,7 +37,6 @@ module ptrk_nco (
 
   // the accumulator runs on the tap stream, two cycles ahead of the interpolated symbol
   reg        next_valid;
-  reg        next_start;
   reg [25:0] next_index;
 
   always @(posedge clk or negedge rst_n) begin
@@ -48,29 +47,20 @@ module ptrk_nco (
   end
 
   always @(posedge clk) begin
-    next_start <= ahead_start;
     next_index <= ahead_index;
-  end
-
-  // holding values registered again beside the accumulator
-  reg [23:0] restored_theta;
-  reg [19:0] restored_freq;
-
-  always @(posedge clk) begin
-    restored_theta <= hold_theta;
-    restored_freq <= hold_freq;
   end
 
   // carrier accumulator
   reg [23:0] theta;
   reg [19:0] freq;
 
-  wire [23:0] theta_now = next_start ? restored_theta : theta;
-  wire [19:0] freq_now = next_start ? restored_freq : freq;
+  // theta_now and freq_now are the accumulator as the next symbol sees it,
+  // loaded with the holding values at a start. The start select sits in front
+  // of these registers instead of inside the loop.
+  reg [23:0] theta_now;
+  reg [19:0] freq_now;
 
   wire due = next_valid && carrier_corr_valid && !corr_flush && next_index == corr_index;
-
-  wire [23:0] theta_used = theta_now + (due ? corr_phase[31:8] : 24'd0);
 
   wire signed [20:0] freq_sum = $signed({freq_now[19], freq_now}) + $signed({carrier_corr_freq[19], carrier_corr_freq});
   reg  [19:0] freq_corrected;
@@ -86,10 +76,47 @@ module ptrk_nco (
 
   wire [19:0] freq_used = due ? freq_corrected : freq_now;
 
+  // The next theta is summed for every outcome of the correction and of the
+  // frequency saturation before due is known, so the loop holds one adder and
+  // the decisions only select.
+  wire [23:0] freq_wide = {{4{freq_now[19]}}, freq_now};
+  wire [23:0] corr_freq_wide = {{4{carrier_corr_freq[19]}}, carrier_corr_freq};
+
+  wire [23:0] theta_kept = theta_now + freq_wide;
+  wire [23:0] theta_corrected = theta_now + corr_phase[31:8] + freq_wide + corr_freq_wide;
+  wire [23:0] theta_high = theta_now + corr_phase[31:8] + 24'h07ffff;
+  wire [23:0] theta_low = theta_now + corr_phase[31:8] + 24'hf80000;
+
+  reg [23:0] theta_next;
+
+  always @* begin
+    if (!due)
+      theta_next = theta_kept;
+    else if (freq_sum > 21'sd524287)
+      theta_next = theta_high;
+    else if (freq_sum < -21'sd524288)
+      theta_next = theta_low;
+    else
+      theta_next = theta_corrected;
+  end
+
   always @(posedge clk) begin
     if (next_valid) begin
-      theta <= theta_used + {{4{freq_used[19]}}, freq_used};
+      theta <= theta_next;
       freq <= freq_used;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ahead_start) begin
+      theta_now <= hold_theta;
+      freq_now <= hold_freq;
+    end else if (next_valid) begin
+      theta_now <= theta_next;
+      freq_now <= freq_used;
+    end else begin
+      theta_now <= theta;
+      freq_now <= freq;
     end
   end
 
@@ -101,11 +128,16 @@ module ptrk_nco (
   end
 
   // rotation angle a = -phi, aligned with the interpolator output
+  wire [23:0] theta_phase = theta_now + corr_phase[31:8];
+
   reg [15:0] angle_early;
   reg [15:0] angle;
 
   always @(posedge clk) begin
-    angle_early <= 16'd0 - theta_used[23:8];
+    if (due)
+      angle_early <= 16'd0 - theta_phase[23:8];
+    else
+      angle_early <= 16'd0 - theta_now[23:8];
     angle <= angle_early;
   end
 

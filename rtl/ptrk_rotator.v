@@ -16,53 +16,6 @@ module ptrk_rotator #(
   output wire [TAG_W-1:0] out_tag
 );
 
-  // quadrant and directions of iterations 0 to 2
-  wire [1:0] quadrant = in_angle[15:14] + {1'b0, in_angle[13]};
-  wire       swap = quadrant[0];
-  wire       negate_u = quadrant[0] ^ quadrant[1];
-  wire       negate_v = quadrant[1];
-
-  wire signed [17:0] angle_rest = {{2{in_angle[13]}}, in_angle[13:0], 2'b00};
-  wire               turn_first = !in_angle[13];
-  wire signed [17:0] angle_second = angle_rest + (turn_first ? -18'sd13424 : 18'sd13424);
-  wire               turn_third = !angle_second[17];
-  wire signed [17:0] angle_third = angle_second + (turn_third ? -18'sd10221 : 18'sd10221);
-
-  // Iterations 0 to 2 lose no bits, because X and Y start as multiples of 8, so
-  // together with the quadrant they are X = alpha u - beta v and Y = beta u + alpha v,
-  // alpha = 12 - d0 d2 (11 or 13) and beta = 4 d0 + 3 d2 (+-1 or +-7).
-  wire same = turn_first == turn_third;
-
-  wire signed [16:0] u_input = swap ? {{5{in_y[11]}}, in_y} : {{5{in_x[11]}}, in_x};
-  wire signed [16:0] v_input = swap ? {{5{in_x[11]}}, in_x} : {{5{in_y[11]}}, in_y};
-
-  wire signed [16:0] u_eight = u_input <<< 3;
-  wire signed [16:0] u_rest = same ? u_input <<< 1 : u_input <<< 2;
-  wire signed [16:0] v_eight = same ? v_input <<< 3 : 17'sd0;
-  wire signed [16:0] u_seven = same ? u_input <<< 3 : 17'sd0;
-  wire signed [16:0] v_rest = same ? v_input <<< 1 : v_input <<< 2;
-  wire signed [16:0] v_eight_alpha = v_input <<< 3;
-
-  // signs of the four products in X and Y
-  wire negate_x_u = negate_u;
-  wire negate_x_v = negate_v ^ turn_first;
-  wire negate_y_u = negate_u ^ !turn_first;
-  wire negate_y_v = negate_v;
-
-  wire [16:0] mask_x_u = {17{negate_x_u}};
-  wire [16:0] mask_x_v = {17{negate_x_v}};
-  wire [16:0] mask_x_v_low = {17{negate_x_v ^ same}};
-  wire [16:0] mask_y_u = {17{negate_y_u}};
-  wire [16:0] mask_y_u_low = {17{negate_y_u ^ same}};
-  wire [16:0] mask_y_v = {17{negate_y_v}};
-
-  // alpha is 8 + 1 + (2 or 4), beta is 8 - 1 or 1, and a negated term adds one
-  wire [16:0] x_carry = {15'd0, negate_x_u, negate_x_u} + {16'd0, negate_x_v} + {16'd0, negate_x_v ^ same};
-  wire [16:0] y_carry = {15'd0, negate_y_v, negate_y_v} + {16'd0, negate_y_u} + {16'd0, negate_y_u ^ same};
-
-  wire [16:0] x_third = (u_eight ^ mask_x_u) + (u_input ^ mask_x_u) + (u_rest ^ mask_x_u) + (v_eight ^ mask_x_v) + (v_input ^ mask_x_v_low) + x_carry;
-  wire [16:0] y_third = (v_eight_alpha ^ mask_y_v) + (v_input ^ mask_y_v) + (v_rest ^ mask_y_v) + (u_seven ^ mask_y_u) + (u_input ^ mask_y_u_low) + y_carry;
-
   // The angle path runs one stage ahead of X and Y, so every iteration starts
   // from a registered direction instead of waiting for the sign of z.
   function [17:0] atan_step;
@@ -102,8 +55,127 @@ module ptrk_rotator #(
     end
   endfunction
 
-  // directions 3 to 5
-  wire [20:0] ahead1 = angle_ahead(angle_third, 3);
+  // iterations 0 and 1 fused, then 2 to 5
+  function [17:0] fused_step;
+    input integer index;
+    begin
+      case (index)
+        0:       fused_step = 18'd13424;
+        1:       fused_step = 18'd10221;
+        default: fused_step = atan_step(index + 1);
+      endcase
+    end
+  endfunction
+
+  // angle consumed by the first count directions, turns[0] first
+  function signed [17:0] angle_consumed;
+    input integer count;
+    input integer turns;
+    integer index;
+    begin
+      angle_consumed = 18'sd0;
+      for (index = 0; index < count; index = index + 1) begin
+        if (turns[index])
+          angle_consumed = angle_consumed + $signed(fused_step(index));
+        else
+          angle_consumed = angle_consumed - $signed(fused_step(index));
+      end
+    end
+  endfunction
+
+  // quadrant and the fused direction of iterations 0 and 1
+  wire [1:0] quadrant = in_angle[15:14] + {1'b0, in_angle[13]};
+  wire       swap = quadrant[0];
+  wire       negate_u = quadrant[0] ^ quadrant[1];
+  wire       negate_v = quadrant[1];
+
+  wire signed [17:0] angle_rest = {{2{in_angle[13]}}, in_angle[13:0], 2'b00};
+  wire               turn_first = !in_angle[13];
+
+  // Each direction up to iteration 5 is a comparison of the angle with one
+  // constant per outcome of the directions before it. All comparisons are made
+  // at once and the earlier directions select among them, because a chain of
+  // five dependent additions took most of the cycle after the angle register.
+  wire [1:0]  direction2;
+  wire [3:0]  direction3;
+  wire [7:0]  direction4;
+  wire [15:0] direction5;
+  wire [11:0] consumed_ahead [0:31];
+
+  genvar outcome;
+  generate
+    for (outcome = 0; outcome < 16; outcome = outcome + 1) begin : g_outcome
+      if (outcome < 2) begin : g_direction2
+        assign direction2[outcome] = angle_rest >= angle_consumed(1, outcome);
+      end
+      if (outcome < 4) begin : g_direction3
+        assign direction3[outcome] = angle_rest >= angle_consumed(2, outcome);
+      end
+      if (outcome < 8) begin : g_direction4
+        assign direction4[outcome] = angle_rest >= angle_consumed(3, outcome);
+      end
+      assign direction5[outcome] = angle_rest >= angle_consumed(4, outcome);
+    end
+    for (outcome = 0; outcome < 32; outcome = outcome + 1) begin : g_consumed
+      assign consumed_ahead[outcome] = angle_consumed(5, outcome);
+    end
+  endgenerate
+
+  wire       turn_third = direction2[turn_first];
+  wire [2:0] turn_ahead;
+
+  assign turn_ahead[0] = direction3[{turn_third, turn_first}];
+  assign turn_ahead[1] = direction4[{turn_ahead[0], turn_third, turn_first}];
+  assign turn_ahead[2] = direction5[{turn_ahead[1:0], turn_third, turn_first}];
+
+  // z after iteration 5, low 12 bits
+  wire [11:0] rest_ahead = angle_rest[11:0] - consumed_ahead[{turn_ahead, turn_third, turn_first}];
+
+  // Iterations 0 to 2 lose no bits, because X and Y start as multiples of 8, so
+  // together with the quadrant they are X = alpha u - beta v and Y = beta u + alpha v,
+  // alpha = 12 - d0 d2 (11 or 13) and beta = 4 d0 + 3 d2 (+-1 or +-7).
+  wire same = turn_first == turn_third;
+
+  // signs of the four products in X and Y
+  wire negate_x_u = negate_u;
+  wire negate_x_v = negate_v ^ turn_first;
+  wire negate_y_u = negate_u ^ !turn_first;
+  wire negate_y_v = negate_v;
+
+  // The multiples of x and y are formed while the angle is decoded, and the
+  // quadrant and directions only select and negate them, because the decode
+  // ahead of a six-term sum took most of the cycle.
+  wire signed [16:0] x_one = {{5{in_x[11]}}, in_x};
+  wire signed [16:0] y_one = {{5{in_y[11]}}, in_y};
+  wire signed [16:0] x_seven = (x_one <<< 3) - x_one;
+  wire signed [16:0] y_seven = (y_one <<< 3) - y_one;
+  wire signed [16:0] x_eleven = (x_one <<< 3) + (x_one <<< 1) + x_one;
+  wire signed [16:0] y_eleven = (y_one <<< 3) + (y_one <<< 1) + y_one;
+  wire signed [16:0] x_thirteen = (x_one <<< 3) + (x_one <<< 2) + x_one;
+  wire signed [16:0] y_thirteen = (y_one <<< 3) + (y_one <<< 2) + y_one;
+
+  // u is y and v is x after a swap, and same comes last from the comparisons
+  wire [16:0] x_of_x_same = swap ? x_seven : x_eleven;
+  wire [16:0] x_of_x_differ = swap ? x_one : x_thirteen;
+  wire [16:0] x_of_y_same = swap ? y_eleven : y_seven;
+  wire [16:0] x_of_y_differ = swap ? y_thirteen : y_one;
+  wire [16:0] y_of_x_same = swap ? x_eleven : x_seven;
+  wire [16:0] y_of_x_differ = swap ? x_thirteen : x_one;
+  wire [16:0] y_of_y_same = swap ? y_seven : y_eleven;
+  wire [16:0] y_of_y_differ = swap ? y_one : y_thirteen;
+
+  wire [16:0] x_term_of_x = same ? x_of_x_same : x_of_x_differ;
+  wire [16:0] x_term_of_y = same ? x_of_y_same : x_of_y_differ;
+  wire [16:0] y_term_of_x = same ? y_of_x_same : y_of_x_differ;
+  wire [16:0] y_term_of_y = same ? y_of_y_same : y_of_y_differ;
+
+  wire negate_x_of_x = swap ? negate_x_v : negate_x_u;
+  wire negate_x_of_y = swap ? negate_x_u : negate_x_v;
+  wire negate_y_of_x = swap ? negate_y_v : negate_y_u;
+  wire negate_y_of_y = swap ? negate_y_u : negate_y_v;
+
+  wire [16:0] x_third = (x_term_of_x ^ {17{negate_x_of_x}}) + (x_term_of_y ^ {17{negate_x_of_y}}) + {16'd0, negate_x_of_x} + {16'd0, negate_x_of_y};
+  wire [16:0] y_third = (y_term_of_x ^ {17{negate_y_of_x}}) + (y_term_of_y ^ {17{negate_y_of_y}}) + {16'd0, negate_y_of_x} + {16'd0, negate_y_of_y};
 
   // z stays within the last angle step, so its register narrows from stage to stage
   reg signed [16:0] x1;
@@ -220,8 +292,8 @@ module ptrk_rotator #(
   always @(posedge clk) begin
     x1 <= x_third;
     y1 <= y_third;
-    z1 <= ahead1[14:3];
-    turn1 <= ahead1[2:0];
+    z1 <= rest_ahead;
+    turn1 <= turn_ahead;
     tag1 <= in_tag;
 
     x2 <= x2_next;
