@@ -39,6 +39,8 @@ module ptrk_timing_nco (
   reg        entry_acq;
   reg [31:0] restored_psi;
   reg [19:0] restored_rate;
+  reg [1:0]  hold_carry;
+  reg [33:0] offset_hold;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -52,10 +54,16 @@ module ptrk_timing_nco (
     end
   end
 
+  // The step's carry and the first offset of a starting word are formed from
+  // the holding values on their way in, to keep both adders out of the loop.
+  wire [33:0] hold_sum = {2'b00, hold_psi} + {{14{hold_rate[19]}}, hold_rate};
+
   always @(posedge clk) begin
     entry_data <= word_data;
     restored_psi <= hold_psi;
     restored_rate <= hold_rate;
+    hold_carry <= hold_sum[33:32];
+    offset_hold <= {2'b01, 32'd0} - {2'b00, hold_psi};
   end
 
   // input fifo, head in slot 0
@@ -65,16 +73,15 @@ module ptrk_timing_nco (
   reg [49:0] slot3;
   reg [2:0]  fifo_count;
 
-  // A second copy of the fifo state drives only the tags of the head, to keep the
-  // wide data select off the path of the start tag.
-  reg         tags_from_fifo;
+  // The head word is kept in its own register beside the fifo, so that the taps
+  // and the start tag leave from flops instead of through the fifo select.
+  reg         head_valid;
+  reg         head_start;
+  reg         head_acq;
+  reg  [47:0] head_data;
 
   wire        head_from_fifo = fifo_count != 3'd0;
-  wire        head_valid = head_from_fifo || entry_valid;
   wire [49:0] incoming = {entry_start, entry_acq, entry_data};
-  wire [47:0] head_data = head_from_fifo ? slot0[47:0] : entry_data;
-  wire        head_acq = tags_from_fifo ? slot0[48] : entry_acq;
-  wire        head_start = tags_from_fifo ? slot0[49] : entry_start;
 
   // timing accumulator
   reg [31:0] psi;
@@ -114,21 +121,19 @@ module ptrk_timing_nco (
   wire [33:0] rate_wide = {{14{rate_now[19]}}, rate_now};
   wire [33:0] step = phase_now + rate_wide;
 
-  // Bits 33:32 of the step decide zero, one or two symbols, so they are taken
-  // from sums that need no select: hold and due from their own registers, psi
-  // from a register loaded a word ahead with (p + 2r) - (p + r) in two bits.
+  // Bits 33:32 of the step decide zero, one or two symbols, so all three
+  // sources keep them in registers: psi's loaded a word ahead with
+  // (p + 2r) - (p + r) in two bits, the due one with the correction's sum.
   reg  [1:0]  carry_next;
-  wire [33:0] hold_step = {2'b00, restored_psi} + {{14{restored_rate[19]}}, restored_rate};
-  wire [33:0] due_step = phase_due + {{14{rate_due[19]}}, rate_due};
+  reg  [1:0]  carry_due;
   wire [33:0] step_twice = phase_now + {rate_wide[32:0], 1'b0};
-  wire [1:0]  carry = load ? hold_step[33:32] : (pending ? due_step[33:32] : carry_next);
+  wire [1:0]  carry = load ? hold_carry : (pending ? carry_due : carry_next);
   wire        no_symbol = carry[1];
   wire        two_symbols = !carry[1] && carry[0];
 
   // offset u1 = 2^32 - p, kept ready beside psi and phase_due
   reg  [33:0] offset_next;
   reg  [33:0] offset_due;
-  wire [33:0] offset_hold = {2'b01, 32'd0} - {2'b00, restored_psi};
   wire [33:0] offset = load ? offset_hold : (pending ? offset_due : offset_next);
 
   // The tap base b = floor(2 u1 / 2^32) runs from -1 to 2 and goes out as b + 1.
@@ -171,6 +176,8 @@ module ptrk_timing_nco (
       rate_corrected = rate_sum[19:0];
   end
 
+  wire [33:0] due_step = phase_now + rate_wide + corr_wide + {{14{rate_corrected[19]}}, rate_corrected};
+
   always @(posedge clk) begin
     if (advance) begin
       psi <= step[31:0];
@@ -178,11 +185,23 @@ module ptrk_timing_nco (
       carry_next <= step_twice[33:32] - carry;
       offset_next <= {offset_step[33:32] + carry, offset_step[31:0]};
     end
-    if (set_due) begin
-      phase_due <= {phase_sum[33:32] - carry, phase_sum[31:0]};
-      rate_due <= rate_corrected;
-      offset_due <= {offset_sum[33:32] + carry, offset_sum[31:0]};
-    end
+  end
+
+  // the correction's sums, loaded only by the word that makes it due
+  wire due_clk;
+
+  ptrk_clock_gate u_due_gate (
+    .clk         (clk),
+    .enable      (set_due),
+    .test_enable (scan_en),
+    .gated_clk   (due_clk)
+  );
+
+  always @(posedge due_clk) begin
+    phase_due <= {phase_sum[33:32] - carry, phase_sum[31:0]};
+    rate_due <= rate_corrected;
+    offset_due <= {offset_sum[33:32] + carry, offset_sum[31:0]};
+    carry_due <= due_step[33:32] - carry;
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -231,49 +250,87 @@ module ptrk_timing_nco (
   reg [47:0] earlier;
   reg [23:0] oldest;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire window_clk;
+
+  ptrk_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (consume),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous <= 48'd0;
       earlier <= 48'd0;
       oldest <= 24'd0;
-    end else if (consume) begin
+    end else begin
       previous <= head_data;
       earlier <= previous;
       oldest <= earlier[47:24];
     end
   end
 
-  // fifo update
-  wire       pop = consume && head_from_fifo;
-  wire       push = entry_valid && (head_from_fifo || !consume);
-  wire [2:0] write_slot = fifo_count - {2'b00, pop};
-  wire       overflow = push && write_slot == 3'd4;
+  // The fifo's next state is prepared for both outcomes of consume from the
+  // count alone, and consume picks one as it settles. The entry word goes to
+  // slot k when the count is k (kept) or k + 1 (popped), so the data select
+  // does not wait for consume.
+  wire       fifo_full = fifo_count == 3'd4;
 
-  wire [2:0] count_next = (push && !overflow) ? write_slot + 3'd1 : write_slot;
+  wire [2:0] count_kept = (entry_valid && !fifo_full) ? fifo_count + 3'd1 : fifo_count;
+  wire [2:0] count_popped = (!head_from_fifo || entry_valid) ? fifo_count : fifo_count - 3'd1;
+  wire [2:0] count_next = consume ? count_popped : count_kept;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      fifo_count <= 3'd0;
+    else
+      fifo_count <= count_next;
+  end
+
+  // next head, from slot 0 or 1, the entry register or the input word
+  wire [49:0] arriving = {word_start, word_acq, word_data};
+  wire [49:0] head_kept = head_from_fifo ? slot0 : (entry_valid ? incoming : arriving);
+  wire [49:0] head_popped = (fifo_count > 3'd1) ? slot1 : ((fifo_count == 3'd1 && entry_valid) ? incoming : arriving);
+  wire [49:0] head_next = consume ? head_popped : head_kept;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_count <= 3'd0;
-      tags_from_fifo <= 1'b0;
+      head_valid <= 1'b0;
+      head_start <= 1'b0;
+      head_acq <= 1'b0;
     end else begin
-      fifo_count <= count_next;
-      tags_from_fifo <= count_next != 3'd0;
+      head_valid <= count_next != 3'd0 || word_valid;
+      head_start <= head_next[49];
+      head_acq <= head_next[48];
     end
   end
 
+  always @(posedge clk) begin
+    head_data <= head_next[47:0];
+  end
+
+  wire [3:0] load_kept;
+  wire [3:0] load_popped;
   wire [3:0] slot_load;
-  wire [3:0] slot_write;
+  wire [2:0] slot_write;
   wire [3:0] slot_clk;
 
-  assign slot_write[0] = push && write_slot == 3'd0;
-  assign slot_write[1] = push && write_slot == 3'd1;
-  assign slot_write[2] = push && write_slot == 3'd2;
-  assign slot_write[3] = push && write_slot == 3'd3;
+  assign load_kept[0] = entry_valid && fifo_count == 3'd0;
+  assign load_kept[1] = entry_valid && fifo_count == 3'd1;
+  assign load_kept[2] = entry_valid && fifo_count == 3'd2;
+  assign load_kept[3] = entry_valid && fifo_count == 3'd3;
 
-  assign slot_load[0] = slot_write[0] || (pop && fifo_count > 3'd0);
-  assign slot_load[1] = slot_write[1] || (pop && fifo_count > 3'd1);
-  assign slot_load[2] = slot_write[2] || (pop && fifo_count > 3'd2);
-  assign slot_load[3] = slot_write[3];
+  assign load_popped[0] = fifo_count > 3'd0;
+  assign load_popped[1] = fifo_count > 3'd1;
+  assign load_popped[2] = fifo_count > 3'd2;
+  assign load_popped[3] = entry_valid && fifo_full;
+
+  assign slot_load = consume ? load_popped : load_kept;
+
+  assign slot_write[0] = entry_valid && (fifo_count == 3'd0 || fifo_count == 3'd1);
+  assign slot_write[1] = entry_valid && (fifo_count == 3'd1 || fifo_count == 3'd2);
+  assign slot_write[2] = entry_valid && (fifo_count == 3'd2 || fifo_count == 3'd3);
 
   ptrk_clock_gate u_slot0_gate (
     .clk         (clk),
