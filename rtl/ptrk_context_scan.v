@@ -35,6 +35,10 @@ module ptrk_context_scan (
   reg       overwritten;
   reg       expire_q;
 
+  // the next beam is registered every cycle, which keeps the incrementer off the grant path.
+  // it is current again long before the scan leaves WAIT.
+  reg [7:0] scan_beam_next;
+
   wire [31:0] age = latest_time - time_word;
   wire        expire = scan_state_valid && !flags_word[28] && age[31];
   wire        hit = port0_write && port0_beam == scan_beam;
@@ -44,9 +48,12 @@ module ptrk_context_scan (
       state <= WAIT;
       interval <= 3'd0;
       scan_beam <= 8'd0;
+      scan_beam_next <= 8'd1;
       overwritten <= 1'b0;
       expire_q <= 1'b0;
     end else begin
+      scan_beam_next <= scan_beam + 8'd1;
+
       case (state)
         WAIT: begin
           interval <= interval + 3'd1;
@@ -75,14 +82,14 @@ module ptrk_context_scan (
           if (expire_q) begin
             state <= WRITE;
           end else begin
-            scan_beam <= scan_beam + 8'd1;
+            scan_beam <= scan_beam_next;
             state <= WAIT;
           end
         end
         WRITE: begin
           overwritten <= overwritten | hit;
           if (write_grant || overwritten || hit) begin
-            scan_beam <= scan_beam + 8'd1;
+            scan_beam <= scan_beam_next;
             state <= WAIT;
           end
         end
