@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ptrk.toml
 VARIANT ?= base
 
-.PHONY: all test ci lock bench cases cases-check early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault pin-order image scan-flush scan-flush-fault
+.PHONY: all test ci lock bench cases cases-check early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault pin-order views image scan-flush scan-flush-fault
 
 all: place
 
@@ -28,7 +28,7 @@ cases-check:
 	python3 model/gen_cases.py --check
 
 bench:
-	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --only lock,design,bench,coverage,mutants
 
 early: global-place
 	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --early $(GLOBAL_ODB)
@@ -82,6 +82,17 @@ scan-flush-fault: $(GLOBAL_ODB)
 pin-order: $(FINAL_ODB)
 	mkdir -p build/ptrk
 	ODB=$(FINAL_ODB) OUT=build/ptrk/pin_order.txt $(OPENROAD) scripts/pin_order.tcl
+
+# hand-off views of the final database
+VIEWS = ODB=$(FINAL_ODB) SPEF=$(FLOW_RESULTS)/6_final.spef KIT_DIR=$(PTRK_KIT_DIR) OUT=build/ptrk
+
+views: $(FINAL_GDS) pin-order
+	mkdir -p build/ptrk
+	$(VIEWS) CORNER=slow $(OPENROAD) scripts/views.tcl
+	$(VIEWS) CORNER=fast $(OPENROAD) scripts/views.tcl
+	cp $(FINAL_GDS) build/ptrk/ptrk.gds
+	cp $(FLOW_RESULTS)/6_final.spef build/ptrk/ptrk.spef
+	cp constraints/ptrk_func.sdc constraints/ptrk_shift.sdc constraints/ptrk_common.tcl build/ptrk/
 
 image: $(PLACED_ODB)
 	ODB=$(PLACED_ODB) IMAGE=$(FLOW_DIR)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
