@@ -40,10 +40,10 @@ um east of ``u_buf1`` for its read-port pins, 1,620 um in all. The height then
 follows from the area, 2,546,686 / 1,620 = 1,572 um. The planned core is 1,620
 by 1,572 um, an aspect of 1.03, and the die adds 10 um on each side for the
 pins and the strap ends, 1,640 by 1,592 um. The floorplan script snaps both to
-the site grid. The outline is computed again by the same rule from the synthesized area
-and frozen at RTL freeze. It does not grow after that. From synth-6 (476,143
-um2) the core is 1,620.12 by 1,670.08 um, an aspect of 1.03, at a
-utilization of 47.98%.
+the site grid. The outline was computed again by the same rule from the synthesized area
+of the frozen RTL and fixed with it. It does not grow after that. From synth-8
+(483,086 um2) the core is 1,620.12 by 1,680.96 um, an aspect of 1.04, at a
+utilization of 47.83%, and the die is 1,640.36 by 1,702.72 um.
 
 Macro rows
 ==========

@@ -28,10 +28,9 @@ set row_height 2.72
 set core_width [expr {170.0 + 2 * $buffer_width + 40.0 + 43.8}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 
-# height for 48% of the area beside the macros
-set utilization 0.48
-set core_height [expr {($cell_area / $utilization + $macro_area) / $core_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# The height is fixed at RTL freeze: 618 rows give 48% of the area beside the
+# macros to the frozen netlist (synth-8, 483,086 um2 of cells).
+set core_height [expr {618 * $row_height}]
 set aspect [expr {max($core_height / $core_width, $core_width / $core_height)}]
 if {$aspect > 1.4} {
   utl::error FLW 902 [format "aspect ratio %.3f is over 1.4" $aspect]
