@@ -29,4 +29,8 @@ place-7    placement           -5.50      -2,241      --        63,875      --  
 place-8    placement           -4.66      -1,713      --        65,581      --     610,365     ``placement.rst``, ``place-8/``, no caps on the north corridors
 place-9    placement           -11.36     -3,944      --        74,890      --     552,411     ``placement.rst``, ``place-9/``, placed for routability
 route-2    global route        -3.88      -953        -0.21     77,360      --     656,655     ``routing.rst``, ``route-2/``, floorplan of place-7, slack after the tree
+tree-1     clock tree          -6.16      -2,455      -1.89     --          --     --          ``routing.rst``, seven tree structures on place-7, best WNS of them
+synth-7    synthesis           --         --          --        --          --     481,049     ``synthesis.rst``, sixth rotator stage, the netlist of route-3
+route-3    detailed route      -2.61      -595        -0.14     58,637      --     --          ``routing.rst``, ``route-3/``, slack after the tree
+synth-8    synthesis           +0.76      --          --        --          --     483,086     ``synthesis.rst``, frozen RTL, before placement
 =========  ==================  =========  ==========  ========  ==========  =====  ==========  ==========================================

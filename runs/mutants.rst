@@ -19,6 +19,12 @@ caught 28 of 30 (93%; 2 others proved equivalent, among them the unreset
 ``u_state4.read1_pending``) and 18 of 20 control mutants (90%), with the
 other four survivors of the table below.
 
+On the frozen RTL (commit "RTL: expiry scan's next beam registered, off the
+smp_valid path"), a clean-clone run of ``make test`` caught 27 of 30 (90%; 1
+other proved equivalent, 1 set aside) and 18 of 20 control mutants (90%),
+with line coverage at 97.4% and branch coverage at 96.0%. Its survivors are
+four of the table below and one new one in the carrier accumulator.
+
 The first draw, before those bench changes, caught 25 of 30 and failed the
 bar of 85%. Two survivors then had an effect at the ports and now fail a run.
 A beam-enable word whose set bit was stuck (``u_context.u_beams``, word 5)
@@ -50,6 +56,10 @@ mutant                                            why no run fails
 (configuration side)                              because a load is taken only in the idle state
                                                   with its quiet time complete. That state is
                                                   unreachable logic.
+carrier accumulator's saturation bound one        Equivalent, but the proof did not finish
+lower (``freq_sum > 524286``)                     within the tool's minute. At a sum of exactly
+                                                  524,287 the saturated and the unsaturated next
+                                                  phase are the same value.
 carrier reciprocal reloads its divisor on every   Shows only if CARRIER_R changes during the
 cycle                                             16-cycle division, and no case has model
                                                   outputs for a CARRIER_R change at that moment.

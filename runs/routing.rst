@@ -111,3 +111,68 @@ report lists (``route-2/congestion-bands.txt``, map in
 is highest in channel A, 2,773 in its own cells, nine tenths of it
 between x = 600 and 900 um, and in the routes that the router pushed over the
 macros of rows 2 and 3 (10,486 and 8,044).
+
+tree-1: clock tree structure
+----------------------------
+
+Run tree-1 built the clk_core tree seven ways on the placed database of
+place-7, each in a session of its own with placement parasitics at
+ss_100C_1v60 and before any repair. The register arrivals are split into
+free registers (no clock gate between port and flop) and gated registers.
+
+===========================================  =============  =============  ========  =======
+tree                                         free (ns)      gated (ns)     WNS (ns)  hold
+===========================================  =============  =============  ========  =======
+the flow's                                   5.29 to 6.10   4.98 to 6.43   -8.58     -0.63
+macro clock pins left off, hung on the       5.88 to 6.76   5.00 to 7.81   -8.65     -1.71
+nearest free leaf of their wrapper after
+no insertion delay                           4.21 to 4.95   5.31 to 6.34   -6.74     -1.29
+buffer at the port, no insertion delay       3.14 to 3.86   4.36 to 5.87   -6.16     -1.89
+as above, each gate moved to the free        3.77 to 4.39   3.10 to 5.81   -7.38     -1.33
+clock net nearest its target arrival
+as above, each gate moved up its own         3.59 to 5.28   3.38 to 5.18   -6.62     -1.07
+branch to the level nearest its target
+buffer at the port                           4.91 to 5.60   4.47 to 5.73   -6.90     -0.40
+===========================================  =============  =============  ========  =======
+
+Without insertion delay the tree builder no longer delays the register tree
+to match the 102 clock gates and 16 macro pins that it puts on a macro tree
+of their own, so the free registers arrive about a nanosecond earlier and
+the gated ones stay late. Moving each gate to an earlier net of the tree
+brought the means together but loaded the upper levels, which spread the
+free registers instead. The buffer at the port (``flow/clock_root.tcl``)
+improved every figure and is now part of the flow. A tree whose gates are
+balanced without loading the register tree's upper levels is still open.
+
+route-3: the sixth rotator stage through detailed routing
+---------------------------------------------------------
+
+Run route-3 took the netlist of synth-7 (the RTL of commit "RTL: sixth
+rotator stage") from synthesis to the GDS with the floorplan of place-7, the
+buffers at the clock ports and no antenna repair (``flow/config.mk``). The
+outline follows from synth-7's area, 1,620.12 by 1,678.24 um, one row short
+of the frozen outline.
+
+=================================  ==========  ==========  ===========
+figure                             route-2     route-3     change
+=================================  ==========  ==========  ===========
+placed WNS (ns), ideal clocks      -5.50       -4.30       +1.20
+placed TNS (ns)                    -2,241      -750        +1,491
+placed overflow (signal nets)      63,875      46,465      -27%
+WNS after tree and repair (ns)     -3.88       -2.61       +1.27
+TNS after tree and repair (ns)     -953        -595        +358
+hold after repair (ns)             -0.214      -0.141      +0.073
+hold buffers                       1,140       930         -210
+clk_core register arrivals (ns)    4.84-6.45   4.18-5.53   spread -0.26
+clk_core port registers (ns)       5.40-6.31   4.90-5.38   spread -0.44
+macro pins beyond 0.3 ns           11 of 16    10 of 16
+overflow after the tree            77,360      58,637      -24%
+=================================  ==========  ==========  ===========
+
+The overflow after the tree is on met1 (21,132, 88.5% used) and met2
+(21,662, 94.5%), with met3 at 69.7% and met4 at 59.5%
+(``route-3/global-route.txt``). With ideal clocks and placement parasitics
+the worst unit pairs after repair were the derotator's first rotation stage
+(-2.43 ns), the timing accumulator's loop (-1.93 ns), the interpolator
+(-1.61 ns) and the carrier accumulator into the derotator (-1.56 ns)
+(``route-3/unit-paths.txt``), which the RTL changes after synth-7 address.

@@ -147,3 +147,45 @@ The same script maps it to 69,885 cells and 476,143 um2 (``flat_stat.txt``),
 the netlist of runs place-6 to place-9, route-1 and route-2. The per-unit
 table of this netlist gives the context engine with its update engine 19,990
 cells, the interpolator 18,340 and the output stage 8,626.
+
+synth-7 and synth-8: the last RTL changes
+-----------------------------------------
+
+synth-7 is the RTL of commit "RTL: sixth rotator stage", the netlist of run
+route-3: 70,018 cells and 481,049 um2. Its placed database, timed with ideal
+clocks (``route-3/unit-paths.txt``), still failed inside the derotator's
+first rotation stage, the timing accumulator's loop, the interpolator and on
+the path from the carrier accumulator into the derotator. The three commits
+that follow restructure those paths without moving a cycle (the carrier
+accumulator selects a sum computed for each outcome, the rotators decode
+the angle in parallel, the timing accumulator's carry comes from registers
+only, and the expiry scan's next beam is registered). All eleven bench runs
+pass on the result, and the context-switch probe still measures 23 cycles at
+worst. synth-8 maps this RTL, which is frozen, to 70,624 cells and
+483,086 um2. The outline follows from its area (``doc/physical_plan.rst``,
+Outline).
+
+Each unit's own synthesis showed the gain more clearly than the flat netlist,
+because ABC's 7 ns target hands any slack beyond it back as area: the
+derotator's worst slack went from +1.93 to +2.84 ns and the carrier
+accumulator's from +3.52 to +4.68 ns. On the flat netlist the paths of these
+units sit between +1.1 and +2.5 ns before placement, while the placed
+database of route-2 took 1.5 to 1.9 times the pre-placement delay on the
+same paths.
+
+The frozen RTL was also mapped at tighter ABC targets, to see whether the
+7 ns target gives away slack that placement then lacks. Slack is the worst
+clk_core endpoint before placement, reset pins left out.
+
+=========  ========  ==========  ==========  ===============================================
+run        ABC -D    cells       area (um2)  worst clk_core slack
+=========  ========  ==========  ==========  ===============================================
+synth-8    7000      70,624      483,086     +0.76 ns (timing accumulator, head word to due offset)
+synth-8b   5000      80,057      532,021     +1.58 ns (interpolator, tap weight to sample)
+synth-8c   4000      83,323      550,275     +1.58 ns (same path)
+=========  ========  ==========  ==========  ===============================================
+
+A 5 ns target buys 0.82 ns before placement for 10% more area, and 4 ns
+buys nothing more. At the fixed outline synth-8b would start at 52.7%
+utilization instead of 47.8%, in a layout whose global routing already
+overflows on met1 and met2, so the project keeps 7 ns.
