@@ -332,9 +332,12 @@ Clock tree
 ==========
 
 clk_core enters at the west edge between the sample and burst control pins, at
-the height of channel A, where most of its registers are. The flow's tree
-builder clusters the registers by location and buffers the tree from that
-pin, with branches through the corridors of row 2 to channels B and C.
+the height of channel A, where most of its registers are. The pin drives a
+single ``clkbuf_16`` at the core edge beside it (``flow/clock_root.tcl``), so
+that the port's driver in the constraints sees a short net, and the flow's
+tree builder clusters the registers by location and buffers the tree from
+that buffer, with branches through the corridors of row 2 to channels B and
+C. clk_fabric gets the same buffer at its pin.
 
 Each group of registers that shares an enable sits behind one clock gate
 (``ptrk_clock_gate``), placed with its group, and the tree is built below each
