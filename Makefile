@@ -94,8 +94,8 @@ views: $(FINAL_GDS) pin-order
 	cp $(FLOW_RESULTS)/6_final.spef build/ptrk/ptrk.spef
 	cp constraints/ptrk_func.sdc constraints/ptrk_shift.sdc constraints/ptrk_common.tcl build/ptrk/
 
-image: $(PLACED_ODB)
-	ODB=$(PLACED_ODB) IMAGE=$(FLOW_DIR)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
+image: $(FINAL_ODB)
+	ODB=$(FINAL_ODB) IMAGE=$(FLOW_DIR)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
 
 # The whole build, the project's own checks on the final database, then the
 # sign-off command. Run with make -k to see every failure in one pass.

@@ -176,3 +176,38 @@ the worst unit pairs after repair were the derotator's first rotation stage
 (-2.43 ns), the timing accumulator's loop (-1.93 ns), the interpolator
 (-1.61 ns) and the carrier accumulator into the derotator (-1.56 ns)
 (``route-3/unit-paths.txt``), which the RTL changes after synth-7 address.
+
+The first detailed route of route-3 ran at 8 threads with three passes. Its
+first pass took 66 minutes and left 219,105 violations, 171,225 of them
+shorts, on every layer from met1 to met4
+(``route-3/detailed-route-8-threads.txt``)::
+
+  Metal Spacing        0      0  10365      0   5102      0   9591      0   4981
+  Short                0     37  52264   1123  37498   2952  57477   1699  18175
+
+At that rate the two further passes would have taken about two hours more,
+so the run was stopped in its second pass,
+and the same global route was taken through a single pass at 6 threads
+(``DETAILED_ROUTE_END_ITERATION=1``) to the final database and the GDS.
+
+After the tree and its repair, route-3 holds 662,123 um2 of standard cells
+(taps left out), 38% more than the 481,049 um2 of synth-7: the scan flops,
+the placement's buffering and sizing, the repair and the 930 hold buffers.
+By band of the floorplan (cell area by the row each cell stands in):
+
+=========================  ============  ==========  =============
+band                       cells (um2)   free (um2)  local density
+=========================  ============  ==========  =============
+channel A                  424,899       585,600     73%
+channel B                  65,067        82,600      79%
+row 3 (west strip, gaps)   71,256        105,500     68%
+channel C                  45,256        57,800      78%
+corridors of rows 1 and 2  49,490        144,000     34%
+north margin               6,155         30,000      21%
+=========================  ============  ==========  =============
+
+Every channel stands near or above 70%, while the corridors beside the state
+macros, capped at 40% for the macros' pins, hold a third of their area. The overflow cannot be
+removed by router settings: the next floorplan has to give the channels more
+area or the design less, for instance by moving logic into the corridors or
+by cutting the growth from synthesis to the tree.
