@@ -75,8 +75,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # Repair with global-route parasitics takes hours while setup misses by
 # nanoseconds, so the tree stage's repair is the last before routing.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Detailed routing stops after three passes, so that a congested layout still
-# reaches sign-off, which reports what is left. A repair of antennas after
+# Detailed routing stops after the pass of this index, the fourth, so that a
+# congested layout still reaches sign-off, which reports what is left. A repair of antennas after
 # detailed routing would route the whole block again.
 export DETAILED_ROUTE_END_ITERATION = 3
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -177,18 +177,21 @@ the worst unit pairs after repair were the derotator's first rotation stage
 (-1.61 ns) and the carrier accumulator into the derotator (-1.56 ns)
 (``route-3/unit-paths.txt``), which the RTL changes after synth-7 address.
 
-The first detailed route of route-3 ran at 8 threads with three passes. Its
-first pass took 66 minutes and left 219,105 violations, 171,225 of them
-shorts, on every layer from met1 to met4
+The first detailed route of route-3 ran at 8 threads, set to stop after its
+fourth pass (``DETAILED_ROUTE_END_ITERATION`` = 3 is the index of the last
+pass). Its first pass took 66 minutes and left 219,105 violations, 171,225 of
+them shorts, on every layer from met1 to met4
 (``route-3/detailed-route-8-threads.txt``)::
 
   Metal Spacing        0      0  10365      0   5102      0   9591      0   4981
   Short                0     37  52264   1123  37498   2952  57477   1699  18175
 
-At that rate the two further passes would have taken about two hours more,
-so the run was stopped in its second pass,
-and the same global route was taken through a single pass at 6 threads
-(``DETAILED_ROUTE_END_ITERATION=1``) to the final database and the GDS.
+At that rate three more passes would have taken more than three hours, so
+the run was stopped in its second pass. A second attempt at 6 threads with
+the setting at 1 reached the same 219,105 violations after its first pass and
+was stopped when it began a second. The layout of route-3 comes from a third
+attempt at 14 threads with the setting at 0, one pass, taken on to the final
+database and the GDS.
 
 After the tree and its repair, route-3 holds 662,123 um2 of standard cells
 (taps left out), 38% more than the 481,049 um2 of synth-7: the scan flops,
@@ -211,3 +214,28 @@ macros, capped at 40% for the macros' pins, hold a third of their area. The over
 removed by router settings: the next floorplan has to give the channels more
 area or the design less, for instance by moving logic into the corridors or
 by cutting the growth from synthesis to the tree.
+
+route-4: the frozen RTL through the tree
+----------------------------------------
+
+Run route-4 takes the netlist of synth-8 (the frozen RTL) through the same
+flow at the frozen outline, at 4 threads beside route-3's detailed route.
+
+=================================  ==========  ==========
+figure                             route-3     route-4
+=================================  ==========  ==========
+placed WNS (ns), ideal clocks      -4.30       -4.31
+placed TNS (ns)                    -750        -387
+WNS after tree and repair (ns)     -2.61       -4.92
+TNS after tree and repair (ns)     -595        -376
+hold after repair (ns)             -0.141      -0.048
+hold buffers                       930         1,479
+=================================  ==========  ==========
+
+The RTL changes halved the failing total, but the worst path after the
+repair is now the derotator's third rotation stage (``route-4/worst-path.txt``):
+from ``turn2`` to ``x3`` through 40 cells, 15.2 ns of logic, with slews of
+up to 1.4 ns on single-strength gates that drive long wires. The same stage
+was not among the worst in route-3, whose placement put it elsewhere, and
+before placement it had 1.2 to 1.5 ns to spare. It is the first case for an
+RTL change after the freeze.
