@@ -33,5 +33,5 @@ tree-1     clock tree          -6.16      -2,455      -1.89     --          --  
 synth-7    synthesis           --         --          --        --          --     481,049     ``synthesis.rst``, sixth rotator stage, the netlist of route-3
 route-3    detailed route      -2.61      -595        -0.14     58,637      --     --          ``routing.rst``, ``route-3/``, slack after the tree
 synth-8    synthesis           +0.76      --          --        --          --     483,086     ``synthesis.rst``, frozen RTL, before placement
-route-4    clock tree          -4.92      -376        -0.05     --          --     --          ``routing.rst``, ``route-4/``, frozen RTL, slack after the tree
+route-4    global route        -4.92      -376        -0.05     58,240      --     --          ``routing.rst``, ``route-4/``, frozen RTL, slack after the tree
 =========  ==================  =========  ==========  ========  ==========  =====  ==========  ==========================================

@@ -218,8 +218,10 @@ by cutting the growth from synthesis to the tree.
 route-4: the frozen RTL through the tree
 ----------------------------------------
 
-Run route-4 takes the netlist of synth-8 (the frozen RTL) through the same
-flow at the frozen outline, at 4 threads beside route-3's detailed route.
+Run route-4 took the netlist of synth-8 (the frozen RTL) through the same
+flow at the frozen outline to global routing, at 4 threads beside route-3's
+detailed route. Its global route overflows as much as route-3's, 22,733 of
+it on met2 (``route-4/global-route.txt``).
 
 =================================  ==========  ==========
 figure                             route-3     route-4
@@ -230,6 +232,7 @@ WNS after tree and repair (ns)     -2.61       -4.92
 TNS after tree and repair (ns)     -595        -376
 hold after repair (ns)             -0.141      -0.048
 hold buffers                       930         1,479
+overflow after the tree            58,637      58,240
 =================================  ==========  ==========
 
 The RTL changes halved the failing total, but the worst path after the
