@@ -111,7 +111,7 @@ power-sources: $(FLOW_RESULTS)/2_floorplan.odb
 final-checks: check-final scan-flush-final clock-tree
 
 check-final: $(FINAL_ODB)
-	ODB=$(FINAL_ODB) SYNTH_STAT=$(PTRK_SYNTH_DIR)/flat_stat.txt $(OPENROAD) scripts/check_floorplan.tcl
+	ODB=$(FINAL_ODB) LEGALIZED=1 SYNTH_STAT=$(PTRK_SYNTH_DIR)/flat_stat.txt $(OPENROAD) scripts/check_floorplan.tcl
 
 scan-flush-final: $(FINAL_ODB)
 	scripts/scan_flush.sh $(FINAL_ODB) $(FLOW_DIR)/scan_flush_final

@@ -113,7 +113,12 @@ proc kept_out {blockages x0 y0 x1 y1 {density 100}} {
   }
   return 0
 }
-if {[dict size $boxes] == 8} {
+# The caps steer global placement only and are taken off before the first
+# legalization, so a database after it has none to judge.
+set legalized [expr {[info exists ::env(LEGALIZED)] && $::env(LEGALIZED) eq "1"}]
+if {$legalized} {
+  puts "skip  density caps, taken off before the first legalization (flow/legalize.tcl)"
+} elseif {[dict size $boxes] == 8} {
   foreach row {{u_state0 u_state1 u_state2} {u_state3 u_state4 u_state5}} {
     lassign [dict get $boxes [lindex $row 0]] x0 y0 x1 y1
     set edges [list $core_x0]
@@ -243,8 +248,9 @@ foreach inst [$block getInsts] {
 }
 judge [expr {![llength $plain]}] "every one of [llength $scan] flops is a scan flop [lrange $plain 0 4]"
 
-# Each chain is followed from its scan input, through buffers, from scan
-# output to scan input of the next flop, to its scan output port.
+# Each chain is followed from its scan input, through buffers and the hold
+# repair's delay cells, from scan output to scan input of the next flop, to
+# its scan output port.
 proc follow {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -253,7 +259,7 @@ proc follow {net} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SCD"} {
       lappend found [list flop $inst]
-    } elseif {$pin eq "A" && [string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} {
+    } elseif {$pin eq "A" && [regexp {^sky130_fd_sc_hd__(.*buf_|clkdlybuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
       lappend found {*}[follow [[$inst findITerm X] getNet]]
     }
   }
