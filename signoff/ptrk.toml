@@ -63,3 +63,11 @@ reason = "asynchronous assertion, release through the fabric's two-stage reset s
 scheme = "reset"
 from = ["u_cdc_status.in_reset_reg"]
 reason = "the core's reset state, synchronized on the fabric side before it gates core-side accesses (PTRK specification, Configuration and status)"
+
+[[timing.macro_pin]]
+name = ["u_state*.u_sram/addr0*", "u_state*.u_sram/addr1*", "u_state*.u_sram/wmask0*", "u_buf*.u_sram/addr0*", "u_buf*.u_sram/addr1*", "u_buf*.u_sram/wmask0*"]
+reason = "the kit characterizes the macros' address and mask inputs only up to 0.04 ns of slew, which no cell meets, so the SDC's maximum transition of 1.5 ns holds these pins"
+
+[[retimed]]
+registers = ["block_apply_index[7]", "u_farrow.sixth_low[8]"]
+reason = "synthesis merges each into another register that always holds the same value, so neither keeps a partner of its own in the netlist"

@@ -1,0 +1,52 @@
+Sign-off of route-3
+===================
+
+The final database and GDS of route-3 (the RTL one step before the freeze,
+one detailed-routing pass) were judged by ``signoff run signoff/ptrk.toml``
+in six parts side by side, each with ``--only`` and a folder of its own,
+because a single run would not have finished in the time left after
+routing: function (design, size, bench, coverage, mutants), project (lock,
+design, bench, goals and the rest), logic (gatesim, equiv, rtl, structure,
+crossings, frozen), layout (placement, macros, grid, routing, antenna,
+power, ir), timing (corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions) and decks (drc, lvs). Every check of the command
+ran once. Structure and crossings ran again after the unread AHB-Lite inputs
+and the clock-domain crossings were listed in the configuration, and rtl and
+electrical after the merged registers and the macros' slew limits were.
+
+Worst slack
+-----------
+
+Extracted by the command at each corner, both modes (ns):
+
+============  ==========  ==========  ==========  ==========
+corner        setup func  hold func   setup shift hold shift
+============  ==========  ==========  ==========  ==========
+ss_100C_1v60  -9.842      -0.318      +16.178     -0.318
+tt_025C_1v80  -0.216      -0.278      +17.671     -0.278
+ff_n40C_1v95  +0.473      -0.192      +18.158     -0.192
+============  ==========  ==========  ==========  ==========
+
+The worst paths:
+
+- setup, func, ss: ``u_derotator.u_rotator.y_cross_gain5[3]`` to
+  ``out_y[5]``, the rotator's sixth stage, 1,467 of 16,163 endpoints failing
+  by 2,347 ns in all. The stage had passed after the tree with placement
+  parasitics, so most of the loss is in the routed wires, which detour around
+  the shorts and the congested channels.
+- setup, func, tt: ``scan_in[5]`` to ``u_output.dec_sym[5]`` (scan input),
+  two endpoints.
+- setup, shift: the burst buffers' read data, ``u_buf0.u_sram/dout1`` to
+  ``u_buf0.read_data``, with 16 ns or more to spare.
+- hold, ss: ``scan_in[0]`` to the scan input of
+  ``u_derotator.u_rotator.y_cross_gain5[31]``, 19 endpoints.
+- hold, tt and ff: ``u_state5.rdata1[16]`` to the scan input of
+  ``u_output.u_rotator.tag1[9]``, 93 and 159 endpoints.
+
+Results by check
+----------------
+
+RESULTS
+
+What was not run: a single ``signoff run`` over every check, so the run has
+no verdict of its own and ``runs/signoff.csv`` has no row.
