@@ -6,32 +6,35 @@ ss_100C_1v60 in mode func, from the flow's own reports (OpenROAD, estimated
 placement parasitics, ideal clocks before the tree and propagated clocks
 after it). Hold is the flow's worst hold slack over its slow and fast
 corners. Area is standard-cell area without the
-macros. A dash means that the stage did not produce the figure.
+macros. DRC is the number of markers of the router's checker in sign-off.
+A row that names sign-off's figures takes slack, hold and DRC from the
+``signoff`` command's own extraction and checks. A dash means that the stage
+did not produce the figure.
 
-=========  ==================  =========  ==========  ========  ==========  =====  ==========  ==========================================
-run        stage reached       WNS (ns)   TNS (ns)    hold      overflow    DRC    area (um2)  record
-=========  ==================  =========  ==========  ========  ==========  =====  ==========  ==========================================
-synth-1    synthesis           --         --          --        --          --     633,181     ``synthesis.rst``, two engines
-synth-2    synthesis           --         --          --        --          --     478,401     ``synthesis.rst``, one engine
-place-1    global placement    -14.49     -5,917      --        --          --     659,956     ``synthesis.rst``, ``place-1/``
-synth-3a   synthesis           -2.43      --          --        --          --     462,636     ``synthesis.rst``, flat, before placement
-synth-3c   synthesis           -0.76      --          --        --          --     515,826     ``synthesis.rst``, flat, before placement
-place-2    global placement    -10.66     -5,016      --        --          --     637,014     ``placement.rst``, ``place-2/``
-place-3    resized placement   -5.40      -3,472      --        --          --     720,784     ``placement.rst``, ``place-3/``, stopped in detailed placement
-synth-4b   synthesis           +0.84      --          --        --          --     466,102     ``synthesis.rst``, pipelined RTL, before placement
-place-4    resized placement   -5.01      -1,033      --        --          --     613,456     ``placement.rst``, ``place-4/``, stopped in detailed placement
-synth-5    synthesis           +1.05      --          --        --          --     472,472     ``synthesis.rst``, mapped per channel, before placement
-place-5    global route        -6.68      -1,513      --        117,096     --     614,384     ``placement.rst``, ``place-5/``, slack after resizing
-place-6    global placement    -6.64      -841        --        --          --     613,978     ``placement.rst``, ``place-6/``, CI path
-synth-6    synthesis           --         --          --        --          --     476,143     ``synthesis.rst``, current RTL, the netlist of the runs below
-route-1    clock tree          -3.28      -798        -0.20     75,351      --     665,198     ``routing.rst``, ``route-1/``, first floorplan, overflow of the placed design
-place-7    placement           -5.50      -2,241      --        63,875      --     605,098     ``placement.rst``, ``place-7/``, one channel between the state rows
-place-8    placement           -4.66      -1,713      --        65,581      --     610,365     ``placement.rst``, ``place-8/``, no caps on the north corridors
-place-9    placement           -11.36     -3,944      --        74,890      --     552,411     ``placement.rst``, ``place-9/``, placed for routability
-route-2    global route        -3.88      -953        -0.21     77,360      --     656,655     ``routing.rst``, ``route-2/``, floorplan of place-7, slack after the tree
-tree-1     clock tree          -6.16      -2,455      -1.89     --          --     --          ``routing.rst``, seven tree structures on place-7, best WNS of them
-synth-7    synthesis           --         --          --        --          --     481,049     ``synthesis.rst``, sixth rotator stage, the netlist of route-3
-route-3    detailed route      -2.61      -595        -0.14     58,637      --     --          ``routing.rst``, ``route-3/``, slack after the tree
-synth-8    synthesis           +0.76      --          --        --          --     483,086     ``synthesis.rst``, frozen RTL, before placement
-route-4    global route        -4.92      -376        -0.05     58,240      --     --          ``routing.rst``, ``route-4/``, frozen RTL, slack after the tree
-=========  ==================  =========  ==========  ========  ==========  =====  ==========  ==========================================
+=========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================
+run        stage reached       WNS (ns)   TNS (ns)    hold      overflow    DRC      area (um2)  record
+=========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================
+synth-1    synthesis           --         --          --        --          --       633,181     ``synthesis.rst``, two engines
+synth-2    synthesis           --         --          --        --          --       478,401     ``synthesis.rst``, one engine
+place-1    global placement    -14.49     -5,917      --        --          --       659,956     ``synthesis.rst``, ``place-1/``
+synth-3a   synthesis           -2.43      --          --        --          --       462,636     ``synthesis.rst``, flat, before placement
+synth-3c   synthesis           -0.76      --          --        --          --       515,826     ``synthesis.rst``, flat, before placement
+place-2    global placement    -10.66     -5,016      --        --          --       637,014     ``placement.rst``, ``place-2/``
+place-3    resized placement   -5.40      -3,472      --        --          --       720,784     ``placement.rst``, ``place-3/``, stopped in detailed placement
+synth-4b   synthesis           +0.84      --          --        --          --       466,102     ``synthesis.rst``, pipelined RTL, before placement
+place-4    resized placement   -5.01      -1,033      --        --          --       613,456     ``placement.rst``, ``place-4/``, stopped in detailed placement
+synth-5    synthesis           +1.05      --          --        --          --       472,472     ``synthesis.rst``, mapped per channel, before placement
+place-5    global route        -6.68      -1,513      --        117,096     --       614,384     ``placement.rst``, ``place-5/``, slack after resizing
+place-6    global placement    -6.64      -841        --        --          --       613,978     ``placement.rst``, ``place-6/``, CI path
+synth-6    synthesis           --         --          --        --          --       476,143     ``synthesis.rst``, current RTL, the netlist of the runs below
+route-1    clock tree          -3.28      -798        -0.20     75,351      --       665,198     ``routing.rst``, ``route-1/``, first floorplan, overflow of the placed design
+place-7    placement           -5.50      -2,241      --        63,875      --       605,098     ``placement.rst``, ``place-7/``, one channel between the state rows
+place-8    placement           -4.66      -1,713      --        65,581      --       610,365     ``placement.rst``, ``place-8/``, no caps on the north corridors
+place-9    placement           -11.36     -3,944      --        74,890      --       552,411     ``placement.rst``, ``place-9/``, placed for routability
+route-2    global route        -3.88      -953        -0.21     77,360      --       656,655     ``routing.rst``, ``route-2/``, floorplan of place-7, slack after the tree
+tree-1     clock tree          -6.16      -2,455      -1.89     --          --       --          ``routing.rst``, seven tree structures on place-7, best WNS of them
+synth-7    synthesis           --         --          --        --          --       481,049     ``synthesis.rst``, sixth rotator stage, the netlist of route-3
+route-3    sign-off            -9.84      -2,347      -0.32     58,637      36,012   662,123     ``routing.rst``, ``signoff.rst``, ``route-3/``, sign-off's figures
+synth-8    synthesis           +0.76      --          --        --          --       483,086     ``synthesis.rst``, frozen RTL, before placement
+route-4    global route        -4.92      -376        -0.05     58,240      --       --          ``routing.rst``, ``route-4/``, frozen RTL, slack after the tree
+=========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================
