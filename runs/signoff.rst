@@ -10,7 +10,7 @@ design, bench, goals and the rest), logic (gatesim, equiv, rtl, structure,
 crossings, frozen), layout (placement, macros, grid, routing, antenna,
 power, ir), timing (corners, parasitics, slack, clocks, electrical, sdc,
 constrained, exceptions) and decks (drc, lvs). Every check of the command
-ran once. Structure and crossings ran again after the unread AHB-Lite inputs
+ran, and all but drc finished. Structure and crossings ran again after the unread AHB-Lite inputs
 and the clock-domain crossings were listed in the configuration, and rtl and
 electrical after the merged registers and the macros' slew limits were.
 
@@ -19,13 +19,13 @@ Worst slack
 
 Extracted by the command at each corner, both modes (ns):
 
-============  ==========  ==========  ==========  ==========
-corner        setup func  hold func   setup shift hold shift
-============  ==========  ==========  ==========  ==========
-ss_100C_1v60  -9.842      -0.318      +16.178     -0.318
-tt_025C_1v80  -0.216      -0.278      +17.671     -0.278
-ff_n40C_1v95  +0.473      -0.192      +18.158     -0.192
-============  ==========  ==========  ==========  ==========
+============  ===========  ===========  ===========  ===========
+corner        setup func   hold func    setup shift  hold shift
+============  ===========  ===========  ===========  ===========
+ss_100C_1v60  -9.842       -0.318       +16.178      -0.318
+tt_025C_1v80  -0.216       -0.278       +17.671      -0.278
+ff_n40C_1v95  +0.473       -0.192       +18.158      -0.192
+============  ===========  ===========  ===========  ===========
 
 The worst paths:
 
@@ -46,7 +46,43 @@ The worst paths:
 Results by check
 ----------------
 
-RESULTS
+===========  ========  ============================================================
+check        result    figure or first failure
+===========  ========  ============================================================
+lock         pass
+design       pass
+bench        pass      eleven runs, 1.0 symbol per cycle in the workload run
+coverage     pass      lines and branches above 90%
+mutants      pass      caught at 90% and 90% (``mutants.rst``)
+gatesim      pass      every run on the synthesized and the final netlist
+size         pass      70,010 cells in the synthesized netlist
+equiv        pass      final netlist equal to the synthesized one
+rtl          pass      after two merged registers were listed; 295 of 24,231 points rest on 64 random runs
+structure    pass      after the unread AHB-Lite inputs were listed
+crossings    pass      after the handshakes and reset synchronizers were listed
+placement    pass      legal, every cell within 13.8 um of a tap
+macros       pass
+grid         pass
+routing      fail      36,012 markers of the router's checker, 46,459 shorts, no opens
+antenna      fail      770 nets
+power        pass      136.6 mW on the workload at tt_025C_1v80
+ir           pass      0.21% on VDD and VSS
+drc          stopped   the kit's KLayout deck ran 50 minutes, to line 572 of 912, and was stopped
+lvs          fail      2,648 shorts, among them VDD with VSS; 153,294 wire contacts with the macros' inner met1
+corners      pass
+parasitics   pass
+slack        fail      the table above
+clocks       fail      clk_core port skew 0.645 ns at ss, clock slew 309 ps at tt
+electrical   fail      668 and 190 pins over the slew and capacitance limits at ss
+sdc          pass
+constrained  pass
+exceptions   pass
+goals        pass      1.0 symbol per cycle
+record       fail      no single run has finished, so ``runs/signoff.csv`` has no row
+===========  ========  ============================================================
 
-What was not run: a single ``signoff run`` over every check, so the run has
-no verdict of its own and ``runs/signoff.csv`` has no row.
+A single ``signoff run`` over every check (``-j 8 --record``) was started
+beside the parts. It repeated their results in every check that it finished
+and was stopped in drc and lvs, so there is no single verdict and
+``runs/signoff.csv`` has no row. The DRC deck did not finish in either run:
+the layout's DRC is therefore not judged, beyond the router's own markers.
