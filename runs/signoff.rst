@@ -10,7 +10,7 @@ design, bench, goals and the rest), logic (gatesim, equiv, rtl, structure,
 crossings, frozen), layout (placement, macros, grid, routing, antenna,
 power, ir), timing (corners, parasitics, slack, clocks, electrical, sdc,
 constrained, exceptions) and decks (drc, lvs). Every check of the command
-ran, and all but drc finished. Structure and crossings ran again after the unread AHB-Lite inputs
+ran and finished, the DRC deck after 52 minutes. Structure and crossings ran again after the unread AHB-Lite inputs
 and the clock-domain crossings were listed in the configuration, and rtl and
 electrical after the merged registers and the macros' slew limits were.
 
@@ -67,7 +67,7 @@ routing      fail      36,012 markers of the router's checker, 46,459 shorts, no
 antenna      fail      770 nets
 power        pass      136.6 mW on the workload at tt_025C_1v80
 ir           pass      0.21% on VDD and VSS
-drc          stopped   the kit's KLayout deck ran 50 minutes, to line 572 of 912, and was stopped
+drc          fail      55,240 violations of 25 rules, met1 spacing 20,382, met2 spacing 14,888
 lvs          fail      2,648 shorts, among them VDD with VSS; 153,294 wire contacts with the macros' inner met1
 corners      pass
 parasitics   pass
@@ -84,5 +84,4 @@ record       fail      no single run has finished, so ``runs/signoff.csv`` has n
 A single ``signoff run`` over every check (``-j 8 --record``) was started
 beside the parts. It repeated their results in every check that it finished
 and was stopped in drc and lvs, so there is no single verdict and
-``runs/signoff.csv`` has no row. The DRC deck did not finish in either run:
-the layout's DRC is therefore not judged, beyond the router's own markers.
+``runs/signoff.csv`` has no row.

@@ -23,7 +23,7 @@ register file runs along the south edge.
 The block is not signed off. It has been routed to a GDS once (run route-3),
 with setup slack missed by several nanoseconds, a global route that
 overflows and over 200,000 detailed-routing violations left, and the
-sign-off command has judged that layout in every check but DRC (below).
+sign-off command has judged that layout in every check (below).
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ sign-off command has judged that layout in every check but DRC (below).
 | static IR drop | 3% per rail | 0.21% on VDD and on VSS | route-3 |
 | power, workload run | (none) | 136.6 mW | route-3 |
 | LVS | clean | 2,648 shorts in the extracted netlist, among them VDD with VSS | route-3 |
-| DRC | no violation | not judged: the kit's deck was stopped after 50 minutes | route-3 |
+| DRC | no violation | 55,240 violations of 25 rules, most of them met1 and met2 spacing | route-3 |
 
 Figures from synthesis, placement and the tree use the SRAMs' typical-only
 timing view with a 10% derate, so the macro paths are estimates. Placed
@@ -101,8 +101,8 @@ Open:
   branches and macros still spread clk_core's arrivals over 1.7 ns, and 5 of
   the 16 macro clock pins lie more than 0.3 ns from their wrappers' registers.
 - The sign-off checks of route-3 ran in parts side by side (`runs/signoff.rst`).
-  A single run was stopped in the DRC deck, which did not finish in either,
-  so there is no single verdict, no DRC result and no `runs/signoff.csv` yet.
+  A single run was stopped in its DRC deck, so there is no single verdict and
+  no `runs/signoff.csv` yet.
 - The two-engine build does not meet its context-switch bound of 18 cycles,
   and a strobe that breaks the guard drops the old burst's waiting
   corrections early (R17 and R18 in `doc/design_review.rst`).
