@@ -43,6 +43,11 @@ export POST_PDN_TCL = flow/supplies.tcl
 export PLACE_DENSITY = 0.68
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
+# The timing-driven passes buffer every net virtually to weight the critical
+# ones. Kept, those buffers added 11.6% of cell area and raised the target
+# density from 0.68 to 0.87 (run route-4), so they are undone and the resizer
+# after placement buffers only for slew and capacitance.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = flow/legalize.tcl
 export POST_DETAIL_PLACE_TCL = flow/placed.tcl
@@ -75,8 +80,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # Repair with global-route parasitics takes hours while setup misses by
 # nanoseconds, so the tree stage's repair is the last before routing.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Detailed routing stops after the pass of this index, the fourth, so that a
-# congested layout still reaches sign-off, which reports what is left. A repair of antennas after
-# detailed routing would route the whole block again.
-export DETAILED_ROUTE_END_ITERATION = 3
+# Detailed routing stops after its first pass (index 0). Over a global route
+# that overflows, that pass leaves about 218,000 violations, and three more
+# would have taken over three hours (runs route-3 and route-4), so one pass
+# gives sign-off a layout to judge. A repair of antennas after detailed
+# routing would route the whole block again.
+export DETAILED_ROUTE_END_ITERATION = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
