@@ -973,6 +973,10 @@ module ptrk_tb;
   // resets and cases
   task automatic reset_both;
     begin
+      // Asserted a drive delay after the edge, like every other input. At the
+      // edge itself the AHB checker could sample the outputs before the
+      // block's asynchronous reset had taken effect.
+      #(DRIVE_DELAY);
       rst_core_n = 1'b0;
       rst_fabric_n = 1'b0;
       fabric_started = 1'b1;
