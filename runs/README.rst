@@ -36,5 +36,6 @@ tree-1     clock tree          -6.16      -2,455      -1.89     --          --  
 synth-7    synthesis           --         --          --        --          --       481,049     ``synthesis.rst``, sixth rotator stage, the netlist of route-3
 route-3    sign-off            -9.84      -2,347      -0.32     58,637      36,012   662,123     ``routing.rst``, ``signoff.rst``, ``route-3/``, sign-off's figures
 synth-8    synthesis           +0.76      --          --        --          --       483,086     ``synthesis.rst``, frozen RTL, before placement
-route-4    global route        -4.92      -376        -0.05     58,240      --       --          ``routing.rst``, ``route-4/``, frozen RTL, slack after the tree
+route-4    sign-off            -9.16      -1,431      -0.14     58,240      37,544   657,413     ``routing.rst``, ``signoff.rst``, ``route-4/``, frozen RTL, sign-off's figures
+route-5    sign-off            -6.22      -2,099      -0.71     47,194      38,204   624,045     ``routing.rst``, ``signoff.rst``, ``route-5/``, placement buffering undone, sign-off's figures
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================

@@ -242,3 +242,97 @@ up to 1.4 ns on single-strength gates that drive long wires. The same stage
 was not among the worst in route-3, whose placement put it elsewhere, and
 before placement it had 1.2 to 1.5 ns to spare. It is the first case for an
 RTL change after the freeze.
+
+The frozen RTL was then routed from route-4's global route with the same
+single detailed-routing pass as route-3 (``DETAILED_ROUTE_END_ITERATION`` = 0
+on the command line, 10 threads), taken on to the final database and the GDS.
+Pin access took 6 minutes and the pass 31, and it left 218,282 violations,
+as many as route-3's (``route-4/detailed-route.txt``)::
+
+  Metal Spacing        3      0   9747      0   4563      0  10111      0   5000
+  Short                4     44  48836   1080  41484   3096  53827   1920  20443
+
+This database is the one that the first single sign-off run judged
+(``signoff.rst``).
+
+route-5: placement without the placer's buffering
+-------------------------------------------------
+
+Cell area after route-4's tree, by kind (instance name prefixes in
+``4_cts.odb``): 220,578 um2 of scan flops, 311,082 of synthesized logic,
+63,934 of buffers named ``place``, 40,350 of clock-tree cells and 14,819
+of hold buffers. The ``place`` buffers, 11,368 of them, come from the
+timing-driven passes of global placement, which buffer every net to weight
+the critical ones and keep the result. The placer's own lines
+(``route-5/global-place.txt``)::
+
+  [INFO GPL-0107] Timing-driven: repair_design delta area: 65387.148 um^2 (+11.23%)
+  [INFO GPL-0110] Timing-driven: new target density: 0.8670833
+
+The kept buffers added 11.6% of cell area in global placement, and the
+placer packed to 0.87 in place of the 0.68 asked for. Run route-5 took the
+same netlist (synth-8) and flow with ``GPL_KEEP_OVERFLOW`` = 0, so that the
+passes weight the nets from a virtual repair and undo it, and the resizer
+after placement buffers for slew and capacitance alone (1,520 buffers).
+Placement, the tree and global routing ran at 4 threads, beside route-4's
+detailed route and sign-off.
+
+=================================  ==============  ==============
+figure                             route-4         route-5
+=================================  ==============  ==============
+area after global place (um2)      649,621         582,099
+placed WNS (ns), ideal clocks      -4.31           -8.94
+placed TNS (ns)                    -387            -1,531
+WNS after tree and repair (ns)     -4.92           -2.62
+TNS after tree and repair (ns)     -376            -679
+hold after repair (ns)             -0.048          -0.367
+hold buffers                       1,479           1,290
+cell area after the tree (um2)     657,413         624,045
+channel A local density            72%             68%
+overflow after the tree            58,240          47,194
+met1 / met2 usage                  86.7 / 95.0%    83.0 / 91.7%
+=================================  ==============  ==============
+
+Without the placer's buffers the placed slack is twice as bad, but the
+tree stage's repair, which buffers only the failing paths, ends 2.3 ns
+better in the worst path and with 5% less area, and the overflow falls by
+19% (``route-5/global-route.txt``). The total negative slack after repair
+is worse, since the repair works on the worst 20% of the failing endpoints
+(``TNS_END_PERCENT``). The hold figure is one endpoint, the scan input of
+``u_pilot_corr.prev_sign_q``, which the repair left at -0.367 ns
+(``route-5/tree-repaired.txt``). The setting is kept.
+
+One detailed-routing pass at 10 threads took 37 minutes after 5 minutes of
+pin access and left 158,745 violations, 27% fewer than route-4's 218,282
+(``route-5/detailed-route.txt``)::
+
+  Metal Spacing        1      0   8594      0   3404      0   8382      0   4342
+  Short                4     41  35438    494  24925   2477  39125   1330  14847
+
+Where the global route overflows (``route-5/congestion-bands.txt``, the
+first 20,000 congested gcells of the report, and ``route-5/congestion.png``):
+17,765 of them, with 23,333 of the 27,359 overflow listed, lie over a
+macro, where a gcell has no capacity in the congested direction, and only
+2,235 in the channels and corridors. Over row 2 the overflow is spread
+evenly across each macro's width, as far from its edges as from its centre,
+in both directions. Yet only 232 nets span row 2 from channel A to the bands
+south of it, and 56 span row 3. The nets over the macros are short
+detours: for instance ``net27011``, from a buffer in the corridor between
+``u_state3`` and ``u_state4`` at y = 579 um to ``u_derotator.u_rotator.turn1[2]``
+in channel B at x = 1,185 um, is routed straight over ``u_state4``, since
+channel B, 51 um high, has no horizontal track left. Channels B and C
+(51 and 36 um) hold 75% and 76% of their area in cells and spill their
+horizontal wiring over the macro rows beside them, and the units whose
+cells lie in the corridors and the west strip connect across the macros
+too.
+
+The unit registers of both runs spread over most of the die: 80% of the
+derotator's registers lie between x = 31 and 1,181 um, and those of the
+interpolator, the timing accumulator and the burst-buffer control reach
+from channel C to channel A through the corridors of rows 2 and 3. The
+worst path of route-4's sign-off joins two of those registers 300 to 450 um
+apart. The next floorplan therefore has to give the thin channels height
+for their horizontal wiring, keep each unit's cells in one channel, and
+leave the corridors to the macros' own registers. Since the outline is
+fixed, that takes the area from channel A or from the design, and is an
+architecture change for review.

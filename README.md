@@ -12,51 +12,54 @@ the end of the burst. The block is built in sky130 (sky130_fd_sc_hd) at
 
 ![layout](runs/layout.png)
 
-Run route-3 after detailed routing, with the signal wires drawn. The wires
-that cross the macros are routes that the router could not fit into the
-channels, and they short against the macros' obstructions. The six
-state macros stand in two rows around channel A, which holds the engines and
-the whole sample path. The mirrored state row stands above the burst
-buffers, with channel B between them for the buffers' read ports, and the
-register file runs along the south edge.
+Run route-5 after detailed routing, with the signal wires drawn. The wires
+that cross the macros are routes that the global router could not fit into
+the channels and corridors, and they short against the macros'
+obstructions. The six state macros stand in two rows around channel A,
+which holds the engines and the whole sample path. The mirrored state row
+stands above the burst buffers, with channel B between them for the
+buffers' read ports, and the register file runs along the south edge.
 
-The block is not signed off. It has been routed to a GDS once (run route-3),
-with setup slack missed by several nanoseconds, a global route that
-overflows and over 200,000 detailed-routing violations left, and the
-sign-off command has judged that layout in every check (below).
+The block is not signed off. The frozen RTL has been routed to a GDS twice
+(runs route-4 and route-5) with setup slack missed by several nanoseconds, a
+global route that overflows and over 150,000 detailed-routing violations
+left, and one run of the sign-off command has judged each layout in every
+check, both modes and all three corners (below). Route-5 is the best so far.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -9.84 ns at sign-off (1,467 endpoints, TNS -2,347 ns); -2.61 ns after the tree and its repair; -4.30 ns placed | route-3 |
-| hold, every corner | no violation | -0.318 ns at ss, -0.278 ns at tt, -0.192 ns at ff (sign-off, both modes) | route-3 |
-| symbols per cycle, workload run | 1.0 | 1.0 | clean-clone CI run of the frozen RTL |
+| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -6.22 ns at sign-off (1,201 endpoints, TNS -2,099 ns); -2.62 ns after the tree and its repair; -8.94 ns placed | route-5 |
+| hold, every corner | no violation | -0.706 ns at ss, -0.439 ns at tt, -0.258 ns at ff (sign-off, both modes) | route-5 |
+| symbols per cycle, workload run | 1.0 | 1.0 | sign-off of route-5 |
 | context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst | context-switch probe, frozen RTL |
-| standard cells | about 38,000 | 70,624 | synth-8 (frozen RTL) |
+| standard cells | about 38,000 | 70,616 | synth-8 (frozen RTL) |
 | utilization at the start | 48% | 47.83% | synth-8 at the frozen outline |
 | aspect ratio | at most 1.4 | 1.04 | frozen outline |
-| mutants caught (all, control logic) | 85%, 70% | 90%, 90% | clean-clone CI run of the frozen RTL (`runs/mutants.rst`) |
-| line and branch coverage | 90% | 97.4%, 96.0% | clean-clone CI run of the frozen RTL |
-| global routing overflow | none | 58,637 after the tree (met2 at 94.5%) | route-3 |
-| detailed routing | no violation | 219,105 violations after one pass; 36,012 markers and 46,459 shorts in sign-off's check | route-3 |
-| antennas | no violation | 770 nets, not repaired | route-3 |
-| port registers' skew, clk_core | 0.5 ns | 0.645 ns | route-3 |
-| slew and capacitance | Liberty's and the SDC's limits | 668 and 190 pins over at ss | route-3 |
-| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 5 of 16 pins beyond 0.3 ns (`scripts/clock_tree.tcl`) | route-3 |
-| scan flush, all nine chains | no lost or stuck bit | passes on the final database | route-3 |
-| static IR drop | 3% per rail | 0.21% on VDD and on VSS | route-3 |
-| power, workload run | (none) | 136.6 mW | route-3 |
-| LVS | clean | 2,648 shorts in the extracted netlist, among them VDD with VSS | route-3 |
-| DRC | no violation | 55,240 violations of 25 rules, most of them met1 and met2 spacing | route-3 |
+| mutants caught (all, control logic) | 85%, 70% | 90%, 90% | sign-off of route-5 (`runs/mutants.rst`) |
+| line and branch coverage | 90% | 97.4%, 96.0% | sign-off of route-5 |
+| global routing overflow | none | 47,194 after the tree (met2 at 91.7%) | route-5 |
+| detailed routing | no violation | 158,745 violations after one pass; 38,204 markers and 29,562 shorts in sign-off's check | route-5 |
+| antennas | no violation | 682 nets, not repaired | route-5 |
+| port registers' skew, clk_core | 0.5 ns | 0.556 ns at ss | route-5 |
+| clock slew | 150 ps at tt | 601 ps (431 of 7,900 clock pins) | route-5 |
+| slew and capacitance | Liberty's and the SDC's limits | 2,562 and 522 pins over at ss | route-5 |
+| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss, 2 at ff (`scripts/clock_tree.tcl`) | route-5 |
+| scan flush, all nine chains | no lost or stuck bit | passes on the final database | route-5 |
+| static IR drop | 3% per rail | 0.21% on VDD and on VSS | route-5 |
+| power, workload run | (none) | 131.7 mW | route-5 |
+| LVS | clean | 2,425 shorts in the extracted netlist, among them VDD with VSS | route-5 |
+| DRC | no violation | 44,611 violations of 24 rules, most of them met1 and met2 spacing | route-5 |
 
 Figures from synthesis, placement and the tree use the SRAMs' typical-only
 timing view with a 10% derate, so the macro paths are estimates. Placed
 figures come from the flow's estimated parasitics with ideal clocks, the tree
 figures from placement parasitics with propagated clocks, and the sign-off
 figures from the command's own extraction of the routed layout.
-`runs/README.rst` holds the table of all runs and the record of each, and
-`runs/signoff.rst` the sign-off run of route-3.
+`runs/README.rst` holds the table of all runs and the record of each,
+`runs/signoff.rst` the sign-off runs, and `runs/signoff.csv` the figures of
+route-5's sign-off run.
 
 ## RTL freeze
 
@@ -65,10 +68,10 @@ smp_valid path". Later RTL changes need a reason from a report, a review or a
 failing test, and are recorded in `runs/`. The outline was fixed with it: a
 core of 1,620.12 by 1,680.96 um in a die of 1,640.36 by 1,702.72 um, with a
 starting utilization of 47.83% for the frozen netlist (synth-8,
-`doc/physical_plan.rst`). Run route-3 was made on the RTL one step before the
-freeze (synth-7), whose outline is one row lower. The frozen RTL passes all
-eleven bench runs, covers 97.4% of lines and 96.0% of branches, and its
-mutants are caught at 90% and 90% (clean-clone CI run).
+`doc/physical_plan.rst`). Runs route-4 and route-5 are of the frozen RTL and
+outline. The frozen RTL passes all eleven bench runs, covers 97.4% of lines
+and 96.0% of branches, and its mutants are caught at 90% and 90% (sign-off of
+route-4).
 
 ## Status
 
@@ -83,31 +86,37 @@ views.
 
 Open:
 
-- Routing. Every channel stands near or above 70% local density after the
-  tree (channel B at 79%), while the corridors beside the state macros hold a
-  third of their area, and the cells grow 38% from synthesis to the tree. The
-  global route overflows by 58,637 and one detailed-routing pass leaves
-  219,105 violations, most of them shorts (`runs/routing.rst`, route-3). The
-  next floorplan has to give the channels more area or the design less.
-- Setup timing. The sign-off WNS of route-3 (-9.84 ns) rests on a layout
-  with shorts and detours. Before routing, the worst paths were logic depth
-  in the derotator and the accumulators, which the RTL changes at the freeze
-  address. Run route-4, the frozen RTL through global routing, fails by
-  -4.92 ns after the tree in the derotator's third rotation stage, a case for
-  an RTL change after the freeze (`runs/routing.rst`).
+- Routing. The global route overflows by 47,194 at best (route-5), mostly on
+  met1 and met2. Most of the overflow lies over the macros, where nets that
+  found no room in the thin channels B and C (51 and 36 um) or in the
+  corridors cross with no tracks, and the units' registers spread over most
+  of the die (80% of the derotator's between x = 31 and 1,181 um). One
+  detailed-routing pass leaves about 159,000 violations, most of them shorts
+  (`runs/routing.rst`). The next floorplan has to give the thin channels
+  height, keep each unit's cells in one channel and leave the corridors to
+  the macros' registers, and takes a design review as an architecture
+  change.
+- Setup timing. The sign-off WNS of route-5 (-6.22 ns) is in the update
+  engine's multiplier and rests on a layout with shorts and detours. After
+  the tree, the failing paths are spread over the interpolator, the
+  derotator, the timing accumulator, the engine and the output stage, each
+  1.4 to 2.4 ns short with ideal clocks. Route-4's worst path, in the
+  derotator's third rotation stage, joined registers 300 to 450 um apart.
+- Hold. The scan hops between the state macros' capture registers miss by
+  up to 0.706 ns at sign-off, after the routed clock wires moved their
+  arrivals.
+- Slew and capacitance. No repair runs on the routed wires, and without the
+  placer's buffering 2,562 pins exceed the slew limit at ss in route-5.
 - Antennas are not repaired. The global router's reroute after one pass of
   diodes had not finished after 30 minutes while the route overflowed.
-- The clock tree is the stock builder's below the port buffers. Gated
-  branches and macros still spread clk_core's arrivals over 1.7 ns, and 5 of
-  the 16 macro clock pins lie more than 0.3 ns from their wrappers' registers.
-- The sign-off checks of route-3 ran in parts side by side (`runs/signoff.rst`).
-  A single run was stopped in its DRC deck, so there is no single verdict and
-  no `runs/signoff.csv` yet.
+- The clock tree is the stock builder's below the port buffers. clk_core's
+  arrivals spread over 1.7 ns at the final database of route-5, clock slew
+  reaches 601 ps at tt, and 8 of the 16 macro clock pins lie more than
+  0.3 ns from their wrappers' registers.
 - The two-engine build does not meet its context-switch bound of 18 cycles,
   and a strobe that breaks the guard drops the old burst's waiting
   corrections early (R17 and R18 in `doc/design_review.rst`).
 - The cell count is 1.8 times the planned 38,000 (`runs/synthesis.rst`).
-- CI takes 23 minutes, over its 20-minute aim.
 
 ## Use
 
@@ -133,10 +142,10 @@ Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK at
     make image         # the layout picture of the final database
     make cases         # regenerate tests/cases from the reference model
 
-`make test` took 23 minutes on a clean clone of the frozen RTL (8 cores,
-beside a detailed routing run), over its 20-minute aim. CI places without
-the timing-driven mode, which took 18 of the 36 minutes before, because none
-of its checks depends on it, so the slack in CI's placement report is no
-timing figure. Build results go to `build/`. The documents are in `doc/`: the block
-specification, the interface, the microarchitecture, the physical plan, the
-integration notes and the design review.
+`make test` took 20 minutes (1,186 s) in CI on a clean clone of commit
+"Records: route-3 DRC (55,240 violations of 25 rules, 52 minutes)". CI places
+without the timing-driven mode, which took 18 of the 36 minutes before,
+because none of its checks depends on it, so the slack in CI's placement
+report is no timing figure. Build results go to `build/`. The documents are in
+`doc/`: the block specification, the interface, the microarchitecture, the
+physical plan, the integration notes and the design review.
