@@ -336,3 +336,52 @@ for their horizontal wiring, keep each unit's cells in one channel, and
 leave the corridors to the macros' own registers. Since the outline is
 fixed, that takes the area from channel A or from the design, and is an
 architecture change for review.
+
+route-6: wider corridors with more logic in them
+------------------------------------------------
+
+Route-3's cell area by band showed the corridors of rows 1 and 2 at 34%
+of their area while every channel stood near or above 70%, and the
+routing notes of the kit advise 60 um between SRAMs. Run route-6 took the
+frozen netlist and flow of route-5 with two changes: the state macros 60 um
+apart (the east margin of rows 1 and 2 shrinks from 60.7 to 20.7 um), and
+the density cap of every corridor and margin raised from 40% to 60%. It ran
+at 6 threads to global routing, beside a rebuild of route-5 from the same
+commit at 4 threads. The rebuild reproduced route-5's figures at every
+stage: placed slack -8.939 ns, 1,520 buffers from the resizer, -2.620 ns
+after the tree and an overflow of 47,194.
+
+=================================  ==============  ==============
+figure                             route-5         route-6
+=================================  ==============  ==============
+free area seen by the placer (um2) 750,858         787,465
+placed WNS (ns), ideal clocks      -8.94           -8.25
+placed TNS (ns)                    -1,531          -2,131
+WNS after tree and repair (ns)     -2.62           -2.62
+TNS after tree and repair (ns)     -679            -951
+hold after repair (ns)             -0.372          -0.138
+hold buffers                       1,290           1,458
+cell area after the tree (um2)     624,045         627,857
+overflow after the tree            47,194          62,455
+met1 / met2 usage                  83.0 / 91.7%    87.0 / 98.0%
+=================================  ==============  ==============
+
+The overflow rose by a third (``route-6/global-route.txt``). Over row 1 it
+nearly doubled, from 4,222 to 8,194 in the gcells over the macros, while
+channel A's own gcells fell from 673 to 478 (``route-6/congestion.png``).
+The logic that the higher cap let into the corridors connects to channel A
+and to the north margin across the macros beside it, and the horizontal
+part of those nets has no track over a macro. The corridors therefore stay
+at the 40% cap and 40 um apart, and the run was not routed further.
+
+This was the fourth layout of the frozen RTL that misses routing closure.
+Routes 3 to 6 moved the overflow between 47,194 and 62,455 by changes to
+the placement and the floorplan, while the cell area after the tree stays
+at 62% of the core area beside the macros. Three quarters of that area
+belongs to units that exchange words every cycle with the state macros and
+with each other (context engine, interpolator, derotator, pilot
+correlator, output stage, 437,000 um2 of 499,000 when each unit is mapped
+on its own, ``synth-8-units.txt``), and channel A, with 596,000 um2,
+cannot hold them after the 29% growth from synthesis to the tree. What is
+left for closure is a smaller design, which is an RTL change with its own
+review, not a floorplan setting.
