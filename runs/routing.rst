@@ -285,7 +285,7 @@ placed WNS (ns), ideal clocks      -4.31           -8.94
 placed TNS (ns)                    -387            -1,531
 WNS after tree and repair (ns)     -4.92           -2.62
 TNS after tree and repair (ns)     -376            -679
-hold after repair (ns)             -0.048          -0.367
+hold after repair (ns)             -0.048          -0.372
 hold buffers                       1,479           1,290
 cell area after the tree (um2)     657,413         624,045
 channel A local density            72%             68%
@@ -299,7 +299,7 @@ better in the worst path and with 5% less area, and the overflow falls by
 19% (``route-5/global-route.txt``). The total negative slack after repair
 is worse, since the repair works on the worst 20% of the failing endpoints
 (``TNS_END_PERCENT``). The hold figure is one endpoint, the scan input of
-``u_pilot_corr.prev_sign_q``, which the repair left at -0.367 ns
+``u_pilot_corr.prev_sign_q``, which the repair left at -0.372 ns
 (``route-5/tree-repaired.txt``). The setting is kept.
 
 One detailed-routing pass at 10 threads took 37 minutes after 5 minutes of
@@ -374,8 +374,8 @@ and to the north margin across the macros beside it, and the horizontal
 part of those nets has no track over a macro. The corridors therefore stay
 at the 40% cap and 40 um apart, and the run was not routed further.
 
-This was the fourth layout of the frozen RTL that misses routing closure.
-Routes 3 to 6 moved the overflow between 47,194 and 62,455 by changes to
+Route-6 is the third layout of the frozen RTL that misses routing closure,
+after route-4 and route-5, and the fourth since route-3. Routes 3 to 6 moved the overflow between 47,194 and 62,455 by changes to
 the placement and the floorplan, while the cell area after the tree stays
 at 62% of the core area beside the macros. Three quarters of that area
 belongs to units that exchange words every cycle with the state macros and
@@ -385,3 +385,46 @@ on its own, ``synth-8-units.txt``), and channel A, with 596,000 um2,
 cannot hold them after the 29% growth from synthesis to the tree. What is
 left for closure is a smaller design, which is an RTL change with its own
 review, not a floorplan setting.
+
+repair-1: slew, capacitance and hold on the routed wires
+--------------------------------------------------------
+
+Route-5's sign-off left 2,562 pins over the slew limit at ss and its hold
+misses on the state wrappers' scan hops, because no repair had seen the
+routed wires. Run repair-1 tried a repair stage on the first detailed
+route of the rebuilt route-5, at 12 threads. It extracted the routed wires
+with the kit's rules, ran the resizer's design repair and hold repair
+against them, put a delay cell in front of any hold miss that the repair
+gave up on, legalized with every unchanged cell locked, took the wires off
+every net whose pins had changed or moved, and routed those again with one
+incremental global route and one detailed-routing pass. Its first try
+stopped when the router read its own wires back::
+
+  [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1569.52, 1662.35) end=(1572.74, 1662.26), layer met3 on net _060833_
+
+The net ties the idle chip select of ``u_state2``, and the wire ends on an
+extended point at the macro's edge. The second try also took the wires off
+the 1,207 nets with such a point (767 of them on macro pins, the rest mostly
+clock leaves), 3,203 nets in all (``repair-1/route-repair.txt``):
+
+=====================================  ============  ============
+figure (OpenROAD's extraction, ss)     routed        repaired
+=====================================  ============  ============
+worst setup slack (ns)                 -5.645        -4.755
+total negative slack (ns)              -1,712        -294
+worst hold slack (ns)                  -0.647        -0.868
+pins over the slew limit               2,087         181
+pins over the capacitance limit        460           71
+detailed-routing violations            158,745       794,045
+met1 wire length (um)                  998,615       702,542
+=====================================  ============  ============
+
+The resizer resized 451 cells and added 27 buffers and 272 hold buffers,
+but the router's pass over the repaired layout ended with five times the
+violations, 42,607 of them met1 minimum area, a kind that the first pass
+did not leave, and with 30% less met1 wire. The lost wire and the new
+kind point to the router not restoring the first pass's wiring when it
+read it back, which was not traced further. A repair on routed wires
+therefore waits for a detailed route that is clean or close to it. The stage was
+not kept in the flow, and the final database of the rebuild is that of the
+first detailed route, as in route-5.

@@ -1,6 +1,29 @@
 Sign-off
 ========
 
+Sign-off of route-5, rebuilt
+----------------------------
+
+Route-5 was built again from the committed files on a new machine, at the
+same thread counts (4 through global routing, 10 in detailed routing). Every
+stage gave route-5's figures: -8.939 ns placed, -2.620 ns after the tree,
+an overflow of 47,194 and 158,745 router violations after one pass. One
+``signoff run signoff/ptrk.toml -D variant=base -j 10 --record`` then judged
+its final database and GDS (``route-5/signoff-rebuilt.txt``)::
+
+  SIGNOFF OPEN ptrk-base (not signed off): 22 passed; open: routing, antenna,
+  drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt,
+  levels, faults, record
+
+The run took 43 minutes. Every figure equals that of route-5's own
+sign-off below, and ``runs/signoff.csv`` is unchanged. Gate-level
+simulation of the final netlist now passes all 22 items with the bench's
+fix of the reset race, so every failing item stands in signoff/pending and
+the verdict is open rather than failed. The project's own checks on the
+same database gave the same results: the floorplan check and the scan
+flush of all nine chains pass, and the clock-tree script fails on 8 macro
+clock pins at ss.
+
 Sign-off of route-5
 -------------------
 

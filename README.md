@@ -20,11 +20,15 @@ which holds the engines and the whole sample path. The mirrored state row
 stands above the burst buffers, with channel B between them for the
 buffers' read ports, and the register file runs along the south edge.
 
-The block is not signed off. The frozen RTL has been routed to a GDS twice
-(runs route-4 and route-5) with setup slack missed by several nanoseconds, a
+The block is not signed off. The frozen RTL has been routed to a GDS in
+runs route-4 and route-5 with setup slack missed by several nanoseconds, a
 global route that overflows and over 150,000 detailed-routing violations
 left, and one run of the sign-off command has judged each layout in every
-check, both modes and all three corners (below). Route-5 is the best so far.
+check, both modes and all three corners (below). Four layouts (routes 3 to
+6, the last three of the frozen RTL) have missed routing closure, and a
+repair on the routed wires made the routing worse (repair-1). Route-5 is the best routed
+database, and `make` rebuilds it from this repository: a rebuild on another
+machine reproduced its figures through detailed routing.
 
 ## Targets and results
 
@@ -89,13 +93,13 @@ Open:
 - Routing. The global route overflows by 47,194 at best (route-5), mostly on
   met1 and met2. Most of the overflow lies over the macros, where nets that
   found no room in the thin channels B and C (51 and 36 um) or in the
-  corridors cross with no tracks, and the units' registers spread over most
-  of the die (80% of the derotator's between x = 31 and 1,181 um). One
-  detailed-routing pass leaves about 159,000 violations, most of them shorts
-  (`runs/routing.rst`). The next floorplan has to give the thin channels
-  height, keep each unit's cells in one channel and leave the corridors to
-  the macros' registers, and takes a design review as an architecture
-  change.
+  corridors cross with no tracks. One detailed-routing pass leaves about
+  159,000 violations, most of them shorts. Wider corridors with more logic
+  in them raised the overflow to 62,455 (route-6). The units that trade
+  words with the state macros every cycle take 87% of the synthesized area,
+  and after the 29% growth to the tree they no longer fit channel A, so
+  closure needs a smaller design, an RTL change with its own review
+  (`runs/routing.rst`).
 - Setup timing. The sign-off WNS of route-5 (-6.22 ns) is in the update
   engine's multiplier and rests on a layout with shorts and detours. After
   the tree, the failing paths are spread over the interpolator, the
@@ -106,7 +110,10 @@ Open:
   up to 0.706 ns at sign-off, after the routed clock wires moved their
   arrivals.
 - Slew and capacitance. No repair runs on the routed wires, and without the
-  placer's buffering 2,562 pins exceed the slew limit at ss in route-5.
+  placer's buffering 2,562 pins exceed the slew limit at ss in route-5. A
+  repair on the routed wires brought the slew misses from 2,087 to 181 in
+  OpenROAD's extraction, but the router's pass after it ended with 794,045
+  violations (repair-1), so it waits for a layout that routes clean.
 - Antennas are not repaired. The global router's reroute after one pass of
   diodes had not finished after 30 minutes while the route overflowed.
 - The clock tree is the stock builder's below the port buffers. clk_core's
