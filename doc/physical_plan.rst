@@ -22,97 +22,121 @@ of the sample path spread over both channels and global routing overflowing
 (runs/placement.rst), and the floorplan was changed to the one described here
 (run place-7).
 
-Figures marked planned are the estimates made before synthesis, at 10.5 um2 a
-cell and 400,000 um2 in all. Measured figures name their run in runs/.
+Sizes are those of the frozen RTL (synth-8) and of the layouts built from it
+at the frozen outline (runs route-4 to route-6). Each measured figure names
+its run in runs/. Figures from synthesis, placement and the tree rest on the
+SRAMs' typical-only timing view, so the macro paths in them are estimates.
 
 Outline
 =======
 
-The eight macros cover 1,713,352 um2: six state macros of 190,713 um2 and two
-buffer macros of 284,538 um2. Utilization is the standard-cell area over the
-core area minus the macro area, and it starts at 48%. The planned cell area of
-400,000 um2 therefore needs 833,333 um2 beside the macros, and the core is
-2,546,686 um2.
+The eight macros cover 1,713,352 um2: six state macros of 479.78 by 397.5 um
+(190,713 um2) and two buffer macros of 683.1 by 416.54 um (284,538 um2).
+Utilization is the standard-cell area over the core area minus the macro
+area, with taps and fill left out, and it starts at 48%.
 
 The width is set by row 3, the widest row: a west strip of 170 um for the
-buffer write path, the two buffers of 683.1 um, the 40 um gap between them and 43.8
-um east of ``u_buf1`` for its read-port pins, 1,620 um in all. The height then
-follows from the area, 2,546,686 / 1,620 = 1,572 um. The planned core is 1,620
-by 1,572 um, an aspect of 1.03, and the die adds 10 um on each side for the
-pins and the strap ends, 1,640 by 1,592 um. The floorplan script snaps both to
-the site grid. The outline was computed again by the same rule from the synthesized area
-of the frozen RTL and fixed with it. It does not grow after that. From synth-8
-(483,086 um2) the core is 1,620.12 by 1,680.96 um, an aspect of 1.04, at a
-utilization of 47.83%, and the die is 1,640.36 by 1,702.72 um.
+buffer write path, the two buffers of 683.1 um, the 40 um gap between them
+and 43.8 um east of ``u_buf1`` for its read-port pins. That is 1,620.0 um, or
+1,620.12 um on the 0.46 um site grid. The height follows from the synthesized
+area. The frozen RTL maps to 70,616 standard cells of 483,086 um2 (synth-8),
+which at 48% need 1,006,429 um2 beside the macros and a core of 2,719,781 um2,
+1,678.75 um high. Rounded up to whole rows of 2.72 um the core is 618 rows:
+
+========================  =============================  ===============
+figure                    value                          source
+========================  =============================  ===============
+synthesized cells         70,616 cells, 483,086 um2      synth-8
+core                      1,620.12 x 1,680.96 um         frozen outline
+aspect                    1.04
+area beside the macros    1,010,005 um2
+utilization at the start  47.83%                         synth-8
+die                       1,640.36 x 1,702.72 um         frozen outline
+die area                  2,793,074 um2
+========================  =============================  ===============
+
+The die adds 22 sites and 4 rows on each side for the pins and the strap
+ends. The outline was fixed with the RTL at the freeze and does not grow. A
+change after the freeze may make the design smaller in it, and the documents
+then give two figures, the utilization at the freeze (47.83%) and the current
+one. For example, the netlist with the five area changes below
+(448,614 um2) would stand at 44.4% in this outline.
+
+Before synthesis the plan assumed 38,000 cells at 10.5 um2 each, 400,000 um2
+in all, and a core 1,572 um high. The frozen netlist has 1.86 times as many
+cells, which are smaller (6.8 um2 on average), and 1.21 times the area. The
+measured size replaces the estimate everywhere in this plan.
 
 Macro rows
 ==========
 
-The bands below are those of run place-7, whose outline the floorplan script
-computed from the synthesized area of synth-6 (476,143 um2). The script sets
-channel C from the area of its units, channel B at 48.3 um before the rows are
-put on the 6.9 um grid, and gives channel A the rest.
+The bands below are those of the frozen outline as the floorplan script
+draws them (runs route-4 and route-5). The script puts the north margin at
+14 um and channel B at 48.3 um before the rows are put on the 6.9 um grid,
+sets channel C from the area of its units, and gives channel A the rest.
+Coordinates are in the die, whose core starts at x = 10.12 um and
+y = 10.88 um.
 
 +----------------+--------------+------------+------------------------------------------------------------+
-| band, from the | y in the     | height     | contents                                                   |
-| north          | core (um)    | (um)       |                                                            |
+| band, from the | y (um)       | height     | contents                                                   |
+| north          |              | (um)       |                                                            |
 +================+==============+============+============================================================+
-| north margin   | 1,652.8 to   | 17.3       | taps, ties for the unused port-1 pins of row 1             |
-|                | 1,670.1      |            |                                                            |
+| north margin   | 1,677.50 to  | 14.34      | taps, ties for the unused port-1 pins of row 1             |
+|                | 1,691.84     |            |                                                            |
 +----------------+--------------+------------+------------------------------------------------------------+
-| row 1          | 1,255.3 to   | 397.5      | ``u_state0`` to ``u_state2``, R0, port 0 facing south into |
-|                | 1,652.8      |            | channel A                                                  |
+| row 1          | 1,280.00 to  | 397.50     | ``u_state0`` to ``u_state2``, R0, port 0 facing south into |
+|                | 1,677.50     |            | channel A                                                  |
 +----------------+--------------+------------+------------------------------------------------------------+
-| channel A      | 900.7 to     | 354.6      | capture and write registers of the state macros, context   |
-|                | 1,255.3      |            | engine, update engine, input stage, timing accumulator,    |
+| channel A      | 911.60 to    | 368.40     | port-0 registers of the state macros, context engine,      |
+|                | 1,280.00     |            | update engine, input stage, timing accumulator,            |
 |                |              |            | interpolator, carrier NCO, derotator, pilot correlator,    |
 |                |              |            | output stage, room for ECO 1                               |
 +----------------+--------------+------------+------------------------------------------------------------+
-| row 2          | 503.2 to     | 397.5      | ``u_state3`` to ``u_state5``, MX, port 0 facing north into |
-|                | 900.7        |            | channel A                                                  |
+| row 2          | 514.10 to    | 397.50     | ``u_state3`` to ``u_state5``, MX, port 0 facing north into |
+|                | 911.60       |            | channel A                                                  |
 +----------------+--------------+------------+------------------------------------------------------------+
-| channel B      | 452.2 to     | 51.0       | read ports of the buffers, port 1 of row 2 (expiry scan)   |
-|                | 503.2        |            |                                                            |
+| channel B      | 463.10 to    | 51.00      | read-port registers of the buffers, port-1 registers of    |
+|                | 514.10       |            | ``u_state4`` and ``u_state5`` (expiry scan)                |
 +----------------+--------------+------------+------------------------------------------------------------+
-| row 3          | 35.7 to      | 416.5      | west strip, ``u_buf0`` and ``u_buf1``, R0, read port       |
-|                | 452.2        |            | facing north into channel B                                |
+| row 3          | 46.56 to     | 416.54     | west strip, ``u_buf0`` and ``u_buf1``, R0, read port       |
+|                | 463.10       |            | facing north into channel B                                |
 +----------------+--------------+------------+------------------------------------------------------------+
-| channel C      | 0 to 35.7    | 35.7       | buffer write path and counters, buffer read addresses,     |
-|                |              |            | register file, handshakes                                  |
+| channel C      | 10.88 to     | 35.68      | write-port registers of the buffers, buffer read           |
+|                | 46.56        |            | addresses, register file and handshakes                    |
 +----------------+--------------+------------+------------------------------------------------------------+
 
-+------------+------------------------------------+--------------+------------------+--------+
-| instance   | macro                              | size (um)    | origin x, y (um) | orient |
-+============+====================================+==============+==================+========+
-| u_state0   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 40.0, 1,255.3    | R0     |
-|            |                                    | 397.5        |                  |        |
-+------------+------------------------------------+--------------+------------------+--------+
-| u_state1   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 559.8, 1,255.3   | R0     |
-|            |                                    | 397.5        |                  |        |
-+------------+------------------------------------+--------------+------------------+--------+
-| u_state2   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 1,079.6, 1,255.3 | R0     |
-|            |                                    | 397.5        |                  |        |
-+------------+------------------------------------+--------------+------------------+--------+
-| u_state3   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 40.0, 503.2      | MX     |
-|            |                                    | 397.5        |                  |        |
-+------------+------------------------------------+--------------+------------------+--------+
-| u_state4   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 559.8, 503.2     | MX     |
-|            |                                    | 397.5        |                  |        |
-+------------+------------------------------------+--------------+------------------+--------+
-| u_state5   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 1,079.6, 503.2   | MX     |
-|            |                                    | 397.5        |                  |        |
-+------------+------------------------------------+--------------+------------------+--------+
-| u_buf0     | sky130_sram_2kbyte_1rw1r_32x512_8  | 683.1 x      | 170.0, 35.7      | R0     |
-|            |                                    | 416.54       |                  |        |
-+------------+------------------------------------+--------------+------------------+--------+
-| u_buf1     | sky130_sram_2kbyte_1rw1r_32x512_8  | 683.1 x      | 893.1, 35.7      | R0     |
-|            |                                    | 416.54       |                  |        |
-+------------+------------------------------------+--------------+------------------+--------+
++------------+------------------------------------+--------------+--------------------+--------+
+| instance   | macro                              | size (um)    | origin x, y (um)   | orient |
++============+====================================+==============+====================+========+
+| u_state0   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 50.14, 1,280.00    | R0     |
+|            |                                    | 397.5        |                    |        |
++------------+------------------------------------+--------------+--------------------+--------+
+| u_state1   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 569.94, 1,280.00   | R0     |
+|            |                                    | 397.5        |                    |        |
++------------+------------------------------------+--------------+--------------------+--------+
+| u_state2   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 1,089.74, 1,280.00 | R0     |
+|            |                                    | 397.5        |                    |        |
++------------+------------------------------------+--------------+--------------------+--------+
+| u_state3   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 50.14, 514.10      | MX     |
+|            |                                    | 397.5        |                    |        |
++------------+------------------------------------+--------------+--------------------+--------+
+| u_state4   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 569.94, 514.10     | MX     |
+|            |                                    | 397.5        |                    |        |
++------------+------------------------------------+--------------+--------------------+--------+
+| u_state5   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 1,089.74, 514.10   | MX     |
+|            |                                    | 397.5        |                    |        |
++------------+------------------------------------+--------------+--------------------+--------+
+| u_buf0     | sky130_sram_2kbyte_1rw1r_32x512_8  | 683.1 x      | 180.12, 46.56      | R0     |
+|            |                                    | 416.54       |                    |        |
++------------+------------------------------------+--------------+--------------------+--------+
+| u_buf1     | sky130_sram_2kbyte_1rw1r_32x512_8  | 683.1 x      | 903.22, 46.56      | R0     |
+|            |                                    | 416.54       |                    |        |
++------------+------------------------------------+--------------+--------------------+--------+
 
-Coordinates are the lower-left corners in the core, snapped to the placement
-grid by the script, which finds each macro by its instance name. The top edge
-of every macro lies 0.8 um above a multiple of 6.9 um, the global-route cell,
-so that no routing cell is cut by a macro edge.
+Origins are the lower-left corners, snapped to the placement grid by the
+script, which finds each macro by its instance name. The top edge of every
+macro lies 0.8 um above a multiple of 6.9 um, the global-route cell, so that
+no routing cell is cut by a macro edge.
 
 A state macro in R0 has port 0's data, write mask and clock on its south edge,
 and the port's address, select and write enable on its west edge, 128 to 171
@@ -136,72 +160,65 @@ beside the macro in channel B and reach the output stage in channel A through
 the corridors of row 2, a whole cycle after capture, ahead of the skid buffer
 that serves the decoder's tight loop (PTRK integration notes, Port budgets and
 edges). The derotated symbols reach the write side from channel A through the
-west margin of row 2, the west strip and channel C. The 40 um gap holds the read address and select of ``u_buf0``
-and the write address and clock of ``u_buf1``, and the 43.8 um east margin
-holds the read address and select of ``u_buf1``. The read address registers
-sit in channel C below the gap and below the east margin.
+west margin of row 2, the west strip and channel C. The 40 um gap holds the
+read address and select of ``u_buf0`` and the write address and clock of
+``u_buf1``, and the 43.9 um east margin holds the read address and select of
+``u_buf1``. The read address registers sit in channel C below the gap and
+below the east margin.
 
 Channels
 ========
 
-Each unit is placed in the band that its connections point to. With the
-planned cell counts the areas are:
+Every unit is placed in the band that its connections point to. The routed
+layouts of the frozen RTL add two rules to this one. A band thinner than its
+horizontal wiring needs holds only the registers at a macro's pins and the
+logic that they drive directly, because channels B and C, filled to 76% in
+route-5, spilled their horizontal wiring over rows 2 and 3, where no track is
+free. The corridors hold the macros' own registers, because logic placed
+there connects across the macros beside it (route-6).
 
-+------------------------------------------+----------------+----------------+------------------+
-| unit                                     | cells, planned | area (um2),    | band             |
-|                                          |                | planned        |                  |
-+==========================================+================+================+==================+
-| context engine                           | 3,000          | 31,500         | channel A        |
-+------------------------------------------+----------------+----------------+------------------+
-| update engines, two                      | 12,000         | 126,000        | channel A        |
-+------------------------------------------+----------------+----------------+------------------+
-| input stage                              | 1,500          | 15,750         | channel A, west  |
-+------------------------------------------+----------------+----------------+------------------+
-| timing accumulator and interpolator      | 4,500          | 47,250         | channel A        |
-+------------------------------------------+----------------+----------------+------------------+
-| carrier NCO and derotator                | 3,500          | 36,750         | channel A        |
-+------------------------------------------+----------------+----------------+------------------+
-| pilot correlator                         | 4,000          | 42,000         | channel A        |
-+------------------------------------------+----------------+----------------+------------------+
-| output stage                             | 2,500          | 26,250         | channel A, east  |
-+------------------------------------------+----------------+----------------+------------------+
-| burst buffer control                     | 2,000          | 21,000         | channel C, west  |
-|                                          |                |                | strip            |
-+------------------------------------------+----------------+----------------+------------------+
-| register file and handshakes             | 3,000          | 31,500         | channel C        |
-+------------------------------------------+----------------+----------------+------------------+
-| macro wrappers, clock gates,             | 2,000          | 21,000         | corridors,       |
-| synchronizers                            |                |                | channel B, at    |
-|                                          |                |                | the macros       |
-+------------------------------------------+----------------+----------------+------------------+
-| total                                    | 38,000         | 399,000        |                  |
-+------------------------------------------+----------------+----------------+------------------+
+Each unit mapped on its own (synth-8, the frozen RTL):
 
-The first synthesis came out at 1.8 times the planned cell count and 1.19
-times the planned area (runs/synthesis.rst). The corridors between the state
-macros and the margins beside them hold only the macros' own registers and
-what the placer puts there under their caps, so channel A carries nearly all
-the logic. Its height follows from the area of channel C's units, because
-channel B is fixed. The densities of run place-7 after the flow's buffering
-and sizing (``3_4_place_resized.odb``) were:
++--------------------------------------+----------------------------+--------------+----------------------------+
+| unit                                 | instances                  | area (um2)   | band                       |
++======================================+============================+==============+============================+
+| context engine and update engine     | ``u_context``              | 134,077      | channel A                  |
++--------------------------------------+----------------------------+--------------+----------------------------+
+| interpolator                         | ``u_farrow``               | 105,110      | channel A                  |
++--------------------------------------+----------------------------+--------------+----------------------------+
+| output stage                         | ``u_output``               | 61,791       | channel A, east            |
++--------------------------------------+----------------------------+--------------+----------------------------+
+| derotator                            | ``u_derotator``            | 48,298       | channel A                  |
++--------------------------------------+----------------------------+--------------+----------------------------+
+| timing accumulator                   | ``u_timing_nco``           | 34,716       | channel A, west            |
++--------------------------------------+----------------------------+--------------+----------------------------+
+| pilot correlator                     | ``u_pilot_corr``           | 28,093       | channel A                  |
++--------------------------------------+----------------------------+--------------+----------------------------+
+| input stage                          | ``u_input``                | 14,754       | channel A, west            |
++--------------------------------------+----------------------------+--------------+----------------------------+
+| carrier accumulator                  | ``u_nco``                  | 10,531       | channel A                  |
++--------------------------------------+----------------------------+--------------+----------------------------+
+| register file, core-side registers,  | ``u_regfile``,             | 31,140       | channel C, west strip      |
+| handshakes, reset synchronizers      | ``u_core_regs``,           |              |                            |
+|                                      | ``u_cdc_*``, ``u_*_reset`` |              |                            |
++--------------------------------------+----------------------------+--------------+----------------------------+
+| burst-buffer control                 | ``u_burst_buf``            | 12,911       | west strip, at the buffer  |
+|                                      |                            |              | pins in channels B and C   |
++--------------------------------------+----------------------------+--------------+----------------------------+
+| state macro wrappers                 | ``u_state0`` to            | 15,893       | at the macro pins:         |
+|                                      | ``u_state5``               |              | channel A, corridors,      |
+|                                      |                            |              | channel B                  |
++--------------------------------------+----------------------------+--------------+----------------------------+
+| buffer macro wrappers                | ``u_buf0``, ``u_buf1``     | 2,097        | channels B and C           |
++--------------------------------------+----------------------------+--------------+----------------------------+
+| total                                |                            | 499,410      |                            |
++--------------------------------------+----------------------------+--------------+----------------------------+
 
-+--------------------------+--------------+--------------+
-| band                     | free area    | density      |
-|                          | (um2)        |              |
-+==========================+==============+==============+
-| channel A                | 574,500      | 69%          |
-+--------------------------+--------------+--------------+
-| channel B                | 82,600       | 75%          |
-+--------------------------+--------------+--------------+
-| channel C                | 57,800       | 69%          |
-+--------------------------+--------------+--------------+
-| corridors of row 1       | 72,800       | 32%          |
-+--------------------------+--------------+--------------+
-| corridors of row 2       | 72,800       | 34%          |
-+--------------------------+--------------+--------------+
-| west strip, gap and east | 105,800      | 67%          |
-| margin of row 3          |              |              |
-+--------------------------+--------------+--------------+
+Mapped on their own, the units total 3.4% more than the flat netlist, so the
+shares of this table are applied to the flat area. The eight units of
+channel A take 87.6% of it, about 423,100 um2 of synth-8's 483,086 um2. They
+exchange words with the state macros or with each other in every cycle, and
+channel A must hold them all.
 
 Crossings through row 2
 -----------------------
@@ -232,11 +249,200 @@ A, the traffic through row 2 is:
 +--------------------------------------------------------+------------+
 
 That is about half of the tracks, against about 110% for the restored state,
-corrections and pilot results that crossed row 2 in the first plan. Global
-routing of run place-7 reports its congestion in runs/placement.rst.
+corrections and pilot results that crossed row 2 in the first plan. In
+route-5, 232 nets spanned row 2 from channel A to the bands south of it, and
+56 spanned row 3.
+
+Budgets
+=======
+
+Area by band
+------------
+
+Every budget below is held by the next layout. A band's budget bounds its
+cell area after the clock tree and the tree's repair, taps left out. The
+free area of a band follows from the outline and the macro positions above:
+channel A is 1,620.12 by 368.40 um, the west strip 170.00 by 416.54 um,
+channels B and C 1,620.12 by 51.00 and 35.68 um, the corridors of rows 1
+and 2 twice 180.78 by 397.5 um, the gap and east margin of row 3 83.92 by
+416.54 um, and the north margin 1,620.12 by 14.34 um. Route-5's cells are
+counted in the band that holds each cell's centre, on its database after the
+tree.
+
+================================  ===========  =============  ========  =====  ===========
+band                              free area    route-5 cells  route-5   cap    holds at
+                                  (um2)        (um2)          density          most (um2)
+================================  ===========  =============  ========  =====  ===========
+channel A                         596,852      400,921        67%       72%    429,700
+west strip of row 3               70,812       52,304         74%       60%    42,500
+channels B and C                  140,432      106,100        76%       40%    56,200
+corridors of rows 1 and 2         143,720      49,810         35%
+gap and east margin of row 3      34,956       11,730         34%
+north margin                      23,233       3,179          14%
+corridors, gap and margins        201,909      64,719         32%       14%    28,000
+total                             1,010,005    624,045        62%       55%    556,400
+================================  ===========  =============  ========  =====  ===========
+
+Channel A is capped at 72%. It held 73% in route-3 and 67% in route-5, and in
+both layouts most of the overflow lay over the macros and in the thin
+channels. Channel A's own routing cells still carried some of it, 1,888 of
+the overflow listed in route-3's congestion report and 673 in route-5's, so
+the cap is confirmed only by a global route of the next layout without
+overflow. The west strip, 170 um wide, is capped at 60%. Channels B and C
+hold only the registers at the buffers' pins and at port 1 of ``u_state4``
+and ``u_state5``, and what these drive directly, at 40% at most. The
+corridors, the gap and the margins are left to the macros' own address
+registers, the ties and the repeaters of the nets that cross the macro rows.
+In route-5 they held 64,719 um2, most of it logic of the channel-A units.
+
+The other units come to about 72,000 um2 after the tree at 20% growth: the
+register file with its handshakes 36,100 um2, the burst-buffer control
+15,000 um2 and the wrappers 20,900 um2, about half of which stands in
+channel A at the state macros' data pins. In total the other bands hold them
+with room, but not band by band. Channel C at 40% holds 23,100 um2, and
+the west strip has about 27,500 um2 left beside the burst-buffer control, so
+the register file and the handshakes fit only if they are split between the
+two bands. Left in the west strip together with the burst-buffer control
+they exceed its cap by 8,600 um2.
+
+Channel-A units
+---------------
+
+Channel A holds at most 429,700 um2 after the tree. The state wrappers'
+port-0 registers stand in it at their macros' data pins (10,759 um2 of their
+flops in route-5), which leaves about 419,000 um2 for the channel-A units.
+At 20% growth from synthesis to after the tree they must come to 349,100 um2
+synthesized, 74,000 um2 or 17.5% below the 423,100 um2 of the frozen RTL.
+Near 20%, each point of growth is worth about 2,900 um2 of their synthesized
+area (419,000 / 1.19 less 419,000 / 1.20), so the cut can be shared between
+the RTL and the growth.
+
+The cut in the RTL is a change after the freeze, with the routing records as
+its reason. Five changes that keep every output bit come first:
+
+- Farrow coefficients formed from sample differences,
+- one shared reciprocal, once the margin of the loop update is checked on the
+  bench,
+- the rotators' gain applied once,
+- a counted symbol index,
+- no state-valid lookup in the expiry scan.
+
+Together they were measured on a copy of the frozen RTL with the synthesis
+script of synth-8 at 448,614 um2, 34,472 um2 or 7.1% less than synth-8,
+nearly all of it in the channel-A units. That measurement has no run record
+yet. It gets one with the change. The channel-A units then stand near
+388,600 um2, still about 39,500 um2 over their budget, and within it only at
+7.8% growth, which scan alone exceeds. The next changes are taken in order of
+size: the tags carried through long pipelines, the skid
+buffer's depth against the buffer read latency, and configuration registers
+that are held twice. No function is cut, and a change of precision goes
+through the reference model and the design review before the RTL.
+
+Growth from synthesis to the tree
+---------------------------------
+
+Route-5 grew from synth-8's 483,086 um2 to 624,045 um2 after the tree, 29.2%.
+Its parts, from the cell masters and instance names of its database after the
+tree against the synthesized netlist:
+
+===============================================  ===========  ===========  ==========
+part                                             route-4      route-5      route-5,
+                                                 (um2)        (um2)        points
+===============================================  ===========  ===========  ==========
+scan flops over the synthesized flops            53,265       50,700       10.5
+clock tree                                       40,350       40,753       8.4
+hold buffers                                     14,819       12,944       2.7
+buffers kept from global placement               63,934       0            0
+other buffers of the resizer and repair, sizing  1,959        36,562       7.6
+after the tree                                   657,413      624,045      29.2
+===============================================  ===========  ===========  ==========
+
+Route-4's column takes the tree, the hold buffers and the placement's
+buffers from its record, and its last part is the remainder. Route-4 had
+1,479 hold buffers and route-5 1,290. Scan replacement adds 6.4 um2 to every
+flop and the stock tree 5.2 um2 per flop, 11.6 um2 together.
+The channel-A units hold 5,930 of synth-8's 7,895 flops, so scan and the
+stock tree alone grow them by 16%. The budget of 20% therefore needs a tree
+well below the stock tree's area, hold buffers and repair much below route-5's
+10 points, or fewer flops. The tree and hold shares are fixed by the
+measurement of the designed tree (Clock tree budget), and the repair share by
+the placed slack, since the tree stage's repair adds buffers only on failing
+paths.
+
+Timing budget
+-------------
+
+Placed setup at ss_100C_1v60 with ideal clocks must be -0.6 ns or better
+before repair adds cells. About 11.6 ns of the 12.121 ns period remain for a
+path after the setup uncertainty of 0.36 ns and the flop's setup time, so a
+placed path may take 12.2 ns. If placement multiplies a path's delay by r,
+the path needs 11.6 - 12.2 / r of slack before placement: 3.5 ns at r = 1.5
+and 5.2 ns at r = 1.9. These ratios were measured on route-2, whose placement
+spread the units over the die. The frozen netlist has +0.76 ns at worst
+before placement and +1.1 to +2.5 ns on the derotator's and the
+accumulators' paths (synth-8), which meet the budget only at r = 1.13 or
+less.
+
+The ratio is therefore measured first on a compact placement of the
+channel-A units in channel A, recorded as run compact-1, and the slack that
+each unit needs before placement follows from it. Each timing change is then
+costed twice:
+
+- in cycles, against the one-engine context-switch bound of 24. The switch
+  takes 23 cycles at worst (context-switch probe, frozen RTL), so one more
+  register stage fits between the strobe and the first derotated symbol.
+  A stage elsewhere costs no cycle of the switch.
+- in area, against the channel-A budget. A register bit costs about 31 um2
+  after scan and the stock tree, so a stage across the 48-bit sample word
+  costs about 1,500 um2, half a point of growth. A deeper buffer read
+  pipeline also deepens the skid buffer by one 32-bit entry (about
+  1,000 um2) for each stage.
+
+A tighter mapping is no cheaper. An ABC target of 5 ns bought 0.82 ns before
+placement for 10% more area (synth-8b).
+
+Clock tree budget
+-----------------
+
+The stock tree builder puts the clock gates and the macro clock pins on a
+tree of their own and balances it against the register tree with delay
+cells. A designed structure replaces it (Clock tree below). It is built and
+measured on route-5's database before it is adopted, and its area and its
+hold at ss and ff then fix the tree and hold shares of the growth. Run tree-1
+showed that the structure must balance the macro pins with their wrappers'
+registers, not only move them: hanging the macro pins on the register tree's
+leaves worsened hold to -1.71 ns, and every structure that moved gates or
+macro pins ended between -1.07 and -1.89 ns.
+
+====================================================  ===============  =================================
+figure                                                target           route-5
+====================================================  ===============  =================================
+port registers from their mean arrival, ss            0.5 ns           0.556 ns (sign-off)
+clock slew, tt                                        150 ps           601 ps (sign-off)
+macro clock pins from their wrappers' registers, ss   0.3 ns           8 of 16 pins beyond
+tree area                                             set by the       40,753 um2
+                                                      measurement
+hold buffers                                          set by the       1,290 (12,944 um2)
+                                                      measurement
+growth from synthesis to after the tree               20%              29.2%
+====================================================  ===============  =================================
+
+Routing
+-------
+
+Detailed routing starts only from a global route without overflow and with
+the placed setup within its budget. Over an overflowing global route the
+router leaves shorts that no later step removes. One pass over route-5's
+global route (overflow 47,194) left 158,745 violations, and a repair on those
+wires ended with 794,045 (repair-1). Routes 3 to 6 share the floorplan and
+the cell area, and they count as one attempt at routing closure.
 
 Keep-outs and density caps
 ==========================
+
+The caps below are the settings of the frozen layouts (routes 4 and 5). They
+bound the density during global placement, while the budgets above bound the
+area after the tree.
 
 +--------------------------------+--------------------------------+------------------------------------------+
 | region                         | rule                           | reason                                   |
@@ -325,8 +531,20 @@ end, and each net has about 57 of them. Fed from both ends with the current
 drawn evenly, a strap drops I R / 8 at its middle, which gives about 35 mV per
 watt of block power. The limit of 3% (54 mV at 1.8 V) is therefore met
 by the met5 straps alone up to about 1.5 W, and the met4 straps and met1 rails
-add their own local drop. The eight macros at 5 mW each draw 40 mW. The
-block's power and drop are recorded in runs/ from the sign-off run.
+add their own local drop. The eight macros at 5 mW each draw 40 mW. At
+route-5's 131.7 mW on the workload run this estimate gives 4.6 mV (0.26%),
+and the sign-off of route-5 measured 0.21% on VDD and on VSS against the
+limit of 3% per rail.
+
+The grid changes only where routing needs it. The met4 straps are thinned
+only where the demand per routing cell in the corridors shows the vertical
+layers short of tracks. In route-5 the global route used met4 at 55% and
+met2 at 92% over the block. Its report lists the first 20,000 congested
+routing cells, with 27,359 of the 47,194 overflow. By cell centre, 22,325 of
+that lies over the macros, where no strap runs, about half of it on the
+horizontal and half on the vertical layers, and 1,063 lies in the corridors
+of rows 1 and 2, 996 of it vertical. Thinning the straps can therefore
+reach only the corridors' part.
 
 Clock tree
 ==========
