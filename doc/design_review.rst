@@ -5,14 +5,20 @@ PTRK design review
 The plan of the block was worked through against the requirements before any
 design work, with concrete cases for normal operation, limits, errors, mode
 changes and the area and timing budgets. Every fault below was shown with a
-failing case, and each is fixed in the PTRK block specification. Cases R1 to
-R11 come from the first pass and R12 to R16 from a second pass over the
-corrected plan. R17 to R19 were found in later work. Work that changes the
-architecture is checked in the same way, and its faults are added here.
+failing case, and each is fixed in the PTRK block specification, or for the
+floorplan and the budgets in the PTRK physical plan. Cases R1 to R11 come
+from the first pass and R12 to R16 from a second pass over the corrected
+plan. R17 to R19 were found in later work. Work that changes the
+architecture is checked in the same way, and its faults are added here. The
+review of the physical plan's revision after the first full pass (V1 to V5)
+has a table of its own.
 
 A fault is rated high when it breaks a requirement in normal operation or at
 a stated limit, and medium when it gives wrong results in a case that is
-reachable but rare.
+reachable but rare. Faults of the physical budgets are rated by what they
+cost a layout: high when the layout cannot close as planned, medium when a
+check or a layout run fails on them, and low when they spend margin without
+a gain. A rating between two levels is given as a range.
 
 Faults
 ======
@@ -161,6 +167,70 @@ Faults
 |      | corridors and over the macros.               |          |                                              |                            |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 
+Review of the revision after the first full pass
+=================================================
+
+The first full pass routed the frozen RTL four times (routes 3 to 6) without
+closure, and the physical plan was revised with budgets for the next layout.
+The revision was worked through in the same way, against the requirements,
+the plan and the synthesis, placement and routing records, and it was fixed
+for every fault below. Later reviews of the revision add their rows here.
+
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| id   | failing case                                 | severity | fix                                          | covered by                   |
++======+==============================================+==========+==============================================+==============================+
+| V1   | A draft of the revision capped channel A at  | high     | Each band gets its own budget from the units | cell area by band after the  |
+|      | 60% and held the whole design to 534,000 um2 |          | assigned to it. Channel A is capped at 72%,  | tree for every layout        |
+|      | after the tree. At 60% channel A holds       |          | near the density at which route-3 and        | (route-5's is in the         |
+|      | 358,100 um2, while the channel-A units,      |          | route-5 held it, the corridors are credited  | physical plan), global route |
+|      | 87.6% of the area, would need about 468,000  |          | with the macros' own registers only, and the | of the next layout without   |
+|      | um2 of the 534,000, and that total also      |          | channel-A units have a budget of their own:  | overflow                     |
+|      | counted the corridor and gap area that the   |          | about 419,000 um2 after the tree, 349,100    |                              |
+|      | draft kept for the macros' own registers.    |          | um2 synthesized at 20% growth.               |                              |
+|      | The channel-A logic left over would again    |          |                                              |                              |
+|      | have gone to the corridors and the thin      |          |                                              |                              |
+|      | channels, which raised the overflow from     |          |                                              |                              |
+|      | 47,194 (route-5) to 62,455 in route-6.       |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| V2   | The outline is fixed, so a design made       | medium   | The starting utilization is measured once,   | floorplan check in CI        |
+|      | smaller after the freeze starts lower in it  |          | on the netlist at the freeze (47.83%,        | against the frozen outline,  |
+|      | (44.4% at 448,614 um2), while the floorplan  |          | synth-8), which fixed the outline. Later     | seen to fail once on a       |
+|      | check requires 47 to 48% of the current      |          | changes may make the design smaller in it    | changed outline. The check   |
+|      | netlist and fails on the first area change.  |          | and never make the outline larger. The check | still judges the current     |
+|      | Deriving the outline again at 48% would take |          | holds the frozen outline and reports both    | netlist, so this row stays   |
+|      | 17 rows (46 um) from the channels at that    |          | figures.                                     | open until it changes.       |
+|      | size, and 23 rows (63 um) at 43%.            |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| V3   | Placed delay was 1.5 to 1.9 times the delay  | medium   | The ratio is measured first on a compact     | run compact-1 with placed    |
+|      | before placement while the units were spread | to high  | placement of the channel-A units, the slack  | slack by unit (not yet run), |
+|      | over the die (route-2). At those ratios a    |          | that each unit needs follows from it, and    | context-switch probe after   |
+|      | placed slack of -0.6 ns needs 3.5 to 5.2 ns  |          | each timing change is costed in cycles       | each RTL change              |
+|      | of slack before placement, and synth-8 has   |          | against the bound and in area against the    |                              |
+|      | +0.76 ns. More pipeline stages would break   |          | channel-A budget.                            |                              |
+|      | the 24-cycle bound, of which 23 cycles are   |          |                                              |                              |
+|      | used, and a tighter mapping costs 10% of the |          |                                              |                              |
+|      | area for 0.82 ns (synth-8b).                 |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| V4   | The draft's budgets of 20,000 um2 for the    | medium   | The designed tree is built and measured on   | tree run on route-5's        |
+|      | tree and 5,000 um2 for hold buffers had no   |          | route-5's database (area, arrival spread,    | database, recorded in runs/  |
+|      | measurement behind them. In tree-1, hanging  |          | hold at ss and ff) before its budget is      | (not yet run), then the      |
+|      | the macro clock pins on register leaves      |          | fixed, and it balances the macro pins with   | clock-tree script and        |
+|      | worsened hold to -1.71 ns, and every         |          | their wrappers' registers rather than moving | sign-off's clocks check on   |
+|      | structure that moved gates or macro pins     |          | them. Route-5's own tree and hold areas      | the next layout              |
+|      | ended between -1.07 and -1.89 ns. The        |          | (40,753 and 12,944 um2) are given apart from |                              |
+|      | route-5 column quoted route-4's tree and     |          | route-4's.                                   |                              |
+|      | hold areas.                                  |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| V5   | A draft of the revision thinned the met4     | low to   | The grid changes only where the demand per   | per-cell demand of met2 and  |
+|      | straps for routing. Of the overflow in the   | medium   | routing cell in the corridors shows the      | met4 in the corridors of row |
+|      | congested cells that route-5's global route  |          | vertical layers short of tracks.             | 2 from the next global route |
+|      | lists, 85% lies over the macros, where no    |          |                                              |                              |
+|      | met4 strap runs, and met4 was only 55 to 62% |          |                                              |                              |
+|      | used over the block (route-5, route-2).      |          |                                              |                              |
+|      | Thinning would reach at most 15% of the      |          |                                              |                              |
+|      | overflow and spend IR margin on it.          |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+
 Tests and runs
 ==============
 
@@ -221,5 +291,16 @@ and the flow runs are recorded in runs/.
 |                        |                  | core and for each channel                                      |
 +------------------------+------------------+----------------------------------------------------------------+
 | placement, global      | flow runs        | placement density and routing congestion for each channel and  |
-| route                  |                  | corridor, recorded in runs/                                    |
+| route                  |                  | corridor, per-cell demand of met2 and met4 in the corridors of |
+|                        |                  | row 2, recorded in runs/                                       |
++------------------------+------------------+----------------------------------------------------------------+
+| compact-1              | flow run,        | the channel-A units placed compactly in channel A alone, the   |
+|                        | planned          | ratio of placed to unplaced delay and the placed slack by unit |
++------------------------+------------------+----------------------------------------------------------------+
+| tree on route-5        | flow run,        | the designed clock tree on route-5's database: area, arrival   |
+|                        | planned          | spread, macro clock pins against their wrappers' registers,    |
+|                        |                  | hold at ss and ff                                              |
++------------------------+------------------+----------------------------------------------------------------+
+| cell area by band      | flow record      | cell area after the tree in each band of the floorplan,        |
+|                        |                  | against the band budgets of the physical plan                  |
 +------------------------+------------------+----------------------------------------------------------------+
