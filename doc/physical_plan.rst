@@ -198,12 +198,11 @@ Each unit mapped on its own (synth-8, the frozen RTL):
 +--------------------------------------+----------------------------+--------------+----------------------------+
 | carrier accumulator                  | ``u_nco``                  | 10,531       | channel A                  |
 +--------------------------------------+----------------------------+--------------+----------------------------+
-| register file, core-side registers,  | ``u_regfile``,             | 31,140       | channel C, west strip      |
+| register file, core-side registers,  | ``u_regfile``,             | 31,140       | west column                |
 | handshakes, reset synchronizers      | ``u_core_regs``,           |              |                            |
 |                                      | ``u_cdc_*``, ``u_*_reset`` |              |                            |
 +--------------------------------------+----------------------------+--------------+----------------------------+
-| burst-buffer control                 | ``u_burst_buf``            | 12,911       | west strip, at the buffer  |
-|                                      |                            |              | pins in channels B and C   |
+| burst-buffer control                 | ``u_burst_buf``            | 12,911       | west column                |
 +--------------------------------------+----------------------------+--------------+----------------------------+
 | state macro wrappers                 | ``u_state0`` to            | 15,893       | at the macro pins:         |
 |                                      | ``u_state5``               |              | channel A, corridors,      |
@@ -261,82 +260,50 @@ Area by band
 
 Every budget below is held by the next layout. A band's budget bounds its
 cell area after the clock tree and the tree's repair, taps left out. The
-free area of a band follows from the outline and the macro positions above:
-channel A is 1,620.12 by 368.40 um, the west strip 170.00 by 416.54 um,
-channels B and C 1,620.12 by 51.00 and 35.68 um, the corridors of rows 1
-and 2 twice 180.78 by 397.5 um, the gap and east margin of row 3 83.92 by
-416.54 um, and the north margin 1,620.12 by 14.34 um. Route-5's cells are
-counted in the band that holds each cell's centre, on its database after the
-tree.
+free area of a band is the area of the placement sites in its rows, less the
+taps. The floorplan cuts the rows around every macro and its 2 um halo, so a
+band has fewer sites than its outline suggests: channel A has 133 whole rows
+between the halos of rows 1 and 2, channel B has 17 and channel C 12. The
+sites, the taps and route-5's cells are counted on route-5's database after
+the tree, each cell in the band that holds its centre.
+
+The west column is the west strip of row 3 together with the parts of
+channels B and C within its 170 um. It holds the burst-buffer control and the
+register file (Other units), whose wiring runs vertically within the column,
+so its parts of channels B and C take the strip's cap rather than the thin
+channels' cap.
 
 ================================  ===========  =============  ========  =====  ===========
 band                              free area    route-5 cells  route-5   cap    holds at
                                   (um2)        (um2)          density          most (um2)
 ================================  ===========  =============  ========  =====  ===========
-channel A                         596,852      400,921        67%       72%    429,700
-west strip of row 3               70,812       52,304         74%       60%    42,500
-channels B and C                  140,432      106,100        76%       40%    56,200
-corridors of rows 1 and 2         143,720      49,810         35%
-gap and east margin of row 3      34,956       11,730         34%
-north margin                      23,233       3,179          14%
-corridors, gap and margins        201,909      64,719         32%       14%    28,000
-total                             1,010,005    624,045        62%       55%    556,400
+channel A                         577,558      400,921        69%       72%    415,800
+west column                       82,885       64,314         78%       60%    49,700
+channel B east of the column      66,360       55,397         83%       40%    26,500
+channel C east of the column      46,620       38,695         83%       40%    18,600
+corridors of rows 1 and 2         130,795      49,811         38%
+gap and east margin of row 3      31,874       11,731         37%
+north margin                      17,636       3,179          18%
+corridors, gap and margins        180,305      64,721         36%       16%    28,000
+total                             953,728      624,045        65%       56%    538,800
 ================================  ===========  =============  ========  =====  ===========
 
-Channel A is capped at 72%. It held 73% in route-3 and 67% in route-5, and in
-both layouts most of the overflow lay over the macros and in the thin
-channels. Channel A's own routing cells still carried some of it, 1,888 of
-the overflow listed in route-3's congestion report and 673 in route-5's, so
-the cap is confirmed only by a global route of the next layout without
-overflow. The west strip, 170 um wide, is capped at 60%. Channels B and C
-hold only the registers at the buffers' pins and at port 1 of ``u_state4``
-and ``u_state5``, and what these drive directly, at 40% at most. The
-corridors, the gap and the margins are left to the macros' own address
-registers, the ties and the repeaters of the nets that cross the macro rows.
-In route-5 they held 64,719 um2, most of it logic of the channel-A units.
+The sites add up to 56,277 um2 less than the 1,010,005 um2 beside the macros
+in the outline, which the utilization figures keep as their base. Channel A
+is capped at 72%, near the densities at which it held its own wiring (73% of
+the band's outline in route-3, 69% of its sites in route-5). Channel A's own
+routing cells still carried some of the overflow, 1,888 of the overflow
+listed in route-3's congestion report and 673 in route-5's, so the cap is
+confirmed only by a global route of the next layout without overflow. The
+west column is capped at 60%. Channels B and C east of the column hold only
+the registers at the buffers' pins and at port 1 of ``u_state4`` and
+``u_state5``, and what these drive directly, at 40% at most. The corridors,
+the gap and the margins are left to the macros' own address registers, the
+ties and the repeaters of the nets that cross the macro rows. In route-5
+they held 64,721 um2, most of it logic of the channel-A units.
 
-The other units come to about 72,000 um2 after the tree at 20% growth: the
-register file with its handshakes 36,100 um2, the burst-buffer control
-15,000 um2 and the wrappers 20,900 um2, about half of which stands in
-channel A at the state macros' data pins. In total the other bands hold them
-with room, but not band by band. Channel C at 40% holds 23,100 um2, and
-the west strip has about 27,500 um2 left beside the burst-buffer control, so
-the register file and the handshakes fit only if they are split between the
-two bands. Left in the west strip together with the burst-buffer control
-they exceed its cap by 8,600 um2.
-
-Channel-A units
----------------
-
-Channel A holds at most 429,700 um2 after the tree. The state wrappers'
-port-0 registers stand in it at their macros' data pins (10,759 um2 of their
-flops in route-5), which leaves about 419,000 um2 for the channel-A units.
-At 20% growth from synthesis to after the tree they must come to 349,100 um2
-synthesized, 74,000 um2 or 17.5% below the 423,100 um2 of the frozen RTL.
-Near 20%, each point of growth is worth about 2,900 um2 of their synthesized
-area (419,000 / 1.19 less 419,000 / 1.20), so the cut can be shared between
-the RTL and the growth.
-
-The cut in the RTL is a change after the freeze, with the routing records as
-its reason. Five changes that keep every output bit come first:
-
-- Farrow coefficients formed from sample differences,
-- one shared reciprocal, once the margin of the loop update is checked on the
-  bench,
-- the rotators' gain applied once,
-- a counted symbol index,
-- no state-valid lookup in the expiry scan.
-
-Together they were measured on a copy of the frozen RTL with the synthesis
-script of synth-8 at 448,614 um2, 34,472 um2 or 7.1% less than synth-8,
-nearly all of it in the channel-A units. That measurement has no run record
-yet. It gets one with the change. The channel-A units then stand near
-388,600 um2, still about 39,500 um2 over their budget, and within it only at
-7.8% growth, which scan alone exceeds. The next changes are taken in order of
-size: the tags carried through long pipelines, the skid
-buffer's depth against the buffer read latency, and configuration registers
-that are held twice. No function is cut, and a change of precision goes
-through the reference model and the design review before the RTL.
+The caps hold only where the layout holds them after the tree, which the
+density caps of routes 4 and 5 did not do (Keep-outs and density caps).
 
 Growth from synthesis to the tree
 ---------------------------------
@@ -358,16 +325,125 @@ after the tree                                   657,413      624,045      29.2
 ===============================================  ===========  ===========  ==========
 
 Route-4's column takes the tree, the hold buffers and the placement's
-buffers from its record, and its last part is the remainder. Route-4 had
-1,479 hold buffers and route-5 1,290. Scan replacement adds 6.4 um2 to every
-flop and the stock tree 5.2 um2 per flop, 11.6 um2 together.
-The channel-A units hold 5,930 of synth-8's 7,895 flops, so scan and the
-stock tree alone grow them by 16%. The budget of 20% therefore needs a tree
-well below the stock tree's area, hold buffers and repair much below route-5's
-10 points, or fewer flops. The tree and hold shares are fixed by the
-measurement of the designed tree (Clock tree budget), and the repair share by
-the placed slack, since the tree stage's repair adds buffers only on failing
-paths.
+buffers from its record, and its last part is the remainder. Its scan part
+also holds the resizer's upsizing of scan flops, which route-5's column
+counts under sizing, so the two differ for one netlist. Route-4 had 1,479
+hold buffers and route-5 1,290. Route-5's tree is 28,853 um2 of clock
+buffers, 7,946 um2 of load cells and 3,954 um2 of delay buffers. The stock
+builder adds the last two to balance the separate tree on which it puts the
+clock gates and the macro clock pins.
+
+Growth is mostly a cost per flop. Scan replacement adds 6.4 um2 to every
+flop, and the stock tree came to 5.2 um2 per flop. Hold buffers and repair
+follow the logic instead. The budgets therefore take the area after the tree
+of a unit with S um2 synthesized and F flops as
+
+::
+
+  area after the tree = S x (1 + h + r) + F x (6.4 um2 + t)
+
+with t the tree's area per flop, h the hold buffers' share and r the share
+of repair and sizing. The next layout is held to these ceilings, which the
+planned runs named in the table may only lower:
+
+========================  ===========================  =========================================  ================================
+part                      ceiling                      source                                     lowered by
+========================  ===========================  =========================================  ================================
+tree, t                   3.65 um2 per flop            route-5's clock buffers without its load   tree run on route-5's database
+                          (28,850 um2)                 cells and delay buffers                    (planned)
+hold buffers, h           2.7%                         route-5                                    tree run on route-5's database
+                                                                                                  (planned)
+repair and sizing, r      7.6%                         route-5, on paths that missed by several   compact-1 (planned)
+                                                       nanoseconds
+========================  ===========================  =========================================  ================================
+
+At the ceilings a flop of A um2 comes to 1.1025 A + 10.05 um2 after the
+tree, and other logic to 1.1025 times its area. A plain flop of 20.02 um2
+therefore comes to about 32 um2, so removing a register bit saves about 1.6
+times its synthesized area and removing logic 1.1 times. Cuts are ranked by
+their value after the tree.
+
+Channel-A units
+---------------
+
+Channel A holds at most 415,800 um2 after the tree. Of that, 1,500 um2 are
+kept for ECO 1 (Room for the late changes), and the state wrappers' port-0
+registers stand in it at their macros' data pins, 397 of the wrappers' 567
+flops in route-5 and about 15,900 um2 after the tree. That leaves 398,500 um2
+for the channel-A units. They hold 5,930 of synth-8's 7,895 flops, so at the
+ceilings above their synthesized area S_A must meet
+
+::
+
+  S_A <= (398,500 - 5,930 x 10.05) / 1.1025 = 307,400 um2
+
+which is 115,700 um2 or 27% below the 423,100 um2 of the frozen RTL. Each
+um2 per flop taken off the tree ceiling is worth about 5,400 um2 of their
+synthesized area, and each point taken off the hold and repair ceilings about
+2,800 um2, so the tree run and compact-1 can move this figure, but only by
+their measurements.
+
+The cut in the RTL is a change after the freeze, with the routing records as
+its reason. Five changes that keep every output bit come first:
+
+- Farrow coefficients formed from sample differences,
+- one shared reciprocal, once the margin of the loop update is checked on the
+  bench,
+- the rotators' gain applied once,
+- a counted symbol index,
+- no state-valid lookup in the expiry scan.
+
+Together they were measured on a copy of the frozen RTL with the synthesis
+script of synth-8 at 448,614 um2, 34,472 um2 or 7.1% less than synth-8,
+nearly all of it in the channel-A units. That measurement has no run record
+yet. It gets one with the change. The channel-A units then stand near
+388,600 um2, still about 81,200 um2 over their budget at the ceilings. The
+next changes are taken in order of their value after the tree: the tags
+carried through long pipelines (register bits at about 32 um2 each), the
+skid buffer's depth against the buffer read latency (a 32-bit entry, about
+1,000 um2), and configuration registers that are held twice (Other units).
+No function is cut, and a change of precision goes through the reference
+model and the design review before the RTL.
+
+Other units
+-----------
+
+The units outside channel A have more flops for their area (1,961 flops in
+60,000 um2), so at the ceilings they grow by 43%, against 24% for the
+channel-A units. Their synthesized areas are the shares of
+synth-8's unit table applied to the flat area, and their flops are counted in
+route-5's database:
+
++--------------------------------------+----------------+-------+----------------+-------------------------------+
+| units                                | synthesized    | flops | after the tree | band                          |
+|                                      | (um2)          |       | (um2)          |                               |
++======================================+================+=======+================+===============================+
+| register file, core-side registers,  | 30,100         | 952   | 42,800         | west column                   |
+| handshakes, reset synchronizers      |                |       |                |                               |
++--------------------------------------+----------------+-------+----------------+-------------------------------+
+| burst-buffer control                 | 12,500         | 380   | 17,600         | west column                   |
++--------------------------------------+----------------+-------+----------------+-------------------------------+
+| state macro wrappers                 | 15,400         | 567   | 22,600         | channel A (15,900), corridors,|
+|                                      |                |       |                | channel B                     |
++--------------------------------------+----------------+-------+----------------+-------------------------------+
+| buffer macro wrappers                | 2,000          | 62    | 2,900          | channels B and C              |
++--------------------------------------+----------------+-------+----------------+-------------------------------+
+| total                                | 60,000         | 1,961 | 85,900         |                               |
++--------------------------------------+----------------+-------+----------------+-------------------------------+
+
+The register file cannot go to channel C, whose horizontal tracks it would
+need for the AHB-Lite pins along the south edge (Tracks in channels B and
+C). It stands in the west column beside the burst-buffer control, and the
+AHB-Lite pins are placed within the column's span (Pins). The column holds
+49,700 um2, which leaves 31,700 um2 beside the burst-buffer control and the
+400 um2 kept for ECO 2, against 42,800 um2 for the register-file group. That
+group must therefore come about 11,000 um2 smaller after the tree, which is
+about 300 register bits or the equivalent in logic. The first candidate is
+the configuration that is held twice, once in ``u_regfile`` for reads (most
+of its 500 flops) and once in clk_core for use. Keeping one copy changes how
+reads are answered, so the change goes through the specification and the
+design review before the RTL. Until then the west column is over its budget,
+and the band-area check will fail on it.
 
 Timing budget
 -------------
