@@ -448,33 +448,77 @@ and the band-area check will fail on it.
 Timing budget
 -------------
 
-Placed setup at ss_100C_1v60 with ideal clocks must be -0.6 ns or better
-before repair adds cells. About 11.6 ns of the 12.121 ns period remain for a
-path after the setup uncertainty of 0.36 ns and the flop's setup time, so a
-placed path may take 12.2 ns. If placement multiplies a path's delay by r,
-the path needs 11.6 - 12.2 / r of slack before placement: 3.5 ns at r = 1.5
-and 5.2 ns at r = 1.9. These ratios were measured on route-2, whose placement
-spread the units over the die. The frozen netlist has +0.76 ns at worst
-before placement and +1.1 to +2.5 ns on the derotator's and the
-accumulators' paths (synth-8), which meet the budget only at r = 1.13 or
-less.
+The slack figures in this plan come from the flow's own timing at
+ss_100C_1v60, which reads the constraints that sign-off reads. Every cell and
+wire delay in them already carries the 5% derate (10% on the macros'
+typical-only views), before placement, after placement and after the tree
+alike, so the ratio r below is taken between derated delays and the derate
+cancels in it.
+
+Placed setup with ideal clocks must be -0.6 ns or better before repair adds
+cells. About 11.3 ns of the 12.121 ns period remain for a path after the
+setup uncertainty of 0.36 ns and the setup time of the mux-D scan flop, which
+reaches about 0.45 ns at ss in the kit's Liberty
+(``sky130_fd_sc_hd__sdfxtp_1``), so a placed path may take 11.9 ns. If
+placement multiplies a path's delay by r, the path needs 11.3 - 11.9 / r of
+slack before placement: 3.4 ns at r = 1.5 and 5.0 ns at r = 1.9. These
+ratios were measured on route-2, whose placement spread the units over the
+die. The frozen netlist has +0.76 ns at worst before placement and +1.1 to
++2.5 ns on the derotator's and the accumulators' paths (synth-8), which meet
+the budget only at r = 1.13 for the worst path and 1.17 to 1.35 for the
+others.
+
+After the tree the derate also acts on the clock branches that a path's
+launch and capture do not share, 5% of each side's own branch, so 1 ns of
+unshared branch on each side costs 0.1 ns. The tree stage's repair must
+recover this loss on top of the placed -0.6 ns, and the designed tree keeps
+it near 0.1 ns inside a unit (Clock tree budget).
 
 The ratio is therefore measured first on a compact placement of the
 channel-A units in channel A, recorded as run compact-1, and the slack that
-each unit needs before placement follows from it. Each timing change is then
-costed twice:
+each unit needs before placement follows from it. Every path between the
+registered strobe and the first derotated symbol is on the context switch,
+so a stage on any of them costs a cycle of the switch. The switch takes 23
+cycles at worst (context-switch probe, frozen RTL) against the one-engine
+bound of 24, which leaves exactly one stage. The short paths of the last
+placed and repaired layout with a per-unit report (route-3, ideal clocks),
+with their place in the switch:
 
-- in cycles, against the one-engine context-switch bound of 24. The switch
-  takes 23 cycles at worst (context-switch probe, frozen RTL), so one more
-  register stage fits between the strobe and the first derotated symbol.
-  A stage elsewhere costs no cycle of the switch.
-- in area, against the channel-A budget. A register bit costs about 31 um2
-  after scan and the stock tree, so a stage across the 48-bit sample word
-  costs about 1,500 um2, half a point of growth. A deeper buffer read
-  pipeline also deepens the skid buffer by one 32-bit entry (about
-  1,000 um2) for each stage.
++----------------------------------------+-----------+-------------------+--------------------------------------------+
+| path                                   | route-3   | switch cycles     | a stage there                              |
+|                                        | (ns)      |                   |                                            |
++========================================+===========+===================+============================================+
+| derotator, rotation stages             | -2.43     | 16 to 20          | takes the spare cycle (below)              |
++----------------------------------------+-----------+-------------------+--------------------------------------------+
+| timing accumulator, its own loop       | -1.93     | 10                | impossible, a one-cycle recurrence         |
++----------------------------------------+-----------+-------------------+--------------------------------------------+
+| interpolator, and the timing           | -1.61,    | 11 to 14          | would need a second cycle, so none         |
+| accumulator into it                    | -1.37     |                   |                                            |
++----------------------------------------+-----------+-------------------+--------------------------------------------+
+| carrier accumulator into the           | -1.56     | 15 to 16          | would need a second cycle, so none         |
+| derotator                              |           |                   |                                            |
++----------------------------------------+-----------+-------------------+--------------------------------------------+
+| carrier accumulator, its own loop      | -1.04     | 15                | impossible, a one-cycle recurrence         |
++----------------------------------------+-----------+-------------------+--------------------------------------------+
+| context engine                         | -0.50     | 1 to 9            | would need a second cycle, so none         |
++----------------------------------------+-----------+-------------------+--------------------------------------------+
+| output stage's rotator, derotator into | -1.10,    | after the switch  | no switch cycle, one skid entry (about     |
+| and out of the burst-buffer control    | -0.91     |                   | 1,000 um2) for each stage on the read side |
++----------------------------------------+-----------+-------------------+--------------------------------------------+
 
-A tighter mapping is no cheaper. An ABC target of 5 ns bought 0.82 ns before
+The spare cycle goes to the derotator, whose rotation stages hold the worst
+paths of route-3 and route-4. A stage between two rotation stages registers
+x, y, the remaining angle, the turn and the 30 tag bits, 70 to 80 bits or
+2,200 to 2,600 um2 after the tree. Every other path on the switch closes by
+placement (compact-1 must give r of 1.13 or less on the accumulators' loops)
+or by restructured logic within its cycle. Route-3 is synth-7's netlist.
+The three commits after it restructured the accumulators and the rotators in
+this way, and route-4, of the frozen RTL, still had its worst path in the
+derotator's third rotation stage.
+
+Each timing change is costed in cycles as above and in area against the
+channel-A budget, at about 32 um2 for each register bit after the tree. A
+tighter mapping is no cheaper. An ABC target of 5 ns bought 0.82 ns before
 placement for 10% more area (synth-8b).
 
 Clock tree budget
@@ -572,10 +616,14 @@ Pins
 
 The pin script places the ports by name, evenly over each span and on the
 routing tracks. Burst control is at the north end of the west edge because
-``bst_beam`` is registered beside all six state macros in the strobe's cycle,
-with 6.96 ns inside the block. The farthest of those registers, west of
-``u_state2``, is about 1.06 mm east and 0.2 mm north of the burst control
-pins. The decoder pins face the output stage, and the south pins run along
+``bst_beam`` is registered beside all six state macros in the strobe's cycle.
+The input delay of 4.8 ns, the uncertainty of 0.36 ns and the register's
+setup time (up to 0.45 ns) leave 6.5 ns of derated delay inside the block,
+about 6.2 ns before the derate. The farthest of those registers, in the
+corridor west of ``u_state5``, is about 1.06 mm east of the ``bst_beam`` pins
+and 0.36 to 0.43 mm south of them, because the address pins of the mirrored
+row 2 lie 128 to 171 um below its top edge. Those of ``u_state2`` lie 0.24 to
+0.31 mm north of the pins. The decoder pins face the output stage, and the south pins run along
 channel C, where the register file is placed beside them. The pin order goes
 to the neighbours (PTRK integration notes, Port budgets and edges) and is
 frozen with the base database.
