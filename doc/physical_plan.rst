@@ -147,8 +147,10 @@ core edge and 40 um apart so that these corridors can hold the address
 registers, which take the beam straight from the ports in the strobe's cycle.
 The rows end 60.7 um from the east core edge.
 
-Port 1 of row 1 is unused, and its pins are tied where they are. Port 1 of
-``u_state4`` and ``u_state5`` serves the expiry scan. In MX its read data and
+Port 1 of row 1 and of ``u_state3`` is unused, and its pins are tied where
+they are, the clock pin too once the planned wrapper change is made (Clock
+tree budget). Port 1 of ``u_state4`` and ``u_state5`` serves the expiry
+scan. In MX its read data and
 clock face channel B, while most of its address pins face channel A. Its
 capture registers sit at the data pins in channel B.
 
@@ -526,26 +528,71 @@ Clock tree budget
 
 The stock tree builder puts the clock gates and the macro clock pins on a
 tree of their own and balances it against the register tree with delay
-cells. A designed structure replaces it (Clock tree below). It is built and
-measured on route-5's database before it is adopted, and its area and its
-hold at ss and ff then fix the tree and hold shares of the growth. Run tree-1
-showed that the structure must balance the macro pins with their wrappers'
-registers, not only move them: hanging the macro pins on the register tree's
-leaves worsened hold to -1.71 ns, and every structure that moved gates or
-macro pins ended between -1.07 and -1.89 ns.
+cells. A designed structure replaces it. It is built and measured on
+route-5's database before it is adopted, and its area and its hold at ss and
+ff may then lower the tree and hold ceilings (Growth from synthesis to the
+tree). Run tree-1 showed that the structure must balance the macro pins with
+their wrappers' registers, not only move them: hanging the macro pins on the
+register tree's leaves worsened hold to -1.71 ns, and every structure that
+moved gates or macro pins ended between -1.07 and -1.89 ns. Whatever its
+form, the structure meets the rules and figures below.
 
-====================================================  ===============  =================================
-figure                                                target           route-5
-====================================================  ===============  =================================
-port registers from their mean arrival, ss            0.5 ns           0.556 ns (sign-off)
-clock slew, tt                                        150 ps           601 ps (sign-off)
-macro clock pins from their wrappers' registers, ss   0.3 ns           8 of 16 pins beyond
-tree area                                             set by the       40,753 um2
-                                                      measurement
-hold buffers                                          set by the       1,290 (12,944 um2)
-                                                      measurement
-growth from synthesis to after the tree               20%              29.2%
-====================================================  ===============  =================================
+Every macro clock pin in use is driven by a clock buffer of its own within
+20 um of the pin. That buffer hangs from the same tree net as the leaf
+buffers of the wrapper's registers at the pin (address, write and capture
+registers), so that the pin and its registers share the tree down to their
+last stage, and the two last stages are sized to arrive within 0.3 ns of
+each other at ss. The pin itself loads its buffer with 6.9 fF (the kit's
+Liberty of the macro).
+
+Port 1 of ``u_state0`` to ``u_state3`` is never selected, yet its clock pin
+takes clk_core. Three of these pins sit in the north margin, 400 um from any
+wrapper register, and in route-5 three of the eight pins beyond 0.3 ns were
+unused port-1 clocks. The wrapper ties the clock of an unused port low with
+its select, an RTL change planned for the next layout. The tree then has 12
+macro clock pins: port 0 of the six state macros, port 1 of ``u_state4`` and
+``u_state5``, and both ports of the two buffer macros.
+
+The tree builder's transition limit on clock nets is 0.20 ns at ss. The
+kit's Liberty gives ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` an output
+transition at ss of 1.51 to 1.59 times that at tt for the same load, so
+150 ps at tt is about 0.23 ns at ss at a buffer's output, and the limit keeps
+room for the wire's own part of the slew, which hardly changes with the
+corner.
+
+The decoder's output and input delays are counted from the clock arrival at
+a register near the mean arrival (the reference pin of the constraints), so
+the insertion delay cancels except through skew and the derate. The
+registers of ``dec_sym``, ``dec_flags``, ``dec_valid`` and ``dec_bp`` must
+lie within 0.5 ns of the mean arrival, and their insertion delay must be
+4.0 ns or less at ss, so that the 5% derate on the launch and reference
+branches costs at most 0.4 ns. Of the 5.66 ns that the output delay of
+6.1 ns and the uncertainty leave, 4.76 ns then remain for clock-to-Q (0.65 to
+0.95 ns for ``sdfxtp_4`` at ss) and the wire to the pin, and the path from
+``dec_bp`` into the output register enables keeps about 4.3 ns after the
+setup time.
+
+====================================================  ===================  =================================
+figure                                                target               route-5
+====================================================  ===================  =================================
+port registers from their mean arrival, ss            0.5 ns               0.556 ns (sign-off)
+insertion delay of the decoder port registers, ss     4.0 ns at most       5.09 to 6.20 ns (all port
+                                                                           registers)
+clock transition, tt                                  150 ps               601 ps (sign-off)
+clock transition limit in the tree builder, ss        0.20 ns              1.5 ns, the constraints' limit
+                                                                           for every net
+macro clock pins on the tree                          12                   16
+macro clock pins from their wrappers' registers, ss   0.3 ns               8 of 16 pins beyond
+tree area                                             3.65 um2 per flop    5.16 um2 per flop (40,753 um2)
+                                                      at most
+hold buffers                                          2.7% of the          2.7% (12,944 um2)
+                                                      synthesized area
+                                                      at most
+====================================================  ===================  =================================
+
+In the route-5 column the clock figures come from its final database
+through ``scripts/clock_tree.tcl`` at ss, the areas from its database after
+the tree, and the rest from sign-off where it is named.
 
 Routing
 -------
