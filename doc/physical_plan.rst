@@ -594,6 +594,47 @@ In the route-5 column the clock figures come from its final database
 through ``scripts/clock_tree.tcl`` at ss, the areas from its database after
 the tree, and the rest from sign-off where it is named.
 
+Room for the late changes
+-------------------------
+
+ECO 1 is about 110 gates (about 1,200 um2) in the predict path in channel A:
+a multiplexer on each of the 84 covariance bits (two loops, three 14-bit
+entries each) that selects the acquisition values, and a select from the
+elapsed time that fans out to all of them. ECO 2 is a sticky flag in clk_core
+beside the burst-buffer control, one more bit of the status transfer on both
+sides of the handshake, and its clear and read logic in the register file, a
+few flops and a few dozen gates. The base layout keeps this room for them:
+
++--------+------------------------------------------------+---------------------------------------------------+
+| change | free sites                                     | setup slack at ss                                 |
++========+================================================+===================================================+
+| ECO 1  | a patch of 1,500 um2 (about 1,200 sites) in    | 1.0 ns on the paths into the registers that take  |
+|        | channel A beside the registers that take the   | the predicted covariances, placed and at sign-off |
+|        | predicted covariances                          |                                                   |
++--------+------------------------------------------------+---------------------------------------------------+
+| ECO 2  | two patches of 200 um2 in the west column, one | the budget of every other path                    |
+|        | beside the core side of the status handshake   |                                                   |
+|        | and one beside the register file's read        |                                                   |
+|        | multiplexer                                    |                                                   |
++--------+------------------------------------------------+---------------------------------------------------+
+
+Each patch is a hard placement blockage. The placement script draws it after
+global placement, beside the named registers and before the first
+legalization, so that legalization, the tree, the hold buffers and repair
+leave it empty. Only the ECO scripts remove it, together with the filler
+cells placed in it after routing. The patches count in their bands' budgets.
+The free sites in each patch are recorded in runs/ with every layout.
+
+The 1.0 ns covers the multiplexer and the select's fan-out to 84 bits, about
+0.8 to 1.0 ns at ss, so ECO 1 needs no new register stage. The covariance
+predict runs after the switch and off the path to the first derotated
+symbol, so the switch's spare cycle (Timing budget) is not needed for it.
+
+The flag of ECO 2 is set in clk_core, so its clear must reach it as a transfer
+of the existing configuration handshake, because the block has no other
+crossing from clk_fabric to clk_core, and a set in the cycle of a clear must
+win.
+
 Routing
 -------
 
@@ -607,41 +648,57 @@ the cell area, and they count as one attempt at routing closure.
 Keep-outs and density caps
 ==========================
 
-The caps below are the settings of the frozen layouts (routes 4 and 5). They
-bound the density during global placement, while the budgets above bound the
-area after the tree.
+In the frozen layouts (routes 4 and 5) the floorplan script drew partial
+placement blockages from the macros' positions and the synthesized wrapper
+areas: 40% in the corridors and margins of rows 1 and 2, in the north margin
+and in the gap and east margin of row 3, and 85% in channels A and C, with
+no cap in channel B. They steered global placement only and were removed
+before the first legalization, because the legalizer ran for more than an
+hour with them in place (runs/placement.rst). The tree, the hold buffers and
+the repair were then placed with no limit at all. None of these caps matches
+the band budgets, and route-5 ended 48,900 um2 over them in channels B and C,
+36,700 um2 in the corridors, gap and margins and 14,600 um2 in the west
+column.
 
-+--------------------------------+--------------------------------+------------------------------------------+
-| region                         | rule                           | reason                                   |
-+================================+================================+==========================================+
-| every macro                    | placement halo of 2 um         | pin access at the macro edges            |
-+--------------------------------+--------------------------------+------------------------------------------+
-| corridors and margins beside   | partial blockage at twice the  | room for the macros' own registers, the  |
-| rows 1 and 2, and the north    | state wrappers' area over the  | ties and the taps, so that the corridors |
-| margin                         | corridor area, between 40% and | of row 2 stay open for the crossing      |
-|                                | 60%                            | wires and keep room for their buffers    |
-+--------------------------------+--------------------------------+------------------------------------------+
-| gap and east margin of row 3   | the same rule with the buffer  | room for the buffers' own registers      |
-|                                | wrappers' area                 |                                          |
-+--------------------------------+--------------------------------+------------------------------------------+
-| channels A and C               | partial blockage, 85% density  | free sites for ECO 1 in channel A and    |
-|                                |                                | ECO 2 in channel C after the clock tree  |
-|                                |                                | and repair                               |
-+--------------------------------+--------------------------------+------------------------------------------+
-| whole core                     | global placement density of    | the placer's starting target, which it   |
-|                                | 68%                            | raises to fit the free area              |
-+--------------------------------+--------------------------------+------------------------------------------+
+The next layout holds the band budgets by structure instead:
 
-The caps are partial placement blockages that the floorplan script draws from
-the macros' positions and the synthesized wrapper areas. They steer global
-placement only and are removed before the first legalization, because the
-legalizer ran for more than an hour with them in place (runs/placement.rst).
-At 75% on the channels the placer raised its own target to 0.93 (run place-4),
-so the channels are capped at 85%. ECO 1 is about 110 gates (about 1,200 um2)
-in the predict path in channel A. ECO 2 is a sticky flag with its set, clear
-and read logic and one more bit through the status handshake, a few dozen
-cells in channels A and C. The free sites left after routing are recorded in
-runs/.
++--------------------------------+---------------------------------------------+------------------------------------------+
+| region                         | rule                                        | reason                                   |
++================================+=============================================+==========================================+
+| every macro                    | placement halo of 2 um                      | pin access at the macro edges            |
++--------------------------------+---------------------------------------------+------------------------------------------+
+| channels B and C east of the   | hard blockage over 44% of the sites, away   | 40% of the band, with the open sites     |
+| west column                    | from the buffers' pins and port 1 of        | filled to 72% at most                    |
+|                                | ``u_state4`` and ``u_state5``               |                                          |
++--------------------------------+---------------------------------------------+------------------------------------------+
+| corridors, gap and margins     | hard blockage over 78% of the sites, away   | 28,000 um2 for the macros' own           |
+|                                | from the macros' address pins and the       | registers, ties and repeaters, with the  |
+|                                | crossing paths                              | open sites filled to 72% at most         |
++--------------------------------+---------------------------------------------+------------------------------------------+
+| west column                    | hard blockage over 17% of the sites, along  | 60% of the band                          |
+|                                | the west margin of row 2                    |                                          |
++--------------------------------+---------------------------------------------+------------------------------------------+
+| patches for the late changes   | hard blockage of 1,500 um2 in channel A and | room for ECO 1 and ECO 2 (Room for the   |
+|                                | twice 200 um2 in the west column            | late changes)                            |
++--------------------------------+---------------------------------------------+------------------------------------------+
+| whole core                     | global placement density of 68%             | the placer's starting target, which it   |
+|                                |                                             | raises to fit the free area              |
++--------------------------------+---------------------------------------------+------------------------------------------+
+
+A hard blockage removes sites from every placement step, legalization, the
+tree, hold repair and timing repair included, while routing still crosses
+it. The open share of each band is its budget over 72%, the density at which
+channel A held its own wiring. Channel A has no blockage. Its budget is held
+by the units' synthesized area and the growth ceilings. The blockages are
+drawn by the floorplan script from the macros' pin positions, found by query,
+and the patches after global placement. Whether the legalizer stays fast with
+hard blockages, as it does without partial ones, is seen first on the next
+layout.
+
+A band-area check after the tree counts the cell area of every band as in
+Area by band and fails the run when a band exceeds its budget. It is planned
+with the next layout and must first be seen to fail on route-5's database,
+which exceeds four of the five budgets.
 
 Pins
 ====
