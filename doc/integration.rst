@@ -67,8 +67,9 @@ registers, so the chip's timing takes the block's insertion delay from the
 Liberty view. The insertion delays are (measured: see runs/).
 
 The pins are placed by the flow on the edges above, with the west and decoder
-pins at the height of channel A and the AHB-Lite and scan pins along channel C
-(PTRK physical plan, Pins). Signals use met1 to met4 only. ``make pin-order``
+pins at the height of channel A and the AHB-Lite and scan pins at the west end
+of the south edge, within 160 um of the west core edge, from the next layout
+on (PTRK physical plan, Pins). Signals use met1 to met4 only. ``make pin-order``
 writes the pin order of the final database to ``build/ptrk/pin_order.txt``,
 with each pin's edge, its place along the edge counted from the south or west
 end, its layer and its position, and the neighbours take their order from it. The pins are frozen with the base database and do not

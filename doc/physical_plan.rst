@@ -95,14 +95,15 @@ y = 10.88 um.
 | row 2          | 514.10 to    | 397.50     | ``u_state3`` to ``u_state5``, MX, port 0 facing north into |
 |                | 911.60       |            | channel A                                                  |
 +----------------+--------------+------------+------------------------------------------------------------+
-| channel B      | 463.10 to    | 51.00      | read-port registers of the buffers, port-1 registers of    |
-|                | 514.10       |            | ``u_state4`` and ``u_state5`` (expiry scan)                |
+| channel B      | 463.10 to    | 51.00      | read-port and read address registers of the buffers,       |
+|                | 514.10       |            | port-1 registers of ``u_state4`` and ``u_state5`` (expiry  |
+|                |              |            | scan), west column                                         |
 +----------------+--------------+------------+------------------------------------------------------------+
-| row 3          | 46.56 to     | 416.54     | west strip, ``u_buf0`` and ``u_buf1``, R0, read port       |
-|                | 463.10       |            | facing north into channel B                                |
+| row 3          | 46.56 to     | 416.54     | west strip (west column), ``u_buf0`` and ``u_buf1``, R0,   |
+|                | 463.10       |            | read port facing north into channel B                      |
 +----------------+--------------+------------+------------------------------------------------------------+
-| channel C      | 10.88 to     | 35.68      | write-port registers of the buffers, buffer read           |
-|                | 46.56        |            | addresses, register file and handshakes                    |
+| channel C      | 10.88 to     | 35.68      | write-port registers of the buffers, west column           |
+|                | 46.56        |            |                                                            |
 +----------------+--------------+------------+------------------------------------------------------------+
 
 +------------+------------------------------------+--------------+--------------------+--------+
@@ -145,7 +146,9 @@ data pins to channel A, and the address pins sit in the corridor west of each
 macro, within 171 um of channel A. The state macros are 40 um from the west
 core edge and 40 um apart so that these corridors can hold the address
 registers, which take the beam straight from the ports in the strobe's cycle.
-The rows end 60.7 um from the east core edge.
+The rows end 60.7 um from the east core edge. The next floorplan moves both
+rows 20 um east, so that the west margin is 60 um wide (Tracks in channels B
+and C).
 
 Port 1 of row 1 and of ``u_state3`` is unused, and its pins are tied where
 they are, the clock pin too once the planned wrapper change is made (Clock
@@ -165,8 +168,12 @@ edges). The derotated symbols reach the write side from channel A through the
 west margin of row 2, the west strip and channel C. The 40 um gap holds the
 read address and select of ``u_buf0`` and the write address and clock of
 ``u_buf1``, and the 43.9 um east margin holds the read address and select of
-``u_buf1``. The read address registers sit in channel C below the gap and
-below the east margin.
+``u_buf1``. The read address registers sit in channel B above the gap and
+above the east margin, and reach the buffers' south-edge address pins through
+the gap and the margin, because channel C's tracks are left to the write data
+(Tracks in channels B and C). The west column, the west strip with the parts
+of channels B and C within its 170 um, holds the burst-buffer control and the
+register file.
 
 Channels
 ========
@@ -241,7 +248,7 @@ A, the traffic through row 2 is:
 | buffer read data and flags to the output stage, read   | 50         |
 | addresses and enables                                  |            |
 +--------------------------------------------------------+------------+
-| configuration transfer and status word, channel C to   | 90         |
+| configuration transfer and status word, west column to | 90         |
 | channel A                                              |            |
 +--------------------------------------------------------+------------+
 | expiry scan, port 1 of ``u_state4`` and ``u_state5``   | 75         |
@@ -253,6 +260,60 @@ That is about half of the tracks, against about 110% for the restored state,
 corrections and pilot results that crossed row 2 in the first plan. In
 route-5, 232 nets spanned row 2 from channel A to the bands south of it, and
 56 spanned row 3.
+
+Tracks in channels B and C
+--------------------------
+
+Channels B and C carry their horizontal wiring on met3 (pitch 0.68 um),
+since met1 is taken by the rails, the cell pins and short hops: 75 tracks in
+channel B (51.0 um) and 52 in channel C (35.68 um). The wires that the plan
+sends across any vertical cut of these channels are held to two thirds of
+those tracks, 50 and 34, which leaves the rest to the band's own short nets
+and to pin access. Route-5 is counted as the nets with pins in the band on
+both sides of the cut, on its database after the tree.
+
++---------------------------+---------+---------+----------+---------+----------------------------------------------+
+| cut                       | channel | met3    | route-5  | planned | planned wires                                |
+|                           |         | tracks  | nets     | wires   |                                              |
++===========================+=========+=========+==========+=========+==============================================+
+| west edge of ``u_buf0``   | C       | 52      | 17       | 32      | write data, shared by both buffers'          |
+| (x = 180 um)              |         |         |          |         | write-port registers                         |
++---------------------------+---------+---------+----------+---------+----------------------------------------------+
+| gap (x = 883 um)          | C       | 52      | 80       | 32      | write data on to ``u_buf1``                  |
++---------------------------+---------+---------+----------+---------+----------------------------------------------+
+| east edge of ``u_buf1``   | C       | 52      | 26       | 0       |                                              |
+| (x = 1,586 um)            |         |         |          |         |                                              |
++---------------------------+---------+---------+----------+---------+----------------------------------------------+
+| west edge of ``u_buf0``   | B       | 75      | 86       | 32      | read addresses and selects of both buffers   |
+|                           |         |         |          |         | (20), write address, select and enable of    |
+|                           |         |         |          |         | ``u_buf1`` (12)                              |
++---------------------------+---------+---------+----------+---------+----------------------------------------------+
+| gap                       | B       | 75      | 95       | 26      | read address of ``u_buf1`` (10), part of the |
+|                           |         |         |          |         | port-1 read data of ``u_state4`` (at most    |
+|                           |         |         |          |         | 16)                                          |
++---------------------------+---------+---------+----------+---------+----------------------------------------------+
+| east edge of ``u_buf1``   | B       | 75      | 85       | 10      | read address of ``u_buf1`` to the east       |
+|                           |         |         |          |         | margin                                       |
++---------------------------+---------+---------+----------+---------+----------------------------------------------+
+
+In route-5 the register file stood in channel C and the AHB-Lite pins were
+spread along the whole south edge, so 80 nets crossed channel C at the gap.
+In the next layout the register file stands in the west column with the
+south pins below it (Pins), the read address registers of both buffers move
+from channel C to channel B above the gap and above the east margin of row 3,
+and channel C carries the write data alone. Each buffer's read data leave
+channel B north through the nearest corridor of row 2, so they cross none of
+these cuts.
+
+The west column's traffic to channel A, the derotated symbols (45 wires) and
+the configuration and status transfers (90), passes through the west margin
+of row 2. At 40 um that margin has about 122 vertical tracks, fewer than the
+135 wires. The state rows therefore move 20 um east in the next floorplan,
+which widens the west margin to 60 um (about 182 tracks, 74% used) and
+narrows the east margin of rows 1 and 2 from 60.7 to 40.7 um, where nothing
+crosses. That is the fullest cut of the plan, and the next layout's global
+route is the first test of it. The crossing counts of this table are
+repeated on the next placement.
 
 Budgets
 =======
@@ -713,24 +774,27 @@ Pins
 | east    | ``dec_bp``, ``dec_valid``, ``dec_flags``,      | 35     | met3   | evenly over channel A              |
 |         | ``dec_sym``                                    |        |        |                                    |
 +---------+------------------------------------------------+--------+--------+------------------------------------+
-| south   | ``scan_en``, ``scan_mode``, ``scan_in``,       | 108    | met2   | evenly from 100 um inside each     |
-|         | ``scan_out``, ``clk_fabric``,                  |        |        | corner                             |
+| south   | ``scan_en``, ``scan_mode``, ``scan_in``,       | 108    | met2   | evenly from 10 to 160 um east of   |
+|         | ``scan_out``, ``clk_fabric``,                  |        |        | the west core edge, under the west |
+|         |                                                |        |        | column (100 um inside each corner  |
+|         |                                                |        |        | in route-5)                        |
 |         | ``rst_fabric_n``, ``ahb_*``                    |        |        |                                    |
 +---------+------------------------------------------------+--------+--------+------------------------------------+
 
 The pin script places the ports by name, evenly over each span and on the
 routing tracks. Burst control is at the north end of the west edge because
 ``bst_beam`` is registered beside all six state macros in the strobe's cycle.
-The input delay of 4.8 ns, the uncertainty of 0.36 ns and the register's
-setup time (up to 0.45 ns) leave 6.5 ns of derated delay inside the block,
-about 6.2 ns before the derate. The farthest of those registers, in the
-corridor west of ``u_state5``, is about 1.06 mm east of the ``bst_beam`` pins
-and 0.36 to 0.43 mm south of them, because the address pins of the mirrored
-row 2 lie 128 to 171 um below its top edge. Those of ``u_state2`` lie 0.24 to
-0.31 mm north of the pins. The decoder pins face the output stage, and the south pins run along
-channel C, where the register file is placed beside them. The pin order goes
-to the neighbours (PTRK integration notes, Port budgets and edges) and is
-frozen with the base database.
+The input delay of 4.8 ns, the uncertainty of 0.36 ns and the register's setup
+time (up to 0.45 ns) leave 6.5 ns of derated delay inside the block, about 6.2
+ns before the derate. The farthest of those registers, in the corridor west of
+``u_state5``, is about 1.06 mm east of the ``bst_beam`` pins and 0.36 to 0.43
+mm south of them, because the address pins of the mirrored row 2 lie 128 to
+171 um below its top edge. Those of ``u_state2`` lie 0.24 to 0.31 mm north of
+the pins. The decoder pins face the output stage. The south pins lie under the
+west column, three met2 tracks apart, so that the register file above them
+reaches them without crossing channel C, which has no tracks to spare (Tracks
+in channels B and C). The pin order goes to the neighbours (PTRK integration
+notes, Port budgets and edges) and is frozen with the base database.
 
 Power grid
 ==========
