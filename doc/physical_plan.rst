@@ -134,10 +134,15 @@ y = 10.88 um.
 |            |                                    | 416.54       |                    |        |
 +------------+------------------------------------+--------------+--------------------+--------+
 
-Origins are the lower-left corners, snapped to the placement grid by the
-script, which finds each macro by its instance name. The top edge of every
-macro lies 0.8 um above a multiple of 6.9 um, the global-route cell, so that
-no routing cell is cut by a macro edge.
+Origins are the lower-left corners. The script finds each macro by its
+instance name, puts its top edge 0.8 um above a line of the 6.9 um
+global-routing grid and snaps its origin to the 5 nm manufacturing grid only.
+The origins are therefore on neither the site grid nor the rows (``u_buf0``
+stands 369.6 sites from the core edge), and every macro edge lies inside a
+routing cell, the bottom edges 1.74 um (buffers) and 3.4 um (state macros)
+above a grid line. A routing cell cut by a macro keeps only the tracks
+outside the macro's obstruction, and the halo keeps cells off the partial
+sites. The next floorplan puts the origins on the site grid and the rows.
 
 A state macro in R0 has port 0's data, write mask and clock on its south edge,
 and the port's address, select and write enable on its west edge, 128 to 171
@@ -818,15 +823,24 @@ bars inside its east and west edges, to every met5 strap that crosses it, with
 a 2 um halo. Supply enters at the ends of the met5 straps on the west and east
 edges, and the sign-off's power sources are placed there.
 
+The specification's limit of 3% per rail is the block's share of the chip's
+IR-drop budget, counted from the ends of the met5 straps, and the chip's grid
+brings the supply to those ends within the rest (PTRK integration notes,
+Power). The block is one level, so its share is not divided further. The
+estimate below takes 3% of the slow corner's 1.60 V, 48 mV, the lower of the
+two supply voltages.
+
 Each met5 strap is 1,620 um long at 0.0285 ohm per square, about 29 ohm end to
-end, and each net has about 57 of them. Fed from both ends with the current
-drawn evenly, a strap drops I R / 8 at its middle, which gives about 35 mV per
-watt of block power. The limit of 3% (54 mV at 1.8 V) is therefore met
-by the met5 straps alone up to about 1.5 W, and the met4 straps and met1 rails
-add their own local drop. The eight macros at 5 mW each draw 40 mW. At
-route-5's 131.7 mW on the workload run this estimate gives 4.6 mV (0.26%),
-and the sign-off of route-5 measured 0.21% on VDD and on VSS against the
-limit of 3% per rail.
+end, and each net has 62 of them (route-5's database). Fed from both ends
+with the current drawn evenly along it, a strap drops I R / 8 at its middle.
+The logic stands mostly in channel A, under 13 or 14 of the straps, so the
+estimate puts all of the logic's current on those: 1 W of logic at 1.60 V
+gives 46 mA a strap and 0.17 V at the middle. The eight macros at 5 mW each
+draw 40 mW over all 62 straps, 1.5 mV. At route-5's 131.7 mW on the workload
+run, 91.7 mW of it in the logic, the estimate gives 17 mV (1.1%), and the
+limit holds up to about 0.28 W of logic power. It is an upper bound, since
+the met4 straps and the met1 rails share the current with the straps beside
+channel A, and the sign-off of route-5 measured 0.21% on VDD and on VSS.
 
 The grid changes only where routing needs it. The met4 straps are thinned
 only where the demand per routing cell in the corridors shows the vertical
@@ -872,9 +886,21 @@ Scan
 
 All flip-flops are mux-D scan flops. clk_core has eight chains and clk_fabric
 one, and no chain mixes the domains or ends on a synchronizer's first stage.
-The chains are stitched by location after global placement: the flops of each
-clock are ordered in a serpentine over 20 um bands from the south and cut into
-chains of equal length, and each chain ends in a last stage beside its
-``scan_out`` pin on the south edge. The chain lengths are in the flow's
-``scan_chains.txt`` and in runs/. The new flip-flops of the late changes join
-the chains beside them.
+The chains are stitched by location after global placement, region by region:
+channel A, each corridor and margin of rows 1 and 2, the north margin, channel
+B east of the west column, the west column, the gap and east margin of row 3,
+and channel C. Within a region the flops of each clock are ordered in a
+serpentine over 20 um bands, the regions are visited in an order in which each
+touches the next (the corridors of row 1 through the north margin, those of
+row 2 through channels A and B), and the order is cut into chains of equal
+length. No link then joins flops on opposite sides of a macro. Each chain ends
+in a last stage beside its ``scan_out`` pin on the south edge. The chain
+lengths are in the flow's ``scan_chains.txt`` and in runs/.
+
+The frozen layouts stitched in bands across the whole core. In route-5, 55 of
+the 7,014 links between scan flops joined flops with a macro across both
+L-shaped routes between them, 31,236 um of Manhattan length together, and 130
+links were longer than 300 um. Stitching by region is planned in the scan
+script for the next layout, and the floorplan check will then count the links
+that cross a macro, which must be none. The new flip-flops of the late changes
+join the chains beside them.
