@@ -11,7 +11,7 @@ from the first pass and R12 to R16 from a second pass over the corrected
 plan. R17 to R19 were found in later work. Work that changes the
 architecture is checked in the same way, and its faults are added here. The
 review of the physical plan's revision after the first full pass (V1 to V5)
-has a table of its own.
+and the review of the revised plan (V6 to V19) have tables of their own.
 
 A fault is rated high when it breaks a requirement in normal operation or at
 a stated limit, and medium when it gives wrong results in a case that is
@@ -174,7 +174,7 @@ The first full pass routed the frozen RTL four times (routes 3 to 6) without
 closure, and the physical plan was revised with budgets for the next layout.
 The revision was worked through in the same way, against the requirements,
 the plan and the synthesis, placement and routing records, and it was fixed
-for every fault below. Later reviews of the revision add their rows here.
+for every fault below. The next review of the revised plan has its own table.
 
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | id   | failing case                                 | severity | fix                                          | covered by                   |
@@ -231,6 +231,151 @@ for every fault below. Later reviews of the revision add their rows here.
 |      | overflow and spend IR margin on it.          |          |                                              |                              |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 
+Review of the revised plan
+==========================
+
+The revised physical plan was reviewed again against the requirements alone,
+with its area, timing, clock, power and late-change budgets recomputed. Each
+fault was then checked against the run records, the flow scripts and
+route-5's databases, and the plan was fixed for it. Where a fault held only
+in part, its row says which part and why. Counts of sites, cells, flops,
+scan links and crossing nets come from route-5's database after the tree.
+Rows whose covering run is marked planned are fixed in the plan but not yet
+built or run.
+
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| id     | failing case                                   | severity   | fix                                            | covered by                     |
++========+================================================+============+================================================+================================+
+| V6     | At 20% growth the channel-A units had 349,100  | high       | Growth is budgeted per flop (6.4 um2 of scan   | tree run on route-5's database |
+|        | um2 synthesized. Scan and the stock tree alone |            | plus the tree's 3.65 um2 at most) and as       | and compact-1 (both planned),  |
+|        | add 11.6 um2 to each of their 5,930 flops,     |            | shares of the logic for hold (2.7%) and repair | band-area check on the next    |
+|        | 68,800 um2 or 19.7 points, which left 1,000    |            | (7.6%), each a ceiling from route-5 that only  | layout (planned), synthesis of |
+|        | um2 for hold buffers and repair against about  |            | a measurement lowers. With the sites of V11    | each RTL cut                   |
+|        | 43,400 um2, their 87.6% share of route-5's.    |            | the channel-A units must synthesize to 307,400 |                                |
+|        |                                                |            | um2, 81,200 um2 below the five measured        |                                |
+|        |                                                |            | changes, and cuts are ranked by their value    |                                |
+|        |                                                |            | after the tree.                                |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V7     | Nothing held the band caps. The density caps   | high       | Hard placement blockages over 44% of channels  | band-area check (planned,      |
+|        | of routes 4 and 5 were removed before          |            | B and C east of the west column, 78% of the    | first seen to fail on          |
+|        | legalization, channel B had none, the          |            | corridors and margins and 17% of the column,   | route-5's database), cell area |
+|        | corridors had 40% against a budget of 16% and  |            | away from the macros' pins, kept through every | by band of the next layout     |
+|        | channel C 85% against 40%, and the tree, hold  |            | placement step. A band-area check after the    |                                |
+|        | buffers and repair were placed freely. Route-5 |            | tree fails the run.                            |                                |
+|        | ended 48,900 um2 over in channels B and C,     |            |                                                |                                |
+|        | 36,700 um2 in the corridors and margins and    |            |                                                |                                |
+|        | 14,600 um2 in the west column.                 |            |                                                |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V8     | Partly right. The plan said that a stage off   | medium to  | The short paths of route-3 are listed with     | compact-1 with placed slack by |
+|        | the switch costs no cycle, which holds, but    | high       | their cycles in the switch. The spare cycle    | unit (planned), context-switch |
+|        | every short path except the output stage's     |            | goes to the derotator (2,200 to 2,600 um2).    | probe after each RTL change    |
+|        | lies on the switch, so the one spare cycle     |            | The accumulators close by placement (r of 1.13 |                                |
+|        | covers only one of them. The accumulators'     |            | or less from compact-1) or by logic            |                                |
+|        | loops cannot take a stage and meet only at r   |            | restructured within the cycle, and the         |                                |
+|        | of 1.13 to 1.35. The cost of 6,000 um2 a stage |            | interpolator, the carrier accumulator's output |                                |
+|        | applies to the 192-bit state, not to the       |            | and the context engine take no stage.          |                                |
+|        | derotator, whose stage is 70 to 80 bits.       |            |                                                |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V9     | Partly right. The case of a 12.2 ns placed     | low        | The timing budget states the derate, takes     | compact-1 (planned), sign-     |
+|        | path signing off at 12.81 ns counts the derate |            | 11.3 ns per path and 3.4 to 5.0 ns of slack    | off's timing of the next       |
+|        | twice: the flow has read the constraints with  |            | before placement at r of 1.5 to 1.9, gives     | layout                         |
+|        | the 5% derate since its first run, so every    |            | bst_beam 6.5 ns of derated delay, and budgets  |                                |
+|        | figure before placement, placed and after the  |            | about 0.1 ns for unshared clock branches       |                                |
+|        | tree carries it, and the ratio r is unchanged. |            | inside a unit.                                 |                                |
+|        | The plan did not say so, its 0.16 ns of setup  |            |                                                |                                |
+|        | was low for the mux-D flop at ss (about 0.45   |            |                                                |                                |
+|        | ns), the 6.96 ns of bst_beam left out setup    |            |                                                |                                |
+|        | and derate, and the derate on clock branches   |            |                                                |                                |
+|        | that launch and capture do not share was not   |            |                                                |                                |
+|        | budgeted.                                      |            |                                                |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V10    | The other units have 1,961 flops in 60,000 um2 | medium     | Recounted per flop. The register file stands   | band-area check on the next    |
+|        | and grow by 43%, to 85,900 um2 after the tree, |            | in the west column and must come about 11,000  | layout (planned), synthesis of |
+|        | not 72,000 um2. The register-file group alone  |            | um2 smaller after the tree. The first          | the RTL cut, open until the    |
+|        | comes to 42,800 um2, against 31,700 um2 that   |            | candidate is the configuration held twice,     | cut is made                    |
+|        | the west column leaves beside the burst-buffer |            | which changes how reads are answered and goes  |                                |
+|        | control and ECO 2.                             |            | through the specification and this review      |                                |
+|        |                                                |            | first. Until then the column is over its       |                                |
+|        |                                                |            | budget.                                        |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V11    | Free areas were taken from the band outlines,  | medium     | Free areas are the sites of each band's rows   | band-area check, which counts  |
+|        | ignoring the 2 um halos, partial rows and      |            | less the taps, counted on route-5's database,  | the sites of the layout's own  |
+|        | taps. Channel A has 577,558 um2 of sites less  |            | and every band budget is recomputed from them  | database (planned)             |
+|        | taps, not 596,852 um2, channel B 74,628 um2,   |            | (channel A 415,800 um2).                       |                                |
+|        | not 82,600 um2, and channel C 52,513 um2, not  |            |                                                |                                |
+|        | 57,800 um2. At 72% channel A held 14,000 um2   |            |                                                |                                |
+|        | less than planned.                             |            |                                                |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V12    | Channel C (35.68 um, 52 met3 tracks) held the  | medium     | Tracks per cut are counted in channels B and C | crossing count per cut on the  |
+|        | register file with 108 south pins spread along |            | and held to two thirds of met3. The register   | next placement (planned),      |
+|        | the edge. In route-5, 80 nets crossed channel  |            | file and the south pins move to the west       | global route of the next       |
+|        | C at the gap between the buffers. Moving the   |            | column, the read address registers to channel  | layout                         |
+|        | register file to the west column then sends    |            | B, and channel C keeps the 32 write-data       |                                |
+|        | 135 wires through the 40 um west margin of row |            | wires. The state rows move 20 um east so that  |                                |
+|        | 2, which has about 122 tracks.                 |            | the west margin of row 2 is 60 um wide (about  |                                |
+|        |                                                |            | 182 tracks).                                   |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V13    | Partly right. The plan gave no driver or       | medium     | The clock-tree budget gives each used macro    | tree run on route-5's database |
+|        | branch rule for the macro clock pins, no       |            | clock pin its own buffer within 20 um, hung    | (planned), clock-tree script   |
+|        | transition limit and no insertion ceiling, and |            | from the net that feeds its wrapper's register | and sign-off's clocks check on |
+|        | the four unused port-1 clocks (u_state0 to     |            | leaves, a limit of 0.20 ns at ss for 150 ps at | the next layout                |
+|        | u_state3, three of the eight pins beyond 0.3   |            | tt, 4.0 ns of insertion for the decoder port   |                                |
+|        | ns in route-5) were on the tree. The decoder's |            | registers, and the unused port-1 clocks tied   |                                |
+|        | port delays count from a register near the     |            | low in the wrapper (RTL change planned), 12    |                                |
+|        | mean arrival, so the insertion delay itself    |            | macro clock pins in all.                       |                                |
+|        | does not use up the 5.66 ns. Only skew and the |            |                                                |                                |
+|        | derate on the insertion do.                    |            |                                                |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V14    | The room for ECO 1 rested on the 85% cap of    | medium     | Hard-blocked patches drawn after global        | free sites of each patch       |
+|        | channel A, which is removed before             |            | placement, 1,500 um2 beside the predicted-     | recorded with the next layout  |
+|        | legalization, after which the tree, hold       |            | covariance registers and twice 200 um2 in the  | (planned), ECO 1 and ECO 2     |
+|        | buffers and repair may fill the sites beside   |            | west column for ECO 2, which only the ECO      | benches and sign-off (planned) |
+|        | the predict path that ECO 1 must reach with at |            | scripts remove.                                |                                |
+|        | most 200 moved cells.                          |            |                                                |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V15    | Partly right. ECO 1 puts a multiplexer and a   | medium     | The paths into the registers that take the     | slack of those endpoints in    |
+|        | fanned-out select (about 0.8 to 1.0 ns at ss)  |            | predicted covariances keep 1.0 ns of setup     | the next layout's records      |
+|        | into the covariance path, and the base kept no |            | slack at ss, placed and at sign-off.           | (planned), ECO 1 sign-off      |
+|        | slack for it. The spare cycle of the switch    |            |                                                | (planned)                      |
+|        | does not serve, because the covariance predict |            |                                                |                                |
+|        | runs after the switch, off the path to the     |            |                                                |                                |
+|        | first derotated symbol.                        |            |                                                |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V16    | Partly right. The ECO 2 flag is set in         | medium     | The plan requires the clear to reach the flag  | ECO 2 bench and the crossing   |
+|        | clk_core, so an AHB-Lite clear needs a path    |            | as a transfer of the existing configuration    | check of the eco12 variant     |
+|        | into clk_core, and a set in the cycle of a     |            | handshake and a set to win over a clear in the | (planned)                      |
+|        | clear had no stated outcome. A toggle through  |            | same cycle. Its room is the ECO 2 patches of   |                                |
+|        | a new synchronizer would add a crossing that   |            | V14. The details belong to the ECO             |                                |
+|        | the architecture does not allow, since the     |            | specification.                                 |                                |
+|        | configuration handshake can carry the clear.   |            |                                                |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V17    | Scan chains were stitched in bands across the  | low        | Chains are stitched region by region, each     | floorplan check counting links |
+|        | whole core, so flops on opposite sides of a    |            | region touching the next, so that no link      | across a macro (planned), scan |
+|        | macro followed each other. In route-5, 55 of   |            | crosses a macro (scan script, planned).        | flush                          |
+|        | the 7,014 links crossed a macro on both        |            |                                                |                                |
+|        | L-shaped routes (31,236 um together) and 130   |            |                                                |                                |
+|        | were longer than 300 um.                       |            |                                                |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V18    | Partly right. The estimate took 54 mV at 1.8 V | low        | The IR estimate uses 48 mV, 62 straps and the  | sign-off's IR check on every   |
+|        | and 57 straps spread evenly. At 1.60 V the     |            | logic under channel A, 17 mV at route-5's      | layout (0.21% in route-5)      |
+|        | limit is 48 mV, each net has 62 straps, and    |            | power as an upper bound, and states the        |                                |
+|        | the logic draws its current mostly under the   |            | block's share.                                 |                                |
+|        | 13 or 14 straps over channel A, about 0.17 V   |            |                                                |                                |
+|        | per watt of logic, so the headroom is 0.28 W,  |            |                                                |                                |
+|        | not 1.5 W. The share itself stands: the        |            |                                                |                                |
+|        | specification's 3% is this level's share from  |            |                                                |                                |
+|        | the strap ends, and the block is one level.    |            |                                                |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V19    | The plan's figures did not follow from the     | low        | The text gives the layout as built, and the    | floorplan check of the next    |
+|        | layout: the macro origins are on neither the   |            | next floorplan puts the macro origins on the   | layout (planned)               |
+|        | site grid nor the rows, every macro edge lies  |            | site grid and the rows (planned).              |                                |
+|        | inside a routing cell (top edges 0.8 um above  |            |                                                |                                |
+|        | a grid line), route-4's scan part includes     |            |                                                |                                |
+|        | flop upsizing that route-5's counts under      |            |                                                |                                |
+|        | sizing, and the farthest bst_beam register is  |            |                                                |                                |
+|        | west of u_state5, not u_state2.                |            |                                                |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+
 Tests and runs
 ==============
 
@@ -285,7 +430,7 @@ and the flow runs are recorded in runs/.
 +------------------------+------------------+----------------------------------------------------------------+
 | floorplan check        | own check, in CI | the placed design against the floorplan and scan targets:      |
 |                        |                  | utilization, keep-outs, pin sides, macro orientation and gaps, |
-|                        |                  | chains, routing layers                                         |
+|                        |                  | chains (links across a macro, planned), routing layers         |
 +------------------------+------------------+----------------------------------------------------------------+
 | utilization script     | own check        | standard-cell area over core area minus macro area, for the    |
 |                        |                  | core and for each channel                                      |
@@ -303,4 +448,17 @@ and the flow runs are recorded in runs/.
 +------------------------+------------------+----------------------------------------------------------------+
 | cell area by band      | flow record      | cell area after the tree in each band of the floorplan,        |
 |                        |                  | against the band budgets of the physical plan                  |
++------------------------+------------------+----------------------------------------------------------------+
+| band-area check        | own check,       | cell area after the tree in every band against its budget,     |
+|                        | planned          | failing the run on any excess, and first seen to fail on       |
+|                        |                  | route-5's database                                             |
++------------------------+------------------+----------------------------------------------------------------+
+| crossings per cut      | flow record,     | nets across each vertical cut of channels B and C and through  |
+|                        | planned          | the west margin of row 2, against two thirds of the tracks     |
++------------------------+------------------+----------------------------------------------------------------+
+| room for the late      | flow record,     | free sites in each ECO patch after routing, setup slack on the |
+| changes                | planned          | paths into the predicted-covariance registers                  |
++------------------------+------------------+----------------------------------------------------------------+
+| ECO benches            | bench runs,      | the patched RTL of the eco1 and eco12 variants against the     |
+|                        | planned          | model, the ECO 2 clear among them                              |
 +------------------------+------------------+----------------------------------------------------------------+
