@@ -12,8 +12,8 @@ and the pilot correlator to the output stage. The sample pins enter channel A
 from the west edge and the decoder pins leave it on the east edge. The two
 burst buffers stand in a third row along the south, with their read ports
 facing a narrow channel (channel B) under the mirrored state row and their
-write ports facing channel C, which also holds the register file beside the
-AHB-Lite pins.
+write ports facing channel C. The burst-buffer control and the register file
+share the west column beside the buffers, above the AHB-Lite pins.
 
 The first plan put channel B, with the sample path, between the two state
 rows, so that the restored state, the corrections and the pilot results
