@@ -333,13 +333,13 @@ built or run.
 |        | the predict path that ECO 1 must reach with at |            | scripts remove.                                |                                |
 |        | most 200 moved cells.                          |            |                                                |                                |
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
-| V15    | Partly right. ECO 1 puts a multiplexer and a   | medium     | The paths into the registers that take the     | slack of those endpoints in    |
-|        | fanned-out select (about 0.8 to 1.0 ns at ss)  |            | predicted covariances keep 1.0 ns of setup     | the next layout's records      |
-|        | into the covariance path, and the base kept no |            | slack at ss, placed and at sign-off.           | (planned), ECO 1 sign-off      |
-|        | slack for it. The spare cycle of the switch    |            |                                                | (planned)                      |
-|        | does not serve, because the covariance predict |            |                                                |                                |
-|        | runs after the switch, off the path to the     |            |                                                |                                |
-|        | first derotated symbol.                        |            |                                                |                                |
+| V15    | Partly right. ECO 1 puts a multiplexer (0.3 to | medium     | The paths into the registers that take the     | slack of those endpoints in    |
+|        | 0.7 ns at ss) with a select fanned out to 84   |            | predicted covariances keep 1.0 ns of setup     | the next layout's records      |
+|        | bits into the covariance path, and the base    |            | slack at ss, placed and at sign-off.           | (planned), ECO 1 sign-off      |
+|        | kept no slack for it. The spare cycle of the   |            |                                                | (planned)                      |
+|        | switch does not serve, because the covariance  |            |                                                |                                |
+|        | predict runs after the switch, off the path to |            |                                                |                                |
+|        | the first derotated symbol.                    |            |                                                |                                |
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
 | V16    | Partly right. The ECO 2 flag is set in         | medium     | The plan requires the clear to reach the flag  | ECO 2 bench and the crossing   |
 |        | clk_core, so an AHB-Lite clear needs a path    |            | as a transfer of the existing configuration    | check of the eco12 variant     |

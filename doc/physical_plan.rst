@@ -691,8 +691,11 @@ leave it empty. Only the ECO scripts remove it, together with the filler
 cells placed in it after routing. The patches count in their bands' budgets.
 The free sites in each patch are recorded in runs/ with every layout.
 
-The 1.0 ns covers the multiplexer and the select's fan-out to 84 bits, about
-0.8 to 1.0 ns at ss, so ECO 1 needs no new register stage. The covariance
+A ``mux2_1`` adds 0.3 to 0.7 ns at ss on the covariance path (the kit's
+Liberty, 0.2 ns input slew), so the 1.0 ns covers it with room for its
+placement, and ECO 1 needs no new register stage. Its select fans out to 84
+bits through two buffer levels of about 0.38 ns each, and it is ready early,
+because it follows from the elapsed time of switch cycle 4. The covariance
 predict runs after the switch and off the path to the first derotated
 symbol, so the switch's spare cycle (Timing budget) is not needed for it.
 
