@@ -276,8 +276,8 @@ built or run.
 |        | applies to the 192-bit state, not to the       |            | and the context engine take no stage.          |                                |
 |        | derotator, whose stage is 70 to 80 bits.       |            |                                                |                                |
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
-| V9     | Partly right. The case of a 12.2 ns placed     | low        | The timing budget states the derate, takes     | compact-1 (planned), sign-     |
-|        | path signing off at 12.81 ns counts the derate |            | 11.3 ns per path and 3.4 to 5.0 ns of slack    | off's timing of the next       |
+| V9     | Partly right. The case of a 12.2 ns placed     | low        | The timing budget states the derate, takes     | compact-1 (planned),           |
+|        | path signing off at 12.81 ns counts the derate |            | 11.3 ns per path and 3.4 to 5.0 ns of slack    | sign-off's timing of the next  |
 |        | twice: the flow has read the constraints with  |            | before placement at r of 1.5 to 1.9, gives     | layout                         |
 |        | the 5% derate since its first run, so every    |            | bst_beam 6.5 ns of derated delay, and budgets  |                                |
 |        | figure before placement, placed and after the  |            | about 0.1 ns for unshared clock branches       |                                |
@@ -327,10 +327,10 @@ built or run.
 |        | derate on the insertion do.                    |            |                                                |                                |
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
 | V14    | The room for ECO 1 rested on the 85% cap of    | medium     | Hard-blocked patches drawn after global        | free sites of each patch       |
-|        | channel A, which is removed before             |            | placement, 1,500 um2 beside the predicted-     | recorded with the next layout  |
-|        | legalization, after which the tree, hold       |            | covariance registers and twice 200 um2 in the  | (planned), ECO 1 and ECO 2     |
-|        | buffers and repair may fill the sites beside   |            | west column for ECO 2, which only the ECO      | benches and sign-off (planned) |
-|        | the predict path that ECO 1 must reach with at |            | scripts remove.                                |                                |
+|        | channel A, which is removed before             |            | placement, 1,500 um2 beside the                | recorded with the next layout  |
+|        | legalization, after which the tree, hold       |            | predicted-covariance registers and twice 200   | (planned), ECO 1 and ECO 2     |
+|        | buffers and repair may fill the sites beside   |            | um2 in the west column for ECO 2, which only   | benches and sign-off (planned) |
+|        | the predict path that ECO 1 must reach with at |            | the ECO scripts remove.                        |                                |
 |        | most 200 moved cells.                          |            |                                                |                                |
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
 | V15    | Partly right. ECO 1 puts a multiplexer (0.3 to | medium     | The paths into the registers that take the     | slack of those endpoints in    |
