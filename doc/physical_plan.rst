@@ -315,8 +315,8 @@ the configuration and status transfers (90), passes through the west margin
 of row 2. At 40 um that margin has about 122 vertical tracks, fewer than the
 135 wires. The state rows therefore move 20 um east in the next floorplan,
 which widens the west margin to 60 um (about 182 tracks, 74% used) and
-narrows the east margin of rows 1 and 2 from 60.7 to 40.7 um, where nothing
-crosses. That is the fullest cut of the plan, and the next layout's global
+narrows the east margin of rows 1 and 2 from 60.7 to 40.7 um, through which
+the plan sends no wires. That is the fullest cut of the plan, and the next layout's global
 route is the first test of it. The crossing counts of this table are
 repeated on the next placement.
 
