@@ -19,53 +19,52 @@ module ptrk_farrow_channel (
   wire signed [16:0] s5 = {{5{window[71]}}, window[71:60]};
   wire signed [16:0] s6 = {{5{window[83]}}, window[83:72]};
 
-  // c3 of all four tap positions, so that it does not wait for the base
-  wire signed [16:0] c3_base0 = (s1 <<< 1) + s1 - (s2 <<< 1) - s2 + s3 - s0;
-  wire signed [16:0] c3_base1 = (s2 <<< 1) + s2 - (s3 <<< 1) - s3 + s4 - s1;
-  wire signed [16:0] c3_base2 = (s3 <<< 1) + s3 - (s4 <<< 1) - s4 + s5 - s2;
-  wire signed [16:0] c3_base3 = (s4 <<< 1) + s4 - (s5 <<< 1) - s5 + s6 - s3;
+  // first differences of neighbouring samples, formed before the base is known
+  wire signed [12:0] d0 = s0[12:0] - s1[12:0];
+  wire signed [12:0] d1 = s1[12:0] - s2[12:0];
+  wire signed [12:0] d2 = s2[12:0] - s3[12:0];
+  wire signed [12:0] d3 = s3[12:0] - s4[12:0];
+  wire signed [12:0] d4 = s4[12:0] - s5[12:0];
+  wire signed [12:0] d5 = s5[12:0] - s6[12:0];
 
-  reg signed [16:0] x_m1;
   reg signed [16:0] x_0;
-  reg signed [16:0] x_1;
-  reg signed [16:0] x_2;
-  reg signed [16:0] c3_sum;
+  reg signed [12:0] e0;
+  reg signed [12:0] e1;
+  reg signed [12:0] e2;
 
   always @* begin
     case (base)
       2'd0: begin
-        x_m1 = s0;
         x_0 = s1;
-        x_1 = s2;
-        x_2 = s3;
-        c3_sum = c3_base0;
+        e0 = d0;
+        e1 = d1;
+        e2 = d2;
       end
       2'd1: begin
-        x_m1 = s1;
         x_0 = s2;
-        x_1 = s3;
-        x_2 = s4;
-        c3_sum = c3_base1;
+        e0 = d1;
+        e1 = d2;
+        e2 = d3;
       end
       2'd2: begin
-        x_m1 = s2;
         x_0 = s3;
-        x_1 = s4;
-        x_2 = s5;
-        c3_sum = c3_base2;
+        e0 = d2;
+        e1 = d3;
+        e2 = d4;
       end
       default: begin
-        x_m1 = s3;
         x_0 = s4;
-        x_1 = s5;
-        x_2 = s6;
-        c3_sum = c3_base3;
+        e0 = d3;
+        e1 = d4;
+        e2 = d5;
       end
     endcase
   end
 
-  wire signed [16:0] c1_sum = (x_1 <<< 2) + (x_1 <<< 1) - (x_m1 <<< 1) - (x_0 <<< 1) - x_0 - x_2;
-  wire signed [16:0] c2_sum = (x_m1 <<< 1) + x_m1 - (x_0 <<< 2) - (x_0 <<< 1) + (x_1 <<< 1) + x_1;
+  // c1, c2 and c3 of the specification written in the differences
+  wire signed [16:0] c3_sum = (e1 <<< 1) - e0 - e2;
+  wire signed [16:0] c2_sum = ((e0 - e1) <<< 1) + (e0 - e1);
+  wire signed [16:0] c1_sum = e2 - (e0 <<< 1) - (e1 <<< 2) - e1;
 
   reg signed [14:0] c3;
   reg signed [15:0] c2;
