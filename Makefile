@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ptrk.toml
 VARIANT ?= base
 
-.PHONY: all test ci lock bench cases cases-check early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault pin-order views image scan-flush scan-flush-fault
+.PHONY: all test ci lock bench cases cases-check early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault correction-margin correction-margin-fault pin-order views image scan-flush scan-flush-fault
 
 all: place
 
@@ -70,6 +70,38 @@ context-switch-fault: $(CSWITCH_DIR)/obj_dir/context_switch_tb
 	! $(CSWITCH_DIR)/obj_dir/context_switch_tb +bound=16 > $(CSWITCH_DIR)/fault.log 2>&1
 	grep -q '^BENCH FAIL: .* took more than 16 cycles' $(CSWITCH_DIR)/fault.log
 
+MARGIN_DIR ?= build/margin
+BENCH_RUNS := $(shell python3 -c 'import json; print(*[run.split("=")[1] for run in json.load(open("design.json"))["bench"]["plusargs"]])')
+
+# The bench may not reach inside the dut, so a top that wraps it checks the
+# timing correction margin over every run of the bench.
+$(MARGIN_DIR)/obj_dir/ptrk_margin_tb: tb/ptrk_margin_tb.sv tb/ptrk_tb.sv $(wildcard rtl/*.v)
+	mkdir -p $(MARGIN_DIR)/kit
+	printf '%s\n' \
+	  'module sky130_fd_sc_hd__sdlclkp_4(input CLK, input GATE, input SCE, output GCLK); reg l; always_latch if (!CLK) l = GATE | SCE; assign GCLK = CLK & l; endmodule' \
+	  'module sky130_fd_sc_hd__mux2_1(input A0, input A1, input S, output X); assign X = S ? A1 : A0; endmodule' \
+	  > $(MARGIN_DIR)/kit/cells.v
+	for macro in sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8; do \
+	  sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(SRAM_VERILOG)/$$macro.v > $(MARGIN_DIR)/kit/$$macro.v; \
+	done
+	cd $(MARGIN_DIR) && verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module ptrk_margin_tb -o ptrk_margin_tb \
+	  $(CURDIR)/tb/ptrk_margin_tb.sv $(CURDIR)/tb/ptrk_tb.sv $(addprefix $(CURDIR)/,$(wildcard rtl/*.v)) kit/*.v > build.log 2>&1
+
+correction-margin: $(MARGIN_DIR)/obj_dir/ptrk_margin_tb
+	status=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(MARGIN_DIR)/obj_dir/ptrk_margin_tb +test=$$run +period_ns=12.121 > $(MARGIN_DIR)/$$run.log 2>&1; \
+	  if grep -q '^BENCH FAIL' $(MARGIN_DIR)/$$run.log || ! grep -q '^BENCH PASS' $(MARGIN_DIR)/$$run.log; then status=1; fi; \
+	  echo "$$run: $$(grep -E '^(timing corrections|BENCH)' $(MARGIN_DIR)/$$run.log | paste -sd ' ')"; \
+	done; \
+	exit $$status
+
+# The check must fail when it asks for more margin than the switch run has.
+correction-margin-fault: $(MARGIN_DIR)/obj_dir/ptrk_margin_tb
+	$(MARGIN_DIR)/obj_dir/ptrk_margin_tb +test=switch +margin_least=40 +period_ns=12.121 > $(MARGIN_DIR)/fault.log 2>&1 || true
+	grep -q '^BENCH FAIL: timing correction taken [0-9]* cycles after its post, fewer than 40' $(MARGIN_DIR)/fault.log
+
 scan-flush: $(GLOBAL_ODB)
 	scripts/scan_flush.sh $(GLOBAL_ODB) $(FLOW_DIR)/scan_flush
 
@@ -99,7 +131,7 @@ image: $(FINAL_ODB)
 
 # The whole build, the project's own checks on the final database, then the
 # sign-off command. Run with make -k to see every failure in one pass.
-signoff: gds final-checks reset-x context-switch pin-order
+signoff: gds final-checks reset-x context-switch correction-margin pin-order
 	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT)
 
 # The feed points follow the outline, which is fixed, so the generated table

@@ -134,49 +134,111 @@ module ptrk_engine #(
   wire [16:0] timing_sum = {3'b0, timing_p11} + {1'b0, timing_r};
 
   generate
-    if (HAS_CARRIER) begin : g_carrier_recip
-      ptrk_engine_recip u_carrier_recip (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .scan_en  (scan_en),
-        .start    (recip_start),
-        .abort    (job_abort),
-        .operand  ({5'b0, carrier_sum}),
-        .busy     (carrier_recip_busy),
-        .quotient (carrier_inverse)
-      );
-    end else begin : g_no_carrier_recip
-      assign carrier_recip_busy = 1'b0;
-      assign carrier_inverse = 32'd0;
-    end
+    if (BOTH_LOOPS) begin : g_shared_recip
+      // one divider serves every reciprocal in the order the program reads
+      // them: carrier sum, magnitude, timing sum. The first two are held in
+      // turn, since the magnitude is done after the carrier's gains have issued.
+      reg         carrier_wait;
+      reg         mag_wait;
+      reg  [31:0] inverse_hold;
+      wire        divider_busy;
+      wire [31:0] divider_quotient;
+      wire        mag_start = carrier_wait && !divider_busy && !job_abort && !recip_start;
+      wire        timing_start = mag_wait && !divider_busy && !job_abort && !recip_start;
 
-    if (HAS_TIMING) begin : g_timing_recip
-      ptrk_engine_recip u_timing_recip (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .scan_en  (scan_en),
-        .start    (recip_start),
-        .abort    (job_abort),
-        .operand  ({5'b0, timing_sum}),
-        .busy     (timing_recip_busy),
-        .quotient (timing_inverse)
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          carrier_wait <= 1'b0;
+          mag_wait <= 1'b0;
+        end else if (recip_start) begin
+          carrier_wait <= 1'b1;
+          mag_wait <= 1'b0;
+        end else if (job_abort) begin
+          carrier_wait <= 1'b0;
+          mag_wait <= 1'b0;
+        end else if (!divider_busy) begin
+          carrier_wait <= 1'b0;
+          mag_wait <= carrier_wait;
+        end
+      end
+
+      wire hold_clk;
+
+      ptrk_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (mag_start || timing_start),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
       );
 
-      ptrk_engine_recip u_mag_recip (
+      always @(posedge hold_clk) begin
+        inverse_hold <= divider_quotient;
+      end
+
+      wire [21:0] divider_operand = recip_start ? {5'b0, carrier_sum} : (mag_start ? meas_mag : {5'b0, timing_sum});
+
+      ptrk_engine_recip u_recip (
         .clk      (clk),
         .rst_n    (rst_n),
         .scan_en  (scan_en),
-        .start    (recip_start),
+        .start    (recip_start || mag_start || timing_start),
         .abort    (job_abort),
-        .operand  (meas_mag),
-        .busy     (mag_recip_busy),
-        .quotient (mag_inverse)
+        .operand  (divider_operand),
+        .busy     (divider_busy),
+        .quotient (divider_quotient)
       );
-    end else begin : g_no_timing_recip
-      assign timing_recip_busy = 1'b0;
-      assign mag_recip_busy = 1'b0;
-      assign timing_inverse = 32'd0;
-      assign mag_inverse = 32'd0;
+
+      assign carrier_recip_busy = carrier_wait;
+      assign carrier_inverse = inverse_hold;
+      assign mag_recip_busy = carrier_wait || mag_wait;
+      assign mag_inverse = inverse_hold;
+      assign timing_recip_busy = carrier_wait || mag_wait || divider_busy;
+      assign timing_inverse = divider_quotient;
+    end else begin : g_own_recip
+      if (HAS_CARRIER) begin : g_carrier_recip
+        ptrk_engine_recip u_carrier_recip (
+          .clk      (clk),
+          .rst_n    (rst_n),
+          .scan_en  (scan_en),
+          .start    (recip_start),
+          .abort    (job_abort),
+          .operand  ({5'b0, carrier_sum}),
+          .busy     (carrier_recip_busy),
+          .quotient (carrier_inverse)
+        );
+      end else begin : g_no_carrier_recip
+        assign carrier_recip_busy = 1'b0;
+        assign carrier_inverse = 32'd0;
+      end
+
+      if (HAS_TIMING) begin : g_timing_recip
+        ptrk_engine_recip u_timing_recip (
+          .clk      (clk),
+          .rst_n    (rst_n),
+          .scan_en  (scan_en),
+          .start    (recip_start),
+          .abort    (job_abort),
+          .operand  ({5'b0, timing_sum}),
+          .busy     (timing_recip_busy),
+          .quotient (timing_inverse)
+        );
+
+        ptrk_engine_recip u_mag_recip (
+          .clk      (clk),
+          .rst_n    (rst_n),
+          .scan_en  (scan_en),
+          .start    (recip_start),
+          .abort    (job_abort),
+          .operand  (meas_mag),
+          .busy     (mag_recip_busy),
+          .quotient (mag_inverse)
+        );
+      end else begin : g_no_timing_recip
+        assign timing_recip_busy = 1'b0;
+        assign mag_recip_busy = 1'b0;
+        assign timing_inverse = 32'd0;
+        assign mag_inverse = 32'd0;
+      end
     end
   endgenerate
 
