@@ -236,31 +236,31 @@ module ptrk_rotator #(
   reg signed [16:0] y4;
   reg turn4;
 
-  // iteration 11 folded into the gain correction, 19898 = 2^14 + 2^12 - 2^9 - 2^6 - 2^3 + 2^1
-  wire [32:0] x_base = {{16{x4[16]}}, x4};
-  wire [32:0] y_base = {{16{y4[16]}}, y4};
-  wire [32:0] x_cross = {{16{y4[16]}}, y4 >>> 11} ^ {33{turn4}};
-  wire [32:0] y_cross = {{16{x4[16]}}, x4 >>> 11} ^ {33{!turn4}};
-  wire [32:0] x_cross_one = turn4 ? 33'd19898 : 33'd0;
-  wire [32:0] y_cross_one = turn4 ? 33'd0 : 33'd19898;
+  // iteration 11 at 18 bits, so that it cannot wrap, then one gain product per axis,
+  // 19898 = 2^9 * 39 - 70, split in two partial sums registered apart
+  wire signed [17:0] x_wide4 = {x4[16], x4};
+  wire signed [17:0] y_wide4 = {y4[16], y4};
+  wire signed [17:0] x_step11 = {{12{y4[16]}}, y4[16:11]};
+  wire signed [17:0] y_step11 = {{12{x4[16]}}, x4[16:11]};
+  wire signed [17:0] x12 = turn4 ? x_wide4 - x_step11 : x_wide4 + x_step11;
+  wire signed [17:0] y12 = turn4 ? y_wide4 + y_step11 : y_wide4 - y_step11;
 
-  // The gain sums of x4 and of its cross term are registered apart and added in
-  // the next stage, because the whole sum, rounding and saturation took about
-  // 14 ns at the slow corner (run route-2).
-  wire [32:0] x_gain = (x_base << 14) + (x_base << 12) - (x_base << 9) - (x_base << 6) - (x_base << 3) + (x_base << 1);
-  wire [32:0] x_cross_gain = (x_cross << 14) + (x_cross << 12) - (x_cross << 9) - (x_cross << 6) - (x_cross << 3) + (x_cross << 1)
-                           + x_cross_one + 33'd131072;
-  wire [32:0] y_gain = (y_base << 14) + (y_base << 12) - (y_base << 9) - (y_base << 6) - (y_base << 3) + (y_base << 1);
-  wire [32:0] y_cross_gain = (y_cross << 14) + (y_cross << 12) - (y_cross << 9) - (y_cross << 6) - (y_cross << 3) + (y_cross << 1)
-                           + y_cross_one + 33'd131072;
+  wire signed [22:0] x12_wide = {{5{x12[17]}}, x12};
+  wire signed [22:0] y12_wide = {{5{y12[17]}}, y12};
+  wire signed [24:0] x12_long = {{7{x12[17]}}, x12};
+  wire signed [24:0] y12_long = {{7{y12[17]}}, y12};
+  wire signed [22:0] x_major = (x12_wide <<< 5) + (x12_wide <<< 3) - x12_wide;
+  wire signed [22:0] y_major = (y12_wide <<< 5) + (y12_wide <<< 3) - y12_wide;
+  wire signed [24:0] x_minor = 25'sd131072 - (x12_long <<< 6) - (x12_long <<< 2) - (x12_long <<< 1);
+  wire signed [24:0] y_minor = 25'sd131072 - (y12_long <<< 6) - (y12_long <<< 2) - (y12_long <<< 1);
 
-  reg [32:0] x_gain5;
-  reg [32:0] x_cross_gain5;
-  reg [32:0] y_gain5;
-  reg [32:0] y_cross_gain5;
+  reg signed [22:0] x_major5;
+  reg signed [24:0] x_minor5;
+  reg signed [22:0] y_major5;
+  reg signed [24:0] y_minor5;
 
-  wire [32:0] x_scaled = x_gain5 + x_cross_gain5;
-  wire [32:0] y_scaled = y_gain5 + y_cross_gain5;
+  wire [32:0] x_scaled = {{1{x_major5[22]}}, x_major5, 9'd0} + {{8{x_minor5[24]}}, x_minor5};
+  wire [32:0] y_scaled = {{1{y_major5[22]}}, y_major5, 9'd0} + {{8{y_minor5[24]}}, y_minor5};
 
   wire signed [14:0] x_rounded = x_scaled[32:18];
   wire signed [14:0] y_rounded = y_scaled[32:18];
@@ -312,10 +312,10 @@ module ptrk_rotator #(
     turn4 <= turn3[2];
     tag4 <= tag3;
 
-    x_gain5 <= x_gain;
-    x_cross_gain5 <= x_cross_gain;
-    y_gain5 <= y_gain;
-    y_cross_gain5 <= y_cross_gain;
+    x_major5 <= x_major;
+    x_minor5 <= x_minor;
+    y_major5 <= y_major;
+    y_minor5 <= y_minor;
     tag5 <= tag4;
 
     if (x_high)
