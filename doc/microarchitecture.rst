@@ -53,17 +53,24 @@ specification: cycle 1 is the cycle after the edge that registers
 Symbol tags
 ===========
 
-Every word and symbol in the datapath carries these tags, delayed with it:
+Every word and symbol in the datapath carries the start and acq tags,
+delayed with it. The derotator output adds three more:
 
 =========== ===== =============================================================
 tag         bits  meaning
 =========== ===== =============================================================
 start       1     first word or first symbol of an accepted burst
 acq         1     the burst started from acquisition values
-index       26    symbol index within the burst (symbols only)
-pilot       1     pilot symbol (header or block; derotator output onwards)
+index       26    symbol index within the burst (derotator output onwards)
+pilot       1     pilot symbol, header or block (derotator output onwards)
 predicted   1     index below 192 (derotator output onwards)
 =========== ===== =============================================================
+
+The symbol index is not carried through the interpolator and the rotator.
+Each unit that needs it counts the symbols of the burst from the start tag
+(the timing accumulator, the carrier accumulator and the derotator output),
+and the three counts agree because no unit between them drops or adds a
+symbol.
 
 Signals between units
 =====================
@@ -104,9 +111,9 @@ Timing accumulator and interpolator
 loads ``hold_psi`` and ``hold_rate`` when it processes a word with
 ``word_start``, and outputs for each symbol the four taps of I and of Q, mu
 and the tags. ``ptrk_farrow`` returns the interpolated symbol with its tags
-four cycles later. It also gives the valid, start and index tags of each symbol
-three cycles before the symbol (``lead_valid``, ``lead_start``,
-``lead_index``), on which the carrier accumulator runs.
+four cycles later. It also gives the valid and start tags of each symbol
+three cycles before the symbol (``lead_valid``, ``lead_start``), on which the
+carrier accumulator runs and counts its symbol index.
 
 ==================== ===== ====== =====================================================
 signal               bits  dir    meaning

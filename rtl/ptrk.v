@@ -111,7 +111,6 @@ module ptrk #(
   wire [15:0] tap_mu;
   wire        tap_start;
   wire        tap_acq;
-  wire [25:0] tap_index;
 
   ptrk_timing_nco u_timing_nco (
     .clk                 (clk_core),
@@ -137,20 +136,17 @@ module ptrk #(
     .tap_base            (tap_base),
     .tap_mu              (tap_mu),
     .tap_start           (tap_start),
-    .tap_acq             (tap_acq),
-    .tap_index           (tap_index)
+    .tap_acq             (tap_acq)
   );
 
   // interpolator
   wire        lead_valid;
   wire        lead_start;
-  wire [25:0] lead_index;
   wire        sym_valid;
   wire [11:0] sym_i;
   wire [11:0] sym_q;
   wire        sym_start;
   wire        sym_acq;
-  wire [25:0] sym_index;
 
   ptrk_farrow u_farrow (
     .clk          (clk_core),
@@ -162,16 +158,13 @@ module ptrk #(
     .tap_mu       (tap_mu),
     .tap_start    (tap_start),
     .tap_acq      (tap_acq),
-    .tap_index    (tap_index),
     .lead_valid   (lead_valid),
     .lead_start   (lead_start),
-    .lead_index   (lead_index),
     .sym_valid    (sym_valid),
     .sym_i        (sym_i),
     .sym_q        (sym_q),
     .sym_start    (sym_start),
-    .sym_acq      (sym_acq),
-    .sym_index    (sym_index)
+    .sym_acq      (sym_acq)
   );
 
   // carrier accumulator
@@ -189,20 +182,17 @@ module ptrk #(
   wire [15:0] rot_angle;
   wire        rot_start;
   wire        rot_acq;
-  wire [25:0] rot_index;
 
   ptrk_nco u_nco (
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
     .ahead_valid          (lead_valid),
     .ahead_start          (lead_start),
-    .ahead_index          (lead_index),
     .sym_valid            (sym_valid),
     .sym_i                (sym_i),
     .sym_q                (sym_q),
     .sym_start            (sym_start),
     .sym_acq              (sym_acq),
-    .sym_index            (sym_index),
     .hold_theta           (hold_theta),
     .hold_freq            (hold_freq),
     .carrier_corr_valid   (carrier_corr_valid),
@@ -218,8 +208,7 @@ module ptrk #(
     .rot_q                (rot_q),
     .rot_angle            (rot_angle),
     .rot_start            (rot_start),
-    .rot_acq              (rot_acq),
-    .rot_index            (rot_index)
+    .rot_acq              (rot_acq)
   );
 
   // derotator
@@ -241,7 +230,6 @@ module ptrk #(
     .rot_angle     (rot_angle),
     .rot_start     (rot_start),
     .rot_acq       (rot_acq),
-    .rot_index     (rot_index),
     .der_valid     (der_valid),
     .der_i         (der_i),
     .der_q         (der_q),

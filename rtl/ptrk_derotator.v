@@ -8,7 +8,6 @@ module ptrk_derotator (
   input  wire [15:0] rot_angle,
   input  wire        rot_start,
   input  wire        rot_acq,
-  input  wire [25:0] rot_index,
 
   output wire        der_valid,
   output wire [11:0] der_i,
@@ -20,16 +19,10 @@ module ptrk_derotator (
   output wire [25:0] der_index
 );
 
-  // header 0 to 63, blocks of 32 at every multiple of 512
-  wire header = rot_index < 26'd64;
-  wire block = rot_index >= 26'd512 && rot_index[8:5] == 4'd0;
-  wire pilot = header || block;
-  wire predicted = rot_index < 26'd192;
-
-  wire [29:0] tag_out;
+  wire [1:0] tag_out;
 
   ptrk_rotator #(
-    .TAG_W (30)
+    .TAG_W (2)
   ) u_rotator (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -37,17 +30,43 @@ module ptrk_derotator (
     .in_x      (rot_i),
     .in_y      (rot_q),
     .in_angle  (rot_angle),
-    .in_tag    ({rot_start, rot_acq, pilot, predicted, rot_index}),
+    .in_tag    ({rot_start, rot_acq}),
     .out_valid (der_valid),
     .out_x     (der_i),
     .out_y     (der_q),
     .out_tag   (tag_out)
   );
 
-  assign der_start = der_valid && tag_out[29];
-  assign der_acq = der_valid && tag_out[28];
-  assign der_pilot = der_valid && tag_out[27];
-  assign der_predicted = der_valid && tag_out[26];
-  assign der_index = tag_out[25:0];
+  // The index and pilot flags of the next symbol are registered, so that
+  // each output leaves through one gate.
+  reg  [25:0] index_next;
+  reg         pilot_next;
+  reg         predicted_next;
+
+  wire        start_out = tag_out[1];
+  wire [25:0] index_now = start_out ? 26'd0 : index_next;
+  wire [25:0] index_after = index_now + 26'd1;
+
+  // header 0 to 63, blocks of 32 at every multiple of 512
+  wire header_after = index_after < 26'd64;
+  wire block_after = index_after >= 26'd512 && index_after[8:5] == 4'd0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index_next <= 26'd0;
+      pilot_next <= 1'b0;
+      predicted_next <= 1'b0;
+    end else if (der_valid) begin
+      index_next <= index_after;
+      pilot_next <= header_after || block_after;
+      predicted_next <= index_after < 26'd192;
+    end
+  end
+
+  assign der_start = der_valid && start_out;
+  assign der_acq = der_valid && tag_out[0];
+  assign der_pilot = der_valid && (start_out || pilot_next);
+  assign der_predicted = der_valid && (start_out || predicted_next);
+  assign der_index = index_now;
 
 endmodule

@@ -9,18 +9,15 @@ module ptrk_farrow (
   input  wire [15:0] tap_mu,
   input  wire        tap_start,
   input  wire        tap_acq,
-  input  wire [25:0] tap_index,
 
   output wire        lead_valid,
   output wire        lead_start,
-  output wire [25:0] lead_index,
 
   output wire        sym_valid,
   output wire [11:0] sym_i,
   output wire [11:0] sym_q,
   output wire        sym_start,
-  output wire        sym_acq,
-  output wire [25:0] sym_index
+  output wire        sym_acq
 );
 
   // mu for each product, and mu / 6 for the last, as mu * 10923 = mu * 42 * 2^8 + mu * 171
@@ -64,10 +61,10 @@ module ptrk_farrow (
 
   // tags
   reg [3:0]  valid_pipe;
-  reg [27:0] tag_first;
-  reg [27:0] tag_second;
-  reg [27:0] tag_third;
-  reg [27:0] tag_fourth;
+  reg [1:0] tag_first;
+  reg [1:0] tag_second;
+  reg [1:0] tag_third;
+  reg [1:0] tag_fourth;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -77,19 +74,17 @@ module ptrk_farrow (
   end
 
   always @(posedge clk) begin
-    tag_first <= {tap_start, tap_acq, tap_index};
+    tag_first <= {tap_start, tap_acq};
     tag_second <= tag_first;
     tag_third <= tag_second;
     tag_fourth <= tag_third;
   end
 
   assign lead_valid = valid_pipe[0];
-  assign lead_start = tag_first[27];
-  assign lead_index = tag_first[25:0];
+  assign lead_start = tag_first[1];
 
   assign sym_valid = valid_pipe[3];
-  assign sym_start = sym_valid && tag_fourth[27];
-  assign sym_acq = sym_valid && tag_fourth[26];
-  assign sym_index = tag_fourth[25:0];
+  assign sym_start = sym_valid && tag_fourth[1];
+  assign sym_acq = sym_valid && tag_fourth[0];
 
 endmodule

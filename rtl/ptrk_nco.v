@@ -4,14 +4,12 @@ module ptrk_nco (
 
   input  wire        ahead_valid,
   input  wire        ahead_start,
-  input  wire [25:0] ahead_index,
 
   input  wire        sym_valid,
   input  wire [11:0] sym_i,
   input  wire [11:0] sym_q,
   input  wire        sym_start,
   input  wire        sym_acq,
-  input  wire [25:0] sym_index,
 
   input  wire [23:0] hold_theta,
   input  wire [19:0] hold_freq,
@@ -31,8 +29,7 @@ module ptrk_nco (
   output wire [11:0] rot_q,
   output wire [15:0] rot_angle,
   output wire        rot_start,
-  output wire        rot_acq,
-  output wire [25:0] rot_index
+  output wire        rot_acq
 );
 
   // the accumulator runs on the tap stream, two cycles ahead of the interpolated symbol
@@ -46,8 +43,12 @@ module ptrk_nco (
       next_valid <= ahead_valid;
   end
 
-  always @(posedge clk) begin
-    next_index <= ahead_index;
+  // symbols are numbered from the start tag, so the index is counted here
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      next_index <= 26'd0;
+    else if (ahead_valid)
+      next_index <= ahead_start ? 26'd0 : next_index + 26'd1;
   end
 
   // carrier accumulator
@@ -150,6 +151,5 @@ module ptrk_nco (
   assign rot_angle = angle;
   assign rot_start = sym_start;
   assign rot_acq = sym_acq;
-  assign rot_index = sym_index;
 
 endmodule

@@ -27,8 +27,7 @@ module ptrk_timing_nco (
   output wire [1:0]  tap_base,
   output wire [15:0] tap_mu,
   output wire        tap_start,
-  output wire        tap_acq,
-  output wire [25:0] tap_index
+  output wire        tap_acq
 );
 
   // The incoming word and the holding values are registered here before any
@@ -387,6 +386,5 @@ module ptrk_timing_nco (
   assign tap_mu = second_pending ? second_mu : first_mu;
   assign tap_start = load || start_pending;
   assign tap_acq = head_acq;
-  assign tap_index = index_now;
 
 endmodule
