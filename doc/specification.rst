@@ -453,8 +453,10 @@ Expiry scan
 
 Extended times wrap after 2^32 words (57 s at 75 Msym/s). In cycles in which
 the state macros' second ports are idle, the context engine reads each beam's
-time word in turn and sets the expired flag of every valid state whose last
-word is 2^31 words or more older than the latest strobe. The scan reads the
+time word in turn and sets the expired flag of every beam whose last word is
+2^31 words or more older than the latest strobe, whether its state is valid or
+not, because a state that is not valid is never restored and its next
+write-back replaces the flag word. The scan reads the
 time word and the flag word (``u_state5`` and ``u_state4``) through port 1,
 which nothing else uses, and writes the flag word back with bit 156 set through
 port 0 when it is free. It drops its write if port 0 wrote the same beam in

@@ -701,13 +701,12 @@ class PtrkModel:
                 count("IGNORED_STROBES")
                 log.append({"cycle": cycle, "beam": beam, "time": strobe_time, "ignored": True})
 
-            # expiry scan against the latest strobe
+            # expiry scan against the latest strobe, valid or not
             for other in range(256):
-                if self.valid[other]:
-                    word = self.memory[other]
-                    age = wrap(strobe_time - (word >> 160), 32)
-                    if age >= (1 << 31):
-                        self.memory[other] = word | (1 << 156)
+                word = self.memory[other]
+                age = wrap(strobe_time - (word >> 160), 32)
+                if age >= (1 << 31):
+                    self.memory[other] = word | (1 << 156)
 
         states = {beam: unpack_state(self.memory[beam]) for beam in range(256) if self.valid[beam]}
         live = self.live

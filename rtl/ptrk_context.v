@@ -110,8 +110,6 @@ module ptrk_context #(
   // beam enables and state-valid bits
   wire       strobe_enabled;
   wire       strobe_state_valid;
-  wire [7:0] scan_beam;
-  wire       scan_state_valid;
   wire       writeback_go;
   reg  [7:0] outgoing_beam;
 
@@ -126,9 +124,7 @@ module ptrk_context #(
     .set_beam           (outgoing_beam),
     .strobe_beam        (strobe_beam),
     .strobe_enabled     (strobe_enabled),
-    .strobe_state_valid (strobe_state_valid),
-    .scan_beam          (scan_beam),
-    .scan_state_valid   (scan_state_valid)
+    .strobe_state_valid (strobe_state_valid)
   );
 
   // acceptance in cycle 1, reported in cycle 2
@@ -308,6 +304,7 @@ module ptrk_context #(
   wire        scan_write_request;
   wire [31:0] scan_write_data;
   wire        scan_read_request;
+  wire [7:0]  scan_beam;
 
   assign writeback_go = writeback_pending && !converting && !strobe_read;
 
@@ -327,7 +324,6 @@ module ptrk_context #(
     .rst_n            (rst_n),
     .latest_time      (switch_time),
     .scan_beam        (scan_beam),
-    .scan_state_valid (scan_state_valid),
     .read_request     (scan_read_request),
     .flags_word       (state_rdata1[159:128]),
     .time_word        (state_rdata1[191:160]),

@@ -12,10 +12,7 @@ module ptrk_context_beams (
 
   input  wire [7:0]  strobe_beam,
   output wire        strobe_enabled,
-  output wire        strobe_state_valid,
-
-  input  wire [7:0]  scan_beam,
-  output wire        scan_state_valid
+  output wire        strobe_state_valid
 );
 
   wire [255:0] enabled;
@@ -69,6 +66,5 @@ module ptrk_context_beams (
 
   assign strobe_enabled = enabled[strobe_beam];
   assign strobe_state_valid = state_valid[strobe_beam];
-  assign scan_state_valid = state_valid[scan_beam];
 
 endmodule

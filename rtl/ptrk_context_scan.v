@@ -5,7 +5,6 @@ module ptrk_context_scan (
   input  wire [31:0] latest_time,
 
   output reg  [7:0]  scan_beam,
-  input  wire        scan_state_valid,
 
   // port 1 read of words 4 and 5
   output wire        read_request,
@@ -40,7 +39,7 @@ module ptrk_context_scan (
   reg [7:0] scan_beam_next;
 
   wire [31:0] age = latest_time - time_word;
-  wire        expire = scan_state_valid && !flags_word[28] && age[31];
+  wire        expire = !flags_word[28] && age[31];
   wire        hit = port0_write && port0_beam == scan_beam;
 
   always @(posedge clk or negedge rst_n) begin
