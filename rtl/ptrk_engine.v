@@ -589,15 +589,25 @@ module ptrk_engine #(
   // the carrier product leaves out elapsed bits 23:22, whose share of the low 24 bits is two bits wide
   wire [1:0] theta_top = {restore_freq[1] & elapsed[22] ^ restore_freq[0] & elapsed[23], restore_freq[0] & elapsed[22]};
 
-  assign theta = carrier_base + product[23:0] + {theta_top, 22'b0};
-  assign psi = timing_base + product[31:0];
+  // one adder for both predicted phases
+  wire        theta_post = HAS_CARRIER && stage3_step == S_THETA;
+  wire [31:0] phase_base = theta_post ? {8'd0, carrier_base} : timing_base;
+  wire [31:0] phase_top = theta_post ? {8'd0, theta_top, 22'b0} : 32'd0;
+  wire [31:0] phase_sum = phase_base + product[31:0] + phase_top;
+
+  assign theta = phase_sum[23:0];
+  assign psi = phase_sum;
 
   // frequency per symbol and back, sat_20 of a 22-bit sum
-  wire [21:0] freq_sum = {{2{restore_freq[19]}}, restore_freq} - product[53:32];
-  wire [21:0] convert_sum = {{2{convert_freq[19]}}, convert_freq} + product[53:32];
+  // One adder serves both directions, since each result is read only at its own post.
+  wire        converting_post = HAS_CONVERT && stage3_step == S_CONVERT;
+  wire [19:0] convert_base = converting_post ? convert_freq : restore_freq;
+  wire [21:0] convert_term = converting_post ? product[53:32] : ~product[53:32];
+  wire [21:0] freq_sum = {{2{convert_base[19]}}, convert_base} + convert_term + {21'd0, !converting_post};
+  wire [19:0] freq_saturated = (freq_sum[21:19] == 3'b000 || freq_sum[21:19] == 3'b111) ? freq_sum[19:0] : {freq_sum[21], {19{!freq_sum[21]}}};
 
-  assign freq = (freq_sum[21:19] == 3'b000 || freq_sum[21:19] == 3'b111) ? freq_sum[19:0] : {freq_sum[21], {19{!freq_sum[21]}}};
-  assign convert_result = (convert_sum[21:19] == 3'b000 || convert_sum[21:19] == 3'b111) ? convert_sum[19:0] : {convert_sum[21], {19{!convert_sum[21]}}};
+  assign freq = freq_saturated;
+  assign convert_result = freq_saturated;
 
   // ratio clamped to 28 bits, which saturates eps_t the same way for any gain
   wire        ratio_fits = product[55:43] == {13{product[43]}};
@@ -618,10 +628,11 @@ module ptrk_engine #(
   wire [28:0] upd22_sum = {15'b0, post_p22} - {product[43], product[43:16]};
   wire [13:0] upd22_next = upd22_sum[28] ? 14'd0 : ((upd22_sum[27:14] != 14'd0) ? 14'h3fff : upd22_sum[13:0]);
 
-  // covariance prediction over the restore count
-  wire [28:0] acc_rate_next = {15'b0, post_p11} + {{8{product[29]}}, product[29:9]};
-  wire [28:0] acc_noise_next = accumulator + {9'b0, product[31:12]};
-  wire [28:0] acc_curve_next = accumulator + {3'b0, product[45:20]};
+  // covariance prediction over the restore count, one adder for its three accumulator steps
+  wire        acc_first = stage3_step == S_ACC_RATE;
+  wire [28:0] acc_base = acc_first ? {15'b0, post_p11} : accumulator;
+  wire [28:0] acc_term = acc_first ? {{8{product[29]}}, product[29:9]} : ((stage3_step == S_ACC_NOISE) ? {9'b0, product[31:12]} : {3'b0, product[45:20]});
+  wire [28:0] acc_next = acc_base + acc_term;
 
   wire [21:0] cov12_sum = {{8{post_p12[13]}}, post_p12} + {2'b0, product[29:10]};
   wire [13:0] cov12_next = (cov12_sum[21:13] == 9'd0 || cov12_sum[21:13] == 9'h1ff) ? cov12_sum[13:0] : {cov12_sum[21], {13{!cov12_sum[21]}}};
@@ -716,12 +727,7 @@ module ptrk_engine #(
   end
 
   always @(posedge temporary_clk[1]) begin
-    if (stage3_step == S_ACC_RATE)
-      accumulator <= acc_rate_next;
-    else if (stage3_step == S_ACC_NOISE)
-      accumulator <= acc_noise_next;
-    else
-      accumulator <= acc_curve_next;
+    accumulator <= acc_next;
   end
 
   always @(posedge temporary_clk[2]) begin
