@@ -134,49 +134,111 @@ module ptrk_engine #(
   wire [16:0] timing_sum = {3'b0, timing_p11} + {1'b0, timing_r};
 
   generate
-    if (HAS_CARRIER) begin : g_carrier_recip
-      ptrk_engine_recip u_carrier_recip (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .scan_en  (scan_en),
-        .start    (recip_start),
-        .abort    (job_abort),
-        .operand  ({5'b0, carrier_sum}),
-        .busy     (carrier_recip_busy),
-        .quotient (carrier_inverse)
-      );
-    end else begin : g_no_carrier_recip
-      assign carrier_recip_busy = 1'b0;
-      assign carrier_inverse = 32'd0;
-    end
+    if (BOTH_LOOPS) begin : g_shared_recip
+      // one divider serves every reciprocal in the order the program reads
+      // them: carrier sum, magnitude, timing sum. The first two are held in
+      // turn, since the magnitude is done after the carrier's gains have issued.
+      reg         carrier_wait;
+      reg         mag_wait;
+      reg  [31:0] inverse_hold;
+      wire        divider_busy;
+      wire [31:0] divider_quotient;
+      wire        mag_start = carrier_wait && !divider_busy && !job_abort && !recip_start;
+      wire        timing_start = mag_wait && !divider_busy && !job_abort && !recip_start;
 
-    if (HAS_TIMING) begin : g_timing_recip
-      ptrk_engine_recip u_timing_recip (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .scan_en  (scan_en),
-        .start    (recip_start),
-        .abort    (job_abort),
-        .operand  ({5'b0, timing_sum}),
-        .busy     (timing_recip_busy),
-        .quotient (timing_inverse)
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          carrier_wait <= 1'b0;
+          mag_wait <= 1'b0;
+        end else if (recip_start) begin
+          carrier_wait <= 1'b1;
+          mag_wait <= 1'b0;
+        end else if (job_abort) begin
+          carrier_wait <= 1'b0;
+          mag_wait <= 1'b0;
+        end else if (!divider_busy) begin
+          carrier_wait <= 1'b0;
+          mag_wait <= carrier_wait;
+        end
+      end
+
+      wire hold_clk;
+
+      ptrk_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (mag_start || timing_start),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
       );
 
-      ptrk_engine_recip u_mag_recip (
+      always @(posedge hold_clk) begin
+        inverse_hold <= divider_quotient;
+      end
+
+      wire [21:0] divider_operand = recip_start ? {5'b0, carrier_sum} : (mag_start ? meas_mag : {5'b0, timing_sum});
+
+      ptrk_engine_recip u_recip (
         .clk      (clk),
         .rst_n    (rst_n),
         .scan_en  (scan_en),
-        .start    (recip_start),
+        .start    (recip_start || mag_start || timing_start),
         .abort    (job_abort),
-        .operand  (meas_mag),
-        .busy     (mag_recip_busy),
-        .quotient (mag_inverse)
+        .operand  (divider_operand),
+        .busy     (divider_busy),
+        .quotient (divider_quotient)
       );
-    end else begin : g_no_timing_recip
-      assign timing_recip_busy = 1'b0;
-      assign mag_recip_busy = 1'b0;
-      assign timing_inverse = 32'd0;
-      assign mag_inverse = 32'd0;
+
+      assign carrier_recip_busy = carrier_wait;
+      assign carrier_inverse = inverse_hold;
+      assign mag_recip_busy = carrier_wait || mag_wait;
+      assign mag_inverse = inverse_hold;
+      assign timing_recip_busy = carrier_wait || mag_wait || divider_busy;
+      assign timing_inverse = divider_quotient;
+    end else begin : g_own_recip
+      if (HAS_CARRIER) begin : g_carrier_recip
+        ptrk_engine_recip u_carrier_recip (
+          .clk      (clk),
+          .rst_n    (rst_n),
+          .scan_en  (scan_en),
+          .start    (recip_start),
+          .abort    (job_abort),
+          .operand  ({5'b0, carrier_sum}),
+          .busy     (carrier_recip_busy),
+          .quotient (carrier_inverse)
+        );
+      end else begin : g_no_carrier_recip
+        assign carrier_recip_busy = 1'b0;
+        assign carrier_inverse = 32'd0;
+      end
+
+      if (HAS_TIMING) begin : g_timing_recip
+        ptrk_engine_recip u_timing_recip (
+          .clk      (clk),
+          .rst_n    (rst_n),
+          .scan_en  (scan_en),
+          .start    (recip_start),
+          .abort    (job_abort),
+          .operand  ({5'b0, timing_sum}),
+          .busy     (timing_recip_busy),
+          .quotient (timing_inverse)
+        );
+
+        ptrk_engine_recip u_mag_recip (
+          .clk      (clk),
+          .rst_n    (rst_n),
+          .scan_en  (scan_en),
+          .start    (recip_start),
+          .abort    (job_abort),
+          .operand  (meas_mag),
+          .busy     (mag_recip_busy),
+          .quotient (mag_inverse)
+        );
+      end else begin : g_no_timing_recip
+        assign timing_recip_busy = 1'b0;
+        assign mag_recip_busy = 1'b0;
+        assign timing_inverse = 32'd0;
+        assign mag_inverse = 32'd0;
+      end
     end
   endgenerate
 
@@ -527,15 +589,25 @@ module ptrk_engine #(
   // the carrier product leaves out elapsed bits 23:22, whose share of the low 24 bits is two bits wide
   wire [1:0] theta_top = {restore_freq[1] & elapsed[22] ^ restore_freq[0] & elapsed[23], restore_freq[0] & elapsed[22]};
 
-  assign theta = carrier_base + product[23:0] + {theta_top, 22'b0};
-  assign psi = timing_base + product[31:0];
+  // one adder for both predicted phases
+  wire        theta_post = HAS_CARRIER && stage3_step == S_THETA;
+  wire [31:0] phase_base = theta_post ? {8'd0, carrier_base} : timing_base;
+  wire [31:0] phase_top = theta_post ? {8'd0, theta_top, 22'b0} : 32'd0;
+  wire [31:0] phase_sum = phase_base + product[31:0] + phase_top;
+
+  assign theta = phase_sum[23:0];
+  assign psi = phase_sum;
 
   // frequency per symbol and back, sat_20 of a 22-bit sum
-  wire [21:0] freq_sum = {{2{restore_freq[19]}}, restore_freq} - product[53:32];
-  wire [21:0] convert_sum = {{2{convert_freq[19]}}, convert_freq} + product[53:32];
+  // One adder serves both directions, since each result is read only at its own post.
+  wire        converting_post = HAS_CONVERT && stage3_step == S_CONVERT;
+  wire [19:0] convert_base = converting_post ? convert_freq : restore_freq;
+  wire [21:0] convert_term = converting_post ? product[53:32] : ~product[53:32];
+  wire [21:0] freq_sum = {{2{convert_base[19]}}, convert_base} + convert_term + {21'd0, !converting_post};
+  wire [19:0] freq_saturated = (freq_sum[21:19] == 3'b000 || freq_sum[21:19] == 3'b111) ? freq_sum[19:0] : {freq_sum[21], {19{!freq_sum[21]}}};
 
-  assign freq = (freq_sum[21:19] == 3'b000 || freq_sum[21:19] == 3'b111) ? freq_sum[19:0] : {freq_sum[21], {19{!freq_sum[21]}}};
-  assign convert_result = (convert_sum[21:19] == 3'b000 || convert_sum[21:19] == 3'b111) ? convert_sum[19:0] : {convert_sum[21], {19{!convert_sum[21]}}};
+  assign freq = freq_saturated;
+  assign convert_result = freq_saturated;
 
   // ratio clamped to 28 bits, which saturates eps_t the same way for any gain
   wire        ratio_fits = product[55:43] == {13{product[43]}};
@@ -556,10 +628,11 @@ module ptrk_engine #(
   wire [28:0] upd22_sum = {15'b0, post_p22} - {product[43], product[43:16]};
   wire [13:0] upd22_next = upd22_sum[28] ? 14'd0 : ((upd22_sum[27:14] != 14'd0) ? 14'h3fff : upd22_sum[13:0]);
 
-  // covariance prediction over the restore count
-  wire [28:0] acc_rate_next = {15'b0, post_p11} + {{8{product[29]}}, product[29:9]};
-  wire [28:0] acc_noise_next = accumulator + {9'b0, product[31:12]};
-  wire [28:0] acc_curve_next = accumulator + {3'b0, product[45:20]};
+  // covariance prediction over the restore count, one adder for its three accumulator steps
+  wire        acc_first = stage3_step == S_ACC_RATE;
+  wire [28:0] acc_base = acc_first ? {15'b0, post_p11} : accumulator;
+  wire [28:0] acc_term = acc_first ? {{8{product[29]}}, product[29:9]} : ((stage3_step == S_ACC_NOISE) ? {9'b0, product[31:12]} : {3'b0, product[45:20]});
+  wire [28:0] acc_next = acc_base + acc_term;
 
   wire [21:0] cov12_sum = {{8{post_p12[13]}}, post_p12} + {2'b0, product[29:10]};
   wire [13:0] cov12_next = (cov12_sum[21:13] == 9'd0 || cov12_sum[21:13] == 9'h1ff) ? cov12_sum[13:0] : {cov12_sum[21], {13{!cov12_sum[21]}}};
@@ -654,12 +727,7 @@ module ptrk_engine #(
   end
 
   always @(posedge temporary_clk[1]) begin
-    if (stage3_step == S_ACC_RATE)
-      accumulator <= acc_rate_next;
-    else if (stage3_step == S_ACC_NOISE)
-      accumulator <= acc_noise_next;
-    else
-      accumulator <= acc_curve_next;
+    accumulator <= acc_next;
   end
 
   always @(posedge temporary_clk[2]) begin
