@@ -22,6 +22,11 @@ proc near {value target {tolerance 0.5}} {
 }
 
 # outline and utilization
+# The outline was fixed at the RTL freeze from synth-8's 483,086 um2 at 47.83%.
+# A later netlist may be smaller in it, never larger.
+set frozen_core {1620.12 1680.96}
+set frozen_die {1640.36 1702.72}
+set frozen_cells 483086.0
 set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
@@ -29,8 +34,13 @@ set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 set width [expr {$core_x1 - $core_x0}]
 set height [expr {$core_y1 - $core_y0}]
+set die [$block getDieArea]
+set die_width [um [expr {[$die xMax] - [$die xMin]}]]
+set die_height [um [expr {[$die yMax] - [$die yMin]}]]
+judge [expr {[near $width [lindex $frozen_core 0] 0.01] && [near $height [lindex $frozen_core 1] 0.01]}] [format "core %.2f x %.2f um (frozen %.2f x %.2f)" $width $height {*}$frozen_core]
+judge [expr {[near $die_width [lindex $frozen_die 0] 0.01] && [near $die_height [lindex $frozen_die 1] 0.01]}] [format "die %.2f x %.2f um (frozen %.2f x %.2f)" $die_width $die_height {*}$frozen_die]
 set aspect [expr {max($width / $height, $height / $width)}]
-judge [expr {$aspect <= 1.4}] [format "core %.2f x %.2f um, aspect %.3f (at most 1.4)" $width $height $aspect]
+judge [expr {$aspect <= 1.4}] [format "aspect %.3f (at most 1.4)" $aspect]
 
 set macro_area 0.0
 set cell_area 0.0
@@ -50,10 +60,14 @@ foreach inst [$block getInsts] {
 set free [expr {$width * $height - $macro_area}]
 
 set stat [open $::env(SYNTH_STAT)]
-regexp {Chip area for module '\\ptrk': ([0-9.]+)} [read $stat] -> synth_area
+if {![regexp {Chip area for module '\\ptrk': ([0-9.]+)} [read $stat] -> synth_area]} {
+  utl::error FLW 963 "no chip area in $::env(SYNTH_STAT)"
+}
 close $stat
+set frozen_start [expr {$frozen_cells / ([lindex $frozen_core 0] * [lindex $frozen_core 1] - $macro_area)}]
 set start [expr {$synth_area / $free}]
-judge [expr {$start <= 0.48 && $start >= 0.47}] [format "utilization at the start %.2f%% (synthesized %.0f um2 over %.0f um2 beside the macros)" [expr {100 * $start}] $synth_area $free]
+puts [format "info  utilization at the freeze %.2f%% (%.0f um2 over %.0f um2 beside the macros)" [expr {100 * $frozen_start}] $frozen_cells $free]
+judge [expr {$start <= 0.48}] [format "utilization of this netlist at the start %.2f%% (synthesized %.0f um2, at most 48%%)" [expr {100 * $start}] $synth_area]
 puts [format "info  utilization now %.2f%% (%.0f um2 of cells, taps and fill left out)" [expr {100 * $cell_area / $free}] $cell_area]
 
 # macros
@@ -315,6 +329,13 @@ for {set index 0} {$index < 9} {incr index} {
 }
 judge [expr {$stitched && [dict size $visited] == [llength $scan]}] "chains hold [dict size $visited] of [llength $scan] scan flops"
 judge [expr {[dict exists $domains clk_core] && [dict get $domains clk_core] == 8 && [dict exists $domains clk_fabric] && [dict get $domains clk_fabric] == 1}] "eight chains on clk_core and one on clk_fabric ($domains)"
+
+# cell area by band
+if {[dict size $boxes] == 8} {
+  source scripts/bands.tcl
+} else {
+  judge 0 "bands found without all eight macros"
+}
 
 if {$misses} {
   puts "FLOORPLAN CHECK FAILED: $misses misses"
