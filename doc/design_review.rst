@@ -214,8 +214,11 @@ and the flow runs are recorded in runs/.
 |                        |                  | old burst                                                      |
 +------------------------+------------------+----------------------------------------------------------------+
 | floorplan check        | own check, in CI | the placed design against the floorplan and scan targets:      |
-|                        |                  | utilization, keep-outs, pin sides, macro orientation and gaps, |
-|                        |                  | chains, routing layers                                         |
+|                        |                  | the outline of the freeze, utilization at the freeze and now,  |
+|                        |                  | keep-outs, pin sides, macro orientation and gaps, chains,      |
+|                        |                  | routing layers, and cell area by band, unit and kind, held to  |
+|                        |                  | the band caps after the tree (before it by ``check-bands``,    |
+|                        |                  | outside CI)                                                    |
 +------------------------+------------------+----------------------------------------------------------------+
 | utilization script     | own check        | standard-cell area over core area minus macro area, for the    |
 |                        |                  | core and for each channel                                      |

@@ -28,36 +28,36 @@ if {[llength $state_macros] != 6 || [llength $buffer_macros] != 2} {
   utl::error FLW 920 "expected six state and two buffer macros, found [llength $state_macros] and [llength $buffer_macros]"
 }
 
-# unit area by channel
-set channel_units {
-  a {u_context u_input u_timing_nco u_farrow u_nco u_derotator u_pilot_corr u_output}
-  c {u_burst_buf u_regfile u_cdc_config u_cdc_status u_core_regs}
-}
-set channel_area [dict create a 0.0 c 0.0]
+# area of the units that channels B and C hold
+set channel_c_units {u_burst_buf u_regfile u_cdc_config u_cdc_status u_core_regs}
+set channel_c_area 0.0
+set buffer_wrapper_area 0.0
 set units [open $::env(PTRK_UNITS)]
 gets $units
 while {[gets $units line] >= 0} {
   lassign [split $line \t] instance module cells area
-  dict for {channel names} $channel_units {
-    if {$instance in $names} {
-      dict set channel_area $channel [expr {[dict get $channel_area $channel] + $area}]
-    }
+  if {$instance in $channel_c_units} {
+    set channel_c_area [expr {$channel_c_area + $area}]
+  } elseif {[regexp {^u_buf[0-9]+$} $instance]} {
+    set buffer_wrapper_area [expr {$buffer_wrapper_area + $area}]
   }
 }
 close $units
+if {$channel_c_area <= 0} {
+  utl::error FLW 921 "no unit area for channel C in $::env(PTRK_UNITS)"
+}
 
-# Channel A takes every unit that exchanges words with the state each cycle.
 # Channel B, between the mirrored state row and the buffers, carries the
 # buffers' read ports and port 1 of the mirrored state macros, and channel C
-# the buffers' write ports and the register file.
+# the buffers' write ports and the register file. Together they hold C's
+# units and the buffers' wrappers at 40% after the tree, with 20% growth from
+# synthesis. B is set by the read pins and C takes the rest of that area.
+# Channel A, whose density binds, gets all the height left, so a cut in its
+# own units no longer hands a grid step of it to channel C.
 set north_margin 14.0
 set read_channel 48.3
-set stack_height [expr {$core_y1 - $core_y0 - $north_margin - 2 * $state_height - $buffer_height - $read_channel}]
-set total_area [tcl::mathop::+ {*}[dict values $channel_area]]
-if {$total_area <= 0} {
-  utl::error FLW 921 "no unit area for the channels in $::env(PTRK_UNITS)"
-}
-set channel_c [expr {$stack_height * [dict get $channel_area c] / $total_area}]
+set core_width [expr {$core_x1 - $core_x0}]
+set channel_c [expr {1.2 * ($channel_c_area + $buffer_wrapper_area) / 0.40 / $core_width - $read_channel}]
 
 # top edges of the macros sit 0.8 um above a multiple of 6.9 um
 proc macro_top {y} {

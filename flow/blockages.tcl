@@ -14,16 +14,37 @@ while {[gets $units line] >= 0} {
 }
 close $units
 
+# Margins, corridors and channel B hold the macros' wrappers only. Their cap
+# is twice the wrappers' share of the area, at least 10% for the taps and the
+# port-1 capture registers of the mirrored row in channel B. The 40% floor of
+# route-5 and the 60% of route-6 filled them with channel logic, whose wires
+# then crossed the macros beside them.
 set state_side [expr {2 * ($core_x1 - $core_x0 - 3 * $state_width) * $state_height}]
-set buffer_side [expr {($core_x1 - $core_x0 - 170.0 - 2 * $buffer_width) * $buffer_height}]
-set state_cap [expr {min(0.6, max(0.4, 2.0 * [dict get $wrapper_area state] / $state_side))}]
-set buffer_cap [expr {min(0.6, max(0.4, 2.0 * [dict get $wrapper_area buffer] / $buffer_side))}]
-puts [format "corridor density caps: state rows %.2f, buffer row %.2f" $state_cap $buffer_cap]
+lassign [dict get $bands b] read_low read_high
+set buffer_side [expr {($core_x1 - $core_x0 - 170.0 - 2 * $buffer_width) * $buffer_height + ($read_high - $read_low) * ($core_x1 - $core_x0)}]
+set state_cap [expr {min(0.4, max(0.1, 2.0 * [dict get $wrapper_area state] / $state_side))}]
+set buffer_cap [expr {min(0.4, max(0.1, 2.0 * [dict get $wrapper_area buffer] / $buffer_side))}]
 
-# Corridors and side margins hold the macros' own registers. A density cap
-# keeps the placer from filling them with channel logic, which blocks the
-# routes between the channels at the corridor mouths. The cap is at least 40%,
-# because the paths between the channels need their buffers there.
+# The caps of the west strip and channel C are their limits after the tree
+# over the growth still to come: 20% over the synthesized area, of which the
+# scan flops are already in.
+set stat [open $::env(PTRK_SYNTH_DIR)/flat_stat.txt]
+if {![regexp {Chip area for module '\\ptrk': ([0-9.]+)} [read $stat] -> synth_area]} {
+  utl::error FLW 924 "no chip area in $::env(PTRK_SYNTH_DIR)/flat_stat.txt"
+}
+close $stat
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $micron / $micron}]
+  }
+}
+set growth [expr {max(1.0, 1.2 * $synth_area / $cell_area)}]
+set strip_cap [expr {0.60 / $growth}]
+set channel_c_cap [expr {0.40 / $growth}]
+puts [format "density caps: state rows %.2f, buffer row and channel B %.2f, west strip %.2f, channel C %.2f (growth to come %.3f)" $state_cap $buffer_cap $strip_cap $channel_c_cap $growth]
+
 foreach row {row1 row2} {
   lassign [dict get $bands $row] low high
   set edges [list $core_x0]
@@ -35,22 +56,25 @@ foreach row {row1 row2} {
     create_blockage -region [list $left $low $right $high] -max_density [expr {round($state_cap * 100)}]
   }
 }
-lassign [dict get $bands row3] low high
-create_blockage -region [list [expr {[lindex $buffer_x 0] + $buffer_width}] $low [lindex $buffer_x 1] $high] -max_density [expr {round($buffer_cap * 100)}]
-create_blockage -region [list [expr {[lindex $buffer_x 1] + $buffer_width}] $low $core_x1 $high] -max_density [expr {round($buffer_cap * 100)}]
-
-# The north margin only takes taps and the ties of the macros' idle port 1.
 lassign [dict get $bands north] low high
 create_blockage -region [list $core_x0 $low $core_x1 $high] -max_density [expr {round($state_cap * 100)}]
 
-# Channel A takes the predict-path change and channel C the status handshake
-# change later. Capping both at 85% keeps free sites there after the clock
-# tree and repair. At 75%, with the corridors at 22%, the placer raised its
-# target density from 0.68 to 0.93 (run place-4).
-foreach channel {a c} {
-  lassign [dict get $bands $channel] low high
-  create_blockage -region [list $core_x0 $low $core_x1 $high] -max_density 85
-}
+lassign [dict get $bands row3] low high
+create_blockage -region [list [expr {[lindex $buffer_x 0] + $buffer_width}] $low [lindex $buffer_x 1] $high] -max_density [expr {round($buffer_cap * 100)}]
+create_blockage -region [list [expr {[lindex $buffer_x 1] + $buffer_width}] $low $core_x1 $high] -max_density [expr {round($buffer_cap * 100)}]
+lassign [dict get $bands b] low high
+create_blockage -region [list $core_x0 $low $core_x1 $high] -max_density [expr {round($buffer_cap * 100)}]
+
+lassign [dict get $bands row3] low high
+create_blockage -region [list $core_x0 $low [lindex $buffer_x 0] $high] -max_density [expr {round($strip_cap * 100)}]
+lassign [dict get $bands c] low high
+create_blockage -region [list $core_x0 $low $core_x1 $high] -max_density [expr {round($channel_c_cap * 100)}]
+
+# Channel A takes the predict-path change later, and its cap of 85% keeps
+# free sites there after the tree and repair. At 75%, with the corridors at
+# 22%, the placer raised its target density from 0.68 to 0.93 (run place-4).
+lassign [dict get $bands a] low high
+create_blockage -region [list $core_x0 $low $core_x1 $high] -max_density 85
 
 set report [open $::env(REPORTS_DIR)/bands.txt w]
 foreach band {north row1 a row2 b row3 c} {

@@ -110,7 +110,7 @@ if {[dict size $boxes] == 8} {
   }
 }
 
-# keep-outs: every corridor and margin beside the macro rows, the north margin, and caps on channels A and C
+# keep-outs: caps on every band
 set blockages {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -141,15 +141,17 @@ if {$legalized} {
     }
     lappend edges $core_x1
     foreach {left right} $edges {
-      judge [kept_out $blockages $left $y0 $right $y1 61] [format "density cap at x %.0f to %.0f beside [lindex $row 0]" $left $right]
+      judge [kept_out $blockages $left $y0 $right $y1 41] [format "density cap at x %.0f to %.0f beside [lindex $row 0] (at most 40%%)" $left $right]
     }
   }
   lassign $buffer0 x0 y0 x1 y1
-  judge [kept_out $blockages $x1 $y0 [lindex $buffer1 0] $y1 61] "density cap between the buffers"
-  judge [kept_out $blockages [lindex $buffer1 2] $y0 $core_x1 $y1 61] "density cap east of u_buf1"
-  judge [kept_out $blockages $core_x0 [lindex [dict get $boxes u_state0] 3] $core_x1 $core_y1 61] "density cap on the north margin"
+  judge [kept_out $blockages $x1 $y0 [lindex $buffer1 0] $y1 41] "density cap between the buffers (at most 40%)"
+  judge [kept_out $blockages [lindex $buffer1 2] $y0 $core_x1 $y1 41] "density cap east of u_buf1 (at most 40%)"
+  judge [kept_out $blockages $core_x0 $y0 $x0 $y1 61] "density cap on the west strip (at most 60%)"
+  judge [kept_out $blockages $core_x0 [lindex [dict get $boxes u_state0] 3] $core_x1 $core_y1 41] "density cap on the north margin (at most 40%)"
   judge [kept_out $blockages $core_x0 [lindex [dict get $boxes u_state3] 3] $core_x1 [lindex [dict get $boxes u_state0] 1] 100] "density cap on channel A"
-  judge [kept_out $blockages $core_x0 $core_y0 $core_x1 [lindex $buffer0 1] 100] "density cap on channel C"
+  judge [kept_out $blockages $core_x0 $y1 $core_x1 [lindex [dict get $boxes u_state3] 1] 41] "density cap on channel B (at most 40%)"
+  judge [kept_out $blockages $core_x0 $core_y0 $core_x1 $y0 41] "density cap on channel C (at most 40%)"
 }
 
 # pins by edge

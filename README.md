@@ -148,6 +148,8 @@ Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK at
     make pin-order     # build/ptrk/pin_order.txt for the neighbours
     make image         # the layout picture of the final database
     make cases         # regenerate tests/cases from the reference model
+    make check-bands   # band caps on CI's global placement, which they
+                       # fail until channel A's units are cut (run place-10)
 
 `make test` took 20 minutes (1,186 s) in CI on a clean clone of commit
 "Records: route-3 DRC (55,240 violations of 25 rules, 52 minutes)". CI places
