@@ -67,6 +67,15 @@ the routing figures from the copies (``place-10/global-route.txt``)::
   [INFO GPL-0023] Placement target density:       1.0100
   Total           625820        495623           79.20%            17 / 14 / 38317
 
+The check finds each gate's unit through its connections, because the flat
+netlist names only the registers. Channel A's units come to 461,800 um2 at
+global placement, against 437,400 um2 when each is synthesized on its own,
+and most of the difference is scan flops. The configuration handshake
+gets 7,000 um2 against 2,200, since the decode logic in front of its
+registers goes with them. On the placement with route-5's caps the check
+also fails its keep-outs (no cap on the west strip or channel B, 85% on
+channel C), which is the bad input of the new cap rules.
+
 ==============================================  ================  ================
 figure                                          before            after
 ==============================================  ================  ================
@@ -108,7 +117,7 @@ Channel A's units, their share of the tree included, therefore have about
 403,000 um2 after the tree, or 336,000 um2 synthesized at 20% growth.
 
 Route-5's channel-C units (burst-buffer control, register file, handshakes
-and core-side configuration registers) came to 59,936 um2 after the tree.
+and core-side configuration registers) came to 59,928 um2 after the tree.
 Channel C holds 23,100 um2 at 40%, and channels B and C together 56,200 um2,
 less than those units with the taps, tree buffers and pin registers of the
 two channels. Part of them must therefore sit in the west strip, as in

@@ -141,37 +141,47 @@ while {[llength $front]} {
     set unit [dict get $unit_of $inst]
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] in $skip_pins} continue
-      foreach driver [[$iterm getNet] getITerms] {
-        if {![$driver isOutputSignal]} continue
-        set source [$driver getInst]
-        if {[dict exists $kind_of $source] && ![dict exists $unit_of $source]} {
-          dict set unit_of $source $unit
-          lappend next $source
-        }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set source [$driver getInst]
+      if {[dict exists $kind_of $source] && ![dict exists $unit_of $source]} {
+        dict set unit_of $source $unit
+        lappend next $source
       }
     }
   }
   set front $next
 }
-set front [dict keys $unit_of]
-while {[llength $front]} {
-  set next {}
-  foreach inst $front {
-    set unit [dict get $unit_of $inst]
-    if {[string match (* $unit]} continue
+set left {}
+foreach inst [dict keys $kind_of] {
+  if {![dict exists $unit_of $inst]} {
+    lappend left $inst
+  }
+}
+while {[llength $left]} {
+  set found {}
+  set waiting {}
+  foreach inst $left {
+    set unit ""
     foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      foreach load [[$iterm getNet] getITerms] {
-        if {![$load isInputSignal]} continue
-        set sink [$load getInst]
-        if {[dict exists $kind_of $sink] && ![dict exists $unit_of $sink]} {
-          dict set unit_of $sink $unit
-          lappend next $sink
-        }
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL" && [dict exists $unit_of [$driver getInst]] && ![string match (* [dict get $unit_of [$driver getInst]]]} {
+        set unit [dict get $unit_of [$driver getInst]]
+        break
       }
     }
+    if {$unit eq ""} {
+      lappend waiting $inst
+    } else {
+      lappend found $inst $unit
+    }
   }
-  set front $next
+  if {![llength $found]} break
+  dict for {inst unit} $found {
+    dict set unit_of $inst $unit
+  }
+  set left $waiting
 }
 
 # area by band, unit and kind
@@ -184,17 +194,18 @@ dict for {inst kind} $kind_of {
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
   set master [$inst getMaster]
-  set size [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set size [expr {[$master getWidth] * [$master getHeight]}]
   set band [band_of $band_boxes $x $y]
   set unit [expr {[dict exists $unit_of $inst] ? [dict get $unit_of $inst] : "(none)"}]
   if {$unit ni $units} {
     lappend units $unit
   }
-  dict update band_area $band.$kind cell $unit.$kind unit $band.$unit band_unit $band.all band_all {
-    foreach key {cell unit band_unit band_all} {
-      set $key [expr {([info exists $key] ? [set $key] : 0.0) + $size}]
-    }
+  foreach key [list $band.$kind $unit.$kind $band.$unit] {
+    dict incr band_area $key $size
   }
+}
+dict for {key size} $band_area {
+  dict set band_area $key [expr {$size / $micron / $micron}]
 }
 proc area_of {area key} {
   return [expr {[dict exists $area $key] ? [dict get $area $key] : 0.0}]
