@@ -41,6 +41,10 @@ BEAM_ENABLE_BASE = 0x080
 
 STATUS_NAMES = ("PROTOCOL_ERRORS", "IGNORED_STROBES", "DROPPED_SYMBOLS", "DROPPED_TAILS", "BURSTS")
 
+# base has neither late change, eco1 the dark-time reset, eco12 also the context-late flag
+VARIANTS = ("base", "eco1", "eco12")
+DARK_RESET_WORDS = 1 << 20
+
 
 # number formats
 
@@ -290,19 +294,25 @@ def acquisition_state(config):
     }
 
 
-def restore_predict(state, elapsed, config):
+def restore_predict(state, elapsed, config, variant="base"):
     """start values of a burst predicted from a stored state over elapsed words"""
     freq_word = state["freq"]
     rate = state["rate"]
+    if variant != "base" and elapsed > DARK_RESET_WORDS:
+        acquisition = acquisition_state(config)
+        carrier_cov, timing_cov = acquisition["carrier_cov"], acquisition["timing_cov"]
+    else:
+        carrier_cov = covariance_predict(state["carrier_cov"], elapsed,
+                                         config["CARRIER_Q_PHASE"], config["CARRIER_Q_RATE"])
+        timing_cov = covariance_predict(state["timing_cov"], elapsed,
+                                        config["TIMING_Q_PHASE"], config["TIMING_Q_RATE"])
     return {
         "theta": wrap((state["phase"] << 8) + freq_word * elapsed, 24),
         "freq": sat(freq_word - ((freq_word * rate) >> 32), 20),
         "psi": wrap((state["timing_phase"] << 16) + rate * elapsed, 32),
         "rate": rate,
-        "carrier_cov": covariance_predict(state["carrier_cov"], elapsed,
-                                          config["CARRIER_Q_PHASE"], config["CARRIER_Q_RATE"]),
-        "timing_cov": covariance_predict(state["timing_cov"], elapsed,
-                                         config["TIMING_Q_PHASE"], config["TIMING_Q_RATE"]),
+        "carrier_cov": carrier_cov,
+        "timing_cov": timing_cov,
         "acq": False,
     }
 
@@ -592,7 +602,10 @@ def buffer_readout(bursts, mode):
 class PtrkModel:
     """the block from its configuration and a cycle-by-cycle stimulus"""
 
-    def __init__(self, writes=()):
+    def __init__(self, writes=(), variant="base"):
+        if variant not in VARIANTS:
+            raise ValueError("unknown variant %s" % variant)
+        self.variant = variant
         self.config = {name: reset for name, _, reset in REGISTERS.values()}
         self.enables = [False] * 256
         self.valid = [False] * 256
@@ -692,7 +705,7 @@ class PtrkModel:
                     start = acquisition_state(self.config)
                 else:
                     elapsed = elapsed_time(strobe_time, stored["time"], stored["expired"])
-                    start = restore_predict(stored, elapsed, self.config)
+                    start = restore_predict(stored, elapsed, self.config, self.variant)
                 self.live = {"beam": beam, "time": strobe_time, "cycle": cycle, "last_cycle": cycle,
                              "words": [data], "start": start, "acq": start["acq"], "stored": stored,
                              "elapsed": elapsed, "source": source, "protocol_error": False,
@@ -720,7 +733,12 @@ class PtrkModel:
         output, drops = buffer_readout(bursts, mode)
         for name, value in drops.items():
             count(name, value)
-        return {"output": output, "counters": counters, "bursts": bursts, "ignored": log,
+
+        # bursts read out before their header correction was known set CONTEXT_LATE
+        late = [number for number, burst in enumerate(bursts) if readout_unrefined(burst)]
+        if self.variant != "eco12":
+            late = []
+        return {"output": output, "counters": counters, "bursts": bursts, "ignored": log, "late": late,
                 "cycles": len(stim), "states": states, "config": dict(self.config)}
 
 
