@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ptrk.toml
 VARIANT ?= base
 
-.PHONY: all test ci lock bench cases cases-check early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault pin-order views image scan-flush scan-flush-fault
+.PHONY: all test ci lock bench cases cases-check eco-rtl eco-synth eco-cases eco-cases-check eco-dark-base eco-dark-base-fault early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault pin-order views image scan-flush scan-flush-fault
 
 all: place
 
@@ -32,6 +32,63 @@ bench:
 
 early: global-place
 	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --early $(GLOBAL_ODB)
+
+# late changes: base has neither, eco1 the dark-time reset, eco12 that and the
+# context-late flag. Each is built in its own copy of the frozen RTL, bench and
+# cases, and a patch that does not apply without fuzz stops the build.
+ECO_DIR = build/eco/$(VARIANT)
+ECO_PATCHES_eco1 = eco/eco1/eco1.patch
+ECO_PATCHES_eco12 = eco/eco1/eco1.patch eco/eco12/eco2.patch
+ECO_MODEL_eco1 = eco1
+ECO_MODEL_eco12 = eco12
+
+eco-rtl:
+	test -n "$(ECO_PATCHES_$(VARIANT))"
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/tests $(ECO_DIR)/design.json
+	mkdir -p $(ECO_DIR)
+	cp -r rtl tb tests design.json $(ECO_DIR)/
+	for file in $(ECO_PATCHES_$(VARIANT)); do \
+	  patch -p1 -d $(ECO_DIR) --fuzz=0 --forward --batch --no-backup-if-mismatch < $$file || exit 1; \
+	done
+	python3 scripts/eco_design.py $(ECO_DIR)
+
+eco-synth: eco-rtl
+	$(MAKE) synth FLOW_DIR=$(ECO_DIR) \
+	  PTRK_RTL="$$(python3 -c 'import json; print(*json.load(open("$(ECO_DIR)/design.json"))["files"])')"
+
+# the patched cases against the model under the variant's switch
+eco-cases:
+	python3 model/gen_cases.py --variant $(ECO_MODEL_$(VARIANT)) --cases-dir build/eco/cases-$(VARIANT)
+
+eco-cases-check: eco-rtl
+	python3 model/gen_cases.py --check --variant $(ECO_MODEL_$(VARIANT)) --cases-dir $(ECO_DIR)/tests/cases
+
+# The ECO 1 bench on the frozen RTL: with the base expectations of case dark it
+# must pass, since the base design propagates at 2^20 and 2^20 + 1 words, and
+# with the ECO 1 expectations it must fail.
+ECO_BASE_DIR = build/eco/dark-base
+
+$(ECO_BASE_DIR)/obj_dir/ptrk_tb: $(wildcard rtl/*.v) eco/eco1/eco1.patch
+	$(MAKE) eco-rtl VARIANT=eco1
+	mkdir -p $(ECO_BASE_DIR)/kit
+	printf '%s\n' \
+	  'module sky130_fd_sc_hd__sdlclkp_4(input CLK, input GATE, input SCE, output GCLK); reg l; always_latch if (!CLK) l = GATE | SCE; assign GCLK = CLK & l; endmodule' \
+	  'module sky130_fd_sc_hd__mux2_1(input A0, input A1, input S, output X); assign X = S ? A1 : A0; endmodule' \
+	  > $(ECO_BASE_DIR)/kit/cells.v
+	for macro in sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8; do \
+	  sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(SRAM_VERILOG)/$$macro.v > $(ECO_BASE_DIR)/kit/$$macro.v; \
+	done
+	cd $(ECO_BASE_DIR) && verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module ptrk_tb -o ptrk_tb \
+	  $(CURDIR)/build/eco/eco1/tb/ptrk_tb.sv $(addprefix $(CURDIR)/,$(wildcard rtl/*.v)) kit/*.v > build.log 2>&1
+
+eco-dark-base: $(ECO_BASE_DIR)/obj_dir/ptrk_tb
+	$(ECO_BASE_DIR)/obj_dir/ptrk_tb +test=dark +cases=tests/cases > $(ECO_BASE_DIR)/run.log 2>&1; status=$$?; \
+	  tail -3 $(ECO_BASE_DIR)/run.log; exit $$status
+
+eco-dark-base-fault: $(ECO_BASE_DIR)/obj_dir/ptrk_tb
+	! $(ECO_BASE_DIR)/obj_dir/ptrk_tb +test=dark +cases=build/eco/eco1/tests/cases > $(ECO_BASE_DIR)/fault.log 2>&1
+	grep -q '^BENCH FAIL: case dark: symbol' $(ECO_BASE_DIR)/fault.log
 
 reset-x:
 	scripts/reset_x.sh build/reset_x

@@ -1,6 +1,5 @@
 include = ["signoff/ptrk.limits.toml", "signoff/ptrk-$variant.toml", "signoff/ptrk-power.toml"]
 name = "ptrk-$variant"
-design = "design.json"
 
 [vars]
 variant = "base"
