@@ -154,11 +154,22 @@ eco1      base with ECO 1: when a beam has been dark for more       ships beside
           than 2^20 symbols, the prediction resets both loops'      approval of a longer
           covariances to acquisition values                         revisit time
 eco12     eco1 with ECO 2: a sticky context-late status flag, set  next stepping
-          when a burst buffer fills before its state is ready,
-          readable and clearable over AHB-Lite
+          when a burst becomes ready for readout before its state
+          is refined, readable and clearable over AHB-Lite
 ========= ======================================================== ===========================
 
 ECO 1 changes nothing at the boundary. Its GDS, netlist, SPEF and Liberty
-replace those of base in the same footprint. ECO 2 adds one register to the
-AHB-Lite map, whose address is fixed with its patch and added to PTRK
-interface then. Neither change moves a pin or alters the LEF.
+replace those of base in the same footprint. ECO 2 adds CONTEXT_LATE at
+0x114 to the AHB-Lite map (PTRK interface, Registers), which reads as an
+unmapped address in base and eco1. Neither change moves a pin or alters the
+LEF. Software that must run on every variant can clear and read CONTEXT_LATE
+on all of them, and it reads zero where the flag does not exist.
+
+The frozen RTL, bench and cases stay as they are, so that ``make`` rebuilds
+base. ``make eco-rtl VARIANT=eco1`` copies them to ``build/eco/eco1`` and
+applies ``eco/eco1/eco1.patch``, and ``VARIANT=eco12`` applies that patch and
+then ``eco/eco12/eco2.patch``. A patch that does not apply without fuzz stops
+the build. The copy holds its own ``design.json``, which names the patched
+files, and ``make eco-synth`` synthesizes it into ``build/eco/VARIANT/synth``
+with the synthesis script of base. The sign-off configuration is
+``signoff/ptrk.toml`` with ``-D variant=eco1`` or ``eco12``.

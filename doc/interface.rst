@@ -219,11 +219,15 @@ address name              bits   access reset      function
 0x108   DROPPED_SYMBOLS   16     RO     0          symbols dropped at a full buffer
 0x10C   DROPPED_TAILS     16     RO     0          unread tails dropped for a new burst
 0x110   BURSTS            16     RO     0          accepted strobes
+0x114   CONTEXT_LATE      1      RW1C   0          eco12 only: bit 0 set by a burst read out
+                                                   unrefined, cleared by writing 1
 ======= ================= ====== ====== ========== =========================================
 
-The registers from 0x010 to 0x09C and from 0x100 to 0x110 are core-side. ID
-and STATUS answer whatever the state of the core. Other addresses read as zero and
-ignore writes, with OKAY, and so do writes to the read-only registers.
+The registers from 0x010 to 0x09C and from 0x100 to 0x110 are core-side, and
+in variant eco12 so is CONTEXT_LATE. ID and STATUS answer whatever the state
+of the core. Other addresses read as zero and ignore writes, with OKAY, and
+so do writes to the read-only registers. In variants base and eco1, 0x114 is
+such an address.
 
 Configuration registers
 -----------------------
@@ -248,6 +252,18 @@ latest values that the fabric has received. A read therefore lags the core by
 up to two status transfers and never runs ahead of it. While the fabric shows
 the core in reset its copy of the counters is cleared, and no value from
 before a core reset is read after it.
+
+Context-late flag
+-----------------
+
+In variant eco12, CONTEXT_LATE bit 0 is set when a burst is read out
+unrefined (its symbols carry flag 3), which PTRK block specification, Late
+changes, defines. The event reaches the fabric through the status handshake,
+so a read lags it by up to two status transfers. A write with bit 0 high
+clears the flag at the end of its data phase, and a write with bit 0 low has
+no effect. An event that reaches the fabric in the cycle of a clearing write
+leaves the flag set. The flag reads 0 after either reset alone, and while the
+fabric shows the core in reset an access ends with ERROR.
 
 AHB-Lite transfers
 ==================
@@ -399,4 +415,14 @@ must accept either.
 | the expiry scan and a strobe for   | The order is free. The expired flag and an elapsed time  |
 | the same beam                      | of 2^31 words or more give the same saturated elapsed    |
 |                                    | time, so the prediction is the same.                     |
++------------------------------------+----------------------------------------------------------+
+| a write to a ``*_ACQ`` register    | The order is free (eco1, eco12). The reset takes the     |
+| and a dark-time reset              | value that the core holds in cycle 4 of the switch.      |
++------------------------------------+----------------------------------------------------------+
+| a context-late event and a write   | The flag stays set (eco12).                              |
+| of 1 to CONTEXT_LATE in one        |                                                          |
+| clk_fabric cycle                   |                                                          |
++------------------------------------+----------------------------------------------------------+
+| a context-late event and a core    | The event is lost with the core reset, and the flag      |
+| reset                              | reads 0 after it (eco12).                                |
 +------------------------------------+----------------------------------------------------------+

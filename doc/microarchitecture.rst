@@ -269,3 +269,51 @@ config_data          32
 status_word          80    core side: sampled by ``ptrk_cdc_status`` when idle
 core_in_reset        1     fabric side: synchronized core reset state
 ==================== ===== ========================================================
+
+Late changes
+------------
+
+Each change is a patch in ``eco/`` that keeps to existing register names, so
+that the gate-level change on the routed database can be written from it.
+ECO 1 adds no flip-flop. ECO 2 adds three, each on an existing clock net.
+
+ECO 1 lives in ``ptrk_context``. It reads the registered elapsed time, which
+already exists for the engines, and rewrites the covariance registers in
+cycle 4.
+
+==================== ================================================================
+signal               function
+==================== ================================================================
+dark_long            ``elapsed[30:21]`` not zero, or ``elapsed[20]`` with
+                     ``elapsed[19:0]`` not zero (E above 2^20)
+dark_reset           ``switch_accept``, not ``strobe_valid``, ``switch_cycle`` = 4,
+                     not ``hold_acq``, and ``dark_long``
+carrier_p11 to       loaded with ``config_*_p11_acq``, zero and ``config_*_p22_acq``
+timing_p22           when ``dark_reset`` is high and ``restore_load`` low, ahead of
+                     the engine's posts
+u_*_cov_gate         enable gains ``dark_reset``
+g_jobs cov_pending   cleared by ``dark_reset``, so the covariance job never starts
+predict_acq          ``hold_acq`` or ``dark_long`` after cycle 3, which matters only
+                     to the second engine of a two-engine build
+==================== ================================================================
+
+ECO 2 runs from ``ptrk_burst_buf`` through ``ptrk_cdc_status`` to
+``ptrk_regfile``.
+
+==================== ======= ============ =========================================================
+signal               bits    clock        function
+==================== ======= ============ =========================================================
+context_late (event) 1       clk_core     ``ready_now & ~ready & ~residual_known`` of either buffer,
+                                          the term that already sets ``unrefined``
+late_pending         1, new  clk_core     set by the event, cleared when the status source loads
+                                          (``ready``), the event winning
+u_source.hold[80]    1, new  clk_core,    ``late_pending``, loaded with the 80 status bits
+                             hold gate
+context_late (flag)  1, new  clk_fabric   cleared while ``core_in_reset``, set by ``capture`` with
+                                          ``hold[80]``, else cleared by ``late_clear``
+late_clear           1       clk_fabric   data phase of a write to word 0x045 (``PHASE_WRITE``)
+                                          with ``ahb_hwdata[0]``
+==================== ======= ============ =========================================================
+
+``ptrk_regfile`` treats word 0x045 as core-side and reads the flag there as
+bit 0.

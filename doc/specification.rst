@@ -578,3 +578,101 @@ two cycles after ``rst_core_n`` rises is ignored without being counted.
 clk_fabric runs, so that the fabric sees the core reset and resends the
 configuration. While the fabric shows the core in reset its copy of the
 counters reads zero.
+
+Late changes
+============
+
+Two changes came after the RTL freeze. The block ships in three variants,
+built from one frozen RTL and the patches that apply to a copy of it.
+
+======== ===================== ===================
+variant  dark-time reset       context-late flag
+======== ===================== ===================
+base     no                    no
+eco1     yes                   no
+eco12    yes                   yes
+======== ===================== ===================
+
+Everything in the sections above holds for every variant, except where this
+section says otherwise.
+
+Dark-time reset (eco1, eco12)
+-----------------------------
+
+A beam that has been dark for more than 2^20 words starts with its
+covariances reset to acquisition values instead of predicted. The test is
+made on the elapsed dark time E of Restore and predict, after its
+saturation. E counts the words strictly between the last word of the state's
+burst and the strobe's word, so a beam whose last word came at time t and
+whose next strobe comes at t + N + 1 has been dark for N words and has
+E = N.
+
+============================== ========================== =========================
+restored state                 E                          covariances
+============================== ========================== =========================
+memory word or outgoing        E <= 2^20                  predicted over E, as base
+context
+memory word or outgoing        E > 2^20 (2^20 + 1 on)     acquisition values
+context
+expired flag set, or E of      E = 2^31 - 1 (saturated)   acquisition values
+2^31 or more
+no valid state (acquisition    none                       acquisition values, not
+start)                                                    predicted, as base
+============================== ========================== =========================
+
+Acquisition values are entry 11 and entry 22 from the loop's ``*_ACQ``
+registers and entry 12 zero. Phases, frequencies and rates are predicted over
+E as in the base design, and the burst does not carry flag 7, which still
+marks acquisition starts alone. A beam that the expiry scan has marked
+expired always resets, because its E saturates. A state forwarded from the
+outgoing context is judged on its own E in the same way.
+
+The covariances are restored in cycle 3 as usual and overwritten at the end
+of cycle 4 from E, which is registered at the end of cycle 3. The covariance
+prediction of the restore is then not started. The ``*_ACQ`` values are those that the core holds in
+cycle 4. The context switch keeps its schedule, and the engine becomes free
+for the header update earlier than in the base design.
+
+Context-late flag (eco12)
+-------------------------
+
+A burst is late when its buffer becomes ready for readout before the
+burst's header correction is known. Readiness is defined in Burst buffers and
+output (first refined symbol written, buffer full, or burst ended). Such a
+burst is read out unrefined, so the flag is set exactly for the bursts whose
+symbols carry flag 3. With the header field and apply index of this
+specification, a burst that meets the burst rules always has its header
+correction before its symbol 192 reaches the buffer. A late burst is
+therefore one that ends before its header correction is known, which breaks
+the minimum length.
+
+The event is taken in the core in the cycle in which the buffer becomes
+ready. A core flip-flop (``late_pending``) holds it until the next load of
+the status handshake, which carries it to the fabric as one more bit beside
+the counters, so that every event reaches the fabric in exactly one
+transfer. The fabric then sets CONTEXT_LATE bit 0, which stays set until
+software clears it. A read lags the event by up to two status transfers, as
+for the counters.
+
+========================================== =========================================
+event                                      CONTEXT_LATE bit 0
+========================================== =========================================
+a transfer with the late bit reaches the   set
+fabric
+a write to CONTEXT_LATE with bit 0 = 1     cleared at the end of its data phase
+a write with bit 0 = 0                     unchanged
+both of the above in one clk_fabric cycle  set, so no event is lost
+``rst_fabric_n`` alone                     0
+``rst_core_n`` alone                       0 from the cycle in which the fabric
+                                           shows the core in reset, and accesses
+                                           end with ERROR until it shows the core
+                                           out of reset
+========================================== =========================================
+
+CONTEXT_LATE is a core-side register, so a core reset alone makes it answer
+ERROR while the fabric shows the core in reset, and it reads zero afterwards
+until a new event arrives, because the core reset also clears the event that
+was waiting in the core. A fabric reset alone clears the flag but not the
+core's waiting event, so an event that had not reached the fabric when the
+reset began sets the flag after it ends. Transfers in the two cycles after
+``rst_fabric_n`` rises have no effect, as for every register.

@@ -148,6 +148,10 @@ Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK at
     make pin-order     # build/ptrk/pin_order.txt for the neighbours
     make image         # the layout picture of the final database
     make cases         # regenerate tests/cases from the reference model
+    make eco-rtl VARIANT=eco1     # patched copy of RTL, bench and cases in
+                                  # build/eco/eco1 (eco1 or eco12)
+    make eco-synth VARIANT=eco12  # synthesis of the patched copy
+    make eco-dark-base # the ECO 1 bench on the frozen RTL with base expectations
 
 `make test` took 20 minutes (1,186 s) in CI on a clean clone of commit
 "Records: route-3 DRC (55,240 violations of 25 rules, 52 minutes)". CI places
