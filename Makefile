@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ptrk.toml
 VARIANT ?= base
 
-.PHONY: all test ci lock bench cases cases-check eco-rtl eco-synth eco-cases eco-cases-check eco-dark-base eco-dark-base-fault early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault pin-order views image scan-flush scan-flush-fault
+.PHONY: all test ci lock bench cases cases-check eco-rtl eco-synth eco-cases eco-cases-check eco-dark-base eco-dark-base-fault eco-late-fault early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault pin-order views image scan-flush scan-flush-fault
 
 all: place
 
@@ -28,6 +28,7 @@ cases-check:
 	python3 model/gen_cases.py --check
 
 bench:
+	if [ "$(VARIANT)" != base ]; then $(MAKE) eco-rtl; fi
 	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --only lock,design,bench,coverage,mutants
 
 early: global-place
@@ -65,30 +66,47 @@ eco-cases-check: eco-rtl
 
 # The ECO 1 bench on the frozen RTL: with the base expectations of case dark it
 # must pass, since the base design propagates at 2^20 and 2^20 + 1 words, and
-# with the ECO 1 expectations it must fail.
+# with the ECO 1 expectations it must fail. The flag checks of the eco12 bench
+# must fail on the eco1 RTL, which has no flag.
+ECO_KIT = build/eco/kit
 ECO_BASE_DIR = build/eco/dark-base
+ECO_LATE_DIR = build/eco/late-fault
+ECO_VERILATOR = verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module ptrk_tb -o ptrk_tb
 
-$(ECO_BASE_DIR)/obj_dir/ptrk_tb: $(wildcard rtl/*.v) eco/eco1/eco1.patch
-	$(MAKE) eco-rtl VARIANT=eco1
-	mkdir -p $(ECO_BASE_DIR)/kit
+$(ECO_KIT)/cells.v:
+	mkdir -p $(ECO_KIT)
+	for macro in sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8; do \
+	  sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(SRAM_VERILOG)/$$macro.v > $(ECO_KIT)/$$macro.v; \
+	done
 	printf '%s\n' \
 	  'module sky130_fd_sc_hd__sdlclkp_4(input CLK, input GATE, input SCE, output GCLK); reg l; always_latch if (!CLK) l = GATE | SCE; assign GCLK = CLK & l; endmodule' \
 	  'module sky130_fd_sc_hd__mux2_1(input A0, input A1, input S, output X); assign X = S ? A1 : A0; endmodule' \
-	  > $(ECO_BASE_DIR)/kit/cells.v
-	for macro in sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8; do \
-	  sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(SRAM_VERILOG)/$$macro.v > $(ECO_BASE_DIR)/kit/$$macro.v; \
-	done
-	cd $(ECO_BASE_DIR) && verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module ptrk_tb -o ptrk_tb \
-	  $(CURDIR)/build/eco/eco1/tb/ptrk_tb.sv $(addprefix $(CURDIR)/,$(wildcard rtl/*.v)) kit/*.v > build.log 2>&1
+	  > $@
+
+$(ECO_BASE_DIR)/obj_dir/ptrk_tb: $(ECO_KIT)/cells.v $(wildcard rtl/*.v) eco/eco1/eco1.patch
+	$(MAKE) eco-rtl VARIANT=eco1
+	mkdir -p $(ECO_BASE_DIR)
+	cd $(ECO_BASE_DIR) && $(ECO_VERILATOR) $(CURDIR)/build/eco/eco1/tb/ptrk_tb.sv \
+	  $(addprefix $(CURDIR)/,$(wildcard rtl/*.v)) $(CURDIR)/$(ECO_KIT)/*.v > build.log 2>&1
 
 eco-dark-base: $(ECO_BASE_DIR)/obj_dir/ptrk_tb
 	$(ECO_BASE_DIR)/obj_dir/ptrk_tb +test=dark +cases=tests/cases > $(ECO_BASE_DIR)/run.log 2>&1; status=$$?; \
-	  tail -3 $(ECO_BASE_DIR)/run.log; exit $$status
+	  grep -E '^(dark|BENCH)' $(ECO_BASE_DIR)/run.log; exit $$status
 
 eco-dark-base-fault: $(ECO_BASE_DIR)/obj_dir/ptrk_tb
 	! $(ECO_BASE_DIR)/obj_dir/ptrk_tb +test=dark +cases=build/eco/eco1/tests/cases > $(ECO_BASE_DIR)/fault.log 2>&1
 	grep -q '^BENCH FAIL: case dark: symbol' $(ECO_BASE_DIR)/fault.log
+
+$(ECO_LATE_DIR)/obj_dir/ptrk_tb: $(ECO_KIT)/cells.v $(wildcard rtl/*.v) eco/eco1/eco1.patch eco/eco12/eco2.patch
+	$(MAKE) eco-rtl VARIANT=eco1
+	$(MAKE) eco-rtl VARIANT=eco12
+	mkdir -p $(ECO_LATE_DIR)
+	cd $(ECO_LATE_DIR) && $(ECO_VERILATOR) $(CURDIR)/build/eco/eco12/tb/ptrk_tb.sv \
+	  $(CURDIR)/build/eco/eco1/rtl/*.v $(CURDIR)/$(ECO_KIT)/*.v > build.log 2>&1
+
+eco-late-fault: $(ECO_LATE_DIR)/obj_dir/ptrk_tb
+	! $(ECO_LATE_DIR)/obj_dir/ptrk_tb +test=ahb +cases=build/eco/eco12/tests/cases > $(ECO_LATE_DIR)/fault.log 2>&1
+	grep -q '^BENCH FAIL: ahb: read of 0x114 returned 00000000, expected 00000001' $(ECO_LATE_DIR)/fault.log
 
 reset-x:
 	scripts/reset_x.sh build/reset_x

@@ -629,9 +629,10 @@ outgoing context is judged on its own E in the same way.
 
 The covariances are restored in cycle 3 as usual and overwritten at the end
 of cycle 4 from E, which is registered at the end of cycle 3. The covariance
-prediction of the restore is then not started. The ``*_ACQ`` values are those that the core holds in
-cycle 4. The context switch keeps its schedule, and the engine becomes free
-for the header update earlier than in the base design.
+prediction of the restore is then not started. The ``*_ACQ`` values are those
+that the core holds in cycle 4. The context switch keeps its schedule, and
+the engine becomes free for the header update earlier than in the base
+design.
 
 Context-late flag (eco12)
 -------------------------
@@ -639,10 +640,11 @@ Context-late flag (eco12)
 A burst is late when its buffer becomes ready for readout before the
 burst's header correction is known. Readiness is defined in Burst buffers and
 output (first refined symbol written, buffer full, or burst ended). Such a
-burst is read out unrefined, so the flag is set exactly for the bursts whose
-symbols carry flag 3. With the header field and apply index of this
-specification, a burst that meets the burst rules always has its header
-correction before its symbol 192 reaches the buffer. A late burst is
+burst is read out unrefined, so the flag is set by exactly the bursts whose
+symbols carry flag 3, counting one whose symbols are all dropped as a tail.
+With the header field, apply index and update schedule of this
+specification, a burst that meets the burst rules has its header correction
+before its symbol 192 reaches the buffer. A late burst is
 therefore one that ends before its header correction is known, which breaks
 the minimum length.
 
@@ -661,7 +663,8 @@ a transfer with the late bit reaches the   set
 fabric
 a write to CONTEXT_LATE with bit 0 = 1     cleared at the end of its data phase
 a write with bit 0 = 0                     unchanged
-both of the above in one clk_fabric cycle  set, so no event is lost
+a transfer with the late bit and a write   set, so no event is lost
+with bit 0 = 1 in one clk_fabric cycle
 ``rst_fabric_n`` alone                     0
 ``rst_core_n`` alone                       0 from the cycle in which the fabric
                                            shows the core in reset, and accesses

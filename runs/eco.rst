@@ -1,0 +1,79 @@
+Late changes
+============
+
+ECO 1 and ECO 2 were written as patches on a copy of the frozen RTL, bench
+and cases (``make eco-rtl``), with their test changes in the same patches.
+Nothing below comes from a routed database. The gate-level change on the
+database, its equivalence to the patched RTL and the layout checks of the
+two variants have not been run.
+
+Bench, coverage and mutants
+---------------------------
+
+Each variant was judged by ``signoff run signoff/ptrk.toml -D variant=VARIANT
+--only lock,design,bench,coverage,mutants -j 3``, and base by the same command
+with ``--only lock,design,bench`` after the sign-off configuration was split.
+The lock check found no lock folder and was not applicable.
+
+========  ======  ====================  ===============  ===============  ====================
+variant   runs    bench                 lines, branches  mutants (all,    run time of the
+                                                         control)         bench runs
+========  ======  ====================  ===============  ===============  ====================
+base      11      pass, 1.0 symbol per  not run          not run          --
+                  cycle
+eco1      12      pass, 1.0 symbol per  97.4%, 96.0%     90%, 90%         8.7 s
+                  cycle
+eco12     12      pass, 1.0 symbol per  98.1%, 96.8%     90%, 90%         9.0 s
+                  cycle
+========  ======  ====================  ===============  ===============  ====================
+
+Both variants leave the five survivors that ``mutants.rst`` explains for the
+frozen RTL, and no other. None of the fifty mutants of either draw fell in
+the lines that the patches add, so the patches' own tests were also run
+against designs that lack the change:
+
+* ``make eco-dark-base`` runs the ECO 1 bench on the frozen RTL with the base
+  expectations of case dark and passes (5,200 symbols compared). With the
+  ECO 1 expectations, ``make eco-dark-base-fault`` fails as required::
+
+    BENCH FAIL: case dark: symbol 2400 is flags 47 sym c3409d, expected flags 47 sym c3409c
+
+  Symbol 2400 is the first of the burst after 2^20 + 1 dark words. The
+  burst after exactly 2^20 words matches the base expectations, so the base
+  design propagates at both lengths.
+* In the model, a comparison of ``>=`` in place of ``>`` changes case dark
+  from symbol 1,200 on, the first of the burst after exactly 2^20 words.
+* ``make eco-late-fault`` runs the eco12 bench's flag checks on the eco1 RTL,
+  which has no flag, and fails on the first read that expects the flag set.
+
+The outcome of a context-late event and a clear in the same clk_fabric cycle
+cannot be seen at the ports, because the cycle in which an event reaches
+the fabric is internal. The bench clears in every cycle while an event
+arrives and then checks that the flag reads zero and that the next event
+sets it again, which does not tell the two outcomes apart.
+
+Synthesis
+---------
+
+``make synth`` and ``make eco-synth VARIANT=eco1`` and ``eco12`` ran the
+synthesis script of base on each copy. The base netlist reproduces synth-8
+exactly (70,624 cells, 483,086 um2).
+
+========  ==========  ===========  ============  ========================
+variant   cells       area (um2)   flip-flops    flip-flops added
+========  ==========  ===========  ============  ========================
+base      70,624      483,086      7,895
+eco1      70,761      484,908      7,895         none
+eco12     70,720      484,007      7,898         ``u_cdc_status.late_pending``,
+                                                 ``u_cdc_status.u_source.hold[80]``,
+                                                 ``u_cdc_status.context_late``
+========  ==========  ===========  ============  ========================
+
+Every register of base keeps its name in both variants. A whole synthesis
+maps the design afresh, so its differences are no measure of an ECO's size:
+``u_context`` grew by 41 cells and 531 um2 in eco1 and by 1,562 um2 in eco12,
+whose ``ptrk_context`` is the same as eco1's. Counted from the patch, ECO 1
+is 84 two-input selections at the covariance registers' inputs (28 of them
+to zero), a comparison of 30 elapsed-time bits, a decode of the switch
+cycle and three OR terms, about 105 cells. ECO 2 is about a dozen cells
+besides its three flip-flops.
