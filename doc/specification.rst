@@ -599,10 +599,11 @@ section says otherwise.
 Dark-time reset (eco1, eco12)
 -----------------------------
 
-A beam that has been dark for more than 2^20 words starts with its
-covariances reset to acquisition values instead of predicted. The test is
-made on the elapsed dark time E of Restore and predict, after its
-saturation. E counts the words strictly between the last word of the state's
+A beam that has been dark for more than 2^20 symbols starts with its
+covariances reset to acquisition values instead of predicted. Dark time is
+counted in words, each one nominal symbol period, so 2^20 symbols are 2^20
+words. The test is made on the elapsed dark time E of Restore and predict,
+after its saturation. E counts the words strictly between the last word of the state's
 burst and the strobe's word, so a beam whose last word came at time t and
 whose next strobe comes at t + N + 1 has been dark for N words and has
 E = N.

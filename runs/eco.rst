@@ -46,11 +46,15 @@ against designs that lack the change:
 * ``make eco-late-fault`` runs the eco12 bench's flag checks on the eco1 RTL,
   which has no flag, and fails on the first read that expects the flag set.
 
-The outcome of a context-late event and a clear in the same clk_fabric cycle
-cannot be seen at the ports, because the cycle in which an event reaches
-the fabric is internal. The bench clears in every cycle while an event
-arrives and then checks that the flag reads zero and that the next event
-sets it again, which does not tell the two outcomes apart.
+The cycle in which an event reaches the fabric is not visible at the
+ports, so the meeting of an event and a clear is tested statistically. While
+twelve events arrive, the bench alternates a clearing write and a read of
+CONTEXT_LATE, three cycles apart. A read can see the flag only when its event
+arrived in the cycle of the clear just before it, and 6 of the 12 events did
+so on eco12. With the clear given priority in a copy of the eco12 RTL, the
+same run fails::
+
+  BENCH FAIL: late: no event that met a clear in the same cycle was read back
 
 Synthesis
 ---------

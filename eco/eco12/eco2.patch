@@ -205,7 +205,7 @@
    localparam [11:0] UNMAPPED = 12'h200;
  
    reg clk_core;
-@@ -1662,6 +1663,143 @@
+@@ -1662,6 +1663,163 @@
      end
    endtask
  
@@ -254,6 +254,9 @@
 +    integer index;
 +    integer errors;
 +    integer first_okay;
++    integer seen;
++    integer burst;
++    reg late_done;
 +    begin
 +      reset_both;
 +      watchdog_limit = core_cycle + 400000;
@@ -276,17 +279,34 @@
 +      op_read(CONTEXT_LATE, 32'hFFFF_FFFF, 32'h0);
 +      ahb_go;
 +
-+      // a clear in every cycle while the event arrives, so that one clear meets it; later clears remove it
++      // A clear and a read in turn, three cycles apart, while events arrive. A read sees the flag
++      // only when its event reached the fabric in the cycle of the clear just before the read.
++      seen = 0;
++      late_done = 1'b0;
 +      fork
-+        late_bursts(40);
 +        begin
++          for (burst = 0; burst < 12; burst = burst + 1)
++            late_bursts(40 + burst);
++          late_done = 1'b1;
++        end
++        while (!late_done) begin
 +          op_clear;
-+          for (index = 0; index < OP_DEPTH; index = index + 1)
++          for (index = 0; index < OP_DEPTH / 3; index = index + 1) begin
 +            op_write_register(CONTEXT_LATE, 32'h1);
++            op_read(CONTEXT_LATE, 32'h0, 32'h0);
++          end
 +          ahb_go;
++          for (index = 1; index < op_count; index = index + 2)
++            seen = seen + op_read_data[index][0];
 +        end
 +      join
-+      expect_late(32'h0);
++      $display("%s: %0d of 12 context-late events met a clear in the same cycle and stayed set", test_name, seen);
++      if (seen == 0)
++        fail("late: no event that met a clear in the same cycle was read back");
++      op_clear;
++      op_write_register(CONTEXT_LATE, 32'h1);
++      op_read(CONTEXT_LATE, 32'hFFFF_FFFF, 32'h0);
++      ahb_go;
 +      late_bursts(40);
 +      expect_late(32'h1);
 +
@@ -349,7 +369,7 @@
    initial begin : main
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1773,6 +1911,7 @@
+@@ -1773,6 +1931,7 @@
        run_resets;
      end else if (test_name == "ahb") begin
        run_ahb;

@@ -88,6 +88,11 @@ and detailed routing, the final report and the GDS, with the project's own
 clock-tree report, congestion map, scan flush, pin-order file and hand-off
 views.
 
+The late changes ECO 1 (dark-time reset of the covariances) and ECO 2
+(context-late flag) exist as RTL and test patches in `eco/`, which pass the
+bench, coverage and mutants on their patched copies (`runs/eco.rst`). Their
+gate-level changes on a routed database have not been made.
+
 Open:
 
 - Routing. The global route overflows by 47,194 at best (route-5), mostly on
