@@ -88,6 +88,11 @@ and detailed routing, the final report and the GDS, with the project's own
 clock-tree report, congestion map, scan flush, pin-order file and hand-off
 views.
 
+The late changes ECO 1 (dark-time reset of the covariances) and ECO 2
+(context-late flag) exist as RTL and test patches in `eco/`, which pass the
+bench, coverage and mutants on their patched copies (`runs/eco.rst`). Their
+gate-level changes on a routed database have not been made.
+
 Open:
 
 - Routing. The global route overflows by 47,194 at best (route-5), mostly on
@@ -150,6 +155,10 @@ Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK at
     make cases         # regenerate tests/cases from the reference model
     make check-bands   # band caps on CI's global placement, which they
                        # fail until channel A's units are cut (run place-10)
+    make eco-rtl VARIANT=eco1     # patched copy of RTL, bench and cases in
+                                  # build/eco/eco1 (eco1 or eco12)
+    make eco-synth VARIANT=eco12  # synthesis of the patched copy
+    make eco-dark-base # the ECO 1 bench on the frozen RTL with base expectations
 
 `make test` took 20 minutes (1,186 s) in CI on a clean clone of commit
 "Records: route-3 DRC (55,240 violations of 25 rules, 52 minutes)". CI places
