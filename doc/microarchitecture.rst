@@ -303,7 +303,7 @@ ECO 2 runs from ``ptrk_burst_buf`` through ``ptrk_cdc_status`` to
 ==================== ======= ============ =========================================================
 signal               bits    clock        function
 ==================== ======= ============ =========================================================
-context_late (event) 1       clk_core     ``ready_now & ~ready & ~residual_known`` of either buffer,
+late_event           1       clk_core     ``ready_now & ~ready & ~residual_known`` of either buffer,
                                           the term that already sets ``unrefined``
 late_pending         1, new  clk_core     set by the event, cleared when the status source loads
                                           (``ready``), the event winning

@@ -23,7 +23,7 @@ base      11      pass, 1.0 symbol per  not run          not run          --
                   cycle
 eco1      12      pass, 1.0 symbol per  97.4%, 96.0%     90%, 90%         8.7 s
                   cycle
-eco12     12      pass, 1.0 symbol per  98.1%, 96.8%     90%, 90%         9.0 s
+eco12     12      pass, 1.0 symbol per  98.1%, 96.8%     90%, 90%         8.9 s
                   cycle
 ========  ======  ====================  ===============  ===============  ====================
 
@@ -81,3 +81,32 @@ is 84 two-input selections at the covariance registers' inputs (28 of them
 to zero), a comparison of 30 elapsed-time bits, a decode of the switch
 cycle and three OR terms, about 105 cells. ECO 2 is about a dozen cells
 besides its three flip-flops.
+
+Names in the synthesized netlist
+--------------------------------
+
+The gate-level change is written on the netlist, where Yosys names some of
+the RTL's registers after the wire they drive or merges them into a register
+that always holds the same value. These are the names, in base, eco1 and
+eco12 alike, of the registers that the patches read or change:
+
+============================================= ===============================================
+RTL                                           netlist
+============================================= ===============================================
+``elapsed``, ``switch_cycle``, ``hold_acq``   ``u_context.elapsed[30:0]_reg``,
+                                              ``u_context.switch_cycle[6:0]_reg``,
+                                              ``u_context.hold_acq_reg``
+``switch_accept``                             merged into ``u_context.burst_live_reg``
+``strobe_valid``                              ``u_input.strobe_valid_reg``
+``carrier_p11`` to ``timing_p22``             ``u_context.captured_word[155:72]_reg``, in the
+                                              order of the state word (85:72 carrier P11 to
+                                              155:142 timing T22)
+``g_jobs[0].cov_pending``                     ``u_context.g_jobs[0].cov_pending_reg``
+``config_*_acq``                              ``u_core_regs.config_*_acq[13:0]_reg``
+``occupied``, ``ready``, ``refined_seen``,    ``u_burst_buf.NAME[1:0]_reg``,
+``residual_known``, ``fill0[9]``,             ``u_burst_buf.fill0[9]_reg``,
+``fill1[9]``, ``live``                        ``u_burst_buf.fill1[9]_reg``,
+                                              ``u_burst_buf.live_reg``
+``data_word[0]``, ``[1]``, ``[5]``            merged into ``u_regfile.data_index[0]``,
+                                              ``[1]`` and ``[4]``
+============================================= ===============================================

@@ -14,7 +14,7 @@
      .dropped_symbols (dropped_symbols),
 -    .dropped_tails   (dropped_tails)
 +    .dropped_tails   (dropped_tails),
-+    .context_late    (late_event)
++    .late_event      (late_event)
    );
  
    ptrk_sram_buffer u_buf0 (
@@ -55,7 +55,7 @@
    output reg  [15:0] dropped_symbols,
 -  output reg  [15:0] dropped_tails
 +  output reg  [15:0] dropped_tails,
-+  output wire        context_late
++  output wire        late_event
  );
  
    // buffer state
@@ -64,7 +64,7 @@
    end
  
 +  // a burst that becomes ready before its header correction is known is read out unrefined
-+  assign context_late = |(ready_now & ~ready & ~residual_known);
++  assign late_event = |(ready_now & ~ready & ~residual_known);
 +
    // header correction of each buffer's burst
    wire [1:0] residual_clk;
