@@ -40,5 +40,5 @@ route-4    sign-off            -9.16      -1,431      -0.14     58,240      37,5
 route-5    sign-off            -6.22      -2,099      -0.71     47,194      38,204   624,045     ``routing.rst``, ``signoff.rst``, ``route-5/``, placement buffering undone, sign-off's figures
 route-6    global route        -2.62      -951        -0.14     62,455      --       627,857     ``routing.rst``, ``route-6/``, corridors 60 um wide and capped at 60%, slack after the tree
 repair-1   detailed route      -4.76      -294        -0.87     --          --       --          ``routing.rst``, ``repair-1/``, repair on route-5's routed wires, OpenROAD's extraction, 794,045 router violations
-place-10   global placement    --         --          --        38,317      --       534,967     ``place-10.rst``, ``place-10/``, band caps of the revised rule, overflow of a legalized copy
+place-10   placement           -6.59      -2,189      --        41,029      --       562,172     ``place-10.rst``, ``place-10/``, band caps of the revised rule, placed without the timing-driven mode
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================

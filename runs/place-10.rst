@@ -59,13 +59,17 @@ Run
 Run place-10 took the frozen netlist (synth-8) through the floorplan and
 global placement twice at 3 threads without the timing-driven mode, as CI
 places it: once with route-5's caps (before) and once with the caps above
-(after). Each placement was then legalized on a copy with the caps removed
-and globally routed by ``flow/congestion.tcl``. The band figures come from
-the floorplan check on ``3_3_place_gp.odb`` (``place-10/bands.txt``), and
-the routing figures from the copies (``place-10/global-route.txt``)::
+(after). Each global placement was legalized on a copy with the caps
+removed and routed globally by ``flow/congestion.tcl``. Both then went on
+through the flow's buffering, sizing and detailed placement (``make
+place``), and ``flow/congestion.tcl`` ran again on ``3_place.odb``, as in
+runs place-7 to place-9. The band figures come from the floorplan check
+(``place-10/bands.txt``), the routing figures from the global routes
+(``place-10/global-route.txt``)::
 
   [INFO GPL-0023] Placement target density:       1.0100
-  Total           625820        495623           79.20%            17 / 14 / 38317
+  worst setup slack -6.586 ns
+  Total           625760        501680           80.17%            17 / 14 / 41029
 
 The check finds each gate's unit through its connections, because the flat
 netlist names only the registers. Channel A's units come to 461,800 um2 at
@@ -85,23 +89,28 @@ west strip, placed and projected                72.8%, 78.8%      56.7%, 61.3%
 channels B and C, projected                     67.5%             19.3%
 channel A's units outside channel A (um2)       138,251 (29.9%)   49,506 (10.7%)
 other units' cells in the margins (um2)         44,958            25,297
-wire length after global routing (m)            5.13              4.99
-met1 and met2 usage                             92.5%, 100.8%     87.0%, 97.6%
-total overflow                                  57,679            38,317
+total overflow, legalized global placement      57,679            38,317
 overflow over macros, first 20,000 gcells       27,760            21,284
 overflow in channel A, first 20,000 gcells      1,254             3,258
+placed WNS and TNS (ns), ideal clocks           -7.81, -2,368     -6.59, -2,189
+cell area after placement (um2)                 560,844           562,172
+channel A after placement, projected            63.8%             80.1%
+wire length after placement (m)                 5.09              5.06
+met1 and met2 usage after placement             93.4%, 101.2%     87.4%, 98.7%
+total overflow after placement                  63,215            41,029
 ==============================================  ================  ================
 
 With channel B and the margins nearly empty, fewer nets cross the macros,
-and the overflow fell by a third. The cells they no longer take went to
-channel A, which stands at 76% after placement and 82% projected to the
-end of the tree, against 72%. Its own overflow rose 2.6 times, and the
-placer had to raise its target density to 1.01. The timing accumulator and
-the input stage spilled 18,900 um2 into the west strip, which is 1.3
-points over its cap. The frozen netlist therefore does not fit the rule,
-and ``make check-bands`` fails on this placement with four misses (channel
-A, the west strip, channel A's units outside channel A and other units in
-the margins). Channels B and C pass at 19.3%.
+and the overflow fell by a third at both stages. The cells that those
+bands no longer take went to channel A, which stands at 76% after global
+placement and 82% projected to the end of the tree, against 72%. Its own
+overflow rose 2.6 times, and the placer had to raise its target density to
+1.01. The timing accumulator and the input stage spilled 18,900 um2 into
+the west strip, 1.3 points over its cap. The frozen netlist therefore does
+not fit the rule, and ``make check-bands`` fails on this placement with
+four misses (channel A, the west strip, channel A's units outside channel
+A and other units in the margins). Channels B and C pass at 19.3%. Setup
+slack after placement is 1.2 ns better, but its paths were not examined.
 
 The caps go into the flow, since they keep channels B and C and the margins
 to their own cells and cut the overflow with the same netlist. Channel A's
@@ -126,8 +135,8 @@ place-10 (14,300 um2 of the register file and the handshakes).
 Not run
 -------
 
-No buffering, sizing, legalization with the flow's own settings, clock tree
-or detailed routing ran, and no timing was read. The overflow is that of a
-legalized global placement without the resizer's buffers, so it cannot be
-compared with place-7 to place-9 (after resizing) or with route-5 (after
-the tree).
+No clock tree, repair or detailed routing ran, and the slack is that of a
+placement without the timing-driven mode, so it is not comparable with
+route-5's -8.94 ns. The overflow after placement can be compared with runs
+place-7 to place-9, which were placed in the timing-driven mode, but not
+with route-5's figure after the tree.
