@@ -6,9 +6,9 @@ in channel A, at no more than 72% after the tree. Channels B and C take
 only the registers at the macros' pins and the cells they drive, at 40%
 together. The west strip is held at 60%, and the corridors, side margins
 and north margin take the wrappers, taps, ties and tree buffers only.
-The floorplan check holds these limits on every database
-(``scripts/bands.tcl``), and route-5 misses four of its five rules
-(``route-5/bands.txt``).
+The floorplan check holds these limits (``scripts/bands.tcl``), reports
+them as pending in CI until channel A's units are cut, and fails route-5 on
+four of its five rules (``route-5/bands.txt``).
 
 Band heights
 ------------
@@ -137,6 +137,6 @@ Not run
 
 No clock tree, repair or detailed routing ran, and the slack is that of a
 placement without the timing-driven mode, so it is not comparable with
-route-5's -8.94 ns. The overflow after placement can be compared with runs
-place-7 to place-9, which were placed in the timing-driven mode, but not
-with route-5's figure after the tree.
+route-5's -8.94 ns. The overflow after placement stands beside the 63,875
+to 74,890 of runs place-7 to place-9, which were placed in other modes, and
+not beside route-5's figure after the tree.
