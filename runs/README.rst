@@ -41,7 +41,7 @@ route-5    sign-off            -6.22      -2,099      -0.71     47,194      38,2
 route-6    global route        -2.62      -951        -0.14     62,455      --       627,857     ``routing.rst``, ``route-6/``, corridors 60 um wide and capped at 60%, slack after the tree
 repair-1   detailed route      -4.76      -294        -0.87     --          --       --          ``routing.rst``, ``repair-1/``, repair on route-5's routed wires, OpenROAD's extraction, 794,045 router violations
 synth-9    synthesis           +1.02      --          --        --          --       448,129     ``synthesis.rst``, six RTL changes after the freeze for the channel-A units, before placement
-place-10   global placement    --         --          --        38,317      --       534,967     ``place-10.rst``, ``place-10/``, band caps of the revised rule, overflow of a legalized copy
+place-10   placement           -6.59      -2,189      --        41,029      --       562,172     ``place-10.rst``, ``place-10/``, band caps of the revised rule, placed without the timing-driven mode
 eco1-s     synthesis           --         --          --        --          --       484,908     ``eco.rst``, frozen RTL with the ECO 1 patch
 eco12-s    synthesis           --         --          --        --          --       484,007     ``eco.rst``, frozen RTL with the ECO 1 and ECO 2 patches
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================
