@@ -263,6 +263,27 @@ def case_workload():
     return stim, config, 0
 
 
+def flatten_last_taps(stim, config, pattern):
+    """flat Q taps under every symbol taken from the last tap position with mu6 above zero
+
+    Such a symbol lies less than r past a word boundary, so its mu is small and
+    its last Q tap reaches the output only through the rounding of t1. With four
+    equal taps c1 is zero, and a changed bit of the last tap moves the symbol.
+    Bit 6 of the taps is cleared so that both polarities of that bit are seen.
+    """
+    result = stim.run(config)
+    for burst, first_line in zip(result["bursts"], sorted(stim.placed)):
+        for symbol in burst["symbols"]:
+            mu = (2 * symbol["offset"] >> 16) & 0xFFFF
+            if symbol["offset"] <= (1 << 32) or (mu * 10923) >> 16 == 0:
+                continue
+            lines = [first_line + word + word // pattern for word in (symbol["word"] - 1, symbol["word"])]
+            level = (stim.lines[lines[0]] >> 36) & 0xFBF
+            for line in lines:
+                stim.lines[line] = stim.lines[line] & ~((0xFFF << 36) | (0xFFF << 12)) | (level << 36) | (level << 12)
+            stim.notes.append("burst at line %d: flat Q taps under symbol %d (mu %d)" % (first_line, symbol["index"], mu))
+
+
 def case_ppm(name, ppm):
     sign = 1 if ppm > 0 else -1
     beams = {
@@ -285,6 +306,7 @@ def case_ppm(name, ppm):
         time = choose_start(stim, config, beams[beam_id], time, window=window, crossing=crossing)
         time = stim.burst(beams[beam_id], time, words, RATE_75)
         time = guard_then(stim, time)
+    flatten_last_taps(stim, config, RATE_75)
     return stim, config, 0
 
 
