@@ -25,6 +25,21 @@ other proved equivalent, 1 set aside) and 18 of 20 control mutants (90%),
 with line coverage at 97.4% and branch coverage at 96.0%. Its survivors are
 four of the table below and one new one in the carrier accumulator.
 
+On the RTL of synth-9 (the six area changes after the freeze,
+``synthesis.rst``), ``signoff run signoff/ptrk.toml --only coverage,mutants``
+caught 26 of 30 (86.7%) and 19 of 20 control mutants (95%), with line
+coverage at 97.4% and branch coverage at 96.3%. One survivor was new: bit 6
+of the Q channel's last tap inverted in the difference ``d5`` of
+``u_farrow.u_channel_q``. Only the last tap position reads ``d5``, and that
+position serves a symbol less than r past a word boundary, whose mu is at
+most about 16, so the tap reaches the output only through the rounding of t1.
+The ppm case now gives the four Q taps under each such symbol one level, so
+c1 is zero and the inverted bit moves the symbol by one. With that case the
+ppm run catches it, and ``--only lock,design,bench,coverage,mutants`` gave 27
+of 30 (90%; 1 other proved equivalent, 1 set aside) and 19 of 20 control
+mutants (95%, 5 set aside), with the same coverage and the four survivors of
+the table below.
+
 The first draw, before those bench changes, caught 25 of 30 and failed the
 bar of 85%. Two survivors then had an effect at the ports and now fail a run.
 A beam-enable word whose set bit was stuck (``u_context.u_beams``, word 5)

@@ -319,5 +319,11 @@ bits and needs the model and a review first: mu rounded down to 12 bits in
 the three Farrow products takes ``ptrk_farrow``, mapped alone with the steps
 of ``synth/ptrk_synth.tcl``, from 91,694 to 74,000 um2 (-17,694 um2).
 
+Coverage and mutants were run on the RTL of synth-9 with ``signoff run
+signoff/ptrk.toml --only lock,design,bench,coverage,mutants``: 97.4% of lines
+and 96.3% of branches, 27 of 30 mutants and 19 of 20 control mutants caught,
+after the ppm case was given flat Q taps for the one new survivor
+(``mutants.rst``). The eleven runs take 7.2 s together.
+
 Not run on synth-9: the bench on the netlists (gatesim), equivalence,
 placement and anything later, and the context-switch bound of two engines.
