@@ -294,7 +294,11 @@ correction waits. ``make correction-margin-fault`` asks for 40 cycles and
 sees the switch run fail. The same change moves the last timing update of a
 burst 19 cycles closer to the next context switch. The switch runs, with
 bursts at the 96-cycle guard, gave identical streams, but no proof covers
-every timing.
+every timing. The divider also forms the timing sum (P11 plus ``TIMING_R``)
+two divisions later than before, so a ``TIMING_R`` transfer that reaches the
+core inside that window is used by the update under way instead of the next
+one. The core's cycle of use is not defined relative to the bus, and no bench
+run places a write there.
 
 Cuts named by the plan that were looked at and not taken:
 
