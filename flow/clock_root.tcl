@@ -30,5 +30,29 @@ foreach clock {clk_core clk_fabric} {
   puts "clock_root: $clock drives [$buffer getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
 }
 
+# clock gates at their registers
+# The placer puts a gate near its enable logic, up to 400 um from the
+# registers it drives, and the gate's own subtree then spans that distance.
+# Each gate goes to the centre of its registers so that the subtrees below
+# the gates are short and alike (tree-2).
+set moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [$inst findITerm GCLK] eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} continue
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  incr moved
+}
+puts "clock_root: $moved clock gates moved to their registers"
+
 detailed_placement
 check_placement

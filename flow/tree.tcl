@@ -1,10 +1,16 @@
 source flow/legalize.tcl
 
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/clock_balance.tcl
+detailed_placement
+
 # Port budgets count from the mean clock arrival at the registers, which the
-# SDC finds only once the tree exists, so it is read again before repair.
+# SDC finds only once the tree is balanced, so it is read again before repair.
 set ::clock_tree_built 1
 source $::env(PTRK_SDC)
 estimate_parasitics -placement
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
 repair_timing_helper
 detailed_placement
 check_placement
