@@ -334,28 +334,87 @@ Clock tree
 clk_core enters at the west edge between the sample and burst control pins, at
 the height of channel A, where most of its registers are. The pin drives a
 single ``clkbuf_16`` at the core edge beside it (``flow/clock_root.tcl``), so
-that the port's driver in the constraints sees a short net, and the flow's
-tree builder clusters the registers by location and buffers the tree from
-that buffer, with branches through the corridors of row 2 to channels B and
-C. clk_fabric gets the same buffer at its pin.
+that the port's driver in the constraints sees a short net. clk_fabric enters
+at the south edge beside the AHB-Lite pins, gets the same buffer, and serves
+the register file and the fabric sides of the handshakes in channel C.
 
 Each group of registers that shares an enable sits behind one clock gate
-(``ptrk_clock_gate``), placed with its group, and the tree is built below each
-gate. The gates take ``scan_en`` on their test-enable pins and are open during
-shift.
+(``ptrk_clock_gate``). The gates take ``scan_en`` on their test-enable pins and
+are open during shift. Before the tree is built, each gate is moved to the
+centre of the registers it drives, because the placer leaves some gates up to
+400 um from their group. clk_core has 105 gates, 3,275 registers that no gate
+drives, and 16 macro clock pins (both ports of the six state macros and of the
+two buffers). clk_fabric has 23 gates and 45 free registers.
 
-Each state macro's clock pin faces channel A, beside its data pins. The
+The flow's tree builder (``CTS_ARGS`` in ``flow/config.mk``, without dummy
+loads) makes two trees below each root buffer. The register tree is an H-tree
+of ``clkbuf_16`` with clustered leaves for the free registers. The gate tree
+reaches the gates and the macro clock pins, and each gate has a small H-tree
+of its own below it. The builder then balances the trees by chains of delay
+buffers. ``flow/clock_balance.tcl`` reworks clk_core's part in four steps.
+
+1. The builder's delay chains are removed. They reach seven ``clkbuf_16`` in
+   a row, and they delay the free registers to the slowest gated group.
+2. Every clock net whose register, gate or macro pins see more than 0.2 ns of
+   slew at ss is split. Its sinks are halved along the longer side until each
+   group is at most 150 um across (half perimeter), and each group gets its
+   own ``clkbuf_8``.
+3. Every group is moved toward one target arrival. The groups are the free
+   registers (at the register tree's top buffer), each gate's registers (at
+   the gate), and each macro clock pin against the mean of its own wrapper's
+   registers. An early group gets a delay cell in front of its pin. A late
+   group moves its pin up its own branch, to the first net early enough whose
+   driver lies within 300 um.
+4. Steps 2 and 3 are repeated for the nets that step 3 made slow, and a last
+   split follows without a further balance.
+
+The target is the 90th percentile of the gated groups' arrivals. A gated
+group cannot arrive earlier than its gate and the subtree below it allow, so
+the free registers and most gates wait for the target, and only the slowest
+groups move up. A group that cannot reach the target within 300 um stays
+late, and the flow log lists every group more than 80 ps off. clk_fabric keeps
+the builder's balance and gets only the split of step 2, since its gates
+share one channel.
+
+The macros' Liberty views give no clock-tree insertion delay, so each macro
+clock pin is balanced to the mean arrival of its wrapper's registers. The
 macro's read data are valid after the falling edge, so about 5 ns remain to
 the capture register, a figure that rests on the kit's typical-only macro
-model. The capture, address and write registers of each macro sit beside its pins,
-and ``scripts/clock_tree.tcl`` reports each macro's clock arrival against the
-mean of its wrapper's registers and fails beyond 0.3 ns. The port-1 clock of
-every state macro is on the tree, the unused ones too.
+model. The capture, address and write registers of each macro sit beside its
+pins, and ``scripts/clock_tree.tcl`` reports each macro's clock arrival against
+the mean of its wrapper's registers and fails beyond 0.3 ns. The port-1 clock
+of every state macro is on the tree, the unused ones too.
 
-clk_fabric enters at the south edge beside the AHB-Lite pins and serves the
-register file and the fabric sides of the handshakes in channel C. The
-insertion delay and skew of both trees are recorded in runs/. The tree is
-frozen for the late changes, and their new flip-flops join existing leaves.
+The settings follow from the sky130_fd_sc_hd Liberty views and the flow's
+clock wire (met3, 0.215 fF/um).
+
++---------------------------+-----------+-------------------------------------------------+
+| setting                   | value     | derivation                                      |
++===========================+===========+=================================================+
+| slew limit at ss          | 0.2 ns    | 150 ps at tt, since ``clkbuf_8`` and            |
+|                           |           | ``clkbuf_16`` slew 1.5 to 1.6 times more at ss  |
+|                           |           | than at tt into the same load                   |
++---------------------------+-----------+-------------------------------------------------+
+| leaf group span           | 150 um    | about 180 um of wire (39 fF) and up to 12       |
+|                           |           | register pins (21 fF), which a ``clkbuf_8``     |
+|                           |           | drives at 0.18 ns of slew at ss                 |
++---------------------------+-----------+-------------------------------------------------+
+| reach of a moved pin      | 300 um    | at most 65 fF of wire added to the net it       |
+|                           |           | joins, and step 4 splits that net if it slows   |
++---------------------------+-----------+-------------------------------------------------+
+| balance tolerance         | 80 ps     | about half the smallest delay cell              |
++---------------------------+-----------+-------------------------------------------------+
+| delay cells, delay at ss  | 0.19 to   | ``clkbuf_2`` 0.19 ns, ``clkdlybuf4s15_2``       |
+|                           | 0.85 ns   | 0.36 ns, ``clkdlybuf4s25_2`` 0.50 ns,           |
+|                           |           | ``clkdlybuf4s50_2`` 0.85 ns into a gate or      |
+|                           |           | macro clock pin                                 |
++---------------------------+-----------+-------------------------------------------------+
+
+On route-5's placed database the tree brought every macro clock pin within
+0.2 ns of its wrapper's registers and every clock pin within 150 ps of slew
+at tt, with placement parasitics, and took 33,262 um2 of cells (run tree-2 in
+runs/, which also records what it misses). The tree is frozen for the late
+changes, and their new flip-flops join existing leaves.
 
 Scan
 ====

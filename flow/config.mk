@@ -54,8 +54,8 @@ export POST_DETAIL_PLACE_TCL = flow/placed.tcl
 
 # clock tree, then repair against the propagated clocks
 export PRE_CTS_TCL = flow/clock_root.tcl
-# The builder's dummy loads (about 600 cells, 8,000 um2 in route-5) changed
-# no arrival by more than 50 ps (tree-2), so they are left out.
+# The builder's dummy loads (about 600 cells, 8,000 um2 in route-5) moved
+# the arrival ranges by less than 0.1 ns (tree-2), so they are left out.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/tree.tcl

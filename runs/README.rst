@@ -40,4 +40,5 @@ route-4    sign-off            -9.16      -1,431      -0.14     58,240      37,5
 route-5    sign-off            -6.22      -2,099      -0.71     47,194      38,204   624,045     ``routing.rst``, ``signoff.rst``, ``route-5/``, placement buffering undone, sign-off's figures
 route-6    global route        -2.62      -951        -0.14     62,455      --       627,857     ``routing.rst``, ``route-6/``, corridors 60 um wide and capped at 60%, slack after the tree
 repair-1   detailed route      -4.76      -294        -0.87     --          --       --          ``routing.rst``, ``repair-1/``, repair on route-5's routed wires, OpenROAD's extraction, 794,045 router violations
+tree-2     clock tree          -2.83      -616        -0.21     --          --       608,923     ``tree-2.rst``, ``tree-2/``, designed clk_core tree on route-5's placed database, slack after the tree
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================
