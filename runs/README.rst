@@ -44,4 +44,5 @@ synth-9    synthesis           +1.02      --          --        --          --  
 place-10   placement           -6.59      -2,189      --        41,029      --       562,172     ``place-10.rst``, ``place-10/``, band caps of the revised rule, placed without the timing-driven mode
 eco1-s     synthesis           --         --          --        --          --       484,908     ``eco.rst``, frozen RTL with the ECO 1 patch
 eco12-s    synthesis           --         --          --        --          --       484,007     ``eco.rst``, frozen RTL with the ECO 1 and ECO 2 patches
+tree-2     clock tree          -2.83      -616        -0.21     --          --       608,923     ``tree-2.rst``, ``tree-2/``, designed clk_core tree on route-5's placed database, slack after the tree
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================
