@@ -89,9 +89,9 @@ The port-register columns give the register farthest from its clock's mean
 arrival, and the macro column the pins beyond 0.3 ns at ss. Run d brought
 clk_core's port registers within the limit but pushed four macro pins past
 it, so run e, which keeps every macro pin within 0.2 ns, is adopted in
-``flow/``. Its script differs from the committed one only in that the target
-code is written for clk_core alone, which was checked on a trial database
-without a repair, not rebuilt.
+``flow/``. The committed script writes run e's target code for clk_core
+alone, and a rebuild with it gave the same tree log, the same repaired slack
+and a ``4_1_cts.odb`` with the same checksum as run e's.
 
 Results
 -------
