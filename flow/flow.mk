@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 	OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) YOSYS_EXE=$(shell command -v yosys)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth kit-views floorplan global-place place congestion check-floorplan check-floorplan-fault
+.PHONY: synth kit-views floorplan global-place place congestion compact-timing check-floorplan check-floorplan-fault
 
 synth: $(PTRK_SYNTH_DIR)/ptrk.v
 
@@ -90,6 +90,17 @@ $(FINAL_GDS): $(FINAL_ODB)
 
 congestion: $(PLACED_ODB)
 	ODB=$(PLACED_ODB) REPORTS=$(FLOW_REPORTS) $(OPENROAD) flow/congestion.tcl | tee $(FLOW_LOGS)/congestion.log
+
+# Channel A's units placed on their own in channel A, with the mirrored state
+# row moved south until they stand at 70%, without and with the timing-driven
+# mode. The floorplan database itself is left as it is.
+COMPACT = ODB=$(FLOW_RESULTS)/2_floorplan.odb KIT_DIR=$(PTRK_KIT_DIR) CHANNEL_DENSITY=0.70
+
+compact-timing: $(FLOW_RESULTS)/2_floorplan.odb
+	mkdir -p $(FLOW_DIR)/compact
+	$(COMPACT) TIMING_DRIVEN=0 REPORT=$(FLOW_DIR)/compact/wirelength.txt OUT_ODB=$(FLOW_DIR)/compact/wirelength.odb $(OPENROAD) scripts/compact_timing.tcl
+	$(COMPACT) TIMING_DRIVEN=1 REPORT=$(FLOW_DIR)/compact/timing.txt OUT_ODB=$(FLOW_DIR)/compact/timing.odb $(OPENROAD) scripts/compact_timing.tcl
+	cat $(FLOW_DIR)/compact/wirelength.txt $(FLOW_DIR)/compact/timing.txt
 
 check-floorplan: $(GLOBAL_ODB)
 	ODB=$(GLOBAL_ODB) SYNTH_STAT=$(PTRK_SYNTH_DIR)/flat_stat.txt $(OPENROAD) scripts/check_floorplan.tcl
