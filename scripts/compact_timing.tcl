@@ -264,8 +264,8 @@ set report [open $::env(REPORT) w]
 puts $report "written by scripts/compact_timing.tcl from $::env(ODB), timing-driven $timing_driven"
 puts $report $channel_line
 puts $report ""
-puts $report [format "%-11s %9s %8s %8s %6s %8s %8s %8s %6s %6s %6s %8s %8s  %s" \
-  unit "area um2" "x90-x10" "y90-y10" depth "unpl ns" "raw ns" "pl ns" ratio "r p90" "r max" "unpl sl" "need sl" "worst placed path"]
+puts $report [format "%-11s %9s %8s %8s %6s %8s %8s %8s %6s %6s %6s %8s %8s %8s  %s" \
+  unit "area um2" "x90-x10" "y90-y10" depth "unpl ns" "raw ns" "pl ns" ratio "r p90" "r max" "unpl sl" "need sl" "unit sl" "worst placed path"]
 foreach {unit pattern} $units {
   if {![dict exists $placed_worst $unit]} {
     puts $report [format "%-11s no placed register-to-register path" $unit]
@@ -292,11 +292,11 @@ foreach {unit pattern} $units {
 
   # slack before placement that leaves the target after it, at this ratio
   set needed [expr {$required - ($required - $target) / $ratio}]
-  lassign [dict get $unplaced_worst $unit] unplaced_end unplaced_worst_arrival unplaced_slack
-  puts $report [format "%-11s %9.0f %8.0f %8.0f %6d %8.2f %8.2f %8.2f %6.2f %6.2f %6.2f %8.2f %8.2f  %s -> %s (%.2f ns placed)" \
+  set unit_slack [lindex [dict get $unplaced_worst $unit] 2]
+  puts $report [format "%-11s %9.0f %8.0f %8.0f %6d %8.2f %8.2f %8.2f %6.2f %6.2f %6.2f %8.2f %8.2f %8.2f  %s -> %s (%.2f ns placed)" \
     $unit [dict get $unit_area $unit] [spread [dict get $flop_x $unit]] [spread [dict get $flop_y $unit]] \
     $depth $unplaced_arrival [lindex [dict get $raw_worst $unit] 1] $placed_arrival $ratio $p90 $high \
-    $unplaced_slack $needed $start $end $placed_slack]
+    [expr {$required - $unplaced_arrival}] $needed $unit_slack $start $end $placed_slack]
 }
 puts $report ""
 puts $report "worst unplaced path by unit"
@@ -304,6 +304,16 @@ dict for {unit entry} $unplaced_worst {
   lassign $entry end arrival slack start
   puts $report [format "%-11s %6.2f ns arrival %6.2f ns slack, %d cells  %s -> %s" $unit $arrival $slack [dict get $unplaced_depth $unit] $start $end]
 }
+
+# whole design after the buffering, as in the flow's placed report
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed]} continue
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $micron / $micron}]
+}
+puts $report ""
+puts $report [format "worst setup slack %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $report [format "total negative slack %.1f ns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $report [format "standard cells %.0f um2, taps left out" $cell_area]
 close $report
-report_worst_slack -max
-report_tns
