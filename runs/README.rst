@@ -40,4 +40,5 @@ route-4    sign-off            -9.16      -1,431      -0.14     58,240      37,5
 route-5    sign-off            -6.22      -2,099      -0.71     47,194      38,204   624,045     ``routing.rst``, ``signoff.rst``, ``route-5/``, placement buffering undone, sign-off's figures
 route-6    global route        -2.62      -951        -0.14     62,455      --       627,857     ``routing.rst``, ``route-6/``, corridors 60 um wide and capped at 60%, slack after the tree
 repair-1   detailed route      -4.76      -294        -0.87     --          --       --          ``routing.rst``, ``repair-1/``, repair on route-5's routed wires, OpenROAD's extraction, 794,045 router violations
+compact-1  global placement    -6.47      -1,028      --        --          --       549,079     ``compact-1.rst``, ``compact-1/``, channel A's units alone in channel A at 70%, timing-driven, after the flow's buffering
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================
