@@ -45,4 +45,5 @@ place-10   placement           -6.59      -2,189      --        41,029      --  
 eco1-s     synthesis           --         --          --        --          --       484,908     ``eco.rst``, frozen RTL with the ECO 1 patch
 eco12-s    synthesis           --         --          --        --          --       484,007     ``eco.rst``, frozen RTL with the ECO 1 and ECO 2 patches
 tree-2     clock tree          -2.83      -616        -0.21     --          --       608,923     ``tree-2.rst``, ``tree-2/``, designed clk_core tree on route-5's placed database, slack after the tree
+compact-1  global placement    -6.47      -1,028      --        --          --       549,079     ``compact-1.rst``, ``compact-1/``, channel A's units alone in channel A at 70%, timing-driven, after the flow's buffering
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================
