@@ -102,7 +102,7 @@ compact-timing: $(FLOW_RESULTS)/2_floorplan.odb
 	$(COMPACT) TIMING_DRIVEN=1 REPORT=$(FLOW_DIR)/compact/timing.txt OUT_ODB=$(FLOW_DIR)/compact/timing.odb $(OPENROAD) scripts/compact_timing.tcl
 	cat $(FLOW_DIR)/compact/wirelength.txt $(FLOW_DIR)/compact/timing.txt
 
-# CI places the frozen netlist, which overfills channel A until its area cut
+# CI places a netlist that overfills channel A until its area cut
 # lands, so the band caps before the tree are reported there as pending and
 # held by check-bands.
 check-floorplan: $(GLOBAL_ODB)
