@@ -19,7 +19,10 @@ it feeds. The units of channel A (update engine, context engine, input stage,
 timing accumulator, interpolator, carrier accumulator, derotator, pilot
 correlator, output stage) and the port-0 data and capture registers of the
 state wrappers come to 471,366 um2 after scan replacement. They are put in a
-placement region over channel A, and every other cell is kept out of it.
+placement region over channel A, from which the placer keeps the other cells.
+After the timing-driven placement and the buffering, 507 cells from outside
+the region's group stand in it (8,123 um2), 367 of them buffers that the
+buffering added.
 
 Channel A as floorplanned holds them at 79.0%, denser than the 68 to 73% at
 which it held its own wiring in route-3 and route-5. To place them near 70%,
@@ -91,9 +94,11 @@ output stage         280 x 248     28     8.75      11.62     1.36   11.61     1
 
 Held in one channel, the units' long paths are still 1.2 to 1.9 times their
 unplaced delay, about as much as on the spread die. In the wirelength mode at
-the floorplanned 79% (``compact-1/wirelength-79.txt``, from an earlier version
-of the same script), the ratios were 1.15 to 2.05, so neither the spread over
-the die nor the density sets the ratio. The channel is 1,620 um long, and the
+the floorplanned 79%, the ratios were 1.15 to 2.05 in the wirelength mode
+(``compact-1/wirelength-79.txt``, from an earlier version of the same script)
+and 1.14 to 2.06 in the timing-driven mode (``compact-1/timing-79.txt``, WNS
+-5.90 ns, TNS -1,220 ns), so neither the spread over the die nor the density
+sets the ratio. The channel is 1,620 um long, and the
 flops of the derotator, the carrier accumulator and the input stage still
 spread over most of it. Their partners lie at both ends, the sample pins and
 the path to the buffers' write side in the west and the decoder pins in the
@@ -210,19 +215,18 @@ add about 22,000 um2. That area adds to the reduction that channel A's units
 need for their budget after the tree. The gain of each change is estimated
 from the placed path, not measured.
 
-What was not run
-----------------
+What was not run, and the limits
+--------------------------------
 
-The timing-driven placement at the floorplanned 79% was stopped to keep
-within the run's two threads, so only its wirelength placement is recorded
-above. Neither detailed placement nor setup repair ran, and the flow's
+Neither detailed placement nor setup repair ran, and the flow's
 timing-driven placement also removes the synthesized buffers first, which
 this script does not, so that the unplaced and placed figures share one
 netlist. The 34 cells that feed no register (ties, and buffers and inverters
 in front of ports and macro pins) have no unit and are placed outside the
 region. ``make compact-timing`` at two threads reproduced the one-thread
-placements to the last digit, but between the two channel heights one unit's
-ratio moved by 0.3 (timing accumulator, 1.78 at 70% and 1.48 at 79%), so a
-unit's needed slack is good to about 1 ns. The script's one check, that
-channel B has room for the rows, was seen to fail at a density of 0.50
-(``[ERROR FLW-0930] channel B has no room for 79 more rows in channel A``).
+placements to the last digit, but between the two channel heights a unit's
+timing-driven ratio moved by up to 0.27 (timing accumulator 1.71 and 1.46,
+carrier accumulator 1.36 and 1.63), so a unit's needed slack is good to about
+1 ns. The script's one check, that channel B has room for the rows, was seen
+to fail at a density of 0.50 (``[ERROR FLW-0930] channel B has no room for 79
+more rows in channel A``).
