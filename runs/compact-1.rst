@@ -1,9 +1,9 @@
 compact-1: channel A's units placed on their own
 ================================================
 
-Routes 3 to 6 spread the units that belong in channel A over the whole die,
-and their placed register-to-register delay was 1.5 to 1.9 times the delay
-before placement. Run compact-1 measures the same ratio with those units held
+With the units that belong in channel A spread over the whole die, their
+placed register-to-register delay was 1.5 to 1.9 times the delay before
+placement (route-2, ``synthesis.rst``). Run compact-1 measures the same ratio with those units held
 together in channel A, to find how much slack each unit needs before
 placement for the placed target of -0.6 ns at ss with ideal clocks.
 
