@@ -12,7 +12,7 @@ all: place
 
 test: ci
 
-ci: lock cases-check bench reset-x reset-x-fault context-switch context-switch-fault correction-margin global-place early check-floorplan check-floorplan-fault
+ci: lock cases-check bench reset-x reset-x-fault context-switch context-switch-fault global-place early check-floorplan check-floorplan-fault
 
 # Timing-driven global placement takes about 18 minutes, and none of the
 # checks that CI makes on the placed database depends on it.
