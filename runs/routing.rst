@@ -428,3 +428,57 @@ read it back, which was not traced further. A repair on routed wires
 therefore waits for a detailed route that is clean or close to it. The stage was
 not kept in the flow, and the final database of the rebuild is that of the
 first detailed route, as in route-5.
+
+route-7: the smaller netlist in the revised bands
+-------------------------------------------------
+
+Run route-7 is the first layout after the freeze: the RTL of synth-9 (six
+changes that keep every output bit, 448,129 um2 against 483,086), the band
+caps of place-10, and the designed clk_core tree of tree-2. It ran as
+``make NUM_CORES=4 global-route`` in 86 minutes. Synthesis, floorplan and
+placement ran at commit "Merge the band caps of the revised floorplan rule
+and the floorplan check by band", and the tree stage with the tree hooks of
+commit "Merge the designed clk_core tree", which change no file that
+placement reads. The outline is the frozen one, at a starting utilization
+of 44.37% against 47.83% at the freeze.
+
+=================================  ==============  ==============
+figure                             route-5         route-7
+=================================  ==============  ==============
+synthesized area (um2)             483,086         448,129
+placed WNS, ideal clocks (ns)      -8.94           -5.32
+placed TNS (ns)                    -1,531          -1,248
+WNS after tree and repair (ns)     -2.62           -2.59
+TNS after tree and repair (ns)     -679            -585
+hold after repair (ns)             -0.372          +0.038
+hold buffers                       1,290           476
+cell area after the tree (um2)     624,045         566,869
+growth from synthesis              29.2%           26.5%
+overflow after the tree            47,194          27,743
+met1 / met2 usage                  83.0 / 91.7%    77.1 / 85.5%
+=================================  ==============  ==============
+
+The tree stage's repair ends as follows (``4_1_cts.log``)::
+
+    final |       2 |    1408 |      484 |     51 |   302 |    +0.4% |   -2.291 |     -398.5 |     -541.3 |    572 | u_farrow.u_channel_q.quadratic\[16\]_reg/D
+    final |       0 |     476 |            0 |    +0.2% |   0.050 |   0.000 | u_state0.data0[11]_reg/SCD
+
+The overflow fell by 41%, and the spill over the macros fell from 23,333
+to 19,507 in the first 20,000 congested gcells (``route-7/global-route.txt``,
+map in ``route-7/congestion.png``). Channel B now holds only 14% and its
+overflow fell from 1,665 to 402. Channel A, however, is packed: after the
+tree it stands at 77.6% against the cap of 72%, and its own gcells now
+overflow by 3,502 against 673 in route-5 (``route-7/bands.txt``). The floorplan
+check fails on four counts: channel A at 77.6%, the west strip at 61.1%
+against 60%, 46,178 um2 (10.4%) of channel A's units outside it, and
+26,241 um2 of other units' cells in the margins, most of them the output
+stage and the input stage at the east and west ends of the macro rows.
+Channels B and C together pass at 25.9%.
+
+Channel A holds 463,087 um2 after the tree, of which 145,020 um2 are flops
+and 18,906 um2 tree buffers. At its cap it holds 429,700 um2, so about
+33,000 um2 must still leave it, on top of the 46,178 um2 of its units that
+sit outside. That agrees with the physical plan's budget for the channel-A
+units, which the six RTL changes have not reached. The run was not routed
+further, since detailed routing starts only from a global route without
+overflow.
