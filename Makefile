@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ptrk.toml
 VARIANT ?= base
 
-.PHONY: all test ci lock bench cases cases-check early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault pin-order views image scan-flush scan-flush-fault
+.PHONY: all test ci lock bench cases cases-check early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault pin-order views image scan-flush scan-flush-fault eco-db eco-scan-flush
 
 all: place
 
@@ -127,6 +127,35 @@ clock-tree: $(FINAL_ODB)
 clock-tree-fault: $(FINAL_ODB)
 	! $(CLOCK_TREE) CORNER=slow LIMIT_PS=0 REPORT=$(FLOW_DIR)/clock_tree_fault.txt $(OPENROAD) scripts/clock_tree.tcl
 	grep -q "FAIL" $(FLOW_DIR)/clock_tree_fault.txt
+
+# Late changes, each a script on a copy of the database before it: ECO 1 on
+# the routed base, ECO 2 on ECO 1. ECO_BASE may point at another build of the
+# base.
+ECO_BASE ?= $(FLOW_RESULTS)
+ECO_DB = build/eco/$(VARIANT)
+
+define eco_run
+	mkdir -p $(3)
+	cp $(1)/6_final.sdc $(3)/6_final.sdc
+	ECO_START=$(1)/6_final.odb ECO_SDC=$(1)/6_final.sdc ECO_CHAINS=$(1)/scan_chains.txt \
+	  ECO_CHANGE=$(2) ECO_OUT=$(3) $(OPENROAD) flow/eco.tcl > $(3)/eco.log 2>&1 || { tail -20 $(3)/eco.log; exit 1; }
+	grep '^eco' $(3)/eco.log
+endef
+
+build/eco/eco1/6_final.odb: $(ECO_BASE)/6_final.odb flow/eco.tcl flow/eco1.tcl | $(KIT_VIEWS)
+	$(call eco_run,$(ECO_BASE),flow/eco1.tcl,build/eco/eco1)
+
+build/eco/eco12/6_final.odb: build/eco/eco1/6_final.odb flow/eco.tcl flow/eco2.tcl | $(KIT_VIEWS)
+	$(call eco_run,build/eco/eco1,flow/eco2.tcl,build/eco/eco12)
+
+build/eco/%/6_final.gds: build/eco/%/6_final.odb
+	$(ORFS) RESULTS_DIR=$(CURDIR)/build/eco/$* LOG_DIR=$(CURDIR)/build/eco/$*/logs \
+	  OBJECTS_DIR=$(CURDIR)/build/eco/$*/objects REPORTS_DIR=$(CURDIR)/build/eco/$*/reports do-gds
+
+eco-db: $(ECO_DB)/6_final.gds
+
+eco-scan-flush: $(ECO_DB)/6_final.odb
+	scripts/scan_flush.sh $(ECO_DB)/6_final.odb $(ECO_DB)/scan_flush
 
 clean:
 	rm -rf build/flow build/signoff
