@@ -149,6 +149,7 @@ build/eco/eco12/6_final.odb: build/eco/eco1/6_final.odb flow/eco.tcl flow/eco2.t
 	$(call eco_run,build/eco/eco1,flow/eco2.tcl,build/eco/eco12)
 
 build/eco/%/6_final.gds: build/eco/%/6_final.odb
+	mkdir -p build/eco/$*/logs
 	$(ORFS) RESULTS_DIR=$(CURDIR)/build/eco/$* LOG_DIR=$(CURDIR)/build/eco/$*/logs \
 	  OBJECTS_DIR=$(CURDIR)/build/eco/$*/objects REPORTS_DIR=$(CURDIR)/build/eco/$*/reports do-gds
 

@@ -368,3 +368,107 @@ chains of equal length, and each chain ends in a last stage beside its
 ``scan_out`` pin on the south edge. The chain lengths are in the flow's
 ``scan_chains.txt`` and in runs/. The new flip-flops of the late changes join
 the chains beside them.
+
+Late changes
+============
+
+ECO 1 and ECO 2 are applied to the routed base database, so that the frozen
+RTL and the flow still rebuild the base unchanged. ``make eco-db
+VARIANT=eco1`` runs ``flow/eco.tcl`` with the change script ``flow/eco1.tcl``
+on the final database of the base, and ``VARIANT=eco12`` runs it with
+``flow/eco2.tcl`` on the database of ECO 1. Each writes
+``build/eco/VARIANT/`` with the database, netlist, DEF, SPEF, chain listing
+and GDS. The patched RTL that each database must match comes from ``make
+eco-rtl`` and ``make eco-synth``.
+
+A change script creates cells by master and finds the nets it joins by the
+names of registers, clock gates and ports, which keep the RTL's names through
+synthesis. ``flow/eco.tcl`` then does the physical work in the order below.
+
++-------------------+-------------------------------------------------------------+
+| step              | what is done                                                |
++===================+=============================================================+
+| targets           | a gate is aimed at the median of the placed pins on its     |
+|                   | data nets, a new flop at the flop whose clock leaf and scan |
+|                   | position it takes, and a target over a macro goes to the    |
+|                   | macro's nearest edge                                        |
++-------------------+-------------------------------------------------------------+
+| room for flops    | a new flop takes the span of sites nearest its target that  |
+|                   | holds only gates of at most six sites, and the legalizer    |
+|                   | places those gates again (flops, taps and clock-tree cells  |
+|                   | never move)                                                 |
++-------------------+-------------------------------------------------------------+
+| legalization      | filler is taken out within 100 by 40 um of every new or     |
+|                   | displaced cell, every other cell is locked, and detailed    |
+|                   | placement runs with a limit of 100 by 40 um                 |
++-------------------+-------------------------------------------------------------+
+| scan              | a new flop enters its chain right behind its neighbour, and |
+|                   | the chain listing is written again for the scan flush       |
++-------------------+-------------------------------------------------------------+
+| routing           | incremental global route of the changed nets, their old     |
+|                   | wires taken off, and one detailed-routing pass, in which    |
+|                   | the router keeps every net that still has its wires         |
++-------------------+-------------------------------------------------------------+
+| fill and views    | filler placed again under the change's own prefix, openRCX  |
+|                   | with the flow's rules, then the flow's KLayout merge        |
++-------------------+-------------------------------------------------------------+
+
+The macros, pins and clock tree are frozen, and at most 200 existing cells may
+move in each change. Sign-off holds this with the ``[frozen]`` table and the
+``cells_moved`` goal of ``signoff/ptrk-eco1-frozen.toml`` and
+``signoff/ptrk-eco12-frozen.toml``, both against the base's final database.
+Note that the router's pin access takes most of the run time, because it
+covers every instance whatever the size of the change.
+
+ECO 1 adds no flop. The reset is taken in cycle 4 from the registered elapsed
+time, so its cells sit between the elapsed-time, switch-cycle and covariance
+registers in channel A.
+
++-------------------------------------------+-------+----------------------------------+
+| group                                     | cells | masters                          |
++===========================================+=======+==================================+
+| elapsed time above 2^20                   | 12    | nor4, nor2, and4, nand3, nand2,  |
+|                                           |       | a21oi                            |
++-------------------------------------------+-------+----------------------------------+
+| cycle 4 of an accepted switch             | 4     | nor4, nand4, nor2                |
++-------------------------------------------+-------+----------------------------------+
+| select buffers, one per covariance entry  | 6     | buf_2                            |
++-------------------------------------------+-------+----------------------------------+
+| acquisition values into the covariance    | 84    | mux2 (diagonal entries), and2b   |
+| registers                                 |       | (cross terms, reset to zero)     |
++-------------------------------------------+-------+----------------------------------+
+| covariance clock-gate enables             | 2     | or2                              |
++-------------------------------------------+-------+----------------------------------+
+| covariance job cancelled                  | 1     | and2b                            |
++-------------------------------------------+-------+----------------------------------+
+
+The change to the covariance job's condition (``predict_acq``) has no cells,
+because with one engine the predict starts in cycle 3, where the condition
+is unchanged.
+
+ECO 2 adds three flops and 22 gates. ``u_cdc_status.late_pending_reg`` and
+``u_cdc_status.u_source.hold[80]_reg`` are on clk_core, the latter on the
+gated leaf of the status hold register, and ``u_cdc_status.context_late_reg``
+is on clk_fabric.
+
++-------------------------------------------+-------+----------------------------------+
+| group                                     | cells | place                            |
++===========================================+=======+==================================+
+| burst ready before its correction         | 6     | burst-buffer control, channel B  |
++-------------------------------------------+-------+----------------------------------+
+| pending event and the held status bit     | 2 + 2 | status handshake, channel C      |
+|                                           | flops |                                  |
++-------------------------------------------+-------+----------------------------------+
+| register address 0x114, clear and read    | 6     | register file, channel C         |
++-------------------------------------------+-------+----------------------------------+
+| sticky flag                               | 3 + 1 | status handshake, channel C      |
+|                                           | flop  |                                  |
++-------------------------------------------+-------+----------------------------------+
+| ERROR response during a core reset        | 5     | register file, channel C         |
++-------------------------------------------+-------+----------------------------------+
+
+Two choices in ECO 2 rest on the synthesized netlist. The phase register of
+the register file is one-hot after synthesis, and the write phase is its bit
+4 (the recoding table in the synthesis log). The access to 0x114 during a
+core reset is made an ERROR through the transfer-size check, because
+``ahb_hsize`` feeds nothing but that check. The equivalence check proves both.
