@@ -36,9 +36,10 @@ new_cell nor4_1 eco1_cycle4_0 [list A [cycle 0] B [cycle 1] C [cycle 3] D [cycle
 set idle_1 [new_net eco1_net_cycle4_1]
 new_cell nor4_1 eco1_cycle4_1 [list A [cycle 5] B [cycle 6] C [pin_net u_input.strobe_valid_reg Q] D [pin_net u_context.hold_acq_reg Q] Y $idle_1]
 
-# switch_accept was merged into strobe_accept, which has the same enable and value
+# Synthesis merged switch_accept into burst_live, which loads the same
+# acceptance at every strobe and keeps it until the next.
 set not_cycle4 [new_net eco1_net_not_cycle4]
-new_cell nand4_1 eco1_not_cycle4 [list A $idle_0 B $idle_1 C [cycle 2] D [pin_net u_context.strobe_accept_reg Q] Y $not_cycle4]
+new_cell nand4_1 eco1_not_cycle4 [list A $idle_0 B $idle_1 C [cycle 2] D [pin_net u_context.burst_live_reg Q] Y $not_cycle4]
 set dark_reset [new_net eco1_net_dark_reset]
 new_cell nor2_2 eco1_dark_reset [list A $not_cycle4 B $dark_short Y $dark_reset]
 

@@ -40,4 +40,6 @@ route-4    sign-off            -9.16      -1,431      -0.14     58,240      37,5
 route-5    sign-off            -6.22      -2,099      -0.71     47,194      38,204   624,045     ``routing.rst``, ``signoff.rst``, ``route-5/``, placement buffering undone, sign-off's figures
 route-6    global route        -2.62      -951        -0.14     62,455      --       627,857     ``routing.rst``, ``route-6/``, corridors 60 um wide and capped at 60%, slack after the tree
 repair-1   detailed route      -4.76      -294        -0.87     --          --       --          ``routing.rst``, ``repair-1/``, repair on route-5's routed wires, OpenROAD's extraction, 794,045 router violations
+eco-1      ECO, one pass       -21.78     --          -0.64     --          --       625,031     ``eco-1.rst``, ``eco-1/``, 109 cells on route-5's database, OpenROAD's extraction
+eco-2      ECO, one pass       -19.06     --          -0.65     --          --       625,272     ``eco-2.rst``, 25 cells on the second ECO 1 attempt, OpenROAD's extraction
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================
