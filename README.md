@@ -20,36 +20,42 @@ which holds the engines and the whole sample path. The mirrored state row
 stands above the burst buffers, with channel B between them for the
 buffers' read ports, and the register file runs along the south edge.
 
-The block is not signed off. The frozen RTL has been routed to a GDS in
-runs route-4 and route-5 with setup slack missed by several nanoseconds, a
-global route that overflows and over 150,000 detailed-routing violations
-left, and one run of the sign-off command has judged each layout in every
-check, both modes and all three corners (below). Four layouts (routes 3 to
-6, the last three of the frozen RTL) have missed routing closure, and a
-repair on the routed wires made the routing worse (repair-1). Route-5 is the best routed
-database, and `make` rebuilds it from this repository: a rebuild on another
-machine reproduced its figures through detailed routing.
+The block is not signed off. Route-5, a layout of the RTL as frozen, is the
+best routed database: it has been routed to a GDS and judged by one run of
+the sign-off command in every check, both modes and all three corners, with
+setup missed by 6.22 ns, a global route that overflows and over 150,000
+detailed-routing violations left. Routes 3 to 6 share one floorplan family
+and one cell area and count as one attempt at routing closure. Since then
+the RTL has been made smaller after the freeze (synth-9), the floorplan's
+bands capped by a revised rule, and the clock tree designed (tree-2). Run
+route-7 of that state reached global routing with an overflow of 27,743
+against route-5's 47,194, and channel A stands at 77.6% after the tree
+against its 72% cap, so it was not routed further. `make` rebuilds route-7
+from this repository, and route-5 from the commit "Records: route-5 rebuilt
+and signed off again, repair-1 on the routed wires".
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -6.22 ns at sign-off (1,201 endpoints, TNS -2,099 ns); -2.62 ns after the tree and its repair; -8.94 ns placed | route-5 |
-| hold, every corner | no violation | -0.706 ns at ss, -0.439 ns at tt, -0.258 ns at ff (sign-off, both modes) | route-5 |
-| symbols per cycle, workload run | 1.0 | 1.0 | sign-off of route-5 |
-| context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst | context-switch probe, frozen RTL |
-| standard cells | about 38,000 | 70,616 | synth-8 (frozen RTL) |
-| utilization at the start | 48% | 47.83% | synth-8 at the frozen outline |
+| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -6.22 ns at sign-off (route-5); -2.59 ns after the tree and its repair, -5.32 ns placed (route-7) | route-5, route-7 |
+| hold, every corner | no violation | -0.706 ns at ss, -0.439 ns at tt, -0.258 ns at ff at sign-off (route-5); +0.038 ns at ss after the tree's repair (route-7) | route-5, route-7 |
+| symbols per cycle, workload run | 1.0 | 1.0 | sign-off of route-5, CI bench of synth-9's RTL |
+| context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst | context-switch probe, synth-9's RTL |
+| standard cells | about 38,000 | 64,369 (70,616 at the freeze) | synth-9 (synth-8) |
+| utilization at the start | 48% | 47.83% at the freeze, 44.37% now, in the frozen outline | synth-8, synth-9 |
+| die area | 2,793,074 um2 at most (outline of the freeze) | 2,793,074 um2 | route-5, route-7 |
 | aspect ratio | at most 1.4 | 1.04 | frozen outline |
-| mutants caught (all, control logic) | 85%, 70% | 90%, 90% | sign-off of route-5 (`runs/mutants.rst`) |
-| line and branch coverage | 90% | 97.4%, 96.0% | sign-off of route-5 |
-| global routing overflow | none | 47,194 after the tree (met2 at 91.7%) | route-5 |
+| mutants caught (all, control logic) | 85%, 70% | 90%, 95% | synth-9's RTL (`runs/mutants.rst`) |
+| line and branch coverage | 90% | 97.4%, 96.3% | synth-9's RTL |
+| global routing overflow | none | 27,743 after the tree (met2 at 85.5%); 47,194 in route-5 | route-7, route-5 |
 | detailed routing | no violation | 158,745 violations after one pass; 38,204 markers and 29,562 shorts in sign-off's check | route-5 |
 | antennas | no violation | 682 nets, not repaired | route-5 |
-| port registers' skew, clk_core | 0.5 ns | 0.556 ns at ss | route-5 |
-| clock slew | 150 ps at tt | 601 ps (431 of 7,900 clock pins) | route-5 |
+| port registers' skew, clk_core | 0.5 ns | 0.556 ns at ss at sign-off (route-5); 0.530 ns with placement parasitics (tree-2) | route-5, tree-2 |
+| clock slew | 150 ps at tt | 601 ps at sign-off (route-5); 135 ps with placement parasitics (tree-2) | route-5, tree-2 |
 | slew and capacitance | Liberty's and the SDC's limits | 2,562 and 522 pins over at ss | route-5 |
-| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss, 2 at ff (`scripts/clock_tree.tcl`) | route-5 |
+| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss at sign-off (route-5); none, largest 0.198 ns, with placement parasitics (tree-2) | route-5, tree-2 |
+| cell area by band after the tree | channel A 72%, west strip 60%, channels B and C 40% | 77.6%, 61.1%, 25.9% | route-7 (`runs/route-7/bands.txt`) |
 | scan flush, all nine chains | no lost or stuck bit | passes on the final database | route-5 |
 | static IR drop | 3% per rail | 0.21% on VDD and on VSS | route-5 |
 | power, workload run | (none) | 131.7 mW | route-5 |
@@ -60,75 +66,72 @@ Figures from synthesis, placement and the tree use the SRAMs' typical-only
 timing view with a 10% derate, so the macro paths are estimates. Placed
 figures come from the flow's estimated parasitics with ideal clocks, the tree
 figures from placement parasitics with propagated clocks, and the sign-off
-figures from the command's own extraction of the routed layout.
+figures from the command's own extraction of the routed layout. Route-5's
+figures are of the RTL as frozen, and route-7's and tree-2's of later
+commits, so no row mixes one layout's figures into another's.
 `runs/README.rst` holds the table of all runs and the record of each,
 `runs/signoff.rst` the sign-off runs, and `runs/signoff.csv` the figures of
 route-5's sign-off run.
 
-## RTL freeze
+## RTL freeze and changes after it
 
-The RTL is frozen at commit "RTL: expiry scan's next beam registered, off the
-smp_valid path". Later RTL changes need a reason from a report, a review or a
-failing test, and are recorded in `runs/`. The outline was fixed with it: a
-core of 1,620.12 by 1,680.96 um in a die of 1,640.36 by 1,702.72 um, with a
-starting utilization of 47.83% for the frozen netlist (synth-8,
-`doc/physical_plan.rst`). Runs route-4 and route-5 are of the frozen RTL and
-outline. The frozen RTL passes all eleven bench runs, covers 97.4% of lines
-and 96.0% of branches, and its mutants are caught at 90% and 90% (sign-off of
-route-4).
+The RTL was frozen at commit "RTL: expiry scan's next beam registered, off
+the smp_valid path", and the outline with it: a core of 1,620.12 by
+1,680.96 um in a die of 1,640.36 by 1,702.72 um, with a starting utilization
+of 47.83% for the frozen netlist (synth-8, `doc/physical_plan.rst`). Routes 4
+to 6 are of the frozen RTL and outline.
+
+Routes 3 to 6 showed that the units that trade words with the state macros
+every cycle no longer fit channel A once they grow to the clock tree
+(`runs/routing.rst`). Six RTL changes after the freeze therefore take area out
+of them without changing any output bit: Farrow coefficients from sample
+differences, one shared reciprocal in the engine, the rotators' gain applied
+once, a counted symbol index, an expiry scan without the state-valid lookup,
+and shared adders for the engine's results (synth-9, `runs/synthesis.rst`).
+Each was checked against the frozen RTL's output streams in all eleven bench
+runs, and the context switch stays at 23 cycles. The outline stays as
+frozen. The physical plan was revised for the next layout and reviewed twice
+(`doc/physical_plan.rst`, rows V1 to V19 of `doc/design_review.rst`).
+
+## Late changes
+
+ECO 1 (dark-time reset of the covariances) and ECO 2 (context-late flag)
+are patches in `eco/` that make applies to a copy of the RTL, bench and
+cases, and three sign-off variants (`-D variant=base|eco1|eco12`) judge the
+base design and the two patched ones. The patched copies pass the bench,
+coverage and mutants (`runs/eco.rst`).
+
+ECO_STATUS
 
 ## Status
 
-Landed: the specification and reference model, the RTL of every unit, the
-self-checking testbench with eleven runs, the context-switch probe and the
-four-state reset simulation, the constraints of both modes, synthesis, the
-floorplan and power grid, scan replacement and stitching, buffers at the
-clock ports, and the flow scripts through placement, the clock tree, global
-and detailed routing, the final report and the GDS, with the project's own
-clock-tree report, congestion map, scan flush, pin-order file and hand-off
-views.
+Open, with the figures above:
 
-The late changes ECO 1 (dark-time reset of the covariances) and ECO 2
-(context-late flag) exist as RTL and test patches in `eco/`, which pass the
-bench, coverage and mutants on their patched copies (`runs/eco.rst`). Their
-gate-level changes on a routed database have not been made.
-
-Open:
-
-- Routing. The global route overflows by 47,194 at best (route-5), mostly on
-  met1 and met2. Most of the overflow lies over the macros, where nets that
-  found no room in the thin channels B and C (51 and 36 um) or in the
-  corridors cross with no tracks. One detailed-routing pass leaves about
-  159,000 violations, most of them shorts. Wider corridors with more logic
-  in them raised the overflow to 62,455 (route-6). The units that trade
-  words with the state macros every cycle take 87% of the synthesized area,
-  and after the 29% growth to the tree they no longer fit channel A, so
-  closure needs a smaller design, an RTL change with its own review
-  (`runs/routing.rst`).
-- Setup timing. The sign-off WNS of route-5 (-6.22 ns) is in the update
-  engine's multiplier and rests on a layout with shorts and detours. After
-  the tree, the failing paths are spread over the interpolator, the
-  derotator, the timing accumulator, the engine and the output stage, each
-  1.4 to 2.4 ns short with ideal clocks. Route-4's worst path, in the
-  derotator's third rotation stage, joined registers 300 to 450 um apart.
-- Hold. The scan hops between the state macros' capture registers miss by
-  up to 0.706 ns at sign-off, after the routed clock wires moved their
-  arrivals.
-- Slew and capacitance. No repair runs on the routed wires, and without the
-  placer's buffering 2,562 pins exceed the slew limit at ss in route-5. A
-  repair on the routed wires brought the slew misses from 2,087 to 181 in
-  OpenROAD's extraction, but the router's pass after it ended with 794,045
-  violations (repair-1), so it waits for a layout that routes clean.
-- Antennas are not repaired. The global router's reroute after one pass of
-  diodes had not finished after 30 minutes while the route overflowed.
-- The clock tree is the stock builder's below the port buffers. clk_core's
-  arrivals spread over 1.7 ns at the final database of route-5, clock slew
-  reaches 601 ps at tt, and 8 of the 16 macro clock pins lie more than
-  0.3 ns from their wrappers' registers.
+- Routing closure. Channel A must hold its units at 72% after the tree, and
+  route-7 puts 463,087 um2 there against the 429,700 um2 it holds, with a
+  further 46,178 um2 of its units outside it. The physical plan's budget for
+  those units is about 307,400 um2 synthesized, against 388,288 um2 today,
+  so more area must come out of the RTL or the growth to the tree (26.5%
+  in route-7) before the next layout is worth routing.
+- Setup timing. Held together in channel A, the units' placed paths still
+  take 1.18 to 1.93 times their delay before placement (run compact-1),
+  from buffer chains that the placer inserts for slew on wide fanouts and
+  from long arithmetic in single-strength gates. Six units miss the slack
+  they need, and the smallest changes found for them cost the one free cycle
+  of the context switch and about 22,000 um2.
+- Hold, slew, capacitance, antennas, DRC and LVS of route-5 all follow from
+  its overflow and are listed in `signoff/pending`.
+- The designed tree leaves one clk_core and the clk_fabric port registers
+  just over 0.5 ns from their mean, and its area (39,108 um2 with the hold
+  buffers in tree-2) is above the plan's ceiling.
 - The two-engine build does not meet its context-switch bound of 18 cycles,
   and a strobe that breaks the guard drops the old burst's waiting
   corrections early (R17 and R18 in `doc/design_review.rst`).
-- The cell count is 1.8 times the planned 38,000 (`runs/synthesis.rst`).
+- ECO 2's flag can only be set by a burst that ends before its header
+  correction, which breaks the minimum burst length, because a burst that
+  keeps the rules always has its correction before its buffer is ready
+  (PTRK block specification, Late changes).
+- The cell count is 1.7 times the planned 38,000 (`runs/synthesis.rst`).
 
 ## Use
 
