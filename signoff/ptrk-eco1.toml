@@ -1,3 +1,4 @@
+include = "signoff/ptrk-eco1-frozen.toml"
 # the patched copy that make eco-rtl VARIANT=eco1 writes, and its synthesis (make eco-synth)
 design = "build/eco/eco1/design.json"
 

@@ -1,3 +1,4 @@
+include = "signoff/ptrk-eco12-frozen.toml"
 # the patched copy that make eco-rtl VARIANT=eco12 writes, and its synthesis (make eco-synth)
 design = "build/eco/eco12/design.json"
 
