@@ -101,7 +101,18 @@ cases, and three sign-off variants (`-D variant=base|eco1|eco12`) judge the
 base design and the two patched ones. The patched copies pass the bench,
 coverage and mutants (`runs/eco.rst`).
 
-ECO_STATUS
+Each ECO is a script on the routed database (`flow/eco1.tcl`,
+`flow/eco2.tcl`, run by `flow/eco.tcl` through `make eco-db`), which inserts
+its cells in free sites with every existing cell locked, hangs new flops on
+a neighbour's clock leaf and scan chain, and routes only the changed nets
+again. On route-5's database, ECO 1 added 109 cells and moved none, and the
+sign-off command's `equiv`, `rtl` and `frozen` checks passed against the
+patched RTL as frozen (run eco-1). ECO 2 added 22 gates and 3 flops on an
+earlier ECO 1 database, with 9 gates moved aside, and `equiv` proved every
+register it adds or changes (run eco-2). Its paths meet setup, but ECO 1's
+miss by up to 21.78 ns on long new nets after one routing pass, and neither
+variant has had a whole sign-off run. The views of the three databases and
+the release wait for a base that signs off.
 
 ## Status
 
@@ -162,6 +173,12 @@ Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK at
                                   # build/eco/eco1 (eco1 or eco12)
     make eco-synth VARIANT=eco12  # synthesis of the patched copy
     make eco-dark-base # the ECO 1 bench on the frozen RTL with base expectations
+    make eco-db VARIANT=eco12     # the ECO scripts on a copy of the routed
+                                  # base database, in build/eco/eco12
+    make correction-margin        # the timing-correction margin over every
+                                  # bench run (also in make signoff)
+    make compact-timing           # channel A's units placed on their own,
+                                  # placed against unplaced delay (compact-1)
 
 `make test` took 20 minutes (1,186 s) in CI on a clean clone of commit
 "Records: route-3 DRC (55,240 violations of 25 rules, 52 minutes)". CI places
