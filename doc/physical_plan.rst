@@ -873,35 +873,46 @@ centre of the registers it drives, because the placer leaves some gates up to
 drives, and 16 macro clock pins (both ports of the six state macros and of the
 two buffers). clk_fabric has 23 gates and 45 free registers.
 
-The flow's tree builder (``CTS_ARGS`` in ``flow/config.mk``, without dummy
-loads) makes two trees below each root buffer. The register tree is an H-tree
-of ``clkbuf_16`` with clustered leaves for the free registers. The gate tree
-reaches the gates and the macro clock pins, and each gate has a small H-tree
-of its own below it. The builder then balances the trees by chains of delay
-buffers. ``flow/clock_balance.tcl`` reworks clk_core's part in four steps.
+The flow's tree builder (``CTS_ARGS`` in ``flow/config.mk``) makes two trees
+below each root buffer. It runs without dummy loads, and its leaf clusters
+may reach 100 um across and a tenth of the buffer's Liberty load, twice and
+ten times its defaults, which gave leaves of 8.6 registers on average. The
+register tree is an H-tree of ``clkbuf_16`` with clustered leaves for the
+free registers. The gate tree reaches the gates and the macro clock pins,
+and each gate has a small H-tree of its own below it. The builder then
+balances the trees by chains of delay buffers. ``flow/clock_balance.tcl``
+reworks the result in five steps.
 
-1. The builder's delay chains are removed. They reach seven ``clkbuf_16`` in
-   a row, and they delay the free registers to the slowest gated group.
-2. Every clock net whose register, gate or macro pins see more than 0.2 ns of
+1. The builder's delay chains on clk_core are removed. They reach seven
+   ``clkbuf_16`` in a row, and they delay the free registers to the slowest
+   gated group.
+2. Each clk_core gate with at most 64 registers drives them through one
+   ``clkbuf_16`` at their centre. The builder's H-tree below such a gate
+   took three to nine ``clkbuf_16`` for 14 to 45 registers, 686 of its 1,102
+   buffers on route-7's placement.
+3. Every clock net whose register, gate or macro pins see more than 0.2 ns of
    slew at ss is split. Its sinks are halved along the longer side until each
-   group is at most 150 um across (half perimeter), and each group gets its
-   own ``clkbuf_8``.
-3. Every group is moved toward one target arrival. The groups are the free
-   registers (at the register tree's top buffer), each gate's registers (at
-   the gate), and each macro clock pin against the mean of its own wrapper's
-   registers. An early group gets a delay cell in front of its pin. A late
-   group moves its pin up its own branch, to the first net early enough whose
-   driver lies within 300 um.
-4. Steps 2 and 3 are repeated for the nets that step 3 made slow, and a last
+   group is at most 150 um across (half perimeter) and holds at most 16 pins,
+   and each group gets its own ``clkbuf_8``. A clk_fabric net driven by a
+   tree buffer is split by copies of that buffer instead, one per group, so
+   that its registers keep the builder's depth.
+4. Every clk_core group is moved toward one target arrival. The groups are
+   the free registers (at the register tree's top buffer), each gate's
+   registers (at the gate), and each macro clock pin against the mean of its
+   own wrapper's registers. An early group gets a delay cell in front of its
+   pin. A late group moves its pin up its own branch, to the first net early
+   enough whose driver lies within 300 um. A gate still more than 0.25 ns
+   late gets a branch of its own, a ``clkbuf_8`` halfway along a wire of up
+   to 800 um from the first driver early enough.
+5. Steps 3 and 4 are repeated for the nets that step 4 made slow, and a last
    split follows without a further balance.
 
 The target is the 90th percentile of the gated groups' arrivals. A gated
 group cannot arrive earlier than its gate and the subtree below it allow, so
 the free registers and most gates wait for the target, and only the slowest
-groups move up. A group that cannot reach the target within 300 um stays
-late, and the flow log lists every group more than 80 ps off. clk_fabric keeps
-the builder's balance and gets only the split of step 2, since its gates
-share one channel.
+groups move up. The flow log lists every group more than 80 ps off.
+clk_fabric keeps the builder's balance and depth, since its gates share one
+channel and it is not balanced after the split.
 
 The macros' Liberty views give no clock-tree insertion delay, so each macro
 clock pin is balanced to the mean arrival of its wrapper's registers. The
@@ -925,6 +936,16 @@ clock wire (met3, 0.215 fF/um).
 | leaf group span           | 150 um    | about 180 um of wire (39 fF) and up to 12       |
 |                           |           | register pins (21 fF), which a ``clkbuf_8``     |
 |                           |           | drives at 0.18 ns of slew at ss                 |
++---------------------------+-----------+-------------------------------------------------+
+| pins in a leaf group      | 16        | 28 fF of pins with the span's wire, 67 fF in    |
+|                           |           | all. A ``clkbuf_8`` with 30 registers reached   |
+|                           |           | 0.211 ns at tt (tree-3)                         |
++---------------------------+-----------+-------------------------------------------------+
+| registers below one gate  | 64        | 112 fF of pins, which one ``clkbuf_16`` drives; |
+| buffer                    |           | spread groups are divided by the split          |
++---------------------------+-----------+-------------------------------------------------+
+| reach of a branch         | 800 um    | a ``clkbuf_8`` at the middle, so that each half |
+|                           |           | adds at most 86 fF of wire                      |
 +---------------------------+-----------+-------------------------------------------------+
 | reach of a moved pin      | 300 um    | at most 65 fF of wire added to the net it       |
 |                           |           | joins, and step 4 splits that net if it slows   |

@@ -180,10 +180,53 @@ proc advance {iterm late} {
     if {[arrival $upstream] + $wire <= $wanted + $::tree_tolerance} break
   }
   if {$best eq ""} {
-    return 0
+    return [branch $iterm $wanted]
   }
   $iterm disconnect
   $iterm connect $best
+  return 1
+}
+
+# A gate that no net within reach can bring to the target gets a branch of
+# its own, a clkbuf_8 halfway along a wire of up to 800 um from the first
+# driver early enough. The buffer keeps each half of that wire within what a
+# clkbuf_8 and the tree's clkbuf_16 drive inside the slew limit.
+proc branch {iterm wanted} {
+  if {![is_gate [$iterm getInst]] || [arrival $iterm] - $wanted < $::tree_branch_late} {
+    return 0
+  }
+  lassign [$iterm getAvgXY] found x y
+  set net [$iterm getNet]
+  set best ""
+  while {1} {
+    set source [driver $net]
+    if {$source eq "" || [string match *_root_buffer [[$source getInst] getName]]} break
+    set net [[signal_input [$source getInst]] getNet]
+    set upstream [driver $net]
+    if {$upstream eq ""} break
+    lassign [[$upstream getInst] getLocation] ux uy
+    if {abs($ux - $x) + abs($uy - $y) > $::tree_branch_reach} break
+    if {[arrival $upstream] + $::tree_branch_delay <= $wanted + $::tree_tolerance} {
+      set best $net
+      break
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set name tree_branch_$::tree_branches
+  incr ::tree_branches
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] $name]
+  set local [odb::dbNet_create $block ${name}_clk]
+  $local setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $local
+  [$buffer findITerm X] connect $local
+  [$buffer findITerm A] connect $best
+  $buffer setLocation [expr {($ux + $x) / 2}] [expr {($uy + $y) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "tree: [pin_name $iterm] on a branch from [pin_name $upstream]"
   return 1
 }
 
@@ -224,7 +267,7 @@ proc prune {} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(clkbuf|tree_delay|tree_leaf)} [$inst getName]] || [[$inst getMaster] isSequential]} continue
+      if {![regexp {^(clkbuf|tree_delay|tree_leaf|tree_branch|tree_gate)} [$inst getName]] || [[$inst getMaster] isSequential]} continue
       set output [$inst getFirstOutput]
       if {$output eq "NULL"} continue
       set net [$output getNet]
@@ -245,7 +288,8 @@ proc is_leaf_sink {iterm} {
   expr {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [string match tree_delay_* [$inst getName]]}
 }
 
-# sinks in groups no wider than the span, by halving along the longer side
+# sinks in groups no wider than the span and no larger than the count, by
+# halving along the longer side
 proc local_groups {sinks span} {
   set points {}
   foreach iterm $sinks {
@@ -256,7 +300,7 @@ proc local_groups {sinks span} {
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] < 2 || $width + $height <= $span} {
+  if {[llength $sinks] < 2 || ($width + $height <= $span && [llength $sinks] <= $::tree_group_sinks)} {
     return [list $sinks]
   }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
@@ -266,6 +310,46 @@ proc local_groups {sinks span} {
     lappend groups {*}[local_groups [lmap point $part {lindex $point 0}] $span]
   }
   return $groups
+}
+
+# A clk_fabric leaf net is split by copies of its own driver, one per group,
+# so that its registers keep the builder's depth. clk_fabric is not balanced
+# again after the split, and a clkbuf_8 below some of its leaf nets put its
+# port registers 0.52 ns from their mean (tree-2).
+proc clone_driver {net groups} {
+  set block [ord::get_db_block]
+  set source [[driver $net] getInst]
+  set input [[signal_input $source] getNet]
+  set first 1
+  foreach group $groups {
+    set xs {}
+    set ys {}
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {round([mean $xs])}]
+    set y [expr {round([mean $ys])}]
+    if {$first} {
+      $source setLocation $x $y
+      set first 0
+      continue
+    }
+    set name tree_leaf_$::tree_leaves
+    incr ::tree_leaves
+    set buffer [odb::dbInst_create $block [$source getMaster] $name]
+    set local [odb::dbNet_create $block ${name}_clk]
+    $local setSigType CLOCK
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $local
+    }
+    [$buffer findITerm X] connect $local
+    [$buffer findITerm A] connect $input
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
 }
 
 proc add_leaf_buffer {net group} {
@@ -310,7 +394,15 @@ proc split_slow_leaves {} {
     }
     if {$worst <= $::tree_slew} continue
     incr slow
-    foreach group [local_groups $sinks $::tree_span] {
+    set groups [local_groups $sinks $::tree_span]
+    set source [[driver $net] getInst]
+    if {[clock_name [lindex $sinks 0]] eq "clk_fabric" && ![[$source getMaster] isSequential]
+        && ![string match *_root_buffer [$source getName]]} {
+      clone_driver $net $groups
+      incr added [expr {[llength $groups] - 1}]
+      continue
+    }
+    foreach group $groups {
       add_leaf_buffer $net $group
       incr added
     }
@@ -340,6 +432,62 @@ proc balance {target rounds} {
   }
 }
 
+# buffers below a net, or -1 if a gate or macro pin lies below
+proc plain_buffers {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[is_gate $inst] || [$master isBlock]} {
+      return -1
+    }
+    if {[$master isSequential]} continue
+    incr count
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set below [plain_buffers [$output getNet]]
+    if {$below < 0} {
+      return -1
+    }
+    incr count $below
+  }
+  return $count
+}
+
+proc collapse_subtree {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  set registers [registers_below $net]
+  if {![llength $registers] || [llength $registers] > $::tree_collapse_sinks} {
+    return 0
+  }
+  if {[plain_buffers $net] < 3} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set xs {}
+  set ys {}
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set name tree_gate_$::tree_gates
+  incr ::tree_gates
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
+  set local [odb::dbNet_create $block ${name}_clk]
+  $local setSigType CLOCK
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $local
+  }
+  [$buffer findITerm X] connect $local
+  [$buffer findITerm A] connect $net
+  $buffer setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
 set block [ord::get_db_block]
 
 # builder's latency padding off
@@ -367,6 +515,23 @@ foreach inst [$block getInsts] {
 puts "tree: $removed delay buffers of the builder removed"
 estimate_parasitics -placement
 
+# one buffer below each small gate
+# The builder gives every gate an H-tree of its own, three to nine clkbuf_16
+# for 14 to 45 registers, which took 686 of its 1,102 buffers on route-7's
+# placement. A gate of clk_core with at most 64 registers drives them through
+# one clkbuf_16 instead, and the split below divides the groups that are too
+# spread for it. clk_fabric keeps the builder's subtrees, since it is not
+# balanced again.
+set ::tree_collapse_sinks 64
+set ::tree_gates 0
+set collapsed 0
+foreach inst [$block getInsts] {
+  if {![is_gate $inst] || [clock_name [clock_input $inst]] ne "clk_core"} continue
+  incr collapsed [collapse_subtree $inst]
+}
+puts "tree: $collapsed gate subtrees of the builder replaced by one buffer, [prune] cells pruned"
+estimate_parasitics -placement
+
 # leaf slew and group balance
 # A sink within 150 ps at tt sees at most about 0.2 ns at ss, and a clkbuf_8
 # keeps that over a group 150 um across. The groups are balanced after the
@@ -375,10 +540,15 @@ estimate_parasitics -placement
 # clkbuf_8 late.
 set ::tree_slew 0.20
 set ::tree_span 150000
+set ::tree_group_sinks 16
 set ::tree_leaves 0
 set ::tree_tolerance 0.08
 set ::tree_reach 300000
 set ::tree_delays 0
+set ::tree_branches 0
+set ::tree_branch_late 0.25
+set ::tree_branch_reach 800000
+set ::tree_branch_delay 0.30
 # delay cells and their delay at ss into a macro or gate clock pin
 set ::tree_delay_cells {
   sky130_fd_sc_hd__clkbuf_2 0.19

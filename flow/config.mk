@@ -56,7 +56,11 @@ export POST_DETAIL_PLACE_TCL = flow/placed.tcl
 export PRE_CTS_TCL = flow/clock_root.tcl
 # The builder's dummy loads (about 600 cells, 8,000 um2 in route-5) moved
 # the arrival ranges by less than 0.1 ns (tree-2), so they are left out.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+# Leaf clusters stop at 100 um and a tenth of the buffer's load. At the
+# defaults (50 um, 1%) a leaf clkbuf_16 drove 8.6 registers on average, and
+# the register tree took 416 buffers on route-7 against 233 (tree-3).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+                  -sink_clustering_max_diameter 100 -sink_buffer_max_cap_derate 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/tree.tcl
 export HOLD_SLACK_MARGIN = 0.05
