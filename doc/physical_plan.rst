@@ -958,10 +958,12 @@ clock wire (met3, 0.215 fF/um).
 |                           |           | macro clock pin                                 |
 +---------------------------+-----------+-------------------------------------------------+
 
-On route-5's placed database the tree brought every macro clock pin within
-0.2 ns of its wrapper's registers and every clock pin within 150 ps of slew
-at tt, with placement parasitics, and took 33,262 um2 of cells (run tree-2 in
-runs/, which also records what it misses). The tree is frozen for the late
+On route-7's placed database the tree keeps every clock pin within 150 ps of
+slew at tt and the port registers of both clocks within 0.42 ns of their
+mean at ss, with placement parasitics, and takes 23,645 um2 of cells, 3.18
+um2 a flop. Two port-1 macro clock pins lie 0.304 and 0.306 ns from their
+wrappers' registers (run tree-3 in runs/, which also records what it
+misses). The tree is frozen for the late
 changes, and their new flip-flops join existing leaves.
 
 Scan

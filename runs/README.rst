@@ -46,5 +46,6 @@ eco1-s     synthesis           --         --          --        --          --  
 eco12-s    synthesis           --         --          --        --          --       484,007     ``eco.rst``, frozen RTL with the ECO 1 and ECO 2 patches
 tree-2     clock tree          -2.83      -616        -0.21     --          --       608,923     ``tree-2.rst``, ``tree-2/``, designed clk_core tree on route-5's placed database, slack after the tree
 compact-1  global placement    -6.47      -1,028      --        --          --       549,079     ``compact-1.rst``, ``compact-1/``, channel A's units alone in channel A at 70%, timing-driven, after the flow's buffering
-=========  ==================  =========  ==========  ========  ==========  =======  =route-7    global route        -2.59      -585        +0.04     27,743      --       566,869     ``routing.rst``, ``route-7/``, synth-9's RTL, band caps of place-10, tree-2's clock tree, slack after the tree
-=========  ==========================================
+route-7    global route        -2.59      -585        +0.04     27,743      --       566,869     ``routing.rst``, ``route-7/``, synth-9's RTL, band caps of place-10, tree-2's clock tree, slack after the tree
+tree-3     clock tree          -2.39      -616        +0.04     --          --       556,869     ``tree-3.rst``, ``tree-3/``, designed tree on route-7's placed database, one buffer below small gates, slack after the tree
+=========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================
