@@ -354,7 +354,7 @@ after the tree and an overflow of 47,194.
 =================================  ==============  ==============
 figure                             route-5         route-6
 =================================  ==============  ==============
-free area seen by the placer (um2) 750,858         787,465
+free area for the placer (um2)     750,858         787,465
 placed WNS (ns), ideal clocks      -8.94           -8.25
 placed TNS (ns)                    -1,531          -2,131
 WNS after tree and repair (ns)     -2.62           -2.62
