@@ -27,7 +27,7 @@ setup missed by 6.22 ns, a global route that overflows and over 150,000
 detailed-routing violations left. Routes 3 to 6 share one floorplan family
 and one cell area and count as one attempt at routing closure. Since then
 the RTL has been made smaller after the freeze (synth-9), the floorplan's
-bands capped by a revised rule, and the clock tree designed (tree-2). Run
+bands capped by a revised rule, and the clock tree designed (tree-2, tree-3). Run
 route-7 of that state reached global routing with an overflow of 27,743
 against route-5's 47,194, and channel A stands at 77.6% after the tree
 against its 72% cap, so it was not routed further. `make` rebuilds route-7
@@ -51,10 +51,10 @@ and signed off again, repair-1 on the routed wires".
 | global routing overflow | none | 27,743 after the tree (met2 at 85.5%); 47,194 in route-5 | route-7, route-5 |
 | detailed routing | no violation | 158,745 violations after one pass; 38,204 markers and 29,562 shorts in sign-off's check | route-5 |
 | antennas | no violation | 682 nets, not repaired | route-5 |
-| port registers' skew, clk_core | 0.5 ns | 0.556 ns at ss at sign-off (route-5); 0.530 ns with placement parasitics (tree-2) | route-5, tree-2 |
-| clock slew | 150 ps at tt | 601 ps at sign-off (route-5); 135 ps with placement parasitics (tree-2) | route-5, tree-2 |
+| port registers' skew | 0.5 ns | clk_core 0.556 ns at ss at sign-off (route-5); clk_core 0.258 ns and clk_fabric 0.411 ns at ss with placement parasitics (tree-3) | route-5, tree-3 |
+| clock slew | 150 ps at tt | 601 ps at sign-off (route-5); 144 ps with placement parasitics (tree-3) | route-5, tree-3 |
 | slew and capacitance | Liberty's and the SDC's limits | 2,562 and 522 pins over at ss | route-5 |
-| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss at sign-off (route-5); none, largest 0.198 ns, with placement parasitics (tree-2) | route-5, tree-2 |
+| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss at sign-off (route-5); 2 of 16 at 0.304 and 0.306 ns with placement parasitics (tree-3) | route-5, tree-3 |
 | cell area by band after the tree | channel A 72%, west strip 60%, channels B and C 40% | 77.6%, 61.1%, 25.9% | route-7 (`runs/route-7/bands.txt`) |
 | scan flush, all nine chains | no lost or stuck bit | passes on the final database | route-5 |
 | static IR drop | 3% per rail | 0.21% on VDD and on VSS | route-5 |
@@ -132,9 +132,9 @@ Open, with the figures above:
   of the context switch and about 22,000 um2.
 - Hold, slew, capacitance, antennas, DRC and LVS of route-5 all follow from
   its overflow and are listed in `signoff/pending`.
-- The designed tree leaves one clk_core and the clk_fabric port registers
-  just over 0.5 ns from their mean, and its area (39,108 um2 with the hold
-  buffers in tree-2) is above the plan's ceiling.
+- The designed tree (tree-3 on route-7's placement) leaves two port-1 macro
+  clock pins 4 and 6 ps beyond the project's 0.3 ns bound, and its figures
+  rest on placement parasitics, since no layout with it has been routed.
 - The two-engine build does not meet its context-switch bound of 18 cycles,
   and a strobe that breaks the guard drops the old burst's waiting
   corrections early (R17 and R18 in `doc/design_review.rst`).
