@@ -30,9 +30,9 @@ the RTL has been made smaller after the freeze (synth-9), the floorplan's
 bands capped by a revised rule, and the clock tree designed (tree-2, tree-3). Run
 route-7 of that state reached global routing with an overflow of 27,743
 against route-5's 47,194, and channel A stands at 77.6% after the tree
-against its 72% cap, so it was not routed further. `make` rebuilds route-7
-from this repository, and route-5 from the commit "Records: route-5 rebuilt
-and signed off again, repair-1 on the routed wires".
+against its 72% cap, so it was not routed further. `make` rebuilds route-7's placement from
+this repository with tree-3's tree, and route-5 from the commit "Records:
+route-5 rebuilt and signed off again, repair-1 on the routed wires".
 
 ## Targets and results
 
