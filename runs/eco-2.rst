@@ -62,8 +62,38 @@ Sign-off counted 134 cells added, 9 moved and 384 nets routed again
 against the base.
 
 The database above rests on the second ECO 1 attempt, whose reset used the
-wrong acceptance register. ``make eco-db VARIANT=eco12`` was started again
-on the kept ECO 1 database with the same ``flow/eco2.tcl`` and had not
-finished when this record was written, so neither its figures nor its
-sign-off checks are given here. The scan flush through the new flops
-(``make eco-scan-flush VARIANT=eco12``) has not been run.
+wrong acceptance register. The kept run applied the same ``flow/eco2.tcl``
+to the kept ECO 1 database, with the script's own command line at eight
+threads, and the GDS was merged by the flow's ``do-gds`` step::
+
+  [INFO DRT-0199]   Number of violations = 130382.
+  eco: 25 cells added, 9 cells moved, 88 nets rerouted, 1582 fillers replaced
+
+Its new paths meet setup at ss in OpenROAD's extraction, the tightest at
+``u_cdc_status.late_pending_reg`` (+4.08 ns). ``signoff run
+signoff/ptrk.toml -D variant=eco12 --only frozen,equiv,rtl -j 8`` judged it
+against the frozen RTL with both patches::
+
+  PASS  equiv        6 of 6 items passed, 115 s
+  PASS  frozen       7 of 7 items passed, 225 s
+          note: clock_tree: frozen.except allows 3 changes
+          note: placement: frozen.except allows 9 changes
+
+The ``rtl`` check of the same run could not decide, which counts as a
+failure::
+
+  ERROR rtl          0 of 1 items passed, 968 s
+          error run: nothing behind [[retimed]] changed in the random cycles (u_context.corr_index[7]); check the design's clocks and each reset's level
+
+``u_context.corr_index[7]`` is the netlist's partner of
+``block_apply_index[7]``, which the configuration lists as merged by
+synthesis. Its fan-out rests on the check's random runs, and in this draw
+none of them moved it, while the same check passed on the ECO 1 database.
+
+The scan flush through the chains with the new flops passed
+(``scripts/scan_flush.sh`` on the kept database, 7,903 scan flops in nine
+chains, chain 8 at 635)::
+
+  scan_flush PASS: 9 chains over 4875 shift cycles
+
+No other sign-off check has been run on either ECO database.
