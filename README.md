@@ -107,11 +107,12 @@ its cells in free sites with every existing cell locked, hangs new flops on
 a neighbour's clock leaf and scan chain, and routes only the changed nets
 again. On route-5's database, ECO 1 added 109 cells and moved none, and the
 sign-off command's `equiv`, `rtl` and `frozen` checks passed against the
-patched RTL as frozen (run eco-1). ECO 2 added 22 gates and 3 flops on an
-earlier ECO 1 database, with 9 gates moved aside, and `equiv` proved every
-register it adds or changes (run eco-2). Its paths meet setup, but ECO 1's
-miss by up to 21.78 ns on long new nets after one routing pass, and neither
-variant has had a whole sign-off run. The views of the three databases and
+patched RTL as frozen (run eco-1). ECO 2 then added 22 gates and 3 flops,
+with 9 gates moved aside, and `equiv` and `frozen` passed, while `rtl` was
+left undecided by its random runs (run eco-2). The scan flush passes through
+the new flops. ECO 2's paths meet setup, but ECO 1's miss by up to 21.78 ns
+on long new nets after one routing pass, and neither variant has had a
+whole sign-off run. The views of the three databases and
 the release wait for a base that signs off.
 
 ## Status
