@@ -181,8 +181,10 @@ Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK at
     make compact-timing           # channel A's units placed on their own,
                                   # placed against unplaced delay (compact-1)
 
-`make test` took 20 minutes (1,186 s) in CI on a clean clone of commit
-"Records: route-3 DRC (55,240 violations of 25 rules, 52 minutes)". CI places
+`make test` took 19 minutes (1,154 s) on a clean clone of commit "README:
+state after the freeze's area changes, route-7, tree-2, compact-1 and the ECO
+scripts, with the run behind each figure", with an empty home directory, as
+CI runs it. CI places
 without the timing-driven mode, which took 18 of the 36 minutes before,
 because none of its checks depends on it, so the slack in CI's placement
 report is no timing figure. Build results go to `build/`. The documents are in
