@@ -729,7 +729,16 @@ the band budgets, and route-5 ended 48,900 um2 over them in channels B and C,
 36,700 um2 in the corridors, gap and margins and 14,600 um2 in the west
 column.
 
-The next layout holds the band budgets by structure instead:
+Since run place-10 the caps follow the band rule, and route-7 was placed
+with them (``flow/blockages.tcl``): the corridors and north margin at 22%,
+set from the wrappers' area, the gap and east margin of row 3 and channel B
+at 10%, the west strip at 55% and channel C at 37% (their limits after the
+tree over the growth still to come), and channel A at 85%. They are still
+partial blockages, removed before legalization. In route-7 channels B and C
+held 25.9% after the tree, within their budget, while channel A reached
+77.6% and the west strip 61.1% (runs/routing.rst, route-7).
+
+The layout after route-7 is to hold the band budgets by structure instead:
 
 +--------------------------------+---------------------------------------------+------------------------------------------+
 | region                         | rule                                        | reason                                   |
@@ -764,10 +773,14 @@ and the patches after global placement. Whether the legalizer stays fast with
 hard blockages, as it does without partial ones, is seen first on the next
 layout.
 
-A band-area check after the tree counts the cell area of every band as in
-Area by band and fails the run when a band exceeds its budget. It is planned
-with the next layout and must first be seen to fail on route-5's database,
-which exceeds four of the five budgets.
+The band-area check (``scripts/bands.tcl``, sourced by the floorplan check)
+counts the cell area of every band by unit and by kind and fails a database
+past the tree when a band exceeds its cap, when more than 1% of channel A's
+units lie outside it, or when the margins hold other units' cells beyond 1%
+of their free area. It fails on route-5's database with four misses
+(runs/route-5/bands.txt) and on route-7's with four (runs/route-7/bands.txt).
+On CI's global placement it reports the projected densities as pending, and
+``make check-bands`` holds them there.
 
 Pins
 ====
