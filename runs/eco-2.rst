@@ -89,6 +89,10 @@ failure::
 ``block_apply_index[7]``, which the configuration lists as merged by
 synthesis. Its fan-out rests on the check's random runs, and in this draw
 none of them moved it, while the same check passed on the ECO 1 database.
+A second draw of the random runs (``--only rtl --seed 2``) passed on the
+same database in 14 minutes, with 287 of 24,477 compare points resting on
+its random cycles, u_context.corr_index[7] among them. The default draw,
+which a sign-off run takes, still fails.
 
 The scan flush through the chains with the new flops passed
 (``scripts/scan_flush.sh`` on the kept database, 7,903 scan flops in nine
