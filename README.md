@@ -181,9 +181,8 @@ Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK at
     make compact-timing           # channel A's units placed on their own,
                                   # placed against unplaced delay (compact-1)
 
-`make test` took 19 minutes (1,154 s) on a clean clone of commit "README:
-state after the freeze's area changes, route-7, tree-2, compact-1 and the ECO
-scripts, with the run behind each figure", with an empty home directory, as
+`make test` took 16 minutes (946 s) on a clean clone of commit "README:
+ECO 2's checks on the kept ECO 1 database", with an empty home directory, as
 CI runs it. CI places
 without the timing-driven mode, which took 18 of the 36 minutes before,
 because none of its checks depends on it, so the slack in CI's placement
