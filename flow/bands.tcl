@@ -85,10 +85,14 @@ set bands [dict create \
   row3 [list $row3_y [expr {$row3_y + $buffer_height}]] \
   c [list $core_y0 $row3_y]]
 
-# columns: state macros 40 um apart from the west edge, buffers from the input strip
+# Columns: state macros 40 um apart, buffers from the input strip. The state
+# rows start 60 um from the west edge, because the configuration, status and
+# derotated-symbol wires between the west column and channel A pass through
+# that margin of row 2 and need about 135 vertical tracks.
 set site 0.46
+set state_west_margin 60.0
 set state_x {}
 for {set column 0} {$column < 3} {incr column} {
-  lappend state_x [expr {$core_x0 + ceil((40.0 + $column * ($state_width + 40.0)) / $site) * $site}]
+  lappend state_x [expr {$core_x0 + ceil(($state_west_margin + $column * ($state_width + 40.0)) / $site) * $site}]
 }
 set buffer_x [list [expr {$core_x0 + 170.0}] [expr {$core_x0 + 170.0 + $buffer_width + 40.0}]]

@@ -112,7 +112,8 @@ check-bands: $(GLOBAL_ODB)
 	ODB=$(GLOBAL_ODB) SYNTH_STAT=$(PTRK_SYNTH_DIR)/flat_stat.txt $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a copy of the placed design with one macro flipped,
-# and on one whose die has grown by a row.
+# on one whose die has grown by a row, and on one with a scan link over a
+# macro.
 check-floorplan-fault: $(GLOBAL_ODB)
 	mkdir -p $(FLOW_DIR)/fault
 	ODB=$(GLOBAL_ODB) FAULT_ODB=$(FLOW_DIR)/fault/flipped.odb $(OPENROAD) tests/cases/flip_macro.tcl
@@ -121,3 +122,6 @@ check-floorplan-fault: $(GLOBAL_ODB)
 	ODB=$(GLOBAL_ODB) FAULT_ODB=$(FLOW_DIR)/fault/grown.odb $(OPENROAD) tests/cases/grow_outline.tcl
 	! ODB=$(FLOW_DIR)/fault/grown.odb BANDS=report SYNTH_STAT=$(PTRK_SYNTH_DIR)/flat_stat.txt $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/fault/outline.log 2>&1
 	grep "^MISS  die " $(FLOW_DIR)/fault/outline.log
+	ODB=$(GLOBAL_ODB) FAULT_ODB=$(FLOW_DIR)/fault/crossing.odb $(OPENROAD) tests/cases/cross_link.tcl
+	! ODB=$(FLOW_DIR)/fault/crossing.odb BANDS=report SYNTH_STAT=$(PTRK_SYNTH_DIR)/flat_stat.txt $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/fault/crossing.log 2>&1
+	grep -E "^MISS  [0-9]+ scan links cross a macro" $(FLOW_DIR)/fault/crossing.log

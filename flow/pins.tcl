@@ -49,9 +49,11 @@ place_side west $west {*}[dict get $bands a] $die_x1
 set east [ports_like {dec_bp* dec_valid dec_flags* dec_sym*}]
 place_side east $east {*}[dict get $bands a] $die_x1
 
-# south, under channel C
+# South, under the west column that holds the register file, about three
+# met2 tracks apart. Spread over the whole edge, the read data crossed channel
+# C and the buffers beside it (run route-7).
 set south [ports_like {scan_en scan_mode scan_in* scan_out* clk_fabric rst_fabric_n ahb_*}]
-place_side south $south [expr {$core_x0 + 100.0}] [expr {$core_x1 - 100.0}] $die_x1
+place_side south $south [expr {$core_x0 + 10.0}] [expr {$core_x0 + 160.0}] $die_x1
 
 set placed [llength [concat $west $east $south]]
 if {$placed != [llength [$block getBTerms]]} {

@@ -145,15 +145,93 @@ proc runs_of {flops} {
   return $runs
 }
 
-# Runs in a serpentine over 20 um bands, cut into chains of equal length.
-proc chains_of {flops count micron} {
+# Regions that no macro crosses, in the order in which the chains visit them,
+# each with its direction of travel. Each region touches the next or is
+# reached along a channel, so no link runs over a macro. Over the whole die
+# in 20 um bands, about 160 links crossed a macro (run route-7).
+source flow/bands.tcl
+
+proc state_gaps {bands band core_x0 core_x1 state_x state_width} {
+  lassign [dict get $bands $band] low high
+  set edges [list $core_x0]
+  foreach x $state_x {
+    lappend edges $x [expr {$x + $state_width}]
+  }
+  lappend edges $core_x1
+  set gaps {}
+  foreach {left right} $edges {
+    lappend gaps [list $left $low $right $high]
+  }
+  return $gaps
+}
+
+lassign [dict get $bands row3] row3_low row3_high
+lassign [dict get $bands a] a_low a_high
+lassign [dict get $bands north] north_low north_high
+lassign [dict get $bands b] b_low b_high
+lassign [dict get $bands c] c_low c_high
+set buffer0_x1 [expr {[lindex $buffer_x 0] + $buffer_width}]
+set buffer1_x1 [expr {[lindex $buffer_x 1] + $buffer_width}]
+lassign [state_gaps $bands row2 $core_x0 $core_x1 $state_x $state_width] row2_west row2_corridor1 row2_corridor2 row2_east
+lassign [state_gaps $bands row1 $core_x0 $core_x1 $state_x $state_width] row1_west row1_corridor1 row1_corridor2 row1_east
+set regions [list \
+  [list $core_x0 $row3_low [lindex $buffer_x 0] $row3_high] north \
+  [list $core_x0 $b_low $core_x1 $b_high] east \
+  [list $buffer1_x1 $row3_low $core_x1 $row3_high] south \
+  [list $core_x0 $c_low $core_x1 $c_high] west \
+  [list $buffer0_x1 $row3_low [lindex $buffer_x 1] $row3_high] north \
+  $row2_west north \
+  $row2_corridor1 south \
+  $row2_corridor2 north \
+  $row2_east south \
+  [list $core_x0 $a_low $core_x1 $a_high] west \
+  $row1_west north \
+  [list $core_x0 $north_low $core_x1 [expr {$north_high + 20.0}]] east \
+  $row1_east south \
+  $row1_corridor2 north \
+  $row1_corridor1 south]
+
+# the region that holds a point, or else the nearest one
+proc region_of {regions x y} {
+  set best 0
+  set best_distance 1e12
+  set index 0
+  foreach {box direction} $regions {
+    lassign $box x0 y0 x1 y1
+    set dx [expr {max(0.0, max($x0 - $x, $x - $x1))}]
+    set dy [expr {max(0.0, max($y0 - $y, $y - $y1))}]
+    set distance [expr {$dx + $dy}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# Runs in a serpentine of 20 um stripes inside each region, regions in
+# order, cut into chains of equal length.
+proc chains_of {flops count micron regions} {
   set keyed {}
   foreach run [runs_of $flops] {
     lassign [[lindex $run 0] getLocation] x y
-    set band [expr {int($y / $micron / 20.0)}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $run]
+    set x [expr {$x / $micron}]
+    set y [expr {$y / $micron}]
+    set region [region_of $regions $x $y]
+    lassign [lindex $regions [expr {2 * $region}]] x0 y0 x1 y1
+    set direction [lindex $regions [expr {2 * $region + 1}]]
+    switch $direction {
+      north { set along [expr {$y - $y0}]; set across $x }
+      south { set along [expr {$y1 - $y}]; set across $x }
+      east  { set along [expr {$x - $x0}]; set across $y }
+      west  { set along [expr {$x1 - $x}]; set across $y }
+    }
+    set stripe [expr {int($along / 20.0)}]
+    set key [expr {$stripe % 2 ? -$across : $across}]
+    lappend keyed [list [expr {$region * 1000 + $stripe}] $key $run]
   }
-  set order [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  set order [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
   set target [expr {double([llength $flops]) / $count}]
   set chains {}
   set chain {}
@@ -173,7 +251,7 @@ set scan_enable [[port_named $block scan_en] getNet]
 
 set chains {}
 foreach {clock count} {clk_core 8 clk_fabric 1} {
-  foreach chain [chains_of [dict get $domains $clock] $count $micron] {
+  foreach chain [chains_of [dict get $domains $clock] $count $micron $regions] {
     lappend chains [list $clock $chain]
   }
 }

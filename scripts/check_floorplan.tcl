@@ -87,7 +87,7 @@ if {[dict size $boxes] == 8} {
   }
   foreach row {{u_state0 u_state1 u_state2} {u_state3 u_state4 u_state5}} {
     lassign [dict get $boxes [lindex $row 0]] x0 y0
-    judge [near [expr {$x0 - $core_x0}] 40.0] [format "[lindex $row 0] %.2f um from the west core edge (40)" [expr {$x0 - $core_x0}]]
+    judge [near [expr {$x0 - $core_x0}] 60.0] [format "[lindex $row 0] %.2f um from the west core edge (60)" [expr {$x0 - $core_x0}]]
     foreach left [lrange $row 0 1] right [lrange $row 1 2] {
       set gap [expr {[lindex [dict get $boxes $right] 0] - [lindex [dict get $boxes $left] 2]}]
       judge [near $gap 40.0] [format "gap $left to $right %.2f um (40)" $gap]
@@ -181,6 +181,8 @@ foreach bterm [$block getBTerms] {
     lappend wrong "$name on $edge"
   } elseif {$side in {west east} && [dict size $boxes] == 8 && ($y < [lindex [dict get $boxes u_state3] 3] || $y > [lindex [dict get $boxes u_state0] 1])} {
     lappend wrong "$name at y $y, not beside channel A"
+  } elseif {$side eq "south" && [dict size $boxes] == 8 && $x > [lindex [dict get $boxes u_buf0] 0]} {
+    lappend wrong "$name at x $x, not under the west column"
   }
   foreach pin [$bterm getBPins] {
     foreach shape [$pin getBoxes] {
@@ -285,7 +287,44 @@ proc follow {net} {
   return $found
 }
 
+# A link between two scan flops crosses a macro when both L-shaped routes
+# between them run over one. A link on the functional net of a shift
+# register adds no wire and is not counted, and neither is one whose end
+# global placement left over a macro.
+proc segment_over_macro {ax ay bx by boxes} {
+  foreach {unit box} $boxes {
+    lassign $box x0 y0 x1 y1
+    if {min($ax, $bx) < $x1 && max($ax, $bx) > $x0 && min($ay, $by) < $y1 && max($ay, $by) > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc over_macro {x0 y0 x1 y1 boxes} {
+  set first [expr {[segment_over_macro $x0 $y0 $x1 $y0 $boxes] || [segment_over_macro $x1 $y0 $x1 $y1 $boxes]}]
+  set second [expr {[segment_over_macro $x0 $y0 $x0 $y1 $boxes] || [segment_over_macro $x0 $y1 $x1 $y1 $boxes]}]
+  return [expr {$first && $second}]
+}
+
+proc inside_macro {x y boxes} {
+  foreach {unit box} $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
 set visited [dict create]
+set crossing_links {}
+set unplaced_links 0
 set domains [dict create]
 set stitched 1
 for {set index 0} {$index < 9} {incr index} {
@@ -300,6 +339,15 @@ for {set index 0} {$index < 9} {incr index} {
     if {[dict exists $visited $inst]} break
     dict set visited $inst 1
     incr count
+    set shared [expr {[[$inst findITerm D] getNet] eq [[$inst findITerm SCD] getNet]}]
+    if {$last ne "NULL" && !$shared && [dict size $boxes] == 8} {
+      set ends [concat [centre_of $last] [centre_of $inst]]
+      if {[inside_macro {*}[lrange $ends 0 1] $boxes] || [inside_macro {*}[lrange $ends 2 3] $boxes]} {
+        incr unplaced_links
+      } elseif {[over_macro {*}$ends $boxes]} {
+        lappend crossing_links "[$last getName] to [$inst getName]"
+      }
+    }
     set last $inst
     lappend clocks [clock_port [$inst findITerm CLK]]
     set next [follow [[$inst findITerm Q] getNet]]
@@ -330,6 +378,10 @@ for {set index 0} {$index < 9} {incr index} {
   }
 }
 judge [expr {$stitched && [dict size $visited] == [llength $scan]}] "chains hold [dict size $visited] of [llength $scan] scan flops"
+judge [expr {![llength $crossing_links]}] "[llength $crossing_links] scan links cross a macro [lrange $crossing_links 0 1]"
+if {$unplaced_links} {
+  puts "info  $unplaced_links scan links end on a cell that global placement left over a macro, not judged until legalization"
+}
 judge [expr {[dict exists $domains clk_core] && [dict get $domains clk_core] == 8 && [dict exists $domains clk_fabric] && [dict get $domains clk_fabric] == 1}] "eight chains on clk_core and one on clk_fabric ($domains)"
 
 # cell area by band
