@@ -2,9 +2,14 @@ source flow/checks.tcl
 check_supply_pins
 check_supply_grid
 
-# feed points at both ends of every met5 strap, for the drop analysis
+# Feed points at the ends of the met5 straps that reach the west or east die
+# edge, for the drop analysis. A strap that pdngen cut short inside the die
+# gets its supply through the met4 straps only (the northmost VDD strap of
+# route-5).
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
+set die_x0 [expr {[[$block getDieArea] xMin] / $micron}]
+set die_x1 [expr {[[$block getDieArea] xMax] / $micron}]
 set lines {}
 foreach name {VDD VSS} {
   set points {}
@@ -13,8 +18,12 @@ foreach name {VDD VSS} {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} continue
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
       set inset [expr {([$box yMax] - [$box yMin]) / 2.0 / $micron}]
-      lappend points [format {["met5", %.3f, %.3f]} [expr {[$box xMin] / $micron + $inset}] $y]
-      lappend points [format {["met5", %.3f, %.3f]} [expr {[$box xMax] / $micron - $inset}] $y]
+      if {[$box xMin] / $micron < $die_x0 + 1.0} {
+        lappend points [format {["met5", %.3f, %.3f]} [expr {[$box xMin] / $micron + $inset}] $y]
+      }
+      if {[$box xMax] / $micron > $die_x1 - 1.0} {
+        lappend points [format {["met5", %.3f, %.3f]} [expr {[$box xMax] / $micron - $inset}] $y]
+      }
     }
   }
   if {![llength $points]} {
