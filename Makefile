@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ptrk.toml
 VARIANT ?= base
 
-.PHONY: all test ci lock bench cases cases-check early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault correction-margin correction-margin-fault pin-order views image scan-flush scan-flush-fault eco-rtl eco-synth eco-cases eco-cases-check eco-dark-base eco-dark-base-fault eco-late-fault eco-db eco-scan-flush
+.PHONY: all test ci lock bench cases cases-check early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault correction-margin correction-margin-fault pin-order pin-check pin-check-fault views image scan-flush scan-flush-fault eco-rtl eco-synth eco-cases eco-cases-check eco-dark-base eco-dark-base-fault eco-late-fault eco-db eco-scan-flush
 
 all: place
 
@@ -186,20 +186,55 @@ scan-flush-fault: $(GLOBAL_ODB)
 	grep -q '^chain 3 FAIL' $(FLOW_DIR)/scan_flush_fault/run.log
 	test $$(grep -c '^chain [0-8] PASS' $(FLOW_DIR)/scan_flush_fault/run.log) = 8
 
-pin-order: $(FINAL_ODB)
-	mkdir -p build/ptrk
-	ODB=$(FINAL_ODB) OUT=build/ptrk/pin_order.txt $(OPENROAD) scripts/pin_order.tcl
+# Hand-off views of one variant's routed database: base from the flow's
+# results, each ECO from its own build. These targets read the databases that
+# are there and never start the flow, since a rebuild of the base by
+# timestamp would replace the database that the ECOs were made on.
+VIEWS_DB_base = $(FLOW_RESULTS)
+VIEWS_DB_eco1 = build/eco/eco1
+VIEWS_DB_eco12 = build/eco/eco12
+VIEWS_DB = $(VIEWS_DB_$(VARIANT))
+VIEWS_DIR = build/ptrk/$(VARIANT)
+PIN_ORDER = build/ptrk/pin_order.txt
 
-# hand-off views of the final database
-VIEWS = ODB=$(FINAL_ODB) SPEF=$(FLOW_RESULTS)/6_final.spef KIT_DIR=$(PTRK_KIT_DIR) OUT=build/ptrk
-
-views: $(FINAL_GDS) pin-order
+# the pin order is the base database's and holds for every variant
+pin-order:
+	test -f $(FINAL_ODB) || { echo "pin-order: no $(FINAL_ODB)"; exit 1; }
 	mkdir -p build/ptrk
-	$(VIEWS) CORNER=slow $(OPENROAD) scripts/views.tcl
-	$(VIEWS) CORNER=fast $(OPENROAD) scripts/views.tcl
-	cp $(FINAL_GDS) build/ptrk/ptrk.gds
-	cp $(FLOW_RESULTS)/6_final.spef build/ptrk/ptrk.spef
-	cp constraints/ptrk_func.sdc constraints/ptrk_shift.sdc constraints/ptrk_common.tcl build/ptrk/
+	ODB=$(FINAL_ODB) OUT=$(PIN_ORDER) $(OPENROAD) scripts/pin_order.tcl
+
+pin-check:
+	test -n "$(VIEWS_DB)"
+	test -f $(PIN_ORDER) || $(MAKE) pin-order
+	ODB=$(VIEWS_DB)/6_final.odb PINS=$(PIN_ORDER) $(OPENROAD) scripts/pin_check.tcl
+
+# The check must fail on a copy of the database with one pin moved.
+pin-check-fault:
+	test -f $(PIN_ORDER) || $(MAKE) pin-order
+	mkdir -p build/ptrk/fault
+	ODB=$(VIEWS_DB)/6_final.odb FAULT_ODB=build/ptrk/fault/moved_pin.odb $(OPENROAD) tests/cases/move_pin.tcl
+	! ODB=build/ptrk/fault/moved_pin.odb PINS=$(PIN_ORDER) $(OPENROAD) scripts/pin_check.tcl > build/ptrk/fault/pin_check.log 2>&1
+	grep "^MISS  dec_valid at met3 1639.960 948.060" build/ptrk/fault/pin_check.log
+	rm build/ptrk/fault/moved_pin.odb
+
+VIEWS = ODB=$(VIEWS_DB)/6_final.odb SPEF=$(VIEWS_DB)/6_final.spef KIT_DIR=$(PTRK_KIT_DIR) OUT=$(VIEWS_DIR)
+
+views: pin-check
+	for file in 6_final.odb 6_final.gds 6_final.spef 6_final.v; do \
+	  test -f $(VIEWS_DB)/$$file || { echo "views: no $(VIEWS_DB)/$$file"; exit 1; }; \
+	done
+	mkdir -p $(VIEWS_DIR)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(VIEWS) MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/views.tcl > $(VIEWS_DIR)/$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(VIEWS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	cp $(VIEWS_DB)/6_final.gds $(VIEWS_DIR)/ptrk.gds
+	cp $(VIEWS_DB)/6_final.spef $(VIEWS_DIR)/ptrk.spef
+	cp $(VIEWS_DB)/6_final.v $(VIEWS_DIR)/ptrk.v
+	cp $(PIN_ORDER) $(VIEWS_DIR)/pin_order.txt
+	ls $(VIEWS_DIR)
 
 image: $(FINAL_ODB)
 	ODB=$(FINAL_ODB) IMAGE=$(FLOW_DIR)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
