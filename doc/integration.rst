@@ -1,16 +1,35 @@
-==========================
+========================
 PTRK integration notes
-==========================
+========================
 
 PTRK is delivered as one hard block, ``ptrk``, in sky130_fd_sc_hd with six
-256x32 and two 512x32 SRAM macros of the kit inside, placed and routed flat.
-It sits between the matched filter on its west side and the decoder front end
-on its east side, with the AHB-Lite fabric to the south. Its ports and
-registers are specified in PTRK interface, and its floorplan in PTRK physical
-plan.
+256x32 and two 512x32 SRAM macros of the kit inside, placed and routed flat
+in a die of 1,640.36 by 1,702.72 um. It sits between the matched filter on its
+west side and the decoder front end on its east side, with the AHB-Lite
+fabric to the south. Its ports and registers are specified in PTRK
+interface, and its floorplan in PTRK physical plan.
 
-Clocks and resets
-=================
+The block ships in three variants, each a routed database of its own. The
+two late changes are scripts on the routed base, so all three share the
+outline, the pins, the macros and the clock tree.
+
+========= =============================================== ================================
+variant   content                                         database
+========= =============================================== ================================
+base      the RTL as frozen                               route-5
+eco1      base with ECO 1: a beam dark for more than      route-5 with the ECO 1 script
+          2^20 symbols restarts both loops' covariances   (run eco-1)
+          from their acquisition values
+eco12     eco1 with ECO 2: the sticky context-late flag   eco1 with the ECO 2 script
+          CONTEXT_LATE at 0x114                           (run eco-2)
+========= =============================================== ================================
+
+ECO 1 ships beside base while the operator's approval of the longer revisit
+time is pending, and eco12 belongs to the next stepping. None of the three
+is signed off (Not signed off).
+
+Clocks
+======
 
 =========== ============ =================== ============== ============= =============
 clock       port         functional (func)   scan shift     setup uncert. hold uncert.
@@ -20,20 +39,62 @@ clk_fabric  clk_fabric   50 MHz, 20 ns       25 MHz, 40 ns  0.6 ns        0.05 n
 =========== ============ =================== ============== ============= =============
 
 The two clocks are asynchronous in both modes, and the chip needs no phase or
-frequency relation between them. All signals between the domains cross
+frequency relation between them. Every signal between the domains crosses
 inside the block, through a four-phase handshake or a two-stage synchronizer,
-so the chip's clock trees need not be balanced against each other.
+so the chip's clock trees need not be balanced against each other. Each clock
+port drives one ``clkbuf_16`` beside its pin, which roots the block's own
+tree. The chip balances its tree against the block's insertion delay, which
+the Liberty views give (Timing).
+
+Resets
+======
 
 Each domain has its own active-low reset, ``rst_core_n`` on the west edge and
 ``rst_fabric_n`` on the south edge. A reset is asserted asynchronously and
 released through a two-stage synchronizer in its own domain, so the domain's
-clock must run while the reset is released. The resets need no order, and
-either may be asserted alone at any time (PTRK block specification, Resets).
-The fabric learns of a core reset through a synchronizer, so ``rst_core_n``
-must stay low for at least three clk_fabric cycles while clk_fabric runs.
-After power-up both resets are asserted together.
+clock must run while the reset is released. The first two rising edges after
+the port rises still find the logic in reset, and the third is the first at
+which it acts. The resets need no order, and either may be asserted alone at
+any time. The fabric learns of a core reset through a synchronizer, so
+``rst_core_n`` must stay low for at least three clk_fabric cycles while
+clk_fabric runs. After power-up both resets are asserted together.
 
-In scan mode the synchronizers are bypassed and the reset ports reach every
+No port accepts a transfer while the logic behind it is in reset. Each reset
+alone is seen at the ports as follows (PTRK interface, Resets).
+
++-------------------------------+--------------------------------+--------------------------------+
+| period                        | clk_core ports                 | AHB-Lite ports                 |
++===============================+================================+================================+
+| ``rst_core_n`` low            | ``dec_valid`` falls at once    | Core-side registers answer     |
+|                               | and stays low. Words and       | ERROR from the cycle in which  |
+|                               | strobes are ignored.           | STATUS bit 0 shows the core in |
+|                               |                                | reset, within three clk_fabric |
+|                               |                                | cycles. ID and STATUS answer.  |
++-------------------------------+--------------------------------+--------------------------------+
+| two clk_core cycles after     | Words and strobes are ignored  | as above                       |
+| ``rst_core_n`` rises          | and not counted.               |                                |
++-------------------------------+--------------------------------+--------------------------------+
+| then, until the fabric's      | Strobes are ignored and        | Core-side registers answer     |
+| resend of the configuration   | counted in IGNORED_STROBES.    | ERROR until STATUS bit 0       |
+| ends                          | ``dec_sym`` and ``dec_flags``  | clears. During the resend      |
+|                               | are undefined until the first  | (STATUS bit 1) configuration   |
+|                               | symbol.                        | writes wait.                   |
++-------------------------------+--------------------------------+--------------------------------+
+| ``rst_fabric_n`` low, and two | Bursts of enabled beams go on, | ``ahb_hreadyout`` is high,     |
+| clk_fabric cycles after it    | and symbols keep flowing.      | ``ahb_hresp`` OKAY and         |
+| rises                         |                                | ``ahb_hrdata`` zero. A         |
+|                               |                                | transfer completes and has no  |
+|                               |                                | effect.                        |
++-------------------------------+--------------------------------+--------------------------------+
+| after a fabric reset          | A beam's strobes are accepted  | The fabric sends its reset     |
+|                               | until the resent enable word   | values to the core (STATUS bit |
+|                               | disables the beam.             | 1), and configuration writes   |
+|                               |                                | wait until that ends.          |
++-------------------------------+--------------------------------+--------------------------------+
+
+The bench's ``resets`` run asserts each reset alone in mid-traffic, with an
+AHB access and a strobe in the first cycle after each reset ends. In scan
+mode the synchronizers are bypassed and the reset ports reach every
 flip-flop directly, so both must be held high during shift.
 
 Port budgets and edges
@@ -41,42 +102,60 @@ Port budgets and edges
 
 The input and output figures are the neighbours' share of each period (the
 external delay, with a minimum of 0 ns). The block's share is the rest of the
-period less the setup uncertainty.
+period less the setup uncertainty. Every budget counts from the mean clock
+arrival at the block's port registers.
 
-================================== ====== ========== ========== =========== ==============
-ports                              edge   clock      input (ns) output (ns) inside (ns)
-================================== ====== ========== ========== =========== ==============
-``smp_*``, ``bst_*``               west   clk_core   4.8                    6.96
-``dec_*``                          east   clk_core   6.1        6.1         5.66
-``ahb_*``                          south  clk_fabric 10.0       10.0        9.4
-``scan_*``, shift                  south  both       10.0       10.0        29.64 and 29.4
-``clk_core``, ``rst_core_n``       west
-``clk_fabric``, ``rst_fabric_n``   south
-================================== ====== ========== ========== =========== ==============
+================================ ====== ========== ========== =========== ==============
+ports                            edge   clock      input (ns) output (ns) inside (ns)
+================================ ====== ========== ========== =========== ==============
+``smp_*``, ``bst_*``             west   clk_core   4.8                    6.96
+``dec_bp``                       east   clk_core   6.1                    5.66
+``dec_sym``, ``dec_flags``,      east   clk_core              6.1         5.66
+``dec_valid``
+``ahb_*``                        south  clk_fabric 10.0       10.0        9.4
+``scan_*``, shift mode           south  both       10.0       10.0        29.64 (core),
+                                                                          29.4 (fabric)
+``clk_core``, ``rst_core_n``     west
+``clk_fabric``, ``rst_fabric_n`` south
+================================ ====== ========== ========== =========== ==============
 
-The matched filter is adjacent on the west and keeps 4.8 ns. The decoder
-sits across the die and takes 6.1 ns in both directions, which leaves 5.66 ns
-for the path from ``dec_bp`` to the output register enable. In shift mode all
-ports have 10 ns outside. All ports are constrained as driven by
-``sky130_fd_sc_hd__buf_2`` and loaded with 10 fF, and the chip's drivers and
-loads must be no weaker and no heavier. The outputs come straight from
-flip-flops.
+The matched filter is adjacent on the west and keeps 4.8 ns. The decoder sits
+across the die and takes 6.1 ns in both directions, which leaves 5.66 ns for
+the path from ``dec_bp`` to the output register enable. In shift mode every
+port has 10 ns outside. The constraints drive every input with
+``sky130_fd_sc_hd__buf_2`` and load every output with 10 fF, and the chip's
+drivers and loads must be no weaker and no heavier. Every output comes
+straight from a flip-flop through one output buffer.
 
-Budgets are counted from the mean clock arrival at the block's port
-registers, so the chip's timing takes the block's insertion delay from the
-Liberty view. The insertion delays are (measured: see runs/).
+The pins of route-5 are the pins of all three variants.
 
-The pins are placed by the flow on the edges above, with the west and decoder
-pins at the height of channel A and the AHB-Lite and scan pins at the west end
-of the south edge, within 160 um of the west core edge, from the next layout
-on (PTRK physical plan, Pins). Signals use met1 to met4 only. ``make pin-order``
-writes the pin order of the final database to ``build/ptrk/pin_order.txt``,
-with each pin's edge, its place along the edge counted from the south or west
-end, its layer and its position, and the neighbours take their order from it. The pins are frozen with the base database and do not
-move for the late changes.
+====== ===================================================== ===== ====== =========================
+edge   ports, from the south or the west end                 pins  layer  span along the edge (um)
+====== ===================================================== ===== ====== =========================
+west   ``smp_data``, ``smp_valid``, ``clk_core``,            84    met3   913.6 to 1,278.1
+       ``rst_core_n``, ``bst_strobe``, ``bst_beam``,
+       ``bst_time``
+east   ``dec_bp``, ``dec_valid``, ``dec_flags``, ``dec_sym`` 35    met3   917.0 to 1,274.7
+south  ``scan_en``, ``scan_mode``, ``scan_in``,              108   met2   116.6 to 1,523.8
+       ``scan_out``, ``clk_fabric``, ``rst_fabric_n``,
+       ``ahb_haddr``, ``ahb_hrdata``, ``ahb_hready``,
+       ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hsel``,
+       ``ahb_hsize``, ``ahb_htrans``, ``ahb_hwdata``,
+       ``ahb_hwrite``
+north  none
+====== ===================================================== ===== ====== =========================
 
-Scan
-====
+The west and east pins are 0.8 by 0.3 um on met3, and the south pins 0.14 by
+0.8 um on met2, each at the die edge. Signals use met1 to met4 only. ``make
+pin-order`` writes the pin order of the base database to
+``build/ptrk/pin_order.txt``, with each pin's edge, its place along the edge,
+its layer and its centre, and the neighbours take their order from it. Buses
+run from bit 0 at the south or west end. The pins are frozen with the base
+database, and ``make pin-check VARIANT=eco1`` (or ``eco12``) compares a
+variant's ports with that file, pin by pin.
+
+Modes and scan
+==============
 
 ===== ============= =========== ================ =======================================
 mode  ``scan_mode`` ``scan_en`` clocks           use
@@ -85,92 +164,197 @@ func  0             0           82.5 and 50 MHz  normal operation
 shift 1             1           25 MHz both      loading and unloading the chains
 ===== ============= =========== ================ =======================================
 
-The flip-flops are mux-D scan flops on nine chains. Chains 0 to 7
-(``scan_in[7:0]``, ``scan_out[7:0]``) are clocked by clk_core and chain 8 by
-clk_fabric, and no chain mixes the domains. The clock gates take
-``scan_en`` on their test-enable pins and are open during shift. The
-chain lengths are (measured: see runs/).
+The flip-flops are mux-D scan flops on nine chains, which the chip connects
+to its tester ports. Chains 0 to 7 (``scan_in[7:0]``, ``scan_out[7:0]``) are
+clocked by clk_core and chain 8 by clk_fabric, and no chain mixes the
+domains. The clock gates take ``scan_en`` on their test-enable pins and are
+open during shift.
 
-Only func and shift are timed. Capture cycles, with ``scan_mode`` high and
-``scan_en`` low, use the functional paths. Paths between the domains are not
-timed, so each domain must be captured on its own.
+========= ============ ============ ========
+chain     clock        base, eco1   eco12
+========= ============ ============ ========
+0         clk_core     908          910
+1 to 4    clk_core     908          908
+5         clk_core     906          906
+6         clk_core     909          909
+7         clk_core     911          911
+8         clk_fabric   634          635
+========= ============ ============ ========
+
+The lengths are those of each database's chain listing. Only func and shift
+are timed. Capture cycles, with ``scan_mode`` high and ``scan_en`` low, use
+the functional paths. Paths between the domains are not timed, so each domain
+must be captured on its own.
 
 Power
 =====
 
 The block has one supply, VDD and VSS at 1.8 V, to which the macros' own
-supply pins are joined. Power and ground enter at the ends of the met5 straps
-on the west and east edges of the block. The LEF shows the straps as power
-pins, and the chip grid must connect to both ends of every strap. met5 carries
-no signal.
+supply pins (vccd1, vssd1) are joined. Supply enters at the ends of the met5
+straps on the west and east edges. The straps run across the whole block,
+1.6 um wide at a pitch of 27.2 um, and the LEF shows each whole strap as a
+pin shape. The chip grid must join both ends of every strap. met5 carries no
+signal. The LEF obstructs every layer from li1 to met5 over the block, except
+a strip 6.8 um high along the north edge in which the block has no shapes.
 
 The static IR drop inside the block is at most 3% of the supply on each rail,
-measured from the strap ends at the typical corner with the power of the
-testbench's workload. This limit is the block's share of the chip's IR-drop
+counted from the strap ends, with the power of the bench's workload run and
+each SRAM macro at 5 mW. This limit is the block's share of the chip's IR-drop
 budget, because the drops of the chip grid and the block grid add. The chip
-grid must therefore deliver the supply to the strap ends within the rest of
-that budget. Each SRAM macro is counted at 5 mW, 40 mW for the eight. The
-block's power and its drop are (measured: see runs/).
+grid must therefore bring the supply to the strap ends within the rest of its
+budget. Route-5's sign-off run measured 0.21% on VDD and on VSS, at a
+workload power of 131.7 mW at the typical corner.
+
+Note that the northmost VDD strap (y = 1,688.9 um) reaches neither edge. It
+runs from x = 36.5 to 1,585.0 um with a break at 310 um, so 61 VDD straps
+and 62 VSS straps can be fed from the chip. The power sources of the
+sign-off's IR-drop check include the four ends of that strap, which the chip
+cannot feed, so the figure above rests on them too.
 
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database of each variant.
+``make views VARIANT=base`` (or ``eco1``, ``eco12``) writes the views of one
+variant to ``build/ptrk/VARIANT/``. The views of base come from the flow's
+final database, and those of an ECO from ``build/eco/VARIANT/``, which ``make
+eco-db`` writes. The target reads the databases that are there and never
+starts the flow, so a missing database stops it. It first compares the
+variant's ports with the base pin order (``make pin-check``).
 
-=========== =====================================================================
-view        use at the chip level
-=========== =====================================================================
-GDS         layout for chip assembly and the chip's DRC and LVS, macros included
-LEF         abstract for the chip floorplan and router: outline, pins, routing
-            obstructions on met1 to met4 and the met5 power straps
-Liberty     timing model of the ports for chip timing, one for each corner
-netlist     gate-level Verilog for chip simulation, equivalence and LVS
-SPEF        extracted parasitics for each corner, for flat timing of the chip
-            with the netlist
-SDC         the block's constraints for func and shift: clocks, uncertainties,
-            port budgets, drivers and loads
-=========== =====================================================================
+=============================== ==================================================================
+file                            content
+=============================== ==================================================================
+``ptrk.gds``                    the database's GDS with the kit's macro and cell layouts merged,
+                                for chip assembly, DRC and LVS
+``ptrk.lef``                    abstract: outline, signal pins, VDD and VSS straps as pins, and
+                                every layer from li1 to met5 obstructed over the block
+``ptrk_func_slow.lib``          timing model of the ports in mode func at ss_100C_1v60
+``ptrk_func_fast.lib``          the same at ff_n40C_1v95
+``ptrk_shift_slow.lib``,        the same in mode shift
+``ptrk_shift_fast.lib``
+``ptrk.v``                      gate-level netlist without supply pins, fill or taps
+``ptrk.spef``                   parasitics of the routed layout, for flat timing with ``ptrk.v``
+``ptrk_func.sdc``,              the block's constraints of each mode as read on the layout, with
+``ptrk_shift.sdc``              the reference registers of the port budgets named
+``pin_order.txt``               the base pin order
+=============================== ==================================================================
 
-The kit characterizes the SRAM macros at the typical corner only (tt, 1.8 V,
-25 C). The flow uses that model at all corners, and any figure that rests on
-macro timing or power is an estimate. That covers the slack of paths to and
-from the macros at ss and ff, and the arcs of the Liberty views that pass
-through them. The macro power in the IR-drop analysis is the assumed 5 mW
-each.
+Each timing model is written by ``scripts/views.tcl`` in an OpenROAD session
+of its own, with one corner's Liberty loaded. With both corners in one
+session the fast view would take the slow corner's clock-to-output delays
+and hide hold misses at the chip. The session reads the parasitics, then the
+mode's constraints, writes the SDC, takes the constraints' driving cell and
+load off the ports, reads the parasitics again and writes the model. The
+LEF comes from the slow func session. The GDS, netlist and SPEF are copies of
+the database's own.
 
-Late changes
-============
+Timing
+======
 
-Two changes are planned on the routed database after netlist freeze. Each is
-a script on that database, with its RTL change as a patch, and each variant is
-signed off on its own. Macros, pins and the clock tree stay frozen, at most
-200 existing cells move for each change, and new flip-flops join existing
-clock leaves and scan chains.
+The Liberty views hold setup and hold arcs from every input to its clock,
+clock-to-output arcs, and the insertion delay of each clock as minimum and
+maximum clock-tree paths. The port budgets count from the mean arrival at the
+port registers, and the SDC names one register near that mean as the
+reference of each clock. The chip's clock must therefore reach the
+neighbours' registers when it reaches that register, so the block's clock
+pin leads them by the reference arrival. The figures below are base's (run
+views-1). Those of eco1 and eco12 differ by at most 60 ps, except the AHB-Lite
+and scan inputs that ECO 2 changes (Late changes at the boundary).
 
-========= ======================================================== ===========================
-variant   content                                                  status
-========= ======================================================== ===========================
-base      the frozen design                                        ships
-eco1      base with ECO 1: when a beam has been dark for more       ships beside base, pending
-          than 2^20 symbols, the prediction resets both loops'      approval of a longer
-          covariances to acquisition values                         revisit time
-eco12     eco1 with ECO 2: a sticky context-late status flag, set  next stepping
-          when a burst becomes ready for readout before its state
-          is refined, readable and clearable over AHB-Lite
-========= ======================================================== ===========================
+============================================ =============== ===============
+arc                                          ss_100C_1v60    ff_n40C_1v95
+============================================ =============== ===============
+clk_core insertion, minimum to maximum       4.23 to 6.34 ns 1.77 to 2.51 ns
+clk_core reference register                  5.44 ns         2.16 ns
+clk_fabric insertion, minimum to maximum     2.57 to 3.31 ns 1.02 to 1.33 ns
+clk_fabric reference register                3.04 ns         1.18 ns
+clock to ``dec_valid``, 0.5 fF outside       6.61 ns         2.55 ns
+clock to ``ahb_hreadyout``, 0.5 fF outside   3.82 ns         1.46 ns
+``smp_data[0]`` setup and hold               -3.05, 3.41 ns  -1.39, 1.46 ns
+============================================ =============== ===============
 
-ECO 1 changes nothing at the boundary. Its GDS, netlist, SPEF and Liberty
-replace those of base in the same footprint. ECO 2 adds CONTEXT_LATE at
-0x114 to the AHB-Lite map (PTRK interface, Registers), which reads as an
-unmapped address in base and eco1. Neither change moves a pin or alters the
-LEF. Software that must run on every variant can clear and read CONTEXT_LATE
-on all of them, and it reads zero where the flag does not exist.
+The output arcs take the block's own wire to the pin as the pin's
+capacitance, which the chip's timer adds to the load outside. The func and
+shift views differ only in the reset ports' recovery arcs, because the scan
+flops' checks do not depend on ``scan_en`` in the cells' Liberty.
 
-The frozen RTL, bench and cases stay as they are, so that ``make`` rebuilds
-base. ``make eco-rtl VARIANT=eco1`` copies them to ``build/eco/eco1`` and
-applies ``eco/eco1/eco1.patch``, and ``VARIANT=eco12`` applies that patch and
-then ``eco/eco12/eco2.patch``. A patch that does not apply without fuzz stops
-the build. The copy holds its own ``design.json``, which names the patched
-files, and ``make eco-synth`` synthesizes it into ``build/eco/VARIANT/synth``
-with the synthesis script of base. The sign-off configuration is
-``signoff/ptrk.toml`` with ``-D variant=eco1`` or ``eco12``.
+Read against the budgets from the reference arrival, without a derate,
+base's slow view misses the 4.8 ns input budget on ``bst_strobe`` by 2.19 ns
+and on ``smp_valid`` by 2.02 ns, and the func budget of ``scan_in`` by 1.36
+ns. Route-5's sign-off report names only the worst paths of each clock,
+which lie in the update engine, so these input paths add to its setup miss
+(Not signed off).
+
+The models carry no on-chip-variation derate, since OpenSTA takes the
+derates off while it writes them. The chip must apply its own 5% to the
+block's arcs. The block's own timing derates the SRAM macros by 10%, which
+the models leave out too. The kit characterizes the macros at the typical
+corner only (tt, 1.8 V, 25 C), and both corners use that view, so every
+figure that rests on macro timing is an estimate, the fast view's macro arcs
+included.
+
+A clock-to-output arc is a single table, taken from the latest path at its
+corner, and the chip's timer uses it for hold too. Every output has one
+launching register and one output buffer, so the earliest and latest paths
+differ only by variation. ``ptrk.spef`` is one extraction with the flow's
+rules, and both Liberty corners were written from it. The sign-off command
+extracts minimum and maximum RC on its own, so flat timing with the hand-off
+SPEF at the fast corner is not minimum RC. The SDC's reference registers
+were chosen at the slow corner. 969 drivers have no parasitics in the SPEF,
+because they drive nothing (the tree's dummy loads, unused macro outputs,
+tie cells and the unused inputs ``ahb_haddr[1:0]`` and ``ahb_htrans[0]``).
+
+Late changes at the boundary
+============================
+
+ECO 1 and ECO 2 change nothing at the boundary. Their LEF is base's, byte for
+byte, and their pins are base's (run views-1). Their GDS, netlist, SPEF and
+Liberty replace those of base in the same footprint. ECO 1 moves no arc of
+the Liberty views by 50 ps or more. ECO 2 makes the setup arcs of the
+AHB-Lite inputs longer at ss, by up to 2.18 ns on ``ahb_haddr`` and 2.66 ns
+on ``ahb_hwdata[0]``, and moves the arcs of ``scan_in[7]`` by up to 1.64 ns.
+Read as above,
+``ahb_haddr`` keeps 1.51 ns of its budget at ss. ECO 2 adds CONTEXT_LATE
+at 0x114 to the AHB-Lite map (PTRK interface, Registers), which reads as an
+unmapped address in base and eco1. Software that must run on every variant
+can clear and read CONTEXT_LATE on all of them, and it reads zero where the
+flag does not exist.
+
+Not signed off
+==============
+
+The design is not signed off. Route-5 is the best routed database, and its
+GDS holds the shorts of a global route that overflowed, VDD with VSS among
+them, so it is fit for floorplanning and early chip timing, not for tape-out.
+Its figures come from one run of the sign-off command over every check (run
+route-5), and the ECOs' from their own runs.
+
+======================================== ======================= ============================================ ==========
+check                                    target                  best figure                                  run
+======================================== ======================= ============================================ ==========
+setup at ss and tt                       met                     -6.22 ns at ss (1,201 endpoints), -0.27 ns   route-5
+                                                                 at tt
+hold at ss, tt, ff                       met                     -0.706, -0.439, -0.258 ns                    route-5
+port registers from their mean arrival   0.5 ns                  clk_core 0.556 ns at ss                      route-5
+clock slew at tt                         150 ps                  601 ps                                       route-5
+slew and capacitance at ss               Liberty's and the SDC's 2,562 and 522 pins over                      route-5
+macro clock pins against their registers 0.3 ns                  8 of 16 pins beyond at ss                    route-5
+global routing overflow                  none                    47,194                                       route-5
+detailed routing                         no violation            38,204 markers, 29,562 shorts                route-5
+antennas                                 no violation            682 nets                                     route-5
+DRC                                      no violation            44,611 violations of 24 rules                route-5
+LVS                                      clean                   2,425 shorts, VDD with VSS among them        route-5
+cell area by band after the tree         channel A 72%, west     west strip 75.5%, channels B and C 77.3%     route-5
+                                         strip 60%, channels B
+                                         and C 40%
+ECO 1 paths, setup at ss                 met                     -21.78 ns (OpenROAD's extraction)            eco-1
+ECO 2, RTL against the database          proven                  undecided on the default random draw         eco-2
+======================================== ======================= ============================================ ==========
+
+Among the checks that pass on route-5 are the static IR drop (0.21%), one
+symbol per cycle on the workload run, and the scan flush through all nine
+chains. On the ECO
+databases only equivalence, the frozen-design check and the RTL check have
+run. Equivalence and the frozen check pass on both, the RTL check passes on
+eco1, and on eco12 it passes on a second random draw. The scan flush passes
+on eco12 with its new flops. No ECO variant has had a whole sign-off run.
