@@ -112,8 +112,9 @@ with 9 gates moved aside, and `equiv` and `frozen` passed, while `rtl` was
 left undecided by its random runs (run eco-2). The scan flush passes through
 the new flops. ECO 2's paths meet setup, but ECO 1's miss by up to 21.78 ns
 on long new nets after one routing pass, and neither variant has had a
-whole sign-off run. The views of the three databases and
-the release wait for a base that signs off.
+whole sign-off run. The hand-off views of all three databases are built
+from route-5's database and the two ECO databases on it, with the same LEF
+and pins in all three (run views-1, `doc/integration.rst`).
 
 ## Status
 
@@ -163,9 +164,13 @@ Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK at
     make -k signoff    # all of the above, the project's own checks on the
                        # final database, the pin order, then the signoff
                        # command
-    make views         # hand-off views in build/ptrk: GDS, abstract LEF,
-                       # Liberty at both corners, netlist, SPEF and SDC
-    make pin-order     # build/ptrk/pin_order.txt for the neighbours
+    make views VARIANT=eco1       # hand-off views in build/ptrk/eco1 (base,
+                                  # eco1 or eco12): GDS, abstract LEF,
+                                  # Liberty per mode at both corners,
+                                  # netlist, SPEF and SDC, from the
+                                  # databases there, never rebuilt
+    make pin-order     # build/ptrk/pin_order.txt of the base for the neighbours
+    make pin-check VARIANT=eco12  # the variant's ports against that order
     make image         # the layout picture of the final database
     make cases         # regenerate tests/cases from the reference model
     make check-bands   # band caps on CI's global placement, which they
