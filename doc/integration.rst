@@ -17,10 +17,10 @@ outline, the pins, the macros and the clock tree.
 variant   content                                         database
 ========= =============================================== ================================
 base      the RTL as frozen                               route-5
-eco1      base with ECO 1: a beam dark for more than      route-5 with the ECO 1 script
-          2^20 symbols restarts both loops' covariances   (run eco-1)
-          from their acquisition values
-eco12     eco1 with ECO 2: the sticky context-late flag   eco1 with the ECO 2 script
+eco1      base with ECO 1, in which a beam dark for more  route-5 with the ECO 1 script
+          than 2^20 symbols restarts both loops'          (run eco-1)
+          covariances from their acquisition values
+eco12     eco1 with ECO 2, the sticky context-late flag   eco1 with the ECO 2 script
           CONTEXT_LATE at 0x114                           (run eco-2)
 ========= =============================================== ================================
 
@@ -226,8 +226,8 @@ file                            content
 =============================== ==================================================================
 ``ptrk.gds``                    the database's GDS with the kit's macro and cell layouts merged,
                                 for chip assembly, DRC and LVS
-``ptrk.lef``                    abstract: outline, signal pins, VDD and VSS straps as pins, and
-                                every layer from li1 to met5 obstructed over the block
+``ptrk.lef``                    abstract with the outline, signal pins, VDD and VSS straps as pins,
+                                and every layer from li1 to met5 obstructed over the block
 ``ptrk_func_slow.lib``          timing model of the ports in mode func at ss_100C_1v60
 ``ptrk_func_fast.lib``          the same at ff_n40C_1v95
 ``ptrk_shift_slow.lib``,        the same in mode shift
