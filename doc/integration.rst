@@ -54,7 +54,7 @@ Each domain has its own active-low reset, ``rst_core_n`` on the west edge and
 released through a two-stage synchronizer in its own domain, so the domain's
 clock must run while the reset is released. The first two rising edges after
 the port rises still find the logic in reset, and the third is the first at
-which it acts. The resets need no order, and either may be asserted alone at
+which it acts, or the fourth when the port rises close to an edge. The resets need no order, and either may be asserted alone at
 any time. The fabric learns of a core reset through a synchronizer, so
 ``rst_core_n`` must stay low for at least three clk_fabric cycles while
 clk_fabric runs. After power-up both resets are asserted together.
@@ -80,8 +80,8 @@ alone is seen at the ports as follows (PTRK interface, Resets).
 |                               | are undefined until the first  | (STATUS bit 1) configuration   |
 |                               | symbol.                        | writes wait.                   |
 +-------------------------------+--------------------------------+--------------------------------+
-| ``rst_fabric_n`` low, and two | Bursts of enabled beams go on, | ``ahb_hreadyout`` is high,     |
-| clk_fabric cycles after it    | and symbols keep flowing.      | ``ahb_hresp`` OKAY and         |
+| ``rst_fabric_n`` low, and two | Bursts of enabled beams go on. | ``ahb_hreadyout`` is high,     |
+| clk_fabric cycles after it    |                                | ``ahb_hresp`` OKAY and         |
 | rises                         |                                | ``ahb_hrdata`` zero. A         |
 |                               |                                | transfer completes and has no  |
 |                               |                                | effect.                        |
