@@ -71,7 +71,7 @@ Macro rows
 ==========
 
 The bands below are those of the frozen outline as the floorplan script
-draws them (runs route-4 and route-5). The script puts the north margin at
+draws them (runs route-4 to route-8). The macro columns are those of route-8. The script puts the north margin at
 14 um and channel B at 48.3 um before the rows are put on the 6.9 um grid,
 sets channel C from the area of its units, and gives channel A the rest.
 Coordinates are in the die, whose core starts at x = 10.12 um and
@@ -109,22 +109,22 @@ y = 10.88 um.
 +------------+------------------------------------+--------------+--------------------+--------+
 | instance   | macro                              | size (um)    | origin x, y (um)   | orient |
 +============+====================================+==============+====================+========+
-| u_state0   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 50.14, 1,280.00    | R0     |
+| u_state0   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 70.38, 1,280.00    | R0     |
 |            |                                    | 397.5        |                    |        |
 +------------+------------------------------------+--------------+--------------------+--------+
-| u_state1   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 569.94, 1,280.00   | R0     |
+| u_state1   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 590.18, 1,280.00   | R0     |
 |            |                                    | 397.5        |                    |        |
 +------------+------------------------------------+--------------+--------------------+--------+
-| u_state2   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 1,089.74, 1,280.00 | R0     |
+| u_state2   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 1,109.98, 1,280.00 | R0     |
 |            |                                    | 397.5        |                    |        |
 +------------+------------------------------------+--------------+--------------------+--------+
-| u_state3   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 50.14, 514.10      | MX     |
+| u_state3   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 70.38, 514.10      | MX     |
 |            |                                    | 397.5        |                    |        |
 +------------+------------------------------------+--------------+--------------------+--------+
-| u_state4   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 569.94, 514.10     | MX     |
+| u_state4   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 590.18, 514.10     | MX     |
 |            |                                    | 397.5        |                    |        |
 +------------+------------------------------------+--------------+--------------------+--------+
-| u_state5   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 1,089.74, 514.10   | MX     |
+| u_state5   | sky130_sram_1kbyte_1rw1r_32x256_8  | 479.78 x     | 1,109.98, 514.10   | MX     |
 |            |                                    | 397.5        |                    |        |
 +------------+------------------------------------+--------------+--------------------+--------+
 | u_buf0     | sky130_sram_2kbyte_1rw1r_32x512_8  | 683.1 x      | 180.12, 46.56      | R0     |
@@ -148,12 +148,12 @@ A state macro in R0 has port 0's data, write mask and clock on its south edge,
 and the port's address, select and write enable on its west edge, 128 to 171
 um from the south. Row 1 in R0 and row 2 in MX therefore both turn port 0's
 data pins to channel A, and the address pins sit in the corridor west of each
-macro, within 171 um of channel A. The state macros are 40 um from the west
-core edge and 40 um apart so that these corridors can hold the address
-registers, which take the beam straight from the ports in the strobe's cycle.
-The rows end 60.7 um from the east core edge. The next floorplan moves both
-rows 20 um east, so that the west margin is 60 um wide (Tracks in channels B
-and C).
+macro, within 171 um of channel A. The state macros are 40 um apart so that
+these corridors can hold the address registers, which take the beam straight
+from the ports in the strobe's cycle. Since route-8 the rows start 60.26 um
+from the west core edge and end 40.48 um from the east one. Up to route-7
+they started at 40 um, and the west margin was short of tracks for the
+traffic between the west column and channel A (Tracks in channels B and C).
 
 Port 1 of row 1 and of ``u_state3`` is unused, and its pins are tied where
 they are, the clock pin too once the planned wrapper change is made (Clock
@@ -313,12 +313,11 @@ these cuts.
 The west column's traffic to channel A, the derotated symbols (45 wires) and
 the configuration and status transfers (90), passes through the west margin
 of row 2. At 40 um that margin has about 122 vertical tracks, fewer than the
-135 wires. The state rows therefore move 20 um east in the next floorplan,
+135 wires. The state rows therefore stand 20 um further east since route-8,
 which widens the west margin to 60 um (about 182 tracks, 74% used) and
-narrows the east margin of rows 1 and 2 from 60.7 to 40.7 um, through which
-the plan sends no wires. That is the fullest cut of the plan, and the next layout's global
-route is the first test of it. The crossing counts of this table are
-repeated on the next placement.
+narrows the east margin of rows 1 and 2 from 60.7 to 40.5 um, through which
+the plan sends no wires. That is the fullest cut of the plan, and route-8's
+global route is the first test of it.
 
 Budgets
 =======
@@ -769,9 +768,11 @@ it. The open share of each band is its budget over 72%, the density at which
 channel A held its own wiring. Channel A has no blockage. Its budget is held
 by the units' synthesized area and the growth ceilings. The blockages are
 drawn by the floorplan script from the macros' pin positions, found by query,
-and the patches after global placement. Whether the legalizer stays fast with
-hard blockages, as it does without partial ones, is seen first on the next
-layout.
+and the patches after global placement. Route-8 does not draw them yet.
+With the channel-A units above their budget, they would move the 36,600 um2 of
+those units that global placement puts outside channel A, and the 21,200 um2
+in the margins, into a channel that stands at 76.5% before they come (run
+route-8, global placement). They follow the area cut.
 
 The band-area check (``scripts/bands.tcl``, sourced by the floorplan check)
 counts the cell area of every band by unit and by kind and fails a database
@@ -797,8 +798,8 @@ Pins
 +---------+------------------------------------------------+--------+--------+------------------------------------+
 | south   | ``scan_en``, ``scan_mode``, ``scan_in``,       | 108    | met2   | evenly from 10 to 160 um east of   |
 |         | ``scan_out``, ``clk_fabric``,                  |        |        | the west core edge, under the west |
-|         |                                                |        |        | column (100 um inside each corner  |
-|         |                                                |        |        | in route-5)                        |
+|         |                                                |        |        | column since route-8 (100 um       |
+|         |                                                |        |        | inside each corner up to route-7)  |
 |         | ``rst_fabric_n``, ``ahb_*``                    |        |        |                                    |
 +---------+------------------------------------------------+--------+--------+------------------------------------+
 
@@ -814,8 +815,12 @@ mm south of them, because the address pins of the mirrored row 2 lie 128 to
 the pins. The decoder pins face the output stage. The south pins lie under the
 west column, three met2 tracks apart, so that the register file above them
 reaches them without crossing channel C, which has no tracks to spare (Tracks
-in channels B and C). The pin order goes to the neighbours (PTRK integration
-notes, Port budgets and edges) and is frozen with the base database.
+in channels B and C). Spread along the whole south edge up to route-7, the
+read data and the clock-gate enables of the register file were routed over
+``u_buf0``, 773 and 1,432 routing cells of guides, and the register file sat
+in channel C (run route-8). The pin order goes to the neighbours (PTRK
+integration notes, Port budgets and edges) and is frozen with the base
+database.
 
 Power grid
 ==========
@@ -984,24 +989,31 @@ Scan
 
 All flip-flops are mux-D scan flops. clk_core has eight chains and clk_fabric
 one, and no chain mixes the domains or ends on a synchronizer's first stage.
-The chains are stitched by location after global placement, region by region:
-channel A, each corridor and margin of rows 1 and 2, the north margin, channel
-B east of the west column, the west column, the gap and east margin of row 3,
-and channel C. Within a region the flops of each clock are ordered in a
-serpentine over 20 um bands, the regions are visited in an order in which each
-touches the next (the corridors of row 1 through the north margin, those of
-row 2 through channels A and B), and the order is cut into chains of equal
-length. No link then joins flops on opposite sides of a macro. Each chain ends
+The chains are stitched by location after global placement, region by
+region. The regions are the bands and the spaces between the macros of each
+row, and no macro lies inside one. They are visited in this order: the west
+strip of row 3, channel B, the east margin of row 3, channel C, the gap of
+row 3, the west margin, both corridors and the east margin of row 2, channel
+A, the west margin of row 1, the north margin, and the east margin and both
+corridors of row 1. Each region is reached from the one before through a
+channel or a margin, never across a macro. Within a region the flops of each
+clock are ordered in a serpentine of 20 um stripes along its length, and the
+order is cut into chains of equal length. Each chain ends
 in a last stage beside its ``scan_out`` pin on the south edge. The chain
 lengths are in the flow's ``scan_chains.txt`` and in runs/.
 
 The frozen layouts stitched in bands across the whole core. In route-5, 55 of
 the 7,014 links between scan flops joined flops with a macro across both
 L-shaped routes between them, 31,236 um of Manhattan length together, and 130
-links were longer than 300 um. Stitching by region is planned in the scan
-script for the next layout, and the floorplan check will then count the links
-that cross a macro, which must be none. The new flip-flops of the late changes
-join the chains beside them.
+links were longer than 300 um. Since route-8 the scan script stitches by
+region, and the floorplan check counts the links between scan flops that
+must detour around a macro, because no route with at most two bends comes
+within 50 um of their Manhattan length. At most 28 may, one at each change
+of region in either domain. Links on the functional net of a shift register
+add no wire and are not counted, and neither are those whose end global
+placement left over a macro. Counted this way, route-7's global placement had
+128 such links, and CI's placement with the region stitching has 2. The new
+flip-flops of the late changes join the chains beside them.
 
 Late changes
 ============

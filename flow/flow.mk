@@ -124,4 +124,4 @@ check-floorplan-fault: $(GLOBAL_ODB)
 	grep "^MISS  die " $(FLOW_DIR)/fault/outline.log
 	ODB=$(GLOBAL_ODB) FAULT_ODB=$(FLOW_DIR)/fault/crossing.odb $(OPENROAD) tests/cases/cross_link.tcl
 	! ODB=$(FLOW_DIR)/fault/crossing.odb BANDS=report SYNTH_STAT=$(PTRK_SYNTH_DIR)/flat_stat.txt $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/fault/crossing.log 2>&1
-	grep -E "^MISS  [0-9]+ scan links cross a macro" $(FLOW_DIR)/fault/crossing.log
+	grep -E "^MISS  [0-9]+ scan links detour" $(FLOW_DIR)/fault/crossing.log

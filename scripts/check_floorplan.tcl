@@ -287,8 +287,9 @@ proc follow {net} {
   return $found
 }
 
-# A link between two scan flops crosses a macro when both L-shaped routes
-# between them run over one. A link on the functional net of a shift
+# A link between two scan flops must detour around a macro when no route
+# with at most two bends, turning 1 um outside a macro edge, comes within
+# 50 um of its Manhattan length. A link on the functional net of a shift
 # register adds no wire and is not counted, and neither is one whose end
 # global placement left over a macro.
 proc segment_over_macro {ax ay bx by boxes} {
@@ -301,10 +302,27 @@ proc segment_over_macro {ax ay bx by boxes} {
   return 0
 }
 
-proc over_macro {x0 y0 x1 y1 boxes} {
-  set first [expr {[segment_over_macro $x0 $y0 $x1 $y0 $boxes] || [segment_over_macro $x1 $y0 $x1 $y1 $boxes]}]
-  set second [expr {[segment_over_macro $x0 $y0 $x0 $y1 $boxes] || [segment_over_macro $x0 $y1 $x1 $y1 $boxes]}]
-  return [expr {$first && $second}]
+proc detour_of {x0 y0 x1 y1 boxes} {
+  set direct [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set levels_x [list $x0 $x1]
+  set levels_y [list $y0 $y1]
+  foreach {unit box} $boxes {
+    lassign $box bx0 by0 bx1 by1
+    lappend levels_x [expr {$bx0 - 1.0}] [expr {$bx1 + 1.0}]
+    lappend levels_y [expr {$by0 - 1.0}] [expr {$by1 + 1.0}]
+  }
+  set best 1e9
+  foreach y $levels_y {
+    if {![segment_over_macro $x0 $y0 $x0 $y $boxes] && ![segment_over_macro $x0 $y $x1 $y $boxes] && ![segment_over_macro $x1 $y $x1 $y1 $boxes]} {
+      set best [expr {min($best, abs($y - $y0) + abs($x1 - $x0) + abs($y1 - $y))}]
+    }
+  }
+  foreach x $levels_x {
+    if {![segment_over_macro $x0 $y0 $x $y0 $boxes] && ![segment_over_macro $x $y0 $x $y1 $boxes] && ![segment_over_macro $x $y1 $x1 $y1 $boxes]} {
+      set best [expr {min($best, abs($x - $x0) + abs($y1 - $y0) + abs($x1 - $x))}]
+    }
+  }
+  return [expr {$best - $direct}]
 }
 
 proc inside_macro {x y boxes} {
@@ -344,7 +362,7 @@ for {set index 0} {$index < 9} {incr index} {
       set ends [concat [centre_of $last] [centre_of $inst]]
       if {[inside_macro {*}[lrange $ends 0 1] $boxes] || [inside_macro {*}[lrange $ends 2 3] $boxes]} {
         incr unplaced_links
-      } elseif {[over_macro {*}$ends $boxes]} {
+      } elseif {[detour_of {*}$ends $boxes] > 50.0} {
         lappend crossing_links "[$last getName] to [$inst getName]"
       }
     }
@@ -378,7 +396,9 @@ for {set index 0} {$index < 9} {incr index} {
   }
 }
 judge [expr {$stitched && [dict size $visited] == [llength $scan]}] "chains hold [dict size $visited] of [llength $scan] scan flops"
-judge [expr {![llength $crossing_links]}] "[llength $crossing_links] scan links cross a macro [lrange $crossing_links 0 1]"
+# The chains visit 15 regions in each domain, and each change of region may
+# have to go round a macro once.
+judge [expr {[llength $crossing_links] <= 28}] "[llength $crossing_links] scan links detour more than 50 um around a macro (at most 28, one per change of region) [lrange $crossing_links 0 1]"
 if {$unplaced_links} {
   puts "info  $unplaced_links scan links end on a cell that global placement left over a macro, not judged until legalization"
 }

@@ -1,13 +1,14 @@
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
-# a scan link inside channel A above u_state4, and the later flop moved south of row 2
+# twenty scan links inside channel A above u_state4, each with its later flop
+# moved south of row 2
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match *u_state4* [$inst getName]]} {
     set macro [$inst getBBox]
   }
 }
-set moved ""
+set moved {}
 foreach inst [$block getInsts] {
   if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
   set driver NULL
@@ -23,12 +24,14 @@ foreach inst [$block getInsts] {
   set inside [expr {$x > [$macro xMin] + 50000 && $x < [$macro xMax] - 50000 && $y > [$macro yMax] && $y < [$macro yMax] + 100000}]
   if {$inside && abs($x1 - $x) < 20000 && $y1 > [$macro yMax]} {
     $inst setLocation $x1 [expr {[$macro yMin] - 10000}]
-    set moved [$inst getName]
-    break
+    lappend moved [$inst getName]
+    if {[llength $moved] == 20} {
+      break
+    }
   }
 }
-if {$moved eq ""} {
-  utl::error FLW 970 "no scan link found above u_state4"
+if {[llength $moved] < 20} {
+  utl::error FLW 970 "[llength $moved] scan links found above u_state4, twenty needed"
 }
-puts "cross_link: moved $moved south of u_state4"
+puts "cross_link: [llength $moved] flops moved south of u_state4"
 write_db $::env(FAULT_ODB)
