@@ -51,4 +51,5 @@ tree-3     clock tree          -2.39      -616        +0.04     --          --  
 eco-1      ECO, one pass       -21.78     --          -0.64     --          --       625,031     ``eco-1.rst``, ``eco-1/``, 109 cells on route-5's database, OpenROAD's extraction
 eco-2      ECO, one pass       -19.06     --          -0.65     --          --       625,272     ``eco-2.rst``, 25 cells on the second ECO 1 attempt, OpenROAD's extraction
 views-1    hand-off views      --         --          --        --          --       --          ``views-1.rst``, views of route-5 and the kept eco-1 and eco-2 databases, one LEF and pin order for all three
+route-8    global route        -2.27      -502        +0.05     9,698       --       556,052     ``route-8.rst``, ``route-8/``, synth-9's RTL, AHB-Lite pins under the west column, state rows 20 um east, chains by region, tree-3, slack after the tree
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================
