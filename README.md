@@ -27,19 +27,22 @@ setup missed by 6.22 ns, a global route that overflows and over 150,000
 detailed-routing violations left. Routes 3 to 6 share one floorplan family
 and one cell area and count as one attempt at routing closure. Since then
 the RTL has been made smaller after the freeze (synth-9), the floorplan's
-bands capped by a revised rule, and the clock tree designed (tree-2, tree-3). Run
-route-7 of that state reached global routing with an overflow of 27,743
-against route-5's 47,194, and channel A stands at 77.6% after the tree
-against its 72% cap, so it was not routed further. `make` rebuilds route-7's placement from
-this repository with tree-3's tree, and route-5 from the commit "Records:
-route-5 rebuilt and signed off again, repair-1 on the routed wires".
+bands capped by a revised rule, and the clock tree designed (tree-2, tree-3).
+Run route-7 of that state reached global routing with an overflow of 27,743
+against route-5's 47,194. Run route-8, the third attempt, moved the AHB-Lite
+pins under the register file's column, widened the west margin of row 2 and
+stitched the scan chains region by region, which took the overflow to 9,698.
+Channel A still stands at 76.7% after the tree against its 72% cap, so
+neither run was routed further. `make` rebuilds route-8's global route from
+this repository, and route-5 from the commit "Records: route-5 rebuilt and
+signed off again, repair-1 on the routed wires".
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -6.22 ns at sign-off (route-5); -2.59 ns after the tree and its repair, -5.32 ns placed (route-7) | route-5, route-7 |
-| hold, every corner | no violation | -0.706 ns at ss, -0.439 ns at tt, -0.258 ns at ff at sign-off (route-5); +0.038 ns at ss after the tree's repair (route-7) | route-5, route-7 |
+| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -6.22 ns at sign-off (route-5); -2.27 ns after the tree and its repair, -9.09 ns placed (route-8); -5.32 ns placed (route-7) | route-5, route-8, route-7 |
+| hold, every corner | no violation | -0.706 ns at ss, -0.439 ns at tt, -0.258 ns at ff at sign-off (route-5); +0.046 ns after the tree's repair (route-8) | route-5, route-8 |
 | symbols per cycle, workload run | 1.0 | 1.0 | sign-off of route-5, CI bench of synth-9's RTL |
 | context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst | context-switch probe, synth-9's RTL |
 | standard cells | about 38,000 | 64,369 (70,616 at the freeze) | synth-9 (synth-8) |
@@ -48,14 +51,14 @@ route-5 rebuilt and signed off again, repair-1 on the routed wires".
 | aspect ratio | at most 1.4 | 1.04 | frozen outline |
 | mutants caught (all, control logic) | 85%, 70% | 90%, 95% | synth-9's RTL (`runs/mutants.rst`) |
 | line and branch coverage | 90% | 97.4%, 96.3% | synth-9's RTL |
-| global routing overflow | none | 27,743 after the tree (met2 at 85.5%); 47,194 in route-5 | route-7, route-5 |
+| global routing overflow | none | 9,698 after the tree (met2 at 77.6%); 27,743 in route-7, 47,194 in route-5 | route-8, route-7, route-5 |
 | detailed routing | no violation | 158,745 violations after one pass; 38,204 markers and 29,562 shorts in sign-off's check | route-5 |
 | antennas | no violation | 682 nets, not repaired | route-5 |
-| port registers' skew | 0.5 ns | clk_core 0.556 ns at ss at sign-off (route-5); clk_core 0.258 ns and clk_fabric 0.411 ns at ss with placement parasitics (tree-3) | route-5, tree-3 |
+| port registers' skew | 0.5 ns | clk_core 0.556 ns at ss at sign-off (route-5); clk_core 0.364 ns and clk_fabric 0.145 ns from their mean at ss with placement parasitics (route-8) | route-5, route-8 |
 | clock slew | 150 ps at tt | 601 ps at sign-off (route-5); 144 ps with placement parasitics (tree-3) | route-5, tree-3 |
 | slew and capacitance | Liberty's and the SDC's limits | 2,562 and 522 pins over at ss | route-5 |
-| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss at sign-off (route-5); 2 of 16 at 0.304 and 0.306 ns with placement parasitics (tree-3) | route-5, tree-3 |
-| cell area by band after the tree | channel A 72%, west strip 60%, channels B and C 40% | 77.6%, 61.1%, 25.9% | route-7 (`runs/route-7/bands.txt`) |
+| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss at sign-off (route-5); none beyond 0.152 ns at ss with placement parasitics (route-8) | route-5, route-8 |
+| cell area by band after the tree | channel A 72%, west strip 60%, channels B and C 40% | 76.7%, 59.4%, 23.1% | route-8 (`runs/route-8/bands.txt`) |
 | scan flush, all nine chains | no lost or stuck bit | passes on the final database | route-5 |
 | static IR drop | 3% per rail | 0.21% on VDD and on VSS | route-5 |
 | power, workload run | (none) | 131.7 mW | route-5 |
@@ -120,12 +123,17 @@ and pins in all three (run views-1, `doc/integration.rst`).
 
 Open, with the figures above:
 
-- Routing closure. Channel A must hold its units at 72% after the tree, and
-  route-7 puts 463,087 um2 there against the 429,700 um2 it holds, with a
-  further 46,178 um2 of its units outside it. The physical plan's budget for
-  those units is about 307,400 um2 synthesized, against 388,288 um2 today,
-  so more area must come out of the RTL or the growth to the tree (26.5%
-  in route-7) before the next layout is worth routing.
+- Routing closure. Three attempts have missed a global route without
+  overflow: routes 3 to 6 (47,194 at best), route-7 (27,743) and route-8
+  (9,698). Route-8 took the wires over the macros from 22,250 routing cells
+  of guides to 6,394 by their causes (pins, west margin, scan order).
+  What is left is channel A's own overflow, at 76.7% against its 72% cap,
+  and the expiry scan's and repair buffers' wires over row 2. The physical
+  plan's budget for channel A's units is about 307,400 um2 synthesized,
+  against 388,288 um2 in synth-9.
+- The designed tree on route-8 puts every macro clock pin within 0.152 ns of
+  its wrapper's registers, but its figures rest on placement parasitics,
+  since no layout with it has been routed.
 - Setup timing. Held together in channel A, the units' placed paths still
   take 1.18 to 1.93 times their delay before placement (run compact-1),
   from buffer chains that the placer inserts for slew on wide fanouts and
@@ -134,9 +142,6 @@ Open, with the figures above:
   of the context switch and about 22,000 um2.
 - Hold, slew, capacitance, antennas, DRC and LVS of route-5 all follow from
   its overflow and are listed in `signoff/pending`.
-- The designed tree (tree-3 on route-7's placement) leaves two port-1 macro
-  clock pins 4 and 6 ps beyond the project's 0.3 ns bound, and its figures
-  rest on placement parasitics, since no layout with it has been routed.
 - The two-engine build does not meet its context-switch bound of 18 cycles,
   and a strobe that breaks the guard drops the old burst's waiting
   corrections early (R17 and R18 in `doc/design_review.rst`).
