@@ -209,7 +209,11 @@ Note that the northmost VDD strap (y = 1,688.9 um) reaches neither edge. It
 runs from x = 36.5 to 1,585.0 um with a break at 310 um, so 61 VDD straps
 and 62 VSS straps can be fed from the chip. The power sources of the
 sign-off's IR-drop check include the four ends of that strap, which the chip
-cannot feed, so the figure above rests on them too.
+cannot feed, so the figure above rests on them too. Since route-8 the
+power sources list only the strap ends on the west and east die edges
+(``signoff/ptrk-power.toml``), so the next drop figure rests on the feed
+points that the chip can reach. The strap itself is still fed only through
+the met4 straps below it.
 
 Hand-off views
 ==============
