@@ -1022,10 +1022,10 @@ synthesis. ``flow/eco.tcl`` then does the physical work in the order below.
 +-------------------+-------------------------------------------------------------+
 | step              | what is done                                                |
 +===================+=============================================================+
-| targets           | a gate is aimed at the median of the placed pins on its     |
-|                   | data nets, a new flop at the flop whose clock leaf and scan |
-|                   | position it takes, and a target over a macro goes to the    |
-|                   | macro's nearest edge                                        |
+| targets           | a gate is aimed where its change script puts it, or else at |
+|                   | the median of the placed pins on its data nets, a new flop  |
+|                   | at the flop whose clock leaf and scan position it takes,    |
+|                   | and a target over a macro goes to the macro's nearest edge  |
 +-------------------+-------------------------------------------------------------+
 | room for flops    | a new flop takes the span of sites nearest its target that  |
 |                   | holds only gates of at most six sites, and the legalizer    |
@@ -1040,8 +1040,9 @@ synthesis. ``flow/eco.tcl`` then does the physical work in the order below.
 |                   | the chain listing is written again for the scan flush       |
 +-------------------+-------------------------------------------------------------+
 | routing           | incremental global route of the changed nets, their old     |
-|                   | wires taken off, and one detailed-routing pass, in which    |
-|                   | the router keeps every net that still has its wires         |
+|                   | wires taken off, and three detailed-routing passes in the   |
+|                   | router's incremental mode, which keeps every net that still |
+|                   | has its wires and routes only the others again              |
 +-------------------+-------------------------------------------------------------+
 | fill and views    | filler placed again under the change's own prefix, openRCX  |
 |                   | with the flow's rules, then the flow's KLayout merge        |
@@ -1055,8 +1056,16 @@ Note that the router's pin access takes most of the run time, because it
 covers every instance whatever the size of the change.
 
 ECO 1 adds no flop. The reset is taken in cycle 4 from the registered elapsed
-time, so its cells sit between the elapsed-time, switch-cycle and covariance
-registers in channel A.
+time. Its cells sit in channel A, where the covariance fields are spread over
+about 450 um. The elapsed-time decode is placed at the middle of the
+elapsed-time registers and the cycle decode at the middle of the
+switch-cycle registers. A register more than 100 um from its decode drives
+it through a buffer placed beside the register. Each selection gate is
+placed beside the covariance register it feeds. The reset leaves the cycle
+decode through a trunk buffer, which drives one buffer in the middle of each
+field, the two clock-gate enables and the job register. The trunk buffer,
+the field buffers and the tap buffers are sized by script for an estimated
+load of 0.2 fF per micron of wire and 4 fF per pin.
 
 +-------------------------------------------+-------+----------------------------------+
 | group                                     | cells | masters                          |
@@ -1066,7 +1075,12 @@ registers in channel A.
 +-------------------------------------------+-------+----------------------------------+
 | cycle 4 of an accepted switch             | 4     | nor4, nand4, nor2                |
 +-------------------------------------------+-------+----------------------------------+
-| select buffers, one per covariance entry  | 6     | buf_2                            |
+| buffers beside registers far from their   | 5     | buf_2, buf_4                     |
+| decode                                    |       |                                  |
++-------------------------------------------+-------+----------------------------------+
+| reset trunk                               | 1     | buf_8                            |
++-------------------------------------------+-------+----------------------------------+
+| select buffers, one per covariance entry  | 6     | buf_4, buf_8                     |
 +-------------------------------------------+-------+----------------------------------+
 | acquisition values into the covariance    | 84    | mux2 (diagonal entries), and2b   |
 | registers                                 |       | (cross terms, reset to zero)     |

@@ -40,6 +40,7 @@ close $listing
 # change tracking
 set added {}
 set anchors [dict create]
+set targets [dict create]
 set touched [dict create]
 
 proc inst_named {name} {
@@ -144,8 +145,9 @@ global_route -start_incremental
 source $::env(ECO_CHANGE)
 
 # Placement targets. A new flop starts beside the flop whose clock leaf it
-# shares, and a gate at the middle of the placed pins on its data nets. A
-# target over a macro goes to the nearest edge of that macro.
+# shares, a gate that the change script aimed starts at its own target, and
+# any other gate at the middle of the placed pins on its data nets. A target
+# over a macro goes to the nearest edge of that macro.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -157,6 +159,12 @@ foreach pass {1 2 3} {
   foreach inst $added {
     if {[dict exists $anchors $inst]} {
       lassign [dict get $anchors $inst] x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      continue
+    }
+    if {[dict exists $targets $inst]} {
+      lassign [dict get $targets $inst] x y
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       continue
@@ -345,10 +353,13 @@ dict for {name _} $touched {
   }
   incr rerouted
 }
-# The router keeps every net that still has its wires and routes the rest,
-# so only the changed nets are routed. One pass leaves the base's own
-# violations as they were.
-detailed_route -droute_end_iter 0 -output_drc $out/route_drc.rpt -verbose 1
+# The router keeps every net that still has its wires and routes the rest.
+# Its first three passes run in its incremental mode, which rips up and
+# routes again only the nets that came without wires, so the second and
+# third passes repair the changed nets alone and leave the base's own
+# violations as they were. A fourth pass would rip up base nets near their
+# markers.
+detailed_route -droute_end_iter 2 -output_drc $out/route_drc.rpt -verbose 1
 
 filler_placement -prefix [string toupper [file rootname [file tail $::env(ECO_CHANGE)]]]_FILLER_ {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 check_placement
@@ -401,3 +412,25 @@ report_checks -through $outputs -path_delay min -scenes fast -group_path_count 1
 report_checks -through $outputs -path_delay max -scenes slow >> $out/eco_timing.txt
 report_worst_slack -max >> $out/eco_timing.txt
 report_worst_slack -min >> $out/eco_timing.txt
+
+# slew and capacitance on every changed net, out of the whole design's list
+set changed_pins [dict create]
+dict for {name _} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    dict set changed_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] 1
+  }
+}
+report_check_types -max_slew -max_capacitance -violators > $out/electrical_all.txt
+set listing [open $out/electrical_all.txt]
+set report [open $out/eco_electrical.txt w]
+puts $report "[dict size $changed_pins] pins on the changed nets"
+while {[gets $listing line] >= 0} {
+  regexp {^\s*(\S*)} $line -> pin
+  if {[regexp {^(max \S+|Pin)} $line] || [dict exists $changed_pins [string map {\\ {}} $pin]]} {
+    puts $report $line
+  }
+}
+close $listing
+close $report
