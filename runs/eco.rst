@@ -3,9 +3,10 @@ Late changes
 
 ECO 1 and ECO 2 were written as patches on a copy of the frozen RTL, bench
 and cases (``make eco-rtl``), with their test changes in the same patches.
-Nothing below comes from a routed database. The gate-level change on the
-database, its equivalence to the patched RTL and the layout checks of the
-two variants have not been run.
+Nothing below comes from a routed database. The gate-level changes on
+route-5's database, their equivalence to the patched RTL and the whole
+sign-off runs of both variants are recorded in ``eco-1.rst``,
+``eco-2.rst`` and ``eco-3.rst``.
 
 Bench, coverage and mutants
 ---------------------------
