@@ -364,6 +364,10 @@ detailed_route -droute_end_iter 2 -output_drc $out/route_drc.rpt -verbose 1
 filler_placement -prefix [string toupper [file rootname [file tail $::env(ECO_CHANGE)]]]_FILLER_ {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 check_placement
 
+# Filler placed after the first global_connect sits on no supply net until
+# it is run again.
+global_connect
+
 puts "eco: [llength $added] cells added, $moved cells moved, $rerouted nets rerouted, $removed fillers replaced"
 
 set listing [open $out/scan_chains.txt w]
