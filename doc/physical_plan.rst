@@ -1044,8 +1044,9 @@ synthesis. ``flow/eco.tcl`` then does the physical work in the order below.
 |                   | router's incremental mode, which keeps every net that still |
 |                   | has its wires and routes only the others again              |
 +-------------------+-------------------------------------------------------------+
-| fill and views    | filler placed again under the change's own prefix, openRCX  |
-|                   | with the flow's rules, then the flow's KLayout merge        |
+| fill and views    | filler placed again under the change's own prefix and       |
+|                   | joined to the supply nets, openRCX with the flow's rules,   |
+|                   | then the flow's KLayout merge                               |
 +-------------------+-------------------------------------------------------------+
 
 The macros, pins and clock tree are frozen, and at most 200 existing cells may

@@ -19,8 +19,8 @@ cell where its connections are:
   ``hold_acq``),
 * each selection gate beside the covariance register it feeds,
 * the reset through a ``buf_8`` trunk beside the cycle decode and one
-  buffer in the middle of each field (``buf_4``, ``buf_8`` for the
-  scattered carrier P12), each sized for its estimated load.
+  buffer in the middle of each field (``buf_4``, and ``buf_8`` for carrier
+  P12, whose registers spread furthest), each sized for its estimated load.
 
 ``flow/eco.tcl`` takes these targets and routes in three passes. The router
 keeps every net with wires and, in its first three passes, routes only the
@@ -188,3 +188,69 @@ The scan flush through the chains of the ECO 2 database passed
 635)::
 
   scan_flush PASS: 9 chains over 4875 shift cycles
+
+Whole sign-off runs
+-------------------
+
+Each variant was judged by one whole run, ``signoff run signoff/ptrk.toml
+-D variant=eco1 -j 4`` on the eco-3 database of ECO 1 (56 minutes) and
+``-D variant=eco12 -j 3`` on that of ECO 2, from the same checkout of the
+frozen RTL. The eco1 run ended::
+
+  SIGNOFF FAIL ptrk-eco1 (not signed off): 21 passed; failed: grid, record;
+  open: routing, antenna, drc, lvs, slack, clocks, electrical; not
+  applicable: lock, rebuilt, levels, faults
+
+The open checks are route-5's own, listed in signoff/pending. Two checks
+failed. The grid check found the supply pins of ECO 1's new filler on no
+net::
+
+  FAIL  grid         6 of 7 items passed, 2034 s
+          fail pins: 28132 supply pins are on no net of their kind (global_connect
+          ties cells that were added late): ECO1_FILLER_400_2281/VGND, ...
+
+``flow/eco.tcl`` ran its only ``global_connect`` before it placed the new
+filler, a fault that eco-1 and eco-2 shared but no check had read. The
+script now connects again after the filler is placed. The two databases of
+this run were connected by that same ``global_connect`` in a session of
+their own (28,132 pins of ECO 1's filler and 6,120 of ECO 2's, none left)
+before the eco12 run and a second ``--only grid`` run of eco1, which
+passed::
+
+  PASS  grid         7 of 7 items passed, 43 s
+
+The record
+check failed because ``runs/signoff.csv`` has no row for either variant,
+and no run was made with ``--record``.
+
+Against route-5's own sign-off run, the figures of eco1 are:
+
+=======================================  ============  ============
+figure (sign-off's extraction)           route-5       eco-3, eco1
+=======================================  ============  ============
+setup at ss_100C_1v60, mode func (ns)    -6.222        -6.220
+endpoints missing setup at ss            1,201         1,203
+hold at ss, tt, ff (ns)                  -0.706,       -0.706,
+                                         -0.439,       -0.439,
+                                         -0.258        -0.258
+pins over slew, capacitance at ss        2,562, 522    2,585, 530
+clk_core port-register skew at ss (ns)   0.556         0.561
+router checker markers                   38,204        38,101
+DRC violations (KLayout deck)            44,611        44,847
+LVS shorts                               2,425         2,414
+nets breaking an antenna rule            682           682
+cell area (um2)                          624,045       625,096
+wire length (um)                         3,303,129     3,314,412
+power, workload run (mW)                 131.68        131.69
+=======================================  ============  ============
+
+At the 87 endpoints of the change, sign-off's extraction gives the same
+picture as OpenROAD's: 0.70 ns lost on average, at most 1.31 ns (again at
+``captured_word[149]``), and the worst of them at -3.82 ns against -3.00 ns
+in route-5. Of the 23 pins newly over the slew limit, 18 lie on the nets of the
+elapsed-time registers 1, 4, 12 and 13 and of the dark-time decision, and 5
+on three base nets that now exceed the limit by at most 0.02 ns. The 8 newly
+over the capacitance limit are the outputs of the elapsed-time registers 1,
+4 and 13, the dark-time decision (48.9 fF) and four base nets. The setup miss of 1,203
+endpoints, the hold, clock, routing, DRC, LVS and antenna figures are those
+of route-5 within the noise of the added wire.
