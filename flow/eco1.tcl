@@ -134,8 +134,8 @@ foreach {field offset acquisition} $fields {
 
 # Reset tree. One buffer beside the cycle decode drives the trunk across
 # channel A to a buffer in the middle of each field, the two clock-gate
-# enables and the job register, because a single gate driving them all left
-# the far end of the trunk 10 ns late.
+# enables and the job register, because a single gate driving them all took
+# more than 10 ns to reach the far end of the trunk.
 set gates {u_context.u_carrier_cov_gate u_context.u_timing_cov_gate}
 set pending_name {u_context.g_jobs\[0\].cov_pending_reg}
 set trunk_points [list $cycle_place [location $pending_name]]
