@@ -50,6 +50,6 @@ route-7    global route        -2.59      -585        +0.04     27,743      --  
 tree-3     clock tree          -2.39      -616        +0.04     --          --       556,869     ``tree-3.rst``, ``tree-3/``, designed tree on route-7's placed database, one buffer below small gates, slack after the tree
 eco-1      ECO, one pass       -21.78     --          -0.64     --          --       625,031     ``eco-1.rst``, ``eco-1/``, 109 cells on route-5's database, OpenROAD's extraction
 eco-2      ECO, one pass       -19.06     --          -0.65     --          --       625,272     ``eco-2.rst``, 25 cells on the second ECO 1 attempt, OpenROAD's extraction
-eco-3a     ECO, three passes   -5.64      --          -0.65     --          --       625,096     ``eco-3.rst``, ``eco-3/``, ECO 1's 115 cells placed by their logic on route-5's database, new paths -3.43 ns, OpenROAD's extraction
-eco-3b     ECO, three passes   -5.64      --          -0.65     --          --       625,337     ``eco-3.rst``, ``eco-3/``, ECO 2's 25 cells on eco-3a, new paths met, OpenROAD's extraction
+eco-3a     ECO, three passes   -5.64      --          -0.65     --          --       625,096     ``eco-3.rst``, ``eco-3/``, ECO 1's 115 cells placed by their logic on route-5's database, new paths -3.43 ns, OpenROAD's extraction; sign-off -6.220 ns, 38,101 markers, 44,847 DRC
+eco-3b     ECO, three passes   -5.64      --          -0.65     --          --       625,337     ``eco-3.rst``, ``eco-3/``, ECO 2's 25 cells on eco-3a, new paths met, OpenROAD's extraction; sign-off -6.220 ns, 38,057 markers, 44,674 DRC
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================

@@ -194,8 +194,8 @@ Whole sign-off runs
 
 Each variant was judged by one whole run, ``signoff run signoff/ptrk.toml
 -D variant=eco1 -j 4`` on the eco-3 database of ECO 1 (56 minutes) and
-``-D variant=eco12 -j 3`` on that of ECO 2, from the same checkout of the
-frozen RTL. The eco1 run ended::
+``-D variant=eco12 -j 3`` on that of ECO 2 (62 minutes), from the same
+checkout of the frozen RTL. The eco1 run ended::
 
   SIGNOFF FAIL ptrk-eco1 (not signed off): 21 passed; failed: grid, record;
   open: routing, antenna, drc, lvs, slack, clocks, electrical; not
@@ -219,9 +219,8 @@ passed::
 
   PASS  grid         7 of 7 items passed, 43 s
 
-The record
-check failed because ``runs/signoff.csv`` has no row for either variant,
-and no run was made with ``--record``.
+The record check failed because ``runs/signoff.csv`` has no row for either
+variant, and no run was made with ``--record``.
 
 Against route-5's own sign-off run, the figures of eco1 are:
 
@@ -247,10 +246,54 @@ power, workload run (mW)                 131.68        131.69
 At the 87 endpoints of the change, sign-off's extraction gives the same
 picture as OpenROAD's: 0.70 ns lost on average, at most 1.31 ns (again at
 ``captured_word[149]``), and the worst of them at -3.82 ns against -3.00 ns
-in route-5. Of the 23 pins newly over the slew limit, 18 lie on the nets of the
-elapsed-time registers 1, 4, 12 and 13 and of the dark-time decision, and 5
+in route-5. Of the 23 pins newly over the slew limit, 18 lie on the nets of
+the elapsed-time registers 1, 4, 12 and 13 and of the dark-time decision, and 5
 on three base nets that now exceed the limit by at most 0.02 ns. The 8 newly
 over the capacitance limit are the outputs of the elapsed-time registers 1,
 4 and 13, the dark-time decision (48.9 fF) and four base nets. The setup miss of 1,203
 endpoints, the hold, clock, routing, DRC, LVS and antenna figures are those
 of route-5 within the noise of the added wire.
+
+The eco12 run, on the ECO 2 database with its filler connected, ended::
+
+  SIGNOFF FAIL ptrk-eco12 (not signed off): 21 passed; failed: record; open:
+  rtl, routing, antenna, drc, lvs, slack, clocks, electrical; not
+  applicable: lock, rebuilt, levels, faults
+
+``equiv`` and ``frozen`` passed (140 cells added and 9 moved against the
+base, 390 nets routed again), and so did the grid check. The ``rtl`` check
+was again left undecided by its default draw, as in eco-2, and stays open
+on its row in signoff/pending::
+
+  OPEN  rtl          0 of 1 items passed, 3629 s
+          error run: nothing behind [[retimed]] changed in the random cycles
+          (u_context.corr_index[7]); check the design's clocks and each reset's level
+
+No second draw was run on this database. Against eco1, ECO 2 adds 30 pins
+over the slew limit and 10 over the capacitance limit at ss, three nets
+breaking an antenna rule (685), one setup endpoint at ss and a new miss at
+tt. The displaced ``scan_in[7]`` buffer now drives 0.45 pF, and the path
+from ``scan_in[7]`` to the multiplier's ``product[1]_reg/SCD`` went from
++0.43 to -0.64 ns at tt_025C_1v80 (mode func), the block's worst at that
+corner (route-5's was -0.27 ns from ``scan_in[3]``). The endpoints
+that ECO 2's cells reach meet setup at ss in sign-off's extraction, the
+tightest ``ahb_hreadyout_reg`` at +0.84 ns and ``late_pending_reg`` at
++4.08 ns.
+The router's markers (38,057), the DRC count (44,674) and the LVS shorts
+(2,415) stay at route-5's figures within the noise of the added wire.
+
+Not run or not finished
+-----------------------
+
+* No ``--record`` run was made, so the record check fails in both variants
+  and ``runs/signoff.csv`` holds route-5's figures only.
+* The eco1 whole run judged the database before its filler was connected.
+  Only the grid check was run again after the connection.
+* The ``rtl`` check of eco12 was not run with a second draw on this
+  database.
+* The fixes named above were not made: a faster gate than ``mux2_1`` on the
+  diagonal entries, buffers for the elapsed-time registers 1, 4, 12 and 13
+  and the dark-time decision, and for ECO 2 a buffer on the burst-buffer
+  event and the scan-in buffer that it displaces.
+* The eco-1 database was not measured for slew and capacitance on its
+  changed nets, so the table above has no eco-1 figure for them.
