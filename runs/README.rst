@@ -52,4 +52,6 @@ eco-1      ECO, one pass       -21.78     --          -0.64     --          --  
 eco-2      ECO, one pass       -19.06     --          -0.65     --          --       625,272     ``eco-2.rst``, 25 cells on the second ECO 1 attempt, OpenROAD's extraction
 views-1    hand-off views      --         --          --        --          --       --          ``views-1.rst``, views of route-5 and the kept eco-1 and eco-2 databases, one LEF and pin order for all three
 route-8    global route        -2.27      -502        +0.05     9,698       --       556,052     ``route-8.rst``, ``route-8/``, synth-9's RTL, AHB-Lite pins under the west column, state rows 20 um east, chains by region, tree-3, slack after the tree
+eco-3a     ECO, three passes   -5.64      --          -0.65     --          --       625,096     ``eco-3.rst``, ``eco-3/``, ECO 1's 115 cells placed by their logic on route-5's database, new paths -3.43 ns, OpenROAD's extraction; sign-off -6.220 ns, 38,101 markers, 44,847 DRC
+eco-3b     ECO, three passes   -5.64      --          -0.65     --          --       625,337     ``eco-3.rst``, ``eco-3/``, ECO 2's 25 cells on eco-3a, new paths met, OpenROAD's extraction; sign-off -6.220 ns, 38,057 markers, 44,674 DRC
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================
