@@ -108,15 +108,16 @@ Each ECO is a script on the routed database (`flow/eco1.tcl`,
 `flow/eco2.tcl`, run by `flow/eco.tcl` through `make eco-db`), which inserts
 its cells in free sites with every existing cell locked, hangs new flops on
 a neighbour's clock leaf and scan chain, and routes only the changed nets
-again. On route-5's database, ECO 1 added 109 cells and moved none, and the
-sign-off command's `equiv`, `rtl` and `frozen` checks passed against the
-patched RTL as frozen (run eco-1). ECO 2 then added 22 gates and 3 flops,
-with 9 gates moved aside, and `equiv` and `frozen` passed, while `rtl` was
-left undecided by its random runs (run eco-2). The scan flush passes through
-the new flops. ECO 2's paths meet setup, but ECO 1's miss by up to 21.78 ns
-on long new nets after one routing pass, and neither variant has had a
-whole sign-off run. The hand-off views of all three databases are built
-from route-5's database and the two ECO databases on it, with the same LEF
+again. On route-5's database, ECO 1 added 115 cells, each placed beside the logic
+it joins, and moved none, and a whole sign-off run passed `equiv`, `rtl` and
+`frozen` against the patched RTL as frozen (run eco-3). ECO 2 then added 22
+gates and 3 flops, with 9 gates moved aside, and `equiv`, `frozen` and the
+scan flush passed, while `rtl` was again left undecided by its random runs.
+ECO 2's paths meet setup, and ECO 1's endpoints lose 0.70 ns on average
+against the base paths they join, 1.31 ns at most, with the worst at
+-3.82 ns against the base's -6.22 ns. Both variants keep route-5's own
+misses with its figures, and neither is signed off. The hand-off views of
+all three databases are built from route-5's database and the two ECO databases on it, with the same LEF
 and pins in all three (run views-1, `doc/integration.rst`).
 
 ## Status
