@@ -32,7 +32,7 @@ module ptrk_context #(
   // timing accumulator
   output reg          hold_acq,
   output reg  [31:0]  hold_psi,
-  output reg  [19:0]  hold_rate,
+  output wire [19:0]  hold_rate,
   output reg          timing_corr_valid,
   output reg  [31:0]  timing_corr_phase,
   output reg  [19:0]  timing_corr_rate,
@@ -409,7 +409,7 @@ module ptrk_context #(
 
   ptrk_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (theta_post | freq_post | psi_post | restore_load),
+    .enable      (theta_post | freq_post | psi_post),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
@@ -421,9 +421,10 @@ module ptrk_context #(
       hold_freq <= freq_value;
     if (psi_post)
       hold_psi <= psi_value;
-    if (restore_load)
-      hold_rate <= restore_word[71:52];
   end
+
+  // the restored rate is never changed by the predict, so it serves as the holding value
+  assign hold_rate = restore_rate;
 
   // loop covariances
   wire carrier_cov_clk;
