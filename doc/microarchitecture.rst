@@ -79,15 +79,17 @@ Input stage
 -----------
 
 ``ptrk_input`` registers the ports and presents the strobe to the context
-engine in cycle 1, with its extended time and what it knows of the burst that
-the strobe ends.
+engine in cycle 1, with what it knows of the burst that the strobe ends. The
+strobe's extended time is held from cycle 2 in the registers of the time
+extension, where the context engine and its expiry scan read it.
 
 ==================== ===== ====== =====================================================
 signal               bits  dir    meaning
 ==================== ===== ====== =====================================================
 strobe_valid         1     out    cycle 1: a strobe was registered (with smp_valid)
 strobe_beam          8     out    its beam
-strobe_time          32    out    its extended time
+latest_time          32    out    extended time of the latest strobe, from cycle 2,
+                                  zero after a core reset
 end_live             1     out    an accepted burst was running
 end_last_time        32    out    time of that burst's last word
 end_protocol_error   1     out    that burst broke the length or guard rule

@@ -59,7 +59,7 @@ module ptrk #(
   // input stage
   wire        strobe_valid;
   wire [7:0]  strobe_beam;
-  wire [31:0] strobe_time;
+  wire [31:0] latest_time;
   wire        end_live;
   wire [31:0] end_last_time;
   wire        end_protocol_error;
@@ -81,7 +81,7 @@ module ptrk #(
     .bst_time           (bst_time),
     .strobe_valid       (strobe_valid),
     .strobe_beam        (strobe_beam),
-    .strobe_time        (strobe_time),
+    .latest_time        (latest_time),
     .end_live           (end_live),
     .end_last_time      (end_last_time),
     .end_protocol_error (end_protocol_error),
@@ -313,7 +313,7 @@ module ptrk #(
     .smp_valid              (smp_valid),
     .strobe_valid           (strobe_valid),
     .strobe_beam            (strobe_beam),
-    .strobe_time            (strobe_time),
+    .latest_time            (latest_time),
     .end_live               (end_live),
     .end_last_time          (end_last_time),
     .end_protocol_error     (end_protocol_error),

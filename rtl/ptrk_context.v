@@ -13,7 +13,7 @@ module ptrk_context #(
   // input stage
   input  wire         strobe_valid,
   input  wire [7:0]   strobe_beam,
-  input  wire [31:0]  strobe_time,
+  input  wire [31:0]  latest_time,
   input  wire         end_live,
   input  wire [31:0]  end_last_time,
   input  wire         end_protocol_error,
@@ -205,7 +205,6 @@ module ptrk_context #(
   reg        switch_accept;
   reg        restore_forward;
   reg        restore_memory;
-  reg [31:0] switch_time;
 
   wire forward_now = capture_now ? (live_beam == strobe_beam) : (writeback_pending && !outgoing_disabled && outgoing_beam == strobe_beam);
 
@@ -222,19 +221,6 @@ module ptrk_context #(
       restore_forward <= forward_now;
       restore_memory <= strobe_state_valid;
     end
-  end
-
-  wire switch_clk;
-
-  ptrk_clock_gate u_switch_gate (
-    .clk         (clk),
-    .enable      (strobe_valid),
-    .test_enable (scan_en),
-    .gated_clk   (switch_clk)
-  );
-
-  always @(posedge switch_clk) begin
-    switch_time <= strobe_time;
   end
 
   // outgoing context, with any waiting correction added
@@ -322,7 +308,7 @@ module ptrk_context #(
   ptrk_context_scan u_scan (
     .clk              (clk),
     .rst_n            (rst_n),
-    .latest_time      (switch_time),
+    .latest_time      (latest_time),
     .scan_beam        (scan_beam),
     .read_request     (scan_read_request),
     .flags_word       (state_rdata1[159:128]),
@@ -349,7 +335,7 @@ module ptrk_context #(
   reg [19:0] restore_rate;
   reg [30:0] elapsed;
 
-  wire [31:0] elapsed_raw = switch_time - restore_word[191:160] - 32'd1;
+  wire [31:0] elapsed_raw = latest_time - restore_word[191:160] - 32'd1;
 
   wire restore_clk;
 

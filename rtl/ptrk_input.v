@@ -11,7 +11,7 @@ module ptrk_input (
 
   output wire        strobe_valid,
   output wire [7:0]  strobe_beam,
-  output wire [31:0] strobe_time,
+  output wire [31:0] latest_time,
   output wire        end_live,
   output wire [31:0] end_last_time,
   output wire        end_protocol_error,
@@ -101,7 +101,8 @@ module ptrk_input (
 
   assign strobe_valid = strobe_in;
   assign strobe_beam = beam_in;
-  assign strobe_time = {wraps_now, time_in};
+  wire [31:0] strobe_time = {wraps_now, time_in};
+  assign latest_time = {wraps, previous_time};
 
   // delay line, one register per cycle after the boundary register
   reg [48*(STAGES-1)-1:0] line_data;
