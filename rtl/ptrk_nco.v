@@ -51,10 +51,6 @@ module ptrk_nco (
       next_index <= ahead_start ? 26'd0 : next_index + 26'd1;
   end
 
-  // carrier accumulator
-  reg [23:0] theta;
-  reg [19:0] freq;
-
   // theta_now and freq_now are the accumulator as the next symbol sees it,
   // loaded with the holding values at a start. The start select sits in front
   // of these registers instead of inside the loop.
@@ -102,22 +98,12 @@ module ptrk_nco (
   end
 
   always @(posedge clk) begin
-    if (next_valid) begin
-      theta <= theta_next;
-      freq <= freq_used;
-    end
-  end
-
-  always @(posedge clk) begin
     if (ahead_start) begin
       theta_now <= hold_theta;
       freq_now <= hold_freq;
     end else if (next_valid) begin
       theta_now <= theta_next;
       freq_now <= freq_used;
-    end else begin
-      theta_now <= theta;
-      freq_now <= freq;
     end
   end
 
@@ -142,8 +128,11 @@ module ptrk_nco (
     angle <= angle_early;
   end
 
-  assign live_theta = theta;
-  assign live_freq = freq;
+  // The start tag falls only after a symbol has left with it, so the loaded
+  // value is never overwritten before it is used. The outgoing context is taken
+  // at least 256 words after its burst's start, when no start is near.
+  assign live_theta = theta_now;
+  assign live_freq = freq_now;
 
   assign rot_valid = sym_valid;
   assign rot_i = sym_i;
