@@ -200,7 +200,9 @@ block_ted            23    out    D (the turned detector U)
 block_apply_index    26    out    192 for the header, 512 j + 176 for block j
 ==================== ===== ====== =====================================================
 
-A block that a start tag interrupts is discarded.
+A block that a start tag interrupts is discarded. ``block_header`` and
+``block_apply_index`` take their values at the block's last pilot symbol,
+before ``block_valid``, and hold them until the next block's last symbol.
 
 Context engine
 --------------

@@ -54,8 +54,6 @@ module ptrk_pilot_corr (
   reg sym_sign_q;
   reg sym_first;
   reg sym_last;
-  reg sym_header;
-  reg [16:0] sym_block;
   reg signed [12:0] prev_sum;
   reg signed [12:0] prev_diff;
   reg prev_sign_i;
@@ -69,8 +67,6 @@ module ptrk_pilot_corr (
     sym_sign_q <= sign_q;
     sym_first <= first;
     sym_last <= last;
-    sym_header <= in_header;
-    sym_block <= der_index[25:9];
     prev_sum <= sym_sum;
     prev_diff <= sym_diff;
     prev_sign_i <= sym_sign_i;
@@ -172,18 +168,20 @@ module ptrk_pilot_corr (
   end
 
   // block result, held until the next block ends
+  // Taken from the last pilot symbol itself, since the context engine reads it
+  // only with the block's result, many cycles later.
   wire result_clk;
 
   ptrk_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (sym_valid && sym_last),
+    .enable      (pilot && last),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
 
   always @(posedge result_clk) begin
-    block_header <= sym_header;
-    block_apply_index <= sym_header ? 26'd192 : {sym_block, 9'd176};
+    block_header <= in_header;
+    block_apply_index <= in_header ? 26'd192 : {der_index[25:9], 9'd176};
   end
 
   // phase, magnitude and turned detector
