@@ -81,49 +81,52 @@ module ptrk_farrow_channel (
   // Each stage folds the next coefficient into its product as c * 2^16, so that
   // the floor of the sum equals the floor of the product plus c and no adder
   // sits between two multipliers.
+  // For 12-bit samples and any mu, t3 + c2 stays within +-24,570, t2 + c1
+  // within +-27,644 and x_0 + t1 within +-6,656, so the three stages are formed
+  // in 32, 32 and 30 bits.
 
   // t3 + c2
-  wire signed [33:0] c3_wide = {{19{c3[14]}}, c3};
-  wire signed [33:0] mu_first_wide = {18'd0, mu_first};
-  wire signed [33:0] c2_aligned = {{2{c2[15]}}, c2, 16'd0};
-  wire signed [33:0] cubic = c3_wide * mu_first_wide + c2_aligned;
+  wire signed [31:0] c3_wide = {{17{c3[14]}}, c3};
+  wire signed [31:0] mu_first_wide = {16'd0, mu_first};
+  wire signed [31:0] c2_aligned = {c2, 16'd0};
+  wire signed [31:0] cubic = c3_wide * mu_first_wide + c2_aligned;
 
-  reg signed [16:0] quadratic;
+  reg signed [15:0] quadratic;
   reg signed [15:0] c1_late;
   reg signed [11:0] centre_late;
 
   always @(posedge clk) begin
-    quadratic <= cubic[32:16];
+    quadratic <= cubic[31:16];
     c1_late <= c1;
     centre_late <= centre;
   end
 
   // t2 + c1
-  wire signed [33:0] quadratic_wide = {{17{quadratic[16]}}, quadratic};
-  wire signed [33:0] mu_second_wide = {18'd0, mu_second};
-  wire signed [33:0] c1_aligned = {{2{c1_late[15]}}, c1_late, 16'd0};
-  wire signed [33:0] square = quadratic_wide * mu_second_wide + c1_aligned;
+  wire signed [31:0] quadratic_wide = {{16{quadratic[15]}}, quadratic};
+  wire signed [31:0] mu_second_wide = {16'd0, mu_second};
+  wire signed [31:0] c1_aligned = {c1_late, 16'd0};
+  wire signed [31:0] square = quadratic_wide * mu_second_wide + c1_aligned;
 
-  reg signed [17:0] linear;
+  reg signed [15:0] linear;
   reg signed [11:0] centre_last;
 
   always @(posedge clk) begin
-    linear <= square[33:16];
+    linear <= square[31:16];
     centre_last <= centre_late;
   end
 
   // t1 + x_0
-  wire signed [32:0] linear_wide = {{15{linear[17]}}, linear};
-  wire signed [32:0] mu_sixth_wide = {19'd0, mu_sixth};
-  wire signed [32:0] centre_aligned = {{5{centre_last[11]}}, centre_last, 16'd0};
-  wire signed [32:0] total = linear_wide * mu_sixth_wide + centre_aligned;
+  wire signed [29:0] linear_wide = {{14{linear[15]}}, linear};
+  wire signed [29:0] mu_sixth_wide = {16'd0, mu_sixth};
+  wire signed [29:0] centre_aligned = {{2{centre_last[11]}}, centre_last, 16'd0};
+  wire signed [29:0] total = linear_wide * mu_sixth_wide + centre_aligned;
 
-  wire signed [16:0] rounded = total[32:16];
+  wire signed [13:0] rounded = total[29:16];
 
   always @(posedge clk) begin
-    if (rounded > 17'sd2047)
+    if (rounded > 14'sd2047)
       sample <= 12'h7ff;
-    else if (rounded < -17'sd2048)
+    else if (rounded < -14'sd2048)
       sample <= 12'h800;
     else
       sample <= rounded[11:0];
