@@ -236,39 +236,39 @@ module ptrk_rotator #(
   reg signed [16:0] y4;
   reg turn4;
 
-  // iteration 11 at 18 bits, so that it cannot wrap, then one gain product per axis,
-  // 19898 = 2^9 * 39 - 70, split in two partial sums registered apart
-  wire signed [17:0] x_wide4 = {x4[16], x4};
-  wire signed [17:0] y_wide4 = {y4[16], y4};
-  wire signed [17:0] x_step11 = {{12{y4[16]}}, y4[16:11]};
-  wire signed [17:0] y_step11 = {{12{x4[16]}}, x4[16:11]};
-  wire signed [17:0] x12 = turn4 ? x_wide4 - x_step11 : x_wide4 + x_step11;
-  wire signed [17:0] y12 = turn4 ? y_wide4 + y_step11 : y_wide4 - y_step11;
+  // iteration 11, then one gain product per axis, 19898 = 2^9 * 39 - 70, split in
+  // two partial sums registered apart
+  // X and Y stay within +-38,170 (8 * 2048 * sqrt 2 times the gain K, plus the
+  // floor of each step), so X * 19898 + 2^17 fits 31 bits and its rounded value 13.
+  wire signed [16:0] x_step11 = {{11{y4[16]}}, y4[16:11]};
+  wire signed [16:0] y_step11 = {{11{x4[16]}}, x4[16:11]};
+  wire signed [16:0] x12 = turn4 ? x4 - x_step11 : x4 + x_step11;
+  wire signed [16:0] y12 = turn4 ? y4 + y_step11 : y4 - y_step11;
 
-  wire signed [22:0] x12_wide = {{5{x12[17]}}, x12};
-  wire signed [22:0] y12_wide = {{5{y12[17]}}, y12};
-  wire signed [24:0] x12_long = {{7{x12[17]}}, x12};
-  wire signed [24:0] y12_long = {{7{y12[17]}}, y12};
-  wire signed [22:0] x_major = (x12_wide <<< 5) + (x12_wide <<< 3) - x12_wide;
-  wire signed [22:0] y_major = (y12_wide <<< 5) + (y12_wide <<< 3) - y12_wide;
-  wire signed [24:0] x_minor = 25'sd131072 - (x12_long <<< 6) - (x12_long <<< 2) - (x12_long <<< 1);
-  wire signed [24:0] y_minor = 25'sd131072 - (y12_long <<< 6) - (y12_long <<< 2) - (y12_long <<< 1);
+  wire signed [21:0] x12_wide = {{5{x12[16]}}, x12};
+  wire signed [21:0] y12_wide = {{5{y12[16]}}, y12};
+  wire signed [22:0] x12_long = {{6{x12[16]}}, x12};
+  wire signed [22:0] y12_long = {{6{y12[16]}}, y12};
+  wire signed [21:0] x_major = (x12_wide <<< 5) + (x12_wide <<< 3) - x12_wide;
+  wire signed [21:0] y_major = (y12_wide <<< 5) + (y12_wide <<< 3) - y12_wide;
+  wire signed [22:0] x_minor = 23'sd131072 - (x12_long <<< 6) - (x12_long <<< 2) - (x12_long <<< 1);
+  wire signed [22:0] y_minor = 23'sd131072 - (y12_long <<< 6) - (y12_long <<< 2) - (y12_long <<< 1);
 
-  reg signed [22:0] x_major5;
-  reg signed [24:0] x_minor5;
-  reg signed [22:0] y_major5;
-  reg signed [24:0] y_minor5;
+  reg signed [21:0] x_major5;
+  reg signed [22:0] x_minor5;
+  reg signed [21:0] y_major5;
+  reg signed [22:0] y_minor5;
 
-  wire [32:0] x_scaled = {{1{x_major5[22]}}, x_major5, 9'd0} + {{8{x_minor5[24]}}, x_minor5};
-  wire [32:0] y_scaled = {{1{y_major5[22]}}, y_major5, 9'd0} + {{8{y_minor5[24]}}, y_minor5};
+  wire [30:0] x_scaled = {x_major5, 9'd0} + {{8{x_minor5[22]}}, x_minor5};
+  wire [30:0] y_scaled = {y_major5, 9'd0} + {{8{y_minor5[22]}}, y_minor5};
 
-  wire signed [14:0] x_rounded = x_scaled[32:18];
-  wire signed [14:0] y_rounded = y_scaled[32:18];
+  wire signed [12:0] x_rounded = x_scaled[30:18];
+  wire signed [12:0] y_rounded = y_scaled[30:18];
 
-  wire x_high = !x_rounded[14] && (x_rounded[13:11] != 3'b000);
-  wire x_low = x_rounded[14] && (x_rounded[13:11] != 3'b111);
-  wire y_high = !y_rounded[14] && (y_rounded[13:11] != 3'b000);
-  wire y_low = y_rounded[14] && (y_rounded[13:11] != 3'b111);
+  wire x_high = !x_rounded[12] && x_rounded[11];
+  wire x_low = x_rounded[12] && !x_rounded[11];
+  wire y_high = !y_rounded[12] && y_rounded[11];
+  wire y_low = y_rounded[12] && !y_rounded[11];
 
   reg [11:0] x6;
   reg [11:0] y6;
