@@ -180,8 +180,11 @@ out_x, out_y         12      out
 out_tag              TAG_W   out
 ==================== ======= ====== ===================================================
 
-Parameters: ``TAG_W``; the latency is fixed inside the module and every user
-follows ``out_valid``.
+Parameters: ``TAG_W`` and ``TURN_BIT``. With ``TURN_BIT`` at -1 (the
+default) every symbol is rotated. With ``TURN_BIT`` set, a symbol whose tag
+bit ``TURN_BIT`` is clear leaves with ``out_x`` and ``out_y`` equal to its
+input. The output stage sets it to flag bit 2. The latency is fixed inside
+the module and every user follows ``out_valid``.
 
 Pilot correlator
 ----------------

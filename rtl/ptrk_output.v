@@ -22,10 +22,12 @@ module ptrk_output #(
   wire turned_valid;
   wire [11:0] turned_x;
   wire [11:0] turned_y;
-  wire [31:0] turned_tag;
+  wire [7:0]  turned_flags;
 
+  // flag bit 2 marks a symbol to be turned, the others leave unchanged
   ptrk_rotator #(
-    .TAG_W (32)
+    .TAG_W    (8),
+    .TURN_BIT (2)
   ) u_rotator (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -33,14 +35,14 @@ module ptrk_output #(
     .in_x      (read_sym[11:0]),
     .in_y      (read_sym[23:12]),
     .in_angle  (read_angle),
-    .in_tag    ({read_flags, read_sym}),
+    .in_tag    (read_flags),
     .out_valid (turned_valid),
     .out_x     (turned_x),
     .out_y     (turned_y),
-    .out_tag   (turned_tag)
+    .out_tag   (turned_flags)
   );
 
-  wire [31:0] push_word = turned_tag[26] ? {turned_tag[31:24], turned_y, turned_x} : turned_tag;
+  wire [31:0] push_word = {turned_flags, turned_y, turned_x};
 
   // skid buffer, one entry for each cycle from read issue to dec_valid
   reg [3:0] write_slot;

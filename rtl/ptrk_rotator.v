@@ -1,5 +1,6 @@
 module ptrk_rotator #(
-  parameter TAG_W = 1
+  parameter TAG_W = 1,
+  parameter TURN_BIT = -1
 ) (
   input  wire             clk,
   input  wire             rst_n,
@@ -282,6 +283,19 @@ module ptrk_rotator #(
   reg [TAG_W-1:0] tag5;
   reg [TAG_W-1:0] tag6;
 
+  // With TURN_BIT set, a symbol whose tag bit is clear leaves unchanged. It
+  // rides in the low 12 bits of the X and Y registers, so that no copy of it
+  // follows the pipeline.
+  localparam HAS_PASS = TURN_BIT >= 0;
+  localparam PASS_INDEX = HAS_PASS ? TURN_BIT : 0;
+
+  wire pass0 = HAS_PASS && !in_tag[PASS_INDEX];
+  wire pass1 = HAS_PASS && !tag1[PASS_INDEX];
+  wire pass2 = HAS_PASS && !tag2[PASS_INDEX];
+  wire pass3 = HAS_PASS && !tag3[PASS_INDEX];
+  wire pass4 = HAS_PASS && !tag4[PASS_INDEX];
+  wire pass5 = HAS_PASS && !tag5[PASS_INDEX];
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       valid_pipe <= 6'd0;
@@ -290,41 +304,45 @@ module ptrk_rotator #(
   end
 
   always @(posedge clk) begin
-    x1 <= x_third;
-    y1 <= y_third;
+    x1 <= {x_third[16:12], pass0 ? in_x : x_third[11:0]};
+    y1 <= {y_third[16:12], pass0 ? in_y : y_third[11:0]};
     z1 <= rest_ahead;
     turn1 <= turn_ahead;
     tag1 <= in_tag;
 
-    x2 <= x2_next;
-    y2 <= y2_next;
+    x2 <= {x2_next[16:12], pass1 ? x1[11:0] : x2_next[11:0]};
+    y2 <= {y2_next[16:12], pass1 ? y1[11:0] : y2_next[11:0]};
     z2 <= ahead2[11:3];
     turn2 <= ahead2[2:0];
     tag2 <= tag1;
 
-    x3 <= x3_next;
-    y3 <= y3_next;
+    x3 <= {x3_next[16:12], pass2 ? x2[11:0] : x3_next[11:0]};
+    y3 <= {y3_next[16:12], pass2 ? y2[11:0] : y3_next[11:0]};
     turn3 <= ahead3[2:0];
     tag3 <= tag2;
 
-    x4 <= x4_next;
-    y4 <= y4_next;
+    x4 <= {x4_next[16:12], pass3 ? x3[11:0] : x4_next[11:0]};
+    y4 <= {y4_next[16:12], pass3 ? y3[11:0] : y4_next[11:0]};
     turn4 <= turn3[2];
     tag4 <= tag3;
 
-    x_major5 <= x_major;
+    x_major5 <= {x_major[21:12], pass4 ? x4[11:0] : x_major[11:0]};
     x_minor5 <= x_minor;
-    y_major5 <= y_major;
+    y_major5 <= {y_major[21:12], pass4 ? y4[11:0] : y_major[11:0]};
     y_minor5 <= y_minor;
     tag5 <= tag4;
 
-    if (x_high)
+    if (pass5)
+      x6 <= x_major5[11:0];
+    else if (x_high)
       x6 <= 12'h7ff;
     else if (x_low)
       x6 <= 12'h800;
     else
       x6 <= x_rounded[11:0];
-    if (y_high)
+    if (pass5)
+      y6 <= y_major5[11:0];
+    else if (y_high)
       y6 <= 12'h7ff;
     else if (y_low)
       y6 <= 12'h800;
