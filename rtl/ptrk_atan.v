@@ -61,39 +61,40 @@ module ptrk_atan (
   end
 
   // (u, v) turned with the decisions of (x, y)
-  reg [21:0] x;
-  reg [21:0] y;
+  // The pilot sums stay within 262,144 (C) and 176,128 (D, for every block of
+  // the pilot sequence), so after the gain K the vectors stay within 610,600
+  // and 410,300 in magnitude. x and y are held in 21 bits, u and v in 20, and
+  // the top bit of the steps of u and v is dropped.
+  reg [20:0] x;
+  reg [20:0] y;
   reg [17:0] z;
+  reg [19:0] u;
+  reg [19:0] v;
 
-  // u and v reach at most K times the input magnitude, so 21 bits hold them for any
-  // 19-bit input and the top bit of their 22-bit steps is dropped
-  reg [20:0] u;
-  reg [20:0] v;
+  wire down = y[20];
 
-  wire down = y[21];
+  wire signed [20:0] x_signed = x;
+  wire signed [20:0] y_signed = y;
+  wire signed [20:0] u_signed = {u[19], u};
+  wire signed [20:0] v_signed = {v[19], v};
 
-  wire signed [21:0] x_signed = x;
-  wire signed [21:0] y_signed = y;
-  wire signed [21:0] u_signed = {u[20], u};
-  wire signed [21:0] v_signed = {v[20], v};
-
-  wire [21:0] x_shifted = y_signed >>> step;
-  wire [21:0] y_shifted = x_signed >>> step;
-  wire [21:0] u_shifted = v_signed >>> step;
-  wire [21:0] v_shifted = u_signed >>> step;
+  wire [20:0] x_shifted = y_signed >>> step;
+  wire [20:0] y_shifted = x_signed >>> step;
+  wire [20:0] u_shifted = v_signed >>> step;
+  wire [20:0] v_shifted = u_signed >>> step;
 
   // one adder each, the decision choosing add or subtract through the carry in
-  wire [22:0] x_sum = {x, 1'b1} + {x_shifted ^ {22{down}}, down};
-  wire [22:0] y_sum = {y, 1'b1} + {y_shifted ^ {22{!down}}, !down};
-  wire [22:0] u_sum = {u_signed, 1'b1} + {u_shifted ^ {22{down}}, down};
-  wire [22:0] v_sum = {v_signed, 1'b1} + {v_shifted ^ {22{!down}}, !down};
+  wire [21:0] x_sum = {x, 1'b1} + {x_shifted ^ {21{down}}, down};
+  wire [21:0] y_sum = {y, 1'b1} + {y_shifted ^ {21{!down}}, !down};
+  wire [21:0] u_sum = {u_signed, 1'b1} + {u_shifted ^ {21{down}}, down};
+  wire [21:0] v_sum = {v_signed, 1'b1} + {v_shifted ^ {21{!down}}, !down};
   wire [17:0] z_next = z + (atan_step(step) ^ {18{down}}) + {17'd0, down};
 
   // right half plane
-  wire [21:0] x_wide = {{2{in_x[19]}}, in_x};
-  wire [21:0] y_wide = {{2{in_y[19]}}, in_y};
-  wire [20:0] u_wide = {{2{in_u[18]}}, in_u};
-  wire [20:0] v_wide = {{2{in_v[18]}}, in_v};
+  wire [20:0] x_wide = {in_x[19], in_x};
+  wire [20:0] y_wide = {in_y[19], in_y};
+  wire [19:0] u_wide = {in_u[18], in_u};
+  wire [19:0] v_wide = {in_v[18], in_v};
 
   wire vector_clk;
 
@@ -106,17 +107,17 @@ module ptrk_atan (
 
   always @(posedge vector_clk) begin
     if (in_valid) begin
-      x <= x_wide[21] ? -x_wide : x_wide;
-      y <= x_wide[21] ? -y_wide : y_wide;
-      z <= x_wide[21] ? 18'h20000 : 18'h00000;
-      u <= x_wide[21] ? -u_wide : u_wide;
-      v <= x_wide[21] ? -v_wide : v_wide;
+      x <= x_wide[20] ? -x_wide : x_wide;
+      y <= x_wide[20] ? -y_wide : y_wide;
+      z <= x_wide[20] ? 18'h20000 : 18'h00000;
+      u <= x_wide[20] ? -u_wide : u_wide;
+      v <= x_wide[20] ? -v_wide : v_wide;
     end else begin
-      x <= x_sum[22:1];
-      y <= y_sum[22:1];
+      x <= x_sum[21:1];
+      y <= y_sum[21:1];
       z <= z_next;
-      u <= u_sum[21:1];
-      v <= v_sum[21:1];
+      u <= u_sum[20:1];
+      v <= v_sum[20:1];
     end
   end
 
@@ -124,7 +125,7 @@ module ptrk_atan (
   wire [17:0] z_rounded = z + 18'd2;
 
   assign out_eps = z_rounded[17:2];
-  assign out_mag = x;
-  assign out_ted = u;
+  assign out_mag = {x[20], x};
+  assign out_ted = {u[19], u};
 
 endmodule
