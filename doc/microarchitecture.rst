@@ -67,10 +67,11 @@ predicted   1     index below 192 (derotator output onwards)
 =========== ===== =============================================================
 
 The symbol index is not carried through the interpolator and the rotator.
-Each unit that needs it counts the symbols of the burst from the start tag
-(the timing accumulator, the carrier accumulator and the derotator output),
-and the three counts agree because no unit between them drops or adds a
-symbol.
+The timing accumulator and the derotator output count the symbols of the
+burst from the start tag, and the two counts agree because no unit between
+them drops or adds a symbol. The timing accumulator also marks the symbol
+whose index equals ``corr_index`` with an apply tag, which the interpolator
+passes to the carrier accumulator with the lead tags (``lead_apply``).
 
 Signals between units
 =====================
@@ -114,8 +115,9 @@ loads ``hold_psi`` and ``hold_rate`` when it processes a word with
 ``word_start``, and outputs for each symbol the four taps of I and of Q, mu
 and the tags. ``ptrk_farrow`` returns the interpolated symbol with its tags
 four cycles later. It also gives the valid and start tags of each symbol
-three cycles before the symbol (``lead_valid``, ``lead_start``), on which the
-carrier accumulator runs and counts its symbol index.
+three cycles before the symbol (``lead_valid``, ``lead_start``,
+``lead_apply``), on which the carrier accumulator runs and takes its
+correction.
 
 ==================== ===== ====== =====================================================
 signal               bits  dir    meaning
@@ -133,6 +135,7 @@ live_rate            20    out    r
 tap_valid            1     out    one symbol
 tap_i, tap_q         4x12  out    x_m1, x_0, x_1, x_2 (x_m1 in the low bits)
 tap_mu               16    out    mu
+tap_apply            1     out    the symbol's index equals corr_index
 ==================== ===== ====== =====================================================
 
 Carrier NCO and derotator

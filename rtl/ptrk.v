@@ -111,6 +111,7 @@ module ptrk #(
   wire [15:0] tap_mu;
   wire        tap_start;
   wire        tap_acq;
+  wire        tap_apply;
 
   ptrk_timing_nco u_timing_nco (
     .clk                 (clk_core),
@@ -136,12 +137,14 @@ module ptrk #(
     .tap_base            (tap_base),
     .tap_mu              (tap_mu),
     .tap_start           (tap_start),
-    .tap_acq             (tap_acq)
+    .tap_acq             (tap_acq),
+    .tap_apply           (tap_apply)
   );
 
   // interpolator
   wire        lead_valid;
   wire        lead_start;
+  wire        lead_apply;
   wire        sym_valid;
   wire [11:0] sym_i;
   wire [11:0] sym_q;
@@ -158,8 +161,10 @@ module ptrk #(
     .tap_mu       (tap_mu),
     .tap_start    (tap_start),
     .tap_acq      (tap_acq),
+    .tap_apply    (tap_apply),
     .lead_valid   (lead_valid),
     .lead_start   (lead_start),
+    .lead_apply   (lead_apply),
     .sym_valid    (sym_valid),
     .sym_i        (sym_i),
     .sym_q        (sym_q),
@@ -188,6 +193,7 @@ module ptrk #(
     .rst_n                (core_rst_n),
     .ahead_valid          (lead_valid),
     .ahead_start          (lead_start),
+    .ahead_apply          (lead_apply),
     .sym_valid            (sym_valid),
     .sym_i                (sym_i),
     .sym_q                (sym_q),
@@ -198,7 +204,6 @@ module ptrk #(
     .carrier_corr_valid   (carrier_corr_valid),
     .corr_phase           (corr_phase),
     .carrier_corr_freq    (carrier_corr_freq),
-    .corr_index           (corr_index),
     .corr_flush           (corr_flush),
     .carrier_corr_applied (carrier_corr_applied),
     .live_theta           (live_theta),

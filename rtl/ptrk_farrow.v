@@ -9,9 +9,11 @@ module ptrk_farrow (
   input  wire [15:0] tap_mu,
   input  wire        tap_start,
   input  wire        tap_acq,
+  input  wire        tap_apply,
 
   output wire        lead_valid,
   output wire        lead_start,
+  output wire        lead_apply,
 
   output wire        sym_valid,
   output wire [11:0] sym_i,
@@ -61,7 +63,7 @@ module ptrk_farrow (
 
   // tags
   reg [3:0]  valid_pipe;
-  reg [1:0] tag_first;
+  reg [2:0] tag_first;
   reg [1:0] tag_second;
   reg [1:0] tag_third;
   reg [1:0] tag_fourth;
@@ -74,14 +76,15 @@ module ptrk_farrow (
   end
 
   always @(posedge clk) begin
-    tag_first <= {tap_start, tap_acq};
-    tag_second <= tag_first;
+    tag_first <= {tap_apply, tap_start, tap_acq};
+    tag_second <= tag_first[1:0];
     tag_third <= tag_second;
     tag_fourth <= tag_third;
   end
 
   assign lead_valid = valid_pipe[0];
   assign lead_start = tag_first[1];
+  assign lead_apply = tag_first[2];
 
   assign sym_valid = valid_pipe[3];
   assign sym_start = sym_valid && tag_fourth[1];

@@ -4,6 +4,7 @@ module ptrk_nco (
 
   input  wire        ahead_valid,
   input  wire        ahead_start,
+  input  wire        ahead_apply,
 
   input  wire        sym_valid,
   input  wire [11:0] sym_i,
@@ -17,7 +18,6 @@ module ptrk_nco (
   input  wire        carrier_corr_valid,
   input  wire [31:0] corr_phase,
   input  wire [19:0] carrier_corr_freq,
-  input  wire [25:0] corr_index,
   input  wire        corr_flush,
   output reg         carrier_corr_applied,
 
@@ -33,8 +33,8 @@ module ptrk_nco (
 );
 
   // the accumulator runs on the tap stream, two cycles ahead of the interpolated symbol
-  reg        next_valid;
-  reg [25:0] next_index;
+  reg next_valid;
+  reg next_apply;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -43,12 +43,12 @@ module ptrk_nco (
       next_valid <= ahead_valid;
   end
 
-  // symbols are numbered from the start tag, so the index is counted here
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      next_index <= 26'd0;
-    else if (ahead_valid)
-      next_index <= ahead_start ? 26'd0 : next_index + 26'd1;
+  // The timing accumulator compares the symbol's index with the apply index
+  // two cycles earlier. The apply index changes only when a pilot block is
+  // taken, before its correction is posted and long before its symbol, so
+  // the result is the same.
+  always @(posedge clk) begin
+    next_apply <= ahead_apply;
   end
 
   // theta_now and freq_now are the accumulator as the next symbol sees it,
@@ -57,7 +57,7 @@ module ptrk_nco (
   reg [23:0] theta_now;
   reg [19:0] freq_now;
 
-  wire due = next_valid && carrier_corr_valid && !corr_flush && next_index == corr_index;
+  wire due = next_valid && carrier_corr_valid && !corr_flush && next_apply;
 
   wire signed [20:0] freq_sum = $signed({freq_now[19], freq_now}) + $signed({carrier_corr_freq[19], carrier_corr_freq});
   reg  [19:0] freq_corrected;

@@ -27,7 +27,8 @@ module ptrk_timing_nco (
   output wire [1:0]  tap_base,
   output wire [15:0] tap_mu,
   output wire        tap_start,
-  output wire        tap_acq
+  output wire        tap_acq,
+  output wire        tap_apply
 );
 
   // The incoming word and the holding values are registered here before any
@@ -386,5 +387,8 @@ module ptrk_timing_nco (
   assign tap_mu = second_pending ? second_mu : first_mu;
   assign tap_start = load || start_pending;
   assign tap_acq = head_acq;
+
+  // the carrier accumulator takes its correction at the symbol marked here
+  assign tap_apply = index_now == corr_index;
 
 endmodule
