@@ -50,4 +50,5 @@ route-7    global route        -2.59      -585        +0.04     27,743      --  
 tree-3     clock tree          -2.39      -616        +0.04     --          --       556,869     ``tree-3.rst``, ``tree-3/``, designed tree on route-7's placed database, one buffer below small gates, slack after the tree
 eco-1      ECO, one pass       -21.78     --          -0.64     --          --       625,031     ``eco-1.rst``, ``eco-1/``, 109 cells on route-5's database, OpenROAD's extraction
 eco-2      ECO, one pass       -19.06     --          -0.65     --          --       625,272     ``eco-2.rst``, 25 cells on the second ECO 1 attempt, OpenROAD's extraction
+synth-10   synthesis           +1.25      --          --        --          --       429,782     ``synthesis.rst``, nine more RTL changes for the channel-A units, before placement
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================

@@ -40,6 +40,12 @@ of 30 (90%; 1 other proved equivalent, 1 set aside) and 19 of 20 control
 mutants (95%, 5 set aside), with the same coverage and the four survivors of
 the table below.
 
+On the RTL of synth-10 (nine more area changes, ``synthesis.rst``),
+``signoff run signoff/ptrk.toml --only lock,design,bench,coverage,mutants``
+caught 27 of 30 (90%; 1 other proved equivalent, 1 set aside) and 19 of 20
+control mutants (95%, 5 set aside), with line coverage at 97.4% and branch
+coverage at 96.3%. The survivors are those of synth-9.
+
 The first draw, before those bench changes, caught 25 of 30 and failed the
 bar of 85%. Two survivors then had an effect at the ports and now fail a run.
 A beam-enable word whose set bit was stuck (``u_context.u_beams``, word 5)

@@ -331,3 +331,192 @@ after the ppm case was given flat Q taps for the one new survivor
 
 Not run on synth-9: the bench on the netlists (gatesim), equivalence,
 placement and anything later, and the context-switch bound of two engines.
+
+synth-10: more area out of the channel-A units
+----------------------------------------------
+
+synth-9 left the channel-A units at about 388,300 um2 of the flat netlist,
+against the physical plan's budget of about 307,400 um2 at the growth
+ceilings (PTRK physical plan, Budgets, Channel-A units). Nine more RTL
+changes take area out of them, each as its own commit and each without a
+changed bit at the ports. synth-10 is ``make synth`` on the last of them:
+61,534 cells and 429,782 um2 (``flat_stat.txt``), 7,262 flops::
+
+     61534  4.3E+05 cells
+   Chip area for module '\ptrk': 429782.195200
+
+======  ================================================================  ==========  ======  ===========
+step    change                                                            flat (um2)  cells   saved (um2)
+======  ================================================================  ==========  ======  ===========
+before  synth-9                                                           448,129     64,369
+1       holding rate taken from the restored rate                         447,988     64,319  140
+2       strobe time read from the time extension's registers              446,621     64,208  1,368
+3       carrier accumulator's live state from its next-symbol registers   446,437     63,968  184
+4       pilot block's header flag and apply index at its last symbol      446,020     63,921  417
+5       Farrow stages formed at the width of their range                  435,795     61,763  10,225
+6       rotator gain stage at the width of its range                      434,759     61,602  1,036
+7       unturned symbols through the output rotator's own registers       431,782     61,749  2,978
+8       vectoring CORDIC at the width of its range                        431,226     61,651  556
+9       apply tag from the timing accumulator, no third symbol count      429,782     61,534  1,444
+======  ================================================================  ==========  ======  ===========
+
+Each step was synthesized on its own tree with the same script. ABC maps
+every flat group to its delay target and hands slack back as area, so a
+small change moves the flat total by more or less than its own cells (step
+1 removes 20 flops and saves 140 um2, step 2 removes 32 and saves 1,368).
+The unit map (``synth-10-units.txt``) attributes them better:
+
+==================  ========  ========  ========  ========  ========  ========
+unit                cells 9   um2 9     flops 9   cells 10  um2 10    flops 10
+==================  ========  ========  ========  ========  ========  ========
+``u_context``       17,772    121,933   2,052     17,538    120,412   2,000
+``u_farrow``        15,914    91,454    384       14,097    84,645    379
+``u_output``        8,284     57,568    900       8,240     55,736    750
+``u_derotator``     7,095     42,369    313       7,057     41,805    307
+``u_timing_nco``    4,592     34,960    691       4,598     35,155    691
+``u_pilot_corr``    4,839     28,093    359       4,579     26,678    337
+``u_input``         1,041     14,754    619       1,041     14,754    619
+``u_nco``           1,943     11,371    148       1,509     8,185     79
+channel-A units     61,480    402,502   5,466     58,659    387,370   5,162
+other units         5,017     62,041    2,100     5,017     62,041    2,100
+==================  ========  ========  ========  ========  ========  ========
+
+The channel-A units lose 15,132 um2 (3.8%) and 304 flops in the unit map.
+Their share of the flat netlist (the unit areas scaled by flat over unit
+total) falls from 388,280 to 370,451 um2, which is still 63,051 um2 (20.5%)
+above the 307,400 um2 budget. The same rule gives synth-9 8 um2 less than
+its record's 388,288 um2. At the fixed outline the starting utilization
+is 47.83% at the freeze and 42.55% now (429,782 of 1,010,005 um2).
+
+Steps 1 to 4 remove registers that held a value already held elsewhere.
+``hold_rate`` was loaded with ``restore_rate`` under the same condition. The
+context engine's copy of the strobe's extended time was loaded in the same
+edge as the time extension's own registers, which it now reads as
+``latest_time`` (zero after a core reset, where the copy was unknown, which
+only the expiry scan reads and only for states that are not valid). The
+carrier accumulator's ``theta`` and ``freq`` equalled ``theta_now`` and
+``freq_now`` except in the cycle after a start tag, and the outgoing context
+is taken at least 256 words after its burst's start. The correlator loaded
+the block's header flag and apply index one cycle after its last pilot
+symbol from per-symbol copies, and the context engine reads them only with
+``block_valid``.
+
+Steps 5, 6 and 8 narrow arithmetic to a range that is proved for every
+input, and every product is still exact:
+
+- Farrow. t3 + c2 and the unrounded t2 + c1 are linear in the four samples,
+  so a corner of the sample range bounds them for each mu. Over all 65,536
+  values of mu they stay within +-24,570 and +-27,641.25, the floors move
+  t2 + c1 by less than 2, and x_0 + t1 stays within +-6,656. The stages are
+  formed in 32, 32 and 30 bits instead of 34, 34 and 33, and both
+  intermediates are kept in 16 bits. Most of the 10,225 um2 comes from the
+  multipliers, whose partial products Yosys builds to the declared width.
+- Rotator. The input is at most 8 * 2048 * sqrt 2, the gain K of twelve
+  iterations is 1.64676 and each floor adds less than one LSB per axis, so
+  X and Y stay within +-38,170. Iteration 11 runs in 17 bits and the
+  partial sums of the gain in 22 and 23 bits.
+- Vectoring CORDIC. C is at most 64 * 4096 and D at most 176,128 over the
+  header and all 32,767 block positions of the pilot sequence, so after the
+  gain the vectors stay within 610,600 and 410,300. x and y are held in 21
+  bits and u and v in 20.
+
+Steps 7 and 9 remove tags. The output stage no longer carries the 24-bit
+symbol beside its rotator: with the new ``TURN_BIT`` parameter an unflagged
+symbol rides in the low 12 bits of the X and Y registers and leaves
+unchanged, at the cost of one 2-to-1 select per stage on 24 bits. The
+carrier accumulator no longer counts symbols: the timing accumulator marks
+the symbol at ``corr_index`` and the interpolator passes the mark with its
+lead tags.
+
+Each change was checked on top of the one before it, the same way as
+synth-9's. The bench was built under a wrapping top that writes
+``dec_sym`` and ``dec_flags`` in every cycle with ``dec_valid``, and the
+data of every completed AHB read, inside the timing-correction margin
+wrapper. For every change all eleven runs passed with synth-9's smallest
+margins (32 cycles, 45 in the ppm and backpressure runs) and gave synth-9's
+streams, equal in value and in cycle. The context-switch probe measured 23
+cycles at worst (also in its tight case) and failed with its bound at 16.
+The bench does not reach the edges of the narrowed ranges: on a copy with
+t2 + c1 kept in 15 bits the bench still passes all eleven runs, and the
+streams differ only in the resets run. The widths therefore rest on the
+bounds above and on side-by-side harnesses of the old and new module, each
+of which fails when the new width is cut by one bit:
+
+==================  ========================================================  ===================================
+module              inputs, all with equal outputs                            fails with
+==================  ========================================================  ===================================
+``ptrk_farrow``     40,000,000 symbols, a third with every sample at full     t2 + c1 in 15 bits: 462,848 of
+                    scale and a third mixed, mu biased to its ends            1,000,000 differ
+``ptrk_rotator``    50,000,000 symbols and angles, a quarter of the samples   iteration 11 in 16 bits: 52,915
+                    at full scale, also with ``TURN_BIT`` 2 against the old   of 1,000,000 differ
+                    stage's skid-buffer word
+``ptrk_atan``       2,000,000 blocks with C and D up to the bounds, half of   u in 19 bits: 42,605 of 100,000
+                    them at or within 64 of a bound                           differ
+==================  ========================================================  ===================================
+
+For step 9 a wrapper kept the former count beside the bench and compared
+its match with ``corr_index`` against the apply tag on all 155,322 symbols
+of the eleven runs, with no difference. With its count started at 1 instead
+of 0 it finds 199 differences in the switch run, 198 of them at a waiting
+correction.
+
+On the last commit ``signoff run signoff/ptrk.toml --only
+lock,design,bench,coverage,mutants`` passes: the bench in 15 of 15 items,
+97.4% of lines and 96.3% of branches, 27 of 30 mutants and 19 of 20
+control mutants caught, with synth-9's survivors (``mutants.rst``).
+``make reset-x`` passes (2,079 clk_core and 1,260 clk_fabric samples, no
+control output unknown), and ``make reset-x-fault`` sees its fault fail.
+Both ECO patches still apply to the changed RTL without fuzz (``make
+eco-rtl``), and ``signoff run signoff/ptrk.toml -D variant=eco1 --only
+lock,design,bench`` passes 16 of 16 items, as does the same run for eco12.
+Verilator lints the RTL with one and with two engines with the same
+warnings as synth-9's.
+
+Timed before placement with OpenSTA as for synth-9 (the functional
+constraints, worst setup endpoint of each unit at a D pin):
+
+================  ==========  ==========  ====================================================
+unit              synth-9     synth-10    synth-10's worst endpoint
+================  ==========  ==========  ====================================================
+``u_farrow``      +1.09 ns    +1.25 ns    ``u_channel_i.c3[14]``
+``u_timing_nco``  +1.02 ns    +1.37 ns    ``offset_due[31]``
+``u_derotator``   +1.29 ns    +1.60 ns    ``u_rotator.x4[15]``
+``u_nco``         +1.77 ns    +2.47 ns    ``live_theta[23]`` (``theta_now``)
+``u_output``      +2.71 ns    +2.44 ns    ``u_rotator.x2[14]``
+``u_context``     +2.62 ns    +2.31 ns    ``u_scan.scan_beam[0]``, from ``smp_valid``
+``u_input``       +3.70 ns    +3.33 ns    ``end_last_time[31]``
+``u_pilot_corr``  +4.20 ns    +4.08 ns    ``u_atan.y[19]``
+other units       +3.04 ns    +2.03 ns    ``u_state4.address0[4]``, from ``smp_valid``
+================  ==========  ==========  ====================================================
+
+The worst clk_core endpoint of the block moves from +1.02 to +1.25 ns. The
+output stage loses 0.27 ns to the select that step 7 adds in each rotator
+stage. Two paths from ``smp_valid`` (input delay 4.8 ns) through the
+context engine's port-0 arbitration fall from +3.04 and +4.03 ns to +2.03
+and +2.31 ns, most of it at step 2 (0.82 and 1.21 ns), which does not
+change their logic. ABC maps the context engine alone with its inputs at
+time zero, and after step 2 it forms the expiry scan's write grant from
+port 0's select in a single ``nor3_1``, 0.99 ns on these paths. The
+placement's repair sizes such gates, but the paths have not been placed.
+
+Cuts that were looked at and not taken:
+
+- The timing accumulator's copies of ``hold_psi`` and ``hold_rate`` (52
+  flops). A strobe one or two cycles after another (a protocol error) can
+  change ``hold_psi`` in the cycle before the earlier burst's first word is
+  loaded, so without the copy that burst's symbols could change.
+- The correlator's sums held in the CORDIC's registers (78 flops). The
+  CORDIC can still iterate when the next burst's header starts after a burst
+  that broke the guard, and no proof covers every order.
+- ``block_mag`` and the divider in 20 bits (the CORDIC's x never exceeds
+  610,600). About ten flops and two divider bits, across four modules.
+- A 25-bit symbol index. It holds only while strobes keep to the
+  interface's interval of 2^24 words, which the logic does not enforce.
+- Skid depth and the configuration copies, as for synth-9.
+
+Not run on synth-10: the bench on the netlists (gatesim), equivalence,
+placement and anything later, coverage and mutants of the ECO variants, the
+ECO scripts on a routed database, and the context-switch bound of two
+engines. The side-by-side harnesses, the stream
+wrapper and the apply-tag wrapper were built outside the repository and are
+not part of it.
