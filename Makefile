@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ptrk.toml
 VARIANT ?= base
 
-.PHONY: all test ci lock bench cases cases-check early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault correction-margin correction-margin-fault pin-order views image scan-flush scan-flush-fault eco-rtl eco-synth eco-cases eco-cases-check eco-dark-base eco-dark-base-fault eco-late-fault eco-db eco-scan-flush
+.PHONY: all test ci lock bench cases cases-check early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault correction-margin correction-margin-fault range-check range-check-fault pin-order views image scan-flush scan-flush-fault eco-rtl eco-synth eco-cases eco-cases-check eco-dark-base eco-dark-base-fault eco-late-fault eco-db eco-scan-flush
 
 all: place
 
@@ -177,6 +177,51 @@ correction-margin-fault: $(MARGIN_DIR)/obj_dir/ptrk_margin_tb
 	$(MARGIN_DIR)/obj_dir/ptrk_margin_tb +test=switch +margin_least=40 +period_ns=12.121 > $(MARGIN_DIR)/fault.log 2>&1 || true
 	grep -q '^BENCH FAIL: timing correction taken [0-9]* cycles after its post, fewer than 40' $(MARGIN_DIR)/fault.log
 
+RANGE_DIR ?= build/range
+RANGE_RTL := rtl/ptrk_clock_gate.v rtl/ptrk_rotator_steps.v rtl/ptrk_rotator.v rtl/ptrk_farrow_channel.v rtl/ptrk_farrow.v rtl/ptrk_atan.v rtl/ptrk_pilot_corr.v
+RANGE_VERILATOR = verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module ptrk_range_tb -o ptrk_range_tb
+
+# The narrowed Farrow, rotator and vectoring stages against wide references at
+# the edges of their ranges, which the bench does not reach.
+$(RANGE_DIR)/kit/cells.v:
+	mkdir -p $(RANGE_DIR)/kit
+	printf '%s\n' \
+	  'module sky130_fd_sc_hd__sdlclkp_4(input CLK, input GATE, input SCE, output GCLK); reg l; always_latch if (!CLK) l = GATE | SCE; assign GCLK = CLK & l; endmodule' \
+	  > $@
+
+$(RANGE_DIR)/obj_dir/ptrk_range_tb: tb/ptrk_range_tb.sv $(RANGE_RTL) $(RANGE_DIR)/kit/cells.v
+	cd $(RANGE_DIR) && $(RANGE_VERILATOR) $(CURDIR)/tb/ptrk_range_tb.sv $(addprefix $(CURDIR)/,$(RANGE_RTL)) kit/cells.v > build.log 2>&1
+
+range-check: $(RANGE_DIR)/obj_dir/ptrk_range_tb
+	$(RANGE_DIR)/obj_dir/ptrk_range_tb > $(RANGE_DIR)/run.log 2>&1; status=$$?; \
+	  grep -E '^(farrow|rotator|atan|RANGE)' $(RANGE_DIR)/run.log; \
+	  grep -q '^RANGE PASS' $(RANGE_DIR)/run.log && exit $$status
+
+# Each unit must fail on a copy of the RTL with one of its widths cut by a bit
+# (t2 + c1 in 15 bits, iteration 11 of X in 16, u in 19), and every reach check
+# must fail with the samples at half scale.
+RANGE_FAULT_DIR = $(RANGE_DIR)/fault
+
+range-check-fault: $(RANGE_DIR)/obj_dir/ptrk_range_tb
+	rm -rf $(RANGE_FAULT_DIR)
+	mkdir -p $(RANGE_FAULT_DIR)/rtl
+	cp $(RANGE_RTL) $(RANGE_FAULT_DIR)/rtl/
+	sed -i 's/linear <= square\[31:16\];/linear <= {square[30], square[30:16]};/' $(RANGE_FAULT_DIR)/rtl/ptrk_farrow_channel.v
+	sed -i 's/wire signed \[16:0\] x12 = turn4 ? x4 - x_step11 : x4 + x_step11;/wire signed [15:0] x12_cut = turn4 ? x4[15:0] - x_step11[15:0] : x4[15:0] + x_step11[15:0];\n  wire signed [16:0] x12 = {x12_cut[15], x12_cut};/' $(RANGE_FAULT_DIR)/rtl/ptrk_rotator.v
+	sed -i 's/u <= u_sum\[20:1\];/u <= {u_sum[19], u_sum[19:1]};/' $(RANGE_FAULT_DIR)/rtl/ptrk_atan.v
+	grep -q 'linear <= {square\[30\]' $(RANGE_FAULT_DIR)/rtl/ptrk_farrow_channel.v
+	grep -q 'x12 = {x12_cut\[15\]' $(RANGE_FAULT_DIR)/rtl/ptrk_rotator.v
+	grep -q 'u <= {u_sum\[19\]' $(RANGE_FAULT_DIR)/rtl/ptrk_atan.v
+	cd $(RANGE_FAULT_DIR) && $(RANGE_VERILATOR) $(CURDIR)/tb/ptrk_range_tb.sv rtl/*.v ../kit/cells.v > build.log 2>&1
+	$(RANGE_FAULT_DIR)/obj_dir/ptrk_range_tb > $(RANGE_FAULT_DIR)/run.log 2>&1 || true
+	grep -E '^(farrow|rotator|atan|RANGE)' $(RANGE_FAULT_DIR)/run.log
+	grep -q '^farrow FAIL: [0-9]* of [0-9]* compared, [1-9]' $(RANGE_FAULT_DIR)/run.log
+	grep -q '^rotator FAIL: [0-9]* of [0-9]* compared, [1-9]' $(RANGE_FAULT_DIR)/run.log
+	grep -q '^atan FAIL: [0-9]* of [0-9]* compared, [1-9]' $(RANGE_FAULT_DIR)/run.log
+	$(RANGE_DIR)/obj_dir/ptrk_range_tb +amplitude=1024 > $(RANGE_DIR)/half_scale.log 2>&1 || true
+	grep -E '^(farrow|rotator|atan|RANGE)' $(RANGE_DIR)/half_scale.log
+	test $$(grep -c '^[a-z]* FAIL: [0-9]* of [0-9]* compared, 0 differ, 0 missing' $(RANGE_DIR)/half_scale.log) = 3
+
 scan-flush: $(GLOBAL_ODB)
 	scripts/scan_flush.sh $(GLOBAL_ODB) $(FLOW_DIR)/scan_flush
 
@@ -206,7 +251,7 @@ image: $(FINAL_ODB)
 
 # The whole build, the project's own checks on the final database, then the
 # sign-off command. Run with make -k to see every failure in one pass.
-signoff: gds final-checks reset-x context-switch correction-margin pin-order
+signoff: gds final-checks reset-x context-switch correction-margin range-check pin-order
 	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT)
 
 # The feed points follow the outline, which is fixed, so the generated table
