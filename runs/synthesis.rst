@@ -454,6 +454,40 @@ module              inputs, all with equal outputs                            fa
                     them at or within 64 of a bound                           differ
 ==================  ========================================================  ===================================
 
+The range check (``make range-check``, ``tb/ptrk_range_tb.sv``) keeps the
+argument for these bounds in the repository. It drives each narrowed module
+at the edges of its range, compares every output bit with a wide reference
+in the testbench, and fails a unit whose stimulus stays more than 64 codes
+below its bound. On commit "Checks: range check of the narrowed Farrow,
+rotator and vectoring stages" it passes with no difference:
+
+==================  ================================================  ================================  ================================
+module              drive                                             reached (bound)                   fails with
+==================  ================================================  ================================  ================================
+``ptrk_farrow``     the 16 sample corners on each channel for every   t3 + c2 24,570 (24,570),          t2 + c1 in 15 bits: 500,164 of
+                    one of the 65,536 values of mu                    t2 + c1 27,642 (27,643)           1,048,576 differ
+``ptrk_rotator``    both builds, the four input corners at every      X and Y 38,160 (38,170)           iteration 11 in 16 bits: 93,212
+                    angle, then 65,536 turned and unturned symbols                                      of 327,680 differ
+``ptrk_atan``       through ``ptrk_pilot_corr``, the header and all   D 176,087 (176,128),              u in 19 bits: 530 of 131,076
+                    32,767 block positions four times, each symbol    C 262,116 (262,144)               differ
+                    driven towards the largest D in one direction
+==================  ================================================  ================================  ================================
+
+The remaining codes come from the positive full-scale sample, which is one
+code smaller than the negative one. The check takes 49 s from an empty build
+folder, 18 s of it simulation. ``make range-check-fault`` (59 s) builds it on
+a copy of the RTL with the three cuts above, where each unit must report
+differences, and runs it again with the samples at half scale, where every
+reach check must fail. ``make signoff`` runs the check, and CI does not.
+
+Two widths keep a bit that their range does not need, so a cut of one bit
+there is not caught. x_0 + t1 reaches only 2,560 at the corners, the
+figure that the check holds it to, because x_0 and t1 do not reach their
+own bounds together, and the CORDIC's x and y
+reach 431,641, because C is at most 262,144 in magnitude, not on each axis.
+On a copy with the last Farrow stage in 29 bits and x and y in 20 bits the
+check passes. Both widths are left as they are.
+
 For step 9 a wrapper kept the former count beside the bench and compared
 its match with ``corr_index`` against the apply tag on all 155,322 symbols
 of the eleven runs, with no difference. With its count started at 1 instead
