@@ -481,12 +481,12 @@ differences, and runs it again with the samples at half scale, where every
 reach check must fail. ``make signoff`` runs the check, and CI does not.
 
 Two widths keep a bit that their range does not need, so a cut of one bit
-there is not caught. x_0 + t1 reaches only 2,560 at the corners, the
-figure that the check holds it to, because x_0 and t1 do not reach their
-own bounds together, and the CORDIC's x and y
-reach 431,641, because C is at most 262,144 in magnitude, not on each axis.
-On a copy with the last Farrow stage in 29 bits and x and y in 20 bits the
-check passes. Both widths are left as they are.
+there is not caught. x_0 + t1 reaches only 2,560 at the corners, the figure
+that the check holds it to, because x_0 and t1 do not reach their own bounds
+together. The CORDIC's x and y reach 431,641, because C is at most 262,144
+in magnitude and not on each axis. On a copy with the last Farrow stage in 29
+bits and x and y in 20 bits the check passes. Both widths are left as they
+are.
 
 For step 9 a wrapper kept the former count beside the bench and compared
 its match with ``corr_index`` against the apply tag on all 155,322 symbols
