@@ -474,11 +474,12 @@ module              drive                                             reached (b
 ==================  ================================================  ================================  ================================
 
 The remaining codes come from the positive full-scale sample, which is one
-code smaller than the negative one. The check takes 49 s from an empty build
-folder, 18 s of it simulation. ``make range-check-fault`` (59 s) builds it on
-a copy of the RTL with the three cuts above, where each unit must report
-differences, and runs it again with the samples at half scale, where every
-reach check must fail. ``make signoff`` runs the check, and CI does not.
+code smaller than the negative one. The check took 41 and 49 s in two runs
+from an empty build folder, 18 s of it simulation, on two threads. ``make
+range-check-fault`` (52 and 59 s) builds it on a copy of the RTL with the
+three cuts above, where each unit must report differences, and runs it again
+with the samples at half scale, where every reach check must fail. ``make
+signoff`` runs the check, and CI does not.
 
 Two widths keep a bit that their range does not need, so a cut of one bit
 there is not caught. x_0 + t1 reaches only 2,560 at the corners, the figure
