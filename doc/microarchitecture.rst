@@ -67,10 +67,11 @@ predicted   1     index below 192 (derotator output onwards)
 =========== ===== =============================================================
 
 The symbol index is not carried through the interpolator and the rotator.
-Each unit that needs it counts the symbols of the burst from the start tag
-(the timing accumulator, the carrier accumulator and the derotator output),
-and the three counts agree because no unit between them drops or adds a
-symbol.
+The timing accumulator and the derotator output count the symbols of the
+burst from the start tag, and the two counts agree because no unit between
+them drops or adds a symbol. The timing accumulator also marks the symbol
+whose index equals ``corr_index`` with an apply tag, which the interpolator
+passes to the carrier accumulator with the lead tags (``lead_apply``).
 
 Signals between units
 =====================
@@ -79,15 +80,17 @@ Input stage
 -----------
 
 ``ptrk_input`` registers the ports and presents the strobe to the context
-engine in cycle 1, with its extended time and what it knows of the burst that
-the strobe ends.
+engine in cycle 1, with what it knows of the burst that the strobe ends. The
+strobe's extended time is held from cycle 2 in the registers of the time
+extension, where the context engine and its expiry scan read it.
 
 ==================== ===== ====== =====================================================
 signal               bits  dir    meaning
 ==================== ===== ====== =====================================================
 strobe_valid         1     out    cycle 1: a strobe was registered (with smp_valid)
 strobe_beam          8     out    its beam
-strobe_time          32    out    its extended time
+latest_time          32    out    extended time of the latest strobe, from cycle 2,
+                                  zero after a core reset
 end_live             1     out    an accepted burst was running
 end_last_time        32    out    time of that burst's last word
 end_protocol_error   1     out    that burst broke the length or guard rule
@@ -112,8 +115,9 @@ loads ``hold_psi`` and ``hold_rate`` when it processes a word with
 ``word_start``, and outputs for each symbol the four taps of I and of Q, mu
 and the tags. ``ptrk_farrow`` returns the interpolated symbol with its tags
 four cycles later. It also gives the valid and start tags of each symbol
-three cycles before the symbol (``lead_valid``, ``lead_start``), on which the
-carrier accumulator runs and counts its symbol index.
+three cycles before the symbol (``lead_valid``, ``lead_start``,
+``lead_apply``), on which the carrier accumulator runs and takes its
+correction.
 
 ==================== ===== ====== =====================================================
 signal               bits  dir    meaning
@@ -131,6 +135,7 @@ live_rate            20    out    r
 tap_valid            1     out    one symbol
 tap_i, tap_q         4x12  out    x_m1, x_0, x_1, x_2 (x_m1 in the low bits)
 tap_mu               16    out    mu
+tap_apply            1     out    the symbol's index equals corr_index
 ==================== ===== ====== =====================================================
 
 Carrier NCO and derotator
@@ -178,8 +183,11 @@ out_x, out_y         12      out
 out_tag              TAG_W   out
 ==================== ======= ====== ===================================================
 
-Parameters: ``TAG_W``; the latency is fixed inside the module and every user
-follows ``out_valid``.
+Parameters: ``TAG_W`` and ``TURN_BIT``. With ``TURN_BIT`` at -1 (the
+default) every symbol is rotated. With ``TURN_BIT`` set, a symbol whose tag
+bit ``TURN_BIT`` is clear leaves with ``out_x`` and ``out_y`` equal to its
+input. The output stage sets it to flag bit 2. The latency is fixed inside
+the module and every user follows ``out_valid``.
 
 Pilot correlator
 ----------------
@@ -198,7 +206,9 @@ block_ted            23    out    D (the turned detector U)
 block_apply_index    26    out    192 for the header, 512 j + 176 for block j
 ==================== ===== ====== =====================================================
 
-A block that a start tag interrupts is discarded.
+A block that a start tag interrupts is discarded. ``block_header`` and
+``block_apply_index`` take their values at the block's last pilot symbol,
+before ``block_valid``, and hold them until the next block's last symbol.
 
 Context engine
 --------------
