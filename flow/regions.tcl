@@ -1,0 +1,54 @@
+source flow/bands.tcl
+
+# Units of channel A, held north of channel B. With channel C emptied of the
+# register file, global placement pulled the derotator towards the buffers'
+# write pins and split its rotator across rows 2 and 3 (run route-8).
+set channel_a_units {u_context u_input u_timing_nco u_farrow u_nco u_derotator u_pilot_corr u_output}
+
+# Gates carry no unit after flattening, so each joins the unit of the first
+# named register whose fan-in cone reaches it. Scan, reset and clock pins are
+# not followed.
+set unit_of [dict create]
+set front {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  if {[regexp {^(u_[a-z_0-9]+)[./]} [$inst getName] -> unit]} {
+    dict set unit_of $inst $unit
+    lappend front $inst
+  }
+}
+set skip_pins {SCD SCE RESET_B SET_B CLK GATE}
+while {[llength $front]} {
+  set next {}
+  foreach inst $front {
+    set unit [dict get $unit_of $inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] in $skip_pins} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set source [$driver getInst]
+      if {![dict exists $unit_of $source] && ![[$source getMaster] isBlock] && [[$source getMaster] getType] eq "CORE"} {
+        dict set unit_of $source $unit
+        lappend next $source
+      }
+    }
+  }
+  set front $next
+}
+
+lassign [dict get $bands row2] row2_low row2_high
+set region [odb::dbRegion_create $block channel_a_units]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($core_x0 * $micron)}] [expr {round($row2_low * $micron)}] \
+  [expr {round($core_x1 * $micron)}] [expr {round($core_y1 * $micron)}]
+set group [odb::dbGroup_create $region channel_a_units]
+set members 0
+set member_area 0.0
+dict for {inst unit} $unit_of {
+  if {$unit ni $channel_a_units || [[$inst getMaster] getType] ne "CORE"} continue
+  $group addInst $inst
+  incr members
+  set master [$inst getMaster]
+  set member_area [expr {$member_area + [$master getWidth] * [$master getHeight] / $micron / $micron}]
+}
+puts [format "regions: %d cells of channel A's units (%.0f um2) held north of channel B" $members $member_area]
