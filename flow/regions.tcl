@@ -1,9 +1,14 @@
 source flow/bands.tcl
 
-# Units of channel A, held north of channel B. With channel C emptied of the
-# register file, global placement pulled the derotator towards the buffers'
-# write pins and split its rotator across rows 2 and 3 (run route-8).
-set channel_a_units {u_context u_input u_timing_nco u_farrow u_nco u_derotator u_pilot_corr u_output}
+# The units of the west column, channel B and channel C, held south of row 2.
+# With channel C emptied of the register file, global placement pulled the
+# derotator towards the buffers' write pins and split its rotator across rows
+# 2 and 3 (run route-8). The placer keeps every other cell out of the region,
+# so it also holds channel A's units north of it. The capture registers of
+# port 1 of the mirrored state row stay at their pins in channel B. The
+# region is taken off before the first legalization (flow/legalize.tcl).
+set south_units {u_burst_buf u_regfile u_cdc_config u_cdc_status u_core_reset u_fabric_reset u_buf0 u_buf1}
+set south_registers {u_state[0-9].rdata1*}
 
 # Gates carry no unit after flattening, so each joins the unit of the first
 # named register whose fan-in cone reaches it. Scan, reset and clock pins are
@@ -37,18 +42,19 @@ while {[llength $front]} {
 }
 
 lassign [dict get $bands row2] row2_low row2_high
-set region [odb::dbRegion_create $block channel_a_units]
+set region [odb::dbRegion_create $block south_units]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($core_x0 * $micron)}] [expr {round($row2_low * $micron)}] \
-  [expr {round($core_x1 * $micron)}] [expr {round($core_y1 * $micron)}]
-set group [odb::dbGroup_create $region channel_a_units]
+odb::dbBox_create $region [expr {round($core_x0 * $micron)}] [expr {round($core_y0 * $micron)}] \
+  [expr {round($core_x1 * $micron)}] [expr {round($row2_low * $micron)}]
+set group [odb::dbGroup_create $region south_units]
 set members 0
 set member_area 0.0
 dict for {inst unit} $unit_of {
-  if {$unit ni $channel_a_units || [[$inst getMaster] getType] ne "CORE"} continue
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  if {$unit ni $south_units && !([string match $south_registers [$inst getName]] && [[$inst getMaster] isSequential])} continue
   $group addInst $inst
   incr members
   set master [$inst getMaster]
   set member_area [expr {$member_area + [$master getWidth] * [$master getHeight] / $micron / $micron}]
 }
-puts [format "regions: %d cells of channel A's units (%.0f um2) held north of channel B" $members $member_area]
+puts [format "regions: %d cells of the south units (%.0f um2) held south of row 2" $members $member_area]
