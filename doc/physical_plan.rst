@@ -774,6 +774,21 @@ those units that global placement puts outside channel A, and the 21,200 um2
 in the margins, into a channel that stands at 76.5% before they come (run
 route-8, global placement). They follow the area cut.
 
+Route-8 showed the opposite fault as well. Once the register file had left
+channel C, global placement pulled 5,657 um2 of the derotator into it,
+toward the buffers' write pins, and split the rotator's pipeline across rows
+2 and 3. Since route-9 an inclusive region holds the units of the west column
+and channel C (burst-buffer control, register file, handshakes, reset
+synchronizers, buffer wrappers) and the port-1 capture registers of the
+mirrored state row south of row 2 during global placement
+(``flow/regions.tcl``). The placer keeps every other cell out of such a
+region, so channel A's units stay north of it. Gates are assigned to a unit
+through the fan-in of its named registers, because flat synthesis names only
+registers. Like the caps, the region goes before the first legalization, so
+that the tree, hold and repair buffers of those units legalize beside them. A
+region over channel A's units instead left the placer too little room for the
+other cells (GPL-0301 at 106%).
+
 The band-area check (``scripts/bands.tcl``, sourced by the floorplan check)
 counts the cell area of every band by unit and by kind and fails a database
 past the tree when a band exceeds its cap, when more than 1% of channel A's
