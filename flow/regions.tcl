@@ -41,11 +41,25 @@ while {[llength $front]} {
   set front $next
 }
 
-lassign [dict get $bands row2] row2_low row2_high
+# The region is the free part of the bands south of row 2: channel C, the
+# west strip, the gap and east margin of row 3, and channel B. Over a macro it
+# would let the placer put its cells there.
+lassign [dict get $bands b] b_low b_high
+lassign [dict get $bands row3] row3_low row3_high
+lassign [dict get $bands c] c_low c_high
+set buffer0_x1 [expr {[lindex $buffer_x 0] + $buffer_width}]
+set buffer1_x1 [expr {[lindex $buffer_x 1] + $buffer_width}]
 set region [odb::dbRegion_create $block south_units]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($core_x0 * $micron)}] [expr {round($core_y0 * $micron)}] \
-  [expr {round($core_x1 * $micron)}] [expr {round($row2_low * $micron)}]
+foreach box [list \
+  [list $core_x0 $c_low $core_x1 $c_high] \
+  [list $core_x0 $row3_low [lindex $buffer_x 0] $row3_high] \
+  [list $buffer0_x1 $row3_low [lindex $buffer_x 1] $row3_high] \
+  [list $buffer1_x1 $row3_low $core_x1 $row3_high] \
+  [list $core_x0 $b_low $core_x1 $b_high]] {
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $micron)}] [expr {round($y0 * $micron)}] [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}]
+}
 set group [odb::dbGroup_create $region south_units]
 set members 0
 set member_area 0.0
