@@ -82,4 +82,3 @@ foreach band {north row1 a row2 b row3 c} {
   puts $report [format "%-6s %9.2f %9.2f %8.2f" $band $low $high [expr {$high - $low}]]
 }
 close $report
-source flow/regions.tcl
