@@ -777,17 +777,14 @@ route-8, global placement). They follow the area cut.
 Route-8 showed the opposite fault as well. Once the register file had left
 channel C, global placement pulled 5,657 um2 of the derotator into it,
 toward the buffers' write pins, and split the rotator's pipeline across rows
-2 and 3. Since route-9 an inclusive region holds the units of the west column
-and channel C (burst-buffer control, register file, handshakes, reset
-synchronizers, buffer wrappers) and the port-1 capture registers of the
-mirrored state row south of row 2 during global placement
-(``flow/regions.tcl``). The placer keeps every other cell out of such a
-region, so channel A's units stay north of it. Gates are assigned to a unit
-through the fan-in of its named registers, because flat synthesis names only
-registers. Like the caps, the region goes before the first legalization, so
-that the tree, hold and repair buffers of those units legalize beside them. A
-region over channel A's units instead left the placer too little room for the
-other cells (GPL-0301 at 106%).
+2 and 3. Run route-9 tried to hold the units in their bands with placement
+regions, and failed (runs/route-9.rst). The global placer keeps every other
+cell out of an inclusive region, so a region over channel A's units left too
+little room for the rest (GPL-0301 at 106%). A region over the free bands
+south of row 2 for the west column's and channel C's units kept channel A's
+units north of it, but the placer took the region's bounding box and put
+46,181 um2 of its cells over the buffers, which the legalizer could not all
+bring back. The derotator's pull toward channel C is therefore still open.
 
 The band-area check (``scripts/bands.tcl``, sourced by the floorplan check)
 counts the cell area of every band by unit and by kind and fails a database

@@ -11,17 +11,3 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 puts "legalize: $removed density caps removed"
-
-# The region of the south units steers global placement only, like the caps,
-# so that the tree, hold and repair buffers of those units legalize beside
-# them.
-set block [ord::get_db_block]
-set regions 0
-foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-  incr regions
-}
-puts "legalize: $regions placement regions removed"

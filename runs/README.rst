@@ -55,4 +55,5 @@ route-8    global route        -2.27      -502        +0.05     9,698       --  
 eco-3a     ECO, three passes   -5.64      --          -0.65     --          --       625,096     ``eco-3.rst``, ``eco-3/``, ECO 1's 115 cells placed by their logic on route-5's database, new paths -3.43 ns, OpenROAD's extraction; sign-off -6.220 ns, 38,101 markers, 44,847 DRC
 eco-3b     ECO, three passes   -5.64      --          -0.65     --          --       625,337     ``eco-3.rst``, ``eco-3/``, ECO 2's 25 cells on eco-3a, new paths met, OpenROAD's extraction; sign-off -6.220 ns, 38,057 markers, 44,674 DRC
 synth-10   synthesis           +1.25      --          --        --          --       429,782     ``synthesis.rst``, nine more RTL changes for the channel-A units, before placement
+route-9    detailed placement  -5.72      -1,383      --        --          --       --          ``route-9.rst``, synth-10's RTL, placement regions by band, failed in the tree's legalization, slack placed
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================
