@@ -43,14 +43,14 @@ signed off again, repair-1 on the routed wires".
 |---|---|---|---|
 | clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -6.22 ns at sign-off (route-5); -2.27 ns after the tree and its repair, -9.09 ns placed (route-8); -5.32 ns placed (route-7) | route-5, route-8, route-7 |
 | hold, every corner | no violation | -0.706 ns at ss, -0.439 ns at tt, -0.258 ns at ff at sign-off (route-5); +0.046 ns after the tree's repair (route-8) | route-5, route-8 |
-| symbols per cycle, workload run | 1.0 | 1.0 | sign-off of route-5, CI bench of synth-9's RTL |
-| context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst | context-switch probe, synth-9's RTL |
-| standard cells | about 38,000 | 64,369 (70,616 at the freeze) | synth-9 (synth-8) |
-| utilization at the start | 48% | 47.83% at the freeze, 44.37% now, in the frozen outline | synth-8, synth-9 |
+| symbols per cycle, workload run | 1.0 | 1.0 | sign-off of route-5, bench of synth-10's RTL |
+| context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst | context-switch probe, synth-10's RTL |
+| standard cells | about 38,000 | 61,534 (70,616 at the freeze) | synth-10 (synth-8) |
+| utilization at the start | 48% | 47.83% at the freeze, 42.55% now, in the frozen outline | synth-8, synth-10 |
 | die area | 2,793,074 um2 at most (outline of the freeze) | 2,793,074 um2 | route-5, route-7 |
 | aspect ratio | at most 1.4 | 1.04 | frozen outline |
-| mutants caught (all, control logic) | 85%, 70% | 90%, 95% | synth-9's RTL (`runs/mutants.rst`) |
-| line and branch coverage | 90% | 97.4%, 96.3% | synth-9's RTL |
+| mutants caught (all, control logic) | 85%, 70% | 90%, 95% | synth-10's RTL (`runs/mutants.rst`) |
+| line and branch coverage | 90% | 97.4%, 96.3% | synth-10's RTL |
 | global routing overflow | none | 9,698 after the tree (met2 at 77.6%); 27,743 in route-7, 47,194 in route-5 | route-8, route-7, route-5 |
 | detailed routing | no violation | 158,745 violations after one pass; 38,204 markers and 29,562 shorts in sign-off's check | route-5 |
 | antennas | no violation | 682 nets, not repaired | route-5 |
@@ -91,8 +91,12 @@ of them without changing any output bit: Farrow coefficients from sample
 differences, one shared reciprocal in the engine, the rotators' gain applied
 once, a counted symbol index, an expiry scan without the state-valid lookup,
 and shared adders for the engine's results (synth-9, `runs/synthesis.rst`).
-Each was checked against the frozen RTL's output streams in all eleven bench
-runs, and the context switch stays at 23 cycles. The outline stays as
+Nine more take out registers that held a value already held elsewhere,
+tags carried through pipelines, and arithmetic wider than its range, which a
+range check of its own drives to its bounds (synth-10: 429,782 um2 and 61,534
+cells against 483,086 and 70,616 at the freeze). Each change was checked
+against the output streams of the RTL before it in all eleven bench runs, and
+the context switch stays at 23 cycles. The outline stays as
 frozen. The physical plan was revised for the next layout and reviewed twice
 (`doc/physical_plan.rst`, rows V1 to V19 of `doc/design_review.rst`).
 
@@ -131,7 +135,7 @@ Open, with the figures above:
   What is left is channel A's own overflow, at 76.7% against its 72% cap,
   and the expiry scan's and repair buffers' wires over row 2. The physical
   plan's budget for channel A's units is about 307,400 um2 synthesized,
-  against 388,288 um2 in synth-9.
+  against about 370,500 um2 in synth-10.
 - The designed tree on route-8 puts every macro clock pin within 0.152 ns of
   its wrapper's registers, but its figures rest on placement parasitics,
   since no layout with it has been routed.
