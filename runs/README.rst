@@ -56,4 +56,5 @@ eco-3a     ECO, three passes   -5.64      --          -0.65     --          --  
 eco-3b     ECO, three passes   -5.64      --          -0.65     --          --       625,337     ``eco-3.rst``, ``eco-3/``, ECO 2's 25 cells on eco-3a, new paths met, OpenROAD's extraction; sign-off -6.220 ns, 38,057 markers, 44,674 DRC
 synth-10   synthesis           +1.25      --          --        --          --       429,782     ``synthesis.rst``, nine more RTL changes for the channel-A units, before placement
 route-9    detailed placement  -5.72      -1,383      --        --          --       --          ``route-9.rst``, synth-10's RTL, placement regions by band, failed in the tree's legalization, slack placed
+route-9b   global route        -1.03      -215        +0.03     5,882       --       533,866     ``route-9b.rst``, ``route-9b/``, synth-10's RTL in route-8's floorplan, slack after the tree
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================

@@ -32,8 +32,9 @@ Run route-7 of that state reached global routing with an overflow of 27,743
 against route-5's 47,194. Run route-8, the third attempt, moved the AHB-Lite
 pins under the register file's column, widened the west margin of row 2 and
 stitched the scan chains region by region, which took the overflow to 9,698.
-Channel A still stands at 76.7% after the tree against its 72% cap, so
-neither run was routed further. `make` rebuilds route-8's global route from
+With nine more RTL area changes (synth-10), run route-9b came to 5,882 and
+channel A to 73.7% after the tree against its 72% cap. None of these runs
+was routed further. `make` rebuilds route-9b's global route from
 this repository, and route-5 from the commit "Records: route-5 rebuilt and
 signed off again, repair-1 on the routed wires".
 
@@ -41,8 +42,8 @@ signed off again, repair-1 on the routed wires".
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -6.22 ns at sign-off (route-5); -2.27 ns after the tree and its repair, -9.09 ns placed (route-8); -5.32 ns placed (route-7) | route-5, route-8, route-7 |
-| hold, every corner | no violation | -0.706 ns at ss, -0.439 ns at tt, -0.258 ns at ff at sign-off (route-5); +0.046 ns after the tree's repair (route-8) | route-5, route-8 |
+| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -6.22 ns at sign-off (route-5); -1.03 ns after the tree and its repair, -6.90 ns placed (route-9b) | route-5, route-9b |
+| hold, every corner | no violation | -0.706 ns at ss, -0.439 ns at tt, -0.258 ns at ff at sign-off (route-5); +0.032 ns after the tree's repair (route-9b) | route-5, route-9b |
 | symbols per cycle, workload run | 1.0 | 1.0 | sign-off of route-5, bench of synth-10's RTL |
 | context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst | context-switch probe, synth-10's RTL |
 | standard cells | about 38,000 | 61,534 (70,616 at the freeze) | synth-10 (synth-8) |
@@ -51,14 +52,14 @@ signed off again, repair-1 on the routed wires".
 | aspect ratio | at most 1.4 | 1.04 | frozen outline |
 | mutants caught (all, control logic) | 85%, 70% | 90%, 95% | synth-10's RTL (`runs/mutants.rst`) |
 | line and branch coverage | 90% | 97.4%, 96.3% | synth-10's RTL |
-| global routing overflow | none | 9,698 after the tree (met2 at 77.6%); 27,743 in route-7, 47,194 in route-5 | route-8, route-7, route-5 |
+| global routing overflow | none | 5,882 after the tree (met2 at 74.9%); 9,698 in route-8, 27,743 in route-7, 47,194 in route-5 | route-9b, route-8, route-7, route-5 |
 | detailed routing | no violation | 158,745 violations after one pass; 38,204 markers and 29,562 shorts in sign-off's check | route-5 |
 | antennas | no violation | 682 nets, not repaired | route-5 |
-| port registers' skew | 0.5 ns | clk_core 0.556 ns at ss at sign-off (route-5); clk_core 0.364 ns and clk_fabric 0.145 ns from their mean at ss with placement parasitics (route-8) | route-5, route-8 |
+| port registers' skew | 0.5 ns | clk_core 0.556 ns at ss at sign-off (route-5); clk_core 0.363 ns and clk_fabric 0.167 ns from their mean at ss with placement parasitics (route-9b) | route-5, route-9b |
 | clock slew | 150 ps at tt | 601 ps at sign-off (route-5); 144 ps with placement parasitics (tree-3) | route-5, tree-3 |
 | slew and capacitance | Liberty's and the SDC's limits | 2,562 and 522 pins over at ss | route-5 |
-| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss at sign-off (route-5); none beyond 0.152 ns at ss with placement parasitics (route-8) | route-5, route-8 |
-| cell area by band after the tree | channel A 72%, west strip 60%, channels B and C 40% | 76.7%, 59.4%, 23.1% | route-8 (`runs/route-8/bands.txt`) |
+| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss at sign-off (route-5); none beyond 0.3 ns at ss with placement parasitics (route-9b) | route-5, route-9b |
+| cell area by band after the tree | channel A 72%, west strip 60%, channels B and C 40% | 73.7%, 57.3%, 23.1% | route-9b (`runs/route-9b/bands.txt`) |
 | scan flush, all nine chains | no lost or stuck bit | passes on the final database | route-5 |
 | static IR drop | 3% per rail | 0.21% on VDD and on VSS | route-5 |
 | power, workload run | (none) | 131.7 mW | route-5 |
@@ -130,13 +131,16 @@ Open, with the figures above:
 
 - Routing closure. Three attempts have missed a global route without
   overflow: routes 3 to 6 (47,194 at best), route-7 (27,743) and route-8
-  (9,698). Route-8 took the wires over the macros from 22,250 routing cells
-  of guides to 6,394 by their causes (pins, west margin, scan order).
-  What is left is channel A's own overflow, at 76.7% against its 72% cap,
-  and the expiry scan's and repair buffers' wires over row 2. The physical
-  plan's budget for channel A's units is about 307,400 um2 synthesized,
-  against about 370,500 um2 in synth-10.
-- The designed tree on route-8 puts every macro clock pin within 0.152 ns of
+  (9,698), and route-9b, with synth-10's RTL, stands at 5,882. Route-8 took
+  the wires over the macros from 22,250 routing cells of guides to 6,394 by
+  their causes (pins, west margin, scan order), and route-9b to 3,756. What
+  is left is channel A's own overflow (1,410), at 73.7% against its 72% cap,
+  the expiry scan's read data and repair buffers' wires over row 2, and the
+  derotator's cells that placement pulls into channel C (route-9's placement
+  regions failed in legalization). The physical plan's budget for channel
+  A's units is about 307,400 um2 synthesized, against about 370,500 um2 in
+  synth-10. Route-5 stays the best routed database.
+- The designed tree on route-9b puts every macro clock pin within 0.3 ns of
   its wrapper's registers, but its figures rest on placement parasitics,
   since no layout with it has been routed.
 - Setup timing. Held together in channel A, the units' placed paths still
@@ -197,8 +201,8 @@ Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK at
     make compact-timing           # channel A's units placed on their own,
                                   # placed against unplaced delay (compact-1)
 
-`make test` took 16 minutes (946 s) on a clean clone of commit "README:
-ECO 2's checks on the kept ECO 1 database", with an empty home directory, as
+`make test` took 16 minutes (984 s) on a clean clone of commit "README:
+synth-10's size, utilization and checks", with an empty home directory, as
 CI runs it. CI places
 without the timing-driven mode, which took 18 of the 36 minutes before,
 because none of its checks depends on it, so the slack in CI's placement
