@@ -470,7 +470,10 @@ carried through long pipelines (register bits at about 32 um2 each), the
 skid buffer's depth against the buffer read latency (a 32-bit entry, about
 1,000 um2), and configuration registers that are held twice (Other units).
 No function is cut, and a change of precision goes through the reference
-model and the design review before the RTL.
+model and the design review before the RTL. Nine such changes, the tags and
+duplicated registers among them, brought the channel-A units to about
+370,500 um2 (synth-10), and route-9b then held channel A at 73.7% after the
+tree, about 10,000 um2 above its cap (runs/route-9b.rst).
 
 Other units
 -----------
