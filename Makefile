@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ptrk.toml
 VARIANT ?= base
 
-.PHONY: all test ci lock bench cases cases-check early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault correction-margin correction-margin-fault range-check range-check-fault pin-order pin-check pin-check-fault views image scan-flush scan-flush-fault eco-rtl eco-synth eco-cases eco-cases-check eco-dark-base eco-dark-base-fault eco-late-fault eco-db eco-scan-flush
+.PHONY: all test ci lock bench cases cases-check early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault correction-margin correction-margin-fault range-check range-check-fault pin-order pin-check pin-check-fault views image scan-flush scan-flush-fault eco-rtl eco-synth eco-cases eco-cases-check eco-dark-base eco-dark-base-fault eco-late-fault eco-db eco-scan-flush eco-checks eco-clock-tree eco-reset-x eco-context-switch signoff-base signoff-eco1 signoff-eco12
 
 all: place
 
@@ -119,11 +119,12 @@ reset-x-fault:
 	grep -q "dec_valid unknown" build/reset_x/fault/check.log
 
 CSWITCH_DIR ?= build/cswitch
+CSWITCH_SOURCE ?= .
 SRAM_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 
 # The two cell stubs stand in for the kit's models of the clock gate and mux2,
 # whose primitives Verilator does not take.
-$(CSWITCH_DIR)/obj_dir/context_switch_tb: tb/context_switch_tb.sv $(wildcard rtl/*.v)
+$(CSWITCH_DIR)/obj_dir/context_switch_tb: $(CSWITCH_SOURCE)/tb/context_switch_tb.sv $(wildcard $(CSWITCH_SOURCE)/rtl/*.v)
 	mkdir -p $(CSWITCH_DIR)/kit
 	printf '%s\n' \
 	  'module sky130_fd_sc_hd__sdlclkp_4(input CLK, input GATE, input SCE, output GCLK); reg l; always_latch if (!CLK) l = GATE | SCE; assign GCLK = CLK & l; endmodule' \
@@ -134,7 +135,7 @@ $(CSWITCH_DIR)/obj_dir/context_switch_tb: tb/context_switch_tb.sv $(wildcard rtl
 	done
 	cd $(CSWITCH_DIR) && verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module context_switch_tb -o context_switch_tb \
-	  $(CURDIR)/tb/context_switch_tb.sv $(addprefix $(CURDIR)/,$(wildcard rtl/*.v)) kit/*.v > build.log 2>&1
+	  $(CURDIR)/$(CSWITCH_SOURCE)/tb/context_switch_tb.sv $(addprefix $(CURDIR)/,$(wildcard $(CSWITCH_SOURCE)/rtl/*.v)) kit/*.v > build.log 2>&1
 
 context-switch: $(CSWITCH_DIR)/obj_dir/context_switch_tb
 	$(CSWITCH_DIR)/obj_dir/context_switch_tb > $(CSWITCH_DIR)/run.log 2>&1; status=$$?; \
@@ -284,10 +285,20 @@ views: pin-check
 image: $(FINAL_ODB)
 	ODB=$(FINAL_ODB) IMAGE=$(FLOW_DIR)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
 
-# The whole build, the project's own checks on the final database, then the
-# sign-off command. Run with make -k to see every failure in one pass.
-signoff: gds final-checks reset-x context-switch correction-margin range-check pin-order
-	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT)
+# Every variant: its build, the project's own checks on its database and
+# RTL, then the sign-off command. The base runs alongside the ECOs, which
+# start from its final database. Run with make -k to see every failure in one
+# pass, and with -j 3 to run the variants side by side.
+SIGNOFF_JOBS ?= 4
+
+signoff: signoff-base signoff-eco1 signoff-eco12
+
+signoff-base: gds final-checks reset-x context-switch correction-margin range-check pin-order
+	$(SIGNOFF) run $(CONFIG) -D variant=base -j $(SIGNOFF_JOBS)
+
+signoff-eco1 signoff-eco12: signoff-%: build/eco/%/6_final.gds build/eco/%/synth/ptrk.v pin-order
+	$(MAKE) eco-checks VARIANT=$*
+	$(SIGNOFF) run $(CONFIG) -D variant=$* -j $(SIGNOFF_JOBS)
 
 # The feed points follow the outline, which is fixed, so the generated table
 # is committed and included by the sign-off configuration.
@@ -341,6 +352,25 @@ build/eco/%/6_final.gds: build/eco/%/6_final.odb
 	  OBJECTS_DIR=$(CURDIR)/build/eco/$*/objects REPORTS_DIR=$(CURDIR)/build/eco/$*/reports do-gds
 
 eco-db: $(ECO_DB)/6_final.gds
+
+build/eco/%/synth/ptrk.v: design.json $(PTRK_RTL) eco/eco1/eco1.patch eco/eco12/eco2.patch synth/ptrk_synth.tcl synth/abc.script synth/units.py
+	$(MAKE) eco-synth VARIANT=$*
+
+# the project's own checks on a patched design and its database
+eco-checks: eco-scan-flush eco-clock-tree eco-reset-x eco-context-switch pin-check
+
+eco-clock-tree: $(ECO_DB)/6_final.odb
+	ODB=$(ECO_DB)/6_final.odb SPEF=$(ECO_DB)/6_final.spef KIT_DIR=$(PTRK_KIT_DIR) CORNER=slow REPORT=$(ECO_DB)/clock_tree_slow.txt $(OPENROAD) scripts/clock_tree.tcl
+	ODB=$(ECO_DB)/6_final.odb SPEF=$(ECO_DB)/6_final.spef KIT_DIR=$(PTRK_KIT_DIR) CORNER=fast REPORT=$(ECO_DB)/clock_tree_fast.txt $(OPENROAD) scripts/clock_tree.tcl
+	cat $(ECO_DB)/clock_tree_slow.txt $(ECO_DB)/clock_tree_fast.txt
+
+eco-reset-x:
+	test -f $(ECO_DIR)/design.json
+	DESIGN=$(ECO_DIR)/design.json scripts/reset_x.sh $(ECO_DIR)/reset_x
+
+eco-context-switch:
+	test -d $(ECO_DIR)/rtl
+	$(MAKE) context-switch CSWITCH_SOURCE=$(ECO_DIR) CSWITCH_DIR=$(ECO_DIR)/cswitch
 
 eco-scan-flush: $(ECO_DB)/6_final.odb
 	scripts/scan_flush.sh $(ECO_DB)/6_final.odb $(ECO_DB)/scan_flush

@@ -12,6 +12,7 @@ out=${1:-$root/build/reset_x}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 cd "$root"
+design=${DESIGN:-design.json}
 
 for tool in iverilog vvp python3; do
   if ! command -v "$tool" > /dev/null; then
@@ -30,7 +31,7 @@ fi
 sram_dir=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 mkdir -p "$out/kit"
 rm -f "$out"/kit/*.v
-for macro in $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'); do
+for macro in $(python3 -c 'import json; print(" ".join(json.load(open("'"$design"'"))["macros"]))'); do
   sed -e '/^reg \[DATA_WIDTH-1:0\] *mem \[0:RAM_DEPTH-1\];/d' \
       -e '/^ *output \[DATA_WIDTH-1:0\] dout1;/a\  reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];' \
       -e 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' \
@@ -38,7 +39,7 @@ for macro in $(python3 -c 'import json; print(" ".join(json.load(open("design.js
 done
 
 # rtl list
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["files"]))')
 
 # The fault run takes the reset away from dec_valid in a copy of the output
 # stage and must fail.

@@ -175,9 +175,12 @@ Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK at
     make tree          # clock tree, constraints read again, repair
     make route         # global and detailed routing
     make gds           # final report, extraction and the GDS
-    make -k signoff    # all of the above, the project's own checks on the
-                       # final database, the pin order, then the signoff
-                       # command
+    make -k -j 3 signoff          # every variant side by side: the base
+                                  # build, the ECO databases on it, the
+                                  # project's own checks on each database
+                                  # and patched RTL, the pin order, then the
+                                  # signoff command
+    make signoff-eco1             # one variant (base, eco1 or eco12)
     make views VARIANT=eco1       # hand-off views in build/ptrk/eco1 (base,
                                   # eco1 or eco12): GDS, abstract LEF,
                                   # Liberty per mode at both corners,
