@@ -142,6 +142,54 @@ set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -signal met1-met4 -clock met3-met4
 global_route -start_incremental
 
+proc location {name} {
+  return [[inst_named $name] getLocation]
+}
+
+proc middle {points} {
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set half [expr {[llength $points] / 2}]
+  return [list [lindex $xs $half] [lindex $ys $half]]
+}
+
+proc span {points} {
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $::micron}]
+}
+
+proc aim {inst point} {
+  dict set ::targets $inst $point
+  return $inst
+}
+
+# Drive strength for an estimated load of 0.2 fF a micron of wire and 4 fF a
+# pin, at most 30 fF for each unit of drive.
+proc buffer_for {length pins} {
+  set load [expr {0.2 * $length + 4 * $pins}]
+  foreach {limit master} {60 buf_2 120 buf_4 240 buf_8} {
+    if {$load <= $limit} {
+      return $master
+    }
+  }
+  return buf_12
+}
+
+# span of the placed pins of a net
+proc net_span {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isPlaced]} {
+      lappend points [[$iterm getInst] getLocation]
+    }
+  }
+  if {[llength $points] < 2} {
+    return 0
+  }
+  return [span $points]
+}
+
 source $::env(ECO_CHANGE)
 
 # Placement targets. A new flop starts beside the flop whose clock leaf it
@@ -212,9 +260,10 @@ foreach inst $added {
   }
 }
 
-# A new flop is wider than the gaps in the channels, so it takes the span
-# nearest its target that holds only small gates, and those are placed again
-# by the legalizer. Flops, taps and the cells of the clock tree never move.
+# A new flop is wider than the gaps in the channels, so it takes the nearest
+# free span within reach of its target. Only where none is free does it take
+# a span of small gates, which the legalizer then places again. Flops, taps
+# and the cells of the clock tree never move.
 proc is_movable {inst} {
   set master [$inst getMaster]
   return [expr {[$inst getPlacementStatus] eq "PLACED" && ![$master isSequential] && [$master getType] eq "CORE"
@@ -261,7 +310,7 @@ proc make_room {flop} {
         incr moved_width [expr {$right - $left}]
       }
       if {$blocked} continue
-      set cost [expr {4 * $moved_width + abs($x - $target_x) + abs($y - $target_y)}]
+      set cost [expr {1000 * $moved_width + abs($x - $target_x) + abs($y - $target_y)}]
       if {![llength $best] || $cost < [lindex $best 0]} {
         set best [list $cost $x $y [$row getOrient] $moved]
       }

@@ -1,40 +1,7 @@
-proc location {name} {
-  return [[inst_named $name] getLocation]
-}
-
-proc middle {points} {
-  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-  set half [expr {[llength $points] / 2}]
-  return [list [lindex $xs $half] [lindex $ys $half]]
-}
-
-proc span {points} {
-  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $::micron}]
-}
-
-proc aim {inst point} {
-  dict set ::targets $inst $point
-  return $inst
-}
-
-# Drive strength for an estimated load of 0.2 fF a micron of wire and 4 fF a
-# pin, at most 30 fF for each unit of drive.
-proc buffer_for {length pins} {
-  set load [expr {0.2 * $length + 4 * $pins}]
-  foreach {limit master} {60 buf_2 120 buf_4 240 buf_8} {
-    if {$load <= $limit} {
-      return $master
-    }
-  }
-  return buf_12
-}
-
 # Each decode sits at the middle of the registers it reads. A register far
-# from its decode drives it through a buffer of its own, placed beside it, so
-# that the register's output sees no long wire.
+# from its decode, or one whose output already runs far, drives the decode
+# through a buffer of its own placed beside it, so that the change adds no
+# long wire to the register's output.
 set elapsed_names {}
 for {set bit 0} {$bit < 31} {incr bit} {
   lappend elapsed_names [register u_context.elapsed $bit]
@@ -54,7 +21,7 @@ proc tap {name place} {
   set net [pin_net $name Q]
   set here [location $name]
   set length [span [list $here $place]]
-  if {$length > 100} {
+  if {$length > 100 || [net_span $net] > 100} {
     set label [string map {u_context. {} u_input. {} _reg {} \\ {} \[ _ \] {}} $name]
     set copy [new_net eco1_net_tap_$label]
     aim [new_cell [buffer_for $length 1] eco1_tap_$label [list A $net X $copy]] $here
@@ -95,6 +62,14 @@ decode_cell $dark_place nand3_1 eco1_high_any [list A $high_none_0 B $high_none_
 
 set dark_short [new_net eco1_net_dark_short]
 decode_cell $dark_place a21oi_1 eco1_dark_short [list A1 [elapsed 20] A2 $low B1 $high Y $dark_short]
+
+# the decision crosses to the cycle decode through a buffer
+set length [span [list $dark_place $cycle_place]]
+if {$length > 100} {
+  set sent [new_net eco1_net_dark_short_sent]
+  decode_cell $dark_place [buffer_for $length 1] eco1_dark_short_sent [list A $dark_short X $sent]
+  set dark_short $sent
+}
 
 # cycle 4 of an accepted switch, with no strobe and a restored state
 proc cycle {bit} {

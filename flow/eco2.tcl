@@ -29,7 +29,16 @@ foreach {buffer live} [list 0 [q u_burst_buf.live] 1 $not_live] {
   lappend events $event
 }
 set late_event [new_net u_burst_buf.context_late]
-new_cell or2_1 eco2_late_event [list A [lindex $events 0] B [lindex $events 1] X $late_event]
+set late_place [middle [list [location u_burst_buf.live_reg] [location [register u_burst_buf.ready 0]] [location [register u_burst_buf.ready 1]]]]
+set length [span [list $late_place [location u_cdc_status.u_source.request_reg]]]
+if {$length > 100} {
+  # the event crosses to the status handshake through a buffer beside its gate
+  set merged [new_net eco2_net_late_merged]
+  aim [new_cell or2_1 eco2_late_event [list A [lindex $events 0] B [lindex $events 1] X $merged]] $late_place
+  aim [new_cell [buffer_for $length 1] eco2_late_event_sent [list A $merged X $late_event]] $late_place
+} else {
+  new_cell or2_1 eco2_late_event [list A [lindex $events 0] B [lindex $events 1] X $late_event]
+}
 
 # pending event, sent with the next status word
 set ready [pin_net u_cdc_status.u_source.u_hold_gate.u_gate GATE]
@@ -38,10 +47,10 @@ set kept [new_net eco2_net_pending_kept]
 new_cell and2b_1 eco2_pending_kept [list A_N $ready B $pending_q X $kept]
 set pending_d [new_net eco2_net_pending_next]
 new_cell or2_1 eco2_pending_next [list A $late_event B $kept X $pending_d]
-new_flop sdfrtp_1 u_cdc_status.late_pending_reg u_cdc_status.u_source.request_reg [list D $pending_d Q $pending_q]
+new_flop sdfrtp_2 u_cdc_status.late_pending_reg u_cdc_status.u_source.request_reg [list D $pending_d Q $pending_q]
 
 set held [new_net "u_cdc_status.hold\\\[80\\\]"]
-new_flop sdfxtp_1 [register u_cdc_status.u_source.hold 80] [register u_cdc_status.u_source.hold 79] [list D $pending_q Q $held]
+new_flop sdfxtp_2 [register u_cdc_status.u_source.hold 80] [register u_cdc_status.u_source.hold 79] [list D $pending_q Q $held]
 
 # context-late word address 0x045 in the data phase
 # Bits 0, 1 and 5 of data_word were merged into data_index, which holds the
@@ -69,7 +78,7 @@ set flag_kept [new_net eco2_net_flag_kept]
 new_cell and2b_1 eco2_flag_kept [list A_N $late_clear B $flag_q X $flag_kept]
 set flag_d [new_net eco2_net_flag_next]
 new_cell o21ba_1 eco2_flag_next [list A1 $flag_set A2 $flag_kept B1_N [q u_cdc_status.u_reset_state_sync.q] X $flag_d]
-new_flop sdfrtp_1 u_cdc_status.context_late_reg u_cdc_status.acknowledge_reg [list D $flag_d Q $flag_q]
+new_flop sdfrtp_2 u_cdc_status.context_late_reg u_cdc_status.acknowledge_reg [list D $flag_d Q $flag_q]
 
 # read data bit 0
 set read_hold [inst_named [register u_regfile.ahb_hrdata 0]]
