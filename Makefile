@@ -336,7 +336,7 @@ define eco_run
 	mkdir -p $(3)
 	cp $(1)/6_final.sdc $(3)/6_final.sdc
 	ECO_START=$(1)/6_final.odb ECO_SDC=$(1)/6_final.sdc ECO_CHAINS=$(1)/scan_chains.txt \
-	  ECO_CHANGE=$(2) ECO_OUT=$(3) $(OPENROAD) flow/eco.tcl > $(3)/eco.log 2>&1 || { tail -20 $(3)/eco.log; exit 1; }
+	  ECO_CHANGE=$(2) ECO_OUT=$(3) ECO_LOG=$(3)/eco.log $(OPENROAD) flow/eco.tcl > $(3)/eco.log 2>&1 || { tail -20 $(3)/eco.log; exit 1; }
 	grep '^eco' $(3)/eco.log
 endef
 

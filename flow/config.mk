@@ -87,10 +87,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # Repair with global-route parasitics takes hours while setup misses by
 # nanoseconds, so the tree stage's repair is the last before routing.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Detailed routing stops after its first pass (index 0). Over a global route
-# that overflows, that pass leaves about 218,000 violations, and three more
-# would have taken over three hours (runs route-3 and route-4), so one pass
-# gives sign-off a layout to judge. A repair of antennas after detailed
-# routing would route the whole block again.
-export DETAILED_ROUTE_END_ITERATION = 0
+# Detailed routing stops after five passes (indices 0 to 4). Over route-9b's
+# global route, which overflows by 5,882, they left 52,116, 30,885, 29,878,
+# 13,344 and 7,533 violations in 125 minutes at eight threads (run route-10).
+# A repair of antennas after detailed routing would route the whole block
+# again.
+export DETAILED_ROUTE_END_ITERATION = 4
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

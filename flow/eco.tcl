@@ -367,6 +367,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A site of padding beside each new cell keeps the pins of its neighbours
+# reachable, since the router stopped with DRT-1231 on a flop beside an ECO
+# cell (run route-10).
+set_placement_padding -instances [get_cells -quiet [lmap inst $added {$inst getName}]] -left 1 -right 1
 detailed_placement -max_displacement {100 40}
 foreach inst [concat $locked $added] {
   $inst setPlacementStatus PLACED
@@ -408,7 +412,39 @@ dict for {name _} $touched {
 # third passes repair the changed nets alone and leave the base's own
 # violations as they were. A fourth pass would rip up base nets near their
 # markers.
-detailed_route -droute_end_iter 2 -output_drc $out/route_drc.rpt -verbose 1
+# A pin that the change left without an access point stops the router
+# (DRT-1231), though its net was not touched. That net loses its wires too,
+# and the route starts again.
+set cleared_pins {}
+while {[catch {detailed_route -droute_end_iter 2 -output_drc $out/route_drc.rpt -verbose 1} message]} {
+  set pin ""
+  if {[info exists ::env(ECO_LOG)] && [file exists $::env(ECO_LOG)]} {
+    set listing [open $::env(ECO_LOG)]
+    foreach {- found} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $listing]] {
+      set pin $found
+    }
+    close $listing
+  }
+  if {$pin eq "" || $pin in $cleared_pins || [llength $cleared_pins] >= 5} {
+    error $message
+  }
+  lappend cleared_pins $pin
+  set split [string last / $pin]
+  set inst [inst_named [string range $pin 0 [expr {$split - 1}]]]
+  set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error $message
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {![dict exists $touched [$net getName]]} {
+    dict set touched [$net getName] 1
+    incr rerouted
+  }
+  puts "eco: wires taken off [$net getName] for $pin, which had no access point"
+}
 
 filler_placement -prefix [string toupper [file rootname [file tail $::env(ECO_CHANGE)]]]_FILLER_ {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 check_placement
