@@ -7,7 +7,9 @@ FLOW_LOGS := $(FLOW_DIR)/logs/sky130hd/ptrk/base
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 GLOBAL_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 NUM_ENGINES ?= 1
-NUM_CORES ?= 8
+# OpenROAD threads for every flow and ECO stage. Detailed routing gave the
+# same violation counts at six and at eight threads (run route-10).
+NUM_CORES ?= 12
 
 PTRK_RTL ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 PTRK_INCLUDE ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["inc"])')
