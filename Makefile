@@ -243,11 +243,15 @@ VIEWS_DB = $(VIEWS_DB_$(VARIANT))
 VIEWS_DIR = build/ptrk/$(VARIANT)
 PIN_ORDER = build/ptrk/pin_order.txt
 
-# the pin order is the base database's and holds for every variant
+# The pin order is the base database's and holds for every variant. The
+# phony target reads the database that is there, and sign-off builds it first.
 pin-order:
 	test -f $(FINAL_ODB) || { echo "pin-order: no $(FINAL_ODB)"; exit 1; }
 	mkdir -p build/ptrk
 	ODB=$(FINAL_ODB) OUT=$(PIN_ORDER) $(OPENROAD) scripts/pin_order.tcl
+
+$(PIN_ORDER): $(FINAL_ODB)
+	$(MAKE) pin-order
 
 pin-check:
 	test -n "$(VIEWS_DB)"
@@ -293,10 +297,10 @@ SIGNOFF_JOBS ?= 4
 
 signoff: signoff-base signoff-eco1 signoff-eco12
 
-signoff-base: gds final-checks reset-x context-switch correction-margin range-check pin-order
+signoff-base: gds final-checks reset-x context-switch correction-margin range-check $(PIN_ORDER)
 	$(SIGNOFF) run $(CONFIG) -D variant=base -j $(SIGNOFF_JOBS)
 
-signoff-eco1 signoff-eco12: signoff-%: build/eco/%/6_final.gds build/eco/%/synth/ptrk.v pin-order
+signoff-eco1 signoff-eco12: signoff-%: build/eco/%/6_final.gds build/eco/%/synth/ptrk.v $(PIN_ORDER)
 	$(MAKE) eco-checks VARIANT=$*
 	$(SIGNOFF) run $(CONFIG) -D variant=$* -j $(SIGNOFF_JOBS)
 

@@ -9,7 +9,7 @@ GLOBAL_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 NUM_ENGINES ?= 1
 # OpenROAD threads for every flow and ECO stage. Detailed routing gave the
 # same violation counts at six and at eight threads (run route-10).
-NUM_CORES ?= 12
+NUM_CORES ?= 14
 
 PTRK_RTL ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 PTRK_INCLUDE ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["inc"])')
@@ -19,7 +19,7 @@ KIT_VIEWS := $(foreach macro,$(SRAMS),$(PTRK_KIT_DIR)/$(macro).lef $(PTRK_KIT_DI
 FLOW_INPUTS := flow/config.mk $(wildcard flow/*.tcl) $(wildcard constraints/*.sdc constraints/*.tcl)
 
 export PTRK_SYNTH_DIR PTRK_KIT_DIR
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) \
 	OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) YOSYS_EXE=$(shell command -v yosys)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit

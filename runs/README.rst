@@ -57,4 +57,5 @@ eco-3b     ECO, three passes   -5.64      --          -0.65     --          --  
 synth-10   synthesis           +1.25      --          --        --          --       429,782     ``synthesis.rst``, nine more RTL changes for the channel-A units, before placement
 route-9    detailed placement  -5.72      -1,383      --        --          --       --          ``route-9.rst``, synth-10's RTL, placement regions by band, failed in the tree's legalization, slack placed
 route-9b   global route        -1.03      -215        +0.03     5,882       --       533,866     ``route-9b.rst``, ``route-9b/``, synth-10's RTL in route-8's floorplan, slack after the tree
+route-10   sign-off            -6.38      -1,648      -0.27     5,882       7,485    533,866     ``route-10.rst``, ``route-10/``, route-9b's global route in five detailed-routing passes, 7,533 router violations, DRC 2,970, sign-off's figures
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================
