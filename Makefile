@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ptrk.toml
 VARIANT ?= base
 
-.PHONY: all test ci lock bench cases cases-check early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault correction-margin correction-margin-fault range-check range-check-fault pin-order pin-check pin-check-fault views image scan-flush scan-flush-fault eco-rtl eco-synth eco-cases eco-cases-check eco-dark-base eco-dark-base-fault eco-late-fault eco-db eco-scan-flush eco-checks eco-clock-tree eco-reset-x eco-context-switch signoff-base signoff-eco1 signoff-eco12
+.PHONY: all test ci lock bench cases cases-check early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault correction-margin correction-margin-fault range-check range-check-fault pin-order pin-check pin-check-fault views image scan-flush scan-flush-fault eco-rtl eco-synth eco-cases eco-cases-check eco-dark-base eco-dark-base-fault eco-late-fault eco-db eco-scan-flush eco-checks eco-clock-tree eco-reset-x eco-context-switch signoff-base signoff-eco1 signoff-eco12 checks-base checks-eco1 checks-eco12
 
 all: place
 
@@ -290,19 +290,26 @@ image: $(FINAL_ODB)
 	ODB=$(FINAL_ODB) IMAGE=$(FLOW_DIR)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
 
 # Every variant: its build, the project's own checks on its database and
-# RTL, then the sign-off command. The base runs alongside the ECOs, which
-# start from its final database. Run with make -k to see every failure in one
-# pass, and with -j 3 to run the variants side by side.
+# RTL, and the sign-off command. The base runs alongside the ECOs, which
+# start from its final database, and the ECO chain is named first so that it
+# starts as soon as the base database is there. The own checks are not
+# prerequisites of the command's run, so a failing check stops neither. Run
+# with make -k to see every failure in one pass, and with -j 4 to run the
+# variants side by side.
 SIGNOFF_JOBS ?= 4
 
-signoff: signoff-base signoff-eco1 signoff-eco12
+signoff: signoff-eco12 signoff-eco1 signoff-base checks-eco12 checks-eco1 checks-base
 
-signoff-base: gds final-checks reset-x context-switch correction-margin range-check $(PIN_ORDER)
+signoff-base: gds $(PIN_ORDER)
 	$(SIGNOFF) run $(CONFIG) -D variant=base -j $(SIGNOFF_JOBS)
 
 signoff-eco1 signoff-eco12: signoff-%: build/eco/%/6_final.gds build/eco/%/synth/ptrk.v $(PIN_ORDER)
-	$(MAKE) eco-checks VARIANT=$*
 	$(SIGNOFF) run $(CONFIG) -D variant=$* -j $(SIGNOFF_JOBS)
+
+checks-base: final-checks reset-x context-switch correction-margin range-check
+
+checks-eco1 checks-eco12: checks-%: build/eco/%/6_final.gds build/eco/%/synth/ptrk.v $(PIN_ORDER)
+	$(MAKE) eco-checks VARIANT=$*
 
 # The feed points follow the outline, which is fixed, so the generated table
 # is committed and included by the sign-off configuration.

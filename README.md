@@ -175,7 +175,7 @@ Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK at
     make tree          # clock tree, constraints read again, repair
     make route         # global and detailed routing
     make gds           # final report, extraction and the GDS
-    make -k -j 3 signoff          # every variant side by side: the base
+    make -k -j 4 signoff          # every variant side by side: the base
                                   # build, the ECO databases on it, the
                                   # project's own checks on each database
                                   # and patched RTL, the pin order, then the
