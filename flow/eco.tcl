@@ -375,7 +375,11 @@ detailed_placement -max_displacement {100 40}
 foreach inst [concat $locked $added] {
   $inst setPlacementStatus PLACED
 }
-check_placement
+# The padding is a wish of the legalizer, not a rule: a new cell may still
+# stand against a locked neighbour (run release-1, ECO 2), so it is taken off
+# before the check.
+set_placement_padding -instances [get_cells -quiet [lmap inst $added {$inst getName}]] -left 0 -right 0
+check_placement -verbose
 
 set moved 0
 dict for {name location} $before {
@@ -406,12 +410,10 @@ dict for {name _} $touched {
   }
   incr rerouted
 }
-# The router keeps every net that still has its wires and routes the rest.
-# Its first three passes run in its incremental mode, which rips up and
-# routes again only the nets that came without wires, so the second and
-# third passes repair the changed nets alone and leave the base's own
-# violations as they were. A fourth pass would rip up base nets near their
-# markers.
+# The router keeps every net that still has its wires and routes the rest
+# in three passes. On a base that still has markers these passes rip up base
+# nets near them too: on route-10 the router counted 22,840 violations after
+# the first pass of ECO 1 and 19,593 after the third (run release-1).
 # A pin that the change left without an access point stops the router
 # (DRT-1231), though its net was not touched. That net loses its wires too,
 # and the route starts again.
