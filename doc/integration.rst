@@ -327,11 +327,15 @@ flag does not exist.
 Not signed off
 ==============
 
-The design is not signed off. Route-5 is the best routed database, and its
-GDS holds the shorts of a global route that overflowed, VDD with VSS among
-them, so it is fit for floorplanning and early chip timing, not for tape-out.
-Its figures come from one run of the sign-off command over every check (run
-route-5), and the ECOs' from their own runs.
+The design is not signed off. The views, pins and figures in this document
+are those of route-5 and its ECO databases (run views-1). Route-10, of the
+RTL after the area changes and with AHB-Lite pins moved under the register
+file's column (route-8's floorplan), is now the best routed database, with
+its figures in the README and ``signoff/pending``, and its views have not been
+built. Both GDS hold shorts of a global route that overflowed, VDD with VSS
+among them, so they are fit for floorplanning and early chip timing, not for
+tape-out. The figures below come from one run of the sign-off command over
+every check (run route-5), and the ECOs' from their own runs.
 
 ======================================== ======================= ============================================ ==========
 check                                    target                  best figure                                  run

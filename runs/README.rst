@@ -58,4 +58,6 @@ synth-10   synthesis           +1.25      --          --        --          --  
 route-9    detailed placement  -5.72      -1,383      --        --          --       --          ``route-9.rst``, synth-10's RTL, placement regions by band, failed in the tree's legalization, slack placed
 route-9b   global route        -1.03      -215        +0.03     5,882       --       533,866     ``route-9b.rst``, ``route-9b/``, synth-10's RTL in route-8's floorplan, slack after the tree
 route-10   sign-off            -6.38      -1,648      -0.27     5,882       7,485    533,866     ``route-10.rst``, ``route-10/``, route-9b's global route in five detailed-routing passes, 7,533 router violations, DRC 2,970, sign-off's figures
+release-1  sign-off            -6.38      -1,648      -0.27     5,882       7,485    533,866     ``release-1.rst``, ``release-1/``, make signoff from a clean checkout: base equals route-10, eco1 -6.42 ns and 9,820 markers, ECO 2 stopped in its placement check
+antenna-1  global route        --         --          --        --          --       --          ``antenna-1.rst``, 1,436 diodes on route-10's tree database, global routing failed (GRT-0232)
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================

@@ -12,39 +12,33 @@ the end of the burst. The block is built in sky130 (sky130_fd_sc_hd) at
 
 ![layout](runs/layout.png)
 
-Run route-5 after detailed routing, with the signal wires drawn. The wires
-that cross the macros are routes that the global router could not fit into
-the channels and corridors, and they short against the macros'
-obstructions. The six state macros stand in two rows around channel A,
-which holds the engines and the whole sample path. The mirrored state row
-stands above the burst buffers, with channel B between them for the
-buffers' read ports, and the register file runs along the south edge.
+Run route-10 after detailed routing, with the signal wires drawn. Channel A
+holds the engines and the whole sample path between the two state rows, the
+mirrored state row stands above the burst buffers with channel B between
+them, and the register file runs along the south edge. The wires drawn over
+the state macros of row 2 are the expiry scan's read data and the
+derotator's nets between channels A and C, which global routing could not
+keep in the channels.
 
-The block is not signed off. Route-5, a layout of the RTL as frozen, is the
-best routed database: it has been routed to a GDS and judged by one run of
-the sign-off command in every check, both modes and all three corners, with
-setup missed by 6.22 ns, a global route that overflows and over 150,000
-detailed-routing violations left. Routes 3 to 6 share one floorplan family
-and one cell area and count as one attempt at routing closure. Since then
-the RTL has been made smaller after the freeze (synth-9), the floorplan's
-bands capped by a revised rule, and the clock tree designed (tree-2, tree-3).
-Run route-7 of that state reached global routing with an overflow of 27,743
-against route-5's 47,194. Run route-8, the third attempt, moved the AHB-Lite
-pins under the register file's column, widened the west margin of row 2 and
-stitched the scan chains region by region, which took the overflow to 9,698.
-With nine more RTL area changes (synth-10), run route-9b came to 5,882 and
-channel A to 73.7% after the tree against its 72% cap. None of these runs
-was routed further. `make` rebuilds route-9b's global route from
-this repository, and route-5 from the commit "Records: route-5 rebuilt and
-signed off again, repair-1 on the routed wires".
+The block is not signed off. Route-10 is the best routed database: synth-10's
+RTL in route-8's floorplan, with route-9b's global route (overflow 5,882)
+taken through five detailed-routing passes to 7,533 router violations, a GDS,
+and one run of the sign-off command over every check, both modes and all
+three corners (SIGNOFF OPEN, 22 checks passed). Setup misses by 6.38 ns at
+ss. Run release-1, `make -k -j 4 signoff` from a clean checkout, rebuilt
+it with the same figures in 95 minutes, made ECO 1 on it (SIGNOFF OPEN, with
+`equiv`, `rtl` and `frozen` passing) and stopped in ECO 2's placement check,
+which is fixed since (`runs/release-1.rst`). Global routing closure has been
+missed by four attempts: routes 3 to 6, route-7, route-8 and route-9b. `make`
+rebuilds route-10 from this repository.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -6.22 ns at sign-off (route-5); -1.03 ns after the tree and its repair, -6.90 ns placed (route-9b) | route-5, route-9b |
-| hold, every corner | no violation | -0.706 ns at ss, -0.439 ns at tt, -0.258 ns at ff at sign-off (route-5); +0.032 ns after the tree's repair (route-9b) | route-5, route-9b |
-| symbols per cycle, workload run | 1.0 | 1.0 | sign-off of route-5, bench of synth-10's RTL |
+| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -6.38 ns at sign-off, 1,072 endpoints (route-10); -1.03 ns after the tree and its repair, -6.90 ns placed (route-9b) | route-10, route-9b |
+| hold, every corner | no violation | -0.271 ns at ss, -0.174 ns at tt, -0.093 ns at ff at sign-off (route-10); +0.032 ns after the tree's repair (route-9b) | route-10, route-9b |
+| symbols per cycle, workload run | 1.0 | 1.0 | sign-off of route-10 |
 | context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst | context-switch probe, synth-10's RTL |
 | standard cells | about 38,000 | 61,534 (70,616 at the freeze) | synth-10 (synth-8) |
 | utilization at the start | 48% | 47.83% at the freeze, 42.55% now, in the frozen outline | synth-8, synth-10 |
@@ -53,18 +47,18 @@ signed off again, repair-1 on the routed wires".
 | mutants caught (all, control logic) | 85%, 70% | 90%, 95% | synth-10's RTL (`runs/mutants.rst`) |
 | line and branch coverage | 90% | 97.4%, 96.3% | synth-10's RTL |
 | global routing overflow | none | 5,882 after the tree (met2 at 74.9%); 9,698 in route-8, 27,743 in route-7, 47,194 in route-5 | route-9b, route-8, route-7, route-5 |
-| detailed routing | no violation | 158,745 violations after one pass; 38,204 markers and 29,562 shorts in sign-off's check | route-5 |
-| antennas | no violation | 682 nets, not repaired | route-5 |
-| port registers' skew | 0.5 ns | clk_core 0.556 ns at ss at sign-off (route-5); clk_core 0.363 ns and clk_fabric 0.167 ns from their mean at ss with placement parasitics (route-9b) | route-5, route-9b |
-| clock slew | 150 ps at tt | 601 ps at sign-off (route-5); 144 ps with placement parasitics (tree-3) | route-5, tree-3 |
-| slew and capacitance | Liberty's and the SDC's limits | 2,562 and 522 pins over at ss | route-5 |
-| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss at sign-off (route-5); none beyond 0.3 ns at ss with placement parasitics (route-9b) | route-5, route-9b |
+| detailed routing | no violation | 7,533 violations after five passes; 7,485 markers in sign-off's check | route-10 |
+| antennas | no violation | 693 nets, not repaired (repair after global routing failed while it overflows, antenna-1) | route-10, antenna-1 |
+| port registers' skew | 0.5 ns | clk_core 0.547 ns at ss at sign-off (route-10); clk_core 0.363 ns and clk_fabric 0.167 ns from their mean at ss with placement parasitics (route-9b) | route-10, route-9b |
+| clock slew | 150 ps at tt | 169 ps at sign-off (route-10); 144 ps with placement parasitics (tree-3) | route-10, tree-3 |
+| slew and capacitance | Liberty's and the SDC's limits | 2,155 and 487 pins over at ss | route-10 |
+| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss on the routed database (route-10); none beyond 0.3 ns at ss with placement parasitics (route-9b) | route-10, route-9b |
 | cell area by band after the tree | channel A 72%, west strip 60%, channels B and C 40% | 73.7%, 57.3%, 23.1% | route-9b (`runs/route-9b/bands.txt`) |
-| scan flush, all nine chains | no lost or stuck bit | passes on the final database | route-5 |
-| static IR drop | 3% per rail | 0.21% on VDD and on VSS | route-5 |
-| power, workload run | (none) | 131.7 mW | route-5 |
-| LVS | clean | 2,425 shorts in the extracted netlist, among them VDD with VSS | route-5 |
-| DRC | no violation | 44,611 violations of 24 rules, most of them met1 and met2 spacing | route-5 |
+| scan flush, all nine chains | no lost or stuck bit | passes on the final database of base and eco1 | route-10, release-1 |
+| static IR drop | 3% per rail | 0.22% | route-10 |
+| power, workload run | (none) | 116.2 mW | route-10 |
+| LVS | clean | 253 shorts in the extracted netlist, among them VDD with VSS | route-10 |
+| DRC | no violation | 2,970 violations, most of them met1 and met2 spacing | route-10 |
 
 Figures from synthesis, placement and the tree use the SRAMs' typical-only
 timing view with a 10% derate, so the macro paths are estimates. Placed
@@ -75,7 +69,7 @@ figures are of the RTL as frozen, and route-7's and tree-2's of later
 commits, so no row mixes one layout's figures into another's.
 `runs/README.rst` holds the table of all runs and the record of each,
 `runs/signoff.rst` the sign-off runs, and `runs/signoff.csv` the figures of
-route-5's sign-off run.
+route-10's sign-off run.
 
 ## RTL freeze and changes after it
 
@@ -120,37 +114,51 @@ gates and 3 flops, with 9 gates moved aside, and `equiv`, `frozen` and the
 scan flush passed, while `rtl` was again left undecided by its random runs.
 ECO 2's paths meet setup, and ECO 1's endpoints lose 0.70 ns on average
 against the base paths they join, 1.31 ns at most, with the worst at
--3.82 ns against the base's -6.22 ns. Both variants keep route-5's own
-misses with its figures, and neither is signed off. The hand-off views of
-all three databases are built from route-5's database and the two ECO databases on it, with the same LEF
-and pins in all three (run views-1, `doc/integration.rst`).
+-3.82 ns against the base's -6.22 ns. The hand-off views of all three
+databases were built from route-5's database and the two ECO databases on
+it, with the same LEF and pins in all three (run views-1,
+`doc/integration.rst`), and have not been built again from route-10.
+
+On route-10's database (run release-1), ECO 1 added 143 cells and moved
+none, and its sign-off passed `equiv`, `rtl`, `frozen` and `gatesim`
+(SIGNOFF OPEN), with setup at -6.42 ns against the base's -6.38 ns. Its
+three routing passes left 9,820 markers against the base's 7,485, and the
+taps on the register file's acquisition values drive up to 954 fF without a
+buffer. ECO 2 added 26 cells and moved none once the placement check was
+fixed, and its `equiv` passed; its `frozen` check and own checks were not run
+to an end. Neither variant is signed off.
 
 ## Status
 
 Open, with the figures above:
 
-- Routing closure. Three attempts have missed a global route without
-  overflow: routes 3 to 6 (47,194 at best), route-7 (27,743) and route-8
-  (9,698), and route-9b, with synth-10's RTL, stands at 5,882. Route-8 took
-  the wires over the macros from 22,250 routing cells of guides to 6,394 by
-  their causes (pins, west margin, scan order), and route-9b to 3,756. What
-  is left is channel A's own overflow (1,410), at 73.7% against its 72% cap,
-  the expiry scan's read data and repair buffers' wires over row 2, and the
-  derotator's cells that placement pulls into channel C (route-9's placement
-  regions failed in legalization). The physical plan's budget for channel
-  A's units is about 307,400 um2 synthesized, against about 370,500 um2 in
-  synth-10. Route-5 stays the best routed database.
-- The designed tree on route-9b puts every macro clock pin within 0.3 ns of
-  its wrapper's registers, but its figures rest on placement parasitics,
-  since no layout with it has been routed.
+- Routing closure. Four attempts have missed a global route without
+  overflow: routes 3 to 6 (47,194 at best), route-7 (27,743), route-8
+  (9,698) and route-9b, with synth-10's RTL, at 5,882. Route-10 routed
+  route-9b's global route in five passes to 7,533 violations. What is left
+  is channel A's own overflow (1,410), at 73.7% against its 72% cap, the
+  expiry scan's read data over row 2, and the derotator's cells that
+  placement pulls into channel C (route-9's placement regions failed in
+  legalization). The physical plan's budget for channel A's units is about
+  307,400 um2 synthesized, against about 370,500 um2 in synth-10. Route-10
+  is the best routed database.
+- Antennas. Repair after global routing placed 1,436 diodes but could not
+  route their nets while the global route overflows (antenna-1).
+- Release 1.0 is not named: run release-1 stopped in ECO 2, which is fixed
+  since, and no single `make signoff` has yet reached every variant.
+- The designed tree puts every macro clock pin within 0.3 ns of its
+  wrapper's registers with placement parasitics (route-9b), but 8 of 16 on
+  the routed database (route-10), the burst buffers' four among them.
 - Setup timing. Held together in channel A, the units' placed paths still
   take 1.18 to 1.93 times their delay before placement (run compact-1),
   from buffer chains that the placer inserts for slew on wide fanouts and
   from long arithmetic in single-strength gates. Six units miss the slack
   they need, and the smallest changes found for them cost the one free cycle
   of the context switch and about 22,000 um2.
-- Hold, slew, capacitance, antennas, DRC and LVS of route-5 all follow from
-  its overflow and are listed in `signoff/pending`.
+- Setup at ss (-6.38 ns) is set by the derotator's nets across the state
+  row and the read data over row 2. Hold, slew, capacitance, DRC and LVS of
+  route-10 follow from the same wires and the router's last violations, and
+  are listed in `signoff/pending` with their figures.
 - The two-engine build does not meet its context-switch bound of 18 cycles,
   and a strobe that breaks the guard drops the old burst's waiting
   corrections early (R17 and R18 in `doc/design_review.rst`).
