@@ -411,14 +411,15 @@ dict for {name _} $touched {
   incr rerouted
 }
 # The router keeps every net that still has its wires and routes the rest
-# in three passes. On a base that still has markers these passes rip up base
-# nets near them too: on route-10 the router counted 22,840 violations after
-# the first pass of ECO 1 and 19,593 after the third (run release-1).
+# in five passes. On a base that still has markers these passes rip up base
+# nets near them too. On route-10 three passes of ECO 1 left 19,593
+# violations in the router's count (run release-1), and five left 16,252
+# (run eco-4).
 # A pin that the change left without an access point stops the router
 # (DRT-1231), though its net was not touched. That net loses its wires too,
 # and the route starts again.
 set cleared_pins {}
-while {[catch {detailed_route -droute_end_iter 2 -output_drc $out/route_drc.rpt -verbose 1} message]} {
+while {[catch {detailed_route -droute_end_iter 4 -output_drc $out/route_drc.rpt -verbose 1} message]} {
   set pin ""
   if {[info exists ::env(ECO_LOG)] && [file exists $::env(ECO_LOG)]} {
     set listing [open $::env(ECO_LOG)]

@@ -22,7 +22,7 @@ proc tap {name place} {
   set here [location $name]
   set length [span [list $here $place]]
   if {$length > 100 || [net_span $net] > 100} {
-    set label [string map {u_context. {} u_input. {} _reg {} \\ {} \[ _ \] {}} $name]
+    set label [string map {u_context. {} u_input. {} u_core_regs. {} _reg {} \\ {} \[ _ \] {}} $name]
     set copy [new_net eco1_net_tap_$label]
     aim [new_cell [buffer_for $length 1] eco1_tap_$label [list A $net X $copy]] $here
     set net $copy
@@ -136,7 +136,7 @@ foreach {field offset acquisition} $fields {
     if {$acquisition eq ""} {
       set cell [new_cell and2b_1 eco1_${field}_$bit [list A_N $select B $old X $new]]
     } else {
-      set value [pin_net [register u_core_regs.$acquisition $bit] Q]
+      set value [tap [register u_core_regs.$acquisition $bit] [dict get $field_places $field]]
       set cell [new_cell mux2_1 eco1_${field}_$bit [list A0 $old A1 $value S $select X $new]]
     }
     aim $cell [$flop getLocation]

@@ -54,11 +54,12 @@ new_flop sdfxtp_2 [register u_cdc_status.u_source.hold 80] [register u_cdc_statu
 
 # context-late word address 0x045 in the data phase
 # Bits 0, 1 and 5 of data_word were merged into data_index, which holds the
-# same values in every state.
+# same values in every state. The zero decodes drive their gate across the
+# register file, which took the smallest sizes to 4.3 ns of slew (release-2).
 set word_zero_low [new_net eco2_net_word_zero_low]
-new_cell nor4_1 eco2_word_zero_low [list A [q u_regfile.data_index 1] B [q u_regfile.data_word 3] C [q u_regfile.data_word 4] D [q u_regfile.data_index 4] Y $word_zero_low]
+new_cell nor4_2 eco2_word_zero_low [list A [q u_regfile.data_index 1] B [q u_regfile.data_word 3] C [q u_regfile.data_word 4] D [q u_regfile.data_index 4] Y $word_zero_low]
 set word_zero_high [new_net eco2_net_word_zero_high]
-new_cell nor3_1 eco2_word_zero_high [list A [q u_regfile.data_word 7] B [q u_regfile.data_word 8] C [q u_regfile.data_word 9] Y $word_zero_high]
+new_cell nor3_2 eco2_word_zero_high [list A [q u_regfile.data_word 7] B [q u_regfile.data_word 8] C [q u_regfile.data_word 9] Y $word_zero_high]
 set word_ones [new_net eco2_net_word_ones]
 new_cell and3_1 eco2_word_ones [list A [q u_regfile.data_index 0] B [q u_regfile.data_word 2] C [q u_regfile.data_word 6] X $word_ones]
 set late_word [new_net eco2_net_late_word]
@@ -92,9 +93,9 @@ connect $read_hold D $read_value
 set address_ones [new_net eco2_net_address_ones]
 new_cell and3_1 eco2_address_ones [list A [port_in {ahb_haddr[2]}] B [port_in {ahb_haddr[4]}] C [port_in {ahb_haddr[8]}] X $address_ones]
 set address_zero_low [new_net eco2_net_address_zero_low]
-new_cell nor4_1 eco2_address_zero_low [list A [port_in {ahb_haddr[3]}] B [port_in {ahb_haddr[5]}] C [port_in {ahb_haddr[6]}] D [port_in {ahb_haddr[7]}] Y $address_zero_low]
+new_cell nor4_4 eco2_address_zero_low [list A [port_in {ahb_haddr[3]}] B [port_in {ahb_haddr[5]}] C [port_in {ahb_haddr[6]}] D [port_in {ahb_haddr[7]}] Y $address_zero_low]
 set address_zero_high [new_net eco2_net_address_zero_high]
-new_cell nor3_1 eco2_address_zero_high [list A [port_in {ahb_haddr[9]}] B [port_in {ahb_haddr[10]}] C [port_in {ahb_haddr[11]}] Y $address_zero_high]
+new_cell nor3_4 eco2_address_zero_high [list A [port_in {ahb_haddr[9]}] B [port_in {ahb_haddr[10]}] C [port_in {ahb_haddr[11]}] Y $address_zero_high]
 set late_error [new_net eco2_net_late_error]
 new_cell and4_1 eco2_late_error [list A $address_ones B $address_zero_low C $address_zero_high D [q u_cdc_status.u_reset_state_sync.q] X $late_error]
 
