@@ -16,12 +16,13 @@ outline, the pins, the macros and the clock tree.
 ========= =============================================== ================================
 variant   content                                         database
 ========= =============================================== ================================
-base      the RTL as frozen                               route-5
-eco1      base with ECO 1, in which a beam dark for more  route-5 with the ECO 1 script
-          than 2^20 symbols restarts both loops'          (run eco-1)
+base      the RTL after the area changes that followed    route-10, rebuilt by
+          the freeze, with the frozen function            ``make signoff`` (run release-3)
+eco1      base with ECO 1, in which a beam dark for more  base with the ECO 1 script
+          than 2^20 symbols restarts both loops'          (run release-3)
           covariances from their acquisition values
 eco12     eco1 with ECO 2, the sticky context-late flag   eco1 with the ECO 2 script
-          CONTEXT_LATE at 0x114                           (run eco-2)
+          CONTEXT_LATE at 0x114                           (run release-3)
 ========= =============================================== ================================
 
 ECO 1 ships beside base while the operator's approval of the longer revisit
@@ -127,7 +128,7 @@ port has 10 ns outside. The constraints drive every input with
 drivers and loads must be no weaker and no heavier. Every output comes
 straight from a flip-flop through one output buffer.
 
-The pins of route-5 are the pins of all three variants.
+The pins of route-10 are the pins of all three variants.
 
 ====== ===================================================== ===== ====== =========================
 edge   ports, from the south or the west end                 pins  layer  span along the edge (um)
@@ -136,7 +137,7 @@ west   ``smp_data``, ``smp_valid``, ``clk_core``,            84    met3   913.6 
        ``rst_core_n``, ``bst_strobe``, ``bst_beam``,
        ``bst_time``
 east   ``dec_bp``, ``dec_valid``, ``dec_flags``, ``dec_sym`` 35    met3   917.0 to 1,274.7
-south  ``scan_en``, ``scan_mode``, ``scan_in``,              108   met2   116.6 to 1,523.8
+south  ``scan_en``, ``scan_mode``, ``scan_in``,              108   met2   20.9 to 169.5
        ``scan_out``, ``clk_fabric``, ``rst_fabric_n``,
        ``ahb_haddr``, ``ahb_hrdata``, ``ahb_hready``,
        ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hsel``,
@@ -173,11 +174,9 @@ open during shift.
 ========= ============ ============ ========
 chain     clock        base, eco1   eco12
 ========= ============ ============ ========
-0         clk_core     908          910
-1 to 4    clk_core     908          908
-5         clk_core     906          906
-6         clk_core     909          909
-7         clk_core     911          911
+0         clk_core     811          813
+1 to 6    clk_core     811          811
+7         clk_core     813          813
 8         clk_fabric   634          635
 ========= ============ ============ ========
 
@@ -195,25 +194,21 @@ straps on the west and east edges. The straps run across the whole block,
 1.6 um wide at a pitch of 27.2 um, and the LEF shows each whole strap as a
 pin shape. The chip grid must join both ends of every strap. met5 carries no
 signal. The LEF obstructs every layer from li1 to met5 over the block, except
-a strip 6.8 um high along the north edge in which the block has no shapes.
+a strip 8.5 um high along the north edge in which the block has no shapes.
 
 The static IR drop inside the block is at most 3% of the supply on each rail,
 counted from the strap ends, with the power of the bench's workload run and
 each SRAM macro at 5 mW. This limit is the block's share of the chip's IR-drop
 budget, because the drops of the chip grid and the block grid add. The chip
 grid must therefore bring the supply to the strap ends within the rest of its
-budget. Route-5's sign-off run measured 0.21% on VDD and on VSS, at a
-workload power of 131.7 mW at the typical corner.
+budget. Route-10's sign-off run measured 0.22% at a workload power of
+116.2 mW at the typical corner, with the supply fed only at the strap ends on
+the west and east die edges (``signoff/ptrk-power.toml``).
 
 Note that the northmost VDD strap (y = 1,688.9 um) reaches neither edge. It
-runs from x = 36.5 to 1,585.0 um with a break at 310 um, so 61 VDD straps
-and 62 VSS straps can be fed from the chip. The power sources of the
-sign-off's IR-drop check include the four ends of that strap, which the chip
-cannot feed, so the figure above rests on them too. Since route-8 the
-power sources list only the strap ends on the west and east die edges
-(``signoff/ptrk-power.toml``), so the next drop figure rests on the feed
-points that the chip can reach. The strap itself is still fed only through
-the met4 straps below it.
+runs from x = 63.6 to 1,612.2 um in four pieces, so 61 VDD straps and 62 VSS
+straps can be fed from the chip, and that strap is fed only through the met4
+straps below it.
 
 Hand-off views
 ==============
@@ -262,19 +257,19 @@ port registers, and the SDC names one register near that mean as the
 reference of each clock. The chip's clock must therefore reach the
 neighbours' registers when it reaches that register, so the block's clock
 pin leads them by the reference arrival. The figures below are base's (run
-views-1). Those of eco1 and eco12 differ by at most 60 ps, except the AHB-Lite
-and scan inputs that ECO 2 changes (Late changes at the boundary).
+views-2). Those of the ECO variants differ where Late changes at the
+boundary says.
 
 ============================================ =============== ===============
 arc                                          ss_100C_1v60    ff_n40C_1v95
 ============================================ =============== ===============
-clk_core insertion, minimum to maximum       4.23 to 6.34 ns 1.77 to 2.51 ns
-clk_core reference register                  5.44 ns         2.16 ns
-clk_fabric insertion, minimum to maximum     2.57 to 3.31 ns 1.02 to 1.33 ns
-clk_fabric reference register                3.04 ns         1.18 ns
-clock to ``dec_valid``, 0.5 fF outside       6.61 ns         2.55 ns
-clock to ``ahb_hreadyout``, 0.5 fF outside   3.82 ns         1.46 ns
-``smp_data[0]`` setup and hold               -3.05, 3.41 ns  -1.39, 1.46 ns
+clk_core insertion, minimum to maximum       3.62 to 4.89 ns 1.44 to 1.92 ns
+clk_core reference register                  4.39 ns         1.75 ns
+clk_fabric insertion, minimum to maximum     2.32 to 2.94 ns 0.88 to 1.13 ns
+clk_fabric reference register                2.60 ns         0.99 ns
+clock to ``dec_valid``, 0.5 fF outside       4.67 ns         1.80 ns
+clock to ``ahb_hreadyout``, 0.5 fF outside   3.49 ns         1.32 ns
+``smp_data[0]`` setup and hold               -3.16, 3.37 ns  -1.32, 1.36 ns
 ============================================ =============== ===============
 
 The output arcs take the block's own wire to the pin as the pin's
@@ -283,11 +278,12 @@ shift views differ only in the reset ports' recovery arcs, because the scan
 flops' checks do not depend on ``scan_en`` in the cells' Liberty.
 
 Read against the budgets from the reference arrival, without a derate,
-base's slow view misses the 4.8 ns input budget on ``bst_strobe`` by 2.19 ns
-and on ``smp_valid`` by 2.02 ns, and the func budget of ``scan_in`` by 1.36
-ns. Route-5's sign-off report names only the worst paths of each clock,
-which lie in the update engine, so these input paths add to its setup miss
-(Not signed off).
+base's slow view misses the 4.8 ns input budget on ``smp_valid`` by 3.22 ns
+and on ``bst_strobe`` by 3.14 ns, and the func budget of ``scan_in[3]`` by
+2.03 ns (six of the eight ``scan_in`` pins miss it). Every other input meets
+its budget, the closest by 1.27 ns (``bst_beam[7]``). Route-10's sign-off
+report names only the worst path of each corner, which at ss lies in the
+derotator, so these input paths add to its setup miss (Not signed off).
 
 The models carry no on-chip-variation derate, since OpenSTA takes the
 derates off while it writes them. The chip must apply its own 5% to the
@@ -304,65 +300,73 @@ differ only by variation. ``ptrk.spef`` is one extraction with the flow's
 rules, and both Liberty corners were written from it. The sign-off command
 extracts minimum and maximum RC on its own, so flat timing with the hand-off
 SPEF at the fast corner is not minimum RC. The SDC's reference registers
-were chosen at the slow corner. 969 drivers have no parasitics in the SPEF,
-because they drive nothing (the tree's dummy loads, unused macro outputs,
-tie cells and the unused inputs ``ahb_haddr[1:0]`` and ``ahb_htrans[0]``).
+were chosen at the slow corner. 257 drivers have no parasitics in the SPEF,
+because they drive nothing (unused macro outputs, tie cells and the unused
+inputs ``ahb_haddr[1:0]`` and ``ahb_htrans[0]``).
 
 Late changes at the boundary
 ============================
 
-ECO 1 and ECO 2 change nothing at the boundary. Their LEF is base's, byte for
-byte, and their pins are base's (run views-1). Their GDS, netlist, SPEF and
-Liberty replace those of base in the same footprint. ECO 1 moves no arc of
-the Liberty views by 50 ps or more. ECO 2 makes the setup arcs of the
-AHB-Lite inputs longer at ss, by up to 2.18 ns on ``ahb_haddr`` and 2.66 ns
-on ``ahb_hwdata[0]``, and moves the arcs of ``scan_in[7]`` by up to 1.64 ns.
-Read as above,
-``ahb_haddr`` keeps 1.51 ns of its budget at ss. ECO 2 adds CONTEXT_LATE
-at 0x114 to the AHB-Lite map (PTRK interface, Registers), which reads as an
-unmapped address in base and eco1. Software that must run on every variant
-can clear and read CONTEXT_LATE on all of them, and it reads zero where the
-flag does not exist.
+ECO 1 and ECO 2 keep the outline, the pins and the supply straps, and their
+pin order is base's (``make pin-check``, run release-3). Their GDS, netlist,
+SPEF and Liberty replace those of base in the same footprint. Their LEF
+differs from base's in one figure only: the obstruction reaches 1,695.91 um
+instead of 1,694.21 um, because the wires of ECO 1 come 1.7 um closer to the
+north edge, which leaves a strip of 6.8 um without shapes (run views-2).
+
+ECO 1 makes the setup arcs of ``smp_valid`` and ``bst_strobe`` longer by up
+to 0.58 ns at ss, since its cycle decode reads the strobe register, and moves
+the arcs of ``bst_time``, ``bst_beam[7]`` and four ``scan_in`` pins by up to
+0.28 ns. Read as above, ``smp_valid`` then misses its budget by 3.80 ns and
+``bst_strobe`` by 3.73 ns. ECO 2 makes the setup arcs of the AHB-Lite inputs
+longer at ss, by up to 2.74 ns on ``ahb_haddr[3]``, because the address
+decode of the new register loads them, and ``ahb_haddr[5]`` keeps 2.70 ns of
+its budget. It moves no other arc by 50 ps or more.
+
+ECO 2 adds CONTEXT_LATE at 0x114 to the AHB-Lite map (PTRK interface,
+Registers), which reads as an unmapped address in base and eco1. Software
+that must run on every variant can clear and read CONTEXT_LATE on all of
+them, and it reads zero where the flag does not exist.
 
 Not signed off
 ==============
 
 The design is not signed off. The views, pins and figures in this document
-are those of route-5 and its ECO databases (run views-1). Route-10, of the
-RTL after the area changes and with AHB-Lite pins moved under the register
-file's column (route-8's floorplan), is now the best routed database, with
-its figures in the README and ``signoff/pending``, and its views have not been
-built. Both GDS hold shorts of a global route that overflowed, VDD with VSS
-among them, so they are fit for floorplanning and early chip timing, not for
-tape-out. The figures below come from one run of the sign-off command over
-every check (run route-5), and the ECOs' from their own runs.
+are those of route-10 and the two ECO databases on it, as run release-3
+built them from a clean checkout. Every GDS holds the shorts of a global
+route that overflowed, VDD with VSS among them, so the views serve
+floorplanning and early chip timing, not tape-out. The figures below come
+from the sign-off command's runs over every check in release-3.
 
 ======================================== ======================= ============================================ ==========
-check                                    target                  best figure                                  run
+check                                    target                  figure (base; eco1; eco12)                   run
 ======================================== ======================= ============================================ ==========
-setup at ss and tt                       met                     -6.22 ns at ss (1,201 endpoints), -0.27 ns   route-5
-                                                                 at tt
-hold at ss, tt, ff                       met                     -0.706, -0.439, -0.258 ns                    route-5
-port registers from their mean arrival   0.5 ns                  clk_core 0.556 ns at ss                      route-5
-clock slew at tt                         150 ps                  601 ps                                       route-5
-slew and capacitance at ss               Liberty's and the SDC's 2,562 and 522 pins over                      route-5
-macro clock pins against their registers 0.3 ns                  8 of 16 pins beyond at ss                    route-5
-global routing overflow                  none                    47,194                                       route-5
-detailed routing                         no violation            38,204 markers, 29,562 shorts                route-5
-antennas                                 no violation            682 nets                                     route-5
-DRC                                      no violation            44,611 violations of 24 rules                route-5
-LVS                                      clean                   2,425 shorts, VDD with VSS among them        route-5
-cell area by band after the tree         channel A 72%, west     west strip 75.5%, channels B and C 77.3%     route-5
-                                         strip 60%, channels B
+setup at ss, tt and ff                   met                     base -6.38, -1.10, -0.11 ns (1,072 endpoints release-3
+                                                                 at ss); eco1 -6.45, -1.19, -0.16 ns; eco12
+                                                                 -6.46, -1.19, -0.16 ns
+hold at ss, tt and ff                    met                     base -0.271, -0.174, -0.093 ns; eco1 and     release-3
+                                                                 eco12 within 5 ps of base
+port registers from their mean arrival   0.5 ns                  clk_core 0.547 ns at ss; 0.543; 0.544 ns     release-3
+clock slew at tt                         150 ps                  169 ps in all three                          release-3
+slew and capacitance at ss               Liberty's and the SDC's 2,155 and 487 pins over; 2,206 and 503;      release-3
+                                                                 2,229 and 504
+macro clock pins against their registers 0.3 ns                  8 of 16 pins beyond at ss in all three       release-3
+global routing overflow                  none                    5,882                                        route-9b
+detailed routing                         no violation            7,485 markers; 6,363; 5,158                  release-3
+antennas                                 no violation            693 nets; 714; 721                           release-3
+DRC                                      no violation            2,970 violations; 2,544; 2,366               release-3
+LVS                                      clean                   253 shorts, VDD with VSS among them; 151;    release-3
+                                                                 116
+cell area by band after the tree         channel A 72%, west     channel A 73.7%, with 10.2% of its units     route-9b
+                                         strip 60%, channels B   outside it
                                          and C 40%
-ECO 1 paths, setup at ss                 met                     -21.78 ns (OpenROAD's extraction)            eco-1
-ECO 2, RTL against the database          proven                  undecided on the default random draw         eco-2
+RTL against the database (eco12)         proven                  undecided on ``u_context.corr_index[7]``     release-3
 ======================================== ======================= ============================================ ==========
 
-Among the checks that pass on route-5 are the static IR drop (0.21%), one
-symbol per cycle on the workload run, and the scan flush through all nine
-chains. On the ECO
-databases only equivalence, the frozen-design check and the RTL check have
-run. Equivalence and the frozen check pass on both, the RTL check passes on
-eco1, and on eco12 it passes on a second random draw. The scan flush passes
-on eco12 with its new flops. No ECO variant has had a whole sign-off run.
+Among the checks that pass on all three are equivalence, the frozen-design
+check of the ECOs (no existing cell moved), the bench on the netlists, the
+static IR drop (0.22%), one symbol per cycle on the workload run, the
+crossings and the scan flush through all nine chains. The ECOs' routing
+passes also repair part of the base's routing faults near their changes,
+which is why eco1 and eco12 have fewer markers, DRC violations and shorts
+than base. The causes of each miss are listed in ``signoff/pending``.

@@ -60,4 +60,8 @@ route-9b   global route        -1.03      -215        +0.03     5,882       --  
 route-10   sign-off            -6.38      -1,648      -0.27     5,882       7,485    533,866     ``route-10.rst``, ``route-10/``, route-9b's global route in five detailed-routing passes, 7,533 router violations, DRC 2,970, sign-off's figures
 release-1  sign-off            -6.38      -1,648      -0.27     5,882       7,485    533,866     ``release-1.rst``, ``release-1/``, make signoff from a clean checkout: base equals route-10, eco1 -6.42 ns and 9,820 markers, ECO 2 stopped in its placement check
 antenna-1  global route        --         --          --        --          --       --          ``antenna-1.rst``, 1,436 diodes on route-10's tree database, global routing failed (GRT-0232)
+release-2  sign-off            -6.38      -1,648      -0.27     5,882       7,485    533,866     ``release-2.rst``, make signoff from a clean checkout reached every variant: base and eco1 as in release-1, eco12 failed its frozen check on a stale exception list
+eco-4      ECO, five passes    -2.48      --          --        --          --       --          ``eco-4.rst``, ECO 1 on release-2's base with buffered acquisition values and five routing passes, 16,252 router violations, WNS of the changed paths from OpenROAD's extraction
+release-3  sign-off            -6.38      -1,648      -0.27     5,882       7,485    533,866     ``release-3.rst``, ``release-3/``, release 1.0: make signoff from a clean checkout, all three variants SIGNOFF OPEN; eco1 -6.45 ns and 6,363 markers, eco12 -6.46 ns and 5,158 markers
+views-2    hand-off views      --         --          --        --          --       --          ``release-3.rst``, views of release-3's three databases, one pin order, ECO LEFs differ from base's in the obstruction's height
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================

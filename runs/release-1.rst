@@ -22,21 +22,21 @@ figures now in ``runs/signoff.csv``.
 Verdicts
 --------
 
-=========  ======================================  ==========================================
-variant    sign-off command                        own checks
-=========  ======================================  ==========================================
-base       SIGNOFF OPEN, 22 passed; open: routing, reset simulation, context-switch probe,
-           antenna, drc, lvs, slack, clocks,       correction margin, range check and scan
-           electrical, record                      flush pass; floorplan check fails on 3
-                                                   bands; clock-tree script fails on 8 macro
-                                                   clock pins
-eco1       SIGNOFF OPEN, 23 passed (equiv, rtl,    scan flush of all nine chains, reset
-           frozen and gatesim among them); open:   simulation, context-switch probe (23
-           routing, antenna, drc, lvs, slack,      cycles) and pin check pass; clock-tree
-           clocks, electrical, record              script fails on 8 macro clock pins
-eco12      not reached: ECO 2 stopped in the       not reached
+=========  ========================================  ==========================================
+variant    sign-off command                          own checks
+=========  ========================================  ==========================================
+base       SIGNOFF OPEN, 22 passed; open: routing,   reset simulation, context-switch probe,
+           antenna, drc, lvs, slack, clocks,         correction margin, range check and scan
+           electrical, record                        flush pass; floorplan check fails on 3
+                                                     bands; clock-tree script fails on 8 macro
+                                                     clock pins
+eco1       SIGNOFF OPEN, 23 passed (equiv, rtl,      scan flush of all nine chains, reset
+           frozen and gatesim among them); open:     simulation, context-switch probe (23
+           routing, antenna, drc, lvs, slack,        cycles) and pin check pass; clock-tree
+           clocks, electrical, record                script fails on 8 macro clock pins
+eco12      not reached: ECO 2 stopped in the         not reached
            placement check (DPL-0033)
-=========  ======================================  ==========================================
+=========  ========================================  ==========================================
 
 ECO 1 added 143 cells and moved none, and the router stopped once on a
 pin without an access point, whose net the script then cleared::
@@ -71,23 +71,23 @@ classes are eco1's with the figures below. Eco12's own checks did not run.
 Figures
 -------
 
-=================================  ==========  ==========  ==========
-figure (sign-off's)                base        eco1        eco12
-=================================  ==========  ==========  ==========
-cell area (um2)                    533,866     535,077     535,342
-setup WNS, ss (ns)                 -6.381      -6.423      -6.442
-setup endpoints missing, ss        1,072       1,093       1,095
-setup WNS, tt / ff (ns)            -1.10/-0.11 -1.23/-0.19 -1.23/-0.19
-hold WNS, ss (ns)                  -0.271      -0.272      -0.272
-port-register skew (ns)            0.547       0.542       0.542
-clock slew at tt (ps)              169         169         169
-slew / capacitance pins, ss        2,155/487   2,288/518   2,318/522
-antenna nets                       693         703         707
-routing checker markers            7,485       9,820       9,926
-DRC violations                     2,970       3,357       3,370
-LVS shorts                         253         257         276
-power, workload run (mW)           116.18      116.24      116.25
-=================================  ==========  ==========  ==========
+=================================  ============  ============  ============
+figure (sign-off's)                base          eco1          eco12
+=================================  ============  ============  ============
+cell area (um2)                    533,866       535,077       535,342
+setup WNS, ss (ns)                 -6.381        -6.423        -6.442
+setup endpoints missing, ss        1,072         1,093         1,095
+setup WNS, tt / ff (ns)            -1.10/-0.11   -1.23/-0.19   -1.23/-0.19
+hold WNS, ss (ns)                  -0.271        -0.272        -0.272
+port-register skew (ns)            0.547         0.542         0.542
+clock slew at tt (ps)              169           169           169
+slew / capacitance pins, ss        2,155/487     2,288/518     2,318/522
+antenna nets                       693           703           707
+routing checker markers            7,485         9,820         9,926
+DRC violations                     2,970         3,357         3,370
+LVS shorts                         253           257           276
+power, workload run (mW)           116.18        116.24        116.25
+=================================  ============  ============  ============
 
 ECO 1's three routing passes left 19,593 violations in the router's own
 count (22,840 after the first), against base's 7,533, because on a base

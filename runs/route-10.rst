@@ -36,29 +36,29 @@ route-9b's global route overflowed.
 Sign-off
 --------
 
-=================================  ==============  ==============
-figure                             route-5         route-10
-=================================  ==============  ==============
-cell area after the tree (um2)     624,045         533,866
-global routing overflow            47,194          5,882
-router violations at the end       158,745         7,533
-routing checker markers            38,204          7,485
-setup WNS, ss (ns)                 -6.22           -6.38
-setup TNS, ss (ns)                 -2,099          -1,648
-endpoints missing setup, ss        (not kept)      1,072
-setup WNS, tt / ff (ns)            -0.27 / +0.49   -1.10 / -0.11
-hold, ss / tt / ff (ns)            -0.71 / -0.44   -0.27 / -0.17
-                                   / -0.26         / -0.09
-slew pins over, ss / tt / ff       2,562 / -- / -- 2,155 / 203 / 87
-capacitance pins over, ss          522             487
-antenna nets                       682             693
-DRC violations                     44,611          2,970
-LVS shorts                         2,425           253
-port-register skew, clk_core (ns)  0.556           0.547
-clock slew at tt (ps)              601             169
-power, workload run (mW)           131.7           116.2
-static IR drop                     0.21%           0.22%
-=================================  ==============  ==============
+=================================  ================  ==============
+figure                             route-5           route-10
+=================================  ================  ==============
+cell area after the tree (um2)     624,045           533,866
+global routing overflow            47,194            5,882
+router violations at the end       158,745           7,533
+routing checker markers            38,204            7,485
+setup WNS, ss (ns)                 -6.22             -6.38
+setup TNS, ss (ns)                 -2,099            -1,648
+endpoints missing setup, ss        (not kept)        1,072
+setup WNS, tt / ff (ns)            -0.27 / +0.49     -1.10 / -0.11
+hold, ss / tt / ff (ns)            -0.71 / -0.44     -0.27 / -0.17
+                                   / -0.26           / -0.09
+slew pins over, ss / tt / ff       2,562 / -- / --   2,155 / 203 / 87
+capacitance pins over, ss          522               487
+antenna nets                       682               693
+DRC violations                     44,611            2,970
+LVS shorts                         2,425             253
+port-register skew, clk_core (ns)  0.556             0.547
+clock slew at tt (ps)              601               169
+power, workload run (mW)           131.7             116.2
+static IR drop                     0.21%             0.22%
+=================================  ================  ==============
 
 Placement, macros, grid, IR, power, equiv, bench, coverage, mutants,
 crossings, parasitics, corners, structure and size passed. The ``record``

@@ -20,26 +20,27 @@ the state macros of row 2 are the expiry scan's read data and the
 derotator's nets between channels A and C, which global routing could not
 keep in the channels.
 
-The block is not signed off. Route-10 is the best routed database: synth-10's
-RTL in route-8's floorplan, with route-9b's global route (overflow 5,882)
-taken through five detailed-routing passes to 7,533 router violations, a GDS,
-and one run of the sign-off command over every check, both modes and all
-three corners (SIGNOFF OPEN, 22 checks passed). Setup misses by 6.38 ns at
-ss. Run release-1, `make -k -j 4 signoff` from a clean checkout, rebuilt
-it with the same figures in 95 minutes, made ECO 1 on it (SIGNOFF OPEN, with
-`equiv`, `rtl` and `frozen` passing) and stopped in ECO 2's placement check,
-which is fixed since (`runs/release-1.rst`). Global routing closure has been
-missed by four attempts: routes 3 to 6, route-7, route-8 and route-9b. `make`
-rebuilds route-10 from this repository.
+Release 1.0 is commit 88c1249 ("ECO scripts: ECO 1's acquisition values
+through a buffer beside each register"). From a clean checkout of it,
+`make -k -j 4 signoff` built the base, ECO 1 on the routed base and ECO 2 on
+ECO 1, ran the project's own checks and judged all three variants with the
+sign-off command in 126 minutes (run release-3, `runs/release-3.rst`). All
+three came out SIGNOFF OPEN, so the block is not signed off: every miss is
+listed in `signoff/pending` with its figure and cause. The base is route-10:
+synth-10's RTL in route-8's floorplan, with route-9b's global route
+(overflow 5,882) taken through five detailed-routing passes. Setup misses by
+6.38 ns at ss. Global routing closure has been missed by four attempts:
+routes 3 to 6, route-7, route-8 and route-9b. The figures below are release
+1.0's unless a row names another run.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -6.38 ns at sign-off, 1,072 endpoints (route-10); -1.03 ns after the tree and its repair, -6.90 ns placed (route-9b) | route-10, route-9b |
+| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -6.38 ns at sign-off, 1,072 endpoints (route-10, release-3); eco1 -6.45 ns, eco12 -6.46 ns (release-3); -1.03 ns after the tree and its repair, -6.90 ns placed (route-9b) | route-10, release-3, route-9b |
 | hold, every corner | no violation | -0.271 ns at ss, -0.174 ns at tt, -0.093 ns at ff at sign-off (route-10); +0.032 ns after the tree's repair (route-9b) | route-10, route-9b |
-| symbols per cycle, workload run | 1.0 | 1.0 | sign-off of route-10 |
-| context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst | context-switch probe, synth-10's RTL |
+| symbols per cycle, workload run | 1.0 | 1.0 in all three variants | release-3 |
+| context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst, in all three variants | context-switch probe, release-3 |
 | standard cells | about 38,000 | 61,534 (70,616 at the freeze) | synth-10 (synth-8) |
 | utilization at the start | 48% | 47.83% at the freeze, 42.55% now, in the frozen outline | synth-8, synth-10 |
 | die area | 2,793,074 um2 at most (outline of the freeze) | 2,793,074 um2 | route-5, route-7 |
@@ -47,18 +48,18 @@ rebuilds route-10 from this repository.
 | mutants caught (all, control logic) | 85%, 70% | 90%, 95% | synth-10's RTL (`runs/mutants.rst`) |
 | line and branch coverage | 90% | 97.4%, 96.3% | synth-10's RTL |
 | global routing overflow | none | 5,882 after the tree (met2 at 74.9%); 9,698 in route-8, 27,743 in route-7, 47,194 in route-5 | route-9b, route-8, route-7, route-5 |
-| detailed routing | no violation | 7,533 violations after five passes; 7,485 markers in sign-off's check | route-10 |
-| antennas | no violation | 693 nets, not repaired (repair after global routing failed while it overflows, antenna-1) | route-10, antenna-1 |
+| detailed routing | no violation | 7,533 violations after five passes; 7,485 markers in sign-off's check; eco1 6,363 and eco12 5,158 markers | route-10, release-3 |
+| antennas | no violation | 693 nets (eco1 714, eco12 721), not repaired (repair after global routing failed while it overflows, antenna-1) | route-10, antenna-1 |
 | port registers' skew | 0.5 ns | clk_core 0.547 ns at ss at sign-off (route-10); clk_core 0.363 ns and clk_fabric 0.167 ns from their mean at ss with placement parasitics (route-9b) | route-10, route-9b |
 | clock slew | 150 ps at tt | 169 ps at sign-off (route-10); 144 ps with placement parasitics (tree-3) | route-10, tree-3 |
-| slew and capacitance | Liberty's and the SDC's limits | 2,155 and 487 pins over at ss | route-10 |
-| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss on the routed database (route-10); none beyond 0.3 ns at ss with placement parasitics (route-9b) | route-10, route-9b |
+| slew and capacitance | Liberty's and the SDC's limits | 2,155 and 487 pins over at ss; eco1 2,206 and 503, eco12 2,229 and 504 | route-10, release-3 |
+| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss on the routed database (route-10, and in all three variants of release-3), none at ff on base (release-3); none beyond 0.3 ns at ss with placement parasitics (route-9b) | route-10, release-3, route-9b |
 | cell area by band after the tree | channel A 72%, west strip 60%, channels B and C 40% | 73.7%, 57.3%, 23.1% | route-9b (`runs/route-9b/bands.txt`) |
-| scan flush, all nine chains | no lost or stuck bit | passes on the final database of base and eco1 | route-10, release-1 |
+| scan flush, all nine chains | no lost or stuck bit | passes on the final database of all three variants | release-3 |
 | static IR drop | 3% per rail | 0.22% | route-10 |
 | power, workload run | (none) | 116.2 mW | route-10 |
-| LVS | clean | 253 shorts in the extracted netlist, among them VDD with VSS | route-10 |
-| DRC | no violation | 2,970 violations, most of them met1 and met2 spacing | route-10 |
+| LVS | clean | 253 shorts in the extracted netlist, among them VDD with VSS; eco1 151, eco12 116 | route-10, release-3 |
+| DRC | no violation | 2,970 violations, most of them met1 and met2 spacing; eco1 2,544, eco12 2,366 | route-10, release-3 |
 
 Figures from synthesis, placement and the tree use the SRAMs' typical-only
 timing view with a 10% derate, so the macro paths are estimates. Placed
@@ -69,7 +70,7 @@ figures are of the RTL as frozen, and route-7's and tree-2's of later
 commits, so no row mixes one layout's figures into another's.
 `runs/README.rst` holds the table of all runs and the record of each,
 `runs/signoff.rst` the sign-off runs, and `runs/signoff.csv` the figures of
-route-10's sign-off run.
+route-10's sign-off run and of release-3's ECO databases.
 
 ## RTL freeze and changes after it
 
@@ -106,27 +107,22 @@ coverage and mutants (`runs/eco.rst`).
 Each ECO is a script on the routed database (`flow/eco1.tcl`,
 `flow/eco2.tcl`, run by `flow/eco.tcl` through `make eco-db`), which inserts
 its cells in free sites with every existing cell locked, hangs new flops on
-a neighbour's clock leaf and scan chain, and routes only the changed nets
-again. On route-5's database, ECO 1 added 115 cells, each placed beside the logic
-it joins, and moved none, and a whole sign-off run passed `equiv`, `rtl` and
-`frozen` against the patched RTL as frozen (run eco-3). ECO 2 then added 22
-gates and 3 flops, with 9 gates moved aside, and `equiv`, `frozen` and the
-scan flush passed, while `rtl` was again left undecided by its random runs.
-ECO 2's paths meet setup, and ECO 1's endpoints lose 0.70 ns on average
-against the base paths they join, 1.31 ns at most, with the worst at
--3.82 ns against the base's -6.22 ns. The hand-off views of all three
-databases were built from route-5's database and the two ECO databases on
-it, with the same LEF and pins in all three (run views-1,
-`doc/integration.rst`), and have not been built again from route-10.
+a neighbour's clock leaf and scan chain, routes the changed nets in five
+incremental passes and extracts the result. In release 1.0 ECO 1 added 171
+cells and ECO 2 26 more, and neither moved an existing cell. Both variants
+passed `equiv` against their patched RTL and `frozen` against the base,
+eco1 passed `rtl`, and eco12's `rtl` was undecided on
+`u_context.corr_index[7]` by its random cycles. Their setup at ss is the
+base's derotator path (-6.45 and -6.46 ns), and their routing passes
+left fewer markers, DRC violations and shorts than the base, since they
+also reroute base nets near the base's own faults (`runs/release-3.rst`,
+`runs/eco-4.rst`).
 
-On route-10's database (run release-1), ECO 1 added 143 cells and moved
-none, and its sign-off passed `equiv`, `rtl`, `frozen` and `gatesim`
-(SIGNOFF OPEN), with setup at -6.42 ns against the base's -6.38 ns. Its
-three routing passes left 9,820 markers against the base's 7,485, and the
-taps on the register file's acquisition values drive up to 954 fF without a
-buffer. ECO 2 added 26 cells and moved none once the placement check was
-fixed, and its `equiv` passed; its `frozen` check and own checks were not run
-to an end. Neither variant is signed off.
+`make views` built the hand-off views of all three databases of release 1.0
+(run views-2 in `runs/release-3.rst`). The pins and pin order are the same
+in all three, and the integration notes give the arcs, the budgets read
+against them and what ECO 1 and ECO 2 change at the boundary
+(`doc/integration.rst`).
 
 ## Status
 
@@ -142,10 +138,15 @@ Open, with the figures above:
   legalization). The physical plan's budget for channel A's units is about
   307,400 um2 synthesized, against about 370,500 um2 in synth-10. Route-10
   is the best routed database.
+- Detailed routing of the base stops after five passes, where it is not
+  converged: the ECOs' own passes took the sign-off markers from 7,485 to
+  6,363 (eco1) and 5,158 (eco12) while they rerouted base nets near the
+  base's faults (release-3).
+- ECO 1's buffered acquisition values still detour round channel A's
+  congestion, and the buffer of one `p11` bit drives 879 fF against its
+  353 fF limit (release-3, eco-4).
 - Antennas. Repair after global routing placed 1,436 diodes but could not
   route their nets while the global route overflows (antenna-1).
-- Release 1.0 is not named: run release-1 stopped in ECO 2, which is fixed
-  since, and no single `make signoff` has yet reached every variant.
 - The designed tree puts every macro clock pin within 0.3 ns of its
   wrapper's registers with placement parasitics (route-9b), but 8 of 16 on
   the routed database (route-10), the burst buffers' four among them.
