@@ -315,13 +315,13 @@ instead of 1,694.21 um, because the wires of ECO 1 come 1.7 um closer to the
 north edge, which leaves a strip of 6.8 um without shapes (run views-2).
 
 ECO 1 makes the setup arcs of ``smp_valid`` and ``bst_strobe`` longer by up
-to 0.58 ns at ss, since its cycle decode reads the strobe register, and moves
-the arcs of ``bst_time``, ``bst_beam[7]`` and four ``scan_in`` pins by up to
-0.28 ns. Read as above, ``smp_valid`` then misses its budget by 3.80 ns and
+to 0.58 ns at ss and moves the arcs of ``bst_time``, ``bst_beam[7]`` and four
+``scan_in`` pins by up to 0.28 ns. The cause of these shifts was not traced. Read as above, ``smp_valid`` then misses its budget by 3.80 ns and
 ``bst_strobe`` by 3.73 ns. ECO 2 makes the setup arcs of the AHB-Lite inputs
 longer at ss, by up to 2.74 ns on ``ahb_haddr[3]``, because the address
 decode of the new register loads them, and ``ahb_haddr[5]`` keeps 2.70 ns of
-its budget. It moves no other arc by 50 ps or more.
+its budget. Apart from the AHB-Lite inputs it moves no arc by 50 ps or
+more.
 
 ECO 2 adds CONTEXT_LATE at 0x114 to the AHB-Lite map (PTRK interface,
 Registers), which reads as an unmapped address in base and eco1. Software
