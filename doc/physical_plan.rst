@@ -716,6 +716,13 @@ global route (overflow 47,194) left 158,745 violations, and a repair on those
 wires ended with 794,045 (repair-1). Routes 3 to 6 share the floorplan and
 the cell area, and they count as one attempt at routing closure.
 
+Antennas are repaired after global routing, where the router reroutes only
+the nets that get diodes. Over an overflowing global route that reroute
+fails (antenna-1). After detailed routing the repair takes the antenna nets
+from 693 to 74, but the router then starts again from its first pass over
+the whole block and leaves 26,971 violations after five passes against
+7,533 without the diodes (antenna-2).
+
 Keep-outs and density caps
 ==========================
 
@@ -788,6 +795,23 @@ south of row 2 for the west column's and channel C's units kept channel A's
 units north of it, but the placer took the region's bounding box and put
 46,181 um2 of its cells over the buffers, which the legalizer could not all
 bring back. The derotator's pull toward channel C is therefore still open.
+
+Runs route-11 to route-13 fixed a few registers instead, for global
+placement only, where the plan sends their wires across the macro rows: the
+port-1 capture registers of ``u_state4`` and ``u_state5`` at the foot of a
+gap beside each macro, the rotator's output registers in channel A and the
+burst buffers' write-data registers near the buffers' write pins
+(runs/route-11.rst). The read data left the macros and the derotator stayed
+in channel A, but each run overflowed more than route-9b (7,277 at best),
+because the stretch that global placement gives a register chain between
+channel A and the macros' pins moved to the next chain: the context engine,
+the derotator again or the output stage. The repair buffers that the flow
+then puts along those long nets, on the straight line over the macros, are
+the largest class of wiring over them. Without the 898 repeaters that
+``repair_design`` put along long wires, route-10's database routes globally
+with 4,564 overflow instead of 5,882 (run buffers-1). The nets between
+channel A and the macros' pins therefore need to be placed as whole paths,
+repeaters included, in the gaps that this plan names.
 
 The band-area check (``scripts/bands.tcl``, sourced by the floorplan check)
 counts the cell area of every band by unit and by kind and fails a database

@@ -40,7 +40,6 @@ export PDN_TCL = flow/pdn.tcl
 export POST_PDN_TCL = flow/supplies.tcl
 
 # placement
-export PRE_GLOBAL_PLACE_TCL = flow/anchors.tcl
 export PLACE_DENSITY = 0.68
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1

@@ -67,7 +67,7 @@ ROUTED_ODB := $(FLOW_RESULTS)/5_route.odb
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: tree global-route route final gds
+.PHONY: tree global-route route final gds antennas
 tree: $(CTS_ODB)
 global-route: $(GRT_ODB)
 route: $(ROUTED_ODB)
@@ -89,6 +89,16 @@ $(FINAL_ODB): $(ROUTED_ODB)
 
 $(FINAL_GDS): $(FINAL_ODB)
 	$(ORFS) do-gds
+
+# Diodes on the routed base and the router's passes again (run antenna-2).
+# The base flow does not take this step.
+ANTENNA_DIR := $(FLOW_DIR)/antennas
+
+antennas: $(ROUTED_ODB)
+	mkdir -p $(ANTENNA_DIR)
+	ROUTED_ODB=$(FLOW_RESULTS)/5_2_route.odb ROUTED_SDC=$(FLOW_RESULTS)/5_1_grt.sdc OUT=$(ANTENNA_DIR) \
+	  LOG=$(ANTENNA_DIR)/antennas.log $(OPENROAD) flow/antennas.tcl > $(ANTENNA_DIR)/antennas.log 2>&1
+	grep -h 'ANT-0002\|DRT-0199\|^antennas' $(ANTENNA_DIR)/antennas.log
 
 congestion: $(PLACED_ODB)
 	ODB=$(PLACED_ODB) REPORTS=$(FLOW_REPORTS) $(OPENROAD) flow/congestion.tcl | tee $(FLOW_LOGS)/congestion.log

@@ -4,13 +4,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
-# registers anchored for global placement are legalized like the others
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 # a port by its plain name, whether the netlist escaped its brackets or not
 proc port_named {block name} {
   foreach bterm [$block getBTerms] {

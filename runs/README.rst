@@ -64,4 +64,9 @@ release-2  sign-off            -6.38      -1,648      -0.27     5,882       7,48
 eco-4      ECO, five passes    -2.48      --          --        --          --       --          ``eco-4.rst``, ECO 1 on release-2's base with buffered acquisition values and five routing passes, 16,252 router violations, WNS of the changed paths from OpenROAD's extraction
 release-3  sign-off            -6.38      -1,648      -0.27     5,882       7,485    533,866     ``release-3.rst``, ``release-3/``, release 1.0: make signoff from a clean checkout, all three variants SIGNOFF OPEN; eco1 -6.45 ns and 6,363 markers, eco12 -6.46 ns and 5,158 markers
 views-2    hand-off views      --         --          --        --          --       --          ``release-3.rst``, views of release-3's three databases, one pin order, ECO LEFs differ from base's in the obstruction's height
+antenna-2  detailed route      --         --          --        --          --       --          ``antenna-2.rst``, 1,485 diodes on route-10's routed database and five passes again: 74 antenna nets, 26,971 router violations
+route-11   global route        -1.04      -188        -0.16     14,744      --       533,672     ``route-11.rst``, ``route-11/``, route-9b with capture, rotator-output and write-data registers anchored, slack after the tree
+route-12   global route        -0.98      -102        +0.05     7,277       --       534,991     ``route-11.rst``, ``route-12/``, route-9b with the port-1 capture registers anchored, slack after the tree
+route-13   global route        -0.97      -113        +0.02     7,792       --       535,826     ``route-11.rst``, ``route-13/``, route-9b with the anchors at the gaps east and west of u_state4, slack after the tree
+buffers-1  global route        --         --          --        4,564       --       --          ``route-11.rst``, route-10's tree database without its 898 long-wire repeaters, routed again
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================

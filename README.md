@@ -29,9 +29,9 @@ three came out SIGNOFF OPEN, so the block is not signed off: every miss is
 listed in `signoff/pending` with its figure and cause. The base is route-10:
 synth-10's RTL in route-8's floorplan, with route-9b's global route
 (overflow 5,882) taken through five detailed-routing passes. Setup misses by
-6.38 ns at ss. Global routing closure has been missed by four attempts:
-routes 3 to 6, route-7, route-8 and route-9b. The figures below are release
-1.0's unless a row names another run.
+6.38 ns at ss. Global routing closure has been missed by five attempts:
+routes 3 to 6, route-7, route-8, route-9b and routes 11 to 13. The figures
+below are release 1.0's unless a row names another run.
 
 ## Targets and results
 
@@ -47,9 +47,9 @@ routes 3 to 6, route-7, route-8 and route-9b. The figures below are release
 | aspect ratio | at most 1.4 | 1.04 | frozen outline |
 | mutants caught (all, control logic) | 85%, 70% | 90%, 95% | synth-10's RTL (`runs/mutants.rst`) |
 | line and branch coverage | 90% | 97.4%, 96.3% | synth-10's RTL |
-| global routing overflow | none | 5,882 after the tree (met2 at 74.9%); 9,698 in route-8, 27,743 in route-7, 47,194 in route-5 | route-9b, route-8, route-7, route-5 |
+| global routing overflow | none | 5,882 after the tree (met2 at 74.9%); 7,277 in route-12, 9,698 in route-8, 27,743 in route-7, 47,194 in route-5 | route-9b, route-12, route-8, route-7, route-5 |
 | detailed routing | no violation | 7,533 violations after five passes; 7,485 markers in sign-off's check; eco1 6,363 and eco12 5,158 markers | route-10, release-3 |
-| antennas | no violation | 693 nets (eco1 714, eco12 721), not repaired (repair after global routing failed while it overflows, antenna-1) | route-10, antenna-1 |
+| antennas | no violation | 693 nets (eco1 714, eco12 721), not repaired (repair after global routing failed while it overflows, antenna-1); 74 after a repair on the routed database, which left 26,971 router violations (antenna-2) | route-10, antenna-1, antenna-2 |
 | port registers' skew | 0.5 ns | clk_core 0.547 ns at ss at sign-off (route-10); clk_core 0.363 ns and clk_fabric 0.167 ns from their mean at ss with placement parasitics (route-9b) | route-10, route-9b |
 | clock slew | 150 ps at tt | 169 ps at sign-off (route-10); 144 ps with placement parasitics (tree-3) | route-10, tree-3 |
 | slew and capacitance | Liberty's and the SDC's limits | 2,155 and 487 pins over at ss; eco1 2,206 and 503, eco12 2,229 and 504 | route-10, release-3 |
@@ -128,16 +128,21 @@ against them and what ECO 1 and ECO 2 change at the boundary
 
 Open, with the figures above:
 
-- Routing closure. Four attempts have missed a global route without
+- Routing closure. Five attempts have missed a global route without
   overflow: routes 3 to 6 (47,194 at best), route-7 (27,743), route-8
-  (9,698) and route-9b, with synth-10's RTL, at 5,882. Route-10 routed
-  route-9b's global route in five passes to 7,533 violations. What is left
-  is channel A's own overflow (1,410), at 73.7% against its 72% cap, the
-  expiry scan's read data over row 2, and the derotator's cells that
-  placement pulls into channel C (route-9's placement regions failed in
-  legalization). The physical plan's budget for channel A's units is about
-  307,400 um2 synthesized, against about 370,500 um2 in synth-10. Route-10
-  is the best routed database.
+  (9,698), route-9b, with synth-10's RTL, at 5,882, and routes 11 to 13
+  (7,277 at best). Route-10 routed route-9b's global route in five passes
+  to 7,533 violations. What is left is channel A's own overflow (1,410),
+  at 73.7% against its 72% cap, the expiry scan's read data over row 2, and
+  the derotator's cells that placement pulls into channel C. Route-9's
+  placement regions failed in legalization. Routes 11 to 13 fixed the
+  registers at the row crossings for global placement: the read data left
+  the macros and the derotator stayed in channel A, but the stretch moved
+  to the next register chain between channel A and the macros' pins, and
+  the repair buffers on those long nets became the largest class over the
+  macros (`runs/route-11.rst`). The physical plan's budget for channel A's
+  units is about 307,400 um2 synthesized, against about 370,500 um2 in
+  synth-10. Route-10 is the best routed database.
 - Detailed routing of the base stops after five passes, where it is not
   converged: the ECOs' own passes took the sign-off markers from 7,485 to
   6,363 (eco1) and 5,158 (eco12) while they rerouted base nets near the
@@ -146,7 +151,11 @@ Open, with the figures above:
   congestion, and the buffer of one `p11` bit drives 879 fF against its
   353 fF limit (release-3, eco-4).
 - Antennas. Repair after global routing placed 1,436 diodes but could not
-  route their nets while the global route overflows (antenna-1).
+  route their nets while the global route overflows (antenna-1). Repair
+  after detailed routing (`make antennas`) left 74 of the 693 antenna nets,
+  but the router then starts again over the whole block and left 26,971
+  violations in five passes against 7,533 (antenna-2), so the base does not
+  take it.
 - The designed tree puts every macro clock pin within 0.3 ns of its
   wrapper's registers with placement parasitics (route-9b), but 8 of 16 on
   the routed database (route-10), the burst buffers' four among them.
