@@ -87,10 +87,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # Repair with global-route parasitics takes hours while setup misses by
 # nanoseconds, so the tree stage's repair is the last before routing.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Detailed routing stops after five passes (indices 0 to 4). Over route-9b's
-# global route, which overflows by 5,882, they left 52,116, 30,885, 29,878,
-# 13,344 and 7,533 violations in 125 minutes at eight threads (run route-10).
-# A repair of antennas after detailed routing would route the whole block
-# again.
-export DETAILED_ROUTE_END_ITERATION = 4
+# Detailed routing stops after ten passes (indices 0 to 9). Over route-9b's
+# global route, which overflows by 5,882, five passes left 7,533 violations
+# and ten left 3,387, in 55 minutes at fourteen threads (run route-14).
+# A repair of antennas after detailed routing starts the router again over
+# the whole block (run antenna-2).
+export DETAILED_ROUTE_END_ITERATION = 9
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

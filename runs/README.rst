@@ -69,4 +69,5 @@ route-11   global route        -1.04      -188        -0.16     14,744      --  
 route-12   global route        -0.98      -102        +0.05     7,277       --       534,991     ``route-11.rst``, ``route-12/``, route-9b with the port-1 capture registers anchored, slack after the tree
 route-13   global route        -0.97      -113        +0.02     7,792       --       535,826     ``route-11.rst``, ``route-13/``, route-9b with the anchors at the gaps east and west of u_state4, slack after the tree
 buffers-1  global route        --         --          --        4,564       --       --          ``route-11.rst``, route-10's tree database without its 898 long-wire repeaters, routed again
+route-14   sign-off            -6.37      -1,651      -0.26     5,882       3,460    533,866     ``route-14.rst``, ``route-14/``, route-9b's global route in ten detailed-routing passes, 3,387 router violations, DRC 2,289, LVS 66 shorts, sign-off's figures
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================

@@ -30,15 +30,19 @@ listed in `signoff/pending` with its figure and cause. The base is route-10:
 synth-10's RTL in route-8's floorplan, with route-9b's global route
 (overflow 5,882) taken through five detailed-routing passes. Setup misses by
 6.38 ns at ss. Global routing closure has been missed by five attempts:
-routes 3 to 6, route-7, route-8, route-9b and routes 11 to 13. The figures
-below are release 1.0's unless a row names another run.
+routes 3 to 6, route-7, route-8, route-9b and routes 11 to 13. Since
+release 1.0 the flow routes the same global route in ten passes instead of
+five (route-14), which halves the routing markers and leaves timing as it
+was. Route-14 is the best routed database, and the rows below give its
+figures for the base where they differ from release 1.0's. The ECOs have
+not been run on it, so their figures are release 1.0's on route-10.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -6.38 ns at sign-off, 1,072 endpoints (route-10, release-3); eco1 -6.45 ns, eco12 -6.46 ns (release-3); -1.03 ns after the tree and its repair, -6.90 ns placed (route-9b) | route-10, release-3, route-9b |
-| hold, every corner | no violation | -0.271 ns at ss, -0.174 ns at tt, -0.093 ns at ff at sign-off (route-10); +0.032 ns after the tree's repair (route-9b) | route-10, route-9b |
+| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -6.37 ns at sign-off, 1,073 endpoints (route-14); -6.38 ns (route-10, release-3); eco1 -6.45 ns, eco12 -6.46 ns (release-3); -1.03 ns after the tree and its repair, -6.90 ns placed (route-9b) | route-14, route-10, release-3, route-9b |
+| hold, every corner | no violation | -0.262 ns at ss, -0.169 ns at tt, -0.090 ns at ff at sign-off (route-14); +0.032 ns after the tree's repair (route-9b) | route-14, route-9b |
 | symbols per cycle, workload run | 1.0 | 1.0 in all three variants | release-3 |
 | context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst, in all three variants | context-switch probe, release-3 |
 | standard cells | about 38,000 | 61,534 (70,616 at the freeze) | synth-10 (synth-8) |
@@ -48,18 +52,18 @@ below are release 1.0's unless a row names another run.
 | mutants caught (all, control logic) | 85%, 70% | 90%, 95% | synth-10's RTL (`runs/mutants.rst`) |
 | line and branch coverage | 90% | 97.4%, 96.3% | synth-10's RTL |
 | global routing overflow | none | 5,882 after the tree (met2 at 74.9%); 7,277 in route-12, 9,698 in route-8, 27,743 in route-7, 47,194 in route-5 | route-9b, route-12, route-8, route-7, route-5 |
-| detailed routing | no violation | 7,533 violations after five passes; 7,485 markers in sign-off's check; eco1 6,363 and eco12 5,158 markers | route-10, release-3 |
-| antennas | no violation | 693 nets (eco1 714, eco12 721), not repaired (repair after global routing failed while it overflows, antenna-1); 74 after a repair on the routed database, which left 26,971 router violations (antenna-2) | route-10, antenna-1, antenna-2 |
-| port registers' skew | 0.5 ns | clk_core 0.547 ns at ss at sign-off (route-10); clk_core 0.363 ns and clk_fabric 0.167 ns from their mean at ss with placement parasitics (route-9b) | route-10, route-9b |
-| clock slew | 150 ps at tt | 169 ps at sign-off (route-10); 144 ps with placement parasitics (tree-3) | route-10, tree-3 |
-| slew and capacitance | Liberty's and the SDC's limits | 2,155 and 487 pins over at ss; eco1 2,206 and 503, eco12 2,229 and 504 | route-10, release-3 |
-| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss on the routed database (route-10, and in all three variants of release-3), none at ff on base (release-3); none beyond 0.3 ns at ss with placement parasitics (route-9b) | route-10, release-3, route-9b |
+| detailed routing | no violation | 3,387 violations after ten passes and 3,460 markers in sign-off's check (route-14); 7,533 and 7,485 after five passes (route-10); eco1 6,363 and eco12 5,158 markers | route-14, route-10, release-3 |
+| antennas | no violation | 700 nets (route-14), 693 (route-10; eco1 714, eco12 721), not repaired (repair after global routing failed while it overflows, antenna-1); 74 after a repair on the routed database, which left 26,971 router violations (antenna-2) | route-14, route-10, antenna-1, antenna-2 |
+| port registers' skew | 0.5 ns | clk_core 0.547 ns at ss at sign-off (route-14 and route-10); clk_core 0.363 ns and clk_fabric 0.167 ns from their mean at ss with placement parasitics (route-9b) | route-14, route-10, route-9b |
+| clock slew | 150 ps at tt | 169 ps at sign-off (route-14 and route-10); 144 ps with placement parasitics (tree-3) | route-14, route-10, tree-3 |
+| slew and capacitance | Liberty's and the SDC's limits | 2,160 and 488 pins over at ss (route-14); 2,155 and 487 (route-10); eco1 2,206 and 503, eco12 2,229 and 504 | route-14, route-10, release-3 |
+| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss on the routed database (route-14, route-10, and in all three variants of release-3), none at ff on route-10 (release-3, not run on route-14); none beyond 0.3 ns at ss with placement parasitics (route-9b) | route-14, route-10, release-3, route-9b |
 | cell area by band after the tree | channel A 72%, west strip 60%, channels B and C 40% | 73.7%, 57.3%, 23.1% | route-9b (`runs/route-9b/bands.txt`) |
-| scan flush, all nine chains | no lost or stuck bit | passes on the final database of all three variants | release-3 |
-| static IR drop | 3% per rail | 0.22% | route-10 |
-| power, workload run | (none) | 116.2 mW | route-10 |
-| LVS | clean | 253 shorts in the extracted netlist, among them VDD with VSS; eco1 151, eco12 116 | route-10, release-3 |
-| DRC | no violation | 2,970 violations, most of them met1 and met2 spacing; eco1 2,544, eco12 2,366 | route-10, release-3 |
+| scan flush, all nine chains | no lost or stuck bit | passes on the final database of all three variants (release-3) and of route-14 | release-3, route-14 |
+| static IR drop | 3% per rail | 0.22% (VSS; VDD 0.20%) | route-14 |
+| power, workload run | (none) | 116.2 mW | route-14 |
+| LVS | clean | 66 shorts in the extracted netlist, among them VDD with VSS (route-14); 253 (route-10); eco1 151, eco12 116 | route-14, route-10, release-3 |
+| DRC | no violation | 2,289 violations, most of them met1 and met2 spacing (route-14); 2,970 (route-10); eco1 2,544, eco12 2,366 | route-14, route-10, release-3 |
 
 Figures from synthesis, placement and the tree use the SRAMs' typical-only
 timing view with a 10% derate, so the macro paths are estimates. Placed
@@ -142,11 +146,11 @@ Open, with the figures above:
   the repair buffers on those long nets became the largest class over the
   macros (`runs/route-11.rst`). The physical plan's budget for channel A's
   units is about 307,400 um2 synthesized, against about 370,500 um2 in
-  synth-10. Route-10 is the best routed database.
-- Detailed routing of the base stops after five passes, where it is not
-  converged: the ECOs' own passes took the sign-off markers from 7,485 to
-  6,363 (eco1) and 5,158 (eco12) while they rerouted base nets near the
-  base's faults (release-3).
+  synth-10. Route-14, route-9b's global route in ten detailed-routing
+  passes, is the best routed database.
+- Detailed routing of the base still leaves 3,387 violations after ten
+  passes (route-14), falling 8 to 12% a pass at the end, over a global
+  route that overflows. The ECO variants have not been built on route-14.
 - ECO 1's buffered acquisition values still detour round channel A's
   congestion, and the buffer of one `p11` bit drives 879 fF against its
   353 fF limit (release-3, eco-4).
@@ -158,16 +162,17 @@ Open, with the figures above:
   take it.
 - The designed tree puts every macro clock pin within 0.3 ns of its
   wrapper's registers with placement parasitics (route-9b), but 8 of 16 on
-  the routed database (route-10), the burst buffers' four among them.
+  the routed database (route-10 and route-14), the burst buffers' four
+  among them.
 - Setup timing. Held together in channel A, the units' placed paths still
   take 1.18 to 1.93 times their delay before placement (run compact-1),
   from buffer chains that the placer inserts for slew on wide fanouts and
   from long arithmetic in single-strength gates. Six units miss the slack
   they need, and the smallest changes found for them cost the one free cycle
   of the context switch and about 22,000 um2.
-- Setup at ss (-6.38 ns) is set by the derotator's nets across the state
+- Setup at ss (-6.37 ns) is set by the derotator's nets across the state
   row and the read data over row 2. Hold, slew, capacitance, DRC and LVS of
-  route-10 follow from the same wires and the router's last violations, and
+  route-14 follow from the same wires and the router's last violations, and
   are listed in `signoff/pending` with their figures.
 - The two-engine build does not meet its context-switch bound of 18 cycles,
   and a strobe that breaks the guard drops the old burst's waiting
