@@ -70,5 +70,6 @@ Own checks
 The scan flush passes on all nine chains. The clock-tree script finds the
 same 8 of 16 macro clock pins more than 0.3 ns from their wrapper's
 registers at ss (0.305 to 0.565 ns), and the floorplan check fails on the
-same three band figures as route-9b, whose placement this is. The
-fast-corner clock-tree report was not run.
+same three band figures as route-9b, whose placement this is. At ff every
+macro clock pin is within 0.3 ns of its wrapper's registers
+(``route-14/clock-tree-fast.txt``).

@@ -57,7 +57,7 @@ not been run on it, so their figures are release 1.0's on route-10.
 | port registers' skew | 0.5 ns | clk_core 0.547 ns at ss at sign-off (route-14 and route-10); clk_core 0.363 ns and clk_fabric 0.167 ns from their mean at ss with placement parasitics (route-9b) | route-14, route-10, route-9b |
 | clock slew | 150 ps at tt | 169 ps at sign-off (route-14 and route-10); 144 ps with placement parasitics (tree-3) | route-14, route-10, tree-3 |
 | slew and capacitance | Liberty's and the SDC's limits | 2,160 and 488 pins over at ss (route-14); 2,155 and 487 (route-10); eco1 2,206 and 503, eco12 2,229 and 504 | route-14, route-10, release-3 |
-| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss on the routed database (route-14, route-10, and in all three variants of release-3), none at ff on route-10 (release-3, not run on route-14); none beyond 0.3 ns at ss with placement parasitics (route-9b) | route-14, route-10, release-3, route-9b |
+| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss on the routed database (route-14, route-10, and in all three variants of release-3), none at ff (route-14, and route-10 in release-3); none beyond 0.3 ns at ss with placement parasitics (route-9b) | route-14, route-10, release-3, route-9b |
 | cell area by band after the tree | channel A 72%, west strip 60%, channels B and C 40% | 73.7%, 57.3%, 23.1% | route-9b (`runs/route-9b/bands.txt`) |
 | scan flush, all nine chains | no lost or stuck bit | passes on the final database of all three variants (release-3) and of route-14 | release-3, route-14 |
 | static IR drop | 3% per rail | 0.22% (VSS; VDD 0.20%) | route-14 |
