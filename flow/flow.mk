@@ -100,6 +100,23 @@ antennas: $(ROUTED_ODB)
 	  LOG=$(ANTENNA_DIR)/antennas.log $(OPENROAD) flow/antennas.tcl > $(ANTENNA_DIR)/antennas.log 2>&1
 	grep -h 'ANT-0002\|DRT-0199\|^antennas' $(ANTENNA_DIR)/antennas.log
 
+# The resizer on the extracted wires of the routed base, the changed cells
+# legalized with every other cell locked, and the changed nets routed again.
+# It is meant for the last misses of a route without overflow. On route-14's
+# base it changed 4,069 cells and the router's first pass climbed past
+# 119,000 violations (run repair-2), so the base flow does not take it.
+REPAIR_DIR := $(FLOW_DIR)/repair
+
+.PHONY: repair-routed
+repair-routed: $(ROUTED_ODB)
+	mkdir -p $(REPAIR_DIR)
+	ODB=$(FLOW_RESULTS)/5_2_route.odb SPEF=$(REPAIR_DIR)/routed.spef $(OPENROAD) flow/extract.tcl > $(REPAIR_DIR)/extract.log 2>&1
+	ROUTED_ODB=$(FLOW_RESULTS)/5_2_route.odb ROUTED_SDC=$(FLOW_RESULTS)/5_1_grt.sdc ROUTED_SPEF=$(REPAIR_DIR)/routed.spef \
+	  OUT=$(REPAIR_DIR) LOG=$(REPAIR_DIR)/repair.log ROUTE_END_ITERATION=9 \
+	  $(OPENROAD) flow/repair_routed.tcl > $(REPAIR_DIR)/repair.log 2>&1
+	grep -h '^repair\|DRT-0199' $(REPAIR_DIR)/repair.log
+	grep -h 'setup' $(REPAIR_DIR)/repair.txt
+
 congestion: $(PLACED_ODB)
 	ODB=$(PLACED_ODB) REPORTS=$(FLOW_REPORTS) $(OPENROAD) flow/congestion.tcl | tee $(FLOW_LOGS)/congestion.log
 
