@@ -723,6 +723,28 @@ from 693 to 74, but the router then starts again from its first pass over
 the whole block and leaves 26,971 violations after five passes against
 7,533 without the diodes (antenna-2).
 
+Over an overflowing global route, timing is set by the detours. The tree
+stage's repair leaves -1.03 ns with placement parasitics, while the routed
+base misses by 6.37 ns at sign-off, behind single-strength gates that drive
+400 fF of detoured wire (route-14). Two repairs on the routed wires follow
+from that. The resizer can run after global routing on the global route's
+estimates, which come within 0.1 ns of the extracted worst slack on the
+routed base (run route-15), and a scripted stage on the routed database
+(``flow/repair_routed.tcl``) repairs on the extracted wires. The stage
+legalizes only the new and resized cells, each with a site of padding so
+that the locked neighbours keep their pin access, takes the wires off the
+changed nets and routes them again (run repair-2).
+
+Neither repair can yet run in the base flow. At global route the resizer
+took the estimated setup from -5.85 to -4.80 ns and the TNS from -1,685 to
+-696 ns, but its 890 new buffers and 2,783 larger cells raised the
+overflow, and detailed routing stood at 19,114 violations after eight
+passes against route-14's 3,840 (route-15). On the routed base the stage
+changed 4,069 cells, and the router's first pass over the 10,199 changed
+nets climbed past 119,000 violations before a reset pin without an access
+point started it again (repair-2). Both depend on a global route with room
+for the cells they add, which is the same missing overflow-free route.
+
 Keep-outs and density caps
 ==========================
 

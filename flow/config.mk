@@ -84,8 +84,12 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # The overflow is reported and recorded rather than stopping the run, so that
 # detailed routing and sign-off have a layout to judge.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Repair with global-route parasitics takes hours while setup misses by
-# nanoseconds, so the tree stage's repair is the last before routing.
+# The resizer does not run on global-route parasitics. Over every failing
+# endpoint it took the global route's setup estimate from -5.85 to -4.80 ns
+# and its TNS from -1,685 to -696 ns, but its 890 new buffers and 2,783
+# larger cells raised the overflow, and detailed routing stood at 19,114
+# violations after eight passes against 3,840 (run route-15). The tree
+# stage's repair stays the last before routing.
 export SKIP_INCREMENTAL_REPAIR = 1
 # Detailed routing stops after ten passes (indices 0 to 9). Over route-9b's
 # global route, which overflows by 5,882, five passes left 7,533 violations

@@ -41,7 +41,7 @@ not been run on it, so their figures are release 1.0's on route-10.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -6.37 ns at sign-off, 1,073 endpoints (route-14); -6.38 ns (route-10, release-3); eco1 -6.45 ns, eco12 -6.46 ns (release-3); -1.03 ns after the tree and its repair, -6.90 ns placed (route-9b) | route-14, route-10, release-3, route-9b |
+| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -6.37 ns at sign-off, 1,073 endpoints (route-14); -6.38 ns (route-10, release-3); eco1 -6.45 ns, eco12 -6.46 ns (release-3); -1.03 ns after the tree and its repair, -6.90 ns placed (route-9b); -4.80 ns on the global route's estimates after a repair there, which the base does not take (route-15) | route-14, route-10, release-3, route-9b, route-15 |
 | hold, every corner | no violation | -0.262 ns at ss, -0.169 ns at tt, -0.090 ns at ff at sign-off (route-14); +0.032 ns after the tree's repair (route-9b) | route-14, route-9b |
 | symbols per cycle, workload run | 1.0 | 1.0 in all three variants | release-3 |
 | context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst, in all three variants | context-switch probe, release-3 |
@@ -174,6 +174,15 @@ Open, with the figures above:
   row and the read data over row 2. Hold, slew, capacitance, DRC and LVS of
   route-14 follow from the same wires and the router's last violations, and
   are listed in `signoff/pending` with their figures.
+- Repair on the routed wires. At global route the resizer took the
+  estimated setup from -5.85 to -4.80 ns, but its 890 buffers and 2,783
+  larger cells left 19,114 router violations after eight passes against
+  3,840 (route-15). The scripted repair stage on the routed database
+  (`make repair-routed`, `flow/repair_routed.tcl`) changed 4,069 cells of
+  route-14, and the router's first pass over the changed nets climbed past
+  119,000 violations before a reset pin without an access point started it
+  again (repair-2). Neither reached sign-off, and the base flow takes
+  neither. Both need a global route with room for the cells they add.
 - The two-engine build does not meet its context-switch bound of 18 cycles,
   and a strobe that breaks the guard drops the old burst's waiting
   corrections early (R17 and R18 in `doc/design_review.rst`).
@@ -226,6 +235,9 @@ Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK at
     make range-check              # synth-10's narrowed stages at their bounds
     make compact-timing           # channel A's units placed on their own,
                                   # placed against unplaced delay (compact-1)
+    make repair-routed            # the repair stage on the routed base, in
+                                  # build/flow/repair (repair-2); the base
+                                  # flow does not take it
 
 `make test` took 16 minutes (984 s) on a clean clone of commit "README:
 synth-10's size, utilization and checks", with an empty home directory, as
