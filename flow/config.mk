@@ -91,6 +91,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # violations after eight passes against 3,840 (run route-15). The tree
 # stage's repair stays the last before routing.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Slew and capacitance are repaired on the global route's estimates, which
+# took setup from -5.85 to -3.22 ns with 185 buffers and 259 larger cells,
+# and the detailed route converged as route-14's did (run route-16).
+export POST_GLOBAL_ROUTE_TCL = flow/repair_global.tcl
 # Detailed routing stops after ten passes (indices 0 to 9). Over route-9b's
 # global route, which overflows by 5,882, five passes left 7,533 violations
 # and ten left 3,387, in 55 minutes at fourteen threads (run route-14).
