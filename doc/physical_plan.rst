@@ -735,15 +735,19 @@ legalizes only the new and resized cells, each with a site of padding so
 that the locked neighbours keep their pin access, takes the wires off the
 changed nets and routes them again (run repair-2).
 
-Neither repair can yet run in the base flow. At global route the resizer
+Neither full repair can run in the base flow yet. At global route the resizer
 took the estimated setup from -5.85 to -4.80 ns and the TNS from -1,685 to
 -696 ns, but its 890 new buffers and 2,783 larger cells raised the
 overflow, and detailed routing stood at 19,114 violations after eight
-passes against route-14's 3,840 (route-15). On the routed base the stage
+passes against route-14's 4,197 (route-15). On the routed base the stage
 changed 4,069 cells, and the router's first pass over the 10,199 changed
 nets climbed past 119,000 violations before a reset pin without an access
 point started it again (repair-2). Both depend on a global route with room
-for the cells they add, which is the same missing overflow-free route.
+for the cells they add, which is the same missing overflow-free route. The
+flow keeps the first step alone: ``repair_design`` on the global route's
+estimates (``flow/repair_global.tcl``) fixes slew and capacitance with 185
+buffers and 259 larger cells, and took setup at sign-off from -6.37 to
+-3.54 ns while the detailed route ended within 6% of route-14's (route-16).
 
 Keep-outs and density caps
 ==========================

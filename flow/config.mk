@@ -88,7 +88,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # endpoint it took the global route's setup estimate from -5.85 to -4.80 ns
 # and its TNS from -1,685 to -696 ns, but its 890 new buffers and 2,783
 # larger cells raised the overflow, and detailed routing stood at 19,114
-# violations after eight passes against 3,840 (run route-15). The tree
+# violations after eight passes against 4,197 (run route-15). The tree
 # stage's repair stays the last before routing.
 export SKIP_INCREMENTAL_REPAIR = 1
 # Slew and capacitance are repaired on the global route's estimates, which

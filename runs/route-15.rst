@@ -73,12 +73,12 @@ pass   route-14    route-15
 4      7,533       24,686
 5      5,460       21,916
 6      4,718       20,425
-7      3,840       19,114
+7      4,197       19,114
 =====  ==========  ==========
 
 The passes took 15 to 23 minutes each at ten threads against 3 to 9 at
 fourteen, and the counts fell 6 to 7% a pass after the fifth. At eight
-passes route-15 stood at five times route-14's count, with the repair's
+passes route-15 stood at 4.6 times route-14's count, with the repair's
 own cells in the gcells that overflowed before.
 
 Result
@@ -87,9 +87,9 @@ Result
 The run was not taken to sign-off. The decision did not need it: the
 repair at global route buys about 1 ns of worst slack and two thirds of
 the TNS on the estimates, and pays for it with a global route that
-overflows more and a detailed route that is five times further from clean.
+overflows more and a detailed route that is 4.6 times further from clean.
 Every sign-off class but slack follows from the router's violations, so the
-base flow keeps ``SKIP_INCREMENTAL_REPAIR = 1`` and route-14 stays the best
-routed database. Not checked: sign-off's extracted slack of the repaired
+base flow keeps ``SKIP_INCREMENTAL_REPAIR = 1``. Run route-16 takes only
+the repair's first step. Not checked: sign-off's extracted slack of the repaired
 layout, and whether a repair limited to the derotator's detoured nets,
 which gained 4.2 ns, would cost less routing.

@@ -32,17 +32,20 @@ synth-10's RTL in route-8's floorplan, with route-9b's global route
 6.38 ns at ss. Global routing closure has been missed by five attempts:
 routes 3 to 6, route-7, route-8, route-9b and routes 11 to 13. Since
 release 1.0 the flow routes the same global route in ten passes instead of
-five (route-14), which halves the routing markers and leaves timing as it
-was. Route-14 is the best routed database, and the rows below give its
-figures for the base where they differ from release 1.0's. The ECOs have
-not been run on it, so their figures are release 1.0's on route-10.
+five (route-14), which halves the routing markers, and repairs slew and
+capacitance on the global route's estimates before detailed routing
+(route-16), which takes setup at sign-off from -6.37 to -3.54 ns. Route-16
+is the best routed database, and the rows below give its figures for the
+base where they differ from release 1.0's. The ECOs have not been run on
+it, so their figures are release 1.0's on route-10. No clean-checkout
+`make signoff` has been run since release 1.0.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -6.37 ns at sign-off, 1,073 endpoints (route-14); -6.38 ns (route-10, release-3); eco1 -6.45 ns, eco12 -6.46 ns (release-3); -1.03 ns after the tree and its repair, -6.90 ns placed (route-9b); -4.80 ns on the global route's estimates after a repair there, which the base does not take (route-15) | route-14, route-10, release-3, route-9b, route-15 |
-| hold, every corner | no violation | -0.262 ns at ss, -0.169 ns at tt, -0.090 ns at ff at sign-off (route-14); +0.032 ns after the tree's repair (route-9b) | route-14, route-9b |
+| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -3.54 ns at sign-off, 975 endpoints, -0.51 ns at tt (route-16); -6.37 ns, 1,073 endpoints (route-14); -6.38 ns (route-10, release-3); eco1 -6.45 ns, eco12 -6.46 ns (release-3); -1.03 ns after the tree and its repair, -6.90 ns placed (route-9b); -4.80 ns on the global route's estimates after a repair there, which the base does not take (route-15) | route-16, route-14, route-10, release-3, route-9b, route-15 |
+| hold, every corner | no violation | -0.265 ns at ss, -0.179 ns at tt, -0.093 ns at ff at sign-off (route-16); -0.262, -0.169 and -0.090 ns (route-14); +0.032 ns after the tree's repair (route-9b) | route-16, route-14, route-9b |
 | symbols per cycle, workload run | 1.0 | 1.0 in all three variants | release-3 |
 | context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst, in all three variants | context-switch probe, release-3 |
 | standard cells | about 38,000 | 61,534 (70,616 at the freeze) | synth-10 (synth-8) |
@@ -52,18 +55,18 @@ not been run on it, so their figures are release 1.0's on route-10.
 | mutants caught (all, control logic) | 85%, 70% | 90%, 95% | synth-10's RTL (`runs/mutants.rst`) |
 | line and branch coverage | 90% | 97.4%, 96.3% | synth-10's RTL |
 | global routing overflow | none | 5,882 after the tree (met2 at 74.9%); 7,277 in route-12, 9,698 in route-8, 27,743 in route-7, 47,194 in route-5 | route-9b, route-12, route-8, route-7, route-5 |
-| detailed routing | no violation | 3,387 violations after ten passes and 3,460 markers in sign-off's check (route-14); 7,533 and 7,485 after five passes (route-10); eco1 6,363 and eco12 5,158 markers | route-14, route-10, release-3 |
-| antennas | no violation | 700 nets (route-14), 693 (route-10; eco1 714, eco12 721), not repaired (repair after global routing failed while it overflows, antenna-1); 74 after a repair on the routed database, which left 26,971 router violations (antenna-2) | route-14, route-10, antenna-1, antenna-2 |
-| port registers' skew | 0.5 ns | clk_core 0.547 ns at ss at sign-off (route-14 and route-10); clk_core 0.363 ns and clk_fabric 0.167 ns from their mean at ss with placement parasitics (route-9b) | route-14, route-10, route-9b |
-| clock slew | 150 ps at tt | 169 ps at sign-off (route-14 and route-10); 144 ps with placement parasitics (tree-3) | route-14, route-10, tree-3 |
-| slew and capacitance | Liberty's and the SDC's limits | 2,160 and 488 pins over at ss (route-14); 2,155 and 487 (route-10); eco1 2,206 and 503, eco12 2,229 and 504 | route-14, route-10, release-3 |
-| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss on the routed database (route-14, route-10, and in all three variants of release-3), none at ff (route-14, and route-10 in release-3); none beyond 0.3 ns at ss with placement parasitics (route-9b) | route-14, route-10, release-3, route-9b |
+| detailed routing | no violation | 3,603 violations after ten passes and 3,644 markers in sign-off's check (route-16); 3,387 and 3,460 (route-14); 7,533 and 7,485 after five passes (route-10); eco1 6,363 and eco12 5,158 markers | route-16, route-14, route-10, release-3 |
+| antennas | no violation | 682 nets (route-16), 700 (route-14), 693 (route-10; eco1 714, eco12 721), not repaired (repair after global routing failed while it overflows, antenna-1); 74 after a repair on the routed database, which left 26,971 router violations (antenna-2) | route-16, route-14, route-10, antenna-1, antenna-2 |
+| port registers' skew | 0.5 ns | clk_core 0.554 ns at ss at sign-off (route-16); 0.547 ns (route-14 and route-10); clk_core 0.363 ns and clk_fabric 0.167 ns from their mean at ss with placement parasitics (route-9b) | route-16, route-14, route-10, route-9b |
+| clock slew | 150 ps at tt | 169 ps at sign-off (route-16, route-14 and route-10); 144 ps with placement parasitics (tree-3) | route-16, route-14, route-10, tree-3 |
+| slew and capacitance | Liberty's and the SDC's limits | 818 and 202 pins over at ss, worst 2.23 ns and 245.9 fF (route-16); 2,160 and 488 (route-14); 2,155 and 487 (route-10); eco1 2,206 and 503, eco12 2,229 and 504 | route-16, route-14, route-10, release-3 |
+| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss on the routed database (route-16, route-14, route-10, and in all three variants of release-3), none at ff (route-16, route-14, and route-10 in release-3); none beyond 0.3 ns at ss with placement parasitics (route-9b) | route-16, route-14, route-10, release-3, route-9b |
 | cell area by band after the tree | channel A 72%, west strip 60%, channels B and C 40% | 73.7%, 57.3%, 23.1% | route-9b (`runs/route-9b/bands.txt`) |
-| scan flush, all nine chains | no lost or stuck bit | passes on the final database of all three variants (release-3) and of route-14 | release-3, route-14 |
-| static IR drop | 3% per rail | 0.22% (VSS; VDD 0.20%) | route-14 |
-| power, workload run | (none) | 116.2 mW | route-14 |
-| LVS | clean | 66 shorts in the extracted netlist, among them VDD with VSS (route-14); 253 (route-10); eco1 151, eco12 116 | route-14, route-10, release-3 |
-| DRC | no violation | 2,289 violations, most of them met1 and met2 spacing (route-14); 2,970 (route-10); eco1 2,544, eco12 2,366 | route-14, route-10, release-3 |
+| scan flush, all nine chains | no lost or stuck bit | passes on the final database of all three variants (release-3) and of route-14 and route-16 | release-3, route-14, route-16 |
+| static IR drop | 3% per rail | 0.22% (route-16; 0.22% on VSS and 0.20% on VDD in route-14) | route-16, route-14 |
+| power, workload run | (none) | 116.4 mW (route-16; 116.2 mW in route-14) | route-16, route-14 |
+| LVS | clean | 77 shorts in the extracted netlist, among them VDD with VSS (route-16); 66 (route-14); 253 (route-10); eco1 151, eco12 116 | route-16, route-14, route-10, release-3 |
+| DRC | no violation | 2,511 violations, most of them met1 and met2 spacing (route-16); 2,289 (route-14); 2,970 (route-10); eco1 2,544, eco12 2,366 | route-16, route-14, route-10, release-3 |
 
 Figures from synthesis, placement and the tree use the SRAMs' typical-only
 timing view with a 10% derate, so the macro paths are estimates. Placed
@@ -74,7 +77,7 @@ figures are of the RTL as frozen, and route-7's and tree-2's of later
 commits, so no row mixes one layout's figures into another's.
 `runs/README.rst` holds the table of all runs and the record of each,
 `runs/signoff.rst` the sign-off runs, and `runs/signoff.csv` the figures of
-route-10's sign-off run and of release-3's ECO databases.
+route-16's sign-off run and of release-3's ECO databases.
 
 ## RTL freeze and changes after it
 
@@ -146,11 +149,13 @@ Open, with the figures above:
   the repair buffers on those long nets became the largest class over the
   macros (`runs/route-11.rst`). The physical plan's budget for channel A's
   units is about 307,400 um2 synthesized, against about 370,500 um2 in
-  synth-10. Route-14, route-9b's global route in ten detailed-routing
-  passes, is the best routed database.
-- Detailed routing of the base still leaves 3,387 violations after ten
-  passes (route-14), falling 8 to 12% a pass at the end, over a global
-  route that overflows. The ECO variants have not been built on route-14.
+  synth-10. Route-16, route-9b's global route with the slew and
+  capacitance repair on its estimates and ten detailed-routing passes, is
+  the best routed database.
+- Detailed routing of the base still leaves 3,603 violations after ten
+  passes (route-16), falling 10 to 20% a pass at the end, over a global
+  route that overflows. The ECO variants have not been built on route-14
+  or route-16.
 - ECO 1's buffered acquisition values still detour round channel A's
   congestion, and the buffer of one `p11` bit drives 879 fF against its
   353 fF limit (release-3, eco-4).
@@ -162,27 +167,32 @@ Open, with the figures above:
   take it.
 - The designed tree puts every macro clock pin within 0.3 ns of its
   wrapper's registers with placement parasitics (route-9b), but 8 of 16 on
-  the routed database (route-10 and route-14), the burst buffers' four
-  among them.
+  the routed database (route-10, route-14 and route-16), the burst
+  buffers' four among them.
 - Setup timing. Held together in channel A, the units' placed paths still
   take 1.18 to 1.93 times their delay before placement (run compact-1),
   from buffer chains that the placer inserts for slew on wide fanouts and
   from long arithmetic in single-strength gates. Six units miss the slack
   they need, and the smallest changes found for them cost the one free cycle
   of the context switch and about 22,000 um2.
-- Setup at ss (-6.37 ns) is set by the derotator's nets across the state
-  row and the read data over row 2. Hold, slew, capacitance, DRC and LVS of
-  route-14 follow from the same wires and the router's last violations, and
-  are listed in `signoff/pending` with their figures.
+- Setup at ss (-3.54 ns, 975 endpoints) ends in the engine's shared
+  reciprocal, on a path from the configuration crossing's index register,
+  once the detoured nets are buffered (route-16). Hold, the remaining slew and
+  capacitance, DRC and LVS follow from the wires over the macros and the
+  router's last violations, and are listed in `signoff/pending` with their
+  figures.
 - Repair on the routed wires. At global route the resizer took the
   estimated setup from -5.85 to -4.80 ns, but its 890 buffers and 2,783
   larger cells left 19,114 router violations after eight passes against
-  3,840 (route-15). The scripted repair stage on the routed database
+  4,197 (route-15). The scripted repair stage on the routed database
   (`make repair-routed`, `flow/repair_routed.tcl`) changed 4,069 cells of
   route-14, and the router's first pass over the changed nets climbed past
   119,000 violations before a reset pin without an access point started it
   again (repair-2). Neither reached sign-off, and the base flow takes
-  neither. Both need a global route with room for the cells they add.
+  neither. Both need a global route with room for the cells they add. The
+  base takes only the slew and capacitance repair at global route
+  (route-16), whose 185 buffers and 259 larger cells left the detailed
+  route within 6% of route-14's.
 - The two-engine build does not meet its context-switch bound of 18 cycles,
   and a strobe that breaks the guard drops the old burst's waiting
   corrections early (R17 and R18 in `doc/design_review.rst`).
