@@ -12,13 +12,14 @@ the end of the burst. The block is built in sky130 (sky130_fd_sc_hd) at
 
 ![layout](runs/layout.png)
 
-Run route-10 after detailed routing, with the signal wires drawn. Channel A
-holds the engines and the whole sample path between the two state rows, the
-mirrored state row stands above the burst buffers with channel B between
-them, and the register file runs along the south edge. The wires drawn over
-the state macros of row 2 are the expiry scan's read data and the
-derotator's nets between channels A and C, which global routing could not
-keep in the channels.
+Run route-16 after detailed routing, with the signal wires drawn
+(`scripts/layout_image.tcl`, as `make image` runs it). Channel A holds the
+engines and the whole sample path between the two state rows, the mirrored
+state row stands above the burst buffers with channel B between them, and
+the register file runs along the south edge. The wires drawn over the state
+macros of row 2 are the expiry scan's read data and the derotator's nets
+between channels A and C, which global routing could not keep in the
+channels.
 
 Release 1.0 is commit 88c1249 ("ECO scripts: ECO 1's acquisition values
 through a buffer beside each register"). From a clean checkout of it,
