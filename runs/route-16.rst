@@ -90,8 +90,10 @@ clocks and power are unchanged.
 The verdict is SIGNOFF FAIL with 22 passed: routing, antenna, drc, lvs,
 slack, clocks and electrical open as before, and ``record`` failed because
 ``runs/signoff.csv`` still held route-10's setup slack (-6.38 ns against
--3.54 ns). The base's rows of ``runs/signoff.csv`` now hold route-16's
-figures; sign-off has not been run again since. The scan flush passes on
+-3.54 ns). With route-16's figures in the base's rows of
+``runs/signoff.csv``, a second run of the same command on the same
+database (18 minutes) passed ``record`` and gave SIGNOFF OPEN with 23
+passed and the same seven classes open. The scan flush passes on
 all nine chains, the clock-tree script finds the same 8 of 16 macro clock
 pins beyond 0.3 ns at ss and none at ff, and the floorplan check fails the
 same three band figures (channel A at 74.0% on the final database).
