@@ -117,6 +117,19 @@ repair-routed: $(ROUTED_ODB)
 	grep -h '^repair\|DRT-0199' $(REPAIR_DIR)/repair.log
 	grep -h 'setup' $(REPAIR_DIR)/repair.txt
 
+# Ten more detailed-routing passes on the routed base, from the markers it
+# ends with. The router's count climbed from 3,603 to 5,824 on reading
+# route-16 and ten passes left 4,581 (run passes-1), so the flow makes its
+# passes in one detailed route instead.
+PASSES_DIR := $(FLOW_DIR)/passes
+
+.PHONY: route-passes
+route-passes: $(ROUTED_ODB)
+	mkdir -p $(PASSES_DIR)
+	ROUTED_ODB=$(FLOW_RESULTS)/5_2_route.odb OUT=$(PASSES_DIR) LOG=$(PASSES_DIR)/route.log ROUTE_END_ITERATION=9 \
+	  $(OPENROAD) flow/route_passes.tcl > $(PASSES_DIR)/route.log 2>&1
+	grep -h '^passes\|DRT-0199' $(PASSES_DIR)/route.log
+
 congestion: $(PLACED_ODB)
 	ODB=$(PLACED_ODB) REPORTS=$(FLOW_REPORTS) $(OPENROAD) flow/congestion.tcl | tee $(FLOW_LOGS)/congestion.log
 
