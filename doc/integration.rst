@@ -16,13 +16,13 @@ outline, the pins, the macros and the clock tree.
 ========= =============================================== ================================
 variant   content                                         database
 ========= =============================================== ================================
-base      the RTL after the area changes that followed    route-10, rebuilt by
-          the freeze, with the frozen function            ``make signoff`` (run release-3)
+base      the RTL after the area changes that followed    route-16, rebuilt by
+          the freeze, with the frozen function            ``make signoff`` (run release-5)
 eco1      base with ECO 1, in which a beam dark for more  base with the ECO 1 script
-          than 2^20 symbols restarts both loops'          (run release-3)
+          than 2^20 symbols restarts both loops'          (run release-5)
           covariances from their acquisition values
 eco12     eco1 with ECO 2, the sticky context-late flag   eco1 with the ECO 2 script
-          CONTEXT_LATE at 0x114                           (run release-3)
+          CONTEXT_LATE at 0x114                           (run release-5)
 ========= =============================================== ================================
 
 ECO 1 ships beside base while the operator's approval of the longer revisit
@@ -128,7 +128,8 @@ port has 10 ns outside. The constraints drive every input with
 drivers and loads must be no weaker and no heavier. Every output comes
 straight from a flip-flop through one output buffer.
 
-The pins of route-10 are the pins of all three variants.
+The pins of route-10 and route-16 are the same, and they are the pins of all
+three variants.
 
 ====== ===================================================== ===== ====== =========================
 edge   ports, from the south or the west end                 pins  layer  span along the edge (um)
@@ -256,9 +257,10 @@ maximum clock-tree paths. The port budgets count from the mean arrival at the
 port registers, and the SDC names one register near that mean as the
 reference of each clock. The chip's clock must therefore reach the
 neighbours' registers when it reaches that register, so the block's clock
-pin leads them by the reference arrival. The figures below are base's (run
+pin leads them by the reference arrival. The figures below are base's in release 1.0 (route-10, run
 views-2). Those of the ECO variants differ where Late changes at the
-boundary says.
+boundary says. The views of release 1.1 (route-16, run views-3) were
+built, but the figures in this section were not read again from them.
 
 ============================================ =============== ===============
 arc                                          ss_100C_1v60    ff_n40C_1v95
@@ -308,7 +310,7 @@ Late changes at the boundary
 ============================
 
 ECO 1 and ECO 2 keep the outline, the pins and the supply straps, and their
-pin order is base's (``make pin-check``, run release-3). Their GDS, netlist,
+pin order is base's (``make pin-check``, runs release-3 and release-5). Their GDS, netlist,
 SPEF and Liberty replace those of base in the same footprint. Their LEF
 differs from base's in one figure only: the obstruction reaches 1,695.91 um
 instead of 1,694.21 um, because the wires of ECO 1 come 1.7 um closer to the
@@ -332,41 +334,40 @@ Not signed off
 ==============
 
 The design is not signed off. The views, pins and figures in this document
-are those of route-10 and the two ECO databases on it, as run release-3
-built them from a clean checkout. Every GDS holds the shorts of a global
-route that overflowed, VDD with VSS among them, so the views serve
-floorplanning and early chip timing, not tape-out. The figures below come
-from the sign-off command's runs over every check in release-3.
+are those of route-16 and the two ECO databases on it, as run release-5
+built them from a clean checkout, apart from the timing arcs above, which
+are route-10's. Every GDS holds the shorts of a global route that
+overflowed, VDD with VSS among them, so the views serve floorplanning and
+early chip timing, not tape-out. The figures below come from the sign-off
+command's runs over every check in release-5.
 
 ======================================== ======================= ============================================ ==========
 check                                    target                  figure (base; eco1; eco12)                   run
 ======================================== ======================= ============================================ ==========
-setup at ss, tt and ff                   met                     base -6.38, -1.10, -0.11 ns (1,072 endpoints release-3
-                                                                 at ss); eco1 -6.45, -1.19, -0.16 ns; eco12
-                                                                 -6.46, -1.19, -0.16 ns
-hold at ss, tt and ff                    met                     base -0.271, -0.174, -0.093 ns; eco1 and     release-3
-                                                                 eco12 within 5 ps of base
-port registers from their mean arrival   0.5 ns                  clk_core 0.547 ns at ss; 0.543; 0.544 ns     release-3
-clock slew at tt                         150 ps                  169 ps in all three                          release-3
-slew and capacitance at ss               Liberty's and the SDC's 2,155 and 487 pins over; 2,206 and 503;      release-3
-                                                                 2,229 and 504
-macro clock pins against their registers 0.3 ns                  8 of 16 pins beyond at ss in all three       release-3
+setup at ss, tt and ff                   met                     base -3.54, -0.51, +0.25 ns (975 endpoints   release-5
+                                                                 at ss); eco1 -3.58, -0.55, +0.23 ns; eco12
+                                                                 -3.58, -0.55, +0.23 ns
+hold at ss, tt and ff                    met                     base -0.265, -0.179, -0.093 ns; eco1 and     release-5
+                                                                 eco12 within 7 ps of base
+port registers from their mean arrival   0.5 ns                  clk_core 0.554 ns at ss; 0.550; 0.550 ns     release-5
+clock slew at tt                         150 ps                  169 ps in all three                          release-5
+slew and capacitance at ss               Liberty's and the SDC's 818 and 202 pins over; 858 and 209; 873      release-5
+                                                                 and 214
+macro clock pins against their registers 0.3 ns                  8 of 16 pins beyond at ss in all three       release-5
 global routing overflow                  none                    5,882                                        route-9b
-detailed routing                         no violation            7,485 markers; 6,363; 5,158                  release-3
-antennas                                 no violation            693 nets; 714; 721                           release-3
-DRC                                      no violation            2,970 violations; 2,544; 2,366               release-3
-LVS                                      clean                   253 shorts, VDD with VSS among them; 151;    release-3
-                                                                 116
-cell area by band after the tree         channel A 72%, west     channel A 73.7%, with 10.2% of its units     route-9b
+detailed routing                         no violation            3,644 markers; 4,399; 3,872                  release-5
+antennas                                 no violation            682 nets; 694; 699                           release-5
+DRC                                      no violation            2,511 violations; 2,662; 2,541               release-5
+LVS                                      clean                   77 shorts, VDD with VSS among them; 92; 83   release-5
+cell area by band, final database        channel A 72%, west     channel A 74.0%, with 10.3% of its units     release-5
                                          strip 60%, channels B   outside it
                                          and C 40%
-RTL against the database (eco12)         proven                  undecided on ``u_context.corr_index[7]``     release-3
+RTL against the database (eco12)         proven                  undecided on ``u_context.corr_index[7]``     release-5
 ======================================== ======================= ============================================ ==========
 
 Among the checks that pass on all three are equivalence, the frozen-design
 check of the ECOs (no existing cell moved), the bench on the netlists, the
 static IR drop (0.22%), one symbol per cycle on the workload run, the
 crossings and the scan flush through all nine chains. The ECOs' routing
-passes also repair part of the base's routing faults near their changes,
-which is why eco1 and eco12 have fewer markers, DRC violations and shorts
-than base. The causes of each miss are listed in ``signoff/pending``.
+passes run again over the routed base, which raises the router's count
+before it falls, so eco1 and eco12 have more markers than base. The causes of each miss are listed in ``signoff/pending``.

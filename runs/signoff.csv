@@ -16,31 +16,31 @@ ptrk-base,timed_endpoints,33366
 ptrk-base,wire_length_um,2.75072e+06
 ptrk-eco1,bench_cycles,20622
 ptrk-eco1,bench_symbols_per_cycle,1
-ptrk-eco1,cell_area_um2,535335
+ptrk-eco1,cell_area_um2,539481
 ptrk-eco1,core_area_um2,2.72336e+06
 ptrk-eco1,die_area_um2,2.79307e+06
 ptrk-eco1,excepted_endpoints,4178
 ptrk-eco1,exceptions,11
-ptrk-eco1,hold_slack_ns,-0.274078
+ptrk-eco1,hold_slack_ns,-0.265516
 ptrk-eco1,max_delays_ns,72.121
 ptrk-eco1,period_ns,12.121
-ptrk-eco1,power_mw,116.251
-ptrk-eco1,setup_slack_ns,-6.44813
+ptrk-eco1,power_mw,116.421
+ptrk-eco1,setup_slack_ns,-3.58328
 ptrk-eco1,synth_cells,61557
 ptrk-eco1,timed_endpoints,33366
-ptrk-eco1,wire_length_um,2.82064e+06
+ptrk-eco1,wire_length_um,2.81796e+06
 ptrk-eco12,bench_cycles,20622
 ptrk-eco12,bench_symbols_per_cycle,1
-ptrk-eco12,cell_area_um2,535637
+ptrk-eco12,cell_area_um2,539784
 ptrk-eco12,core_area_um2,2.72336e+06
 ptrk-eco12,die_area_um2,2.79307e+06
 ptrk-eco12,excepted_endpoints,4186
 ptrk-eco12,exceptions,11
-ptrk-eco12,hold_slack_ns,-0.276096
+ptrk-eco12,hold_slack_ns,-0.27245
 ptrk-eco12,max_delays_ns,72.121
 ptrk-eco12,period_ns,12.121
-ptrk-eco12,power_mw,116.265
-ptrk-eco12,setup_slack_ns,-6.46178
+ptrk-eco12,power_mw,116.436
+ptrk-eco12,setup_slack_ns,-3.57796
 ptrk-eco12,synth_cells,61613
 ptrk-eco12,timed_endpoints,33382
-ptrk-eco12,wire_length_um,2.82606e+06
+ptrk-eco12,wire_length_um,2.82376e+06

@@ -21,34 +21,34 @@ macros of row 2 are the expiry scan's read data and the derotator's nets
 between channels A and C, which global routing could not keep in the
 channels.
 
-Release 1.0 is commit 88c1249 ("ECO scripts: ECO 1's acquisition values
-through a buffer beside each register"). From a clean checkout of it,
-`make -k -j 4 signoff` built the base, ECO 1 on the routed base and ECO 2 on
-ECO 1, ran the project's own checks and judged all three variants with the
-sign-off command in 126 minutes (run release-3, `runs/release-3.rst`). All
-three came out SIGNOFF OPEN, so the block is not signed off: every miss is
-listed in `signoff/pending` with its figure and cause. The base is route-10:
-synth-10's RTL in route-8's floorplan, with route-9b's global route
-(overflow 5,882) taken through five detailed-routing passes. Setup misses by
-6.38 ns at ss. Global routing closure has been missed by five attempts:
-routes 3 to 6, route-7, route-8, route-9b and routes 11 to 13. Since
-release 1.0 the flow routes the same global route in ten passes instead of
-five (route-14), which halves the routing markers, and repairs slew and
-capacitance on the global route's estimates before detailed routing
-(route-16), which takes setup at sign-off from -6.37 to -3.54 ns. Route-16
-is the best routed database, and the rows below give its figures for the
-base where they differ from release 1.0's. The ECOs have not been run on
-it, so their figures are release 1.0's on route-10. No clean-checkout
-`make signoff` has been run since release 1.0.
+Release 1.1 is commit 1a3d07c ("Route-16's second sign-off run: record
+passes with its figures in runs/signoff.csv, SIGNOFF OPEN with 23 passed"),
+with the ECO variants' recorded figures and this status added after it.
+From a clean checkout of it, `make -k -j 4 signoff` built the base, ECO 1
+on the routed base and ECO 2 on ECO 1, ran the project's own checks and
+judged all three variants with the sign-off command in 164 minutes (run
+release-5, `runs/release-5.rst`). The base came out SIGNOFF OPEN, and
+both ECO variants SIGNOFF FAIL on `record` alone, because
+`runs/signoff.csv` still held their figures on the older base. Their
+second runs on the same databases with `--record` wrote the new figures
+and came to SIGNOFF OPEN. The block is not
+signed off: every other miss is listed in `signoff/pending` with its
+figure and cause. The base is route-16, which the clean build repeated
+byte for byte: synth-10's RTL in route-8's floorplan, route-9b's global
+route (overflow 5,882) with a slew and capacitance repair on its
+estimates, and ten detailed-routing passes. Setup misses by 3.54 ns at ss.
+Global routing closure has been missed by five attempts: routes 3 to 6,
+route-7, route-8, route-9b and routes 11 to 13. Release 1.0 (commit
+88c1249, run release-3) had route-10 as its base, with setup at -6.38 ns.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -3.54 ns at sign-off, 975 endpoints, -0.51 ns at tt (route-16); -6.37 ns, 1,073 endpoints (route-14); -6.38 ns (route-10, release-3); eco1 -6.45 ns, eco12 -6.46 ns (release-3); -1.03 ns after the tree and its repair, -6.90 ns placed (route-9b); -4.80 ns on the global route's estimates after a repair there, which the base does not take (route-15) | route-16, route-14, route-10, release-3, route-9b, route-15 |
-| hold, every corner | no violation | -0.265 ns at ss, -0.179 ns at tt, -0.093 ns at ff at sign-off (route-16); -0.262, -0.169 and -0.090 ns (route-14); +0.032 ns after the tree's repair (route-9b) | route-16, route-14, route-9b |
-| symbols per cycle, workload run | 1.0 | 1.0 in all three variants | release-3 |
-| context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst, in all three variants | context-switch probe, release-3 |
+| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -3.54 ns at sign-off, 975 endpoints, -0.51 ns at tt; eco1 -3.58 ns, eco12 -3.58 ns (release-5); -6.38 ns in release 1.0 (release-3); -1.03 ns after the tree and its repair, -6.90 ns placed (route-9b); -4.80 ns on the global route's estimates after a repair there, which the base does not take (route-15) | release-5, release-3, route-9b, route-15 |
+| hold, every corner | no violation | -0.265 ns at ss, -0.179 ns at tt, -0.093 ns at ff at sign-off; eco1 -0.266 ns and eco12 -0.272 ns at ss (release-5); +0.032 ns after the tree's repair (route-9b) | release-5, route-9b |
+| symbols per cycle, workload run | 1.0 | 1.0 in all three variants | release-5 |
+| context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst, in all three variants | context-switch probe, release-5 |
 | standard cells | about 38,000 | 61,534 (70,616 at the freeze) | synth-10 (synth-8) |
 | utilization at the start | 48% | 47.83% at the freeze, 42.55% now, in the frozen outline | synth-8, synth-10 |
 | die area | 2,793,074 um2 at most (outline of the freeze) | 2,793,074 um2 | route-5, route-7 |
@@ -56,18 +56,18 @@ it, so their figures are release 1.0's on route-10. No clean-checkout
 | mutants caught (all, control logic) | 85%, 70% | 90%, 95% | synth-10's RTL (`runs/mutants.rst`) |
 | line and branch coverage | 90% | 97.4%, 96.3% | synth-10's RTL |
 | global routing overflow | none | 5,882 after the tree (met2 at 74.9%); 7,277 in route-12, 9,698 in route-8, 27,743 in route-7, 47,194 in route-5 | route-9b, route-12, route-8, route-7, route-5 |
-| detailed routing | no violation | 3,603 violations after ten passes and 3,644 markers in sign-off's check (route-16); 3,387 and 3,460 (route-14); 7,533 and 7,485 after five passes (route-10); eco1 6,363 and eco12 5,158 markers | route-16, route-14, route-10, release-3 |
-| antennas | no violation | 682 nets (route-16), 700 (route-14), 693 (route-10; eco1 714, eco12 721), not repaired (repair after global routing failed while it overflows, antenna-1); 74 after a repair on the routed database, which left 26,971 router violations (antenna-2) | route-16, route-14, route-10, antenna-1, antenna-2 |
-| port registers' skew | 0.5 ns | clk_core 0.554 ns at ss at sign-off (route-16); 0.547 ns (route-14 and route-10); clk_core 0.363 ns and clk_fabric 0.167 ns from their mean at ss with placement parasitics (route-9b) | route-16, route-14, route-10, route-9b |
-| clock slew | 150 ps at tt | 169 ps at sign-off (route-16, route-14 and route-10); 144 ps with placement parasitics (tree-3) | route-16, route-14, route-10, tree-3 |
-| slew and capacitance | Liberty's and the SDC's limits | 818 and 202 pins over at ss, worst 2.23 ns and 245.9 fF (route-16); 2,160 and 488 (route-14); 2,155 and 487 (route-10); eco1 2,206 and 503, eco12 2,229 and 504 | route-16, route-14, route-10, release-3 |
-| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss on the routed database (route-16, route-14, route-10, and in all three variants of release-3), none at ff (route-16, route-14, and route-10 in release-3); none beyond 0.3 ns at ss with placement parasitics (route-9b) | route-16, route-14, route-10, release-3, route-9b |
+| detailed routing | no violation | 3,603 violations after ten passes and 3,644 markers in sign-off's check; eco1 4,399 and eco12 3,872 markers (release-5); 7,485 markers after five passes (route-10, release 1.0) | release-5, release-3 |
+| antennas | no violation | 682 nets; eco1 694, eco12 699 (release-5), not repaired (repair after global routing failed while it overflows, antenna-1); 74 after a repair on the routed database, which left 26,971 router violations (antenna-2) | release-5, antenna-1, antenna-2 |
+| port registers' skew | 0.5 ns | clk_core 0.554 ns at ss at sign-off; eco1 and eco12 0.550 ns (release-5); clk_core 0.363 ns and clk_fabric 0.167 ns from their mean at ss with placement parasitics (route-9b) | release-5, route-9b |
+| clock slew | 150 ps at tt | 169 ps at sign-off in all three variants (release-5); 144 ps with placement parasitics (tree-3) | release-5, tree-3 |
+| slew and capacitance | Liberty's and the SDC's limits | 818 and 202 pins over at ss, worst 2.23 ns and 245.9 fF; eco1 858 and 209, eco12 873 and 214 (release-5); 2,155 and 487 in release 1.0 (release-3) | release-5, release-3 |
+| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss on the routed database in all three variants (release-5), none at ff (route-16); none beyond 0.3 ns at ss with placement parasitics (route-9b) | release-5, route-16, route-9b |
 | cell area by band after the tree | channel A 72%, west strip 60%, channels B and C 40% | 73.7%, 57.3%, 23.1% | route-9b (`runs/route-9b/bands.txt`) |
-| scan flush, all nine chains | no lost or stuck bit | passes on the final database of all three variants (release-3) and of route-14 and route-16 | release-3, route-14, route-16 |
-| static IR drop | 3% per rail | 0.22% (route-16; 0.22% on VSS and 0.20% on VDD in route-14) | route-16, route-14 |
-| power, workload run | (none) | 116.4 mW (route-16; 116.2 mW in route-14) | route-16, route-14 |
-| LVS | clean | 77 shorts in the extracted netlist, among them VDD with VSS (route-16); 66 (route-14); 253 (route-10); eco1 151, eco12 116 | route-16, route-14, route-10, release-3 |
-| DRC | no violation | 2,511 violations, most of them met1 and met2 spacing (route-16); 2,289 (route-14); 2,970 (route-10); eco1 2,544, eco12 2,366 | route-16, route-14, route-10, release-3 |
+| scan flush, all nine chains | no lost or stuck bit | passes on the final database of all three variants | release-5 |
+| static IR drop | 3% per rail | 0.22% in all three variants | release-5 |
+| power, workload run | (none) | 116.4 mW in all three variants | release-5 |
+| LVS | clean | 77 shorts in the extracted netlist, among them VDD with VSS; eco1 92, eco12 83 (release-5); 253 in release 1.0 (release-3) | release-5, release-3 |
+| DRC | no violation | 2,511 violations, most of them met1 and met2 spacing; eco1 2,662, eco12 2,541 (release-5); 2,970 in release 1.0 (release-3) | release-5, release-3 |
 
 Figures from synthesis, placement and the tree use the SRAMs' typical-only
 timing view with a 10% derate, so the macro paths are estimates. Placed
@@ -78,7 +78,7 @@ figures are of the RTL as frozen, and route-7's and tree-2's of later
 commits, so no row mixes one layout's figures into another's.
 `runs/README.rst` holds the table of all runs and the record of each,
 `runs/signoff.rst` the sign-off runs, and `runs/signoff.csv` the figures of
-route-16's sign-off run and of release-3's ECO databases.
+the three databases of release-5.
 
 ## RTL freeze and changes after it
 
@@ -116,18 +116,19 @@ Each ECO is a script on the routed database (`flow/eco1.tcl`,
 `flow/eco2.tcl`, run by `flow/eco.tcl` through `make eco-db`), which inserts
 its cells in free sites with every existing cell locked, hangs new flops on
 a neighbour's clock leaf and scan chain, routes the changed nets in five
-incremental passes and extracts the result. In release 1.0 ECO 1 added 171
+incremental passes and extracts the result. In release 1.1 ECO 1 added 171
 cells and ECO 2 26 more, and neither moved an existing cell. Both variants
 passed `equiv` against their patched RTL and `frozen` against the base,
 eco1 passed `rtl`, and eco12's `rtl` was undecided on
-`u_context.corr_index[7]` by its random cycles. Their setup at ss is the
-base's derotator path (-6.45 and -6.46 ns), and their routing passes
-left fewer markers, DRC violations and shorts than the base, since they
-also reroute base nets near the base's own faults (`runs/release-3.rst`,
-`runs/eco-4.rst`).
+`u_context.corr_index[7]`, a register that synthesis loads with a constant
+1 and that its random cycles never moved. Their setup at ss stays on the
+base's paths (-3.58 ns in both). Their routing passes leave more markers
+than the base's ten (4,399 and 3,872 against 3,644), since the router's
+count rises as soon as it routes again over the routed base
+(`runs/release-5.rst`, `runs/passes-1.rst`).
 
-`make views` built the hand-off views of all three databases of release 1.0
-(run views-2 in `runs/release-3.rst`). The pins and pin order are the same
+`make views` built the hand-off views of all three databases of release 1.1
+(run views-3 in `runs/release-5.rst`). The pins and pin order are the same
 in all three, and the integration notes give the arcs, the budgets read
 against them and what ECO 1 and ECO 2 change at the boundary
 (`doc/integration.rst`).
@@ -155,11 +156,14 @@ Open, with the figures above:
   the best routed database.
 - Detailed routing of the base still leaves 3,603 violations after ten
   passes (route-16), falling 10 to 20% a pass at the end, over a global
-  route that overflows. The ECO variants have not been built on route-14
-  or route-16.
+  route that overflows. A second detailed route on the routed database
+  first raises the router's count to 5,824 and ends above where it began
+  (passes-1), so further passes belong in the flow's one detailed route
+  (route-17).
 - ECO 1's buffered acquisition values still detour round channel A's
-  congestion, and the buffer of one `p11` bit drives 879 fF against its
-  353 fF limit (release-3, eco-4).
+  congestion, and the buffer of one `p11` bit drives 695 fF against its
+  353 fF limit, while one gate of the `p11` reset sees 6.39 ns of slew
+  (release-5, eco-4).
 - Antennas. Repair after global routing placed 1,436 diodes but could not
   route their nets while the global route overflows (antenna-1). Repair
   after detailed routing (`make antennas`) left 74 of the 693 antenna nets,
