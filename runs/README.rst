@@ -75,4 +75,5 @@ repair-2   detailed route      -2.28      -205        +0.05     --          --  
 route-16   sign-off            -3.54      -1,100      -0.27     5,882       3,644    538,012     ``route-16.rst``, ``route-16/``, route-14's tree database with the slew and capacitance repair at global route only (185 buffers, 259 larger cells), overflow before the repair, ten passes, 3,603 router violations, DRC 2,511, LVS 77 shorts, sign-off's figures, the flow since this run
 passes-1   detailed route      --         --          --        --          --       --          ``passes-1.rst``, ten more detailed-routing passes on route-16's routed database, the router's count from 5,824 on reading it (3,603 at the end of route-16) to 4,581, not taken
 release-5  sign-off            -3.54      -1,100      -0.27     5,882       3,644    538,012     ``release-5.rst``, ``release-5/``, release 1.1: make signoff from a clean checkout, route-16 rebuilt byte for byte, base SIGNOFF OPEN, ECO variants SIGNOFF FAIL on record alone; eco1 -3.58 ns and 4,399 markers, eco12 -3.58 ns and 3,872 markers
+route-17   detailed route      --         --          --        5,882       --       --          ``route-17.rst``, route-16's global route in twenty detailed-routing passes, 1,871 router violations against 3,603, not judged by sign-off
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================

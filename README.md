@@ -158,8 +158,9 @@ Open, with the figures above:
   passes (route-16), falling 10 to 20% a pass at the end, over a global
   route that overflows. A second detailed route on the routed database
   first raises the router's count to 5,824 and ends above where it began
-  (passes-1), so further passes belong in the flow's one detailed route
-  (route-17).
+  (passes-1). Twenty passes in the flow's one detailed route took the
+  count to 1,871 (route-17), but sign-off has not judged that database,
+  and the flow keeps ten passes.
 - ECO 1's buffered acquisition values still detour round channel A's
   congestion, and the buffer of one `p11` bit drives 695 fF against its
   353 fF limit, while one gate of the `p11` reset sees 6.39 ns of slew
