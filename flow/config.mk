@@ -95,10 +95,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # took setup from -5.85 to -3.22 ns with 185 buffers and 259 larger cells,
 # and the detailed route converged as route-14's did (run route-16).
 export POST_GLOBAL_ROUTE_TCL = flow/repair_global.tcl
-# Detailed routing stops after ten passes (indices 0 to 9). Over route-9b's
-# global route, which overflows by 5,882, five passes left 7,533 violations
-# and ten left 3,387, in 55 minutes at fourteen threads (run route-14).
-# A repair of antennas after detailed routing starts the router again over
+# Detailed routing stops after twenty passes (indices 0 to 19). Over a
+# global route that overflows by 5,882, ten passes left 3,603 violations and
+# twenty left 1,871, with sign-off's LVS shorts down from 77 to 8, for 169
+# more minutes at eight threads (run route-17). A second detailed route on
+# the routed database first adds about 2,200 violations (run passes-1), and
+# a repair of antennas after detailed routing starts the router again over
 # the whole block (run antenna-2).
-export DETAILED_ROUTE_END_ITERATION = 9
+export DETAILED_ROUTE_END_ITERATION = 19
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -72,8 +72,8 @@ buffers-1  global route        --         --          --        4,564       --  
 route-14   sign-off            -6.37      -1,651      -0.26     5,882       3,460    533,866     ``route-14.rst``, ``route-14/``, route-9b's global route in ten detailed-routing passes, 3,387 router violations, DRC 2,289, LVS 66 shorts, sign-off's figures
 route-15   detailed route      -4.80      -696        +0.05     8,126       --       554,634     ``route-15.rst``, route-14's tree database with repair at global route over every failing endpoint, slack from the saved global route's estimates, overflow summed over the congestion report's cells (route-14 5,630), 19,114 router violations after eight passes, stopped
 repair-2   detailed route      -2.28      -205        +0.05     --          --       --          ``repair-2.rst``, the repair stage on route-14's routed database, slack from the resizer with the changed nets on wire load, 4,069 cells changed, the router's first pass past 119,631 violations, stopped
-route-16   sign-off            -3.54      -1,100      -0.27     5,882       3,644    538,012     ``route-16.rst``, ``route-16/``, route-14's tree database with the slew and capacitance repair at global route only (185 buffers, 259 larger cells), overflow before the repair, ten passes, 3,603 router violations, DRC 2,511, LVS 77 shorts, sign-off's figures, the flow since this run
+route-16   sign-off            -3.54      -1,100      -0.27     5,882       3,644    538,012     ``route-16.rst``, ``route-16/``, route-14's tree database with the slew and capacitance repair at global route only (185 buffers, 259 larger cells), overflow before the repair, ten passes, 3,603 router violations, DRC 2,511, LVS 77 shorts, sign-off's figures, the base of release 1.1
 passes-1   detailed route      --         --          --        --          --       --          ``passes-1.rst``, ten more detailed-routing passes on route-16's routed database, the router's count from 5,824 on reading it (3,603 at the end of route-16) to 4,581, not taken
 release-5  sign-off            -3.54      -1,100      -0.27     5,882       3,644    538,012     ``release-5.rst``, ``release-5/``, release 1.1: make signoff from a clean checkout, route-16 rebuilt byte for byte, base SIGNOFF OPEN, ECO variants SIGNOFF FAIL on record alone; eco1 -3.58 ns and 4,399 markers, eco12 -3.58 ns and 3,872 markers
-route-17   detailed route      --         --          --        5,882       --       --          ``route-17.rst``, route-16's global route in twenty detailed-routing passes, 1,871 router violations against 3,603, not judged by sign-off
+route-17   sign-off            -3.54      -1,102      -0.25     5,882       1,970    538,012     ``route-17.rst``, ``route-17/``, route-16's global route in twenty detailed-routing passes, 1,871 router violations against 3,603, DRC 1,622, LVS 8 shorts, sign-off's figures, the flow since this run
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================

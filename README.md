@@ -12,7 +12,7 @@ the end of the burst. The block is built in sky130 (sky130_fd_sc_hd) at
 
 ![layout](runs/layout.png)
 
-Run route-16 after detailed routing, with the signal wires drawn
+Run route-17 after detailed routing, with the signal wires drawn
 (`scripts/layout_image.tcl`, as `make image` runs it). Channel A holds the
 engines and the whole sample path between the two state rows, the mirrored
 state row stands above the burst buffers with channel B between them, and
@@ -154,13 +154,12 @@ Open, with the figures above:
   synth-10. Route-16, route-9b's global route with the slew and
   capacitance repair on its estimates and ten detailed-routing passes, is
   the best routed database.
-- Detailed routing of the base still leaves 3,603 violations after ten
-  passes (route-16), falling 10 to 20% a pass at the end, over a global
-  route that overflows. A second detailed route on the routed database
-  first raises the router's count to 5,824 and ends above where it began
-  (passes-1). Twenty passes in the flow's one detailed route took the
-  count to 1,871 (route-17), but sign-off has not judged that database,
-  and the flow keeps ten passes.
+- Detailed routing of the base still leaves 1,871 violations after twenty
+  passes (route-17), nearly all over `u_state4` and `u_state5`, where the
+  global route overflows. Ten passes left 3,603 (route-16). A second
+  detailed route on the routed database first raises the router's count
+  to 5,824 and ends above where it began (passes-1), so the flow takes its
+  twenty passes in one detailed route.
 - ECO 1's buffered acquisition values still detour round channel A's
   congestion, and the buffer of one `p11` bit drives 695 fF against its
   353 fF limit, while one gate of the `p11` reset sees 6.39 ns of slew
