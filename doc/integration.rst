@@ -16,13 +16,13 @@ outline, the pins, the macros and the clock tree.
 ========= =============================================== ================================
 variant   content                                         database
 ========= =============================================== ================================
-base      the RTL after the area changes that followed    route-16, rebuilt by
-          the freeze, with the frozen function            ``make signoff`` (run release-5)
+base      the RTL after the area changes that followed    route-17, twenty detailed-routing
+          the freeze, with the frozen function            passes (run route-17)
 eco1      base with ECO 1, in which a beam dark for more  base with the ECO 1 script
-          than 2^20 symbols restarts both loops'          (run release-5)
+          than 2^20 symbols restarts both loops'          (run eco-5)
           covariances from their acquisition values
 eco12     eco1 with ECO 2, the sticky context-late flag   eco1 with the ECO 2 script
-          CONTEXT_LATE at 0x114                           (run release-5)
+          CONTEXT_LATE at 0x114                           (run eco-5)
 ========= =============================================== ================================
 
 ECO 1 ships beside base while the operator's approval of the longer revisit
@@ -195,15 +195,16 @@ straps on the west and east edges. The straps run across the whole block,
 1.6 um wide at a pitch of 27.2 um, and the LEF shows each whole strap as a
 pin shape. The chip grid must join both ends of every strap. met5 carries no
 signal. The LEF obstructs every layer from li1 to met5 over the block, except
-a strip 8.5 um high along the north edge in which the block has no shapes.
+a strip 7.6 um high along the north edge in which the block has no shapes
+(route-17, run views-4).
 
 The static IR drop inside the block is at most 3% of the supply on each rail,
 counted from the strap ends, with the power of the bench's workload run and
 each SRAM macro at 5 mW. This limit is the block's share of the chip's IR-drop
 budget, because the drops of the chip grid and the block grid add. The chip
 grid must therefore bring the supply to the strap ends within the rest of its
-budget. Route-10's sign-off run measured 0.22% at a workload power of
-116.2 mW at the typical corner, with the supply fed only at the strap ends on
+budget. Route-17's sign-off run measured 0.22% at a workload power of
+116.4 mW at the typical corner, with the supply fed only at the strap ends on
 the west and east die edges (``signoff/ptrk-power.toml``).
 
 Note that the northmost VDD strap (y = 1,688.9 um) reaches neither edge. It
@@ -257,21 +258,20 @@ maximum clock-tree paths. The port budgets count from the mean arrival at the
 port registers, and the SDC names one register near that mean as the
 reference of each clock. The chip's clock must therefore reach the
 neighbours' registers when it reaches that register, so the block's clock
-pin leads them by the reference arrival. The figures below are base's in release 1.0 (route-10, run
-views-2). Those of the ECO variants differ where Late changes at the
-boundary says. The views of release 1.1 (route-16, run views-3) were
-built, but the figures in this section were not read again from them.
+pin leads them by the reference arrival. The figures below are base's on
+route-17 (run views-4). Those of the ECO variants differ where Late changes
+at the boundary says.
 
 ============================================ =============== ===============
 arc                                          ss_100C_1v60    ff_n40C_1v95
 ============================================ =============== ===============
-clk_core insertion, minimum to maximum       3.62 to 4.89 ns 1.44 to 1.92 ns
-clk_core reference register                  4.39 ns         1.75 ns
-clk_fabric insertion, minimum to maximum     2.32 to 2.94 ns 0.88 to 1.13 ns
+clk_core insertion, minimum to maximum       3.65 to 4.86 ns 1.45 to 1.92 ns
+clk_core reference register                  4.39 ns         1.74 ns
+clk_fabric insertion, minimum to maximum     2.31 to 2.94 ns 0.88 to 1.13 ns
 clk_fabric reference register                2.60 ns         0.99 ns
-clock to ``dec_valid``, 0.5 fF outside       4.67 ns         1.80 ns
-clock to ``ahb_hreadyout``, 0.5 fF outside   3.49 ns         1.32 ns
-``smp_data[0]`` setup and hold               -3.16, 3.37 ns  -1.32, 1.36 ns
+clock to ``dec_valid``, 0.5 fF outside       4.69 ns         1.81 ns
+clock to ``ahb_hreadyout``, 0.5 fF outside   3.47 ns         1.31 ns
+``smp_data[0]`` setup and hold               -3.15, 3.36 ns  -1.32, 1.36 ns
 ============================================ =============== ===============
 
 The output arcs take the block's own wire to the pin as the pin's
@@ -280,12 +280,14 @@ shift views differ only in the reset ports' recovery arcs, because the scan
 flops' checks do not depend on ``scan_en`` in the cells' Liberty.
 
 Read against the budgets from the reference arrival, without a derate,
-base's slow view misses the 4.8 ns input budget on ``smp_valid`` by 3.22 ns
-and on ``bst_strobe`` by 3.14 ns, and the func budget of ``scan_in[3]`` by
-2.03 ns (six of the eight ``scan_in`` pins miss it). Every other input meets
-its budget, the closest by 1.27 ns (``bst_beam[7]``). Route-10's sign-off
-report names only the worst path of each corner, which at ss lies in the
-derotator, so these input paths add to its setup miss (Not signed off).
+base's slow view misses the 4.8 ns input budget on ``bst_strobe`` by 1.59 ns
+and on ``smp_valid`` by 1.51 ns, and the func budget of ``scan_in[3]`` by
+1.58 ns (six of the eight ``scan_in`` pins of clk_core miss it). Every other
+input meets its budget, the closest by 1.35 ns (``dec_bp[0]``). On route-10
+(release 1.0) the misses of ``smp_valid`` and ``bst_strobe`` were 3.22 and
+3.14 ns. The sign-off report names only the worst path of each corner,
+which at ss lies in the engine, so these input paths add to its setup miss
+(Not signed off).
 
 The models carry no on-chip-variation derate, since OpenSTA takes the
 derates off while it writes them. The chip must apply its own 5% to the
@@ -310,18 +312,18 @@ Late changes at the boundary
 ============================
 
 ECO 1 and ECO 2 keep the outline, the pins and the supply straps, and their
-pin order is base's (``make pin-check``, runs release-3 and release-5). Their GDS, netlist,
-SPEF and Liberty replace those of base in the same footprint. Their LEF
-differs from base's in one figure only: the obstruction reaches 1,695.91 um
-instead of 1,694.21 um, because the wires of ECO 1 come 1.7 um closer to the
-north edge, which leaves a strip of 6.8 um without shapes (run views-2).
+pin order is base's (``make pin-check``, runs release-3, release-5 and
+eco-5). Their GDS, netlist, SPEF and Liberty replace those of base in the
+same footprint. On route-17 the three LEFs are the same (run views-4). On
+route-10 the ECO LEFs' obstruction reached 1.7 um closer to the north edge
+than base's (run views-2).
 
-ECO 1 makes the setup arcs of ``smp_valid`` and ``bst_strobe`` longer by up
-to 0.58 ns at ss and moves the arcs of ``bst_time``, ``bst_beam[7]`` and four
-``scan_in`` pins by up to 0.28 ns. The cause of these shifts was not traced. Read as above, ``smp_valid`` then misses its budget by 3.80 ns and
-``bst_strobe`` by 3.73 ns. ECO 2 makes the setup arcs of the AHB-Lite inputs
-longer at ss, by up to 2.74 ns on ``ahb_haddr[3]``, because the address
-decode of the new register loads them, and ``ahb_haddr[5]`` keeps 2.70 ns of
+On route-17 (run eco-5) ECO 1 moves 8 of the 366 arcs of the slow func
+view by 50 ps or more, the largest the setup arc of ``bst_time[0]`` by
+0.11 ns. Read as above, ``smp_valid`` then misses its budget by 1.57 ns and
+``bst_strobe`` by 1.64 ns. ECO 2 makes the setup arcs of the AHB-Lite inputs
+longer at ss, by up to 2.68 ns on ``ahb_haddr[3]``, because the address
+decode of the new register loads them, and ``ahb_haddr[5]`` keeps 2.74 ns of
 its budget. Apart from the AHB-Lite inputs it moves no arc by 50 ps or
 more.
 
@@ -334,35 +336,42 @@ Not signed off
 ==============
 
 The design is not signed off. The views, pins and figures in this document
-are those of route-16 and the two ECO databases on it, as run release-5
-built them from a clean checkout, apart from the timing arcs above, which
-are route-10's. Every GDS holds the shorts of a global route that
-overflowed, VDD with VSS among them, so the views serve floorplanning and
-early chip timing, not tape-out. The figures below come from the sign-off
-command's runs over every check in release-5.
+are those of route-17 and the two ECO databases on it (runs route-17 and
+eco-5), which were built from route-16's global route with the flow's
+twenty detailed-routing passes, not yet from a clean checkout. Every GDS
+holds the shorts of a global route that overflowed, VDD with VSS among
+them, so the views serve floorplanning and early chip timing, not tape-out.
+The figures below come from the sign-off command's runs over every check.
 
 ======================================== ======================= ============================================ ==========
 check                                    target                  figure (base; eco1; eco12)                   run
 ======================================== ======================= ============================================ ==========
-setup at ss, tt and ff                   met                     base -3.54, -0.51, +0.25 ns (975 endpoints   release-5
-                                                                 at ss); eco1 -3.58, -0.55, +0.23 ns; eco12
-                                                                 -3.58, -0.55, +0.23 ns
-hold at ss, tt and ff                    met                     base -0.265, -0.179, -0.093 ns; eco1 and     release-5
-                                                                 eco12 within 7 ps of base
-port registers from their mean arrival   0.5 ns                  clk_core 0.554 ns at ss; 0.550; 0.550 ns     release-5
-clock slew at tt                         150 ps                  169 ps in all three                          release-5
-slew and capacitance at ss               Liberty's and the SDC's 818 and 202 pins over; 858 and 209; 873      release-5
-                                                                 and 214
-macro clock pins against their registers 0.3 ns                  8 of 16 pins beyond at ss in all three       release-5
+setup at ss, tt and ff                   met                     base -3.54, -0.52, +0.25 ns (976 endpoints   route-17,
+                                                                 at ss); eco1 -3.55, -0.56, +0.22 ns; eco12   eco-5
+                                                                 -3.57, -0.56, +0.22 ns
+hold at ss, tt and ff                    met                     base -0.251, -0.165, -0.086 ns; eco1 and     route-17,
+                                                                 eco12 within 4 ps of base                    eco-5
+port registers from their mean arrival   0.5 ns                  clk_core 0.548 ns at ss; 0.542; 0.541 ns     route-17,
+                                                                                                              eco-5
+clock slew at tt                         150 ps                  170 ps in all three                          route-17,
+                                                                                                              eco-5
+slew and capacitance at ss               Liberty's and the SDC's 819 and 200 pins over; 862 and 213; 873      route-17,
+                                                                 and 213                                      eco-5
+macro clock pins against their registers 0.3 ns                  8 of 16 pins beyond at ss in all three       route-17,
+                                                                                                              eco-5
 global routing overflow                  none                    5,882                                        route-9b
-detailed routing                         no violation            3,644 markers; 4,399; 3,872                  release-5
-antennas                                 no violation            682 nets; 694; 699                           release-5
-DRC                                      no violation            2,511 violations; 2,662; 2,541               release-5
-LVS                                      clean                   77 shorts, VDD with VSS among them; 92; 83   release-5
-cell area by band, final database        channel A 72%, west     channel A 74.0%, with 10.3% of its units     release-5
+detailed routing                         no violation            1,970 markers; 3,460; 3,163                  route-17,
+                                                                                                              eco-5
+antennas                                 no violation            684 nets; 691; 699                           route-17,
+                                                                                                              eco-5
+DRC                                      no violation            1,622 violations; 1,860; 1,845               route-17,
+                                                                                                              eco-5
+LVS                                      clean                   8 shorts, VDD with VSS among them; 46; 48    route-17,
+                                                                                                              eco-5
+cell area by band, final database        channel A 72%, west     channel A 74.0%, with 10.3% of its units     route-17
                                          strip 60%, channels B   outside it
                                          and C 40%
-RTL against the database (eco12)         proven                  undecided on ``u_context.corr_index[7]``     release-5
+RTL against the database (eco12)         proven                  undecided on ``u_context.corr_index[7]``     eco-5
 ======================================== ======================= ============================================ ==========
 
 Among the checks that pass on all three are equivalence, the frozen-design

@@ -41,22 +41,23 @@ final database from a clone whose flow folder is this run's (17 minutes).
 It came to SIGNOFF OPEN with 23 passed and the same seven classes open as
 route-16. The routing classes fell, and timing stayed where it was:
 
-=================================  ============  ============
-figure (sign-off's)                route-16      route-17
-=================================  ============  ============
-routing checker markers            3,644         1,970
-shorts among them                  406           129
-DRC violations                     2,511         1,622
-LVS shorts                         77            8
-LVS faults at the 1 kbyte macros   9,308         10,322
-LVS faults at the 2 kbyte macros   25            17
-antenna nets                       682           684
-setup WNS / TNS, ss (ns)           -3.543/-1100  -3.539/-1102
-hold WNS, ss / ff (ns)             -0.265/-0.093 -0.251/-0.086
-port-register skew (ns)            0.554         0.548
-clock slew at tt (ps)              169           170
-slew / capacitance pins, ss        818/202       819/200
-=================================  ============  ============
+================================  ===============  ===============
+figure (sign-off's)               route-16         route-17
+================================  ===============  ===============
+routing checker markers           3,644            1,970
+shorts among them                 406              129
+DRC violations                    2,511            1,622
+LVS shorts                        77               8
+LVS faults at the 1 kbyte macros  9,308            10,322
+LVS faults at the 2 kbyte macros  25               17
+antenna nets                      682              684
+setup WNS, ss (ns)                -3.543           -3.539
+setup TNS, ss (ns)                -1,100           -1,102
+hold WNS, ss / ff (ns)            -0.265 / -0.093  -0.251 / -0.086
+port-register skew (ns)           0.554            0.548
+clock slew at tt (ps)             169              170
+slew / capacitance pins, ss       818 / 202        819 / 200
+================================  ===============  ===============
 
 The DRC count by rule went from 1,253 to 660 on m1.2 and from 1,035 to 792
 on m2.2. In the router's own report, channel A's met1 violations, 955 of

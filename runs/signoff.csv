@@ -21,14 +21,14 @@ ptrk-eco1,core_area_um2,2.72336e+06
 ptrk-eco1,die_area_um2,2.79307e+06
 ptrk-eco1,excepted_endpoints,4178
 ptrk-eco1,exceptions,11
-ptrk-eco1,hold_slack_ns,-0.265516
+ptrk-eco1,hold_slack_ns,-0.250155
 ptrk-eco1,max_delays_ns,72.121
 ptrk-eco1,period_ns,12.121
-ptrk-eco1,power_mw,116.421
-ptrk-eco1,setup_slack_ns,-3.58328
+ptrk-eco1,power_mw,116.437
+ptrk-eco1,setup_slack_ns,-3.54953
 ptrk-eco1,synth_cells,61557
 ptrk-eco1,timed_endpoints,33366
-ptrk-eco1,wire_length_um,2.81796e+06
+ptrk-eco1,wire_length_um,2.81738e+06
 ptrk-eco12,bench_cycles,20622
 ptrk-eco12,bench_symbols_per_cycle,1
 ptrk-eco12,cell_area_um2,539784
@@ -36,11 +36,11 @@ ptrk-eco12,core_area_um2,2.72336e+06
 ptrk-eco12,die_area_um2,2.79307e+06
 ptrk-eco12,excepted_endpoints,4186
 ptrk-eco12,exceptions,11
-ptrk-eco12,hold_slack_ns,-0.27245
+ptrk-eco12,hold_slack_ns,-0.254957
 ptrk-eco12,max_delays_ns,72.121
 ptrk-eco12,period_ns,12.121
-ptrk-eco12,power_mw,116.436
-ptrk-eco12,setup_slack_ns,-3.57796
+ptrk-eco12,power_mw,116.45
+ptrk-eco12,setup_slack_ns,-3.57476
 ptrk-eco12,synth_cells,61613
 ptrk-eco12,timed_endpoints,33382
-ptrk-eco12,wire_length_um,2.82376e+06
+ptrk-eco12,wire_length_um,2.82302e+06

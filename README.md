@@ -41,14 +41,22 @@ Global routing closure has been missed by five attempts: routes 3 to 6,
 route-7, route-8, route-9b and routes 11 to 13. Release 1.0 (commit
 88c1249, run release-3) had route-10 as its base, with setup at -6.38 ns.
 
+Since release 1.1 the flow runs twenty detailed-routing passes instead of
+ten. Route-17, route-16's global route routed with them, is the best routed
+database. Sign-off finds 1,970 routing markers, 1,622 DRC violations and 8
+LVS shorts on it, against route-16's 3,644, 2,511 and 77, with timing
+unchanged (SIGNOFF OPEN, 23 passed). ECO 1 and ECO 2 on it (run eco-5) are
+both SIGNOFF OPEN. The figures below are of these three databases where
+they name route-17 or eco-5. No clean checkout has built them yet.
+
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -3.54 ns at sign-off, 975 endpoints, -0.51 ns at tt; eco1 -3.58 ns, eco12 -3.58 ns (release-5); -6.38 ns in release 1.0 (release-3); -1.03 ns after the tree and its repair, -6.90 ns placed (route-9b); -4.80 ns on the global route's estimates after a repair there, which the base does not take (route-15) | release-5, release-3, route-9b, route-15 |
-| hold, every corner | no violation | -0.265 ns at ss, -0.179 ns at tt, -0.093 ns at ff at sign-off; eco1 -0.266 ns and eco12 -0.272 ns at ss (release-5); +0.032 ns after the tree's repair (route-9b) | release-5, route-9b |
-| symbols per cycle, workload run | 1.0 | 1.0 in all three variants | release-5 |
-| context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst, in all three variants | context-switch probe, release-5 |
+| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -3.54 ns at sign-off, 976 endpoints, -0.52 ns at tt (route-17); eco1 -3.55 ns, eco12 -3.57 ns (eco-5); -3.54 ns in release 1.1 (release-5); -6.38 ns in release 1.0 (release-3); -1.03 ns after the tree and its repair, -6.90 ns placed (route-9b); -4.80 ns on the global route's estimates after a repair there, which the base does not take (route-15) | route-17, eco-5, release-5, release-3, route-9b, route-15 |
+| hold, every corner | no violation | -0.251 ns at ss, -0.165 ns at tt, -0.086 ns at ff at sign-off (route-17); eco1 -0.250 ns and eco12 -0.255 ns at ss (eco-5); +0.032 ns after the tree's repair (route-9b) | route-17, eco-5, route-9b |
+| symbols per cycle, workload run | 1.0 | 1.0 in all three variants | route-17, eco-5 |
+| context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst, in all three variants | context-switch probe, release-5, eco-5 |
 | standard cells | about 38,000 | 61,534 (70,616 at the freeze) | synth-10 (synth-8) |
 | utilization at the start | 48% | 47.83% at the freeze, 42.55% now, in the frozen outline | synth-8, synth-10 |
 | die area | 2,793,074 um2 at most (outline of the freeze) | 2,793,074 um2 | route-5, route-7 |
@@ -56,18 +64,18 @@ route-7, route-8, route-9b and routes 11 to 13. Release 1.0 (commit
 | mutants caught (all, control logic) | 85%, 70% | 90%, 95% | synth-10's RTL (`runs/mutants.rst`) |
 | line and branch coverage | 90% | 97.4%, 96.3% | synth-10's RTL |
 | global routing overflow | none | 5,882 after the tree (met2 at 74.9%); 7,277 in route-12, 9,698 in route-8, 27,743 in route-7, 47,194 in route-5 | route-9b, route-12, route-8, route-7, route-5 |
-| detailed routing | no violation | 3,603 violations after ten passes and 3,644 markers in sign-off's check; eco1 4,399 and eco12 3,872 markers (release-5); 7,485 markers after five passes (route-10, release 1.0) | release-5, release-3 |
-| antennas | no violation | 682 nets; eco1 694, eco12 699 (release-5), not repaired (repair after global routing failed while it overflows, antenna-1); 74 after a repair on the routed database, which left 26,971 router violations (antenna-2) | release-5, antenna-1, antenna-2 |
-| port registers' skew | 0.5 ns | clk_core 0.554 ns at ss at sign-off; eco1 and eco12 0.550 ns (release-5); clk_core 0.363 ns and clk_fabric 0.167 ns from their mean at ss with placement parasitics (route-9b) | release-5, route-9b |
-| clock slew | 150 ps at tt | 169 ps at sign-off in all three variants (release-5); 144 ps with placement parasitics (tree-3) | release-5, tree-3 |
-| slew and capacitance | Liberty's and the SDC's limits | 818 and 202 pins over at ss, worst 2.23 ns and 245.9 fF; eco1 858 and 209, eco12 873 and 214 (release-5); 2,155 and 487 in release 1.0 (release-3) | release-5, release-3 |
-| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss on the routed database in all three variants (release-5), none at ff (route-16); none beyond 0.3 ns at ss with placement parasitics (route-9b) | release-5, route-16, route-9b |
+| detailed routing | no violation | 1,871 violations after twenty passes and 1,970 markers in sign-off's check (route-17); eco1 3,460 and eco12 3,163 markers (eco-5); 3,644 markers after ten passes (route-16, release 1.1); 7,485 after five (route-10, release 1.0) | route-17, eco-5, release-5, release-3 |
+| antennas | no violation | 684 nets (route-17); eco1 691, eco12 699 (eco-5), not repaired (repair after global routing failed while it overflows, antenna-1); 74 after a repair on the routed database, which left 26,971 router violations (antenna-2) | route-17, eco-5, antenna-1, antenna-2 |
+| port registers' skew | 0.5 ns | clk_core 0.548 ns at ss at sign-off (route-17); eco1 0.542 ns and eco12 0.541 ns (eco-5); clk_core 0.363 ns and clk_fabric 0.167 ns from their mean at ss with placement parasitics (route-9b) | route-17, eco-5, route-9b |
+| clock slew | 150 ps at tt | 170 ps at sign-off in all three variants (route-17, eco-5); 144 ps with placement parasitics (tree-3) | route-17, eco-5, tree-3 |
+| slew and capacitance | Liberty's and the SDC's limits | 819 and 200 pins over at ss, worst 2.24 ns and 247.6 fF (route-17); eco1 862 and 213, eco12 873 and 213, worst ECO 1's own at 7.42 ns and 975 fF (eco-5); 2,155 and 487 in release 1.0 (release-3) | route-17, eco-5, release-3 |
+| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss on the routed database in all three variants, none at ff (route-17, eco-5); none beyond 0.3 ns at ss with placement parasitics (route-9b) | route-17, eco-5, route-9b |
 | cell area by band after the tree | channel A 72%, west strip 60%, channels B and C 40% | 73.7%, 57.3%, 23.1% | route-9b (`runs/route-9b/bands.txt`) |
-| scan flush, all nine chains | no lost or stuck bit | passes on the final database of all three variants | release-5 |
-| static IR drop | 3% per rail | 0.22% in all three variants | release-5 |
-| power, workload run | (none) | 116.4 mW in all three variants | release-5 |
-| LVS | clean | 77 shorts in the extracted netlist, among them VDD with VSS; eco1 92, eco12 83 (release-5); 253 in release 1.0 (release-3) | release-5, release-3 |
-| DRC | no violation | 2,511 violations, most of them met1 and met2 spacing; eco1 2,662, eco12 2,541 (release-5); 2,970 in release 1.0 (release-3) | release-5, release-3 |
+| scan flush, all nine chains | no lost or stuck bit | passes on the final database of all three variants | route-17, eco-5 |
+| static IR drop | 3% per rail | 0.22% in all three variants | route-17, eco-5 |
+| power, workload run | (none) | 116.4 mW in all three variants | route-17, eco-5 |
+| LVS | clean | 8 shorts in the extracted netlist, among them VDD with VSS (route-17); eco1 46, eco12 48 (eco-5); 77 in release 1.1 (release-5), 253 in release 1.0 (release-3) | route-17, eco-5, release-5, release-3 |
+| DRC | no violation | 1,622 violations, most of them met1 and met2 spacing (route-17); eco1 1,860, eco12 1,845 (eco-5); 2,511 in release 1.1 (release-5), 2,970 in release 1.0 (release-3) | route-17, eco-5, release-5, release-3 |
 
 Figures from synthesis, placement and the tree use the SRAMs' typical-only
 timing view with a 10% derate, so the macro paths are estimates. Placed
@@ -78,7 +86,7 @@ figures are of the RTL as frozen, and route-7's and tree-2's of later
 commits, so no row mixes one layout's figures into another's.
 `runs/README.rst` holds the table of all runs and the record of each,
 `runs/signoff.rst` the sign-off runs, and `runs/signoff.csv` the figures of
-the three databases of release-5.
+route-17 and the two ECO databases of eco-5.
 
 ## RTL freeze and changes after it
 
@@ -116,20 +124,20 @@ Each ECO is a script on the routed database (`flow/eco1.tcl`,
 `flow/eco2.tcl`, run by `flow/eco.tcl` through `make eco-db`), which inserts
 its cells in free sites with every existing cell locked, hangs new flops on
 a neighbour's clock leaf and scan chain, routes the changed nets in five
-incremental passes and extracts the result. In release 1.1 ECO 1 added 171
-cells and ECO 2 26 more, and neither moved an existing cell. Both variants
-passed `equiv` against their patched RTL and `frozen` against the base,
-eco1 passed `rtl`, and eco12's `rtl` was undecided on
-`u_context.corr_index[7]`, a register that synthesis loads with a constant
-1 and that its random cycles never moved. Their setup at ss stays on the
-base's paths (-3.58 ns in both). Their routing passes leave more markers
-than the base's ten (4,399 and 3,872 against 3,644), since the router's
-count rises as soon as it routes again over the routed base
-(`runs/release-5.rst`, `runs/passes-1.rst`).
+incremental passes and extracts the result. On route-17 ECO 1 added 171
+cells and ECO 2 26 more, as in release 1.1, and neither moved an existing
+cell (run eco-5). Both variants passed `equiv` against their patched RTL
+and `frozen` against the base, eco1 passed `rtl`, and eco12's `rtl` was
+undecided on `u_context.corr_index[7]`, a register that synthesis loads
+with a constant 1 and that its random cycles never moved. Their setup at ss
+stays on the base's paths (-3.55 and -3.57 ns). Their five routing passes
+leave more markers than the base's twenty (3,460 and 3,163 against 1,970),
+since the router's count rises as soon as it routes again over the routed
+base (`runs/eco-5.rst`, `runs/passes-1.rst`).
 
-`make views` built the hand-off views of all three databases of release 1.1
-(run views-3 in `runs/release-5.rst`). The pins and pin order are the same
-in all three, and the integration notes give the arcs, the budgets read
+`make views` built the hand-off views of route-17 and both ECO databases
+on it (run views-4 in `runs/eco-5.rst`). The pins, pin order and LEF are
+the same in all three, and the integration notes give the arcs, the budgets read
 against them and what ECO 1 and ECO 2 change at the boundary
 (`doc/integration.rst`).
 
@@ -151,9 +159,9 @@ Open, with the figures above:
   the repair buffers on those long nets became the largest class over the
   macros (`runs/route-11.rst`). The physical plan's budget for channel A's
   units is about 307,400 um2 synthesized, against about 370,500 um2 in
-  synth-10. Route-16, route-9b's global route with the slew and
-  capacitance repair on its estimates and ten detailed-routing passes, is
-  the best routed database.
+  synth-10. Route-17, route-9b's global route with the slew and
+  capacitance repair on its estimates and twenty detailed-routing passes,
+  is the best routed database.
 - Detailed routing of the base still leaves 1,871 violations after twenty
   passes (route-17), nearly all over `u_state4` and `u_state5`, where the
   global route overflows. Ten passes left 3,603 (route-16). A second
@@ -161,9 +169,13 @@ Open, with the figures above:
   to 5,824 and ends above where it began (passes-1), so the flow takes its
   twenty passes in one detailed route.
 - ECO 1's buffered acquisition values still detour round channel A's
-  congestion, and the buffer of one `p11` bit drives 695 fF against its
-  353 fF limit, while one gate of the `p11` reset sees 6.39 ns of slew
-  (release-5, eco-4).
+  congestion, and the buffer of one `p11` bit drives 975 fF against its
+  353 fF limit, while one gate of the `p11` reset sees 7.42 ns of slew
+  (eco-5; 695 fF and 6.39 ns on route-16 in release-5).
+- No clean checkout has yet built route-17 and the ECO databases on it
+  with the flow's twenty passes. Release 1.1's clean build took 164
+  minutes with ten, and the ten more passes took 169 minutes at eight
+  threads in route-17.
 - Antennas. Repair after global routing placed 1,436 diodes but could not
   route their nets while the global route overflows (antenna-1). Repair
   after detailed routing (`make antennas`) left 74 of the 693 antenna nets,
@@ -172,15 +184,15 @@ Open, with the figures above:
   take it.
 - The designed tree puts every macro clock pin within 0.3 ns of its
   wrapper's registers with placement parasitics (route-9b), but 8 of 16 on
-  the routed database (route-10, route-14 and route-16), the burst
-  buffers' four among them.
+  the routed database (route-10, route-14, route-16 and route-17), the
+  burst buffers' four among them.
 - Setup timing. Held together in channel A, the units' placed paths still
   take 1.18 to 1.93 times their delay before placement (run compact-1),
   from buffer chains that the placer inserts for slew on wide fanouts and
   from long arithmetic in single-strength gates. Six units miss the slack
   they need, and the smallest changes found for them cost the one free cycle
   of the context switch and about 22,000 um2.
-- Setup at ss (-3.54 ns, 975 endpoints) ends in the engine's shared
+- Setup at ss (-3.54 ns, 976 endpoints) ends in the engine's shared
   reciprocal, on a path from the configuration crossing's index register,
   once the detoured nets are buffered (route-16). Hold, the remaining slew and
   capacitance, DRC and LVS follow from the wires over the macros and the
