@@ -78,10 +78,12 @@ ECO 1's own nets still detour round channel A's congestion. The buffer of
 one ``p11`` acquisition bit (``eco1_tap_config_timing_p11_acq_7``) drives
 975 fF against 353 fF at ss (695 fF on route-16), and the gate
 ``eco1_timing_p11_7`` that it feeds sees 7.42 ns of slew. These nets now
-break the limits at tt and ff as well (14 and 8 slew pins). Their routes
-follow the congestion that is left, so their lengths were not predicted by
-the script's buffer sizes, which count the distance from the register to
-its decode.
+break the limits at tt and ff as well (14 and 8 slew pins). The buffer
+sits beside its register at (548.8, 971.0) um and the multiplexer that it
+feeds at (1,051.6, 992.8) um, 525 um apart, both in channel A, and for that
+distance the script chose a buf_4. A load of 975 fF is several times the
+capacitance of a 525 um wire, so the routed net runs far longer than the
+distance between its pins, round the congestion that is left.
 
 Hand-off views (views-4)
 ------------------------
