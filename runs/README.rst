@@ -77,4 +77,5 @@ passes-1   detailed route      --         --          --        --          --  
 release-5  sign-off            -3.54      -1,100      -0.27     5,882       3,644    538,012     ``release-5.rst``, ``release-5/``, release 1.1: make signoff from a clean checkout, route-16 rebuilt byte for byte, base SIGNOFF OPEN, ECO variants SIGNOFF FAIL on record alone; eco1 -3.58 ns and 4,399 markers, eco12 -3.58 ns and 3,872 markers
 route-17   sign-off            -3.54      -1,102      -0.25     5,882       1,970    538,012     ``route-17.rst``, ``route-17/``, route-16's global route in twenty detailed-routing passes, 1,871 router violations against 3,603, DRC 1,622, LVS 8 shorts, sign-off's figures, the flow since this run
 eco-5      sign-off            -3.55      -1,183      -0.25     5,882       3,460    539,481     ``eco-5.rst``, ``eco-5/``, ECO 1 and ECO 2 on route-17, both SIGNOFF OPEN, eco1's figures in the row; eco12 -3.57 ns, 3,163 markers, DRC 1,845, LVS 48 shorts; views of all three databases (views-4)
+route-18   detailed route      --         --          --        5,882       --       --          ``route-17.rst``, route-17's global route at fourteen threads, router counts equal to route-17's through pass 10 (2,735), stopped in pass 11
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================

@@ -175,7 +175,8 @@ Open, with the figures above:
 - No clean checkout has yet built route-17 and the ECO databases on it
   with the flow's twenty passes. Release 1.1's clean build took 164
   minutes with ten, and the ten more passes took 169 minutes at eight
-  threads in route-17.
+  threads in route-17. At the flow's fourteen threads the router repeated
+  route-17's counts through pass 10 (route-18).
 - Antennas. Repair after global routing placed 1,436 diodes but could not
   route their nets while the global route overflows (antenna-1). Repair
   after detailed routing (`make antennas`) left 74 of the 693 antenna nets,
