@@ -84,10 +84,10 @@ Repeat at fourteen threads
 --------------------------
 
 A clean build runs the router at the flow's fourteen threads, and route-17
-ran at eight. Run route-18 therefore routed the same global route again
-with the committed settings at fourteen threads (``make FLOW_DIR=build/r18
-NUM_CORES=14 DETAILED_ROUTE_END_ITERATION=11 route``). Its counts equal
-route-17's pass for pass through pass 10 (51,880 to 3,603 after pass 9,
-2,735 after pass 10), which it reached within 108 minutes of its start. It
-was stopped in pass 11, so the
-passes after 10 have not been repeated at fourteen threads.
+ran at eight. Run route-18 therefore routed the same global route again at
+fourteen threads, with the committed settings apart from the last pass
+(``make FLOW_DIR=build/r18 NUM_CORES=14 DETAILED_ROUTE_END_ITERATION=11
+route``). Its counts equal route-17's pass for pass through pass 10 (51,880
+to 3,603 after pass 9, 2,735 after pass 10), which it reached within 108
+minutes of its start. It was stopped in pass 11, so the passes after 10
+have not been repeated at fourteen threads.
