@@ -376,6 +376,55 @@ built or run.
 |        | west of u_state5, not u_state2.                |            |                                                |                                |
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
 
+Review of the expiry scan on port 0
+===================================
+
+The expiry scan read its flag and time words through port 1 of ``u_state4``
+and ``u_state5`` up to route-17, and it now reads them through port 0 (run
+route-19). The change was reviewed against the requirements and the changed
+plan alone, with strobes, write-backs and resets placed in each cycle around
+the scan's read. No fault was found in the port-0 timing itself. The
+findings below were fixed in the plan.
+
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| id     | failing case                                   | severity   | fix                                            | covered by                     |
++========+================================================+============+================================================+================================+
+| V20    | A beam dark for just under 2^31 words runs a   | medium     | The scan watches port 0 from its read cycle to | bench expiry covers the flag   |
+|        | long burst. The scan reads it in cycle c, a    |            | its write cycle and drops its write on any     | write; no case steers a        |
+|        | strobe ends the burst in c+1, its write-back   |            | write-back of its beam in that window, as it   | write-back into the window,    |
+|        | is presented in c+2, and the scan's check in   |            | did with port 1. The specification now states  | which stays a listed weakness  |
+|        | c+3 already sees the new strobe's time and     |            | that window.                                   |                                |
+|        | finds the beam expired. A scan that watched    |            |                                                |                                |
+|        | for write-backs only from its check cycle      |            |                                                |                                |
+|        | would write the old flag word over the new     |            |                                                |                                |
+|        | state.                                         |            |                                                |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V21    | A strobe in every cycle takes port 0 each      | low        | The specification gives the bound:             | bench expiry (strobes of a     |
+|        | time, so the scan would never read. With port  |            | minimum-length bursts leave port 0 free in all | disabled beam every fourth     |
+|        | 1 it ran regardless, and the plan gave no      |            | but two cycles of a switch, so a pass takes a  | cycle during the dark          |
+|        | bound for a pass over the beams.               |            | few thousand cycles. Only a strobe stream in   | stretches)                     |
+|        |                                                |            | consecutive cycles holds the scan back.        |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V22    | The clock-tree texts gave 16, 10 and 12 macro  | low        | Ten pins throughout, route-17's two port-1     | clock-tree script on the next  |
+|        | clock pins in three places, and called         |            | failures named as u_state3's unused clock and  | routed layout                  |
+|        | u_state5's port-1 clock unused in route-17.    |            | the scan's clock of u_state5.                  |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V23    | Only the clock and select of port 1 were said  | low        | The wrapper ties the clock low, the select     | synthesis of the changed RTL   |
+|        | to be tied, which would leave addr1 floating.  |            | inactive and the address to zero.              | (run route-19), sign-off's     |
+|        |                                                |            |                                                | structure check on the next    |
+|        |                                                |            |                                                | layout                         |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V24    | The claim that a later read cannot disturb the | low        | The table says that the restored words and the | bench switch and prediction    |
+|        | restore holds only if the restore takes every  |            | elapsed time are registered at the end of      | cases, context-switch probe    |
+|        | word from the read data by the end of cycle 3, |            | cycle 3, as the RTL does.                      |                                |
+|        | while the switch table put the elapsed time in |            |                                                |                                |
+|        | cycle 4.                                       |            |                                                |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V25    | The free-cycle rule and the unused port 1 were | low        | Each rule is given once, the port-0 schedule   | run route-19                   |
+|        | stated several times over, and no run named    |            | in the microarchitecture, and run route-19     |                                |
+|        | the RTL that holds the change.                 |            | names the change.                              |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+
 Tests and runs
 ==============
 

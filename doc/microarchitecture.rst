@@ -224,9 +224,6 @@ state_cs0            6       out    one per macro, active high
 state_we0            6       out
 state_din0           192     out
 state_rdata0         192     in     captured port-0 read data (cycle 3 for a strobe read)
-state_addr1          8       out    port 1 request (expiry scan)
-state_cs1            6       out
-state_rdata1         192     in
 hold_acq             1       out    the burst started from acquisition values
 residual_valid       1       out    pulse: the header block's correction is known
 residual_phase       24      out    dth - 192 df, mod 2^24
@@ -248,14 +245,17 @@ reaches the carrier NCO, or not at all if the burst ends first.
 State memory wrapper
 --------------------
 
-``ptrk_sram_state`` registers the port-0 and port-1 requests beside the macro
-(address, active-high select and write enable, write data), drives the macro
-from those registers, and captures the read data at the rising edge after the
+``ptrk_sram_state`` registers the port-0 requests beside the macro (address,
+active-high select and write enable, write data), drives the macro from those
+registers, and captures the read data at the rising edge after the
 macro's read. A request presented in cycle c is registered at the edge that
 ends cycle c, the macro reads it at the edge that ends cycle c+1, and its data
 is captured at the edge that ends cycle c+2 and is on ``rdata`` in cycle c+3. A strobe's beam,
 presented combinationally from the ports in the strobe's cycle, therefore
-gives the state in cycle 3.
+gives the state in cycle 3. Port 1 is unused, and the wrapper ties its
+clock low, its select inactive and its address to zero. The expiry scan's
+read and flag write take port 0 in cycles without a strobe read or a
+write-back.
 
 Burst buffer and output
 -----------------------

@@ -81,7 +81,7 @@ y = 10.88 um.
 | band, from the | y (um)       | height     | contents                                                   |
 | north          |              | (um)       |                                                            |
 +================+==============+============+============================================================+
-| north margin   | 1,677.50 to  | 14.34      | taps, ties for the unused port-1 pins of row 1             |
+| north margin   | 1,677.50 to  | 14.34      | taps, ties for the port-1 pins of row 1                    |
 |                | 1,691.84     |            |                                                            |
 +----------------+--------------+------------+------------------------------------------------------------+
 | row 1          | 1,280.00 to  | 397.50     | ``u_state0`` to ``u_state2``, R0, port 0 facing south into |
@@ -96,8 +96,8 @@ y = 10.88 um.
 |                | 911.60       |            | channel A                                                  |
 +----------------+--------------+------------+------------------------------------------------------------+
 | channel B      | 463.10 to    | 51.00      | read-port and read address registers of the buffers,       |
-|                | 514.10       |            | port-1 registers of ``u_state4`` and ``u_state5`` (expiry  |
-|                |              |            | scan), west column                                         |
+|                | 514.10       |            | ties for the port-1 pins of row 2, west column             |
+|                |              |            |                                                            |
 +----------------+--------------+------------+------------------------------------------------------------+
 | row 3          | 46.56 to     | 416.54     | west strip (west column), ``u_buf0`` and ``u_buf1``, R0,   |
 |                | 463.10       |            | read port facing north into channel B                      |
@@ -155,12 +155,17 @@ from the west core edge and end 40.48 um from the east one. Up to route-7
 they started at 40 um, and the west margin was short of tracks for the
 traffic between the west column and channel A (Tracks in channels B and C).
 
-Port 1 of row 1 and of ``u_state3`` is unused, and its pins are tied where
-they are, the clock pin too once the planned wrapper change is made (Clock
-tree budget). Port 1 of ``u_state4`` and ``u_state5`` serves the expiry
-scan. In MX its read data and
-clock face channel B, while most of its address pins face channel A. Its
-capture registers sit at the data pins in channel B.
+Port 1 of every state macro is unused, and its pins, the clock among them,
+are tied where they are. Up to route-17 the expiry scan read the flag and
+time words through port 1 of ``u_state4`` and ``u_state5``, whose read data
+face channel B in MX. Its 64 read-data wires then crossed the two macros to
+the scan in channel A on the few met3 and met4 tracks between the macros'
+obstructions, and route-17's global route overflowed by 1,527 and 1,054 over
+the inside of ``u_state4`` and ``u_state5``, 46% of its 5,659 listed
+overflow, with those wires in nearly every overflowing routing cell there.
+The scan now reads through port 0 in cycles that no strobe or write-back
+takes (PTRK specification, Expiry scan), whose read data already reach
+channel A for the restore.
 
 A buffer macro in R0 has its write port's data on the south edge and its
 address, clock and select on the west edge. Its read port has data, clock and
@@ -256,9 +261,7 @@ A, the traffic through row 2 is:
 | configuration transfer and status word, west column to | 90         |
 | channel A                                              |            |
 +--------------------------------------------------------+------------+
-| expiry scan, port 1 of ``u_state4`` and ``u_state5``   | 75         |
-+--------------------------------------------------------+------------+
-| total                                                  | 260        |
+| total                                                  | 185        |
 +--------------------------------------------------------+------------+
 
 That is about half of the tracks, against about 110% for the restored state,
@@ -293,9 +296,9 @@ both sides of the cut, on its database after the tree.
 |                           |         |         |          |         | (20), write address, select and enable of    |
 |                           |         |         |          |         | ``u_buf1`` (12)                              |
 +---------------------------+---------+---------+----------+---------+----------------------------------------------+
-| gap                       | B       | 75      | 95       | 26      | read address of ``u_buf1`` (10), part of the |
-|                           |         |         |          |         | port-1 read data of ``u_state4`` (at most    |
-|                           |         |         |          |         | 16)                                          |
+| gap                       | B       | 75      | 95       | 10      | read address of ``u_buf1`` (10)              |
+|                           |         |         |          |         |                                              |
+|                           |         |         |          |         |                                              |
 +---------------------------+---------+---------+----------+---------+----------------------------------------------+
 | east edge of ``u_buf1``   | B       | 75      | 85       | 10      | read address of ``u_buf1`` to the east       |
 |                           |         |         |          |         | margin                                       |
@@ -363,8 +366,8 @@ routing cells still carried some of the overflow, 1,888 of the overflow
 listed in route-3's congestion report and 673 in route-5's, so the cap is
 confirmed only by a global route of the next layout without overflow. The
 west column is capped at 60%. Channels B and C east of the column hold only
-the registers at the buffers' pins and at port 1 of ``u_state4`` and
-``u_state5``, and what these drive directly, at 40% at most. The corridors,
+the registers at the buffers' pins, and what these drive directly, at 40% at
+most. The corridors,
 the gap and the margins are left to the macros' own address registers, the
 ties and the repeaters of the nets that cross the macro rows. In route-5
 they held 64,721 um2, most of it logic of the channel-A units.
@@ -613,13 +616,14 @@ last stage, and the two last stages are sized to arrive within 0.3 ns of
 each other at ss. The pin itself loads its buffer with 6.9 fF (the kit's
 Liberty of the macro).
 
-Port 1 of ``u_state0`` to ``u_state3`` is never selected, yet its clock pin
-takes clk_core. Three of these pins sit in the north margin, 400 um from any
+Up to route-17 the port-1 clock of every state macro took clk_core, the
+unused ones too. Three of them sit in the north margin, 400 um from any
 wrapper register, and in route-5 three of the eight pins beyond 0.3 ns were
-unused port-1 clocks. The wrapper ties the clock of an unused port low with
-its select, an RTL change planned for the next layout. The tree then has 12
-macro clock pins: port 0 of the six state macros, port 1 of ``u_state4`` and
-``u_state5``, and both ports of the two buffer macros.
+unused port-1 clocks. In route-17 two of the eight were port-1 clocks, the
+unused one of ``u_state3`` and the scan's of ``u_state5``. Since the expiry
+scan moved to port 0, the wrapper ties the port-1 clock low with its select,
+and the tree has 10 macro clock pins: port 0 of the six state macros and both
+ports of the two buffer macros.
 
 The tree builder's transition limit on clock nets is 0.20 ns at ss. The
 kit's Liberty gives ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` an output
@@ -649,7 +653,7 @@ insertion delay of the decoder port registers, ss     4.0 ns at most       5.09 
 clock transition, tt                                  150 ps               601 ps (sign-off)
 clock transition limit in the tree builder, ss        0.20 ns              1.5 ns, the constraints' limit
                                                                            for every net
-macro clock pins on the tree                          12                   16
+macro clock pins on the tree                          10                   16
 macro clock pins from their wrappers' registers, ss   0.3 ns               8 of 16 pins beyond
 tree area                                             3.65 um2 per flop    5.16 um2 per flop (40,753 um2)
                                                       at most
@@ -781,8 +785,8 @@ The layout after route-7 is to hold the band budgets by structure instead:
 | every macro                    | placement halo of 2 um                      | pin access at the macro edges            |
 +--------------------------------+---------------------------------------------+------------------------------------------+
 | channels B and C east of the   | hard blockage over 44% of the sites, away   | 40% of the band, with the open sites     |
-| west column                    | from the buffers' pins and port 1 of        | filled to 72% at most                    |
-|                                | ``u_state4`` and ``u_state5``               |                                          |
+| west column                    | from the buffers' pins                      | filled to 72% at most                    |
+|                                |                                             |                                          |
 +--------------------------------+---------------------------------------------+------------------------------------------+
 | corridors, gap and margins     | hard blockage over 78% of the sites, away   | 28,000 um2 for the macros' own           |
 |                                | from the macros' address pins and the       | registers, ties and repeaters, with the  |
@@ -953,8 +957,9 @@ Each group of registers that shares an enable sits behind one clock gate
 are open during shift. Before the tree is built, each gate is moved to the
 centre of the registers it drives, because the placer leaves some gates up to
 400 um from their group. clk_core has 105 gates, 3,275 registers that no gate
-drives, and 16 macro clock pins (both ports of the six state macros and of the
-two buffers). clk_fabric has 23 gates and 45 free registers.
+drives, and 10 macro clock pins (port 0 of the six state macros and both ports
+of the two buffers). Up to route-17 the port-1 clocks of the state macros took
+clk_core too, 16 pins in all. clk_fabric has 23 gates and 45 free registers.
 
 The flow's tree builder (``CTS_ARGS`` in ``flow/config.mk``) makes two trees
 below each root buffer. It runs without dummy loads, and its leaf clusters
@@ -1003,8 +1008,8 @@ macro's read data are valid after the falling edge, so about 5 ns remain to
 the capture register, a figure that rests on the kit's typical-only macro
 model. The capture, address and write registers of each macro sit beside its
 pins, and ``scripts/clock_tree.tcl`` reports each macro's clock arrival against
-the mean of its wrapper's registers and fails beyond 0.3 ns. The port-1 clock
-of every state macro is on the tree, the unused ones too.
+the mean of its wrapper's registers and fails beyond 0.3 ns, and lists a
+tied clock pin without a figure.
 
 The settings follow from the sky130_fd_sc_hd Liberty views and the flow's
 clock wire (met3, 0.215 fF/um).

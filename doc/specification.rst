@@ -432,7 +432,7 @@ cycle  step
        each state macro
 2      macro read, data valid after the falling edge
 3      state captured beside the macros, forwarding chosen, sent to the
-       engines
+       engines, restored words and elapsed time registered
 4      elapsed time
 5-8    rate times elapsed time, added to the phase and wrapped
 9      predicted psi and r in the timing accumulator's holding registers,
@@ -451,16 +451,21 @@ to cycle 22.
 Expiry scan
 -----------
 
-Extended times wrap after 2^32 words (57 s at 75 Msym/s). In cycles in which
-the state macros' second ports are idle, the context engine reads each beam's
-time word in turn and sets the expired flag of every beam whose last word is
-2^31 words or more older than the latest strobe, whether its state is valid or
+Extended times wrap after 2^32 words (57 s at 75 Msym/s). In cycles that no
+strobe read or write-back takes, the context engine reads each beam's time
+word in turn and sets the expired flag of every beam whose last word is 2^31
+words or more older than the latest strobe, whether its state is valid or
 not, because a state that is not valid is never restored and its next
-write-back replaces the flag word. The scan reads the
-time word and the flag word (``u_state5`` and ``u_state4``) through port 1,
-which nothing else uses, and writes the flag word back with bit 156 set through
-port 0 when it is free. It drops its write if port 0 wrote the same beam in
-between.
+write-back replaces the flag word. The scan reads the time word and the flag
+word (``u_state5`` and ``u_state4``) through port 0, holds the flag word, and
+writes it back with bit 156 set through port 0 in the next free cycle. It
+drops its write if a write-back of the same beam is presented in any cycle
+from its read to its write. Only a strobe in every cycle could hold the scan
+back for long, and minimum-length bursts leave port 0 free in all but two
+cycles of each switch, so a pass over the 256 beams takes a few thousand
+cycles at most. The restore registers the state and the elapsed time at the
+end of cycle 3, and a scan read issued after the strobe replaces the
+wrappers' read data in cycle 4 at the earliest.
 
 Burst buffers and output
 ========================

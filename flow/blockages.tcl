@@ -15,10 +15,9 @@ while {[gets $units line] >= 0} {
 close $units
 
 # Margins, corridors and channel B hold the macros' wrappers only. Their cap
-# is twice the wrappers' share of the area, at least 10% for the taps and the
-# port-1 capture registers of the mirrored row in channel B. The 40% floor of
-# route-5 and the 60% of route-6 filled them with channel logic, whose wires
-# then crossed the macros beside them.
+# is twice the wrappers' share of the area, at least 10% for the taps. The
+# 40% floor of route-5 and the 60% of route-6 filled them with channel logic,
+# whose wires then crossed the macros beside them.
 set state_side [expr {2 * ($core_x1 - $core_x0 - 3 * $state_width) * $state_height}]
 lassign [dict get $bands b] read_low read_high
 set buffer_side [expr {($core_x1 - $core_x0 - 170.0 - 2 * $buffer_width) * $buffer_height + ($read_high - $read_low) * ($core_x1 - $core_x0)}]

@@ -115,7 +115,7 @@ proc lateness {target} {
       }
     }
     foreach iterm [$macro getITerms] {
-      if {[[$iterm getMTerm] getName] in {clk0 clk1} && [$iterm getNet] ne "NULL"} {
+      if {[[$iterm getMTerm] getName] in {clk0 clk1} && [$iterm getNet] ne "NULL" && [clock_name $iterm] ne ""} {
         lappend entries [list $iterm [expr {[arrival $iterm] - [mean $arrivals]}]]
       }
     }

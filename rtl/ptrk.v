@@ -299,9 +299,6 @@ module ptrk #(
   wire [5:0]   state_we0;
   wire [191:0] state_din0;
   wire [191:0] state_rdata0;
-  wire [7:0]   state_addr1;
-  wire [5:0]   state_cs1;
-  wire [191:0] state_rdata1;
   wire         residual_valid;
   wire [23:0]  residual_phase;
   wire [19:0]  residual_freq;
@@ -353,9 +350,6 @@ module ptrk #(
     .state_we0              (state_we0),
     .state_din0             (state_din0),
     .state_rdata0           (state_rdata0),
-    .state_addr1            (state_addr1),
-    .state_cs1              (state_cs1),
-    .state_rdata1           (state_rdata1),
     .residual_valid         (residual_valid),
     .residual_phase         (residual_phase),
     .residual_freq          (residual_freq),
@@ -389,10 +383,7 @@ module ptrk #(
     .cs0     (state_cs0[0]),
     .we0     (state_we0[0]),
     .din0    (state_din0[31:0]),
-    .rdata0  (state_rdata0[31:0]),
-    .addr1   (state_addr1),
-    .cs1     (state_cs1[0]),
-    .rdata1  (state_rdata1[31:0])
+    .rdata0  (state_rdata0[31:0])
   );
 
   ptrk_sram_state u_state1 (
@@ -403,10 +394,7 @@ module ptrk #(
     .cs0     (state_cs0[1]),
     .we0     (state_we0[1]),
     .din0    (state_din0[63:32]),
-    .rdata0  (state_rdata0[63:32]),
-    .addr1   (state_addr1),
-    .cs1     (state_cs1[1]),
-    .rdata1  (state_rdata1[63:32])
+    .rdata0  (state_rdata0[63:32])
   );
 
   ptrk_sram_state u_state2 (
@@ -417,10 +405,7 @@ module ptrk #(
     .cs0     (state_cs0[2]),
     .we0     (state_we0[2]),
     .din0    (state_din0[95:64]),
-    .rdata0  (state_rdata0[95:64]),
-    .addr1   (state_addr1),
-    .cs1     (state_cs1[2]),
-    .rdata1  (state_rdata1[95:64])
+    .rdata0  (state_rdata0[95:64])
   );
 
   ptrk_sram_state u_state3 (
@@ -431,10 +416,7 @@ module ptrk #(
     .cs0     (state_cs0[3]),
     .we0     (state_we0[3]),
     .din0    (state_din0[127:96]),
-    .rdata0  (state_rdata0[127:96]),
-    .addr1   (state_addr1),
-    .cs1     (state_cs1[3]),
-    .rdata1  (state_rdata1[127:96])
+    .rdata0  (state_rdata0[127:96])
   );
 
   ptrk_sram_state u_state4 (
@@ -445,10 +427,7 @@ module ptrk #(
     .cs0     (state_cs0[4]),
     .we0     (state_we0[4]),
     .din0    (state_din0[159:128]),
-    .rdata0  (state_rdata0[159:128]),
-    .addr1   (state_addr1),
-    .cs1     (state_cs1[4]),
-    .rdata1  (state_rdata1[159:128])
+    .rdata0  (state_rdata0[159:128])
   );
 
   ptrk_sram_state u_state5 (
@@ -459,10 +438,7 @@ module ptrk #(
     .cs0     (state_cs0[5]),
     .we0     (state_we0[5]),
     .din0    (state_din0[191:160]),
-    .rdata0  (state_rdata0[191:160]),
-    .addr1   (state_addr1),
-    .cs1     (state_cs1[5]),
-    .rdata1  (state_rdata1[191:160])
+    .rdata0  (state_rdata0[191:160])
   );
 
   // burst buffers

@@ -25,9 +25,6 @@ module ptrk_context #(
   output wire [5:0]   state_we0,
   output wire [191:0] state_din0,
   input  wire [191:0] state_rdata0,
-  output wire [7:0]   state_addr1,
-  output wire [5:0]   state_cs1,
-  input  wire [191:0] state_rdata1,
 
   // timing accumulator
   output reg          hold_acq,
@@ -295,15 +292,12 @@ module ptrk_context #(
   assign writeback_go = writeback_pending && !converting && !strobe_read;
 
   wire scan_write_go = scan_write_request && !strobe_read && !writeback_go;
+  wire scan_read_go = scan_read_request && !strobe_read && !writeback_go;
 
   assign state_addr0 = strobe_read ? bst_beam : (writeback_go ? outgoing_beam : scan_beam);
-  assign state_cs0 = (strobe_read || writeback_go) ? 6'b111111 : (scan_write_go ? 6'b010000 : 6'b000000);
+  assign state_cs0 = (strobe_read || writeback_go) ? 6'b111111 : (scan_write_go ? 6'b010000 : (scan_read_go ? 6'b110000 : 6'b000000));
   assign state_we0 = writeback_go ? 6'b111111 : (scan_write_go ? 6'b010000 : 6'b000000);
   assign state_din0 = {outgoing_word[191:160], scan_write_go ? scan_write_data : outgoing_word[159:128], outgoing_word[127:0]};
-
-  // port 1 for the expiry scan
-  assign state_addr1 = scan_beam;
-  assign state_cs1 = scan_read_request ? 6'b110000 : 6'b000000;
 
   ptrk_context_scan u_scan (
     .clk              (clk),
@@ -311,8 +305,9 @@ module ptrk_context #(
     .latest_time      (latest_time),
     .scan_beam        (scan_beam),
     .read_request     (scan_read_request),
-    .flags_word       (state_rdata1[159:128]),
-    .time_word        (state_rdata1[191:160]),
+    .read_grant       (scan_read_go),
+    .flags_word       (state_rdata0[159:128]),
+    .time_word        (state_rdata0[191:160]),
     .write_request    (scan_write_request),
     .write_grant      (scan_write_go),
     .write_data       (scan_write_data),

@@ -6,8 +6,9 @@ module ptrk_context_scan (
 
   output reg  [7:0]  scan_beam,
 
-  // port 1 read of words 4 and 5
+  // port 0 read of words 4 and 5
   output wire        read_request,
+  input  wire        read_grant,
   input  wire [31:0] flags_word,
   input  wire [31:0] time_word,
 
@@ -33,6 +34,7 @@ module ptrk_context_scan (
   reg [2:0] interval;
   reg       overwritten;
   reg       expire_q;
+  reg [31:0] flags_held;
 
   // the next beam is registered every cycle, which keeps the incrementer off the grant path.
   // it is current again long before the scan leaves WAIT.
@@ -61,7 +63,8 @@ module ptrk_context_scan (
         end
         READ: begin
           overwritten <= hit;
-          state <= READ_WAIT1;
+          if (read_grant)
+            state <= READ_WAIT1;
         end
         READ_WAIT1: begin
           overwritten <= overwritten | hit;
@@ -99,9 +102,15 @@ module ptrk_context_scan (
     end
   end
 
+  // a strobe's read replaces port 0's read data before the flag write, so the flag word is held
+  always @(posedge clk) begin
+    if (state == CHECK)
+      flags_held <= flags_word;
+  end
+
   // the flag write is dropped if port 0 wrote the beam since the read
   assign read_request = state == READ;
   assign write_request = state == WRITE && !overwritten;
-  assign write_data = flags_word | 32'h1000_0000;
+  assign write_data = flags_held | 32'h1000_0000;
 
 endmodule

@@ -7,11 +7,7 @@ module ptrk_sram_state (
   input  wire        cs0,
   input  wire        we0,
   input  wire [31:0] din0,
-  output reg  [31:0] rdata0,
-
-  input  wire [7:0]  addr1,
-  input  wire        cs1,
-  output reg  [31:0] rdata1
+  output reg  [31:0] rdata0
 );
 
   // request registers beside the macro
@@ -19,26 +15,20 @@ module ptrk_sram_state (
   reg        write0;
   reg [7:0]  address0;
   reg [31:0] data0;
-  reg        select1;
-  reg [7:0]  address1;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select0 <= 1'b0;
       write0 <= 1'b0;
-      select1 <= 1'b0;
     end else begin
       select0 <= cs0;
       write0 <= cs0 & we0;
-      select1 <= cs1;
     end
   end
 
   always @(posedge clk) begin
     if (cs0)
       address0 <= addr0;
-    if (cs1)
-      address1 <= addr1;
   end
 
   wire write_data_clk;
@@ -55,8 +45,8 @@ module ptrk_sram_state (
   end
 
   wire [31:0] macro_dout0;
-  wire [31:0] macro_dout1;
 
+  // port 1 is unused, and its clock is tied low with its select
   sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
     .clk0   (clk),
     .csb0   (~select0),
@@ -65,28 +55,24 @@ module ptrk_sram_state (
     .addr0  (address0),
     .din0   (data0),
     .dout0  (macro_dout0),
-    .clk1   (clk),
-    .csb1   (~select1),
-    .addr1  (address1),
-    .dout1  (macro_dout1)
+    .clk1   (1'b0),
+    .csb1   (1'b1),
+    .addr1  (8'd0),
+    .dout1  ()
   );
 
   // read data settles after the falling edge, so capture at the next rising edge
   reg read0_pending;
-  reg read1_pending;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read0_pending <= 1'b0;
-      read1_pending <= 1'b0;
     end else begin
       read0_pending <= select0 & ~write0;
-      read1_pending <= select1;
     end
   end
 
   wire capture0_clk;
-  wire capture1_clk;
 
   ptrk_clock_gate u_capture0_gate (
     .clk         (clk),
@@ -95,19 +81,8 @@ module ptrk_sram_state (
     .gated_clk   (capture0_clk)
   );
 
-  ptrk_clock_gate u_capture1_gate (
-    .clk         (clk),
-    .enable      (read1_pending),
-    .test_enable (scan_en),
-    .gated_clk   (capture1_clk)
-  );
-
   always @(posedge capture0_clk) begin
     rdata0 <= macro_dout0;
-  end
-
-  always @(posedge capture1_clk) begin
-    rdata1 <= macro_dout1;
   end
 
 endmodule

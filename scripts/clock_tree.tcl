@@ -145,6 +145,10 @@ foreach cell [get_cells -hierarchical *u_sram] {
     }
   }
   foreach macro_pin [get_pins [get_full_name $cell]/clk*] {
+    if {![llength [get_property $macro_pin clocks]]} {
+      puts $report [format "%-8s %-6s %9s %9s %9s  tied, no clock" $wrapper [get_property $macro_pin lib_pin_name] - - -]
+      continue
+    }
     set macro_arrival [arrival $macro_pin]
     if {![llength $flops]} {
       puts $report [format "%-8s %-6s %9.3f %9s %9s  FAIL no wrapper flops" $wrapper [get_property $macro_pin lib_pin_name] $macro_arrival - -]
