@@ -1,0 +1,98 @@
+route-19: the expiry scan on port 0
+===================================
+
+Route-17's global route overflows by 5,882, and its detailed route leaves
+most of its violations over ``u_state4`` and ``u_state5``. The global route
+of the same commit, rebuilt from a clean checkout in run release-6, lists
+5,659 of that overflow by routing cell in its congestion report. Of it, 1,527
+lies inside ``u_state4`` and 1,054 inside ``u_state5``, in routing cells
+whose capacity is zero, so these are wires that the router could not take
+round the macros. The nets in those cells were counted from the report and
+the tree database (``5_1_grt.odb``):
+
+::
+
+  s4-in  1518 cells  state_rdata1[144] 59  state_rdata1[146] 58  state_rdata1[136] 58 ...
+  s5-in  1054 overflow  state_rdata1[160] 56  state_rdata1[162] 54  state_rdata1[169] 53 ...
+
+``state_rdata1[159:128]`` and ``state_rdata1[191:160]`` are the expiry
+scan's flag and time words, read through port 1, whose read-data pins face
+channel B on the south edge of the mirrored row. The scan sits in channel A,
+so all 64 wires crossed the macros. They appear in the cells that carry 743
+of the overflow inside ``u_state4`` and 198 inside ``u_state5``, and the rest
+there is mostly the burst buffers' read data and their repeaters, which the
+router pushed over the macros because the corridors beside them were full.
+
+Change
+------
+
+The scan now reads through port 0 in cycles that no strobe read or
+write-back takes, whose read data reach channel A already for the restore,
+and holds the flag word for its write (PTRK specification, Expiry scan).
+Port 1 of all six state macros is unused, and the wrapper ties its clock,
+select and address. The wrappers lose their port-1 registers and clock
+gate, the scan gains 32 flops for the held flag word, and synthesis gives
+429,382 um2 against 429,782. The tree has 10 macro clock pins instead of 16.
+The change was reviewed against the requirements and the changed plan
+(Design review, Review of the expiry scan on port 0). On the changed RTL the
+bench, coverage (97.4% of lines, 96.3% of branches) and mutants (27 of 30 and
+19 of 20 caught) pass, the ECO benches pass, the context-switch probe gives
+23 cycles, and the reset simulation and range check pass.
+
+Run route-19 built the changed RTL with the committed flow up to the global
+route (``make FLOW_DIR=build/r19 NUM_CORES=4 global-route``, 52 minutes),
+then routed it at fourteen threads (``make FLOW_DIR=build/r19 NUM_CORES=14
+gds``). Global placement with its timing-driven passes ran at four threads
+here and runs at fourteen in a clean build, so a clean build may place a
+few cells differently.
+
+Run release-6, ``make -k -j 4 signoff`` on a clean clone of commit "Route-17
+record: route-18's settings stated exactly" (3ff02c3) with twenty
+detailed-routing passes, rebuilt route-17 through the global route in 38
+minutes with route-17's overflow, and its router counts equal route-17's
+through pass 5 (51,880 to 6,630). It was stopped in its sixth
+detailed-routing pass, 77 minutes into detailed routing, so that route-19 could
+take the fourteen threads, and no clean build with twenty passes has yet
+reached sign-off.
+
+Global route
+------------
+
+The route-17 column is release-6's rebuild of its commit, and the slack
+after the repair comes from the global route's parasitics.
+
+======================================================  ======================  ==================
+figure                                                  route-17                route-19
+======================================================  ======================  ==================
+placed setup at ss, before the tree                     -6.90 ns                -7.70 ns
+setup at ss after the tree, WNS and TNS                 -1.03 ns, -215 ns       -0.97 ns, -60 ns
+global routing overflow                                 5,882                   2,454
+overflow on met1, met2, met3, met4                      1,256, 3,076, 931, 619  530, 865, 805, 254
+listed overflow inside ``u_state4``                     1,527                   189
+listed overflow inside ``u_state5``                     1,054                   0
+listed overflow in channel A                            1,473                   1,497
+buffers and larger cells of the repair at global route  185 and 259             138 and 197
+setup at ss after that repair                           -3.22 ns                -2.61 ns
+hold at ss after that repair                            -0.07 ns                -0.16 ns
+channel A after the tree                                73.7%                   74.5%
+channel A's units outside channel A                     43,365 um2              37,990 um2
+other units' cells in the margins                       25,995 um2              19,793 um2
+cells at the global route, taps in                      554,255 um2             549,115 um2
+======================================================  ======================  ==================
+
+The overflow fell by 58%, and by 2,392 over the two macros. The congestion
+maps (``route-19/congestion.png``, and ``route-19/congestion-route-17.png``
+for release-6's rebuild of route-17, both from ``scripts/congestion_map.py``)
+show the blocked cells over row 2 gone but for one column over ``u_state4``
+at x = 750 um. That column holds four nets from repeaters that the placement
+repair put in the gap between the two buffers at x = 869 um, which run
+straight north to the output stage. What is left is channel A's own
+overflow, 1,497 in its routing cells, where the band stands at 74.5%
+against its cap of 72%. The global route still overflows, so detailed
+routing starts against the plan's rule, as in routes 10 to 17, to measure
+what the change gives the detailed route and sign-off.
+
+Channel A rose by 4,280 um2 because cells that had sat in the margins and
+corridors came back into it. The placed setup before the tree is worse
+(-7.70 against -6.90 ns), but after the tree and after the repair at
+global route it is better than route-17's.
