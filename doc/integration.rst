@@ -343,6 +343,12 @@ holds the shorts of a global route that overflowed, VDD with VSS among
 them, so the views serve floorplanning and early chip timing, not tape-out.
 The figures below come from the sign-off command's runs over every check.
 
+The base RTL has since changed inside the block, the expiry scan now
+reading its state words through port 0 of the state macros, and route-19
+is its routed database. The ports, the pin order and the outline are
+unchanged, but route-19's views have not been built, and ECO 1 and ECO 2
+have not yet run on it, so the arcs and figures here remain route-17's.
+
 ======================================== ======================= ============================================ ==========
 check                                    target                  figure (base; eco1; eco12)                   run
 ======================================== ======================= ============================================ ==========

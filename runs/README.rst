@@ -79,5 +79,5 @@ route-17   sign-off            -3.54      -1,102      -0.25     5,882       1,97
 eco-5      sign-off            -3.55      -1,183      -0.25     5,882       3,460    539,481     ``eco-5.rst``, ``eco-5/``, ECO 1 and ECO 2 on route-17, both SIGNOFF OPEN, eco1's figures in the row; eco12 -3.57 ns, 3,163 markers, DRC 1,845, LVS 48 shorts; views of all three databases (views-4)
 route-18   detailed route      --         --          --        5,882       --       --          ``route-17.rst``, route-17's global route at fourteen threads, router counts equal to route-17's through pass 10 (2,735), stopped in pass 11
 release-6  detailed route      --         --          --        5,882       --       --          ``route-19.rst``, make signoff from a clean checkout of route-18's commit with twenty passes, route-17's global route and router counts through pass 5, stopped in pass 6
-route-19   global route        -0.97      -60         +0.04     2,454       --       --          ``route-19.rst``, ``route-19/``, expiry scan on port 0 and port 1 of the state macros tied off, overflow over u_state4 and u_state5 from 2,581 to 189, slack after the tree
+route-19   sign-off            -2.59      -692        -0.29     2,454       191      532,872     ``route-19.rst``, ``route-19/``, expiry scan on port 0 and port 1 of the state macros tied off, overflow over u_state4 and u_state5 from 2,581 to 189, twenty passes to 193 router violations, DRC 333, LVS 13 shorts, sign-off's figures, the best routed database
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================

@@ -46,6 +46,15 @@ caught 27 of 30 (90%; 1 other proved equivalent, 1 set aside) and 19 of 20
 control mutants (95%, 5 set aside), with line coverage at 97.4% and branch
 coverage at 96.3%. The survivors are those of synth-9.
 
+On the RTL of route-19 (the expiry scan on port 0), ``signoff run
+signoff/ptrk.toml --only lock,design,bench,coverage,mutants`` caught 27 of 30
+(90%; 1 set aside) and 19 of 20 control mutants (95%, 3 set aside), with line
+coverage at 97.4% and branch coverage at 96.3%. The draw changed with the
+RTL. Its survivors are four of the table below: the carrier accumulator's
+saturation bound, the status side's quiet count, ``u_timing_nco.due`` and the
+configuration side's idle check. ``u_state4.read1_pending`` no longer exists,
+since the wrappers have no port-1 logic.
+
 The first draw, before those bench changes, caught 25 of 30 and failed the
 bar of 85%. Two survivors then had an effect at the ports and now fail a run.
 A beam-enable word whose set bit was stuck (``u_context.u_beams``, word 5)

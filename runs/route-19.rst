@@ -96,3 +96,89 @@ Channel A rose by 4,280 um2 because cells that had sat in the margins and
 corridors came back into it. The placed setup before the tree is worse
 (-7.70 against -6.90 ns), but after the tree and after the repair at
 global route it is better than route-17's.
+
+Detailed route
+--------------
+
+The router's count fell faster than route-17's from the first pass on, and
+ended at 193 violations after the twentieth, against route-17's 1,871. The
+detailed route took 209 minutes at fourteen threads (``Elapsed time:
+3:29:03``), against 108 minutes for route-18's first eleven passes and 169 for
+route-17's last ten at eight threads. Pass 17 of the router's own schedule
+threw the count back up, as in route-17:
+
+==========  ==========  ==========
+pass        route-17    route-19
+==========  ==========  ==========
+0           51,880      46,222
+1           30,894      28,375
+3           14,535      11,829
+5           6,630       3,878
+7           4,567       2,279
+9           3,603       1,595
+10          2,735       937
+12          2,219       481
+14          2,032       308
+16          1,845       265
+17          2,989       521
+18          2,010       269
+19          1,871       193
+==========  ==========  ==========
+
+Sign-off
+--------
+
+The run reached the GDS about three and a half hours after its detailed
+route started. ``signoff run signoff/ptrk.toml -D variant=base -j 4 --record`` then
+judged it (22 minutes), with ``build/flow`` pointing at this run, and came to
+SIGNOFF OPEN with 22 passed and the same seven classes open as route-17,
+``record`` being written rather than compared. The figures went into
+``runs/signoff.csv``.
+
+================================  ===============  ===============
+figure (sign-off's)               route-17         route-19
+================================  ===============  ===============
+routing checker markers           1,970            191
+shorts among them                 129              35
+DRC violations                    1,622            333
+LVS shorts                        8                13
+LVS faults at the macros' edges   10,339           44
+antenna nets                      684              579
+setup WNS at ss (ns)              -3.539           -2.591
+setup endpoints missing at ss     976              791
+setup TNS at ss (ns)              -1,102           -692
+setup WNS at tt (ns)              -0.516           met
+hold WNS at ss, tt, ff (ns)       -0.251, -0.165,  -0.294, -0.155,
+                                  -0.086           -0.111
+port-register skew (ns)           0.548            0.638
+clock slew at tt (ps)             170              179
+slew and capacitance pins at ss   819 and 200      751 and 169
+cell area (um2)                   538,012          532,872
+power, workload run (mW)          116.4            105.8
+static IR drop                    0.22%            0.20%
+================================  ===============  ===============
+
+Routing, DRC and LVS fell by an order of magnitude. Of the 191 markers,
+82 lie over ``u_state4`` at x = 700 to 800 um, where the four repeated
+nets cross the macro on met3 and met4 and touch its inner met1 (the 44 LVS
+faults, all at x = 748.65 um), 69 in channel A at x = 1,000 to 1,200 um and
+34 in channel A near the west edge. The LVS shorts include VDD with VSS at
+``_052986_`` near the west edge of channel A. The worst setup path is now
+the strobe's beam from ``smp_valid`` into the address register beside
+``u_state5`` (-2.59 ns), an input path whose budget the integration notes
+already showed missing, and the engine's reciprocal path no longer leads.
+Hold at ss got worse (-0.294 against -0.251 ns), now on the address
+register of ``u_state3`` into the macro's address pin, and port-register
+skew rose from 0.548 to 0.638 ns, led by ``u_output.dec_valid_reg``. The
+six state macros' clock pins are now within 0.17 ns of their wrappers'
+registers at ss, and the clock-tree script fails only on the burst
+buffers' four pins (0.47 to 0.53 ns). The excerpts are in ``route-19/``.
+
+The own checks on the final database and the RTL gave: scan flush passed
+on all nine chains (4,325 shift cycles), the reset simulation, the
+context-switch probe (23 cycles), the correction margin over the eleven
+bench runs and the range check passed, the floorplan check missed the same
+three bands (channel A at 74.7%), and the clock-tree script failed on 4 of
+10 macro clock pins. Route-19 is the best routed database. ECO 1 and ECO 2
+have not yet run on it, its views have not been built, and no clean
+checkout has built it.

@@ -12,14 +12,13 @@ the end of the burst. The block is built in sky130 (sky130_fd_sc_hd) at
 
 ![layout](runs/layout.png)
 
-Run route-17 after detailed routing, with the signal wires drawn
+Run route-19 after detailed routing, with the signal wires drawn
 (`scripts/layout_image.tcl`, as `make image` runs it). Channel A holds the
 engines and the whole sample path between the two state rows, the mirrored
 state row stands above the burst buffers with channel B between them, and
-the register file runs along the south edge. The wires drawn over the state
-macros of row 2 are the expiry scan's read data and the derotator's nets
-between channels A and C, which global routing could not keep in the
-channels.
+the register file runs along the south edge. The few wires left over
+`u_state4` are repeated nets from the gap between the burst buffers to the
+output stage.
 
 Release 1.1 is commit 1a3d07c ("Route-16's second sign-off run: record
 passes with its figures in runs/signoff.csv, SIGNOFF OPEN with 23 passed"),
@@ -42,40 +41,47 @@ route-7, route-8, route-9b and routes 11 to 13. Release 1.0 (commit
 88c1249, run release-3) had route-10 as its base, with setup at -6.38 ns.
 
 Since release 1.1 the flow runs twenty detailed-routing passes instead of
-ten. Route-17, route-16's global route routed with them, is the best routed
-database. Sign-off finds 1,970 routing markers, 1,622 DRC violations and 8
-LVS shorts on it, against route-16's 3,644, 2,511 and 77, with timing
-unchanged (SIGNOFF OPEN, 23 passed). ECO 1 and ECO 2 on it (run eco-5) are
-both SIGNOFF OPEN. The figures below are of these three databases where
-they name route-17 or eco-5. No clean checkout has built them yet.
+ten, and route-17, route-16's global route routed with them, came to 1,970
+routing markers, 1,622 DRC violations and 8 LVS shorts in sign-off, against
+route-16's 3,644, 2,511 and 77, with timing unchanged. ECO 1 and ECO 2 on it
+(run eco-5) are both SIGNOFF OPEN.
+
+The expiry scan has since moved from port 1 of the state macros to port 0,
+which took its 64 read-data wires off `u_state4` and `u_state5` and cut the
+global routing overflow from 5,882 to 2,454 (run route-19, the RTL at
+HEAD). Routed with the same twenty passes, route-19 came to 191 routing
+markers, 333 DRC violations and 13 LVS shorts in sign-off, and setup at ss
+to -2.59 ns against -3.54 (SIGNOFF OPEN, 22 passed). It is the best routed
+database. The base figures below are route-19's where they name it. The ECO figures are still eco-5's, on route-17 and the RTL before the
+change, since the ECO scripts have not yet run on route-19.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -3.54 ns at sign-off, 976 endpoints, -0.52 ns at tt (route-17); eco1 -3.55 ns, eco12 -3.57 ns (eco-5); -3.54 ns in release 1.1 (release-5); -6.38 ns in release 1.0 (release-3); -1.03 ns after the tree and its repair, -6.90 ns placed (route-9b); -4.80 ns on the global route's estimates after a repair there, which the base does not take (route-15) | route-17, eco-5, release-5, release-3, route-9b, route-15 |
-| hold, every corner | no violation | -0.251 ns at ss, -0.165 ns at tt, -0.086 ns at ff at sign-off (route-17); eco1 -0.250 ns and eco12 -0.255 ns at ss (eco-5); +0.032 ns after the tree's repair (route-9b) | route-17, eco-5, route-9b |
-| symbols per cycle, workload run | 1.0 | 1.0 in all three variants | route-17, eco-5 |
-| context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst, in all three variants | context-switch probe, release-5, eco-5 |
-| standard cells | about 38,000 | 61,534 (70,616 at the freeze) | synth-10 (synth-8) |
-| utilization at the start | 48% | 47.83% at the freeze, 42.55% now, in the frozen outline | synth-8, synth-10 |
+| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -2.59 ns at sign-off, 791 endpoints, met at tt (route-19); -3.54 ns, 976 endpoints, -0.52 ns at tt (route-17); eco1 -3.55 ns, eco12 -3.57 ns on route-17 (eco-5); -6.38 ns in release 1.0 (release-3); -0.97 ns after the tree, -7.70 ns placed (route-19) | route-19, route-17, eco-5, release-3 |
+| hold, every corner | no violation | -0.294 ns at ss, -0.155 ns at tt, -0.111 ns at ff at sign-off (route-19); -0.251, -0.165 and -0.086 ns (route-17); eco1 -0.250 ns and eco12 -0.255 ns at ss (eco-5); +0.037 ns after the tree's repair (route-19) | route-19, route-17, eco-5 |
+| symbols per cycle, workload run | 1.0 | 1.0 in every variant | route-19, eco-5 |
+| context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst, in every variant | context-switch probe, route-19, eco-5 |
+| standard cells | about 38,000 | 61,552 (70,616 at the freeze) | route-19 (synth-8) |
+| utilization at the start | 48% | 47.83% at the freeze, 42.51% now, in the frozen outline | synth-8, route-19 |
 | die area | 2,793,074 um2 at most (outline of the freeze) | 2,793,074 um2 | route-5, route-7 |
 | aspect ratio | at most 1.4 | 1.04 | frozen outline |
-| mutants caught (all, control logic) | 85%, 70% | 90%, 95% | synth-10's RTL (`runs/mutants.rst`) |
-| line and branch coverage | 90% | 97.4%, 96.3% | synth-10's RTL |
-| global routing overflow | none | 5,882 after the tree (met2 at 74.9%); 7,277 in route-12, 9,698 in route-8, 27,743 in route-7, 47,194 in route-5 | route-9b, route-12, route-8, route-7, route-5 |
-| detailed routing | no violation | 1,871 violations after twenty passes and 1,970 markers in sign-off's check (route-17); eco1 3,460 and eco12 3,163 markers (eco-5); 3,644 markers after ten passes (route-16, release 1.1); 7,485 after five (route-10, release 1.0) | route-17, eco-5, release-5, release-3 |
-| antennas | no violation | 684 nets (route-17); eco1 691, eco12 699 (eco-5), not repaired (repair after global routing failed while it overflows, antenna-1); 74 after a repair on the routed database, which left 26,971 router violations (antenna-2) | route-17, eco-5, antenna-1, antenna-2 |
-| port registers' skew | 0.5 ns | clk_core 0.548 ns at ss at sign-off (route-17); eco1 0.542 ns and eco12 0.541 ns (eco-5); clk_core 0.363 ns and clk_fabric 0.167 ns from their mean at ss with placement parasitics (route-9b) | route-17, eco-5, route-9b |
-| clock slew | 150 ps at tt | 170 ps at sign-off in all three variants (route-17, eco-5); 144 ps with placement parasitics (tree-3) | route-17, eco-5, tree-3 |
-| slew and capacitance | Liberty's and the SDC's limits | 819 and 200 pins over at ss, worst 2.24 ns and 247.6 fF (route-17); eco1 862 and 213, eco12 873 and 213, worst ECO 1's own at 7.42 ns and 975 fF (eco-5); 2,155 and 487 in release 1.0 (release-3) | route-17, eco-5, release-3 |
-| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 8 of 16 pins beyond 0.3 ns at ss on the routed database in all three variants, none at ff (route-17, eco-5); none beyond 0.3 ns at ss with placement parasitics (route-9b) | route-17, eco-5, route-9b |
-| cell area by band after the tree | channel A 72%, west strip 60%, channels B and C 40% | 73.7%, 57.3%, 23.1% | route-9b (`runs/route-9b/bands.txt`) |
-| scan flush, all nine chains | no lost or stuck bit | passes on the final database of all three variants | route-17, eco-5 |
-| static IR drop | 3% per rail | 0.22% in all three variants | route-17, eco-5 |
-| power, workload run | (none) | 116.4 mW in all three variants | route-17, eco-5 |
-| LVS | clean | 8 shorts in the extracted netlist, among them VDD with VSS (route-17); eco1 46, eco12 48 (eco-5); 77 in release 1.1 (release-5), 253 in release 1.0 (release-3) | route-17, eco-5, release-5, release-3 |
-| DRC | no violation | 1,622 violations, most of them met1 and met2 spacing (route-17); eco1 1,860, eco12 1,845 (eco-5); 2,511 in release 1.1 (release-5), 2,970 in release 1.0 (release-3) | route-17, eco-5, release-5, release-3 |
+| mutants caught (all, control logic) | 85%, 70% | 90%, 95% | route-19's RTL (`runs/mutants.rst`) |
+| line and branch coverage | 90% | 97.4%, 96.3% | route-19's RTL |
+| global routing overflow | none | 2,454 after the tree, 1,497 of the listed overflow in channel A (route-19); 5,882 (route-9b to route-17), 7,277 in route-12, 9,698 in route-8, 27,743 in route-7, 47,194 in route-5 | route-19, route-9b, route-12, route-8, route-7, route-5 |
+| detailed routing | no violation | 193 violations after twenty passes and 191 markers in sign-off's check (route-19); 1,970 markers (route-17); eco1 3,460 and eco12 3,163 markers on route-17 (eco-5); 7,485 after five passes (route-10, release 1.0) | route-19, route-17, eco-5, release-3 |
+| antennas | no violation | 579 nets (route-19); 684 (route-17); eco1 691, eco12 699 (eco-5), not repaired (repair after global routing failed while it overflows, antenna-1); 74 after a repair on the routed database, which left 26,971 router violations (antenna-2) | route-19, route-17, eco-5, antenna-1, antenna-2 |
+| port registers' skew | 0.5 ns | clk_core 0.638 ns at ss at sign-off, 13 of 507 registers (route-19); 0.548 ns (route-17); eco1 0.542 ns and eco12 0.541 ns (eco-5); clk_core 0.363 ns and clk_fabric 0.167 ns from their mean at ss with placement parasitics (route-9b) | route-19, route-17, eco-5, route-9b |
+| clock slew | 150 ps at tt | 179 ps at sign-off, 82 of 7,038 clock pins over (route-19); 170 ps in route-17 and eco-5; 144 ps with placement parasitics (tree-3) | route-19, route-17, eco-5, tree-3 |
+| slew and capacitance | Liberty's and the SDC's limits | 751 and 169 pins over at ss, worst 6.52 ns and 358.8 fF on one net (route-19); 819 and 200 (route-17); eco1 862 and 213, eco12 873 and 213, worst ECO 1's own at 7.42 ns and 975 fF (eco-5) | route-19, route-17, eco-5 |
+| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 4 of 10 pins beyond 0.3 ns at ss on the routed database, the burst buffers' (route-19); 8 of 16 in route-17 and eco-5, none at ff; none beyond 0.3 ns at ss with placement parasitics (route-9b) | route-19, route-17, eco-5, route-9b |
+| cell area by band after the tree | channel A 72%, west strip 60%, channels B and C 40% | 74.7%, 58.1%, 23.3% on the final database | route-19 |
+| scan flush, all nine chains | no lost or stuck bit | passes on the final database of every variant | route-19, eco-5 |
+| static IR drop | 3% per rail | 0.20% (route-19); 0.22% in route-17 and eco-5 | route-19, route-17, eco-5 |
+| power, workload run | (none) | 105.8 mW (route-19); 116.4 mW in route-17 and eco-5 | route-19, route-17, eco-5 |
+| LVS | clean | 13 shorts in the extracted netlist, VDD with VSS among them, and 44 wires touching a macro's inner met1 (route-19); 8 shorts and 10,339 such places (route-17); eco1 46, eco12 48 shorts (eco-5) | route-19, route-17, eco-5 |
+| DRC | no violation | 333 violations, nearly all met1 spacing (route-19); 1,622 (route-17); eco1 1,860, eco12 1,845 (eco-5); 2,970 in release 1.0 (release-3) | route-19, route-17, eco-5, release-3 |
 
 Figures from synthesis, placement and the tree use the SRAMs' typical-only
 timing view with a 10% derate, so the macro paths are estimates. Placed
@@ -86,7 +92,7 @@ figures are of the RTL as frozen, and route-7's and tree-2's of later
 commits, so no row mixes one layout's figures into another's.
 `runs/README.rst` holds the table of all runs and the record of each,
 `runs/signoff.rst` the sign-off runs, and `runs/signoff.csv` the figures of
-route-17 and the two ECO databases of eco-5.
+route-19 and the two ECO databases of eco-5.
 
 ## RTL freeze and changes after it
 
@@ -111,6 +117,15 @@ against the output streams of the RTL before it in all eleven bench runs, and
 the context switch stays at 23 cycles. The outline stays as
 frozen. The physical plan was revised for the next layout and reviewed twice
 (`doc/physical_plan.rst`, rows V1 to V19 of `doc/design_review.rst`).
+
+A later change moved the expiry scan's reads from port 1 of `u_state4` and
+`u_state5` to port 0, in cycles that no strobe read or write-back takes,
+because the port-1 read data left the mirrored row on its south edge and
+crossed both macros to the scan in channel A (run route-19). Port 1 of every
+state macro is now tied off, its clock too, so the tree has 10 macro clock
+pins instead of 16. Synthesis gives 61,552 cells and 429,382 um2, the bench
+outputs are unchanged, and the context switch stays at 23 cycles. The change
+was reviewed in the same way (rows V20 to V25).
 
 ## Late changes
 
@@ -145,13 +160,15 @@ against them and what ECO 1 and ECO 2 change at the boundary
 
 Open, with the figures above:
 
-- Routing closure. Five attempts have missed a global route without
+- Routing closure. Six attempts have missed a global route without
   overflow: routes 3 to 6 (47,194 at best), route-7 (27,743), route-8
-  (9,698), route-9b, with synth-10's RTL, at 5,882, and routes 11 to 13
-  (7,277 at best). Route-10 routed route-9b's global route in five passes
-  to 7,533 violations. What is left is channel A's own overflow (1,410),
-  at 73.7% against its 72% cap, the expiry scan's read data over row 2, and
-  the derotator's cells that placement pulls into channel C. Route-9's
+  (9,698), route-9b, with synth-10's RTL, at 5,882, routes 11 to 13
+  (7,277 at best), and route-19, with the expiry scan on port 0, at 2,454.
+  In route-19 what is left is channel A's own overflow (1,497 of the
+  listed 2,310), at 74.7% against its 72% cap, and four repeated nets
+  over `u_state4`. In route-9b the overflow was channel A's own (1,410),
+  at 73.7%, the expiry scan's read data over row 2, and the derotator's
+  cells that placement pulls into channel C. Route-9's
   placement regions failed in legalization. Routes 11 to 13 fixed the
   registers at the row crossings for global placement: the read data left
   the macros and the derotator stayed in channel A, but the stretch moved
@@ -159,12 +176,13 @@ Open, with the figures above:
   the repair buffers on those long nets became the largest class over the
   macros (`runs/route-11.rst`). The physical plan's budget for channel A's
   units is about 307,400 um2 synthesized, against about 370,500 um2 in
-  synth-10. Route-17, route-9b's global route with the slew and
-  capacitance repair on its estimates and twenty detailed-routing passes,
-  is the best routed database.
-- Detailed routing of the base still leaves 1,871 violations after twenty
-  passes (route-17), nearly all over `u_state4` and `u_state5`, where the
-  global route overflows. Ten passes left 3,603 (route-16). A second
+  synth-10. Route-19, with the slew and capacitance repair on the global
+  route's estimates and twenty detailed-routing passes, is the best routed
+  database.
+- Detailed routing of the base still leaves 193 violations after twenty
+  passes (route-19), against 1,871 in route-17, whose violations lay
+  nearly all over `u_state4` and `u_state5`. Ten passes left 3,603
+  (route-16). A second
   detailed route on the routed database first raises the router's count
   to 5,824 and ends above where it began (passes-1), so the flow takes its
   twenty passes in one detailed route.
@@ -172,11 +190,13 @@ Open, with the figures above:
   congestion, and the buffer of one `p11` bit drives 975 fF against its
   353 fF limit, while one gate of the `p11` reset sees 7.42 ns of slew
   (eco-5; 695 fF and 6.39 ns on route-16 in release-5).
-- No clean checkout has yet built route-17 and the ECO databases on it
-  with the flow's twenty passes. Release 1.1's clean build took 164
-  minutes with ten, and the ten more passes took 169 minutes at eight
-  threads in route-17. At the flow's fourteen threads the router repeated
-  route-17's counts through pass 10 (route-18).
+- No clean checkout has yet built the base with the flow's twenty passes.
+  Run release-6, a clean build of route-17's commit, repeated route-17's
+  global route and router counts through pass 5 and was stopped to give
+  route-19 the threads. Route-19 ran through the global route at four
+  threads and routed at fourteen, and its detailed route took 209 minutes,
+  so a clean `make signoff` now takes about five hours. ECO 1 and ECO 2
+  have not yet run on route-19.
 - Antennas. Repair after global routing placed 1,436 diodes but could not
   route their nets while the global route overflows (antenna-1). Repair
   after detailed routing (`make antennas`) left 74 of the 693 antenna nets,
@@ -184,21 +204,23 @@ Open, with the figures above:
   violations in five passes against 7,533 (antenna-2), so the base does not
   take it.
 - The designed tree puts every macro clock pin within 0.3 ns of its
-  wrapper's registers with placement parasitics (route-9b), but 8 of 16 on
-  the routed database (route-10, route-14, route-16 and route-17), the
-  burst buffers' four among them.
+  wrapper's registers with placement parasitics (route-9b). On the routed
+  database the burst buffers' four clock pins miss by 0.47 to 0.53 ns
+  (route-19), while the six state macros' port-0 clocks are within 0.17 ns
+  now that their port-1 clocks are tied. Route-10 to route-17 missed on 8
+  of 16.
 - Setup timing. Held together in channel A, the units' placed paths still
   take 1.18 to 1.93 times their delay before placement (run compact-1),
   from buffer chains that the placer inserts for slew on wide fanouts and
   from long arithmetic in single-strength gates. Six units miss the slack
   they need, and the smallest changes found for them cost the one free cycle
   of the context switch and about 22,000 um2.
-- Setup at ss (-3.54 ns, 976 endpoints) ends in the engine's shared
-  reciprocal, on a path from the configuration crossing's index register,
-  once the detoured nets are buffered (route-16). Hold, the remaining slew and
-  capacitance, DRC and LVS follow from the wires over the macros and the
-  router's last violations, and are listed in `signoff/pending` with their
-  figures.
+- Setup at ss (-2.59 ns, 791 endpoints) now ends in the address register
+  beside `u_state5` on the strobe's beam from `smp_valid` (route-19), and
+  in route-17 (-3.54 ns) it ended in the engine's shared reciprocal. Hold
+  at ss (-0.294 ns) and the port-register skew (0.638 ns) got worse in
+  route-19. These, the remaining slew and capacitance, DRC and LVS are
+  listed in `signoff/pending` with their figures.
 - Repair on the routed wires. At global route the resizer took the
   estimated setup from -5.85 to -4.80 ns, but its 890 buffers and 2,783
   larger cells left 19,114 router violations after eight passes against
