@@ -10,6 +10,11 @@ NUM_ENGINES ?= 1
 # OpenROAD threads for every flow and ECO stage. Detailed routing gave the
 # same violation counts at six and at eight threads (run route-10).
 NUM_CORES ?= 14
+# Placement and the tree's repair repeat exactly only at one thread count, so
+# the stages up to the global route keep the four threads at which route-19
+# was built.
+PLACE_CORES ?= 4
+ORFS_CORES = $(NUM_CORES)
 
 PTRK_RTL ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 PTRK_INCLUDE ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["inc"])')
@@ -20,7 +25,7 @@ FLOW_INPUTS := flow/config.mk $(wildcard flow/*.tcl) $(wildcard constraints/*.sd
 
 export PTRK_SYNTH_DIR PTRK_KIT_DIR
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	WORK_HOME=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) \
+	WORK_HOME=$(FLOW_DIR) NUM_CORES=$(ORFS_CORES) \
 	OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) YOSYS_EXE=$(shell command -v yosys)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
@@ -68,6 +73,8 @@ FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
 .PHONY: tree global-route route final gds antennas
+$(FLOW_RESULTS)/2_floorplan.odb $(GLOBAL_ODB) $(PLACED_ODB) $(CTS_ODB) $(GRT_ODB): ORFS_CORES = $(PLACE_CORES)
+
 tree: $(CTS_ODB)
 global-route: $(GRT_ODB)
 route: $(ROUTED_ODB)
