@@ -342,12 +342,15 @@ clock-tree-fault: $(FINAL_ODB)
 # base.
 ECO_BASE ?= $(FLOW_RESULTS)
 ECO_DB = build/eco/$(VARIANT)
+# Each ECO's routing passes repeat exactly only at one thread count, the
+# eight of run eco-6.
+ECO_CORES ?= 8
 
 define eco_run
 	mkdir -p $(3)
 	cp $(1)/6_final.sdc $(3)/6_final.sdc
 	ECO_START=$(1)/6_final.odb ECO_SDC=$(1)/6_final.sdc ECO_CHAINS=$(1)/scan_chains.txt \
-	  ECO_CHANGE=$(2) ECO_OUT=$(3) ECO_LOG=$(3)/eco.log $(OPENROAD) flow/eco.tcl > $(3)/eco.log 2>&1 || { tail -20 $(3)/eco.log; exit 1; }
+	  ECO_CHANGE=$(2) ECO_OUT=$(3) ECO_LOG=$(3)/eco.log openroad -no_init -threads $(ECO_CORES) -exit flow/eco.tcl > $(3)/eco.log 2>&1 || { tail -20 $(3)/eco.log; exit 1; }
 	grep '^eco' $(3)/eco.log
 endef
 

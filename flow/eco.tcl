@@ -97,6 +97,33 @@ proc connect {inst pin net} {
   dict set ::touched [$net getName] 1
 }
 
+# Where the scan hop leaves a flop's output net: the next flop's SCD, or the
+# input of a chain of single-load buffers in front of it, such as the
+# repeater that the placement's repair put on a long hop in route-19.
+proc scan_entry {net skip depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $skip && [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+      return $iterm
+    }
+  }
+  if {$depth == 0} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $skip || ![$iterm isInputSignal]} continue
+    if {![regexp {__(buf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set loads [lmap sink [[$output getNet] getITerms] { expr {[$sink isInputSignal] ? $sink : [continue]} }]
+      if {[llength $loads] == 1 && [scan_entry [$output getNet] $skip [expr {$depth - 1}]] ne ""} {
+        return $iterm
+      }
+    }
+  }
+  return ""
+}
+
 # The new flop takes the clock net of the nearest flop that the caller
 # chose as its neighbour, and enters the chain right behind that flop.
 proc new_flop {master name neighbour connections} {
@@ -110,19 +137,15 @@ proc new_flop {master name neighbour connections} {
   }
 
   set q [[$beside findITerm Q] getNet]
-  foreach iterm [$q getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD" && [$iterm getInst] ne $flop} {
-      set next [$iterm getInst]
-    }
-  }
-  if {![info exists next]} {
+  set entry [scan_entry $q $flop 3]
+  if {$entry eq ""} {
     utl::error FLW 975 "no chain follows $neighbour"
   }
   connect $flop SCD $q
   if {[[$flop findITerm Q] getNet] eq "NULL"} {
     connect $flop Q [new_net ${name}_q]
   }
-  connect $next SCD [[$flop findITerm Q] getNet]
+  connect [$entry getInst] [[$entry getMTerm] getName] [[$flop findITerm Q] getNet]
 
   dict for {index chain} $::chains {
     set position [lsearch -exact [dict get $chain flops] $neighbour]
