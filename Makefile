@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ptrk.toml
 VARIANT ?= base
 
-.PHONY: all test ci lock bench cases cases-check early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault correction-margin correction-margin-fault range-check range-check-fault pin-order pin-check pin-check-fault views image scan-flush scan-flush-fault eco-rtl eco-synth eco-cases eco-cases-check eco-dark-base eco-dark-base-fault eco-late-fault eco-db eco-scan-flush eco-checks eco-clock-tree eco-reset-x eco-context-switch signoff-base signoff-eco1 signoff-eco12 checks-base checks-eco1 checks-eco12
+.PHONY: all test ci lock bench cases cases-check early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault correction-margin correction-margin-fault scan-window scan-window-fault range-check range-check-fault pin-order pin-check pin-check-fault views image scan-flush scan-flush-fault eco-rtl eco-synth eco-cases eco-cases-check eco-dark-base eco-dark-base-fault eco-late-fault eco-db eco-scan-flush eco-checks eco-clock-tree eco-reset-x eco-context-switch signoff-base signoff-eco1 signoff-eco12 checks-base checks-eco1 checks-eco12
 
 all: place
 
@@ -12,7 +12,7 @@ all: place
 
 test: ci
 
-ci: lock cases-check bench reset-x reset-x-fault context-switch context-switch-fault global-place early check-floorplan check-floorplan-fault
+ci: lock cases-check bench reset-x reset-x-fault context-switch context-switch-fault scan-window global-place early check-floorplan check-floorplan-fault
 
 # Timing-driven global placement takes about 18 minutes, and none of the
 # checks that CI makes on the placed database depends on it.
@@ -178,6 +178,42 @@ correction-margin-fault: $(MARGIN_DIR)/obj_dir/ptrk_margin_tb
 	$(MARGIN_DIR)/obj_dir/ptrk_margin_tb +test=switch +margin_least=40 +period_ns=12.121 > $(MARGIN_DIR)/fault.log 2>&1 || true
 	grep -q '^BENCH FAIL: timing correction taken [0-9]* cycles after its post, fewer than 40' $(MARGIN_DIR)/fault.log
 
+WINDOW_DIR ?= build/window
+WINDOW_VERILATOR = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module ptrk_window_tb -o ptrk_window_tb
+
+$(WINDOW_DIR)/kit/cells.v:
+	mkdir -p $(WINDOW_DIR)/kit
+	printf '%s\n' \
+	  'module sky130_fd_sc_hd__sdlclkp_4(input CLK, input GATE, input SCE, output GCLK); reg l; always_latch if (!CLK) l = GATE | SCE; assign GCLK = CLK & l; endmodule' \
+	  'module sky130_fd_sc_hd__mux2_1(input A0, input A1, input S, output X); assign X = S ? A1 : A0; endmodule' \
+	  > $@
+	for macro in sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8; do \
+	  sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(SRAM_VERILOG)/$$macro.v > $(WINDOW_DIR)/kit/$$macro.v; \
+	done
+
+# The expiry scan's window needs the scan's state, so a top that wraps the bench
+# steers the write-backs of case scan_window into it.
+$(WINDOW_DIR)/obj_dir/ptrk_window_tb: tb/ptrk_window_tb.sv tb/ptrk_tb.sv $(wildcard rtl/*.v) $(WINDOW_DIR)/kit/cells.v
+	cd $(WINDOW_DIR) && $(WINDOW_VERILATOR) $(CURDIR)/tb/ptrk_window_tb.sv $(CURDIR)/tb/ptrk_tb.sv \
+	  $(addprefix $(CURDIR)/,$(wildcard rtl/*.v)) kit/*.v > build.log 2>&1
+
+scan-window: $(WINDOW_DIR)/obj_dir/ptrk_window_tb
+	$(WINDOW_DIR)/obj_dir/ptrk_window_tb +test=scan_window +period_ns=12.121 > $(WINDOW_DIR)/run.log 2>&1; status=$$?; \
+	  grep -E '^(scan window|BENCH)' $(WINDOW_DIR)/run.log; exit $$status
+
+# The check must fail on a copy of the RTL whose scan never drops its flag write.
+WINDOW_FAULT_DIR = $(WINDOW_DIR)/fault
+
+scan-window-fault: $(WINDOW_DIR)/kit/cells.v
+	rm -rf $(WINDOW_FAULT_DIR)
+	mkdir -p $(WINDOW_FAULT_DIR)/rtl
+	cp rtl/*.v $(WINDOW_FAULT_DIR)/rtl/
+	sed -i "s/wire        hit = port0_write && port0_beam == scan_beam;/wire        hit = 1'b0;/" $(WINDOW_FAULT_DIR)/rtl/ptrk_context_scan.v
+	grep -q "wire        hit = 1'b0;" $(WINDOW_FAULT_DIR)/rtl/ptrk_context_scan.v
+	cd $(WINDOW_FAULT_DIR) && $(WINDOW_VERILATOR) $(CURDIR)/tb/ptrk_window_tb.sv $(CURDIR)/tb/ptrk_tb.sv rtl/*.v ../kit/*.v > build.log 2>&1
+	! $(WINDOW_FAULT_DIR)/obj_dir/ptrk_window_tb +test=scan_window +period_ns=12.121 > $(WINDOW_FAULT_DIR)/run.log 2>&1
+	grep '^BENCH FAIL: scan window: the flag write to beam' $(WINDOW_FAULT_DIR)/run.log
+
 RANGE_DIR ?= build/range
 RANGE_RTL := rtl/ptrk_clock_gate.v rtl/ptrk_rotator_steps.v rtl/ptrk_rotator.v rtl/ptrk_farrow_channel.v rtl/ptrk_farrow.v rtl/ptrk_atan.v rtl/ptrk_pilot_corr.v
 RANGE_VERILATOR = verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module ptrk_range_tb -o ptrk_range_tb
@@ -306,7 +342,7 @@ signoff-base: gds $(PIN_ORDER)
 signoff-eco1 signoff-eco12: signoff-%: build/eco/%/6_final.gds build/eco/%/synth/ptrk.v $(PIN_ORDER)
 	$(SIGNOFF) run $(CONFIG) -D variant=$* -j $(SIGNOFF_JOBS)
 
-checks-base: final-checks reset-x context-switch correction-margin range-check
+checks-base: final-checks reset-x context-switch correction-margin scan-window range-check
 
 checks-eco1 checks-eco12: checks-%: build/eco/%/6_final.gds build/eco/%/synth/ptrk.v $(PIN_ORDER)
 	$(MAKE) eco-checks VARIANT=$*

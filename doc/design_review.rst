@@ -390,14 +390,14 @@ findings below were fixed in the plan.
 | id     | failing case                                   | severity   | fix                                            | covered by                     |
 +========+================================================+============+================================================+================================+
 | V20    | A beam dark for just under 2^31 words runs a   | medium     | The scan watches port 0 from its read cycle to | bench expiry covers the flag   |
-|        | long burst. The scan reads it in cycle c, a    |            | its write cycle and drops its write on any     | write; no case steers a        |
-|        | strobe ends the burst in c+1, its write-back   |            | write-back of its beam in that window, as it   | write-back into the window,    |
-|        | is presented in c+2, and the scan's check in   |            | did with port 1. The specification now states  | which stays a listed weakness  |
-|        | c+3 already sees the new strobe's time and     |            | that window.                                   |                                |
-|        | finds the beam expired. A scan that watched    |            |                                                |                                |
-|        | for write-backs only from its check cycle      |            |                                                |                                |
-|        | would write the old flag word over the new     |            |                                                |                                |
-|        | state.                                         |            |                                                |                                |
+|        | long burst. The scan reads it in cycle c, a    |            | its write cycle and drops its write on any     | write. Case scan_window, run   |
+|        | strobe ends the burst in c+1, its write-back   |            | write-back of its beam in that window, as it   | by bench expiry and steered    |
+|        | is presented in c+2, and the scan's check in   |            | did with port 1. The specification now states  | by make scan-window, puts six  |
+|        | c+3 already sees the new strobe's time and     |            | that window.                                   | write-backs 0 to 5 cycles      |
+|        | finds the beam expired. A scan that watched    |            |                                                | after the scan asks for the    |
+|        | for write-backs only from its check cycle      |            |                                                | beam's read, and a copy of the |
+|        | would write the old flag word over the new     |            |                                                | RTL that never drops the write |
+|        | state.                                         |            |                                                | fails it (scan-window-fault)   |
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
 | V21    | A strobe in every cycle takes port 0 each      | low        | The specification gives the bound:             | bench expiry (strobes of a     |
 |        | time, so the scan would never read. With port  |            | minimum-length bursts leave port 0 free in all | disabled beam every fourth     |
@@ -469,6 +469,16 @@ and the flow runs are recorded in runs/.
 +------------------------+------------------+----------------------------------------------------------------+
 | expiry                 | bench run        | dark times beyond 2^31 and 2^32 words, with the scan's write   |
 |                        |                  | meeting a write-back of the same beam                          |
++------------------------+------------------+----------------------------------------------------------------+
+| scan_window            | bench run, in    | six beams whose old word expires at the strobe that ends their |
+|                        | expiry           | burst, each read back through its next burst against the       |
+|                        |                  | model, so that the write-back stands                           |
++------------------------+------------------+----------------------------------------------------------------+
+| scan-window            | own check        | case scan_window from a top that wraps the bench and watches   |
+|                        |                  | the scan: each write-back is held until it lands 0 to 5 cycles |
+|                        |                  | after the scan asks for the beam's read, from the refused read |
+|                        |                  | to the flag write's own cycle, and a flag write after a        |
+|                        |                  | write-back of its beam in that window fails the run            |
 +------------------------+------------------+----------------------------------------------------------------+
 | config_order           | bench run        | configuration writes in successive bus cycles, among them a    |
 |                        |                  | disable and an enable of one beam                              |

@@ -41,6 +41,7 @@ class Stimulus:
         self.midwrites = []
         self.notes = []
         self.placed = {}
+        self.steers = []
 
     def emit(self, valid, strobe, data):
         self.lines.append((self.field_time << 58) | (self.field_beam << 50) | (strobe << 49)
@@ -80,6 +81,11 @@ class Stimulus:
     def write(self, address, data, cycle):
         """configuration write that the bench issues at a stim cycle"""
         self.midwrites.append((cycle, address, data))
+
+    def steer(self, beam, offset):
+        """the next line is a strobe that a wrapping bench holds until its write-back of beam
+        falls offset cycles after the expiry scan asks for the beam's read"""
+        self.steers.append((len(self.lines), beam.beam_id, offset))
 
     def run(self, config, mode=0, model_variant=None):
         chosen = variant if model_variant is None else model_variant
@@ -533,6 +539,71 @@ def case_expiry():
     return stim, config, 0
 
 
+def case_scan_window():
+    beams = [
+        Beam(70, Fraction(2, 100000), Fraction(1, 18), first_offset=Fraction(17, 20)),
+        Beam(71, Fraction(-1, 100000), Fraction(-1, 16), first_offset=Fraction(9, 10)),
+        Beam(72, Fraction(1, 100000), Fraction(1, 30), first_offset=Fraction(4, 5)),
+        Beam(73, Fraction(-3, 100000), Fraction(1, 12), first_offset=Fraction(17, 20)),
+        Beam(74, Fraction(3, 100000), Fraction(-1, 20), first_offset=Fraction(9, 10)),
+        Beam(75, Fraction(-2, 100000), Fraction(1, 24), first_offset=Fraction(4, 5)),
+    ]
+    offsets = (1, 4, 0, 5, 2, 3)
+    disabled = Beam(200, Fraction(1, 10000), Fraction(1, 3), first_offset=Fraction(1, 2))
+    stim = Stimulus("scan_window")
+    config = configuration([beam.beam_id for beam in beams])
+    step = (1 << 24) - 1
+    spacing = 4096
+
+    # one state for each beam, its last words spacing words apart
+    last = {}
+    for number, beam in enumerate(beams):
+        last[beam.beam_id] = stim.burst(beam, 1000 + number * spacing, 300) - 1
+        stim.idle(GUARD_CYCLES)
+
+    # Each beam is switched off and on early in the dark time, so that its next burst
+    # starts from acquisition values while its old word stays in the memory. The
+    # restore then does not use the elapsed time, and the late changes leave the case alone.
+    enables = dict(config)[BEAM_ENABLE_BASE + 8]
+    mask = sum(1 << (beam.beam_id % 32) for beam in beams)
+    middle = len(stim.lines) + 160
+    stim.write(BEAM_ENABLE_BASE + 8, enables & ~mask, middle)
+    stim.write(BEAM_ENABLE_BASE + 8, enables, middle)
+
+    # strobes of a disabled beam carry the time to just under 2^31 words after the first state
+    target = last[beams[0].beam_id] + (1 << 31) - 2048
+    while target - stim.strobe_time > step:
+        stim.burst(disabled, stim.strobe_time + step, 1, field_beam=200)
+        stim.idle(3)
+
+    # A burst of each beam starts just under 2^31 words after its old word, and the strobe
+    # that ends it is the first one 2^31 words after that word. The scan finds the old word
+    # expired while the burst's write-back is on its way.
+    for beam, offset in zip(beams, offsets):
+        old = last[beam.beam_id]
+        stim.burst(beam, old + (1 << 31) - 2048, 700)
+        stim.idle(GUARD_CYCLES)
+        stim.steer(beam, offset)
+        stim.burst(disabled, old + (1 << 31) + 16, 1, field_beam=200)
+        stim.idle(100)
+
+    # every beam again, restored from the state that its write-back left
+    time = stim.strobe_time + 200
+    for beam in beams:
+        time = stim.burst(beam, time, 400)
+        time = guard_then(stim, time)
+
+    base = stim.run(config, 0, "base")
+    bursts = base["bursts"]
+    trials = bursts[len(beams):2 * len(beams)]
+    checks = bursts[2 * len(beams):]
+    assert all(burst["source"] == "acquisition" for burst in trials)
+    assert all(burst["source"] == "memory" and burst["elapsed"] < DARK_RESET_WORDS for burst in checks)
+    assert all(not burst["stored"]["expired"] for burst in checks)
+    assert base["output"] == stim.run(config, 0, "eco1")["output"], "a late change moves a symbol of case scan_window"
+    return stim, config, 0
+
+
 def case_dark():
     beams = {
         60: Beam(60, Fraction(1, 100000), Fraction(1, 16), first_offset=Fraction(17, 20), snr_db=40.0),
@@ -614,6 +685,7 @@ CASES = {
     "prediction": case_prediction,
     "drain": case_drain,
     "expiry": case_expiry,
+    "scan_window": case_scan_window,
     "config_order": case_config_order,
     "dark": case_dark,
 }
@@ -644,6 +716,11 @@ def write_case(directory, stim, config, mode, result):
         for cycle, address, data in stim.midwrites:
             triples += ["%08X" % cycle, "%08X" % address, "%08X" % data]
         write_lines(os.path.join(directory, "midwrites.hex"), triples + ["FFFFFFFF"])
+    if stim.steers:
+        triples = []
+        for line, beam, offset in stim.steers:
+            triples += ["%08X" % line, "%08X" % beam, "%08X" % offset]
+        write_lines(os.path.join(directory, "steer.hex"), triples + ["FFFFFFFF"])
 
 
 def format_state(state):

@@ -715,6 +715,8 @@ class PtrkModel:
                 log.append({"cycle": cycle, "beam": beam, "time": strobe_time, "ignored": True})
 
             # expiry scan against the latest strobe, valid or not
+            # It follows this strobe's write-back, so a state written back here is never
+            # marked, as the scan drops a flag write that meets a write-back of its beam.
             for other in range(256):
                 word = self.memory[other]
                 age = wrap(strobe_time - (word >> 160), 32)

@@ -925,11 +925,20 @@ module ptrk_tb;
     end
   endtask
 
+  // A top that wraps the bench may hold the stimulus before line hold_line, with the
+  // inputs idle, until it sets hold_released. The bench itself never holds.
+  integer hold_line = -1;
+  reg hold_released = 1'b0;
+
   task automatic play(input integer first, input integer last);
     integer index;
     begin
       for (index = first; index < last; index = index + 1) begin
         @(posedge clk_core);
+        while (index == hold_line && !hold_released) begin
+          drive(1'b0, 1'b0, 8'd0, 24'd0, 48'd0);
+          @(posedge clk_core);
+        end
         if (index < stimulus_count)
           drive(stimulus[index][48], stimulus[index][49], mapped_beam(stimulus[index][57:50]), stimulus[index][81:58],
                 stimulus[index][47:0]);
@@ -1769,6 +1778,9 @@ module ptrk_tb;
       run_ahb;
     end else if (test_name == "expiry") begin
       run_case("expiry");
+      run_case("scan_window");
+    end else if (test_name == "scan_window") begin
+      run_case("scan_window");
     end else if (test_name == "config_order") begin
       run_config_order;
     end else begin

@@ -205,7 +205,7 @@
    localparam [11:0] UNMAPPED = 12'h200;
  
    reg clk_core;
-@@ -1662,6 +1663,163 @@
+@@ -1671,6 +1672,163 @@
      end
    endtask
  
@@ -369,11 +369,11 @@
    initial begin : main
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1773,6 +1931,7 @@
+@@ -1782,6 +1940,7 @@
        run_resets;
      end else if (test_name == "ahb") begin
        run_ahb;
 +      run_late;
      end else if (test_name == "expiry") begin
        run_case("expiry");
-     end else if (test_name == "config_order") begin
+       run_case("scan_window");

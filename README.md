@@ -282,6 +282,8 @@ Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK at
                                   # base database, in build/eco/eco12
     make correction-margin        # the timing-correction margin over every
                                   # bench run (also in make signoff)
+    make scan-window              # write-backs steered into the expiry
+                                  # scan's window (also in make signoff)
     make range-check              # synth-10's narrowed stages at their bounds
     make compact-timing           # channel A's units placed on their own,
                                   # placed against unplaced delay (compact-1)
