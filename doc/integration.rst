@@ -16,13 +16,15 @@ outline, the pins, the macros and the clock tree.
 ========= =============================================== ================================
 variant   content                                         database
 ========= =============================================== ================================
-base      the RTL after the area changes that followed    route-17, twenty detailed-routing
-          the freeze, with the frozen function            passes (run route-17)
+base      the RTL after the area changes that followed    route-19, twenty detailed-routing
+          the freeze and the expiry scan's move to port   passes (run route-19, rebuilt
+          0, with the frozen function                     from a clean checkout in run
+                                                          release-7)
 eco1      base with ECO 1, in which a beam dark for more  base with the ECO 1 script
-          than 2^20 symbols restarts both loops'          (run eco-5)
+          than 2^20 symbols restarts both loops'          (run eco-6)
           covariances from their acquisition values
 eco12     eco1 with ECO 2, the sticky context-late flag   eco1 with the ECO 2 script
-          CONTEXT_LATE at 0x114                           (run eco-5)
+          CONTEXT_LATE at 0x114                           (run eco-6)
 ========= =============================================== ================================
 
 ECO 1 ships beside base while the operator's approval of the longer revisit
@@ -128,8 +130,8 @@ port has 10 ns outside. The constraints drive every input with
 drivers and loads must be no weaker and no heavier. Every output comes
 straight from a flip-flop through one output buffer.
 
-The pins of route-10 and route-16 are the same, and they are the pins of all
-three variants.
+The pins below are route-19's, and the pin check found the same pins on both
+ECO databases (run eco-6). They are the pins of all three variants.
 
 ====== ===================================================== ===== ====== =========================
 edge   ports, from the south or the west end                 pins  layer  span along the edge (um)
@@ -175,9 +177,9 @@ open during shift.
 ========= ============ ============ ========
 chain     clock        base, eco1   eco12
 ========= ============ ============ ========
-0         clk_core     811          813
-1 to 6    clk_core     811          811
-7         clk_core     813          813
+0         clk_core     801          803
+1 to 6    clk_core     801          801
+7         clk_core     797          797
 8         clk_fabric   634          635
 ========= ============ ============ ========
 
@@ -195,16 +197,16 @@ straps on the west and east edges. The straps run across the whole block,
 1.6 um wide at a pitch of 27.2 um, and the LEF shows each whole strap as a
 pin shape. The chip grid must join both ends of every strap. met5 carries no
 signal. The LEF obstructs every layer from li1 to met5 over the block, except
-a strip 7.6 um high along the north edge in which the block has no shapes
-(route-17, run views-4).
+a strip 7.5 um high along the north edge in which the block has no shapes
+(route-19, run views-5), and 5.8 um high in the ECO variants.
 
 The static IR drop inside the block is at most 3% of the supply on each rail,
 counted from the strap ends, with the power of the bench's workload run and
 each SRAM macro at 5 mW. This limit is the block's share of the chip's IR-drop
 budget, because the drops of the chip grid and the block grid add. The chip
 grid must therefore bring the supply to the strap ends within the rest of its
-budget. Route-17's sign-off run measured 0.22% at a workload power of
-116.4 mW at the typical corner, with the supply fed only at the strap ends on
+budget. Route-19's sign-off run measured 0.20% at a workload power of
+105.8 mW at the typical corner, with the supply fed only at the strap ends on
 the west and east die edges (``signoff/ptrk-power.toml``).
 
 Note that the northmost VDD strap (y = 1,688.9 um) reaches neither edge. It
@@ -259,19 +261,19 @@ port registers, and the SDC names one register near that mean as the
 reference of each clock. The chip's clock must therefore reach the
 neighbours' registers when it reaches that register, so the block's clock
 pin leads them by the reference arrival. The figures below are base's on
-route-17 (run views-4). Those of the ECO variants differ where Late changes
-at the boundary says.
+route-19 (run views-5, in ``runs/eco-6.rst``). Those of the ECO variants
+differ where Late changes at the boundary says.
 
 ============================================ =============== ===============
 arc                                          ss_100C_1v60    ff_n40C_1v95
 ============================================ =============== ===============
-clk_core insertion, minimum to maximum       3.65 to 4.86 ns 1.45 to 1.92 ns
-clk_core reference register                  4.39 ns         1.74 ns
-clk_fabric insertion, minimum to maximum     2.31 to 2.94 ns 0.88 to 1.13 ns
-clk_fabric reference register                2.60 ns         0.99 ns
-clock to ``dec_valid``, 0.5 fF outside       4.69 ns         1.81 ns
-clock to ``ahb_hreadyout``, 0.5 fF outside   3.47 ns         1.31 ns
-``smp_data[0]`` setup and hold               -3.15, 3.36 ns  -1.32, 1.36 ns
+clk_core insertion, minimum to maximum       3.31 to 5.03 ns 1.35 to 1.97 ns
+clk_core reference register                  4.22 ns         1.66 ns
+clk_fabric insertion, minimum to maximum     2.19 to 2.53 ns 0.84 to 0.98 ns
+clk_fabric reference register                2.31 ns         0.88 ns
+clock to ``dec_valid``, 0.5 fF outside       4.66 ns         1.80 ns
+clock to ``ahb_hreadyout``, 0.5 fF outside   3.34 ns         1.26 ns
+``smp_data[0]`` setup and hold               -3.11, 3.33 ns  -1.31, 1.35 ns
 ============================================ =============== ===============
 
 The output arcs take the block's own wire to the pin as the pin's
@@ -279,15 +281,15 @@ capacitance, which the chip's timer adds to the load outside. The func and
 shift views differ only in the reset ports' recovery arcs, because the scan
 flops' checks do not depend on ``scan_en`` in the cells' Liberty.
 
-Read against the budgets from the reference arrival, without a derate,
-base's slow view misses the 4.8 ns input budget on ``bst_strobe`` by 1.59 ns
-and on ``smp_valid`` by 1.51 ns, and the func budget of ``scan_in[3]`` by
-1.58 ns (six of the eight ``scan_in`` pins of clk_core miss it). Every other
-input meets its budget, the closest by 1.35 ns (``dec_bp[0]``). On route-10
-(release 1.0) the misses of ``smp_valid`` and ``bst_strobe`` were 3.22 and
-3.14 ns. The sign-off report names only the worst path of each corner,
-which at ss lies in the engine, so these input paths add to its setup miss
-(Not signed off).
+Read against the budgets from the reference arrival, with the setup
+uncertainty and without a derate, base's slow view misses the 4.8 ns input
+budget on ``smp_valid`` by 1.46 ns and on ``bst_strobe`` by 1.31 ns, and
+the func budget of ``scan_in`` on three of the eight clk_core pins, by
+0.37 ns at most (``scan_in[2]``). Every other input meets its budget, the
+closest by 1.07 ns (``dec_bp[1]``). On route-17 (views-4) the misses were
+1.51, 1.59 and 1.58 ns, and on route-10 (release 1.0) ``smp_valid`` and
+``bst_strobe`` missed by 3.22 and 3.14 ns. The sign-off command's worst
+setup path at ss starts at ``smp_valid`` (Not signed off).
 
 The models carry no on-chip-variation derate, since OpenSTA takes the
 derates off while it writes them. The chip must apply its own 5% to the
@@ -304,28 +306,27 @@ differ only by variation. ``ptrk.spef`` is one extraction with the flow's
 rules, and both Liberty corners were written from it. The sign-off command
 extracts minimum and maximum RC on its own, so flat timing with the hand-off
 SPEF at the fast corner is not minimum RC. The SDC's reference registers
-were chosen at the slow corner. 257 drivers have no parasitics in the SPEF,
-because they drive nothing (unused macro outputs, tie cells and the unused
-inputs ``ahb_haddr[1:0]`` and ``ahb_htrans[0]``).
+were chosen at the slow corner. 370 drivers have no parasitics in the SPEF,
+because they drive nothing (unused macro outputs, among them those of the
+tied port 1 of every state macro, tie cells and the unused inputs
+``ahb_haddr[1:0]`` and ``ahb_htrans[0]``).
 
 Late changes at the boundary
 ============================
 
 ECO 1 and ECO 2 keep the outline, the pins and the supply straps, and their
-pin order is base's (``make pin-check``, runs release-3, release-5 and
-eco-5). Their GDS, netlist, SPEF and Liberty replace those of base in the
-same footprint. On route-17 the three LEFs are the same (run views-4). On
-route-10 the ECO LEFs' obstruction reached 1.7 um closer to the north edge
-than base's (run views-2).
+pin order is base's (``make pin-check``, runs release-3, release-5, eco-5
+and eco-6). Their GDS, netlist, SPEF and Liberty replace those of base in
+the same footprint. On route-19 the ECO LEFs' obstruction reaches 1.7 um
+closer to the north edge than base's (run views-5), as on route-10.
 
-On route-17 (run eco-5) ECO 1 moves 8 of the 366 arcs of the slow func
-view by 50 ps or more, the largest the setup arc of ``bst_time[0]`` by
-0.11 ns. Read as above, ``smp_valid`` then misses its budget by 1.57 ns and
-``bst_strobe`` by 1.64 ns. ECO 2 makes the setup arcs of the AHB-Lite inputs
-longer at ss, by up to 2.68 ns on ``ahb_haddr[3]``, because the address
-decode of the new register loads them, and ``ahb_haddr[5]`` keeps 2.74 ns of
-its budget. Apart from the AHB-Lite inputs it moves no arc by 50 ps or
-more.
+On route-19 (run eco-6) ECO 1 moves none of the 366 arcs of the slow func
+view by 50 ps or more, and its views put the reference register 20 ps
+later, so ``smp_valid`` misses its budget by 1.50 ns and ``bst_strobe`` by
+1.34 ns. ECO 2 makes the setup arcs of 20 AHB-Lite inputs longer at ss, by
+up to 2.86 ns on ``ahb_haddr[3]``, because the address decode of the new
+register loads them, and that input keeps 2.60 ns of its budget. It moves
+no other arc by 50 ps or more.
 
 ECO 2 adds CONTEXT_LATE at 0x114 to the AHB-Lite map (PTRK interface,
 Registers), which reads as an unmapped address in base and eco1. Software
@@ -336,53 +337,48 @@ Not signed off
 ==============
 
 The design is not signed off. The views, pins and figures in this document
-are those of route-17 and the two ECO databases on it (runs route-17 and
-eco-5), which were built from route-16's global route with the flow's
-twenty detailed-routing passes, not yet from a clean checkout. Every GDS
-holds the shorts of a global route that overflowed, VDD with VSS among
-them, so the views serve floorplanning and early chip timing, not tape-out.
-The figures below come from the sign-off command's runs over every check.
-
-The base RTL has since changed inside the block, the expiry scan now
-reading its state words through port 0 of the state macros, and route-19
-is its routed database. The ports, the pin order and the outline are
-unchanged, but route-19's views have not been built, and ECO 1 and ECO 2
-have not yet run on it, so the arcs and figures here remain route-17's.
+are those of route-19, which a clean checkout rebuilt byte for byte (runs
+route-19 and release-7), and of the two ECO databases on it (run eco-6).
+Every GDS holds the shorts of a global route that overflowed, VDD with VSS
+among them, so the views serve floorplanning and early chip timing, not
+tape-out. The figures below come from the sign-off command's runs over
+every check.
 
 ======================================== ======================= ============================================ ==========
 check                                    target                  figure (base; eco1; eco12)                   run
 ======================================== ======================= ============================================ ==========
-setup at ss, tt and ff                   met                     base -3.54, -0.52, +0.25 ns (976 endpoints   route-17,
-                                                                 at ss); eco1 -3.55, -0.56, +0.22 ns; eco12   eco-5
-                                                                 -3.57, -0.56, +0.22 ns
-hold at ss, tt and ff                    met                     base -0.251, -0.165, -0.086 ns; eco1 and     route-17,
-                                                                 eco12 within 4 ps of base                    eco-5
-port registers from their mean arrival   0.5 ns                  clk_core 0.548 ns at ss; 0.542; 0.541 ns     route-17,
-                                                                                                              eco-5
-clock slew at tt                         150 ps                  170 ps in all three                          route-17,
-                                                                                                              eco-5
-slew and capacitance at ss               Liberty's and the SDC's 819 and 200 pins over; 862 and 213; 873      route-17,
-                                                                 and 213                                      eco-5
-macro clock pins against their registers 0.3 ns                  8 of 16 pins beyond at ss in all three       route-17,
-                                                                                                              eco-5
-global routing overflow                  none                    5,882                                        route-9b
-detailed routing                         no violation            1,970 markers; 3,460; 3,163                  route-17,
-                                                                                                              eco-5
-antennas                                 no violation            684 nets; 691; 699                           route-17,
-                                                                                                              eco-5
-DRC                                      no violation            1,622 violations; 1,860; 1,845               route-17,
-                                                                                                              eco-5
-LVS                                      clean                   8 shorts, VDD with VSS among them; 46; 48    route-17,
-                                                                                                              eco-5
-cell area by band, final database        channel A 72%, west     channel A 74.0%, with 10.3% of its units     route-17
+setup at ss and tt                       met                     base -2.59 ns (791 endpoints at ss), met at  route-19,
+                                                                 tt; eco1 and eco12 -3.98 ns (844) on ECO     eco-6
+                                                                 1's comparison, met at tt
+hold at ss, tt and ff                    met                     base -0.294, -0.155, -0.111 ns; eco1 and     route-19,
+                                                                 eco12 within 6 ps of base                    eco-6
+port registers from their mean arrival   0.5 ns                  clk_core 0.638 ns at ss in all three         route-19,
+                                                                                                              eco-6
+clock slew at tt                         150 ps                  179 ps in all three                          route-19,
+                                                                                                              eco-6
+slew and capacitance at ss               Liberty's and the SDC's 751 and 169 pins over; 880 and 184; 888      route-19,
+                                                                 and 187                                      eco-6
+macro clock pins against their registers 0.3 ns                  4 of 10 pins beyond at ss in all three, the  route-19,
+                                                                 burst buffers'; none at ff                   eco-6
+global routing overflow                  none                    2,454                                        route-19
+detailed routing                         no violation            191 markers; 1,284; 965                      route-19,
+                                                                                                              eco-6
+antennas                                 no violation            579 nets; 594; 601                           route-19,
+                                                                                                              eco-6
+DRC                                      no violation            333 violations; 593; 525                     route-19,
+                                                                                                              eco-6
+LVS                                      clean                   13 shorts, VDD with VSS among them; 53; 36   route-19,
+                                                                                                              eco-6
+cell area by band, final database        channel A 72%, west     channel A 74.7%, with 9.0% of its units      route-19
                                          strip 60%, channels B   outside it
                                          and C 40%
-RTL against the database (eco12)         proven                  undecided on ``u_context.corr_index[7]``     eco-5
 ======================================== ======================= ============================================ ==========
 
-Among the checks that pass on all three are equivalence, the frozen-design
-check of the ECOs (no existing cell moved), the bench on the netlists, the
-static IR drop (0.22%), one symbol per cycle on the workload run, the
-crossings and the scan flush through all nine chains. The ECOs' routing
-passes run again over the routed base, which raises the router's count
-before it falls, so eco1 and eco12 have more markers than base. The causes of each miss are listed in ``signoff/pending``.
+Among the checks that pass on all three are equivalence of each ECO
+database with its patched RTL and of every database with the RTL, the
+frozen-design check of the ECOs (no existing cell moved), the bench on the
+netlists, the static IR drop (0.20% in base), one symbol per cycle on the
+workload run, the crossings and the scan flush through all nine chains.
+The ECOs' routing passes run again over the routed base, which raises the
+router's count before it falls, so eco1 and eco12 have more markers than
+base. The causes of each miss are listed in ``signoff/pending``.

@@ -80,4 +80,7 @@ eco-5      sign-off            -3.55      -1,183      -0.25     5,882       3,46
 route-18   detailed route      --         --          --        5,882       --       --          ``route-17.rst``, route-17's global route at fourteen threads, router counts equal to route-17's through pass 10 (2,735), stopped in pass 11
 release-6  detailed route      --         --          --        5,882       --       --          ``route-19.rst``, make signoff from a clean checkout of route-18's commit with twenty passes, route-17's global route and router counts through pass 5, stopped in pass 6
 route-19   sign-off            -2.59      -692        -0.29     2,454       191      532,872     ``route-19.rst``, ``route-19/``, expiry scan on port 0 and port 1 of the state macros tied off, overflow over u_state4 and u_state5 from 2,581 to 189, twenty passes to 193 router violations, DRC 333, LVS 13 shorts, sign-off's figures, the best routed database
+route-20   global route        -4.95      -144        +0.05     7,329       --       --          ``route-19.rst``, route-19 with a 66% density cap over x = 700 to 1,200 um of channel A, placed at one thread, channel A's overflow 3,913 against 1,497, slack after the tree, not taken
+eco-6      sign-off            -3.98      -819        -0.29     2,454       1,284    534,256     ``eco-6.rst``, ``eco-6/``, ECO 1 and ECO 2 on route-19, eco1 SIGNOFF OPEN (23 passed), eco12 open but for its stale rtl row, eco1's figures in the row; eco12 -3.98 ns, 965 markers, DRC 525, LVS 36 shorts; views of all three databases (views-5)
+release-7  sign-off            -2.59      -692        -0.29     2,454       191      532,872     ``release-7.rst``, ``release-7/``, make global-route and make gds from a clean checkout of b6f07df, route-19's databases byte for byte, router counts equal in all twenty passes, base SIGNOFF OPEN with record passing
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================

@@ -180,5 +180,65 @@ context-switch probe (23 cycles), the correction margin over the eleven
 bench runs and the range check passed, the floorplan check missed the same
 three bands (channel A at 74.7%), and the clock-tree script failed on 4 of
 10 macro clock pins. Route-19 is the best routed database. ECO 1 and ECO 2
-have not yet run on it, its views have not been built, and no clean
-checkout has built it.
+ran on it in run eco-6, and run release-7 rebuilt it from a clean
+checkout.
+
+Channel A's overflow
+--------------------
+
+Channel A's cells stand at 74 to 78% in every 100 um column of the band
+(``5_1_grt.odb``), yet 832 of its 892 horizontal overflow lie at x = 700 to
+1,200 um, and no routing cell there overflows by more than 3. The nets in
+those cells were counted from the congestion report, their horizontal
+demand from the global route's met1 and met3 guides (``route.guide``), and
+each net was traced through repeaters to the registers, clock gates and
+macros at its ends, whose names give the unit. A cell without such a name
+took the unit of its nearest named neighbour in the netlist.
+
+==============================================  ========  ==============
+nets in channel A's overflowing horizontal      nets      share of the
+cells, by the units at their ends                         overflow
+==============================================  ========  ==============
+``u_context`` internal, engine and multiplier   1,019     23.0%
+``u_context`` internal, registers and control   732       17.1%
+``u_context`` to the state macros               265       11.3%
+``u_context`` to the accumulators, correlator   456       11.1%
+and input stage
+configuration, handshake and core-side          314       9.0%
+registers to ``u_context``
+clock tree                                      237       6.8%
+``u_pilot_corr`` internal                       548       6.7%
+==============================================  ========  ==============
+
+``u_context`` is at one end of about three quarters of this overflow. Its
+engine sits at x = 917 to 1,178 um and its multiplier at x = 1,191 to
+1,412 um, and the nets that it drives take 2.64 um of horizontal guide per
+um2 of its cells, against 1.1 to 1.8 for the interpolator, the output stage
+and the correlator. Nets with every end outside the window carry 2.3% of
+its horizontal wire, so the overflow is the engine's own wiring, not
+traffic passing through. The excess is about one track in each routing
+cell of the window, so it would take a cut of roughly 10 to 15% of the
+non-clock demand there.
+
+Run route-20 tried the first candidate, a density cap of 66% over x = 700
+to 1,200 um of channel A beside 85% on either side (``flow/blockages.tcl``
+in a copy, placed and routed globally at one thread). It made every figure
+worse, so it is not taken:
+
+==================================  ==============  ==============
+figure                              route-19        route-20
+==================================  ==============  ==============
+placed setup at ss, before the tree -7.70 ns        -9.07 ns
+setup at ss after the tree          -0.97 ns        -4.95 ns
+global routing overflow             2,454           7,329
+listed overflow in channel A        1,497           3,913
+listed overflow inside the macros   409             2,422
+total wirelength                    3,654,164 um    3,803,093 um
+==================================  ==============  ==============
+
+The engine's cells, spread over a wider stretch, took their wiring with
+them, and channel A's own overflow rose, vertical above all (2,165 against
+605), while more nets crossed ``u_state0``, ``u_state3`` and ``u_state4``.
+The next candidate is the parameter select inside the core-side
+registers, which would halve the configuration wires to the engine at the
+cost of one cycle and a change after the freeze.

@@ -20,49 +20,36 @@ the register file runs along the south edge. The few wires left over
 `u_state4` are repeated nets from the gap between the burst buffers to the
 output stage.
 
-Release 1.1 is commit 1a3d07c ("Route-16's second sign-off run: record
-passes with its figures in runs/signoff.csv, SIGNOFF OPEN with 23 passed"),
-with the ECO variants' recorded figures and this status added after it.
-From a clean checkout of it, `make -k -j 4 signoff` built the base, ECO 1
-on the routed base and ECO 2 on ECO 1, ran the project's own checks and
-judged all three variants with the sign-off command in 164 minutes (run
-release-5, `runs/release-5.rst`). The base came out SIGNOFF OPEN, and
-both ECO variants SIGNOFF FAIL on `record` alone, because
-`runs/signoff.csv` still held their figures on the older base. Their
-second runs on the same databases with `--record` wrote the new figures
-and came to SIGNOFF OPEN. The block is not
-signed off: every other miss is listed in `signoff/pending` with its
-figure and cause. The base is route-16, which the clean build repeated
-byte for byte: synth-10's RTL in route-8's floorplan, route-9b's global
-route (overflow 5,882) with a slew and capacitance repair on its
-estimates, and ten detailed-routing passes. Setup misses by 3.54 ns at ss.
-Global routing closure has been missed by five attempts: routes 3 to 6,
-route-7, route-8, route-9b and routes 11 to 13. Release 1.0 (commit
-88c1249, run release-3) had route-10 as its base, with setup at -6.38 ns.
+The block is not signed off. Every miss is listed in `signoff/pending`
+with its figure and cause, and global routing closure has been missed by
+six attempts: routes 3 to 6, route-7, route-8, route-9b, routes 11 to 13
+and route-19.
 
-Since release 1.1 the flow runs twenty detailed-routing passes instead of
-ten, and route-17, route-16's global route routed with them, came to 1,970
-routing markers, 1,622 DRC violations and 8 LVS shorts in sign-off, against
-route-16's 3,644, 2,511 and 77, with timing unchanged. ECO 1 and ECO 2 on it
-(run eco-5) are both SIGNOFF OPEN.
+The base is route-19: the RTL at HEAD, whose expiry scan reads through
+port 0 of the state macros, in route-8's floorplan, with the slew and
+capacitance repair on the global route's estimates and twenty
+detailed-routing passes. Moving the scan off port 1 took its 64 read-data
+wires off `u_state4` and `u_state5` and cut the global routing overflow
+from 5,882 to 2,454. Route-19 came to 191 routing markers, 333 DRC
+violations and 13 LVS shorts in sign-off, and setup at ss to -2.59 ns
+(SIGNOFF OPEN, 22 passed). A clean checkout rebuilt it in run release-7
+(`runs/release-7.rst`), byte for byte through the global route. ECO 1 and
+ECO 2 ran on it in run eco-6 (`runs/eco-6.rst`), and `make views` built
+the views of all three databases there.
 
-The expiry scan has since moved from port 1 of the state macros to port 0,
-which took its 64 read-data wires off `u_state4` and `u_state5` and cut the
-global routing overflow from 5,882 to 2,454 (run route-19, the RTL at
-HEAD). Routed with the same twenty passes, route-19 came to 191 routing
-markers, 333 DRC violations and 13 LVS shorts in sign-off, and setup at ss
-to -2.59 ns against -3.54 (SIGNOFF OPEN, 22 passed). It is the best routed
-database. The base figures below are route-19's where they name it. The ECO figures are still eco-5's, on route-17 and the RTL before the
-change, since the ECO scripts have not yet run on route-19.
+Release 1.1 is commit 1a3d07c, whose `make -k -j 4 signoff` from a clean
+checkout built route-16 and both ECOs on it in 164 minutes (run release-5),
+and release 1.0 is commit 88c1249 on route-10 (run release-3). Their
+figures are in `runs/`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -2.59 ns at sign-off, 791 endpoints, met at tt (route-19); -3.54 ns, 976 endpoints, -0.52 ns at tt (route-17); eco1 -3.55 ns, eco12 -3.57 ns on route-17 (eco-5); -6.38 ns in release 1.0 (release-3); -0.97 ns after the tree, -7.70 ns placed (route-19) | route-19, route-17, eco-5, release-3 |
-| hold, every corner | no violation | -0.294 ns at ss, -0.155 ns at tt, -0.111 ns at ff at sign-off (route-19); -0.251, -0.165 and -0.086 ns (route-17); eco1 -0.250 ns and eco12 -0.255 ns at ss (eco-5); +0.037 ns after the tree's repair (route-19) | route-19, route-17, eco-5 |
-| symbols per cycle, workload run | 1.0 | 1.0 in every variant | route-19, eco-5 |
-| context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst, in every variant | context-switch probe, route-19, eco-5 |
+| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -2.59 ns at sign-off, 791 endpoints, met at tt (route-19, release-7); eco1 -3.98 ns and eco12 -3.98 ns, 844 endpoints, on ECO 1's comparison (eco-6); -3.54 ns (route-17); -6.38 ns in release 1.0 (release-3); -0.97 ns after the tree, -7.70 ns placed (route-19) | route-19, release-7, eco-6, route-17, release-3 |
+| hold, every corner | no violation | -0.294 ns at ss, -0.155 ns at tt, -0.111 ns at ff at sign-off (route-19); -0.251, -0.165 and -0.086 ns (route-17); eco1 -0.290 ns and eco12 -0.289 ns at ss (eco-6); +0.037 ns after the tree's repair (route-19) | route-19, route-17, eco-6 |
+| symbols per cycle, workload run | 1.0 | 1.0 in every variant | route-19, eco-6 |
+| context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst, in every variant | context-switch probe, route-19, eco-6 |
 | standard cells | about 38,000 | 61,552 (70,616 at the freeze) | route-19 (synth-8) |
 | utilization at the start | 48% | 47.83% at the freeze, 42.51% now, in the frozen outline | synth-8, route-19 |
 | die area | 2,793,074 um2 at most (outline of the freeze) | 2,793,074 um2 | route-5, route-7 |
@@ -70,18 +57,18 @@ change, since the ECO scripts have not yet run on route-19.
 | mutants caught (all, control logic) | 85%, 70% | 90%, 95% | route-19's RTL (`runs/mutants.rst`) |
 | line and branch coverage | 90% | 97.4%, 96.3% | route-19's RTL |
 | global routing overflow | none | 2,454 after the tree, 1,497 of the listed overflow in channel A (route-19); 5,882 (route-9b to route-17), 7,277 in route-12, 9,698 in route-8, 27,743 in route-7, 47,194 in route-5 | route-19, route-9b, route-12, route-8, route-7, route-5 |
-| detailed routing | no violation | 193 violations after twenty passes and 191 markers in sign-off's check (route-19); 1,970 markers (route-17); eco1 3,460 and eco12 3,163 markers on route-17 (eco-5); 7,485 after five passes (route-10, release 1.0) | route-19, route-17, eco-5, release-3 |
-| antennas | no violation | 579 nets (route-19); 684 (route-17); eco1 691, eco12 699 (eco-5), not repaired (repair after global routing failed while it overflows, antenna-1); 74 after a repair on the routed database, which left 26,971 router violations (antenna-2) | route-19, route-17, eco-5, antenna-1, antenna-2 |
-| port registers' skew | 0.5 ns | clk_core 0.638 ns at ss at sign-off, 13 of 507 registers (route-19); 0.548 ns (route-17); eco1 0.542 ns and eco12 0.541 ns (eco-5); clk_core 0.363 ns and clk_fabric 0.167 ns from their mean at ss with placement parasitics (route-9b) | route-19, route-17, eco-5, route-9b |
-| clock slew | 150 ps at tt | 179 ps at sign-off, 82 of 7,038 clock pins over (route-19); 170 ps in route-17 and eco-5; 144 ps with placement parasitics (tree-3) | route-19, route-17, eco-5, tree-3 |
-| slew and capacitance | Liberty's and the SDC's limits | 751 and 169 pins over at ss, worst 6.52 ns and 358.8 fF on one net (route-19); 819 and 200 (route-17); eco1 862 and 213, eco12 873 and 213, worst ECO 1's own at 7.42 ns and 975 fF (eco-5) | route-19, route-17, eco-5 |
-| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 4 of 10 pins beyond 0.3 ns at ss on the routed database, the burst buffers' (route-19); 8 of 16 in route-17 and eco-5, none at ff; none beyond 0.3 ns at ss with placement parasitics (route-9b) | route-19, route-17, eco-5, route-9b |
+| detailed routing | no violation | 193 violations after twenty passes and 191 markers in sign-off's check (route-19); eco1 1,284 and eco12 965 markers (eco-6); 1,970 markers (route-17); 7,485 after five passes (route-10, release 1.0) | route-19, eco-6, route-17, release-3 |
+| antennas | no violation | 579 nets (route-19); eco1 594, eco12 601 (eco-6); 684 (route-17), not repaired (repair after global routing failed while it overflows, antenna-1); 74 after a repair on the routed database, which left 26,971 router violations (antenna-2) | route-19, eco-6, route-17, antenna-1, antenna-2 |
+| port registers' skew | 0.5 ns | clk_core 0.638 ns at ss at sign-off, 13 of 507 registers (route-19); 0.638 ns in eco1 and eco12 (eco-6); 0.548 ns (route-17); clk_core 0.363 ns and clk_fabric 0.167 ns from their mean at ss with placement parasitics (route-9b) | route-19, eco-6, route-17, route-9b |
+| clock slew | 150 ps at tt | 179 ps at sign-off, 82 of 7,038 clock pins over (route-19); the same in eco-6; 170 ps in route-17; 144 ps with placement parasitics (tree-3) | route-19, eco-6, route-17, tree-3 |
+| slew and capacitance | Liberty's and the SDC's limits | 751 and 169 pins over at ss, worst 6.52 ns and 358.8 fF on one net (route-19); eco1 880 and 184, eco12 888 and 187, worst capacitance ECO 1's own at 935 fF (eco-6); 819 and 200 (route-17) | route-19, eco-6, route-17 |
+| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 4 of 10 pins beyond 0.3 ns at ss on the routed database, the burst buffers' (route-19); the same in eco-6, none beyond 0.3 ns at ff (route-19, eco-6); 8 of 16 in route-17; none beyond 0.3 ns at ss with placement parasitics (route-9b) | route-19, eco-6, route-17, route-9b |
 | cell area by band after the tree | channel A 72%, west strip 60%, channels B and C 40% | 74.7%, 58.1%, 23.3% on the final database | route-19 |
-| scan flush, all nine chains | no lost or stuck bit | passes on the final database of every variant | route-19, eco-5 |
-| static IR drop | 3% per rail | 0.20% (route-19); 0.22% in route-17 and eco-5 | route-19, route-17, eco-5 |
-| power, workload run | (none) | 105.8 mW (route-19); 116.4 mW in route-17 and eco-5 | route-19, route-17, eco-5 |
-| LVS | clean | 13 shorts in the extracted netlist, VDD with VSS among them, and 44 wires touching a macro's inner met1 (route-19); 8 shorts and 10,339 such places (route-17); eco1 46, eco12 48 shorts (eco-5) | route-19, route-17, eco-5 |
-| DRC | no violation | 333 violations, nearly all met1 spacing (route-19); 1,622 (route-17); eco1 1,860, eco12 1,845 (eco-5); 2,970 in release 1.0 (release-3) | route-19, route-17, eco-5, release-3 |
+| scan flush, all nine chains | no lost or stuck bit | passes on the final database of every variant | route-19, release-7, eco-6 |
+| static IR drop | 3% per rail | 0.20% (route-19); passes in eco-6; 0.22% in route-17 | route-19, eco-6, route-17 |
+| power, workload run | (none) | 105.8 mW (route-19), 105.9 mW in eco1 and eco12 (eco-6); 116.4 mW in route-17 | route-19, eco-6, route-17 |
+| LVS | clean | 13 shorts in the extracted netlist, VDD with VSS among them, and 44 wires touching a macro's inner met1 (route-19); eco1 53 and eco12 36 shorts (eco-6); 8 shorts and 10,339 such places (route-17) | route-19, eco-6, route-17 |
+| DRC | no violation | 333 violations, nearly all met1 spacing (route-19); eco1 593, eco12 525 (eco-6); 1,622 (route-17); 2,970 in release 1.0 (release-3) | route-19, eco-6, route-17, release-3 |
 
 Figures from synthesis, placement and the tree use the SRAMs' typical-only
 timing view with a 10% derate, so the macro paths are estimates. Placed
@@ -92,7 +79,7 @@ figures are of the RTL as frozen, and route-7's and tree-2's of later
 commits, so no row mixes one layout's figures into another's.
 `runs/README.rst` holds the table of all runs and the record of each,
 `runs/signoff.rst` the sign-off runs, and `runs/signoff.csv` the figures of
-route-19 and the two ECO databases of eco-5.
+route-19 and the two ECO databases of eco-6.
 
 ## RTL freeze and changes after it
 
@@ -139,20 +126,19 @@ Each ECO is a script on the routed database (`flow/eco1.tcl`,
 `flow/eco2.tcl`, run by `flow/eco.tcl` through `make eco-db`), which inserts
 its cells in free sites with every existing cell locked, hangs new flops on
 a neighbour's clock leaf and scan chain, routes the changed nets in five
-incremental passes and extracts the result. On route-17 ECO 1 added 171
-cells and ECO 2 26 more, as in release 1.1, and neither moved an existing
-cell (run eco-5). Both variants passed `equiv` against their patched RTL
-and `frozen` against the base, eco1 passed `rtl`, and eco12's `rtl` was
-undecided on `u_context.corr_index[7]`, a register that synthesis loads
-with a constant 1 and that its random cycles never moved. Their setup at ss
-stays on the base's paths (-3.55 and -3.57 ns). Their five routing passes
-leave more markers than the base's twenty (3,460 and 3,163 against 1,970),
-since the router's count rises as soon as it routes again over the routed
-base (`runs/eco-5.rst`, `runs/passes-1.rst`).
+incremental passes and extracts the result. On route-19 ECO 1 added 162
+cells and ECO 2 26 more, and neither moved an existing cell (run eco-6).
+Both variants passed `equiv` against their patched RTL, `rtl` against it,
+and `frozen` against the base, and came to SIGNOFF OPEN with the base's
+seven classes open (eco12 once its stale `rtl` row was removed). ECO 1's
+dark-time comparison now sets their worst setup path at ss (-3.98 ns
+against the base's -2.59). Their five routing passes leave 1,284 and 965
+markers against the base's 191, most of them on ECO 1's own nets in
+channel A (`runs/eco-6.rst`).
 
-`make views` built the hand-off views of route-17 and both ECO databases
-on it (run views-4 in `runs/eco-5.rst`). The pins, pin order and LEF are
-the same in all three, and the integration notes give the arcs, the budgets read
+`make views` built the hand-off views of route-19 and both ECO databases
+(run views-5 in `runs/eco-6.rst`). The pins and pin order are the same in
+all three, and the integration notes give the arcs, the budgets read
 against them and what ECO 1 and ECO 2 change at the boundary
 (`doc/integration.rst`).
 
@@ -178,7 +164,10 @@ Open, with the figures above:
   units is about 307,400 um2 synthesized, against about 370,500 um2 in
   synth-10. Route-19, with the slew and capacitance repair on the global
   route's estimates and twenty detailed-routing passes, is the best routed
-  database.
+  database. Three quarters of channel A's overflow in route-19 lies on
+  nets of the context engine, whose wiring is the densest of the band at
+  x = 700 to 1,200 um. A density cap over that stretch (route-20) raised
+  the overflow to 7,329 and is not taken (`runs/route-19.rst`).
 - Detailed routing of the base still leaves 193 violations after twenty
   passes (route-19), against 1,871 in route-17, whose violations lay
   nearly all over `u_state4` and `u_state5`. Ten passes left 3,603
@@ -186,17 +175,17 @@ Open, with the figures above:
   detailed route on the routed database first raises the router's count
   to 5,824 and ends above where it began (passes-1), so the flow takes its
   twenty passes in one detailed route.
-- ECO 1's buffered acquisition values still detour round channel A's
-  congestion, and the buffer of one `p11` bit drives 975 fF against its
-  353 fF limit, while one gate of the `p11` reset sees 7.42 ns of slew
-  (eco-5; 695 fF and 6.39 ns on route-16 in release-5).
-- No clean checkout has yet built the base with the flow's twenty passes.
-  Run release-6, a clean build of route-17's commit, repeated route-17's
-  global route and router counts through pass 5 and was stopped to give
-  route-19 the threads. Route-19 ran through the global route at four
-  threads and routed at fourteen, and its detailed route took 209 minutes,
-  so a clean `make signoff` now takes about five hours. ECO 1 and ECO 2
-  have not yet run on route-19.
+- ECO 1's routing. Its five passes leave the router's count at 9,781
+  against the base's 193, and ECO 2's five passes over that result bring it
+  to 1,022, so ECO 1 needs more passes. Its buffered acquisition values
+  still detour round channel A's congestion, the buffer of one `p11` bit
+  driving 935 fF against its 353 fF limit, and its dark-time comparison
+  now sets the ECO variants' worst setup path (-3.98 ns, eco-6).
+- A clean checkout has rebuilt the base byte for byte (release-7, with
+  the stages up to the global route at four threads), but no single
+  `make signoff` from a clean checkout has yet built all three variants
+  with the flow's twenty passes. It would take about six hours, most of
+  it in detailed routing (218 minutes in release-7).
 - Antennas. Repair after global routing placed 1,436 diodes but could not
   route their nets while the global route overflows (antenna-1). Repair
   after detailed routing (`make antennas`) left 74 of the 693 antenna nets,
@@ -251,8 +240,8 @@ Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK at
 
     make test          # what CI runs: lock, case check, bench, coverage and
                        # mutants, reset simulation, context-switch probe,
-                       # synthesis, global placement, signoff --early,
-                       # floorplan check
+                       # expiry scan's window, synthesis, global placement,
+                       # signoff --early, floorplan check
     make place         # on through buffering, sizing and detailed placement
     make tree          # clock tree, constraints read again, repair
     make route         # global and detailed routing
