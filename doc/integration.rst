@@ -79,9 +79,9 @@ alone is seen at the ports as follows (PTRK interface, Resets).
 +-------------------------------+--------------------------------+--------------------------------+
 | then, until the fabric's      | Strobes are ignored and        | Core-side registers answer     |
 | resend of the configuration   | counted in IGNORED_STROBES.    | ERROR until STATUS bit 0       |
-| ends                          | ``dec_sym`` and ``dec_flags``  | clears. During the resend      |
-|                               | are undefined until the first  | (STATUS bit 1) configuration   |
-|                               | symbol.                        | writes wait.                   |
+| ends                          |                                | clears. During the resend      |
+|                               |                                | (STATUS bit 1) configuration   |
+|                               |                                | writes wait.                   |
 +-------------------------------+--------------------------------+--------------------------------+
 | ``rst_fabric_n`` low, and two | Bursts of enabled beams go on. | ``ahb_hreadyout`` is high,     |
 | clk_fabric cycles after it    |                                | ``ahb_hresp`` OKAY and         |

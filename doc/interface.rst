@@ -133,7 +133,8 @@ dec_bp   code      cycle k+1
 ======== ========= ==============================================================
 0        go        a symbol may be presented
 1        one more  a symbol may be presented if none has been presented since the
-                   last cycle that go governed
+                   last cycle that go governed. A core reset counts as a cycle
+                   that go governed.
 2, 3     stop      no symbol is presented
 ======== ========= ==============================================================
 
@@ -153,16 +154,16 @@ Presentation
 
 ``dec_valid`` is high in each cycle that presents a new symbol on ``dec_sym``
 and ``dec_flags``. While it is low the two keep the last symbol presented.
-After a core reset they have no defined value until the first symbol is
-presented.
+A core reset clears ``dec_valid``, ``dec_sym`` and ``dec_flags``.
 
 The symbols of accepted bursts come in burst order and, within a burst, in
 index order, each once, except those dropped under the drop and tail rules of
 PTRK block specification, Burst buffers and output. The time from a burst's
 first word to its first symbol at the port is not fixed, because readout
-waits until the burst is ready and the burst before it has drained. With
-``smp_valid`` high in every cycle, zero timing rate and the decoder at go, the
-block delivers one symbol per cycle.
+waits until the burst is ready and the burst before it has drained. With zero
+timing rate and the decoder at go, the block delivers one symbol per cycle
+while ``smp_valid`` is high in every cycle, within the input limit of PTRK
+block specification, Cubic interpolation.
 
 Flags
 -----
@@ -365,7 +366,8 @@ must accept either.
 +------------------------------------+----------------------------------------------------------+
 | a strobe for beam b that ends a    | The ended burst is neither written nor forwarded. The    |
 | burst of b which broke a burst     | restored state is the outgoing context if that belongs   |
-| rule                               | to b, else the memory word if b's state is valid, else   |
+| rule                               | to b and b has not been disabled since it was taken,     |
+|                                    | else the memory word if b's state is valid, else         |
 |                                    | acquisition values.                                      |
 +------------------------------------+----------------------------------------------------------+
 | an AHB write to a parameter        | The order is free. Each engine step reads the value that |
@@ -385,6 +387,10 @@ must accept either.
 | a disable of beam b while a burst  | The burst runs on and delivers its symbols. It is not    |
 | of b runs                          | written back and its state is not forwarded, so the      |
 |                                    | beam's next burst starts from acquisition values.        |
++------------------------------------+----------------------------------------------------------+
+| a disable of beam b after the      | The write-back and any forwarding of that state are      |
+| strobe that ends b's burst and     | cancelled, and b's next burst starts from acquisition    |
+| before its write-back              | values.                                                  |
 +------------------------------------+----------------------------------------------------------+
 | a new burst and a buffer that      | The tail is dropped and counted in DROPPED_TAILS, and    |
 | still holds the unread tail of the | the new burst's first symbol carries flag 5. Symbols     |

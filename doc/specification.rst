@@ -132,6 +132,10 @@ strobe is ignored and counted (``IGNORED_STROBES``). Both end the running
 burst. The words after an ignored strobe are discarded until the next accepted
 strobe, and so are the words received before the first accepted strobe.
 
+The burst's first symbol must arrive between sample positions 2n - 3 and
+2n - 1 of its first word n (Cubic interpolation), where a restore takes the
+first predicted symbol instant. An acquisition start samples it at 2n - 1.
+
 Burst rules
 -----------
 
@@ -222,9 +226,17 @@ I and Q are interpolated alike by the cubic Lagrange polynomial in Farrow form:
 
 The interpolator produces at most one symbol per cycle. A word that gives two
 symbols takes two cycles, and the words behind it wait in a four-word input
-FIFO until idle input cycles let it catch up. With ``smp_valid`` high in every
-cycle, the rate must be zero or negative, which is the case for the
-throughput figure.
+FIFO until idle input cycles let it catch up. Each such word leaves one word
+more in the FIFO, each idle input cycle takes one out, and a word that gives no
+symbol takes none out. No input is lost as long as, from the last time the
+FIFO was empty, the two-symbol words outnumber the idle cycles by at most four.
+A two-symbol word comes from a timing correction that moves the symbol clock
+forward across a word boundary, at most one in 495 words (the apply indices
+are 496 or 512 symbols apart), or from a positive rate, at most one in 8,192
+words at the largest rate (2^-13 symbol per word). One idle cycle in every 256
+cycles is therefore always enough, and a 75 Msym/s carrier has about one in
+eleven. With ``smp_valid`` high in every cycle, the fifth such word loses
+input.
 
 Carrier NCO and derotator
 =========================
@@ -528,14 +540,12 @@ Under go a symbol may be presented in every cycle. Under one more exactly one
 symbol may be presented until go is shown again, whatever codes come in
 between. Under stop none is presented. ``dec_valid`` is high in each cycle that
 presents a new symbol, and ``dec_sym`` and ``dec_flags`` keep the last symbol
-presented while ``dec_valid`` is low. A core reset clears all three. The codes follow the stall-go flow
+presented while ``dec_valid`` is low. The codes follow the stall-go flow
 control of the OASIS network on chip (Mori et al., "Advanced Design Issues for
 OASIS Network-on-Chip Architecture", section III.E).
 
 Since carriers are at most 75 Msym/s and the drain runs at 82.5 Msym/s, a
-backlog clears while the decoder shows go. With ``smp_valid`` high in every
-cycle, zero rate and the decoder at go, the block delivers one symbol per
-cycle.
+backlog clears while the decoder shows go.
 
 Configuration and status
 ========================
@@ -549,7 +559,8 @@ an earlier transfer is still in flight is held with wait states until that
 transfer ends.
 
 After ``rst_fabric_n`` is released, and after the fabric sees the core leave
-reset, the fabric sends every configuration register and then an end marker.
+reset, the fabric sends every configuration register in address order, each
+value reaching the core as a write does, and then an end marker.
 The core ignores strobes from its reset until it receives the end marker. A
 beam whose enable bit is written 0 has its state-valid bit cleared. The core
 sends its status counters back through a second handshake, repeatedly, and the
@@ -565,8 +576,8 @@ Resets
 ======
 
 A core reset alone clears the core's configuration copy, beam enables and
-state-valid bits, empties the pipeline and both buffers, clears the counters
-and holds ``dec_valid`` low. The state memories keep their contents but every
+state-valid bits, empties the pipeline and both buffers, and clears the
+counters. The state memories keep their contents but every
 state is invalid. The fabric sees the reset and answers core-side accesses with
 ERROR, and when the core leaves reset the fabric resends the configuration.
 Strobes are ignored until the resend has finished.
