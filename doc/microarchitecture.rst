@@ -99,6 +99,8 @@ word_valid           1     out    a word of an accepted burst, to the timing FIF
 word_data            48    out    its samples
 word_start           1     out    first word of the burst; in cycle 10 for the strobe's word
 word_acq             1     out    the burst started from acquisition values
+burst_end            1     out    pulse in cycle 32 of an ignored strobe that ended an
+                                  accepted burst, dropped if a strobe is accepted first
 ==================== ===== ====== =====================================================
 
 ``strobe_accept`` is valid in exactly the cycle after ``strobe_valid``. The
@@ -264,8 +266,11 @@ Burst buffer and output
 buffers through ``ptrk_sram_buffer`` and issues reads when ``ptrk_output``
 shows room. ``ptrk_sram_buffer`` drives the macro's port 0 (write) and port 1
 (read) straight from its inputs and captures the read data, which is valid two
-cycles after the read request. The signals between ``ptrk_burst_buf`` and
-``ptrk_output`` are theirs to choose. The counters ``dropped_symbols`` and
+cycles after the read request. A buffer's burst ends when the next burst's
+start tag arrives or, for an ignored strobe, at ``burst_end``. By cycle 32 the
+first symbol of even a one-word burst has been written, and an accepted
+strobe in between leaves the end to its own start tag. The signals between
+``ptrk_burst_buf`` and ``ptrk_output`` are theirs to choose. The counters ``dropped_symbols`` and
 ``dropped_tails`` (16 bits, saturating) go to ``ptrk_core_regs``.
 
 Configuration and status

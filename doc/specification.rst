@@ -477,8 +477,10 @@ Q in bits 23:12) and a flag byte.
 Readout serves the bursts in order. It starts on a burst once the previous
 burst's buffer is empty and the burst is ready, which is when the first symbol
 derotated by the refined state is in the buffer, or the burst has ended, or its
-buffer is full. A burst that becomes ready only by filling or by ending before
-its header correction is known is read out unrefined, without rotation.
+buffer is full. The buffers see a burst's end at the next burst's first
+derotated symbol, or in cycle 32 after an ignored strobe that ends it. A burst
+that becomes ready only by filling or by ending before its header correction
+is known is read out unrefined, without rotation.
 
 A buffer is full when it holds 512 unread entries. No read is issued in a cycle
 that follows a stop code, so a stopped decoder leaves every symbol in the

@@ -441,6 +441,37 @@ def case_protocol():
     return stim, config, 0
 
 
+def case_ignored_end():
+    beam = Beam(5, Fraction(2, 100000), Fraction(1, 15), first_offset=Fraction(17, 20))
+    disabled = Beam(200, Fraction(1, 10000), Fraction(1, 3), first_offset=Fraction(1, 2))
+    stim = Stimulus("ignored_end")
+    config = configuration([beam.beam_id])
+
+    # an accepted burst too short for the rules, then a strobe of a disabled beam and no more words
+    time = stim.burst(beam, 1000, 100)
+    time = guard_then(stim, time, 150)
+    stim.burst(disabled, time, 1, field_beam=200)
+    return stim, config, 0
+
+
+def case_ignored_ends():
+    beam = Beam(5, Fraction(2, 100000), Fraction(1, 15), first_offset=Fraction(17, 20))
+    disabled = Beam(200, Fraction(1, 10000), Fraction(1, 3), first_offset=Fraction(1, 2))
+    stim = Stimulus("ignored_ends")
+    config = configuration([beam.beam_id])
+    time = 1000
+
+    # Short bursts, each ended by a strobe of a disabled beam. The second strobe comes
+    # soon after the first ignored one, so its burst must not take that one's end.
+    for words, idle in ((40, 8), (100, 150), (40, 150)):
+        time = stim.burst(beam, time, words)
+        time = guard_then(stim, time, 150)
+        time = stim.burst(disabled, time, 1, field_beam=200)
+        stim.idle(idle)
+        time += idle
+    return stim, config, 0
+
+
 def case_prediction():
     beams = {
         30: Beam(30, Fraction(2, 100000), Fraction(1, 24), first_offset=Fraction(17, 20)),
@@ -682,6 +713,8 @@ CASES = {
     "switch": case_switch,
     "switch_tight": case_switch_tight,
     "protocol": case_protocol,
+    "ignored_end": case_ignored_end,
+    "ignored_ends": case_ignored_ends,
     "prediction": case_prediction,
     "drain": case_drain,
     "expiry": case_expiry,

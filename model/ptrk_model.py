@@ -513,14 +513,18 @@ def readout_unrefined(burst):
 
     A burst of more than 192 symbols is ready by its refined symbol 192.
     One that ends before its header block is complete is read out
-    unrefined. Between the two, the outcome depends on the cycle in which
-    the header update finishes, which the model does not know.
+    unrefined. One that a strobe, accepted or ignored, ends after the
+    guard has its header correction by then. Otherwise the outcome depends
+    on the cycle in which the header update finishes, which the model does
+    not know.
     """
     count = len(burst["symbols"])
     if count > HEADER_APPLY:
         return False
     if not burst["header"]["known"]:
         return True
+    if burst["guard"] is not None and burst["guard"] >= GUARD_CYCLES:
+        return False
     raise ValueError("burst of %d symbols: readout depends on the header update latency" % count)
 
 

@@ -68,6 +68,7 @@ module ptrk #(
   wire [47:0] word_data;
   wire        word_start;
   wire        word_acq;
+  wire        burst_end;
   wire        hold_acq;
 
   ptrk_input u_input (
@@ -90,7 +91,8 @@ module ptrk #(
     .word_valid         (word_valid),
     .word_data          (word_data),
     .word_start         (word_start),
-    .word_acq           (word_acq)
+    .word_acq           (word_acq),
+    .burst_end          (burst_end)
   );
 
   // timing accumulator
@@ -467,6 +469,7 @@ module ptrk #(
     .der_acq         (der_acq),
     .der_pilot       (der_pilot),
     .der_predicted   (der_predicted),
+    .burst_end       (burst_end),
     .residual_valid  (residual_valid),
     .residual_phase  (residual_phase),
     .residual_freq   (residual_freq),

@@ -10,6 +10,7 @@ module ptrk_burst_buf (
   input  wire        der_acq,
   input  wire        der_pilot,
   input  wire        der_predicted,
+  input  wire        burst_end,
 
   input  wire        residual_valid,
   input  wire [23:0] residual_phase,
@@ -127,7 +128,10 @@ module ptrk_burst_buf (
   wire [1:0] read_from = {read_issue && reader, read_issue && !reader};
   wire [1:0] finish_from = {finish && reader, finish && !reader};
   wire [1:0] full_now = {fill1[9], fill0[9]};
-  wire [1:0] ready_now = occupied & (refined_seen | full_now | {!live, live});
+
+  // a burst ends at the next burst's first symbol, or at an ignored strobe
+  wire [1:0] ended = {!live, live} | ({live, !live} & {2{burst_end}});
+  wire [1:0] ready_now = occupied & (refined_seen | full_now | ended);
 
   // Each fill count is chosen among its outcomes with der_valid and der_start
   // last, because these come from the derotator's output registers across the

@@ -21,12 +21,14 @@ module ptrk_input (
   output wire        word_valid,
   output wire [47:0] word_data,
   output wire        word_start,
-  output wire        word_acq
+  output wire        word_acq,
+  output wire        burst_end
 );
 
   localparam STAGES = 10;
   localparam MIN_WORDS = 256;
   localparam GUARD = 96;
+  localparam END_DELAY = 30;
 
   // boundary registers
   reg        valid_in;
@@ -183,5 +185,29 @@ module ptrk_input (
   assign end_live = keep;
   assign end_last_time = last_time;
   assign end_protocol_error = keep && (word_count != MIN_WORDS || idle_count != GUARD);
+
+  // end of an accepted burst at an ignored strobe, for the burst buffers
+  // The pulse comes in cycle 32, after the ended burst's first symbol has reached the
+  // buffers even if the burst is a single word. An accepted strobe before then cancels
+  // it, because the new burst's first symbol ends the old burst in the buffers.
+  reg       live_at_strobe;
+  reg [4:0] end_delay;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_at_strobe <= 1'b0;
+      end_delay <= 5'd0;
+    end else begin
+      live_at_strobe <= keep;
+      if (line_strobe && strobe_accept)
+        end_delay <= 5'd0;
+      else if (line_strobe && live_at_strobe)
+        end_delay <= END_DELAY;
+      else if (end_delay != 5'd0)
+        end_delay <= end_delay - 5'd1;
+    end
+  end
+
+  assign burst_end = end_delay == 5'd1;
 
 endmodule

@@ -1768,6 +1768,8 @@ module ptrk_tb;
       check_parameter_effects;
     end else if (test_name == "protocol") begin
       run_case("protocol");
+      run_case("ignored_end");
+      run_case("ignored_ends");
     end else if (test_name == "prediction") begin
       run_case("prediction");
     end else if (test_name == "drain") begin
