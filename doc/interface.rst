@@ -374,7 +374,14 @@ must accept either.
 |                                    | steps.                                                   |
 +------------------------------------+----------------------------------------------------------+
 | an AHB write to a BEAM_ENABLE word | The order is free. The strobe is accepted or ignored by  |
-| and a strobe for one of its beams  | the enable that the core holds in the strobe's cycle.    |
+| and a strobe for one of its beams  | the enable that the core holds in the strobe's cycle. A  |
+|                                    | write that reaches the core in that cycle (cycle 1 of    |
+|                                    | the switch) comes after the strobe. Acceptance, the      |
+|                                    | restored state and the capture and forwarding of the     |
+|                                    | ended burst follow the bits from before the write. A     |
+|                                    | burst of a beam that the write disables, ended or new,   |
+|                                    | is then not written back, and the beam's state-valid bit |
+|                                    | is cleared.                                              |
 +------------------------------------+----------------------------------------------------------+
 | a disable and an enable of the     | The second write waits until the first transfer ends, so |
 | same beam in quick succession      | both reach the core in the order written. The state-     |

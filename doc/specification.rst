@@ -376,9 +376,9 @@ Restore and predict
 
 When a strobe for beam b is accepted, the context engine chooses the beam's
 state: the outgoing context taken from the burst that this strobe ends, if that
-burst is of beam b and is written back (its write-back has not reached the
-memory yet), else the memory word if beam b's state-valid bit is set, else
-acquisition values. Every older write-back has reached the memory by then. Acquisition values are zero phases, frequencies and rates,
+burst is of beam b, was not disabled while it ran and broke no burst rule,
+else the memory word if beam b's state-valid bit is set, else acquisition
+values. Every older write-back has reached the memory by then. Acquisition values are zero phases, frequencies and rates,
 covariance entries 11 and 22 from the ``*_ACQ`` registers and entry 12 zero.
 A burst started from acquisition values carries that flag on every symbol,
 and its covariance is not predicted.
@@ -412,7 +412,8 @@ and the refined flag is set if any update of the burst passed the lock level.
 The outgoing context is then written to the beam's address and the beam's
 state-valid bit is set. A burst whose beam was disabled while it ran is not
 written back, and its outgoing context is not forwarded. A burst that ends in a protocol error is not taken or
-written. A pilot block that the burst's end cuts short is discarded.
+written. An enable write that arrives in cycle 1 of the switch is applied
+after the strobe, as PTRK interface, Requests that meet, states. A pilot block that the burst's end cuts short is discarded.
 
 Context switch
 --------------

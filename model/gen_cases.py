@@ -39,6 +39,7 @@ class Stimulus:
         self.strobe_time = None
         self.bursts = 0
         self.midwrites = []
+        self.before_writes = None
         self.notes = []
         self.placed = {}
         self.steers = []
@@ -87,9 +88,9 @@ class Stimulus:
         falls offset cycles after the expiry scan asks for the beam's read"""
         self.steers.append((len(self.lines), beam.beam_id, offset))
 
-    def run(self, config, mode=0, model_variant=None):
+    def run(self, config, mode=0, model_variant=None, writes=None):
         chosen = variant if model_variant is None else model_variant
-        return PtrkModel(config, chosen).run(self.lines, mode, self.midwrites)
+        return PtrkModel(config, chosen).run(self.lines, mode, self.midwrites if writes is None else writes)
 
 
 def configuration(enabled, **changes):
@@ -472,6 +473,53 @@ def case_ignored_ends():
     return stim, config, 0
 
 
+def case_disable_at_strobe(name, earlier_beam):
+    """beam 1 disabled at the strobe of its burst C, which ends a burst of earlier_beam
+
+    The case's write reaches the model just after C's strobe, which is then
+    accepted and its burst disabled. The bench sweeps the write across the
+    strobe, so the expectations with the write just before the strobe, which
+    ignore C, are kept as well.
+    """
+    beams = {
+        1: Beam(1, Fraction(2, 100000), Fraction(1, 15), first_offset=Fraction(17, 20)),
+        2: Beam(2, Fraction(-3, 100000), Fraction(-1, 20), first_offset=Fraction(9, 10)),
+    }
+    stim = Stimulus(name)
+    config = configuration(beams)
+    enables = dict(config)[BEAM_ENABLE_BASE]
+    time = 1000
+    for beam_id in (1, earlier_beam):
+        time = choose_start(stim, config, beams[beam_id], time)
+        time = stim.burst(beams[beam_id], time, 400)
+        time = guard_then(stim, time, 150)
+
+    strobe_line = len(stim.lines)
+    time = choose_start(stim, config, beams[1], time)
+    time = stim.burst(beams[1], time, 400)
+    time = guard_then(stim, time, 150)
+    time = choose_start(stim, config, beams[2], time)
+    enable_line = len(stim.lines) + 20
+    time = stim.burst(beams[2], time, 400)
+    time = guard_then(stim, time, 150)
+    time = choose_start(stim, config, beams[1], time)
+    time = stim.burst(beams[1], time, 400)
+    time = guard_then(stim, time, 150)
+
+    disable = (BEAM_ENABLE_BASE, enables & ~(1 << 1))
+    enable = (enable_line, BEAM_ENABLE_BASE, enables)
+    stim.midwrites = [(strobe_line + 1,) + disable, enable]
+    stim.before_writes = [(strobe_line,) + disable, enable]
+
+    after = stim.run(config)
+    before = stim.run(config, writes=stim.before_writes)
+    assert [burst["beam"] for burst in after["bursts"]] == [1, earlier_beam, 1, 2, 1]
+    assert [burst["beam"] for burst in before["bursts"]] == [1, earlier_beam, 2, 1]
+    assert after["bursts"][2]["source"] == ("outgoing" if earlier_beam == 1 else "memory")
+    assert after["bursts"][4]["source"] == before["bursts"][3]["source"] == "acquisition"
+    return stim, config, 0
+
+
 def case_prediction():
     beams = {
         30: Beam(30, Fraction(2, 100000), Fraction(1, 24), first_offset=Fraction(17, 20)),
@@ -715,6 +763,8 @@ CASES = {
     "protocol": case_protocol,
     "ignored_end": case_ignored_end,
     "ignored_ends": case_ignored_ends,
+    "disable_at_strobe": lambda: case_disable_at_strobe("disable_at_strobe", 2),
+    "disable_at_own_strobe": lambda: case_disable_at_strobe("disable_at_own_strobe", 1),
     "prediction": case_prediction,
     "drain": case_drain,
     "expiry": case_expiry,
@@ -733,17 +783,24 @@ def write_lines(path, lines):
             handle.write(line + "\n")
 
 
+def write_expectation(directory, suffix, stim, mode, result):
+    write_lines(os.path.join(directory, "expect%s.hex" % suffix),
+                ["%08X" % output_word(entry) for entry in result["output"]])
+    counters = result["counters"]
+    meta = [len(stim.lines), len(result["output"])] + [counters[name] for name in STATUS_NAMES] + [mode]
+    write_lines(os.path.join(directory, "meta%s.hex" % suffix), ["%08X" % value for value in meta])
+
+
 def write_case(directory, stim, config, mode, result):
     os.makedirs(directory, exist_ok=True)
     write_lines(os.path.join(directory, "stim.hex"), ["%021X" % line for line in stim.lines])
-    write_lines(os.path.join(directory, "expect.hex"), ["%08X" % output_word(entry) for entry in result["output"]])
     pairs = []
     for address, data in config:
         pairs += ["%08X" % address, "%08X" % data]
     write_lines(os.path.join(directory, "config.hex"), pairs + ["FFFFFFFF"])
-    counters = result["counters"]
-    meta = [len(stim.lines), len(result["output"])] + [counters[name] for name in STATUS_NAMES] + [mode]
-    write_lines(os.path.join(directory, "meta.hex"), ["%08X" % value for value in meta])
+    write_expectation(directory, "", stim, mode, result)
+    if stim.before_writes is not None:
+        write_expectation(directory, "_before", stim, mode, stim.run(config, mode, writes=stim.before_writes))
     if stim.midwrites:
         triples = []
         for cycle, address, data in stim.midwrites:

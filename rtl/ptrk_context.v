@@ -160,6 +160,9 @@ module ptrk_context #(
   );
 
   // running burst, not written back if its beam is disabled while it runs
+  // An enable write in the strobe's cycle counts as coming after the strobe. The
+  // strobe, the restore and the ending burst's capture use the bits from before
+  // the write, and the write then disables the new burst and cancels the capture's write-back.
   reg       burst_live;
   reg       burst_refined;
   reg       burst_disabled;
@@ -168,6 +171,7 @@ module ptrk_context #(
   wire      block_locked_now;
 
   wire live_disabled = enable_write && enable_index == live_beam[7:5] && !enable_data[live_beam[4:0]];
+  wire strobe_disabled = enable_write && enable_index == strobe_beam[7:5] && !enable_data[strobe_beam[4:0]];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -177,7 +181,7 @@ module ptrk_context #(
     end else if (strobe_valid) begin
       burst_live <= accept_now;
       burst_refined <= 1'b0;
-      burst_disabled <= 1'b0;
+      burst_disabled <= strobe_disabled;
     end else begin
       if (block_accept && block_locked_now)
         burst_refined <= 1'b1;
@@ -191,7 +195,7 @@ module ptrk_context #(
       live_beam <= strobe_beam;
   end
 
-  assign capture_now = strobe_valid && end_live && !end_protocol_error && !burst_disabled && !live_disabled;
+  assign capture_now = strobe_valid && end_live && !end_protocol_error && !burst_disabled;
 
   // a disable cancels a write-back that has not been made, so the beam's next burst acquires
   wire outgoing_disabled = enable_write && enable_index == outgoing_beam[7:5] && !enable_data[outgoing_beam[4:0]];
@@ -203,7 +207,7 @@ module ptrk_context #(
   reg        restore_forward;
   reg        restore_memory;
 
-  wire forward_now = capture_now ? (live_beam == strobe_beam) : (writeback_pending && !outgoing_disabled && outgoing_beam == strobe_beam);
+  wire forward_now = capture_now ? (live_beam == strobe_beam) : (writeback_pending && outgoing_beam == strobe_beam);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -271,7 +275,7 @@ module ptrk_context #(
       converting <= 1'b0;
     end else begin
       if (capture_now)
-        writeback_pending <= 1'b1;
+        writeback_pending <= !live_disabled;
       else if (outgoing_disabled || writeback_go)
         writeback_pending <= 1'b0;
 

@@ -125,6 +125,9 @@ module ptrk_tb;
   reg [31:0] meta [0:7];
   reg [31:0] midwrites [0:CONFIG_DEPTH-1];
   integer midwrite_count;
+  reg [31:0] expected_before [0:EXPECT_DEPTH-1];
+  reg [31:0] meta_before [0:7];
+  integer expected_before_count;
   integer arrival [0:EXPECT_DEPTH-1];
   integer stimulus_count;
   integer expected_count;
@@ -293,6 +296,16 @@ module ptrk_tb;
               if (count >= CONFIG_DEPTH)
                 fail($sformatf("%s holds more than %0d lines", path, CONFIG_DEPTH));
               midwrites[count] = value[31:0];
+            end
+            5: begin
+              if (count >= EXPECT_DEPTH)
+                fail($sformatf("%s holds more than %0d lines", path, EXPECT_DEPTH));
+              expected_before[count] = value[31:0];
+            end
+            6: begin
+              if (count >= 8)
+                fail($sformatf("%s holds more than 8 lines", path));
+              meta_before[count] = value[31:0];
             end
             default: begin
               if (count >= 8)
@@ -740,6 +753,11 @@ module ptrk_tb;
   integer symbols_seen;
   integer first_symbols;
   reg quiet;
+  integer after_miss;
+  integer before_miss;
+  reg [31:0] after_miss_word;
+  reg [31:0] before_miss_word;
+  realtime core_edge_time;
   reg hold_armed;
   reg [23:0] held_symbol;
   reg [7:0] held_flags;
@@ -815,6 +833,7 @@ module ptrk_tb;
     reg [1:0] governing;
     reg [1:0] code;
     core_cycle = core_cycle + 1;
+    core_edge_time = $realtime;
     if (core_cycle > watchdog_limit)
       fail($sformatf("watchdog: no verdict after %0d clk_core cycles", core_cycle));
     if (!rst_core_n) begin
@@ -861,6 +880,17 @@ module ptrk_tb;
         if (compare_mode == 3) begin
           if (received >= expected_count || {dec_flags, dec_sym} !== expected[received])
             differences = differences + 1;
+          received = received + 1;
+        end
+        if (compare_mode == 4) begin
+          if (after_miss < 0 && (received >= expected_count || {dec_flags, dec_sym} !== expected[received])) begin
+            after_miss = received;
+            after_miss_word = {dec_flags, dec_sym};
+          end
+          if (before_miss < 0 && (received >= expected_before_count || {dec_flags, dec_sym} !== expected_before[received])) begin
+            before_miss = received;
+            before_miss_word = {dec_flags, dec_sym};
+          end
           received = received + 1;
         end
         held_symbol = dec_sym;
@@ -1481,6 +1511,120 @@ module ptrk_tb;
     end
   endtask
 
+  function automatic string symbol_text(input [31:0] word);
+    symbol_text = $sformatf("flags %02x sym %06x", word[31:24], word[23:0]);
+  endfunction
+
+  // The case's first write disables the beam of the strobe on the line before it, and is swept
+  // across that strobe one clk_core cycle at a time. The strobe must be accepted with its burst
+  // disabled, or ignored, whichever the order in which the two reach the core, and once ignored
+  // it stays ignored for every later strobe.
+  task automatic run_disable_sweep(input string name);
+    integer count;
+    integer strobe_line;
+    integer delay;
+    integer index;
+    integer quiet_cycles;
+    integer seen;
+    integer accepted_runs;
+    integer ignored_runs;
+    reg accepted;
+    reg ignored;
+    begin
+      load_case(name);
+      load_file({"tests/cases/", name, "/expect_before.hex"}, 8, 5, expected_before_count);
+      load_file({"tests/cases/", name, "/meta_before.hex"}, 8, 6, count);
+      if (count != 8 || meta_before[1] != expected_before_count)
+        fail($sformatf("case %s: meta_before.hex does not match expect_before.hex", name));
+      if (midwrite_count < 2)
+        fail($sformatf("case %s: the sweep needs the disable and a later write", name));
+      strobe_line = midwrites[0] - 1;
+      if (stimulus[strobe_line][49:48] != 2'b11)
+        fail($sformatf("case %s: line %0d before the first write is not a strobe", name, strobe_line));
+
+      accepted_runs = 0;
+      ignored_runs = 0;
+      for (delay = 0; delay < 16; delay = delay + 1) begin
+        reset_both;
+        configure_case;
+        start_case;
+        compare_mode = 4;
+        after_miss = -1;
+        before_miss = -1;
+        play(0, strobe_line);
+
+        // The write starts at a fabric edge 2 to 3 ns after a core edge, so that it always reaches
+        // the core the same number of core cycles later and the sweep misses no cycle.
+        @(posedge clk_fabric);
+        while ($realtime - core_edge_time < 2.0 || $realtime - core_edge_time >= 3.0)
+          @(posedge clk_fabric);
+        fork
+          begin
+            op_clear;
+            op_write_case(midwrites[1][11:0], midwrites[2]);
+            ahb_go;
+          end
+          begin
+            repeat (delay)
+              @(posedge clk_core);
+            fork
+              play(strobe_line, stimulus_count);
+              issue_midwrites(midwrites[3], stimulus_count);
+            join
+          end
+        join
+
+        quiet_cycles = 0;
+        seen = received;
+        while (quiet_cycles < 400) begin
+          @(posedge clk_core);
+          quiet_cycles = (received == seen) ? quiet_cycles + 1 : 0;
+          seen = received;
+        end
+
+        // the counters tell which order the core saw
+        read_counters;
+        accepted = 1'b1;
+        ignored = 1'b1;
+        for (index = 0; index < 5; index = index + 1) begin
+          if (counter_read[index] !== {16'h0, meta[2 + index][15:0]})
+            accepted = 1'b0;
+          if (counter_read[index] !== {16'h0, meta_before[2 + index][15:0]})
+            ignored = 1'b0;
+        end
+        if (!accepted && !ignored)
+          fail($sformatf("case %s, strobe %0d cycles after the write: BURSTS %0d and IGNORED_STROBES %0d fit neither order",
+                         name, delay, counter_read[4], counter_read[1]));
+        if (accepted) begin
+          if (after_miss >= 0)
+            fail($sformatf("case %s, strobe %0d cycles after the write, accepted: symbol %0d is %s, expected %s", name, delay,
+                           after_miss, symbol_text(after_miss_word),
+                           after_miss < expected_count ? symbol_text(expected[after_miss]) : "none"));
+          if (received != expected_count)
+            fail($sformatf("case %s, strobe %0d cycles after the write, accepted: %0d of %0d symbols received", name, delay,
+                           received, expected_count));
+          if (ignored_runs > 0)
+            fail($sformatf("case %s: strobe %0d cycles after the write accepted, an earlier one ignored", name, delay));
+          accepted_runs = accepted_runs + 1;
+        end else begin
+          if (before_miss >= 0)
+            fail($sformatf("case %s, strobe %0d cycles after the write, ignored: symbol %0d is %s, expected %s", name, delay,
+                           before_miss, symbol_text(before_miss_word),
+                           before_miss < expected_before_count ? symbol_text(expected_before[before_miss]) : "none"));
+          if (received != expected_before_count)
+            fail($sformatf("case %s, strobe %0d cycles after the write, ignored: %0d of %0d symbols received", name, delay,
+                           received, expected_before_count));
+          ignored_runs = ignored_runs + 1;
+        end
+        $display("%s: %s, strobe %0d cycles after the write: %s", test_name, name, delay, accepted ? "accepted" : "ignored");
+        compared_total = compared_total + received;
+      end
+      if (accepted_runs == 0 || ignored_runs == 0)
+        fail($sformatf("case %s: the sweep did not cross the strobe (%0d accepted, %0d ignored)", name, accepted_runs,
+                       ignored_runs));
+    end
+  endtask
+
   task automatic run_ahb;
     integer address;
     integer size;
@@ -1770,6 +1914,8 @@ module ptrk_tb;
       run_case("protocol");
       run_case("ignored_end");
       run_case("ignored_ends");
+      run_disable_sweep("disable_at_strobe");
+      run_disable_sweep("disable_at_own_strobe");
     end else if (test_name == "prediction") begin
       run_case("prediction");
     end else if (test_name == "drain") begin
