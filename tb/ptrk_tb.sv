@@ -1616,7 +1616,10 @@ module ptrk_tb;
                            received, expected_before_count));
           ignored_runs = ignored_runs + 1;
         end
-        $display("%s: %s, strobe %0d cycles after the write: %s", test_name, name, delay, accepted ? "accepted" : "ignored");
+        if (accepted)
+          $display("%s: %s, strobe %0d cycles after the write: accepted", test_name, name, delay);
+        else
+          $display("%s: %s, strobe %0d cycles after the write: ignored", test_name, name, delay);
         compared_total = compared_total + received;
       end
       if (accepted_runs == 0 || ignored_runs == 0)
