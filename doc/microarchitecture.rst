@@ -270,8 +270,9 @@ cycles after the read request. A buffer's burst ends when the next burst's
 start tag arrives or, for an ignored strobe, at ``burst_end``. By cycle 32 the
 first symbol of even a one-word burst has been written, and an accepted
 strobe in between leaves the end to its own start tag. The signals between
-``ptrk_burst_buf`` and ``ptrk_output`` are theirs to choose. The counters ``dropped_symbols`` and
-``dropped_tails`` (16 bits, saturating) go to ``ptrk_core_regs``.
+``ptrk_burst_buf`` and ``ptrk_output`` are theirs to choose. The counters
+``dropped_symbols`` and ``dropped_tails`` (16 bits, saturating) go to
+``ptrk_core_regs``.
 
 Configuration and status
 ------------------------

@@ -412,8 +412,9 @@ and the refined flag is set if any update of the burst passed the lock level.
 The outgoing context is then written to the beam's address and the beam's
 state-valid bit is set. A burst whose beam was disabled while it ran is not
 written back, and its outgoing context is not forwarded. A burst that ends in a protocol error is not taken or
-written. An enable write that arrives in cycle 1 of the switch is applied
-after the strobe, as PTRK interface, Requests that meet, states. A pilot block that the burst's end cuts short is discarded.
+written. An enable write that arrives in cycle 1 of the switch takes effect
+after the strobe (PTRK interface, Requests that meet). A pilot block that the
+burst's end cuts short is discarded.
 
 Context switch
 --------------
