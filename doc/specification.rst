@@ -388,9 +388,9 @@ Restore and predict
 
 When a strobe for beam b is accepted, the context engine chooses the beam's
 state: the outgoing context taken from the burst that this strobe ends, if that
-burst is of beam b and is written back (its write-back has not reached the
-memory yet), else the memory word if beam b's state-valid bit is set, else
-acquisition values. Every older write-back has reached the memory by then. Acquisition values are zero phases, frequencies and rates,
+burst is of beam b, was not disabled while it ran and broke no burst rule,
+else the memory word if beam b's state-valid bit is set, else acquisition
+values. Every older write-back has reached the memory by then. Acquisition values are zero phases, frequencies and rates,
 covariance entries 11 and 22 from the ``*_ACQ`` registers and entry 12 zero.
 A burst started from acquisition values carries that flag on every symbol,
 and its covariance is not predicted.
@@ -424,7 +424,9 @@ and the refined flag is set if any update of the burst passed the lock level.
 The outgoing context is then written to the beam's address and the beam's
 state-valid bit is set. A burst whose beam was disabled while it ran is not
 written back, and its outgoing context is not forwarded. A burst that ends in a protocol error is not taken or
-written. A pilot block that the burst's end cuts short is discarded.
+written. An enable write that arrives in cycle 1 of the switch takes effect
+after the strobe (PTRK interface, Requests that meet). A pilot block that the
+burst's end cuts short is discarded.
 
 Context switch
 --------------
@@ -489,8 +491,10 @@ Q in bits 23:12) and a flag byte.
 Readout serves the bursts in order. It starts on a burst once the previous
 burst's buffer is empty and the burst is ready, which is when the first symbol
 derotated by the refined state is in the buffer, or the burst has ended, or its
-buffer is full. A burst that becomes ready only by filling or by ending before
-its header correction is known is read out unrefined, without rotation.
+buffer is full. The buffers see a burst's end at the next burst's first
+derotated symbol, or in cycle 32 after an ignored strobe that ends it. A burst
+that becomes ready only by filling or by ending before its header correction
+is known is read out unrefined, without rotation.
 
 A buffer is full when it holds 512 unread entries. No read is issued in a cycle
 that follows a stop code, so a stopped decoder leaves every symbol in the
