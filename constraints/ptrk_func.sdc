@@ -38,11 +38,13 @@ set_output_delay {*}$core_clock -max 10.0 [get_ports {scan_out[0] scan_out[1] sc
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$fabric_clock -max 10.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric_clock -min 0.0 [get_ports {scan_out[8]}]
+set_input_delay {*}$fabric_clock -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_clock -min 0.0 -add_delay [get_ports scan_en]
 
 if {$scan_free} {
   # With the controls free, the enable and mode nets would be timed at the
-  # functional period. They change only between shift and capture, a whole
-  # 40 ns shift cycle ahead of the next edge, so they get that cycle, of which
-  # the port budget takes 10 ns.
+  # functional period. They change only on the 40 ns shift clock, so the flow
+  # bounds them by that period, which counts the 10 ns input delay as shift
+  # mode does.
   set_max_delay 40.0 -from [get_ports {scan_en scan_mode}]
 }

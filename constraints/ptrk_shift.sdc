@@ -1,8 +1,10 @@
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 create_clock -name clk_fabric -period 40.0 [get_ports clk_fabric]
 
-set_case_analysis 1 [get_ports scan_en] ;# shift, every flop takes its scan input
-set_case_analysis 1 [get_ports scan_mode] ;# reset ports reach every flop and every clock gate is open
+# scan_mode selects the reset bypass for a whole test session. The tester sets
+# it before the first shift, with the clocks stopped, and holds it through
+# every shift and capture cycle, so it has no edge to time.
+set_case_analysis 1 [get_ports scan_mode]
 
 source constraints/ptrk_common.tcl
 
@@ -21,3 +23,8 @@ set_input_delay {*}$fabric_clock -max 10.0 $fabric_inputs
 set_input_delay {*}$fabric_clock -min 0.0 $fabric_inputs
 set_output_delay {*}$fabric_clock -max 10.0 $fabric_outputs
 set_output_delay {*}$fabric_clock -min 0.0 $fabric_outputs
+
+# scan_en switches between shift and capture on the shift clock and reaches
+# the scan flops and clock gates of both domains
+set_input_delay {*}$fabric_clock -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_clock -min 0.0 -add_delay [get_ports scan_en]

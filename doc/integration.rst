@@ -125,7 +125,17 @@ ports                            edge   clock      input (ns) output (ns) inside
 The matched filter is adjacent on the west and keeps 4.8 ns. The decoder sits
 across the die and takes 6.1 ns in both directions, which leaves 5.66 ns for
 the path from ``dec_bp`` to the output register enable. In shift mode every
-port has 10 ns outside. The constraints drive every input with
+port has 10 ns outside.
+
+``scan_en`` is timed in shift mode against both clocks, for setup and hold,
+from its port to the scan-enable pin of every scan flop and the test-enable
+pin of every clock gate. Its budget therefore covers the whole enable tree,
+and the chip may switch it between shift and capture anywhere from the clock
+edge to 10 ns after it. ``scan_mode`` is not timed. It must be set before the
+first shift with the clocks stopped and held until the test ends. In
+functional mode both are held low and neither is timed.
+
+The constraints drive every input with
 ``sky130_fd_sc_hd__buf_2`` and load every output with 10 fF, and the chip's
 drivers and loads must be no weaker and no heavier. Every output comes
 straight from a flip-flop through one output buffer.
@@ -165,7 +175,8 @@ Modes and scan
 mode  ``scan_mode`` ``scan_en`` clocks           use
 ===== ============= =========== ================ =======================================
 func  0             0           82.5 and 50 MHz  normal operation
-shift 1             1           25 MHz both      loading and unloading the chains
+shift 1             timed       25 MHz both      loading and unloading the chains, and
+                                                 the capture cycles between them
 ===== ============= =========== ================ =======================================
 
 The flip-flops are mux-D scan flops on nine chains, which the chip connects
@@ -184,9 +195,10 @@ chain     clock        base, eco1   eco12
 ========= ============ ============ ========
 
 The lengths are those of each database's chain listing. Only func and shift
-are timed. Capture cycles, with ``scan_mode`` high and ``scan_en`` low, use
-the functional paths. Paths between the domains are not timed, so each domain
-must be captured on its own.
+are timed. Shift mode leaves ``scan_en`` free, so it times the chains, the
+functional paths of a capture cycle at 40 ns and the enable itself. Paths
+between the domains are not timed, so each domain must be captured on its
+own.
 
 Power
 =====
