@@ -289,9 +289,11 @@ clock to ``ahb_hreadyout``, 0.5 fF outside   3.34 ns         1.26 ns
 ============================================ =============== ===============
 
 The output arcs take the block's own wire to the pin as the pin's
-capacitance, which the chip's timer adds to the load outside. The func and
-shift views differ only in the reset ports' recovery arcs, because the scan
-flops' checks do not depend on ``scan_en`` in the cells' Liberty.
+capacitance, which the chip's timer adds to the load outside. The shift
+views carry setup and hold arcs from ``scan_en`` to both clocks, which the
+func views leave out because func holds the enable low. Views-5 was written
+before the enable was timed and lacks these arcs. Otherwise the func and
+shift views differ only in the reset ports' recovery arcs.
 
 Read against the budgets from the reference arrival, with the setup
 uncertainty and without a derate, base's slow view misses the 4.8 ns input

@@ -1085,6 +1085,25 @@ placement left over a macro. Counted this way, route-7's global placement had
 128 such links, and CI's placement with the region stitching has 2. The new
 flip-flops of the late changes join the chains beside them.
 
+``scan_en`` enters on the south edge and drives the scan-enable pin of every
+scan flop and the test-enable pin of every clock gate, 7,162 pins across the
+die. Shift mode times it from the port with 10 ns outside, which leaves
+40 - 10 - 0.36 = 29.64 ns on clk_core and 40 - 10 - 0.6 = 29.4 ns on
+clk_fabric. The flow reaches the same required times through its 40 ns bound
+from the port, which counts the same input delay and uncertainty, so the
+resizer after placement buffers the net for slew and capacitance and the
+repair after the tree mends its hold. The placed net has 74 buffers, and
+its longest branch passes through 15 ``buf_16`` repeaters in series to reach
+its last pin 14.7 ns after the port at ss (run scan-1). That leaves 14.1 ns
+of setup slack, so the tree needs no balancing.
+
+Hold needs the enable to arrive no earlier than the latest register clock
+less the reference arrival, which was 5.28 - 4.36 = 0.92 ns at ss and
+1.97 - 1.66 = 0.31 ns at ff on route-19. Every repeated pin is reached at
+least 1.86 ns after the port at ss and 0.75 ns at ff. The nine last stages
+of the chains hang on the port net itself, with 0.13 ns of hold slack at
+ff before the tree, so the tree's repair may have to delay their enable.
+
 Late changes
 ============
 

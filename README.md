@@ -64,6 +64,7 @@ figures are in `runs/`.
 | slew and capacitance | Liberty's and the SDC's limits | 751 and 169 pins over at ss, worst 6.52 ns and 358.8 fF on one net (route-19); eco1 880 and 184, eco12 888 and 187, worst capacitance ECO 1's own at 935 fF (eco-6); 819 and 200 (route-17) | route-19, eco-6, route-17 |
 | macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 4 of 10 pins beyond 0.3 ns at ss on the routed database, the burst buffers' (route-19); the same in eco-6, none beyond 0.3 ns at ff (route-19, eco-6); 8 of 16 in route-17; none beyond 0.3 ns at ss with placement parasitics (route-9b) | route-19, eco-6, route-17, route-9b |
 | cell area by band after the tree | channel A 72%, west strip 60%, channels B and C 40% | 74.7%, 58.1%, 23.3% on the final database | route-19 |
+| `scan_en` in shift mode, setup and hold | 10 ns outside, 29.64 ns inside on clk_core and 29.4 ns on clk_fabric | setup +14.14 ns at ss, hold +0.47 ns at ss and +0.13 ns at ff, placed with ideal clocks; not yet judged by sign-off on a routed database | scan-1 |
 | scan flush, all nine chains | no lost or stuck bit | passes on the final database of every variant | route-19, release-7, eco-6 |
 | static IR drop | 3% per rail | 0.20% (route-19); passes in eco-6; 0.22% in route-17 | route-19, eco-6, route-17 |
 | power, workload run | (none) | 105.8 mW (route-19), 105.9 mW in eco1 and eco12 (eco-6); 116.4 mW in route-17 | route-19, eco-6, route-17 |
@@ -230,6 +231,16 @@ Open, with the figures above:
   keeps the rules always has its correction before its buffer is ready
   (PTRK block specification, Late changes).
 - The cell count is 1.7 times the planned 38,000 (`runs/synthesis.rst`).
+- The scan enable is timed in shift mode since run scan-1, where it met
+  its budget at placement. Route-19 and the ECO databases were built
+  before, so no routed database has been signed off with it, and the
+  hold after the tree and the port skew of its registers in shift mode
+  are estimates (`runs/scan-1.rst`). The next whole run will differ from
+  `runs/signoff.csv` in the timed and excepted endpoints and the number
+  of exceptions, which stand in `signoff/pending` until a run records
+  them. Placement under the new constraints gave route-19's placed slack,
+  but a rebuild may differ from route-19 from the tree's repair on,
+  which now also mends the enable's hold into clk_fabric.
 
 ## Use
 
