@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ptrk.toml
 VARIANT ?= base
 
-.PHONY: all test ci lock bench cases cases-check early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault correction-margin correction-margin-fault scan-window scan-window-fault range-check range-check-fault pin-order pin-check pin-check-fault views image scan-flush scan-flush-fault eco-rtl eco-synth eco-cases eco-cases-check eco-dark-base eco-dark-base-fault eco-late-fault eco-db eco-scan-flush eco-checks eco-clock-tree eco-reset-x eco-context-switch signoff-base signoff-eco1 signoff-eco12 checks-base checks-eco1 checks-eco12
+.PHONY: all test ci lock bench cases cases-check dark-evm early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault correction-margin correction-margin-fault scan-window scan-window-fault range-check range-check-fault pin-order pin-check pin-check-fault views image scan-flush scan-flush-fault eco-rtl eco-synth eco-cases eco-cases-check eco-dark-base eco-dark-base-fault eco-late-fault eco-db eco-scan-flush eco-checks eco-clock-tree eco-reset-x eco-context-switch signoff-base signoff-eco1 signoff-eco12 checks-base checks-eco1 checks-eco12
 
 all: place
 
@@ -12,7 +12,7 @@ all: place
 
 test: ci
 
-ci: lock cases-check bench reset-x reset-x-fault context-switch context-switch-fault scan-window global-place early check-floorplan check-floorplan-fault
+ci: lock cases-check dark-evm bench reset-x reset-x-fault context-switch context-switch-fault scan-window global-place early check-floorplan check-floorplan-fault
 
 # Timing-driven global placement takes about 18 minutes, and none of the
 # checks that CI makes on the placed database depends on it.
@@ -26,6 +26,10 @@ cases:
 
 cases-check:
 	python3 model/gen_cases.py --check
+
+# restored bursts after dark times of 20,000 to 60,000 words must keep the carrier
+dark-evm:
+	cd model && python3 dark_evm.py
 
 bench:
 	if [ "$(VARIANT)" != base ]; then $(MAKE) eco-rtl; fi

@@ -58,9 +58,10 @@ carrier frequency           20      yes      2^-24 cycle per symbol (in the NCO)
 timing phase, stored        16      no       2^-16 symbol
 timing phase, accumulator   32      no       2^-32 symbol
 timing rate                 20      yes      2^-32 symbol per word
-covariance entry 11         14      no       2^-20 unit^2
-covariance entry 12         14      yes      2^-30 unit^2 per symbol
+covariance entry 11         22      no       2^-20 unit^2
+covariance entry 12         22      yes      2^-30 unit^2 per symbol
 covariance entry 22         14      no       2^-40 unit^2 per symbol^2
+stored entry 11 or 12       14      see      State word
 extended time               32      no       1 word
 phase error, timing error   16      yes      2^-16 unit
 =========================== ======= ======== ====================================
@@ -81,24 +82,32 @@ Each beam has a 192-bit state word, held 32 bits in each of the six state
 macros at the beam's address, so that one access reads or writes a whole word.
 Macro ``u_stateN`` holds bits 32N+31 to 32N.
 
-========= ======================================================= =========
+========= ======================================================= ================
 bits      field                                                   format
-========= ======================================================= =========
+========= ======================================================= ================
 15:0      carrier phase at the next symbol                        phase, stored
 35:16     carrier frequency per word                              frequency
 51:36     timing phase at the start of the next word              timing phase, stored
 71:52     timing rate                                             timing rate
-85:72     carrier covariance P11                                  entry 11
-99:86     carrier covariance P12                                  entry 12
+85:72     carrier covariance P11                                  stored entry 11
+99:86     carrier covariance P12                                  stored entry 12
 113:100   carrier covariance P22                                  entry 22
-127:114   timing covariance T11                                   entry 11
-141:128   timing covariance T12                                   entry 12
+127:114   timing covariance T11                                   stored entry 11
+141:128   timing covariance T12                                   stored entry 12
 155:142   timing covariance T22                                   entry 22
 156       expired: the last symbol is more than 2^31 words old    flag
 157       refined: an update of the last burst passed lock        flag
 159:158   zero
 191:160   extended time of the last word of the last burst        time
-========= ======================================================= =========
+========= ======================================================= ================
+
+A stored entry 11 or 12 holds an exponent e in bits 13:10 and a mantissa m in
+bits 9:0, unsigned for entry 11 and two's complement for entry 12. A 22-bit
+entry x is stored with the smallest e for which ``x >>> e`` fits the mantissa,
+and ``m = x >>> e``. The stored field is read back as ``(m << e) mod 2^22``,
+taken with the entry's signedness. Entries 11 of up to 1023 and entries 12 of
+-512 to 511 are stored exactly, and larger ones lose less than one part in
+512. The block writes no exponent above 12.
 
 A beam's state-valid bit (a flip-flop, one for each beam) says whether the
 memory holds a state for it. It is set when the beam's state is written back,
@@ -335,15 +344,15 @@ noise register and e the measurement:
 
 ::
 
-  S       = P11 + R
+  S       = min(P11 + R, 2^22 - 1)
   inv     = recip(S)
   K1      = min((P11 * inv) >> 16, 65535)
-  K2      = (P12 * inv) >>> 16
+  K2      = sat_30((P12 * inv) >>> 16)
   d_phase = K1 * e                          (units 2^-32)
   d_rate  = (K2 * e) >>> 10                 (units 2^-32 per symbol)
   d_apply = d_phase + 160 * d_rate
-  P11'    = sat_14(P11 - ((K1 * P11) >> 16))
-  P12'    = sat_14(P12 - ((K1 * P12) >>> 16))
+  P11'    = sat_22(P11 - ((K1 * P11) >> 16))
+  P12'    = sat_22(P12 - ((K1 * P12) >>> 16))
   P22'    = sat_14(P22 - ((K2 * P12) >>> 16))
 
 The corrections take effect at the block's apply index, 160 symbols after the
@@ -362,11 +371,26 @@ Over N words (N is 512 between blocks, or the dark time at a restore):
 ::
 
   Nc   = min(N, 65535)
-  P11' = sat_14(P11 + ((2 * Nc * P12) >>> 10) + ((Nc^2 * P22) >> 20) + ((Nc * Q_PHASE) >> 12))
-  P12' = sat_14(P12 + ((Nc * P22) >> 10))
+  A    = P11 + ((2 * Nc * P12) >>> 10) + ((Nc^2 * P22) >> 20) + ((Nc * Q_PHASE) >> 12)
+  P11' = sat_22(A)
+  P12' = 0 if A >= 2^22, else sat_22(P12 + ((Nc * P22) >> 10))
   P22' = sat_14(P22 + ((Nc * Q_RATE) >> 16))
 
 All three use the entries from before the step.
+
+Entry 11 is sized for a refined beam over the longest prediction. A refined
+burst leaves P22 at a few hundred with the registers' reset values, and over
+Nc = 65535 the term ``(Nc^2 * P22) >> 20`` is 4096 P22, so P11 stays below
+2^22 for P22 up to about 1000. A beam that has never locked keeps P22 near
+16383, and the same dark time gives A of about 6.7e7, so P11 saturates. P12
+then becomes zero. Were it kept, it would no longer be bounded by P11 and
+P22, and ``K2 = P12 / S`` would grow with the dark time and kick the rate and
+the frequency at the next update. Without the correlation the covariance
+stays positive semidefinite, the next update corrects the phase alone, and
+the block predictions that follow rebuild P12 from P22. While the covariance
+is positive semidefinite, ``|P12| <= sqrt(P11 * P22)`` keeps entry 12 below
+1.4e6 after any prediction, and K2 below 2^23, so the 22-bit and 30-bit
+limits of entry 12 and K2 are not reached.
 
 Context engine
 ==============
@@ -395,7 +419,8 @@ more. The prediction is:
   f      = sat_20(freq_word - ((freq_word * rate) >>> 32))
   r      = rate
 
-and the covariance of each loop is predicted over E. The carrier phase is
+and the covariance of each loop is predicted over E, starting from entries 11
+and 12 as read back from their stored form. The carrier phase is
 advanced by whole words, so it can be off by up to one word of frequency. The
 header update removes that error.
 
@@ -405,7 +430,8 @@ Outgoing context and write-back
 When the next strobe arrives (accepted or not) the running burst's final state
 is taken into the 192-bit outgoing-context register: theta (bits 23:8) and f of
 the carrier NCO, psi (bits 31:16) and r of the timing accumulator, and the
-engines' covariances. A correction not yet taken by its accumulator is added
+engines' covariances, with entries 11 and 12 in their stored form, so a
+forwarded state is the same as one read from the memory. A correction not yet taken by its accumulator is added
 to this state in the same way as in the NCOs. The stored carrier frequency is
 ``sat_20(f + ((f * r) >>> 32))``, the time is that of the burst's last word,
 and the refined flag is set if any update of the burst passed the lock level.

@@ -467,6 +467,43 @@ def case_prediction():
     return stim, config, 0
 
 
+def case_covariance_range():
+    beams = {
+        15: Beam(15, Fraction(-25, 100000), Fraction(1, 7), first_offset=Fraction(17, 20)),
+        16: Beam(16, Fraction(25, 100000), Fraction(-1, 5), first_offset=Fraction(3, 5)),
+    }
+    # beam 17 first carries a tone that turns a full cycle in every pilot block, so no block locks
+    unlocked = Beam(17, Fraction(1, 32), Fraction(0), first_offset=Fraction(3, 4))
+    carrier = Beam(17, Fraction(3, 100000), Fraction(1, 9), first_offset=Fraction(7, 10))
+    stim = Stimulus("covariance_range")
+    config = configuration([15, 16, 17])
+    time = 1000
+    for beam, words in ((beams[15], 1500), (beams[16], 1500), (unlocked, 1200)):
+        time = stim.burst(beam, time, words)
+        time = guard_then(stim, time)
+
+    # ordinary dark times of about 40,000 words, restored from the memory
+    for beam_id in (15, 16):
+        time = choose_start(stim, config, beams[beam_id], time + 36000)
+        time = stim.burst(beams[beam_id], time, 1200)
+        time = guard_then(stim, time)
+
+    # beam 17 dark for more than 65,535 words, then a carrier that locks
+    time = stim.burst(carrier, time + 70000, 1200)
+    time = guard_then(stim, time)
+
+    bursts = stim.run(config)["bursts"]
+    restored = bursts[3:5]
+    assert all(burst["source"] == "memory" for burst in restored)
+    assert all(min(burst["start"]["carrier_cov"][0], burst["start"]["timing_cov"][0]) > 0x3FFF for burst in restored), \
+        "no restored entry 11 beyond 14 bits"
+    last = bursts[5]
+    assert not any(block["lock"] for block in bursts[2]["blocks"])
+    assert last["start"]["carrier_cov"][:2] == ((1 << 22) - 1, 0) and last["start"]["timing_cov"][:2] == ((1 << 22) - 1, 0)
+    assert last["blocks"][0]["lock"]
+    return stim, config, 0
+
+
 def case_drain():
     beams = {
         9: Beam(9, Fraction(2, 100000), Fraction(1, 18), first_offset=Fraction(17, 20)),
@@ -683,6 +720,7 @@ CASES = {
     "switch_tight": case_switch_tight,
     "protocol": case_protocol,
     "prediction": case_prediction,
+    "covariance_range": case_covariance_range,
     "drain": case_drain,
     "expiry": case_expiry,
     "scan_window": case_scan_window,

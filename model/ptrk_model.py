@@ -39,6 +39,12 @@ REGISTERS = {
 }
 BEAM_ENABLE_BASE = 0x080
 
+# running covariance entries and the rate gain K2
+P11_BITS = 22
+P12_BITS = 22
+P22_BITS = 14
+GAIN_RATE_BITS = 30
+
 STATUS_NAMES = ("PROTOCOL_ERRORS", "IGNORED_STROBES", "DROPPED_SYMBOLS", "DROPPED_TAILS", "BURSTS")
 
 # base has neither late change, eco1 the dark-time reset, eco12 also the context-late flag
@@ -220,16 +226,16 @@ def timing_error(ted, magnitude, gain):
 def kalman_update(covariance, error, noise):
     """measurement update of one loop: new covariance, d_apply, d_rate"""
     p11, p12, p22 = covariance
-    inverse = recip(p11 + noise)
+    inverse = recip(sat(p11 + noise, P11_BITS, False))
     gain_phase = min((p11 * inverse) >> 16, 65535)
-    gain_rate = (p12 * inverse) >> 16
+    gain_rate = sat((p12 * inverse) >> 16, GAIN_RATE_BITS)
     d_phase = gain_phase * error
     d_rate = (gain_rate * error) >> 10
     d_apply = d_phase + 160 * d_rate
     updated = (
-        sat(p11 - ((gain_phase * p11) >> 16), 14, False),
-        sat(p12 - ((gain_phase * p12) >> 16), 14),
-        sat(p22 - ((gain_rate * p12) >> 16), 14, False),
+        sat(p11 - ((gain_phase * p11) >> 16), P11_BITS, False),
+        sat(p12 - ((gain_phase * p12) >> 16), P12_BITS),
+        sat(p22 - ((gain_rate * p12) >> 16), P22_BITS, False),
     )
     return updated, d_apply, d_rate
 
@@ -238,11 +244,41 @@ def covariance_predict(covariance, count, q_phase, q_rate):
     """covariance of one loop predicted over count words"""
     p11, p12, p22 = covariance
     n = min(count, 65535)
+    p11_sum = p11 + ((2 * n * p12) >> 10) + ((n * n * p22) >> 20) + ((n * q_phase) >> 12)
+    p12_next = sat(p12 + ((n * p22) >> 10), P12_BITS)
+
+    # a saturated entry 11 drops the correlation, so that it cannot inflate the rate gain
+    if p11_sum >= 1 << P11_BITS:
+        p12_next = 0
     return (
-        sat(p11 + ((2 * n * p12) >> 10) + ((n * n * p22) >> 20) + ((n * q_phase) >> 12), 14, False),
-        sat(p12 + ((n * p22) >> 10), 14),
-        sat(p22 + ((n * q_rate) >> 16), 14, False),
+        sat(p11_sum, P11_BITS, False),
+        p12_next,
+        sat(p22 + ((n * q_rate) >> 16), P22_BITS, False),
     )
+
+
+def encode_entry(value, signed):
+    """14-bit stored form of a running entry 11 or 12: exponent in bits 13:10, mantissa below"""
+    low, high = (-512, 511) if signed else (0, 1023)
+    exponent = 0
+    while not low <= value >> exponent <= high:
+        exponent += 1
+    return (exponent << 10) | wrap(value >> exponent, 10)
+
+
+def decode_entry(field, signed):
+    """running entry 11 or 12 of a 14-bit stored field"""
+    exponent = field >> 10
+    mantissa = to_signed(field, 10) if signed else wrap(field, 10)
+    bits = P12_BITS if signed else P11_BITS
+    value = wrap(mantissa << exponent, bits)
+    return to_signed(value, bits) if signed else value
+
+
+def stored_covariance(covariance):
+    """covariance as it comes back from the state word"""
+    p11, p12, p22 = covariance
+    return decode_entry(encode_entry(p11, False), False), decode_entry(encode_entry(p12, True), True), p22
 
 
 # numerically controlled oscillators
@@ -330,8 +366,8 @@ def capture_state(live, last_time, refined):
         "freq": sat(freq + ((freq * rate) >> 32), 20),
         "timing_phase": psi >> 16,
         "rate": rate,
-        "carrier_cov": live["carrier_cov"],
-        "timing_cov": live["timing_cov"],
+        "carrier_cov": stored_covariance(live["carrier_cov"]),
+        "timing_cov": stored_covariance(live["timing_cov"]),
         "expired": False,
         "refined": refined,
         "time": last_time,
@@ -344,10 +380,10 @@ STATE_FIELDS = (
     ("timing_phase", 36, 16, False),
     ("rate", 52, 20, True),
     ("p11", 72, 14, False),
-    ("p12", 86, 14, True),
+    ("p12", 86, 14, False),
     ("p22", 100, 14, False),
     ("t11", 114, 14, False),
-    ("t12", 128, 14, True),
+    ("t12", 128, 14, False),
     ("t22", 142, 14, False),
     ("expired", 156, 1, False),
     ("refined", 157, 1, False),
@@ -358,8 +394,10 @@ STATE_FIELDS = (
 def pack_state(state):
     """192-bit state word of a state"""
     fields = dict(state)
-    fields["p11"], fields["p12"], fields["p22"] = state["carrier_cov"]
-    fields["t11"], fields["t12"], fields["t22"] = state["timing_cov"]
+    for names, covariance in ((("p11", "p12", "p22"), state["carrier_cov"]), (("t11", "t12", "t22"), state["timing_cov"])):
+        fields[names[0]] = encode_entry(covariance[0], False)
+        fields[names[1]] = encode_entry(covariance[1], True)
+        fields[names[2]] = covariance[2]
     word = 0
     for name, low, bits, _ in STATE_FIELDS:
         word |= wrap(int(fields[name]), bits) << low
@@ -374,8 +412,9 @@ def unpack_state(word):
         fields[name] = to_signed(value, bits) if signed else value
     fields["expired"] = bool(fields["expired"])
     fields["refined"] = bool(fields["refined"])
-    fields["carrier_cov"] = (fields.pop("p11"), fields.pop("p12"), fields.pop("p22"))
-    fields["timing_cov"] = (fields.pop("t11"), fields.pop("t12"), fields.pop("t22"))
+    for name, names in (("carrier_cov", ("p11", "p12", "p22")), ("timing_cov", ("t11", "t12", "t22"))):
+        p11, p12, p22 = (fields.pop(field) for field in names)
+        fields[name] = (decode_entry(p11, False), decode_entry(p12, True), p22)
     return fields
 
 

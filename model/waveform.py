@@ -49,6 +49,7 @@ class Beam:
     The carrier phase at time t is carrier_phase + carrier_freq * t cycles.
     Both are fixed by the beam's first burst, which starts with the carrier
     phase first_phase and symbol 0 at offset first_offset of its first word.
+    The points sent in the last burst, from symbol 0 on, are kept in sent.
     """
 
     def __init__(self, beam_id, carrier_freq, first_phase, ppm=0, first_offset=0.75, snr_db=15.0):
@@ -60,6 +61,7 @@ class Beam:
         self.first_offset = Fraction(first_offset)
         self.snr_db = snr_db
         self.clock_origin = None
+        self.sent = None
 
     def first_instant(self, start_time):
         """first symbol instant after start_time - 1.5, with its clock number"""
@@ -93,6 +95,7 @@ class Beam:
                 sign_i = 1 - 2 * rng.getrandbits(1)
                 sign_q = 1 - 2 * rng.getrandbits(1)
             values[position] = complex(sign_i, sign_q)
+        self.sent = values[PRECEDING_SYMBOLS:]
 
         # matched-filter output: raised-cosine pulses at the symbol instants
         times = numpy.arange(2 * words) / 2.0

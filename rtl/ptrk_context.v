@@ -230,15 +230,65 @@ module ptrk_context #(
   wire [19:0] outgoing_rate_corrected = (outgoing_rate_sum[20] == outgoing_rate_sum[19]) ? outgoing_rate_sum[19:0] : {outgoing_rate_sum[20], {19{!outgoing_rate_sum[20]}}};
   wire [19:0] outgoing_rate = timing_corr_valid ? outgoing_rate_corrected : live_rate;
 
-  reg  [13:0] carrier_p11;
-  reg  [13:0] carrier_p12;
+  reg  [21:0] carrier_p11;
+  reg  [21:0] carrier_p12;
   reg  [13:0] carrier_p22;
-  reg  [13:0] timing_p11;
-  reg  [13:0] timing_p12;
+  reg  [21:0] timing_p11;
+  reg  [21:0] timing_p12;
   reg  [13:0] timing_p22;
 
+  // stored entries 11 and 12: exponent in bits 13:10, mantissa below, truncated
+  function automatic [13:0] encode_entry11(input [21:0] value);
+    integer index;
+    reg [3:0]  exponent;
+    reg [21:0] mantissa;
+    begin
+      exponent = 4'd0;
+      for (index = 10; index < 22; index = index + 1)
+        if (value[index])
+          exponent = index[3:0] - 4'd9;
+      mantissa = value >> exponent;
+      encode_entry11 = {exponent, mantissa[9:0]};
+    end
+  endfunction
+
+  function automatic [13:0] encode_entry12(input [21:0] value);
+    integer index;
+    reg [3:0]  exponent;
+    reg [21:0] mantissa;
+    begin
+      exponent = 4'd0;
+      for (index = 9; index < 21; index = index + 1)
+        if (value[index] != value[21])
+          exponent = index[3:0] - 4'd8;
+      mantissa = $signed(value) >>> exponent;
+      encode_entry12 = {exponent, mantissa[9:0]};
+    end
+  endfunction
+
+  function automatic [21:0] decode_entry11(input [13:0] field);
+    reg [36:0] shifted;
+    begin
+      shifted = {27'd0, field[9:0]} << field[13:10];
+      decode_entry11 = shifted[21:0];
+    end
+  endfunction
+
+  function automatic [21:0] decode_entry12(input [13:0] field);
+    reg [36:0] shifted;
+    begin
+      shifted = {{27{field[9]}}, field[9:0]} << field[13:10];
+      decode_entry12 = shifted[21:0];
+    end
+  endfunction
+
+  wire [13:0] stored_carrier_p11 = encode_entry11(carrier_p11);
+  wire [13:0] stored_carrier_p12 = encode_entry12(carrier_p12);
+  wire [13:0] stored_timing_p11 = encode_entry11(timing_p11);
+  wire [13:0] stored_timing_p12 = encode_entry12(timing_p12);
+
   wire [191:0] captured_word = {end_last_time, 2'b00, burst_refined, 1'b0,
-                                timing_p22, timing_p12, timing_p11, carrier_p22, carrier_p12, carrier_p11,
+                                timing_p22, stored_timing_p12, stored_timing_p11, carrier_p22, stored_carrier_p12, stored_carrier_p11,
                                 outgoing_rate, outgoing_psi[31:16], outgoing_freq, outgoing_theta[23:8]};
 
   reg  [191:0] outgoing_word;
@@ -319,10 +369,18 @@ module ptrk_context #(
   wire restore_load = switch_cycle == 7'd3 && switch_accept;
   wire freq_reload = switch_cycle == 7'd5 && switch_accept && restore_forward;
 
-  wire [191:0] acquisition_word = {32'd0, 4'd0, config_timing_p22_acq, 14'd0, config_timing_p11_acq,
-                                   config_carrier_p22_acq, 14'd0, config_carrier_p11_acq, 72'd0};
+  wire [191:0] acquisition_word = {32'd0, 4'd0, config_timing_p22_acq, 28'd0, config_carrier_p22_acq, 100'd0};
   wire [191:0] restore_word = restore_forward ? outgoing_word : (restore_memory ? state_rdata0 : acquisition_word);
   wire         restore_acq = !restore_forward && !restore_memory;
+
+  // acquisition values of entry 11 bypass the decoders, since the registers are not in the stored format
+  wire [21:0] decoded_carrier_p11 = decode_entry11(restore_word[85:72]);
+  wire [21:0] decoded_carrier_p12 = decode_entry12(restore_word[99:86]);
+  wire [21:0] decoded_timing_p11 = decode_entry11(restore_word[127:114]);
+  wire [21:0] decoded_timing_p12 = decode_entry12(restore_word[141:128]);
+
+  wire [21:0] restore_carrier_p11 = restore_acq ? {8'd0, config_carrier_p11_acq} : decoded_carrier_p11;
+  wire [21:0] restore_timing_p11 = restore_acq ? {8'd0, config_timing_p11_acq} : decoded_timing_p11;
 
   reg [15:0] restore_phase;
   reg [19:0] restore_freq;
@@ -371,12 +429,12 @@ module ptrk_context #(
   wire        psi_post;
   wire [31:0] psi_value;
   wire        carrier_cov_post;
-  wire [13:0] carrier_cov_p11;
-  wire [13:0] carrier_cov_p12;
+  wire [21:0] carrier_cov_p11;
+  wire [21:0] carrier_cov_p12;
   wire [13:0] carrier_cov_p22;
   wire        timing_cov_post;
-  wire [13:0] timing_cov_p11;
-  wire [13:0] timing_cov_p12;
+  wire [21:0] timing_cov_p11;
+  wire [21:0] timing_cov_p12;
   wire [13:0] timing_cov_p22;
   wire        carrier_corr_post;
   wire [31:0] carrier_corr_apply;
@@ -427,8 +485,8 @@ module ptrk_context #(
 
   always @(posedge carrier_cov_clk) begin
     if (restore_load) begin
-      carrier_p11 <= restore_word[85:72];
-      carrier_p12 <= restore_word[99:86];
+      carrier_p11 <= restore_carrier_p11;
+      carrier_p12 <= decoded_carrier_p12;
       carrier_p22 <= restore_word[113:100];
     end else begin
       carrier_p11 <= carrier_cov_p11;
@@ -439,8 +497,8 @@ module ptrk_context #(
 
   always @(posedge timing_cov_clk) begin
     if (restore_load) begin
-      timing_p11 <= restore_word[127:114];
-      timing_p12 <= restore_word[141:128];
+      timing_p11 <= restore_timing_p11;
+      timing_p12 <= decoded_timing_p12;
       timing_p22 <= restore_word[155:142];
     end else begin
       timing_p11 <= timing_cov_p11;
@@ -670,8 +728,8 @@ module ptrk_context #(
       assign timing_corr_post = timing_corr_valid_out[1];
     end else begin : g_one_engine
       wire [1:0]  cov_valid;
-      wire [13:0] cov_p11;
-      wire [13:0] cov_p12;
+      wire [21:0] cov_p11;
+      wire [21:0] cov_p12;
       wire [13:0] cov_p22;
       wire [1:0]  corr_valid;
       wire [31:0] corr_apply;

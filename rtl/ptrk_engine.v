@@ -26,11 +26,11 @@ module ptrk_engine #(
   input  wire [19:0] convert_rate,
 
   // loop covariances and noise parameters
-  input  wire [13:0] carrier_p11,
-  input  wire [13:0] carrier_p12,
+  input  wire [21:0] carrier_p11,
+  input  wire [21:0] carrier_p12,
   input  wire [13:0] carrier_p22,
-  input  wire [13:0] timing_p11,
-  input  wire [13:0] timing_p12,
+  input  wire [21:0] timing_p11,
+  input  wire [21:0] timing_p12,
   input  wire [13:0] timing_p22,
   input  wire [15:0] carrier_q_phase,
   input  wire [15:0] carrier_q_rate,
@@ -56,8 +56,8 @@ module ptrk_engine #(
   output wire        convert_valid,
   output wire [19:0] convert_result,
   output wire [1:0]  cov_valid,
-  output wire [13:0] cov_p11,
-  output wire [13:0] cov_p12,
+  output wire [21:0] cov_p11,
+  output wire [21:0] cov_p12,
   output wire [13:0] cov_p22,
   output wire [1:0]  corr_valid,
   output wire [31:0] corr_apply,
@@ -130,8 +130,11 @@ module ptrk_engine #(
   wire [31:0] timing_inverse;
   wire [31:0] mag_inverse;
 
-  wire [16:0] carrier_sum = {3'b0, carrier_p11} + {1'b0, carrier_r};
-  wire [16:0] timing_sum = {3'b0, timing_p11} + {1'b0, timing_r};
+  // S = P11 + R, clamped to the divider's 22 bits
+  wire [22:0] carrier_total = {1'b0, carrier_p11} + {7'b0, carrier_r};
+  wire [22:0] timing_total = {1'b0, timing_p11} + {7'b0, timing_r};
+  wire [21:0] carrier_sum = carrier_total[22] ? 22'h3fffff : carrier_total[21:0];
+  wire [21:0] timing_sum = timing_total[22] ? 22'h3fffff : timing_total[21:0];
 
   generate
     if (BOTH_LOOPS) begin : g_shared_recip
@@ -175,7 +178,7 @@ module ptrk_engine #(
         inverse_hold <= divider_quotient;
       end
 
-      wire [21:0] divider_operand = recip_start ? {5'b0, carrier_sum} : (mag_start ? meas_mag : {5'b0, timing_sum});
+      wire [21:0] divider_operand = recip_start ? carrier_sum : (mag_start ? meas_mag : timing_sum);
 
       ptrk_engine_recip u_recip (
         .clk      (clk),
@@ -202,7 +205,7 @@ module ptrk_engine #(
           .scan_en  (scan_en),
           .start    (recip_start),
           .abort    (job_abort),
-          .operand  ({5'b0, carrier_sum}),
+          .operand  (carrier_sum),
           .busy     (carrier_recip_busy),
           .quotient (carrier_inverse)
         );
@@ -218,7 +221,7 @@ module ptrk_engine #(
           .scan_en  (scan_en),
           .start    (recip_start),
           .abort    (job_abort),
-          .operand  ({5'b0, timing_sum}),
+          .operand  (timing_sum),
           .busy     (timing_recip_busy),
           .quotient (timing_inverse)
         );
@@ -246,8 +249,8 @@ module ptrk_engine #(
   wire        sum_recip_busy = loop ? timing_recip_busy : carrier_recip_busy;
 
   // loop operands
-  wire [13:0] p11 = loop ? timing_p11 : carrier_p11;
-  wire [13:0] p12 = loop ? timing_p12 : carrier_p12;
+  wire [21:0] p11 = loop ? timing_p11 : carrier_p11;
+  wire [21:0] p12 = loop ? timing_p12 : carrier_p12;
   wire [13:0] p22 = loop ? timing_p22 : carrier_p22;
   wire [15:0] q_phase = loop ? timing_q_phase : carrier_q_phase;
   wire [15:0] q_rate = loop ? timing_q_rate : carrier_q_rate;
@@ -259,12 +262,12 @@ module ptrk_engine #(
   reg [15:0] timing_error;
   reg [44:0] delta_apply;
   reg [35:0] delta_rate;
-  reg [13:0] upd_p11;
-  reg [13:0] upd_p12;
+  reg [21:0] upd_p11;
+  reg [21:0] upd_p12;
   reg [13:0] upd_p22;
   reg [31:0] count2;
-  reg [28:0] accumulator;
-  reg [13:0] cov_next_p12;
+  reg [30:0] accumulator;
+  reg [21:0] cov_next_p12;
   reg [13:0] cov_next_p22;
 
   wire [15:0] error = (HAS_TIMING && loop) ? timing_error : meas_eps;
@@ -324,7 +327,7 @@ module ptrk_engine #(
           operand_b = {5'b0, cov_count};
         end
         S_ACC_RATE: begin
-          operand_a = {{9{p12[13]}}, p12};
+          operand_a = {p12[21], p12};
           operand_b = {5'b0, cov_count};
         end
         S_ACC_NOISE: begin
@@ -360,21 +363,21 @@ module ptrk_engine #(
           operand_accumulate = 1'b1;
         end
         S_GAIN1_LOW: begin
-          operand_a = {9'b0, p11};
+          operand_a = {1'b0, p11};
           operand_b = {1'b0, sum_inverse[19:0]};
         end
         S_GAIN1_HIGH: begin
-          operand_a = {9'b0, p11};
+          operand_a = {1'b0, p11};
           operand_b = {9'b0, sum_inverse[31:20]};
           operand_shift = SHIFT_20;
           operand_accumulate = 1'b1;
         end
         S_GAIN2_LOW: begin
-          operand_a = {{9{p12[13]}}, p12};
+          operand_a = {p12[21], p12};
           operand_b = {1'b0, sum_inverse[19:0]};
         end
         S_GAIN2_HIGH: begin
-          operand_a = {{9{p12[13]}}, p12};
+          operand_a = {p12[21], p12};
           operand_b = {9'b0, sum_inverse[31:20]};
           operand_shift = SHIFT_20;
           operand_accumulate = 1'b1;
@@ -390,11 +393,11 @@ module ptrk_engine #(
           operand_accumulate = 1'b1;
         end
         S_UPD11: begin
-          operand_a = {9'b0, p11};
+          operand_a = {1'b0, p11};
           operand_b = {5'b0, gain1};
         end
         S_UPD12: begin
-          operand_a = {{9{p12[13]}}, p12};
+          operand_a = {p12[21], p12};
           operand_b = {5'b0, gain1};
         end
         S_DPHASE: begin
@@ -412,11 +415,11 @@ module ptrk_engine #(
           operand_accumulate = 1'b1;
         end
         S_UPD22_LOW: begin
-          operand_a = {{9{p12[13]}}, p12};
+          operand_a = {p12[21], p12};
           operand_b = {1'b0, gain2[19:0]};
         end
         S_UPD22_HIGH: begin
-          operand_a = {{9{p12[13]}}, p12};
+          operand_a = {p12[21], p12};
           operand_b = {{11{gain2[29]}}, gain2[29:20]};
           operand_shift = SHIFT_20;
           operand_accumulate = 1'b1;
@@ -549,16 +552,16 @@ module ptrk_engine #(
 
   // a shared engine selects the post operands a cycle early, which keeps the loop flag's
   // fanout off the post paths. no covariance of a loop changes while its own step is in stage 2.
-  wire [13:0] post_p11;
-  wire [13:0] post_p12;
+  wire [21:0] post_p11;
+  wire [21:0] post_p12;
   wire [13:0] post_p22;
   wire [15:0] post_q_phase;
   wire [15:0] post_q_rate;
 
   generate
     if (BOTH_LOOPS) begin : g_post_select
-      reg [13:0] selected_p11;
-      reg [13:0] selected_p12;
+      reg [21:0] selected_p11;
+      reg [21:0] selected_p12;
       reg [13:0] selected_p22;
       reg [15:0] selected_q_phase;
       reg [15:0] selected_q_rate;
@@ -618,41 +621,49 @@ module ptrk_engine #(
 
   wire [15:0] gain1_next = (product[55:32] != 24'd0) ? 16'hffff : product[31:16];
 
+  wire        gain2_fits = product[55:45] == {11{product[45]}};
+  wire [29:0] gain2_next = gain2_fits ? product[45:16] : {product[55], {29{!product[55]}}};
+
   // measurement update of the covariance
-  wire [14:0] upd11_sum = {1'b0, post_p11} - {1'b0, product[29:16]};
-  wire [13:0] upd11_next = upd11_sum[14] ? 14'd0 : upd11_sum[13:0];
+  wire [22:0] upd11_sum = {1'b0, post_p11} - {1'b0, product[37:16]};
+  wire [21:0] upd11_next = upd11_sum[22] ? 22'd0 : upd11_sum[21:0];
 
-  wire [14:0] upd12_sum = {post_p12[13], post_p12} - {product[29], product[29:16]};
-  wire [13:0] upd12_next = (upd12_sum[14] == upd12_sum[13]) ? upd12_sum[13:0] : {upd12_sum[14], {13{!upd12_sum[14]}}};
+  wire [22:0] upd12_sum = {post_p12[21], post_p12} - {product[37], product[37:16]};
+  wire [21:0] upd12_next = (upd12_sum[22] == upd12_sum[21]) ? upd12_sum[21:0] : {upd12_sum[22], {21{!upd12_sum[22]}}};
 
-  wire [28:0] upd22_sum = {15'b0, post_p22} - {product[43], product[43:16]};
-  wire [13:0] upd22_next = upd22_sum[28] ? 14'd0 : ((upd22_sum[27:14] != 14'd0) ? 14'h3fff : upd22_sum[13:0]);
+  wire [36:0] upd22_sum = {23'b0, post_p22} - {product[51], product[51:16]};
+  wire [13:0] upd22_next = upd22_sum[36] ? 14'd0 : ((upd22_sum[35:14] != 22'd0) ? 14'h3fff : upd22_sum[13:0]);
 
   // covariance prediction over the restore count, one adder for its three accumulator steps
   wire        acc_first = stage3_step == S_ACC_RATE;
-  wire [28:0] acc_base = acc_first ? {15'b0, post_p11} : accumulator;
-  wire [28:0] acc_term = acc_first ? {{8{product[29]}}, product[29:9]} : ((stage3_step == S_ACC_NOISE) ? {9'b0, product[31:12]} : {3'b0, product[45:20]});
-  wire [28:0] acc_next = acc_base + acc_term;
+  wire [30:0] acc_base = acc_first ? {9'b0, post_p11} : accumulator;
+  wire [30:0] acc_term = acc_first ? {product[38], product[38:9]} : ((stage3_step == S_ACC_NOISE) ? {11'b0, product[31:12]} : {5'b0, product[45:20]});
+  wire [30:0] acc_next = acc_base + acc_term;
 
-  wire [21:0] cov12_sum = {{8{post_p12[13]}}, post_p12} + {2'b0, product[29:10]};
-  wire [13:0] cov12_next = (cov12_sum[21:13] == 9'd0 || cov12_sum[21:13] == 9'h1ff) ? cov12_sum[13:0] : {cov12_sum[21], {13{!cov12_sum[21]}}};
+  wire [22:0] cov12_sum = {post_p12[21], post_p12} + {3'b0, product[29:10]};
+  wire [21:0] cov12_next = (cov12_sum[22] == cov12_sum[21]) ? cov12_sum[21:0] : {cov12_sum[22], {21{!cov12_sum[22]}}};
 
   wire [16:0] cov22_sum = {3'b0, post_p22} + {1'b0, product[31:16]};
   wire [13:0] cov22_next = (cov22_sum[16:14] != 3'd0) ? 14'h3fff : cov22_sum[13:0];
 
-  wire [13:0] acc_p11 = accumulator[28] ? 14'd0 : ((accumulator[27:14] != 14'd0) ? 14'h3fff : accumulator[13:0]);
+  // a saturated entry 11 clears entry 12, so that K2 never sees a P12 that outgrew P11
+  wire        acc_saturated = !accumulator[30] && accumulator[29:22] != 8'd0;
+  wire [21:0] acc_p11 = accumulator[30] ? 22'd0 : (acc_saturated ? 22'h3fffff : accumulator[21:0]);
+  wire [21:0] acc_p12 = acc_saturated ? 22'd0 : cov_next_p12;
 
   // prediction over 512 words after a block reduces to shifts
   wire        use_update = meas_locked;
-  wire [13:0] block_p11 = use_update ? upd_p11 : post_p11;
-  wire [13:0] block_p12 = use_update ? upd_p12 : post_p12;
+  wire [21:0] block_p11 = use_update ? upd_p11 : post_p11;
+  wire [21:0] block_p12 = use_update ? upd_p12 : post_p12;
   wire [13:0] block_p22 = use_update ? upd_p22 : post_p22;
 
-  wire [16:0] step11_sum = {3'b0, block_p11} + {{3{block_p12[13]}}, block_p12} + {5'b0, block_p22[13:2]} + {4'b0, post_q_phase[15:3]};
-  wire [13:0] step11_next = step11_sum[16] ? 14'd0 : ((step11_sum[15:14] != 2'd0) ? 14'h3fff : step11_sum[13:0]);
+  wire [23:0] step11_sum = {2'b0, block_p11} + {{2{block_p12[21]}}, block_p12} + {12'b0, block_p22[13:2]} + {11'b0, post_q_phase[15:3]};
+  wire        step11_saturated = !step11_sum[23] && step11_sum[22];
+  wire [21:0] step11_next = step11_sum[23] ? 22'd0 : (step11_saturated ? 22'h3fffff : step11_sum[21:0]);
 
-  wire [15:0] step12_sum = {{2{block_p12[13]}}, block_p12} + {3'b0, block_p22[13:1]};
-  wire [13:0] step12_next = (step12_sum[15:13] == 3'b000 || step12_sum[15:13] == 3'b111) ? step12_sum[13:0] : {step12_sum[15], {13{!step12_sum[15]}}};
+  wire [22:0] step12_sum = {block_p12[21], block_p12} + {10'b0, block_p22[13:1]};
+  wire [21:0] step12_limited = (step12_sum[22] == step12_sum[21]) ? step12_sum[21:0] : {step12_sum[22], {21{!step12_sum[22]}}};
+  wire [21:0] step12_next = step11_saturated ? 22'd0 : step12_limited;
 
   wire [14:0] step22_sum = {1'b0, block_p22} + {6'b0, post_q_rate[15:7]};
   wire [13:0] step22_next = step22_sum[14] ? 14'h3fff : step22_sum[13:0];
@@ -689,7 +700,7 @@ module ptrk_engine #(
   assign corr_valid = (update_done && use_update) ? post_loop_bit : 2'b00;
 
   assign cov_p11 = cov_done ? acc_p11 : step11_next;
-  assign cov_p12 = cov_done ? cov_next_p12 : step12_next;
+  assign cov_p12 = cov_done ? acc_p12 : step12_next;
   assign cov_p22 = cov_done ? cov_next_p22 : step22_next;
 
   // each temporary loads at its own post only, so each has its own gated clock
@@ -747,7 +758,7 @@ module ptrk_engine #(
   end
 
   always @(posedge temporary_clk[6]) begin
-    gain2 <= product[45:16];
+    gain2 <= gain2_next;
   end
 
   always @(posedge temporary_clk[7]) begin

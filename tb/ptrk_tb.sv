@@ -1770,6 +1770,7 @@ module ptrk_tb;
       run_case("protocol");
     end else if (test_name == "prediction") begin
       run_case("prediction");
+      run_case("covariance_range");
     end else if (test_name == "drain") begin
       run_case("drain");
     end else if (test_name == "resets") begin
