@@ -392,6 +392,23 @@ is positive semidefinite, ``|P12| <= sqrt(P11 * P22)`` keeps entry 12 below
 1.4e6 after any prediction, and K2 below 2^23, so the 22-bit and 30-bit
 limits of entry 12 and K2 are not reached.
 
+Update schedule
+---------------
+
+With one engine the two loops are updated in turn, the carrier loop first.
+The reciprocals of both loops' S are computed in the background whenever P11
+or R changes, and are kept with the S that they belong to, so an update
+waits only for ``recip(M)``. The shared divider takes 17 cycles for a
+reciprocal. A block's result reaches the engine 39 cycles after the word that
+gives the block's last symbol, the carrier loop's correction and covariance
+are posted 17 cycles later and the timing loop's 36 cycles later. The
+outgoing state is therefore final 75 cycles after that word, or 79 with
+four words waiting in the interpolator's input FIFO, which leaves 17 cycles
+of the guard. The figures hold while S of both loops has been unchanged for
+34 cycles before the result arrives. The block's own posts meet this, and a
+write of ``CARRIER_R`` or ``TIMING_R`` in that window can delay the update by
+up to two reciprocals.
+
 Context engine
 ==============
 

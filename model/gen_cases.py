@@ -504,6 +504,56 @@ def case_covariance_range():
     return stim, config, 0
 
 
+def guard_length(stim, config, beam, start):
+    """length of a restored burst whose last word gives symbol 543, the end of pilot block 1, with the block locked"""
+    run = stim.run(config, model_variant="base")
+    for words in sorted(range(536, 553), key=lambda length: abs(length - 544)):
+        result = restored_burst(stim, run, beam, start, words)
+        symbols = result["symbols"]
+        if symbols[-1]["index"] != 543 or symbols[-1]["word"] != words - 1:
+            continue
+        if any(block["block"] == 1 and block["lock"] for block in result["blocks"]):
+            return words
+    raise RuntimeError("no burst of beam %d at %d ends with pilot block 1" % (beam.beam_id, start))
+
+
+def case_guard_update():
+    beams = {
+        5: Beam(5, Fraction(2, 10000), Fraction(1, 10), first_offset=Fraction(17, 20), snr_db=30.0),
+        6: Beam(6, Fraction(-3, 100000), Fraction(-1, 20), first_offset=Fraction(9, 10)),
+    }
+    stim = Stimulus("guard_update")
+    config = configuration(beams)
+    time = 1000
+    time = stim.burst(beams[5], time, 600)
+    stim.idle(150)
+    time += 150
+
+    # pilot block 1 ends on the burst's last word, and the next strobe of the beam follows
+    # after the shortest guards, so that only the update's latency decides the outgoing state
+    for guard in range(GUARD_CYCLES, GUARD_CYCLES + 6):
+        time = choose_start(stim, config, beams[5], time)
+        words = guard_length(stim, config, beams[5], time)
+        time = stim.burst(beams[5], time, words)
+        stim.idle(guard)
+        time += guard
+        stim.notes.append("beam 5 burst of %d words, then %d idle cycles" % (words, guard))
+
+    # the last state is forwarded once more, then restored from the memory
+    time = choose_start(stim, config, beams[5], time)
+    time = stim.burst(beams[5], time, 600)
+    time = guard_then(stim, time)
+    time = stim.burst(beams[6], time, 300)
+    time = guard_then(stim, time)
+    time = choose_start(stim, config, beams[5], time)
+    time = stim.burst(beams[5], time, 600)
+    time = guard_then(stim, time)
+
+    bursts = stim.run(config)["bursts"]
+    assert [burst["source"] for burst in bursts[1:8]] == ["outgoing"] * 7 and bursts[9]["source"] == "memory"
+    return stim, config, 0
+
+
 def case_drain():
     beams = {
         9: Beam(9, Fraction(2, 100000), Fraction(1, 18), first_offset=Fraction(17, 20)),
@@ -721,6 +771,7 @@ CASES = {
     "protocol": case_protocol,
     "prediction": case_prediction,
     "covariance_range": case_covariance_range,
+    "guard_update": case_guard_update,
     "drain": case_drain,
     "expiry": case_expiry,
     "scan_window": case_scan_window,

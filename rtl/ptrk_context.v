@@ -483,25 +483,41 @@ module ptrk_context #(
     .gated_clk   (timing_cov_clk)
   );
 
+  // P11 is reset because the engine's background reciprocal compares P11 + R
+  // from the first cycle after reset
+  always @(posedge carrier_cov_clk or negedge rst_n) begin
+    if (!rst_n)
+      carrier_p11 <= 22'd0;
+    else if (restore_load)
+      carrier_p11 <= restore_carrier_p11;
+    else
+      carrier_p11 <= carrier_cov_p11;
+  end
+
   always @(posedge carrier_cov_clk) begin
     if (restore_load) begin
-      carrier_p11 <= restore_carrier_p11;
       carrier_p12 <= decoded_carrier_p12;
       carrier_p22 <= restore_word[113:100];
     end else begin
-      carrier_p11 <= carrier_cov_p11;
       carrier_p12 <= carrier_cov_p12;
       carrier_p22 <= carrier_cov_p22;
     end
   end
 
+  always @(posedge timing_cov_clk or negedge rst_n) begin
+    if (!rst_n)
+      timing_p11 <= 22'd0;
+    else if (restore_load)
+      timing_p11 <= restore_timing_p11;
+    else
+      timing_p11 <= timing_cov_p11;
+  end
+
   always @(posedge timing_cov_clk) begin
     if (restore_load) begin
-      timing_p11 <= restore_timing_p11;
       timing_p12 <= decoded_timing_p12;
       timing_p22 <= restore_word[155:142];
     end else begin
-      timing_p11 <= timing_cov_p11;
       timing_p12 <= timing_cov_p12;
       timing_p22 <= timing_cov_p22;
     end

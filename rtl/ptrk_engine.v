@@ -120,8 +120,9 @@ module ptrk_engine #(
   reg        step_loop;
 
   wire       loop = BOTH_LOOPS ? step_loop : FIRST_LOOP;
+  wire       issue;
 
-  // reciprocals, started with an update job
+  // reciprocals
   wire        recip_start = job_start && job_kind == JOB_UPDATE && meas_locked;
   wire        carrier_recip_busy;
   wire        timing_recip_busy;
@@ -129,6 +130,7 @@ module ptrk_engine #(
   wire [31:0] carrier_inverse;
   wire [31:0] timing_inverse;
   wire [31:0] mag_inverse;
+  wire        job_recip_busy;
 
   // S = P11 + R, clamped to the divider's 22 bits
   wire [22:0] carrier_total = {1'b0, carrier_p11} + {7'b0, carrier_r};
@@ -138,65 +140,144 @@ module ptrk_engine #(
 
   generate
     if (BOTH_LOOPS) begin : g_shared_recip
-      // one divider serves every reciprocal in the order the program reads
-      // them: carrier sum, magnitude, timing sum. The first two are held in
-      // turn, since the magnitude is done after the carrier's gains have issued.
-      reg         carrier_wait;
-      reg         mag_wait;
-      reg  [31:0] inverse_hold;
+      // One divider serves both loops. Each sum reciprocal is kept with the sum
+      // it was computed for and redone in the background whenever the loop's
+      // P11 or R changes, so an update waits only for the magnitude's divide.
+      // The divider takes the carrier sum, the magnitude and the timing sum in
+      // that order of priority, and the magnitude's quotient stays in the
+      // divider until the ratio steps have read it.
+      reg         carrier_valid;
+      reg         timing_valid;
+      reg         carrier_dividing;
+      reg         timing_dividing;
+      reg  [21:0] carrier_held;
+      reg  [21:0] timing_held;
+      reg  [31:0] carrier_held_inverse;
+      reg  [31:0] timing_held_inverse;
+      reg         mag_request;
+      reg         mag_hold;
       wire        divider_busy;
       wire [31:0] divider_quotient;
-      wire        mag_start = carrier_wait && !divider_busy && !job_abort && !recip_start;
-      wire        timing_start = mag_wait && !divider_busy && !job_abort && !recip_start;
+
+      wire carrier_current = carrier_valid && carrier_held == carrier_sum;
+      wire timing_current = timing_valid && timing_held == timing_sum;
+      wire carrier_stale = !carrier_current && !carrier_dividing;
+      wire timing_stale = !timing_current && !timing_dividing;
+      wire mag_wanted = mag_request || recip_start;
+      wire divider_free = !divider_busy && !mag_hold;
+      wire carrier_start = divider_free && carrier_stale;
+      wire mag_start = divider_free && !carrier_stale && mag_wanted;
+      wire timing_start = divider_free && !carrier_stale && !mag_wanted && timing_stale;
+      wire carrier_done = carrier_dividing && !divider_busy;
+      wire timing_done = timing_dividing && !divider_busy;
+      wire ratio_read = issue && step == S_RATIO_HIGH;
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          carrier_wait <= 1'b0;
-          mag_wait <= 1'b0;
-        end else if (recip_start) begin
-          carrier_wait <= 1'b1;
-          mag_wait <= 1'b0;
-        end else if (job_abort) begin
-          carrier_wait <= 1'b0;
-          mag_wait <= 1'b0;
-        end else if (!divider_busy) begin
-          carrier_wait <= 1'b0;
-          mag_wait <= carrier_wait;
+          carrier_valid <= 1'b0;
+          timing_valid <= 1'b0;
+          carrier_dividing <= 1'b0;
+          timing_dividing <= 1'b0;
+          mag_request <= 1'b0;
+          mag_hold <= 1'b0;
+        end else begin
+          if (carrier_start)
+            carrier_valid <= 1'b0;
+          else if (carrier_done)
+            carrier_valid <= 1'b1;
+
+          if (timing_start)
+            timing_valid <= 1'b0;
+          else if (timing_done)
+            timing_valid <= 1'b1;
+
+          if (carrier_start)
+            carrier_dividing <= 1'b1;
+          else if (carrier_done)
+            carrier_dividing <= 1'b0;
+
+          if (timing_start)
+            timing_dividing <= 1'b1;
+          else if (timing_done)
+            timing_dividing <= 1'b0;
+
+          if (job_abort || mag_start)
+            mag_request <= 1'b0;
+          else if (recip_start)
+            mag_request <= 1'b1;
+
+          if (job_abort || ratio_read)
+            mag_hold <= 1'b0;
+          else if (mag_start)
+            mag_hold <= 1'b1;
         end
       end
 
-      wire hold_clk;
+      // sums taken at the start of their divide, inverses at its end
+      wire carrier_held_clk;
+      wire timing_held_clk;
 
-      ptrk_clock_gate u_hold_gate (
+      ptrk_clock_gate u_carrier_held_gate (
         .clk         (clk),
-        .enable      (mag_start || timing_start),
+        .enable      (carrier_start || carrier_done),
         .test_enable (scan_en),
-        .gated_clk   (hold_clk)
+        .gated_clk   (carrier_held_clk)
       );
 
-      always @(posedge hold_clk) begin
-        inverse_hold <= divider_quotient;
+      ptrk_clock_gate u_timing_held_gate (
+        .clk         (clk),
+        .enable      (timing_start || timing_done),
+        .test_enable (scan_en),
+        .gated_clk   (timing_held_clk)
+      );
+
+      always @(posedge carrier_held_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          carrier_held <= 22'd0;
+        end else if (carrier_start) begin
+          carrier_held <= carrier_sum;
+        end
       end
 
-      wire [21:0] divider_operand = recip_start ? carrier_sum : (mag_start ? meas_mag : timing_sum);
+      always @(posedge carrier_held_clk) begin
+        if (carrier_done)
+          carrier_held_inverse <= divider_quotient;
+      end
 
+      always @(posedge timing_held_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          timing_held <= 22'd0;
+        end else if (timing_start) begin
+          timing_held <= timing_sum;
+        end
+      end
+
+      always @(posedge timing_held_clk) begin
+        if (timing_done)
+          timing_held_inverse <= divider_quotient;
+      end
+
+      wire [21:0] divider_operand = carrier_start ? carrier_sum : (mag_start ? meas_mag : timing_sum);
+
+      // a divide runs on through a strobe, since its result still belongs to the loop's state
       ptrk_engine_recip u_recip (
         .clk      (clk),
         .rst_n    (rst_n),
         .scan_en  (scan_en),
-        .start    (recip_start || mag_start || timing_start),
-        .abort    (job_abort),
+        .start    (carrier_start || mag_start || timing_start),
+        .abort    (1'b0),
         .operand  (divider_operand),
         .busy     (divider_busy),
         .quotient (divider_quotient)
       );
 
-      assign carrier_recip_busy = carrier_wait;
-      assign carrier_inverse = inverse_hold;
-      assign mag_recip_busy = carrier_wait || mag_wait;
-      assign mag_inverse = inverse_hold;
-      assign timing_recip_busy = carrier_wait || mag_wait || divider_busy;
-      assign timing_inverse = divider_quotient;
+      assign carrier_recip_busy = !carrier_current;
+      assign carrier_inverse = carrier_held_inverse;
+      assign mag_recip_busy = mag_request || (mag_hold && divider_busy);
+      assign mag_inverse = divider_quotient;
+      assign timing_recip_busy = !timing_current;
+      assign timing_inverse = timing_held_inverse;
+      assign job_recip_busy = mag_recip_busy;
     end else begin : g_own_recip
       if (HAS_CARRIER) begin : g_carrier_recip
         ptrk_engine_recip u_carrier_recip (
@@ -242,6 +323,8 @@ module ptrk_engine #(
         assign timing_inverse = 32'd0;
         assign mag_inverse = 32'd0;
       end
+
+      assign job_recip_busy = carrier_recip_busy || timing_recip_busy || mag_recip_busy;
     end
   endgenerate
 
@@ -285,7 +368,7 @@ module ptrk_engine #(
 
   wire gain1_waiting = stage3_valid && stage3_step == S_GAIN1_HIGH;
   wire stall = (step == S_RATIO_LOW && mag_recip_busy) || (step == S_GAIN1_LOW && sum_recip_busy) || (step == S_UPD11 && gain1_waiting);
-  wire issue = step_valid && !stall;
+  assign issue = step_valid && !stall;
   wire multiply = issue && step != S_COV_DONE && step != S_UPD_DONE;
 
   reg [22:0] operand_a;
@@ -544,7 +627,7 @@ module ptrk_engine #(
     stage3_loop <= stage2_loop;
   end
 
-  assign busy = step_valid || stage1_valid || stage2_valid || stage3_valid || carrier_recip_busy || timing_recip_busy || mag_recip_busy;
+  assign busy = step_valid || stage1_valid || stage2_valid || stage3_valid || job_recip_busy;
 
   // post stage
   wire post = stage3_valid && !(job_abort && stage3_step != S_CONVERT);

@@ -4,9 +4,9 @@ module ptrk_margin_tb;
 
   ptrk_tb bench ();
 
-  // The timing loop's reciprocal waits behind the carrier sum and the
-  // magnitude on a shared divider, so its correction is posted 19 cycles later
-  // than with a divider of its own. Every correction must be waiting before the
+  // The timing loop's update follows the carrier loop's on the shared engine
+  // and waits for the magnitude's divide, so its correction is posted 19 cycles
+  // after the carrier's. Every correction must be waiting before the
   // accumulator reaches the word that takes it. A run fails on a correction
   // taken fewer than margin_least cycles after its post, and on a symbol at the
   // apply index that passes while a posted correction still waits.

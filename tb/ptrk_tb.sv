@@ -1771,6 +1771,7 @@ module ptrk_tb;
     end else if (test_name == "prediction") begin
       run_case("prediction");
       run_case("covariance_range");
+      run_case("guard_update");
     end else if (test_name == "drain") begin
       run_case("drain");
     end else if (test_name == "resets") begin
