@@ -8,7 +8,7 @@ changes and the area and timing budgets. Every fault below was shown with a
 failing case, and each is fixed in the PTRK block specification, or for the
 floorplan and the budgets in the PTRK physical plan. Cases R1 to R11 come
 from the first pass and R12 to R16 from a second pass over the corrected
-plan. R17 to R19 were found in later work. Work that changes the
+plan. R17 to R21 were found in later work. Work that changes the
 architecture is checked in the same way, and its faults are added here. The
 review of the physical plan's revision after the first full pass (V1 to V5)
 and the review of the revised plan (V6 to V19) have tables of their own.
@@ -165,6 +165,23 @@ Faults
 |      | channels (-5.9 ns at placement, run route-1) |          | wires still cross row 2.                     |                            |
 |      | and global routing overflowed in the         |          |                                              |                            |
 |      | corridors and over the macros.               |          |                                              |                            |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R20  | Three beams of 2,000-word bursts, each dark  | high     | Entries 11 and 12 run at 22 bits and are     | model dark_evm (make       |
+|      | for 20,000 to 60,000 words. Entry 11 held 14 |          | stored in 14 bits as exponent and mantissa.  | dark-evm), bench           |
+|      | bits of 2^-20 and saturated over E, while    |          | A prediction that saturates entry 11 clears  | prediction (case           |
+|      | entry 12 kept growing, so the header         |          | entry 12, and S and K2 are clamped to their  | covariance_range)          |
+|      | update's K2 came out up to five times too    |          | widths.                                      |                            |
+|      | large. From the third round the rates walked |          |                                              |                            |
+|      | to -437,000 against zero and the error       |          |                                              |                            |
+|      | vector magnitude reached 0.73.               |          |                                              |                            |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R21  | With one engine the divider took the carrier | high     | The sum reciprocals are kept current in the  | bench prediction (case     |
+|      | sum, the magnitude and the timing sum in     |          | background, so an update waits only for the  | guard_update),             |
+|      | turn. A burst ending with pilot block 1 on   |          | magnitude. The timing loop's update is       | correction-margin check    |
+|      | its last word and the next strobe 96 cycles  |          | posted 75 cycles after the last word, 79     |                            |
+|      | later lost the timing loop's update, which   |          | with a full input FIFO.                      |                            |
+|      | was posted 107 cycles after the last word,   |          |                                              |                            |
+|      | and wrote back a mixed state.                |          |                                              |                            |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 
 Review of the revision after the first full pass
