@@ -549,6 +549,19 @@ def case_guard_update():
     time = stim.burst(beams[5], time, 600)
     time = guard_then(stim, time)
 
+    # R rewritten shortly before the header's result, so that the update finds a sum
+    # reciprocal being redone. Two writes reach the core about 6 and 21 cycles after
+    # their line, and the header's result comes about 100 cycles after the strobe.
+    for number, (offset, registers) in enumerate(((64, (0x024, 0x018)), (70, (0x024, 0x018)), (76, (0x024, 0x018)),
+                                                  (82, (0x024,)), (88, (0x024,)))):
+        time = choose_start(stim, config, beams[5], time)
+        line = len(stim.lines)
+        for address in registers:
+            name = REGISTERS[address][0]
+            stim.write(address, DEFAULT_REGISTERS[name] + (number % 2 == 0) * DEFAULT_REGISTERS[name] // 8, line + offset)
+        time = stim.burst(beams[5], time, 300)
+        time = guard_then(stim, time)
+
     bursts = stim.run(config)["bursts"]
     assert [burst["source"] for burst in bursts[1:8]] == ["outgoing"] * 7 and bursts[9]["source"] == "memory"
     return stim, config, 0
