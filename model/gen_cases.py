@@ -546,6 +546,106 @@ def case_prediction():
     return stim, config, 0
 
 
+def case_covariance_range():
+    beams = {
+        15: Beam(15, Fraction(-25, 100000), Fraction(1, 7), first_offset=Fraction(17, 20)),
+        16: Beam(16, Fraction(25, 100000), Fraction(-1, 5), first_offset=Fraction(3, 5)),
+    }
+    # beam 17 first carries a tone that turns a full cycle in every pilot block, so no block locks
+    unlocked = Beam(17, Fraction(1, 32), Fraction(0), first_offset=Fraction(3, 4))
+    carrier = Beam(17, Fraction(3, 100000), Fraction(1, 9), first_offset=Fraction(7, 10))
+    stim = Stimulus("covariance_range")
+    config = configuration([15, 16, 17])
+    time = 1000
+    for beam, words in ((beams[15], 1500), (beams[16], 1500), (unlocked, 1200)):
+        time = stim.burst(beam, time, words)
+        time = guard_then(stim, time)
+
+    # ordinary dark times of about 40,000 words, restored from the memory
+    for beam_id in (15, 16):
+        time = choose_start(stim, config, beams[beam_id], time + 36000)
+        time = stim.burst(beams[beam_id], time, 1200)
+        time = guard_then(stim, time)
+
+    # beam 17 dark for more than 65,535 words, then a carrier that locks
+    time = stim.burst(carrier, time + 70000, 1200)
+    time = guard_then(stim, time)
+
+    bursts = stim.run(config)["bursts"]
+    restored = bursts[3:5]
+    assert all(burst["source"] == "memory" for burst in restored)
+    assert all(min(burst["start"]["carrier_cov"][0], burst["start"]["timing_cov"][0]) > 0x3FFF for burst in restored), \
+        "no restored entry 11 beyond 14 bits"
+    last = bursts[5]
+    assert not any(block["lock"] for block in bursts[2]["blocks"])
+    assert last["start"]["carrier_cov"][:2] == ((1 << 22) - 1, 0) and last["start"]["timing_cov"][:2] == ((1 << 22) - 1, 0)
+    assert last["blocks"][0]["lock"]
+    return stim, config, 0
+
+
+def guard_length(stim, config, beam, start):
+    """length of a restored burst whose last word gives symbol 543, the end of pilot block 1, with the block locked"""
+    run = stim.run(config, model_variant="base")
+    for words in sorted(range(536, 553), key=lambda length: abs(length - 544)):
+        result = restored_burst(stim, run, beam, start, words)
+        symbols = result["symbols"]
+        if symbols[-1]["index"] != 543 or symbols[-1]["word"] != words - 1:
+            continue
+        if any(block["block"] == 1 and block["lock"] for block in result["blocks"]):
+            return words
+    raise RuntimeError("no burst of beam %d at %d ends with pilot block 1" % (beam.beam_id, start))
+
+
+def case_guard_update():
+    beams = {
+        5: Beam(5, Fraction(2, 10000), Fraction(1, 10), first_offset=Fraction(17, 20), snr_db=30.0),
+        6: Beam(6, Fraction(-3, 100000), Fraction(-1, 20), first_offset=Fraction(9, 10)),
+    }
+    stim = Stimulus("guard_update")
+    config = configuration(beams)
+    time = 1000
+    time = stim.burst(beams[5], time, 600)
+    stim.idle(150)
+    time += 150
+
+    # pilot block 1 ends on the burst's last word, and the next strobe of the beam follows
+    # after the shortest guards, so that only the update's latency decides the outgoing state
+    for guard in range(GUARD_CYCLES, GUARD_CYCLES + 6):
+        time = choose_start(stim, config, beams[5], time)
+        words = guard_length(stim, config, beams[5], time)
+        time = stim.burst(beams[5], time, words)
+        stim.idle(guard)
+        time += guard
+        stim.notes.append("beam 5 burst of %d words, then %d idle cycles" % (words, guard))
+
+    # the last state is forwarded once more, then restored from the memory
+    time = choose_start(stim, config, beams[5], time)
+    time = stim.burst(beams[5], time, 600)
+    time = guard_then(stim, time)
+    time = stim.burst(beams[6], time, 300)
+    time = guard_then(stim, time)
+    time = choose_start(stim, config, beams[5], time)
+    time = stim.burst(beams[5], time, 600)
+    time = guard_then(stim, time)
+
+    # R rewritten shortly before the header's result, so that the update finds a sum
+    # reciprocal being redone. Two writes reach the core about 6 and 21 cycles after
+    # their line, and the header's result comes about 100 cycles after the strobe.
+    for number, (offset, registers) in enumerate(((64, (0x024, 0x018)), (70, (0x024, 0x018)), (76, (0x024, 0x018)),
+                                                  (82, (0x024,)), (88, (0x024,)))):
+        time = choose_start(stim, config, beams[5], time)
+        line = len(stim.lines)
+        for address in registers:
+            name = REGISTERS[address][0]
+            stim.write(address, DEFAULT_REGISTERS[name] + (number % 2 == 0) * DEFAULT_REGISTERS[name] // 8, line + offset)
+        time = stim.burst(beams[5], time, 300)
+        time = guard_then(stim, time)
+
+    bursts = stim.run(config)["bursts"]
+    assert [burst["source"] for burst in bursts[1:8]] == ["outgoing"] * 7 and bursts[9]["source"] == "memory"
+    return stim, config, 0
+
+
 def case_drain():
     beams = {
         9: Beam(9, Fraction(2, 100000), Fraction(1, 18), first_offset=Fraction(17, 20)),
@@ -766,6 +866,8 @@ CASES = {
     "disable_at_strobe": lambda: case_disable_at_strobe("disable_at_strobe", 2),
     "disable_at_own_strobe": lambda: case_disable_at_strobe("disable_at_own_strobe", 1),
     "prediction": case_prediction,
+    "covariance_range": case_covariance_range,
+    "guard_update": case_guard_update,
     "drain": case_drain,
     "expiry": case_expiry,
     "scan_window": case_scan_window,

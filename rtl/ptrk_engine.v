@@ -26,11 +26,11 @@ module ptrk_engine #(
   input  wire [19:0] convert_rate,
 
   // loop covariances and noise parameters
-  input  wire [13:0] carrier_p11,
-  input  wire [13:0] carrier_p12,
+  input  wire [21:0] carrier_p11,
+  input  wire [21:0] carrier_p12,
   input  wire [13:0] carrier_p22,
-  input  wire [13:0] timing_p11,
-  input  wire [13:0] timing_p12,
+  input  wire [21:0] timing_p11,
+  input  wire [21:0] timing_p12,
   input  wire [13:0] timing_p22,
   input  wire [15:0] carrier_q_phase,
   input  wire [15:0] carrier_q_rate,
@@ -56,8 +56,8 @@ module ptrk_engine #(
   output wire        convert_valid,
   output wire [19:0] convert_result,
   output wire [1:0]  cov_valid,
-  output wire [13:0] cov_p11,
-  output wire [13:0] cov_p12,
+  output wire [21:0] cov_p11,
+  output wire [21:0] cov_p12,
   output wire [13:0] cov_p22,
   output wire [1:0]  corr_valid,
   output wire [31:0] corr_apply,
@@ -120,8 +120,9 @@ module ptrk_engine #(
   reg        step_loop;
 
   wire       loop = BOTH_LOOPS ? step_loop : FIRST_LOOP;
+  wire       issue;
 
-  // reciprocals, started with an update job
+  // reciprocals
   wire        recip_start = job_start && job_kind == JOB_UPDATE && meas_locked;
   wire        carrier_recip_busy;
   wire        timing_recip_busy;
@@ -129,71 +130,154 @@ module ptrk_engine #(
   wire [31:0] carrier_inverse;
   wire [31:0] timing_inverse;
   wire [31:0] mag_inverse;
+  wire        job_recip_busy;
 
-  wire [16:0] carrier_sum = {3'b0, carrier_p11} + {1'b0, carrier_r};
-  wire [16:0] timing_sum = {3'b0, timing_p11} + {1'b0, timing_r};
+  // S = P11 + R, clamped to the divider's 22 bits
+  wire [22:0] carrier_total = {1'b0, carrier_p11} + {7'b0, carrier_r};
+  wire [22:0] timing_total = {1'b0, timing_p11} + {7'b0, timing_r};
+  wire [21:0] carrier_sum = carrier_total[22] ? 22'h3fffff : carrier_total[21:0];
+  wire [21:0] timing_sum = timing_total[22] ? 22'h3fffff : timing_total[21:0];
 
   generate
     if (BOTH_LOOPS) begin : g_shared_recip
-      // one divider serves every reciprocal in the order the program reads
-      // them: carrier sum, magnitude, timing sum. The first two are held in
-      // turn, since the magnitude is done after the carrier's gains have issued.
-      reg         carrier_wait;
-      reg         mag_wait;
-      reg  [31:0] inverse_hold;
+      // One divider serves both loops. Each sum reciprocal is kept with the sum
+      // it was computed for and redone in the background whenever the loop's
+      // P11 or R changes, so an update waits only for the magnitude's divide.
+      // The divider takes the carrier sum, the magnitude and the timing sum in
+      // that order of priority, and the magnitude's quotient stays in the
+      // divider until the ratio steps have read it.
+      reg         carrier_valid;
+      reg         timing_valid;
+      reg         carrier_dividing;
+      reg         timing_dividing;
+      reg  [21:0] carrier_held;
+      reg  [21:0] timing_held;
+      reg  [31:0] carrier_held_inverse;
+      reg  [31:0] timing_held_inverse;
+      reg         mag_request;
+      reg         mag_hold;
       wire        divider_busy;
       wire [31:0] divider_quotient;
-      wire        mag_start = carrier_wait && !divider_busy && !job_abort && !recip_start;
-      wire        timing_start = mag_wait && !divider_busy && !job_abort && !recip_start;
+
+      wire carrier_current = carrier_valid && carrier_held == carrier_sum;
+      wire timing_current = timing_valid && timing_held == timing_sum;
+      wire carrier_stale = !carrier_current && !carrier_dividing;
+      wire timing_stale = !timing_current && !timing_dividing;
+      wire mag_wanted = mag_request || recip_start;
+      wire divider_free = !divider_busy && !mag_hold;
+      wire carrier_start = divider_free && carrier_stale;
+      wire mag_start = divider_free && !carrier_stale && mag_wanted;
+      wire timing_start = divider_free && !carrier_stale && !mag_wanted && timing_stale;
+      wire carrier_done = carrier_dividing && !divider_busy;
+      wire timing_done = timing_dividing && !divider_busy;
+      wire ratio_read = issue && step == S_RATIO_HIGH;
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          carrier_wait <= 1'b0;
-          mag_wait <= 1'b0;
-        end else if (recip_start) begin
-          carrier_wait <= 1'b1;
-          mag_wait <= 1'b0;
-        end else if (job_abort) begin
-          carrier_wait <= 1'b0;
-          mag_wait <= 1'b0;
-        end else if (!divider_busy) begin
-          carrier_wait <= 1'b0;
-          mag_wait <= carrier_wait;
+          carrier_valid <= 1'b0;
+          timing_valid <= 1'b0;
+          carrier_dividing <= 1'b0;
+          timing_dividing <= 1'b0;
+          mag_request <= 1'b0;
+          mag_hold <= 1'b0;
+        end else begin
+          if (carrier_start)
+            carrier_valid <= 1'b0;
+          else if (carrier_done)
+            carrier_valid <= 1'b1;
+
+          if (timing_start)
+            timing_valid <= 1'b0;
+          else if (timing_done)
+            timing_valid <= 1'b1;
+
+          if (carrier_start)
+            carrier_dividing <= 1'b1;
+          else if (carrier_done)
+            carrier_dividing <= 1'b0;
+
+          if (timing_start)
+            timing_dividing <= 1'b1;
+          else if (timing_done)
+            timing_dividing <= 1'b0;
+
+          if (job_abort || mag_start)
+            mag_request <= 1'b0;
+          else if (recip_start)
+            mag_request <= 1'b1;
+
+          if (job_abort || ratio_read)
+            mag_hold <= 1'b0;
+          else if (mag_start)
+            mag_hold <= 1'b1;
         end
       end
 
-      wire hold_clk;
+      // sums taken at the start of their divide, inverses at its end
+      wire carrier_held_clk;
+      wire timing_held_clk;
 
-      ptrk_clock_gate u_hold_gate (
+      ptrk_clock_gate u_carrier_held_gate (
         .clk         (clk),
-        .enable      (mag_start || timing_start),
+        .enable      (carrier_start || carrier_done),
         .test_enable (scan_en),
-        .gated_clk   (hold_clk)
+        .gated_clk   (carrier_held_clk)
       );
 
-      always @(posedge hold_clk) begin
-        inverse_hold <= divider_quotient;
+      ptrk_clock_gate u_timing_held_gate (
+        .clk         (clk),
+        .enable      (timing_start || timing_done),
+        .test_enable (scan_en),
+        .gated_clk   (timing_held_clk)
+      );
+
+      always @(posedge carrier_held_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          carrier_held <= 22'd0;
+        end else if (carrier_start) begin
+          carrier_held <= carrier_sum;
+        end
       end
 
-      wire [21:0] divider_operand = recip_start ? {5'b0, carrier_sum} : (mag_start ? meas_mag : {5'b0, timing_sum});
+      always @(posedge carrier_held_clk) begin
+        if (carrier_done)
+          carrier_held_inverse <= divider_quotient;
+      end
 
+      always @(posedge timing_held_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          timing_held <= 22'd0;
+        end else if (timing_start) begin
+          timing_held <= timing_sum;
+        end
+      end
+
+      always @(posedge timing_held_clk) begin
+        if (timing_done)
+          timing_held_inverse <= divider_quotient;
+      end
+
+      wire [21:0] divider_operand = carrier_start ? carrier_sum : (mag_start ? meas_mag : timing_sum);
+
+      // a divide runs on through a strobe, since its result still belongs to the loop's state
       ptrk_engine_recip u_recip (
         .clk      (clk),
         .rst_n    (rst_n),
         .scan_en  (scan_en),
-        .start    (recip_start || mag_start || timing_start),
-        .abort    (job_abort),
+        .start    (carrier_start || mag_start || timing_start),
+        .abort    (1'b0),
         .operand  (divider_operand),
         .busy     (divider_busy),
         .quotient (divider_quotient)
       );
 
-      assign carrier_recip_busy = carrier_wait;
-      assign carrier_inverse = inverse_hold;
-      assign mag_recip_busy = carrier_wait || mag_wait;
-      assign mag_inverse = inverse_hold;
-      assign timing_recip_busy = carrier_wait || mag_wait || divider_busy;
-      assign timing_inverse = divider_quotient;
+      assign carrier_recip_busy = !carrier_current;
+      assign carrier_inverse = carrier_held_inverse;
+      assign mag_recip_busy = mag_request || (mag_hold && divider_busy);
+      assign mag_inverse = divider_quotient;
+      assign timing_recip_busy = !timing_current;
+      assign timing_inverse = timing_held_inverse;
+      assign job_recip_busy = mag_recip_busy;
     end else begin : g_own_recip
       if (HAS_CARRIER) begin : g_carrier_recip
         ptrk_engine_recip u_carrier_recip (
@@ -202,7 +286,7 @@ module ptrk_engine #(
           .scan_en  (scan_en),
           .start    (recip_start),
           .abort    (job_abort),
-          .operand  ({5'b0, carrier_sum}),
+          .operand  (carrier_sum),
           .busy     (carrier_recip_busy),
           .quotient (carrier_inverse)
         );
@@ -218,7 +302,7 @@ module ptrk_engine #(
           .scan_en  (scan_en),
           .start    (recip_start),
           .abort    (job_abort),
-          .operand  ({5'b0, timing_sum}),
+          .operand  (timing_sum),
           .busy     (timing_recip_busy),
           .quotient (timing_inverse)
         );
@@ -239,6 +323,8 @@ module ptrk_engine #(
         assign timing_inverse = 32'd0;
         assign mag_inverse = 32'd0;
       end
+
+      assign job_recip_busy = carrier_recip_busy || timing_recip_busy || mag_recip_busy;
     end
   endgenerate
 
@@ -246,8 +332,8 @@ module ptrk_engine #(
   wire        sum_recip_busy = loop ? timing_recip_busy : carrier_recip_busy;
 
   // loop operands
-  wire [13:0] p11 = loop ? timing_p11 : carrier_p11;
-  wire [13:0] p12 = loop ? timing_p12 : carrier_p12;
+  wire [21:0] p11 = loop ? timing_p11 : carrier_p11;
+  wire [21:0] p12 = loop ? timing_p12 : carrier_p12;
   wire [13:0] p22 = loop ? timing_p22 : carrier_p22;
   wire [15:0] q_phase = loop ? timing_q_phase : carrier_q_phase;
   wire [15:0] q_rate = loop ? timing_q_rate : carrier_q_rate;
@@ -259,12 +345,12 @@ module ptrk_engine #(
   reg [15:0] timing_error;
   reg [44:0] delta_apply;
   reg [35:0] delta_rate;
-  reg [13:0] upd_p11;
-  reg [13:0] upd_p12;
+  reg [21:0] upd_p11;
+  reg [21:0] upd_p12;
   reg [13:0] upd_p22;
   reg [31:0] count2;
-  reg [28:0] accumulator;
-  reg [13:0] cov_next_p12;
+  reg [30:0] accumulator;
+  reg [21:0] cov_next_p12;
   reg [13:0] cov_next_p22;
 
   wire [15:0] error = (HAS_TIMING && loop) ? timing_error : meas_eps;
@@ -282,7 +368,7 @@ module ptrk_engine #(
 
   wire gain1_waiting = stage3_valid && stage3_step == S_GAIN1_HIGH;
   wire stall = (step == S_RATIO_LOW && mag_recip_busy) || (step == S_GAIN1_LOW && sum_recip_busy) || (step == S_UPD11 && gain1_waiting);
-  wire issue = step_valid && !stall;
+  assign issue = step_valid && !stall;
   wire multiply = issue && step != S_COV_DONE && step != S_UPD_DONE;
 
   reg [22:0] operand_a;
@@ -324,7 +410,7 @@ module ptrk_engine #(
           operand_b = {5'b0, cov_count};
         end
         S_ACC_RATE: begin
-          operand_a = {{9{p12[13]}}, p12};
+          operand_a = {p12[21], p12};
           operand_b = {5'b0, cov_count};
         end
         S_ACC_NOISE: begin
@@ -360,21 +446,21 @@ module ptrk_engine #(
           operand_accumulate = 1'b1;
         end
         S_GAIN1_LOW: begin
-          operand_a = {9'b0, p11};
+          operand_a = {1'b0, p11};
           operand_b = {1'b0, sum_inverse[19:0]};
         end
         S_GAIN1_HIGH: begin
-          operand_a = {9'b0, p11};
+          operand_a = {1'b0, p11};
           operand_b = {9'b0, sum_inverse[31:20]};
           operand_shift = SHIFT_20;
           operand_accumulate = 1'b1;
         end
         S_GAIN2_LOW: begin
-          operand_a = {{9{p12[13]}}, p12};
+          operand_a = {p12[21], p12};
           operand_b = {1'b0, sum_inverse[19:0]};
         end
         S_GAIN2_HIGH: begin
-          operand_a = {{9{p12[13]}}, p12};
+          operand_a = {p12[21], p12};
           operand_b = {9'b0, sum_inverse[31:20]};
           operand_shift = SHIFT_20;
           operand_accumulate = 1'b1;
@@ -390,11 +476,11 @@ module ptrk_engine #(
           operand_accumulate = 1'b1;
         end
         S_UPD11: begin
-          operand_a = {9'b0, p11};
+          operand_a = {1'b0, p11};
           operand_b = {5'b0, gain1};
         end
         S_UPD12: begin
-          operand_a = {{9{p12[13]}}, p12};
+          operand_a = {p12[21], p12};
           operand_b = {5'b0, gain1};
         end
         S_DPHASE: begin
@@ -412,11 +498,11 @@ module ptrk_engine #(
           operand_accumulate = 1'b1;
         end
         S_UPD22_LOW: begin
-          operand_a = {{9{p12[13]}}, p12};
+          operand_a = {p12[21], p12};
           operand_b = {1'b0, gain2[19:0]};
         end
         S_UPD22_HIGH: begin
-          operand_a = {{9{p12[13]}}, p12};
+          operand_a = {p12[21], p12};
           operand_b = {{11{gain2[29]}}, gain2[29:20]};
           operand_shift = SHIFT_20;
           operand_accumulate = 1'b1;
@@ -541,7 +627,7 @@ module ptrk_engine #(
     stage3_loop <= stage2_loop;
   end
 
-  assign busy = step_valid || stage1_valid || stage2_valid || stage3_valid || carrier_recip_busy || timing_recip_busy || mag_recip_busy;
+  assign busy = step_valid || stage1_valid || stage2_valid || stage3_valid || job_recip_busy;
 
   // post stage
   wire post = stage3_valid && !(job_abort && stage3_step != S_CONVERT);
@@ -549,16 +635,16 @@ module ptrk_engine #(
 
   // a shared engine selects the post operands a cycle early, which keeps the loop flag's
   // fanout off the post paths. no covariance of a loop changes while its own step is in stage 2.
-  wire [13:0] post_p11;
-  wire [13:0] post_p12;
+  wire [21:0] post_p11;
+  wire [21:0] post_p12;
   wire [13:0] post_p22;
   wire [15:0] post_q_phase;
   wire [15:0] post_q_rate;
 
   generate
     if (BOTH_LOOPS) begin : g_post_select
-      reg [13:0] selected_p11;
-      reg [13:0] selected_p12;
+      reg [21:0] selected_p11;
+      reg [21:0] selected_p12;
       reg [13:0] selected_p22;
       reg [15:0] selected_q_phase;
       reg [15:0] selected_q_rate;
@@ -618,41 +704,49 @@ module ptrk_engine #(
 
   wire [15:0] gain1_next = (product[55:32] != 24'd0) ? 16'hffff : product[31:16];
 
+  wire        gain2_fits = product[55:45] == {11{product[45]}};
+  wire [29:0] gain2_next = gain2_fits ? product[45:16] : {product[55], {29{!product[55]}}};
+
   // measurement update of the covariance
-  wire [14:0] upd11_sum = {1'b0, post_p11} - {1'b0, product[29:16]};
-  wire [13:0] upd11_next = upd11_sum[14] ? 14'd0 : upd11_sum[13:0];
+  wire [22:0] upd11_sum = {1'b0, post_p11} - {1'b0, product[37:16]};
+  wire [21:0] upd11_next = upd11_sum[22] ? 22'd0 : upd11_sum[21:0];
 
-  wire [14:0] upd12_sum = {post_p12[13], post_p12} - {product[29], product[29:16]};
-  wire [13:0] upd12_next = (upd12_sum[14] == upd12_sum[13]) ? upd12_sum[13:0] : {upd12_sum[14], {13{!upd12_sum[14]}}};
+  wire [22:0] upd12_sum = {post_p12[21], post_p12} - {product[37], product[37:16]};
+  wire [21:0] upd12_next = (upd12_sum[22] == upd12_sum[21]) ? upd12_sum[21:0] : {upd12_sum[22], {21{!upd12_sum[22]}}};
 
-  wire [28:0] upd22_sum = {15'b0, post_p22} - {product[43], product[43:16]};
-  wire [13:0] upd22_next = upd22_sum[28] ? 14'd0 : ((upd22_sum[27:14] != 14'd0) ? 14'h3fff : upd22_sum[13:0]);
+  wire [36:0] upd22_sum = {23'b0, post_p22} - {product[51], product[51:16]};
+  wire [13:0] upd22_next = upd22_sum[36] ? 14'd0 : ((upd22_sum[35:14] != 22'd0) ? 14'h3fff : upd22_sum[13:0]);
 
   // covariance prediction over the restore count, one adder for its three accumulator steps
   wire        acc_first = stage3_step == S_ACC_RATE;
-  wire [28:0] acc_base = acc_first ? {15'b0, post_p11} : accumulator;
-  wire [28:0] acc_term = acc_first ? {{8{product[29]}}, product[29:9]} : ((stage3_step == S_ACC_NOISE) ? {9'b0, product[31:12]} : {3'b0, product[45:20]});
-  wire [28:0] acc_next = acc_base + acc_term;
+  wire [30:0] acc_base = acc_first ? {9'b0, post_p11} : accumulator;
+  wire [30:0] acc_term = acc_first ? {product[38], product[38:9]} : ((stage3_step == S_ACC_NOISE) ? {11'b0, product[31:12]} : {5'b0, product[45:20]});
+  wire [30:0] acc_next = acc_base + acc_term;
 
-  wire [21:0] cov12_sum = {{8{post_p12[13]}}, post_p12} + {2'b0, product[29:10]};
-  wire [13:0] cov12_next = (cov12_sum[21:13] == 9'd0 || cov12_sum[21:13] == 9'h1ff) ? cov12_sum[13:0] : {cov12_sum[21], {13{!cov12_sum[21]}}};
+  wire [22:0] cov12_sum = {post_p12[21], post_p12} + {3'b0, product[29:10]};
+  wire [21:0] cov12_next = (cov12_sum[22] == cov12_sum[21]) ? cov12_sum[21:0] : {cov12_sum[22], {21{!cov12_sum[22]}}};
 
   wire [16:0] cov22_sum = {3'b0, post_p22} + {1'b0, product[31:16]};
   wire [13:0] cov22_next = (cov22_sum[16:14] != 3'd0) ? 14'h3fff : cov22_sum[13:0];
 
-  wire [13:0] acc_p11 = accumulator[28] ? 14'd0 : ((accumulator[27:14] != 14'd0) ? 14'h3fff : accumulator[13:0]);
+  // a saturated entry 11 clears entry 12, so that K2 never sees a P12 that outgrew P11
+  wire        acc_saturated = !accumulator[30] && accumulator[29:22] != 8'd0;
+  wire [21:0] acc_p11 = accumulator[30] ? 22'd0 : (acc_saturated ? 22'h3fffff : accumulator[21:0]);
+  wire [21:0] acc_p12 = acc_saturated ? 22'd0 : cov_next_p12;
 
   // prediction over 512 words after a block reduces to shifts
   wire        use_update = meas_locked;
-  wire [13:0] block_p11 = use_update ? upd_p11 : post_p11;
-  wire [13:0] block_p12 = use_update ? upd_p12 : post_p12;
+  wire [21:0] block_p11 = use_update ? upd_p11 : post_p11;
+  wire [21:0] block_p12 = use_update ? upd_p12 : post_p12;
   wire [13:0] block_p22 = use_update ? upd_p22 : post_p22;
 
-  wire [16:0] step11_sum = {3'b0, block_p11} + {{3{block_p12[13]}}, block_p12} + {5'b0, block_p22[13:2]} + {4'b0, post_q_phase[15:3]};
-  wire [13:0] step11_next = step11_sum[16] ? 14'd0 : ((step11_sum[15:14] != 2'd0) ? 14'h3fff : step11_sum[13:0]);
+  wire [23:0] step11_sum = {2'b0, block_p11} + {{2{block_p12[21]}}, block_p12} + {12'b0, block_p22[13:2]} + {11'b0, post_q_phase[15:3]};
+  wire        step11_saturated = !step11_sum[23] && step11_sum[22];
+  wire [21:0] step11_next = step11_sum[23] ? 22'd0 : (step11_saturated ? 22'h3fffff : step11_sum[21:0]);
 
-  wire [15:0] step12_sum = {{2{block_p12[13]}}, block_p12} + {3'b0, block_p22[13:1]};
-  wire [13:0] step12_next = (step12_sum[15:13] == 3'b000 || step12_sum[15:13] == 3'b111) ? step12_sum[13:0] : {step12_sum[15], {13{!step12_sum[15]}}};
+  wire [22:0] step12_sum = {block_p12[21], block_p12} + {10'b0, block_p22[13:1]};
+  wire [21:0] step12_limited = (step12_sum[22] == step12_sum[21]) ? step12_sum[21:0] : {step12_sum[22], {21{!step12_sum[22]}}};
+  wire [21:0] step12_next = step11_saturated ? 22'd0 : step12_limited;
 
   wire [14:0] step22_sum = {1'b0, block_p22} + {6'b0, post_q_rate[15:7]};
   wire [13:0] step22_next = step22_sum[14] ? 14'h3fff : step22_sum[13:0];
@@ -689,7 +783,7 @@ module ptrk_engine #(
   assign corr_valid = (update_done && use_update) ? post_loop_bit : 2'b00;
 
   assign cov_p11 = cov_done ? acc_p11 : step11_next;
-  assign cov_p12 = cov_done ? cov_next_p12 : step12_next;
+  assign cov_p12 = cov_done ? acc_p12 : step12_next;
   assign cov_p22 = cov_done ? cov_next_p22 : step22_next;
 
   // each temporary loads at its own post only, so each has its own gated clock
@@ -747,7 +841,7 @@ module ptrk_engine #(
   end
 
   always @(posedge temporary_clk[6]) begin
-    gain2 <= product[45:16];
+    gain2 <= gain2_next;
   end
 
   always @(posedge temporary_clk[7]) begin

@@ -1921,6 +1921,8 @@ module ptrk_tb;
       run_disable_sweep("disable_at_own_strobe");
     end else if (test_name == "prediction") begin
       run_case("prediction");
+      run_case("covariance_range");
+      run_case("guard_update");
     end else if (test_name == "drain") begin
       run_case("drain");
     end else if (test_name == "resets") begin
