@@ -404,6 +404,40 @@ def case_switch_tight():
     return stim, config, 0
 
 
+def case_switch_short():
+    beams = {
+        20: Beam(20, Fraction(-1, 100000), Fraction(-1, 16), ppm=-100, first_offset=Fraction(9, 10)),
+        21: Beam(21, Fraction(1, 100000), Fraction(1, 30), ppm=100, first_offset=Fraction(4, 5)),
+    }
+    stim = Stimulus("switch_short")
+    config = configuration(beams)
+    time = 2000
+
+    # pilot blocks give beam 20 a stored frequency and rate, so that its predict has work to do
+    time = stim.burst(beams[20], time, 1200)
+    time = guard_then(stim, time, 150)
+
+    # A burst of beam 21 restored by forwarding is ended after 1 to 12 words by a strobe of
+    # beam 20, first with its words back to back and then with an idle cycle after each.
+    # Both short bursts are dropped, so every written state comes from a 300-word burst.
+    # The readout of a 300-word burst ends about 210 cycles after its last word, and the
+    # 40-word burst takes its buffer, so the guard is longer than usual to keep its tail.
+    for pattern, idle in ((FULL, 0), (1, 1)):
+        for words in range(1, 13):
+            time = choose_start(stim, config, beams[21], time)
+            time = stim.burst(beams[21], time, 300)
+            time = guard_then(stim, time, 300)
+            time = stim.burst(beams[21], time, words, pattern)
+            stim.idle(idle)
+            time = stim.burst(beams[20], time + idle, 40)
+            time = guard_then(stim, time, 150)
+
+    time = choose_start(stim, config, beams[21], time)
+    time = stim.burst(beams[21], time, 300)
+    time = guard_then(stim, time)
+    return stim, config, 0
+
+
 def case_protocol():
     beams = {
         5: Beam(5, Fraction(2, 100000), Fraction(1, 15), first_offset=Fraction(17, 20)),
@@ -681,6 +715,7 @@ CASES = {
     "backpressure": case_backpressure,
     "switch": case_switch,
     "switch_tight": case_switch_tight,
+    "switch_short": case_switch_short,
     "protocol": case_protocol,
     "prediction": case_prediction,
     "drain": case_drain,

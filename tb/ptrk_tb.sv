@@ -1766,6 +1766,7 @@ module ptrk_tb;
     end else if (test_name == "switch") begin
       run_case("switch");
       check_parameter_effects;
+      run_case("switch_short");
     end else if (test_name == "protocol") begin
       run_case("protocol");
     end else if (test_name == "prediction") begin
