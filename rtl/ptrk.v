@@ -96,6 +96,8 @@ module ptrk #(
   // timing accumulator
   wire [31:0] hold_psi;
   wire [19:0] hold_rate;
+  wire        hold_push;
+  wire        start_loaded;
   wire        timing_corr_valid;
   wire [31:0] timing_corr_phase;
   wire [19:0] timing_corr_rate;
@@ -123,6 +125,8 @@ module ptrk #(
     .word_acq            (word_acq),
     .hold_psi            (hold_psi),
     .hold_rate           (hold_rate),
+    .hold_push           (hold_push),
+    .start_loaded        (start_loaded),
     .timing_corr_valid   (timing_corr_valid),
     .corr_phase          (timing_corr_phase),
     .timing_corr_rate    (timing_corr_rate),
@@ -323,6 +327,8 @@ module ptrk #(
     .hold_acq               (hold_acq),
     .hold_psi               (hold_psi),
     .hold_rate              (hold_rate),
+    .hold_push              (hold_push),
+    .start_loaded           (start_loaded),
     .hold_theta             (hold_theta),
     .hold_freq              (hold_freq),
     .timing_corr_valid      (timing_corr_valid),

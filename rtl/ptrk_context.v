@@ -29,7 +29,9 @@ module ptrk_context #(
   // timing accumulator
   output reg          hold_acq,
   output reg  [31:0]  hold_psi,
-  output wire [19:0]  hold_rate,
+  output reg  [19:0]  hold_rate,
+  output reg          hold_push,
+  input  wire         start_loaded,
   output reg          timing_corr_valid,
   output reg  [31:0]  timing_corr_phase,
   output reg  [19:0]  timing_corr_rate,
@@ -40,8 +42,8 @@ module ptrk_context #(
   input  wire [19:0]  live_rate,
 
   // carrier accumulator
-  output reg  [23:0]  hold_theta,
-  output reg  [19:0]  hold_freq,
+  output wire [23:0]  hold_theta,
+  output wire [19:0]  hold_freq,
   output reg          carrier_corr_valid,
   output reg  [31:0]  corr_phase,
   output reg  [19:0]  carrier_corr_freq,
@@ -200,8 +202,6 @@ module ptrk_context #(
   // a state still waiting for its write-back comes from the outgoing context too
   reg        writeback_pending;
   reg        switch_accept;
-  reg        restore_forward;
-  reg        restore_memory;
 
   wire forward_now = capture_now ? (live_beam == strobe_beam) : (writeback_pending && !outgoing_disabled && outgoing_beam == strobe_beam);
 
@@ -213,12 +213,34 @@ module ptrk_context #(
     end
   end
 
-  always @(posedge clk) begin
-    if (strobe_valid) begin
-      restore_forward <= forward_now;
-      restore_memory <= strobe_state_valid;
+  // accepted switches by cycle, two of which can be in flight
+  // Each switch keeps its own flags, bank and time, so that a strobe a few cycles later
+  // does not change the restore or predict of the switch before it.
+  reg       bank_next;
+  reg [6:2] in_flight;
+  reg [6:2] flight_bank;
+  reg [5:2] flight_forward;
+  reg [3:2] flight_memory;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_next <= 1'b0;
+      in_flight <= 5'd0;
+      flight_bank <= 5'd0;
+      flight_forward <= 4'd0;
+      flight_memory <= 2'd0;
+    end else begin
+      if (accept_now)
+        bank_next <= !bank_next;
+      in_flight <= {in_flight[5:2], accept_now};
+      flight_bank <= {flight_bank[5:2], bank_next};
+      flight_forward <= {flight_forward[4:2], forward_now};
+      flight_memory <= {flight_memory[2], strobe_state_valid};
     end
   end
+
+  wire restore_forward = flight_forward[3];
+  wire restore_memory = flight_memory[3];
 
   // outgoing context, with any waiting correction added
   wire [23:0] outgoing_theta = live_theta + (carrier_corr_valid ? corr_phase[31:8] : 24'd0);
@@ -316,43 +338,108 @@ module ptrk_context #(
   );
 
   // restore and elapsed time in cycle 3, forwarded frequency in cycle 5
-  wire restore_load = switch_cycle == 7'd3 && switch_accept;
-  wire freq_reload = switch_cycle == 7'd5 && switch_accept && restore_forward;
+  wire restore_load = in_flight[3];
+  wire freq_reload = in_flight[5] && flight_forward[5];
 
   wire [191:0] acquisition_word = {32'd0, 4'd0, config_timing_p22_acq, 14'd0, config_timing_p11_acq,
                                    config_carrier_p22_acq, 14'd0, config_carrier_p11_acq, 72'd0};
   wire [191:0] restore_word = restore_forward ? outgoing_word : (restore_memory ? state_rdata0 : acquisition_word);
   wire         restore_acq = !restore_forward && !restore_memory;
 
-  reg [15:0] restore_phase;
-  reg [19:0] restore_freq;
-  reg [15:0] restore_timing_phase;
-  reg [19:0] restore_rate;
-  reg [30:0] elapsed;
+  // the strobe's time, held for cycle 3 because the next strobe can replace latest_time in it
+  reg [31:0] switch_time;
 
-  wire [31:0] elapsed_raw = latest_time - restore_word[191:160] - 32'd1;
-
-  wire restore_clk;
-
-  ptrk_clock_gate u_restore_gate (
-    .clk         (clk),
-    .enable      (restore_load | freq_reload),
-    .test_enable (scan_en),
-    .gated_clk   (restore_clk)
-  );
-
-  // a forwarded frequency is taken again in cycle 5, after its conversion
-  always @(posedge restore_clk) begin
-    if (restore_load) begin
-      restore_phase <= restore_word[15:0];
-      restore_freq <= restore_word[35:16];
-      restore_timing_phase <= restore_word[51:36];
-      restore_rate <= restore_word[71:52];
-      elapsed <= (restore_word[156] || elapsed_raw[31]) ? 31'h7fffffff : elapsed_raw[30:0];
-    end else begin
-      restore_freq <= convert_post ? convert_value : outgoing_word[35:16];
-    end
+  always @(posedge clk) begin
+    if (in_flight[2])
+      switch_time <= latest_time;
   end
+
+  wire [31:0] elapsed_raw = switch_time - restore_word[191:160] - 32'd1;
+
+  // restore banks, taken by the switches in turn
+  // The predict adds the share of elapsed bits 30:22 to the timing phase in cycle 4, and of
+  // bits 23:22 to the carrier phase in cycle 6, once a forwarded frequency is final, so that
+  // the engine multiplies by elapsed bits 21:0 only.
+  wire [31:0]  bank_phase;
+  wire [39:0]  bank_freq;
+  wire [31:0]  bank_timing_phase;
+  wire [39:0]  bank_rate;
+  wire [61:0]  bank_elapsed;
+
+  genvar bank;
+  generate
+    for (bank = 0; bank < 2; bank = bank + 1) begin : g_restore
+      reg [15:0] phase;
+      reg [19:0] freq;
+      reg [15:0] timing_phase;
+      reg [19:0] rate;
+      reg [30:0] elapsed;
+
+      wire load = restore_load && flight_bank[3] == bank;
+      wire timing_top_add = in_flight[4] && flight_bank[4] == bank;
+      wire reload = freq_reload && flight_bank[5] == bank;
+      wire carrier_top_add = in_flight[6] && flight_bank[6] == bank;
+
+      wire [9:0] timing_top = elapsed[30:22] * rate[9:0];
+      wire [1:0] carrier_top = {freq[1] & elapsed[22] ^ freq[0] & elapsed[23], freq[0] & elapsed[22]};
+
+      wire restore_clk;
+
+      ptrk_clock_gate u_restore_gate (
+        .clk         (clk),
+        .enable      (load | timing_top_add | reload | carrier_top_add),
+        .test_enable (scan_en),
+        .gated_clk   (restore_clk)
+      );
+
+      always @(posedge restore_clk) begin
+        if (load) begin
+          rate <= restore_word[71:52];
+          elapsed <= (restore_word[156] || elapsed_raw[31]) ? 31'h7fffffff : elapsed_raw[30:0];
+        end
+      end
+
+      always @(posedge restore_clk) begin
+        if (load)
+          timing_phase <= restore_word[51:36];
+        else if (timing_top_add)
+          timing_phase[15:6] <= timing_phase[15:6] + timing_top;
+      end
+
+      // a forwarded frequency is taken again in cycle 5, after its conversion
+      always @(posedge restore_clk) begin
+        if (load)
+          freq <= restore_word[35:16];
+        else if (reload)
+          freq <= convert_post ? convert_value : outgoing_word[35:16];
+      end
+
+      always @(posedge restore_clk) begin
+        if (load)
+          phase <= restore_word[15:0];
+        else if (carrier_top_add)
+          phase[15:14] <= phase[15:14] + carrier_top;
+      end
+
+      assign bank_phase[16*bank +: 16] = phase;
+      assign bank_freq[20*bank +: 20] = freq;
+      assign bank_timing_phase[16*bank +: 16] = timing_phase;
+      assign bank_rate[20*bank +: 20] = rate;
+      assign bank_elapsed[31*bank +: 31] = elapsed;
+    end
+  endgenerate
+
+  // the covariance jobs work on the latest switch
+  reg restore_bank;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      restore_bank <= 1'b0;
+    else if (restore_load)
+      restore_bank <= flight_bank[3];
+  end
+
+  wire [30:0] elapsed = bank_elapsed[31*restore_bank +: 31];
 
   wire [15:0] cov_count = (elapsed[30:16] != 15'd0) ? 16'hffff : elapsed[15:0];
 
@@ -385,7 +472,24 @@ module ptrk_context #(
   wire [31:0] timing_corr_apply;
   wire [19:0] timing_corr_rate_value;
 
+  // bank of each engine's step in its issue and post cycles
+  localparam PSI_ENGINE = NUM_ENGINES - 1;
+
+  reg [1:0] issue_bank;
+  reg [1:0] stage1_bank;
+  reg [1:0] stage2_bank;
+  reg [1:0] post_bank;
+
   // holding registers of the accumulators
+  // psi and r go to the timing accumulator's own queue one cycle after their post. theta and f
+  // keep a bank each, and the carrier accumulator reads the bank of the burst that the timing
+  // accumulator loaded last.
+  reg [23:0] hold_theta0;
+  reg [23:0] hold_theta1;
+  reg [19:0] hold_freq0;
+  reg [19:0] hold_freq1;
+  reg        carrier_bank;
+
   wire hold_clk;
 
   ptrk_clock_gate u_hold_gate (
@@ -396,16 +500,33 @@ module ptrk_context #(
   );
 
   always @(posedge hold_clk) begin
-    if (theta_post)
-      hold_theta <= theta_value;
-    if (freq_post)
-      hold_freq <= freq_value;
-    if (psi_post)
+    if (theta_post && !post_bank[0])
+      hold_theta0 <= theta_value;
+    if (theta_post && post_bank[0])
+      hold_theta1 <= theta_value;
+    if (freq_post && !post_bank[0])
+      hold_freq0 <= freq_value;
+    if (freq_post && post_bank[0])
+      hold_freq1 <= freq_value;
+    if (psi_post) begin
       hold_psi <= psi_value;
+      hold_rate <= bank_rate[20*post_bank[PSI_ENGINE] +: 20];
+    end
   end
 
-  // the restored rate is never changed by the predict, so it serves as the holding value
-  assign hold_rate = restore_rate;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_push <= 1'b0;
+      carrier_bank <= 1'b1;
+    end else begin
+      hold_push <= psi_post;
+      if (start_loaded)
+        carrier_bank <= !carrier_bank;
+    end
+  end
+
+  assign hold_theta = carrier_bank ? hold_theta1 : hold_theta0;
+  assign hold_freq = carrier_bank ? hold_freq1 : hold_freq0;
 
   // loop covariances
   wire carrier_cov_clk;
@@ -488,8 +609,73 @@ module ptrk_context #(
   wire [1:0] job_start;
   wire [3:0] job_kinds;
 
-  // predict starts, in cycle 3 for the timing loop and for a single engine
-  // the carrier engine starts in cycle 5, once a forwarded frequency is converted
+  // predict steps, one job each, never dropped by a strobe
+  // A switch's psi may start from cycle 3 and its theta and f from cycle 5, after a forwarded
+  // frequency is final. psi steps go first, since their results are due two cycles earlier,
+  // and among steps of one kind the older switch goes first. With a strobe in the cycle after
+  // the one before, all six steps then post in time.
+  localparam [4:0] STEP_PSI = 5'd0;
+  localparam [4:0] STEP_THETA = 5'd2;
+  localparam [4:0] STEP_FREQ = 5'd3;
+
+  reg [1:0] psi_wait;
+  reg [1:0] theta_wait;
+  reg [1:0] freq_wait;
+
+  wire older = bank_next;
+  wire psi_ready = psi_wait != 2'b00;
+  wire psi_bank = psi_wait[older] ? older : !older;
+  wire carrier_ready = (theta_wait | freq_wait) != 2'b00;
+  wire carrier_bank_next = (theta_wait[older] || freq_wait[older]) ? older : !older;
+  wire carrier_theta = theta_wait[carrier_bank_next];
+
+  wire [1:0] convert_block = capture_now ? (2'b01 << CONVERT_ENGINE) : 2'b00;
+  wire       psi_go = psi_ready && !convert_block[PSI_ENGINE];
+  wire       carrier_go = carrier_ready && !convert_block[0] && !(PSI_ENGINE == 0 && psi_go);
+
+  generate
+    for (bank = 0; bank < 2; bank = bank + 1) begin : g_waits
+      wire psi_set = in_flight[2] && flight_bank[2] == bank;
+      wire carrier_set = in_flight[4] && flight_bank[4] == bank;
+      wire psi_taken = psi_go && psi_bank == bank;
+      wire carrier_taken = carrier_go && carrier_bank_next == bank;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          psi_wait[bank] <= 1'b0;
+          theta_wait[bank] <= 1'b0;
+          freq_wait[bank] <= 1'b0;
+        end else begin
+          psi_wait[bank] <= psi_set || (psi_wait[bank] && !psi_taken);
+          theta_wait[bank] <= carrier_set || (theta_wait[bank] && !(carrier_taken && carrier_theta));
+          freq_wait[bank] <= carrier_set || (freq_wait[bank] && !(carrier_taken && !carrier_theta));
+        end
+      end
+    end
+  endgenerate
+
+  wire [1:0] predict_go;
+  wire [1:0] predict_waiting;
+  wire [9:0] predict_steps;
+
+  assign predict_go[0] = (PSI_ENGINE == 0 && psi_go) || carrier_go;
+  assign predict_go[1] = PSI_ENGINE == 1 && psi_go;
+  assign predict_waiting[0] = (PSI_ENGINE == 0 && psi_ready) || carrier_ready;
+  assign predict_waiting[1] = PSI_ENGINE == 1 && psi_ready;
+  assign predict_steps[4:0] = (PSI_ENGINE == 0 && psi_go) ? STEP_PSI : (carrier_theta ? STEP_THETA : STEP_FREQ);
+  assign predict_steps[9:5] = STEP_PSI;
+
+  always @(posedge clk) begin
+    if (predict_go[0])
+      issue_bank[0] <= (PSI_ENGINE == 0 && psi_go) ? psi_bank : carrier_bank_next;
+    if (predict_go[1])
+      issue_bank[1] <= psi_bank;
+    stage1_bank <= issue_bank;
+    stage2_bank <= stage1_bank;
+    post_bank <= stage2_bank;
+  end
+
+  // covariance jobs of the latest switch, armed in cycle 3, or in cycle 5 for a carrier engine
   wire [1:0] engine_mask = (NUM_ENGINES == 2) ? 2'b11 : 2'b01;
   wire [1:0] predict_in_cycle3 = (NUM_ENGINES == 2) ? 2'b10 : 2'b01;
   wire [1:0] predict_start;
@@ -504,15 +690,15 @@ module ptrk_context #(
       reg cov_pending;
       reg update_pending;
 
-      // the conversion and the predict keep fixed cycles, the covariance jobs fill in
+      // the conversion and the predict steps start at once, the covariance jobs fill in
       wire convert_here = capture_now && engine == CONVERT_ENGINE;
-      wire fixed = convert_here || predict_start[engine];
-      wire idle = engine_mask[engine] && !strobe_valid && !engine_busy[engine] && !fixed;
+      wire fixed = convert_here || predict_go[engine];
+      wire idle = engine_mask[engine] && !strobe_valid && !engine_busy[engine] && !fixed && !predict_waiting[engine];
       wire cov_go = idle && cov_pending;
       wire update_go = idle && !cov_pending && update_pending;
 
       assign job_start[engine] = engine_mask[engine] && (fixed || cov_go || update_go);
-      assign job_kinds[2*engine+1:2*engine] = convert_here ? JOB_CONVERT : (predict_start[engine] ? JOB_PREDICT : (cov_go ? JOB_COV : JOB_UPDATE));
+      assign job_kinds[2*engine+1:2*engine] = convert_here ? JOB_CONVERT : (predict_go[engine] ? JOB_PREDICT : (cov_go ? JOB_COV : JOB_UPDATE));
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -536,8 +722,24 @@ module ptrk_context #(
     end
   endgenerate
 
-  wire [23:0] carrier_base = {restore_phase, 8'd0};
-  wire [31:0] timing_base = {restore_timing_phase, 16'd0};
+  // predict operands of each engine, from the bank of its issuing and its posting step
+  wire [47:0] carrier_base;
+  wire [63:0] timing_base;
+  wire [39:0] post_freq;
+  wire [39:0] restore_freq;
+  wire [39:0] restore_rate;
+  wire [61:0] issue_elapsed;
+
+  generate
+    for (engine = 0; engine < 2; engine = engine + 1) begin : g_operands
+      assign carrier_base[24*engine +: 24] = {bank_phase[16*post_bank[engine] +: 16], 8'd0};
+      assign timing_base[32*engine +: 32] = {bank_timing_phase[16*post_bank[engine] +: 16], 16'd0};
+      assign post_freq[20*engine +: 20] = bank_freq[20*post_bank[engine] +: 20];
+      assign restore_freq[20*engine +: 20] = bank_freq[20*issue_bank[engine] +: 20];
+      assign restore_rate[20*engine +: 20] = bank_rate[20*issue_bank[engine] +: 20];
+      assign issue_elapsed[31*engine +: 31] = bank_elapsed[31*issue_bank[engine] +: 31];
+    end
+  endgenerate
   wire [19:0] convert_freq = outgoing_word[35:16];
   wire [19:0] convert_rate = outgoing_word[71:52];
 
@@ -566,13 +768,15 @@ module ptrk_context #(
         .scan_en         (scan_en),
         .job_start       (job_start[0]),
         .job_kind        (job_kinds[1:0]),
+        .predict_step    (predict_steps[4:0]),
         .job_abort       (strobe_valid),
         .busy            (engine_busy[0]),
-        .carrier_base    (carrier_base),
-        .restore_freq    (restore_freq),
-        .timing_base     (timing_base),
-        .restore_rate    (restore_rate),
-        .elapsed         (elapsed),
+        .carrier_base    (carrier_base[23:0]),
+        .restore_freq    (restore_freq[19:0]),
+        .timing_base     (timing_base[31:0]),
+        .restore_rate    (restore_rate[19:0]),
+        .elapsed         (issue_elapsed[30:0]),
+        .post_freq       (post_freq[19:0]),
         .cov_count       (cov_count),
         .convert_freq    (convert_freq),
         .convert_rate    (convert_rate),
@@ -620,13 +824,15 @@ module ptrk_context #(
         .scan_en         (scan_en),
         .job_start       (job_start[1]),
         .job_kind        (job_kinds[3:2]),
+        .predict_step    (predict_steps[9:5]),
         .job_abort       (strobe_valid),
         .busy            (engine_busy[1]),
-        .carrier_base    (carrier_base),
-        .restore_freq    (restore_freq),
-        .timing_base     (timing_base),
-        .restore_rate    (restore_rate),
-        .elapsed         (elapsed),
+        .carrier_base    (carrier_base[47:24]),
+        .restore_freq    (restore_freq[39:20]),
+        .timing_base     (timing_base[63:32]),
+        .restore_rate    (restore_rate[39:20]),
+        .elapsed         (issue_elapsed[61:31]),
+        .post_freq       (post_freq[39:20]),
         .cov_count       (cov_count),
         .convert_freq    (convert_freq),
         .convert_rate    (convert_rate),
@@ -687,13 +893,15 @@ module ptrk_context #(
         .scan_en         (scan_en),
         .job_start       (job_start[0]),
         .job_kind        (job_kinds[1:0]),
+        .predict_step    (predict_steps[4:0]),
         .job_abort       (strobe_valid),
         .busy            (engine_busy[0]),
-        .carrier_base    (carrier_base),
-        .restore_freq    (restore_freq),
-        .timing_base     (timing_base),
-        .restore_rate    (restore_rate),
-        .elapsed         (elapsed),
+        .carrier_base    (carrier_base[23:0]),
+        .restore_freq    (restore_freq[19:0]),
+        .timing_base     (timing_base[31:0]),
+        .restore_rate    (restore_rate[19:0]),
+        .elapsed         (issue_elapsed[30:0]),
+        .post_freq       (post_freq[19:0]),
         .cov_count       (cov_count),
         .convert_freq    (convert_freq),
         .convert_rate    (convert_rate),

@@ -10,6 +10,7 @@ module ptrk_engine #(
   // jobs
   input  wire        job_start,
   input  wire [1:0]  job_kind,
+  input  wire [4:0]  predict_step,
   input  wire        job_abort,
   output wire        busy,
 
@@ -19,6 +20,7 @@ module ptrk_engine #(
   input  wire [31:0] timing_base,
   input  wire [19:0] restore_rate,
   input  wire [30:0] elapsed,
+  input  wire [19:0] post_freq,
   input  wire [15:0] cov_count,
 
   // outgoing frequency conversion operands
@@ -73,8 +75,7 @@ module ptrk_engine #(
   // a wide product takes a low and a high pass, the high one added shifted to the low one.
   // a product is posted three cycles after its issue. the order posts every temporary before
   // the step that reads it, except that the carrier loop reaches UPD11 one cycle early and waits.
-  localparam [4:0] S_PSI_LOW = 5'd0;
-  localparam [4:0] S_PSI_HIGH = 5'd1;
+  localparam [4:0] S_PSI = 5'd0;
   localparam [4:0] S_THETA = 5'd2;
   localparam [4:0] S_FREQ = 5'd3;
   localparam [4:0] S_CONVERT = 5'd4;
@@ -105,7 +106,6 @@ module ptrk_engine #(
 
   localparam [1:0] SHIFT_NONE = 2'd0;
   localparam [1:0] SHIFT_20 = 2'd1;
-  localparam [1:0] SHIFT_22 = 2'd2;
 
   // steps that this engine never runs are cut out, so that their operands and posts drop out
   localparam HAS_CARRIER = SERVE_CARRIER != 0;
@@ -297,15 +297,9 @@ module ptrk_engine #(
     operand_accumulate = 1'b0;
     if (multiply) begin
       case (step)
-        S_PSI_LOW: if (HAS_TIMING) begin
+        S_PSI: if (HAS_TIMING) begin
           operand_a = {1'b0, elapsed[21:0]};
           operand_b = {restore_rate[19], restore_rate};
-        end
-        S_PSI_HIGH: if (HAS_TIMING) begin
-          operand_a = {14'b0, elapsed[30:22]};
-          operand_b = {restore_rate[19], restore_rate};
-          operand_shift = SHIFT_22;
-          operand_accumulate = 1'b1;
         end
         S_THETA: if (HAS_CARRIER) begin
           operand_a = {1'b0, elapsed[21:0]};
@@ -449,8 +443,11 @@ module ptrk_engine #(
     next_loop = step_loop;
     last_step = 1'b0;
     case (step)
-      S_PSI_HIGH: begin
-        last_step = !HAS_CARRIER;
+      S_PSI: begin
+        last_step = 1'b1;
+      end
+      S_THETA: begin
+        last_step = 1'b1;
       end
       S_FREQ: begin
         last_step = 1'b1;
@@ -482,7 +479,7 @@ module ptrk_engine #(
 
   always @(*) begin
     case (job_kind)
-      JOB_PREDICT: entry_step = HAS_TIMING ? S_PSI_LOW : S_THETA;
+      JOB_PREDICT: entry_step = predict_step;
       JOB_CONVERT: entry_step = S_CONVERT;
       JOB_COV: entry_step = S_COUNT2;
       default: begin
@@ -515,10 +512,11 @@ module ptrk_engine #(
   end
 
   // post tags follow the product through the multiplier
-  // an abort never cancels a conversion, because it belongs to a burst that has already ended
-  wire issue_kept = issue && !(job_abort && step != S_CONVERT);
-  wire stage1_kept = stage1_valid && !(job_abort && stage1_step != S_CONVERT);
-  wire stage2_kept = stage2_valid && !(job_abort && stage2_step != S_CONVERT);
+  // An abort cancels neither a conversion nor a predict step, because both belong to bursts
+  // that have started, and a strobe may come before a short burst's predict has posted.
+  wire issue_kept = issue && !(job_abort && step > S_CONVERT);
+  wire stage1_kept = stage1_valid && !(job_abort && stage1_step > S_CONVERT);
+  wire stage2_kept = stage2_valid && !(job_abort && stage2_step > S_CONVERT);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -544,7 +542,7 @@ module ptrk_engine #(
   assign busy = step_valid || stage1_valid || stage2_valid || stage3_valid || carrier_recip_busy || timing_recip_busy || mag_recip_busy;
 
   // post stage
-  wire post = stage3_valid && !(job_abort && stage3_step != S_CONVERT);
+  wire post = stage3_valid && !(job_abort && stage3_step > S_CONVERT);
   wire post_loop = BOTH_LOOPS ? stage3_loop : FIRST_LOOP;
 
   // a shared engine selects the post operands a cycle early, which keeps the loop flag's
@@ -585,15 +583,12 @@ module ptrk_engine #(
     end
   endgenerate
 
-  // predicted phases
-  // the carrier product leaves out elapsed bits 23:22, whose share of the low 24 bits is two bits wide
-  wire [1:0] theta_top = {restore_freq[1] & elapsed[22] ^ restore_freq[0] & elapsed[23], restore_freq[0] & elapsed[22]};
-
   // one adder for both predicted phases
+  // Both products take elapsed bits 21:0 only. The bases already hold the share of the upper
+  // bits, which the context engine adds to the restored phases.
   wire        theta_post = HAS_CARRIER && stage3_step == S_THETA;
   wire [31:0] phase_base = theta_post ? {8'd0, carrier_base} : timing_base;
-  wire [31:0] phase_top = theta_post ? {8'd0, theta_top, 22'b0} : 32'd0;
-  wire [31:0] phase_sum = phase_base + product[31:0] + phase_top;
+  wire [31:0] phase_sum = phase_base + product[31:0];
 
   assign theta = phase_sum[23:0];
   assign psi = phase_sum;
@@ -601,7 +596,7 @@ module ptrk_engine #(
   // frequency per symbol and back, sat_20 of a 22-bit sum
   // One adder serves both directions, since each result is read only at its own post.
   wire        converting_post = HAS_CONVERT && stage3_step == S_CONVERT;
-  wire [19:0] convert_base = converting_post ? convert_freq : restore_freq;
+  wire [19:0] convert_base = converting_post ? convert_freq : post_freq;
   wire [21:0] convert_term = converting_post ? product[53:32] : ~product[53:32];
   wire [21:0] freq_sum = {{2{convert_base[19]}}, convert_base} + convert_term + {21'd0, !converting_post};
   wire [19:0] freq_saturated = (freq_sum[21:19] == 3'b000 || freq_sum[21:19] == 3'b111) ? freq_sum[19:0] : {freq_sum[21], {19{!freq_sum[21]}}};
@@ -683,7 +678,7 @@ module ptrk_engine #(
 
   assign theta_valid = HAS_CARRIER && post && stage3_step == S_THETA;
   assign freq_valid = HAS_CARRIER && post && stage3_step == S_FREQ;
-  assign psi_valid = HAS_TIMING && post && stage3_step == S_PSI_HIGH;
+  assign psi_valid = HAS_TIMING && post && stage3_step == S_PSI;
   assign convert_valid = HAS_CONVERT && stage3_valid && stage3_step == S_CONVERT;
   assign cov_valid = (cov_done || update_done) ? post_loop_bit : 2'b00;
   assign corr_valid = (update_done && use_update) ? post_loop_bit : 2'b00;

@@ -50,10 +50,6 @@ module ptrk_engine_multiply (
         high_shifted = {high_wide[35:0], 20'b0};
         low_shifted = {low_wide[35:0], 20'b0};
       end
-      2'd2: begin
-        high_shifted = {high_wide[33:0], 22'b0};
-        low_shifted = {low_wide[33:0], 22'b0};
-      end
       default: begin
         high_shifted = high_wide;
         low_shifted = low_wide;

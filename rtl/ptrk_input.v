@@ -109,7 +109,7 @@ module ptrk_input (
   reg [STAGES-2:0]        line_valid;
   reg                     line_strobe;
   reg [STAGES-2:1]        line_start;
-  reg [STAGES-2:4]        line_acq;
+  reg [STAGES-2:3]        line_acq;
 
   always @(posedge clk) begin
     line_data <= {line_data[48*(STAGES-2)-1:0], data_in};
@@ -136,15 +136,16 @@ module ptrk_input (
   end
 
   // start and acquisition tags, the latter once the context engine knows it
+  // hold_acq is read in cycle 4, before a strobe in the next cycle can restore its own.
   reg burst_acq;
 
-  wire acq_now = line_start[3] ? hold_acq : burst_acq;
+  wire acq_now = line_start[2] ? hold_acq : burst_acq;
 
   always @(posedge clk) begin
     line_start <= {line_start[STAGES-3:1], line_strobe && strobe_accept};
-    if (line_valid[3] && line_start[3])
+    if (line_valid[2] && line_start[2])
       burst_acq <= hold_acq;
-    line_acq <= {line_acq[STAGES-3:4], acq_now};
+    line_acq <= {line_acq[STAGES-3:3], acq_now};
   end
 
   assign word_valid = line_valid[STAGES-2];

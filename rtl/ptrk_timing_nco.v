@@ -10,6 +10,8 @@ module ptrk_timing_nco (
 
   input  wire [31:0] hold_psi,
   input  wire [19:0] hold_rate,
+  input  wire        hold_push,
+  output wire        start_loaded,
 
   input  wire        timing_corr_valid,
   input  wire [31:0] corr_phase,
@@ -54,16 +56,65 @@ module ptrk_timing_nco (
     end
   end
 
-  // The step's carry and the first offset of a starting word are formed from
-  // the holding values on their way in, to keep both adders out of the loop.
-  wire [33:0] hold_sum = {2'b00, hold_psi} + {{14{hold_rate[19]}}, hold_rate};
-
   always @(posedge clk) begin
     entry_data <= word_data;
-    restored_psi <= hold_psi;
-    restored_rate <= hold_rate;
+  end
+
+  // The holding values of a switch arrive once, in order, and the restored
+  // registers keep them until their start word is loaded. A second entry holds
+  // the next switch's values when its strobe came a few words after the last.
+  reg        restored_full;
+  reg        queued_full;
+  reg [31:0] queued_psi;
+  reg [19:0] queued_rate;
+
+  wire from_queue = start_loaded && queued_full;
+  wire to_restored = from_queue || (hold_push && (!restored_full || start_loaded));
+  wire to_queue = hold_push && (from_queue || !to_restored);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restored_full <= 1'b0;
+      queued_full <= 1'b0;
+    end else begin
+      restored_full <= to_restored || (restored_full && !start_loaded);
+      queued_full <= to_queue || (queued_full && !from_queue);
+    end
+  end
+
+  // The step's carry and the first offset of a starting word are formed from
+  // the holding values on their way in, to keep both adders out of the loop.
+  wire [31:0] incoming_psi = from_queue ? queued_psi : hold_psi;
+  wire [19:0] incoming_rate = from_queue ? queued_rate : hold_rate;
+  wire [33:0] hold_sum = {2'b00, incoming_psi} + {{14{incoming_rate[19]}}, incoming_rate};
+
+  wire restored_clk;
+  wire queued_clk;
+
+  ptrk_clock_gate u_restored_gate (
+    .clk         (clk),
+    .enable      (to_restored),
+    .test_enable (scan_en),
+    .gated_clk   (restored_clk)
+  );
+
+  ptrk_clock_gate u_queued_gate (
+    .clk         (clk),
+    .enable      (to_queue),
+    .test_enable (scan_en),
+    .gated_clk   (queued_clk)
+  );
+
+  always @(posedge restored_clk) begin
+    restored_psi <= incoming_psi;
+    restored_rate <= incoming_rate;
     hold_carry <= hold_sum[33:32];
-    offset_hold <= {2'b01, 32'd0} - {2'b00, hold_psi};
+    offset_hold <= {2'b01, 32'd0} - {2'b00, incoming_psi};
+  end
+
+  always @(posedge queued_clk) begin
+    queued_psi <= hold_psi;
+    queued_rate <= hold_rate;
   end
 
   // input fifo, head in slot 0
@@ -97,6 +148,8 @@ module ptrk_timing_nco (
   reg [19:0] rate_due;
 
   wire load = head_start && !second_pending;
+
+  assign start_loaded = head_valid && load;
   wire pending = !second_pending && !load && due && timing_corr_valid;
   wire apply = head_valid && pending;
 
