@@ -103,7 +103,8 @@ word_acq             1     out    the burst started from acquisition values
 
 ``strobe_accept`` is valid in exactly the cycle after ``strobe_valid``. The
 context engine drives ``word_acq`` as ``hold_acq`` (below) and the input stage
-only passes it on, since it is known by cycle 4. The raw ports ``bst_strobe``,
+only passes it on. It reads ``hold_acq`` in cycle 4, before a strobe in the
+next cycle restores its own. The raw ports ``bst_strobe``,
 ``bst_beam`` and ``smp_valid`` also go to ``u_context``, which registers the
 beam into the state macros' address registers in the same edge.
 
@@ -111,8 +112,8 @@ Timing accumulator and interpolator
 -----------------------------------
 
 ``ptrk_timing_nco`` holds the four-word FIFO and the timing accumulator. It
-loads ``hold_psi`` and ``hold_rate`` when it processes a word with
-``word_start``, and outputs for each symbol the four taps of I and of Q, mu
+queues ``hold_psi`` and ``hold_rate`` at each ``hold_push``, up to two pairs,
+loads the oldest pair when it processes a word with ``word_start``, and outputs for each symbol the four taps of I and of Q, mu
 and the tags. ``ptrk_farrow`` returns the interpolated symbol with its tags
 four cycles later. It also gives the valid and start tags of each symbol
 three cycles before the symbol (``lead_valid``, ``lead_start``,
@@ -122,8 +123,11 @@ correction.
 ==================== ===== ====== =====================================================
 signal               bits  dir    meaning
 ==================== ===== ====== =====================================================
-hold_psi             32    in     predicted psi, valid from cycle 10 of each switch
-hold_rate            20    in     predicted r
+hold_psi             32    in     predicted psi of one switch
+hold_rate            20    in     predicted r of that switch
+hold_push            1     in     pulse: queue hold_psi and hold_rate (cycle 8,
+                                  cycle 10 at the latest)
+start_loaded         1     out    pulse: a start word was loaded
 timing_corr_valid    1     in     a correction is waiting (level; cleared on apply/flush)
 timing_corr_phase    32    in     sat_32(d_apply), the phase correction c
 timing_corr_rate     20    in     sat_20(d_rate)
@@ -142,7 +146,9 @@ Carrier NCO and derotator
 -------------------------
 
 ``ptrk_nco`` loads ``hold_theta`` and ``hold_freq`` at a symbol with the start
-tag, applies the carrier correction at its apply index, and passes the symbol
+tag. The context engine presents the holding bank of the burst whose start
+word the timing accumulator loaded last, so the NCO needs no bank of its own.
+It applies the carrier correction at its apply index, and passes the symbol
 with its rotation angle ``a`` to ``ptrk_derotator``. The derotator adds the
 pilot and predicted tags and drives the derotated stream:
 
@@ -150,7 +156,9 @@ pilot and predicted tags and drives the derotated stream:
 signal               bits  dir    meaning
 ==================== ===== ====== =====================================================
 hold_theta           24    in     predicted theta, valid from cycle 10
-hold_freq            20    in     predicted f, valid from cycle 11
+                                  (cycle 11 at the latest)
+hold_freq            20    in     predicted f, valid from cycle 11 (cycle 12 at
+                                  the latest)
 carrier_corr_valid   1     in     a correction is waiting
 corr_phase           32    in     d_apply mod 2^32; the NCO adds bits 31:8
 carrier_corr_freq    20    in     sat_20(d_rate >>> 8)
@@ -214,7 +222,15 @@ Context engine
 --------------
 
 ``ptrk_context`` holds the beam enables, the state-valid bits, the outgoing
-context and the engines. Besides the signals above it has:
+context and the engines. The restore registers (phase, frequency, timing
+phase, rate and elapsed time) and the holding registers of theta and f have
+two banks, which accepted switches take in turn. ``in_flight``,
+``flight_bank`` and ``flight_forward`` carry each switch through cycles 2 to
+6, and ``switch_time`` holds its extended time for cycle 3. The engine gets
+its issue operands from the bank of the pass it issues and its post operands
+(``carrier_base``, ``timing_base``, ``post_freq``) from the bank of the pass
+it posts. ``switch_cycle``, ``elapsed`` and the covariance registers belong
+to the latest switch. Besides the signals above it has:
 
 ==================== ======= ====== =================================================
 signal               bits    dir    meaning

@@ -147,6 +147,12 @@ that has not been applied when the strobe is registered is dropped, and the
 values of the burst's symbols from that correction's apply index on are not
 specified.
 
+Every accepted burst starts from its own restore and predict, however few
+words it has. At most two context switches can be in flight, so a strobe
+must come at least 8 cycles after the strobe before the previous one. If it
+comes sooner, the symbols of the three bursts that these strobes start are
+not specified.
+
 Pilot format
 ------------
 
@@ -430,14 +436,19 @@ cycle  step
 ====== ===================================================================
 1      strobe, beam and extended time registered, beam registered beside
        each state macro
-2      macro read, data valid after the falling edge
-3      state captured beside the macros, forwarding chosen, sent to the
-       engines, restored words and elapsed time registered
-4      elapsed time
-5-8    rate times elapsed time, added to the phase and wrapped
-9      predicted psi and r in the timing accumulator's holding registers,
-       theta and f in the carrier accumulator's by cycle 11
-10     first word, psi and r registered beside the timing accumulator
+2      macro read, data valid after the falling edge, extended time held
+       for the switch
+3      state captured beside the macros, forwarding chosen, restored words
+       and elapsed time registered in the switch's restore bank
+4      psi step issued, share of elapsed bits 30:22 added to the restored
+       timing phase
+5      a forwarded frequency taken again after its conversion
+6      theta step issued, share of elapsed bits 23:22 added to the
+       restored carrier phase
+7      f step issued, psi posted
+8      psi and r queued beside the timing accumulator
+9      theta posted to the switch's holding bank
+10     f posted, first word at the timing accumulator
 11-14  timing control and interpolation
 15-20  carrier accumulator and derotation
 21     first derotated symbol
@@ -447,6 +458,28 @@ The input delay line holds each word long enough that a burst's first word
 reaches the timing accumulator's input register in cycle 10. A word of the old
 burst that gives two symbols delays the new burst's first symbol by one cycle,
 to cycle 22.
+
+The predict takes three multiplier passes, one each for psi, theta and f. The
+psi and theta passes multiply by elapsed bits 21:0 only. The share of the
+upper elapsed bits in the wrapped result (ten bits of psi, two bits of theta)
+is added to the restored phase instead.
+A pass is issued in one cycle and posted three cycles later. A strobe never
+aborts a predict pass.
+
+A strobe can come while the predict of the switch before it is still running.
+Each switch therefore keeps its own flags, extended time and restore bank, and
+the two restore banks are taken by the accepted switches in turn. The engine
+issues waiting psi passes before theta and f passes, and the older switch's
+pass first among passes of one kind. With a strobe in the cycle after the one
+before, the engine issues the passes in cycles 4 to 9 of the first switch
+(psi, psi, theta, f, theta, f). Both switches then meet the deadlines of the
+schedule above, which are psi posted by cycle 9 and theta and f by cycle 11.
+The timing accumulator keeps up to two queued psi and r pairs and takes the
+oldest at each start word. theta and f are posted to two holding banks, and
+the carrier accumulator reads the bank of the burst whose start word the
+timing accumulator took last. The covariance prediction is made for the
+latest switch only, since a burst that a strobe ends within a few words is
+never written back.
 
 Expiry scan
 -----------
