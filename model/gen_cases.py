@@ -432,6 +432,17 @@ def case_switch_short():
             time = stim.burst(beams[20], time + idle, 40)
             time = guard_then(stim, time, 150)
 
+    # The newer switch forwards instead: a short burst of beam 20 ends a burst of beam 21,
+    # and the strobe of beam 21 after it finds that burst's state still waiting for its
+    # write-back in the first few spacings.
+    for words in range(1, 13):
+        time = choose_start(stim, config, beams[21], time)
+        time = stim.burst(beams[21], time, 300)
+        time = guard_then(stim, time, 300)
+        time = stim.burst(beams[20], time, words)
+        time = stim.burst(beams[21], time, 40)
+        time = guard_then(stim, time, 150)
+
     time = choose_start(stim, config, beams[21], time)
     time = stim.burst(beams[21], time, 300)
     time = guard_then(stim, time)
