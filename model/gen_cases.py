@@ -434,14 +434,15 @@ def case_switch_short():
 
     # The newer switch forwards instead: a short burst of beam 20 ends a burst of beam 21,
     # and the strobe of beam 21 after it finds that burst's state still waiting for its
-    # write-back in the first few spacings.
+    # write-back in the first few spacings. Its burst is written back, so that the next one
+    # of beam 21 shows an error in the low bits of the rate that it started from.
+    time = choose_start(stim, config, beams[21], time)
+    time = stim.burst(beams[21], time, 300)
+    time = guard_then(stim, time, 300)
     for words in range(1, 13):
-        time = choose_start(stim, config, beams[21], time)
+        time = stim.burst(beams[20], time, words)
         time = stim.burst(beams[21], time, 300)
         time = guard_then(stim, time, 300)
-        time = stim.burst(beams[20], time, words)
-        time = stim.burst(beams[21], time, 40)
-        time = guard_then(stim, time, 150)
 
     time = choose_start(stim, config, beams[21], time)
     time = stim.burst(beams[21], time, 300)
