@@ -1913,6 +1913,7 @@ module ptrk_tb;
     end else if (test_name == "switch") begin
       run_case("switch");
       check_parameter_effects;
+      run_case("switch_short");
     end else if (test_name == "protocol") begin
       run_case("protocol");
       run_case("ignored_end");
