@@ -1,6 +1,6 @@
 --- a/rtl/ptrk.v
 +++ b/rtl/ptrk.v
-@@ -299,6 +299,7 @@
+@@ -298,6 +298,7 @@
    wire [15:0]  bursts;
    wire [15:0]  dropped_symbols;
    wire [15:0]  dropped_tails;
@@ -8,7 +8,7 @@
  
    // context engine and state memories
    wire [7:0]   state_addr0;
-@@ -516,7 +517,8 @@
+@@ -494,7 +495,8 @@
      .read_flags      (read_flags),
      .read_angle      (read_angle),
      .dropped_symbols (dropped_symbols),
@@ -18,7 +18,7 @@
    );
  
    ptrk_sram_buffer u_buf0 (
-@@ -570,6 +572,8 @@
+@@ -548,6 +550,8 @@
    wire         config_busy;
    wire [79:0]  fabric_status;
    wire         core_in_reset;
@@ -27,7 +27,7 @@
  
    ptrk_core_regs u_core_regs (
      .clk                    (clk_core),
-@@ -626,7 +630,10 @@
+@@ -604,7 +608,10 @@
      .fabric_rst_n  (fabric_rst_n),
      .scan_en       (scan_en),
      .status_word   (status_word),
@@ -38,7 +38,7 @@
      .core_in_reset (core_in_reset)
    );
  
-@@ -646,6 +653,8 @@
+@@ -624,6 +631,8 @@
      .ahb_hresp         (ahb_hresp),
      .core_in_reset     (core_in_reset),
      .status            (fabric_status),
@@ -49,7 +49,7 @@
      .config_load       (config_load),
 --- a/rtl/ptrk_burst_buf.v
 +++ b/rtl/ptrk_burst_buf.v
-@@ -32,7 +32,8 @@
+@@ -33,7 +33,8 @@
    output reg  [15:0] read_angle,
  
    output reg  [15:0] dropped_symbols,
@@ -59,7 +59,7 @@
  );
  
    // buffer state
-@@ -179,6 +180,9 @@
+@@ -183,6 +184,9 @@
      unrefined <= (ready_now & ~ready & ~residual_known) | (~(ready_now & ~ready) & unrefined);
    end
  
@@ -205,7 +205,7 @@
    localparam [11:0] UNMAPPED = 12'h200;
  
    reg clk_core;
-@@ -1671,6 +1672,163 @@
+@@ -1818,6 +1819,163 @@
      end
    endtask
  
@@ -369,7 +369,7 @@
    initial begin : main
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1782,6 +1940,7 @@
+@@ -1936,6 +2094,7 @@
        run_resets;
      end else if (test_name == "ahb") begin
        run_ahb;
