@@ -8,7 +8,7 @@ changes and the area and timing budgets. Every fault below was shown with a
 failing case, and each is fixed in the PTRK block specification, or for the
 floorplan and the budgets in the PTRK physical plan. Cases R1 to R11 come
 from the first pass and R12 to R16 from a second pass over the corrected
-plan. R17 to R21 were found in later work. Work that changes the
+plan. R17 to R25 were found in later work. Work that changes the
 architecture is checked in the same way, and its faults are added here. The
 review of the physical plan's revision after the first full pass (V1 to V5)
 and the review of the revised plan (V6 to V19) have tables of their own.
@@ -182,6 +182,39 @@ Faults
 |      | later lost the timing loop's update, which   |          | with a full input FIFO.                      |                            |
 |      | was posted 107 cycles after the last word,   |          |                                              |                            |
 |      | and wrote back a mixed state.                |          |                                              |                            |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R22  | Beams 1 and 2 enabled, a BEAM_ENABLE write   | high     | A write in the strobe's cycle comes after    | bench protocol (cases      |
+|      | that disables beam 1 reaches the core in     |          | the strobe. Acceptance, the restore's source | disable_at_strobe and      |
+|      | cycle 1 of beam 1's switch. The strobe was   |          | and the ending burst's capture and           | disable_at_own_strobe, the |
+|      | accepted by the old bits, but the new burst  |          | forwarding take the bits from before it. The | write swept over 16        |
+|      | was not marked disabled, so the next strobe  |          | write then marks a new burst of that beam    | cycles)                    |
+|      | wrote it back and set its state-valid bit    |          | disabled and cancels the capture's write-    |                            |
+|      | again. With the ending burst of beam 1       |          | back.                                        |                            |
+|      | itself, the capture took the write while the |          |                                              |                            |
+|      | restore did not, so the ending state was     |          |                                              |                            |
+|      | neither written nor forwarded.               |          |                                              |                            |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R23  | A 100-word burst of beam 5, 150 idle cycles, | medium   | The input stage tells the buffers that an    | bench protocol (cases      |
+|      | then an ignored strobe. The buffers counted  |          | ignored strobe ended the running burst, 32   | ignored_end and            |
+|      | a burst as ended only at the next accepted   |          | cycles after the strobe when no accepted     | ignored_ends)              |
+|      | burst's first symbol, so none of the 100     |          | strobe came first, and the burst becomes     |                            |
+|      | symbols was read out until another accepted  |          | ready.                                       |                            |
+|      | strobe came.                                 |          |                                              |                            |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R24  | A burst of beam 21 of 1 to 8 words, ended by | medium   | Two switches can be in flight. The restore   | bench switch (case         |
+|      | the strobe of beam 20. The second strobe     |          | registers have a bank for each, a predict    | switch_short, spacing 1 to |
+|      | aborted the first switch's predict, reloaded |          | step is never aborted, the psi passes go     | 12 words), context-switch  |
+|      | its restore registers and posted its own     |          | first in one multiplier pass each, psi and r | probe                      |
+|      | values before the short burst's first word   |          | queue in the timing accumulator and theta    |                            |
+|      | had taken the old ones, so the short burst   |          | and f have a bank each. A third strobe       |                            |
+|      | was derotated with the other burst's state.  |          | within 8 cycles of the first is outside the  |                            |
+|      |                                              |          | specification.                               |                            |
++------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
+| R25  | Shift mode set case analysis 1 on scan_en    | medium   | scan_en is timed from its port in shift mode | run scan-1 at placement;   |
+|      | and functional mode 0, so no path from the   |          | with its 10 ns budget against both clocks,   | sign-off of the next       |
+|      | port was timed at sign-off, and only the     |          | setup and hold, and only scan_mode stays     | routed layout              |
+|      | flow's own bound saw the enable tree that    |          | constant.                                    |                            |
+|      | reaches every scan flop and clock gate.      |          |                                              |                            |
 +------+----------------------------------------------+----------+----------------------------------------------+----------------------------+
 
 Review of the revision after the first full pass
@@ -464,14 +497,22 @@ and the flow runs are recorded in runs/.
 |                        |                  | any symbol beyond its room                                     |
 +------------------------+------------------+----------------------------------------------------------------+
 | switch                 | bench run        | back-to-back bursts of different beams and of one beam, symbol |
-|                        |                  | by symbol across the switch, and read-back of the written      |
-|                        |                  | state through a later burst                                    |
+|                        |                  | by symbol across the switch, read-back of the written state    |
+|                        |                  | through a later burst, and bursts of 1 to 12 words ended by    |
+|                        |                  | the next beam's strobe (case switch_short)                     |
 +------------------------+------------------+----------------------------------------------------------------+
 | protocol               | bench run        | bursts that break the length or guard rule, their counts and   |
-|                        |                  | the dropped write-back                                         |
+|                        |                  | the dropped write-back, bursts ended by an ignored strobe      |
+|                        |                  | (cases ignored_end and ignored_ends), and a BEAM_ENABLE write  |
+|                        |                  | swept across the strobe's cycle (cases disable_at_strobe and   |
+|                        |                  | disable_at_own_strobe)                                         |
 +------------------------+------------------+----------------------------------------------------------------+
 | prediction             | bench run        | dark times from zero to beyond 2^24 words with nonzero rates,  |
-|                        |                  | and a 30 degree prediction error around the header update      |
+|                        |                  | a 30 degree prediction error around the header update,         |
+|                        |                  | covariance entry 11 over its old 14-bit range and at           |
+|                        |                  | saturation (case covariance_range), and pilot block 1 ending   |
+|                        |                  | on a burst's last word 96 to 101 cycles before the next strobe |
+|                        |                  | (case guard_update)                                            |
 +------------------------+------------------+----------------------------------------------------------------+
 | drain                  | bench run        | a long burst, a minimum-length burst and a long burst with the |
 |                        |                  | decoder held at stop, against the model and the counters       |
@@ -499,6 +540,11 @@ and the flow runs are recorded in runs/.
 +------------------------+------------------+----------------------------------------------------------------+
 | config_order           | bench run        | configuration writes in successive bus cycles, among them a    |
 |                        |                  | disable and an enable of one beam                              |
++------------------------+------------------+----------------------------------------------------------------+
+| dark-evm               | own check, in CI | the reported dark-time stimulus through the model (three       |
+|                        |                  | beams, eight rounds, dark 20,000 to 60,000 words, two register |
+|                        |                  | sets, four seeds), error vector magnitude of symbols 700 to    |
+|                        |                  | 1,899 from round 3 on, at most 0.3                             |
 +------------------------+------------------+----------------------------------------------------------------+
 | context-switch probe   | own check        | cycles from the registered strobe to the burst's first         |
 |                        |                  | derotated symbol, with and without an extra symbol from the    |

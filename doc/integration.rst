@@ -31,6 +31,13 @@ ECO 1 ships beside base while the operator's approval of the longer revisit
 time is pending, and eco12 belongs to the next stepping. None of the three
 is signed off (Not signed off).
 
+The databases above, and every layout figure in these notes, are of the RTL
+before five repairs of the function: the covariance range, the update
+schedule inside the guard, a disable in the strobe's cycle, a burst ended by
+an ignored strobe, and two context switches in flight (PTRK design review,
+rows R20 to R24). The repaired RTL has not been laid out yet. Its ports and
+pins are unchanged, and its synthesized area is about 6.5% larger.
+
 Clocks
 ======
 

@@ -83,5 +83,6 @@ route-19   sign-off            -2.59      -692        -0.29     2,454       191 
 route-20   global route        -4.95      -144        +0.05     7,329       --       --          ``route-19.rst``, route-19 with a 66% density cap over x = 700 to 1,200 um of channel A, placed at one thread, channel A's overflow 3,913 against 1,497, slack after the tree, not taken
 eco-6      sign-off            -3.98      -819        -0.29     2,454       1,284    534,256     ``eco-6.rst``, ``eco-6/``, ECO 1 and ECO 2 on route-19, eco1 SIGNOFF OPEN (23 passed), eco12 open but for its stale rtl row, eco1's figures in the row; eco12 -3.98 ns, 965 markers, DRC 525, LVS 36 shorts; views of all three databases (views-5)
 release-7  sign-off            -2.59      -692        -0.29     2,454       191      532,872     ``release-7.rst``, ``release-7/``, make global-route and make gds from a clean checkout of b6f07df, route-19's databases byte for byte, router counts equal in all twenty passes, base SIGNOFF OPEN with record passing
-scan-1     placement           -7.70      -1,010      --        --          --       511,149     ``scan-1.rst``, HEAD's netlist placed with ``scan_en`` timed in shift mode, its paths +14.14 ns setup at ss and +0.13 ns hold at ff with ideal clocks
+scan-1     placement           -7.70      -1,010      --        --          --       511,149     ``scan-1.rst``, route-19's RTL placed with ``scan_en`` timed in shift mode, its paths +14.14 ns setup at ss and +0.13 ns hold at ff with ideal clocks
+synth-11   synthesis           --         --          --        --          --       473,435     ``synth-11.rst``, the five repairs of the function, 67,537 cells against 63,568 for route-19's RTL with the same Yosys, not laid out yet
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================

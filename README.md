@@ -25,7 +25,14 @@ with its figure and cause, and global routing closure has been missed by
 six attempts: routes 3 to 6, route-7, route-8, route-9b, routes 11 to 13
 and route-19.
 
-The base is route-19: the RTL at HEAD, whose expiry scan reads through
+The RTL at HEAD carries five repairs of the function and times the scan
+enable in shift mode (RTL freeze and changes after it). It has not been
+laid out yet. Route-19, release-7 and eco-6 are of the RTL of commit
+3c554c1, and every layout figure below is theirs. The ECO scripts
+(`flow/eco1.tcl`, `flow/eco2.tcl`) ran on route-19 at that commit and will
+run on the next layout.
+
+The base is route-19: the RTL of commit 3c554c1, whose expiry scan reads through
 port 0 of the state macros, in route-8's floorplan, with the slew and
 capacitance repair on the global route's estimates and twenty
 detailed-routing passes. Moving the scan off port 1 took its 64 read-data
@@ -50,12 +57,12 @@ figures are in `runs/`.
 | hold, every corner | no violation | -0.294 ns at ss, -0.155 ns at tt, -0.111 ns at ff at sign-off (route-19); -0.251, -0.165 and -0.086 ns (route-17); eco1 -0.290 ns and eco12 -0.289 ns at ss (eco-6); +0.037 ns after the tree's repair (route-19) | route-19, route-17, eco-6 |
 | symbols per cycle, workload run | 1.0 | 1.0 in every variant | route-19, eco-6 |
 | context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst, in every variant | context-switch probe, route-19, eco-6 |
-| standard cells | about 38,000 | 61,552 (70,616 at the freeze) | route-19 (synth-8) |
-| utilization at the start | 48% | 47.83% at the freeze, 42.51% now, in the frozen outline | synth-8, route-19 |
+| standard cells | about 38,000 | 67,537 synthesized at HEAD, against 63,568 for route-19's RTL with the same Yosys; 61,552 in route-19's own synthesis (70,616 at the freeze) | synth-11, route-19 (synth-8) |
+| utilization at the start | 48% | 47.83% at the freeze, 46.87% for HEAD's synthesis (473,435 um2), 42.51% in route-19, in the frozen outline | synth-8, synth-11, route-19 |
 | die area | 2,793,074 um2 at most (outline of the freeze) | 2,793,074 um2 | route-5, route-7 |
 | aspect ratio | at most 1.4 | 1.04 | frozen outline |
-| mutants caught (all, control logic) | 85%, 70% | 90%, 95% | route-19's RTL (`runs/mutants.rst`) |
-| line and branch coverage | 90% | 97.4%, 96.3% | route-19's RTL |
+| mutants caught (all, control logic) | 85%, 70% | 87% (26 of 30), 95% (19 of 20) at HEAD; 90%, 95% for route-19's RTL | HEAD's RTL, route-19's RTL (`runs/mutants.rst`) |
+| line and branch coverage | 90% | passes at HEAD; 97.4%, 96.3% for route-19's RTL | HEAD's RTL, route-19's RTL |
 | global routing overflow | none | 2,454 after the tree, 1,497 of the listed overflow in channel A (route-19); 5,882 (route-9b to route-17), 7,277 in route-12, 9,698 in route-8, 27,743 in route-7, 47,194 in route-5 | route-19, route-9b, route-12, route-8, route-7, route-5 |
 | detailed routing | no violation | 193 violations after twenty passes and 191 markers in sign-off's check (route-19); eco1 1,284 and eco12 965 markers (eco-6); 1,970 markers (route-17); 7,485 after five passes (route-10, release 1.0) | route-19, eco-6, route-17, release-3 |
 | antennas | no violation | 579 nets (route-19); eco1 594, eco12 601 (eco-6); 684 (route-17), not repaired (repair after global routing failed while it overflows, antenna-1); 74 after a repair on the routed database, which left 26,971 router violations (antenna-2) | route-19, eco-6, route-17, antenna-1, antenna-2 |
@@ -105,6 +112,19 @@ against the output streams of the RTL before it in all eleven bench runs, and
 the context switch stays at 23 cycles. The outline stays as
 frozen. The physical plan was revised for the next layout and reviewed twice
 (`doc/physical_plan.rst`, rows V1 to V19 of `doc/design_review.rst`).
+
+Five repairs after route-19 change the function where the documents and
+the design disagreed: covariance entries 11 and 12 at 22 bits, stored in
+14 bits as exponent and mantissa, so that ordinary dark times no longer
+saturate entry 11; the sum reciprocals kept current in the background, so
+that one engine's update of both loops fits the 96-cycle guard; an enable
+write in the strobe's cycle taken after the strobe in every decision; a
+burst ended by an ignored strobe read out like any other; and two context
+switches in flight, so that a burst of a few words keeps its own restore
+and predict (rows R20 to R24 of `doc/design_review.rst`). The ECO 1 patch
+carries the new covariance widths. Synthesis on this machine gives 67,537
+cells and 473,435 um2 against 63,568 and 444,719 for the RTL before them,
+and the context switch stays at 23 cycles at worst.
 
 A later change moved the expiry scan's reads from port 1 of `u_state4` and
 `u_state5` to port 0, in cycles that no strobe read or write-back takes,
@@ -231,6 +251,20 @@ Open, with the figures above:
   keeps the rules always has its correction before its buffer is ready
   (PTRK block specification, Late changes).
 - The cell count is 1.7 times the planned 38,000 (`runs/synthesis.rst`).
+- The repaired RTL has no layout. The next base layout, ECO 1 and ECO 2
+  on it and their sign-off replace route-19 and eco-6. Until then every
+  layout figure in this file and in `signoff/pending` is of the RTL before
+  the repairs.
+- Limits of the repairs: three strobes within 8 cycles leave the symbols
+  of those bursts unspecified, because at most two switches can be in
+  flight; an AHB write of CARRIER_R or TIMING_R within about 34 cycles
+  before a block's result can delay that update beyond the guard; the
+  buffers learn of a burst ended by an ignored strobe from a fixed delay
+  of 32 cycles, not from a tag that travels with the symbols; and the
+  mutant `queued_rate[2]` stuck at 0 in the timing accumulator's queue
+  survives, because no bench burst that passes through the queue's second
+  entry is written back with that rate bit set and restored after a long
+  enough dark time.
 - The scan enable is timed in shift mode since run scan-1, where it met
   its budget at placement. Route-19 and the ECO databases were built
   before, so no routed database has been signed off with it, and the
@@ -250,7 +284,8 @@ Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK at
 `$PDK_ROOT` with its SRAM macros.
 
     make test          # what CI runs: lock, case check, bench, coverage and
-                       # mutants, reset simulation, context-switch probe,
+                       # mutants, dark-time EVM check, reset simulation,
+                       # context-switch probe,
                        # expiry scan's window, synthesis, global placement,
                        # signoff --early, floorplan check
     make place         # on through buffering, sizing and detailed placement
