@@ -475,6 +475,57 @@ findings below were fixed in the plan.
 |        | the RTL that holds the change.                 |            | names the change.                              |                                |
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
 
+Review of the repairs after route-19
+====================================
+
+The repairs of rows R20 to R24 change the architecture: the covariance
+formats, the update schedule, two context switches in flight, and the
+order of the strobe's cycle. They were worked through once against the
+requirements and the specification alone, with strobes 1 to 12 cycles
+apart, three strobes close together, a core reset between two switches in
+flight, R writes near an update, entries at the stored form's exponent
+boundaries and ECO 1's dark-time reset, partly with a bench of the engine
+alone. No fault was found in the two switches in flight, the stored form's
+encoding, the saturation rule or ECO 1's patch. The findings below were
+fixed.
+
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| id     | failing case                                   | severity   | fix                                            | covered by                     |
++========+================================================+============+================================================+================================+
+| V26    | One engine, both sum reciprocals current, a    | high       | An update takes the last reciprocal computed,  | bench prediction (case         |
+|        | locked block result. The update job starts and |            | so no gain step waits for a background divide. | guard_update, R writes 70 to   |
+|        | the magnitude's divide takes the divider. A    |            | An R write less than 34 cycles before an       | 98 cycles after the strobe).   |
+|        | CARRIER_R write with a new value is seen in    |            | update can leave the reciprocal on the earlier | No bench case writes R in the  |
+|        | the next cycle. The carrier loop's gain step   |            | R, which the order-free rule for parameter     | cycle after an update starts.  |
+|        | stalled on its stale reciprocal, whose divide  |            | writes allows and the interface now states.    |                                |
+|        | waited for the magnitude, which the timing     |            |                                                |                                |
+|        | loop reads only after the carrier loop. The    |            |                                                |                                |
+|        | engine stayed busy until the next strobe, and  |            |                                                |                                |
+|        | the burst lost its header correction and every |            |                                                |                                |
+|        | later update.                                  |            |                                                |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V27    | A burst that keeps the rules, its last pilot   | medium     | The same fix. The magnitude's divide can still | Update schedule in the         |
+|        | block ending on its last word, and CARRIER_R   |            | wait for one background divide, so the state   | specification, by reasoning.   |
+|        | and TIMING_R written 1 to 2 cycles before that |            | is final at most 96 cycles after the last      | No bench case.                 |
+|        | block's update. The stalls for two background  |            | word.                                          |                                |
+|        | divides took the timing loop's post to 108     |            |                                                |                                |
+|        | cycles after the last word, 112 with a full    |            |                                                |                                |
+|        | input FIFO, past the 96-cycle guard, and the   |            |                                                |                                |
+|        | strobe dropped that update.                    |            |                                                |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V28    | A disable of beam b seen in cycle 2 or 3 of a  | medium     | The row states that a forwarding which the     | bench protocol                 |
+|        | switch that forwards b's ended burst. Both the |            | strobe chose for its own burst stands, since   | (disable_at_own_strobe, the    |
+|        | row for a disable while a burst runs and the   |            | that burst started before the disable.         | write from cycle -8 to 7 of    |
+|        | row for a disable before a write-back applied, |            |                                                | the switch)                    |
+|        | and the second read as if the forwarded state  |            |                                                |                                |
+|        | were cancelled for the strobe's own burst.     |            |                                                |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V29    | Entry 12 of 1,052,671 is stored as e = 12, m = | low        | The specification gives one part in 512 for    | model formulas                 |
+|        | 256 and read back as 1,048,576, an error of    |            | entry 11 and one part in 256 for entry 12.     |                                |
+|        | about one part in 256, while the specification |            |                                                |                                |
+|        | promised less than one part in 512.            |            |                                                |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+
 Tests and runs
 ==============
 

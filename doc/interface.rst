@@ -373,7 +373,9 @@ must accept either.
 | an AHB write to a parameter        | The order is free. Each engine step reads the value that |
 | register and the core's use of     | the core holds when the step runs, so a burst can use    |
 | that register                      | the old value in some steps and the new one in later     |
-|                                    | steps.                                                   |
+|                                    | steps. An update takes R through the reciprocal of S,    |
+|                                    | which can hold the R of up to 34 cycles before (PTRK     |
+|                                    | block specification, Update schedule).                   |
 +------------------------------------+----------------------------------------------------------+
 | an AHB write to a BEAM_ENABLE word | The order is free. The strobe is accepted or ignored by  |
 | and a strobe for one of its beams  | the enable that the core holds in the strobe's cycle. A  |
@@ -397,7 +399,9 @@ must accept either.
 +------------------------------------+----------------------------------------------------------+
 | a disable of beam b after the      | The write-back and any forwarding of that state are      |
 | strobe that ends b's burst and     | cancelled, and b's next burst starts from acquisition    |
-| before its write-back              | values.                                                  |
+| before its write-back              | values. A forwarding that this strobe chose for its own  |
+|                                    | burst of b stands, since that burst started before the   |
+|                                    | disable.                                                 |
 +------------------------------------+----------------------------------------------------------+
 | a new burst and a buffer that      | The tail is dropped and counted in DROPPED_TAILS, and    |
 | still holds the unread tail of the | the new burst's first symbol carries flag 5. Symbols     |

@@ -106,8 +106,8 @@ bits 9:0, unsigned for entry 11 and two's complement for entry 12. A 22-bit
 entry x is stored with the smallest e for which ``x >>> e`` fits the mantissa,
 and ``m = x >>> e``. The stored field is read back as ``(m << e) mod 2^22``,
 taken with the entry's signedness. Entries 11 of up to 1023 and entries 12 of
--512 to 511 are stored exactly, and larger ones lose less than one part in
-512. The block writes no exponent above 12.
+-512 to 511 are stored exactly. Larger ones lose less than one part in 512
+for entry 11 and one part in 256 for entry 12. The block writes no exponent above 12.
 
 A beam's state-valid bit (a flip-flop, one for each beam) says whether the
 memory holds a state for it. It is set when the beam's state is written back,
@@ -415,17 +415,19 @@ Update schedule
 
 With one engine the two loops are updated in turn, the carrier loop first.
 The reciprocals of both loops' S are computed in the background whenever P11
-or R changes, and are kept with the S that they belong to, so an update
-waits only for ``recip(M)``. The shared divider takes 17 cycles for a
-reciprocal. A block's result reaches the engine 39 cycles after the word that
-gives the block's last symbol, the carrier loop's correction and covariance
-are posted 17 cycles later and the timing loop's 36 cycles later. The
-outgoing state is therefore final 75 cycles after that word, or 79 with
-four words waiting in the interpolator's input FIFO, which leaves 17 cycles
-of the guard. The figures hold while S of both loops has been unchanged for
-34 cycles before the result arrives. The block's own posts meet this, and a
-write of ``CARRIER_R`` or ``TIMING_R`` in that window can delay the update by
-up to two reciprocals.
+or R changes, and an update takes the last one computed, so it waits only
+for ``recip(M)``. The shared divider takes 17 cycles for a reciprocal, and
+P11 changes only at a restore, a covariance job or an update, each at least
+60 cycles before the next update, so the reciprocal belongs to the current
+P11. A write of ``CARRIER_R`` or ``TIMING_R`` less than 34 cycles before an
+update can leave it on the earlier R, which the order-free rule for
+parameter writes allows (PTRK interface, Requests that meet). A block's
+result reaches the engine 39 cycles after the word that gives the block's
+last symbol, the carrier loop's correction and covariance are posted 17
+cycles later and the timing loop's 36 cycles later, up to 17 cycles later
+still when the magnitude's divide waits for a background one. The outgoing
+state is therefore final 75 cycles after that word, or 96 at most with four
+words waiting in the interpolator's input FIFO, within the guard.
 
 Context engine
 ==============

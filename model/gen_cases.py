@@ -674,16 +674,17 @@ def case_guard_update():
     time = stim.burst(beams[5], time, 600)
     time = guard_then(stim, time)
 
-    # R rewritten shortly before the header's result, so that the update finds a sum
-    # reciprocal being redone. Two writes reach the core about 6 and 21 cycles after
-    # their line, and the header's result comes about 100 cycles after the strobe.
-    for number, (offset, registers) in enumerate(((64, (0x024, 0x018)), (70, (0x024, 0x018)), (76, (0x024, 0x018)),
-                                                  (82, (0x024,)), (88, (0x024,)))):
+    # TIMING_R rewritten shortly before the header's result, so that the update finds the
+    # divider busy with the timing sum's reciprocal, which is done before the timing loop's
+    # gain step reads it. CARRIER_R changes early in the burst. A write reaches the core
+    # about 6 cycles after its line, and the header's result comes about 100 cycles after
+    # the strobe.
+    for number, offset in enumerate((70, 74, 78, 82, 86)):
         time = choose_start(stim, config, beams[5], time)
         line = len(stim.lines)
-        for address in registers:
+        for address, when in ((0x018, 10), (0x024, offset)):
             name = REGISTERS[address][0]
-            stim.write(address, DEFAULT_REGISTERS[name] + (number % 2 == 0) * DEFAULT_REGISTERS[name] // 8, line + offset)
+            stim.write(address, DEFAULT_REGISTERS[name] + (number % 2 == 0) * DEFAULT_REGISTERS[name] // 8, line + when)
         time = stim.burst(beams[5], time, 300)
         time = guard_then(stim, time)
 

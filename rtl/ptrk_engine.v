@@ -154,6 +154,8 @@ module ptrk_engine #(
       reg  [21:0] timing_held;
       reg  [31:0] carrier_held_inverse;
       reg  [31:0] timing_held_inverse;
+      reg         carrier_ready;
+      reg         timing_ready;
       reg         mag_request;
       reg         mag_hold;
       wire        divider_busy;
@@ -180,7 +182,15 @@ module ptrk_engine #(
           timing_dividing <= 1'b0;
           mag_request <= 1'b0;
           mag_hold <= 1'b0;
+          carrier_ready <= 1'b0;
+          timing_ready <= 1'b0;
         end else begin
+          if (carrier_done)
+            carrier_ready <= 1'b1;
+
+          if (timing_done)
+            timing_ready <= 1'b1;
+
           if (carrier_start)
             carrier_valid <= 1'b0;
           else if (carrier_done)
@@ -271,11 +281,14 @@ module ptrk_engine #(
         .quotient (divider_quotient)
       );
 
-      assign carrier_recip_busy = !carrier_current;
+      // A gain step takes the inverse last computed, even while a newer sum is being divided.
+      // Only an R write can leave it stale at an update, which the order-free rule for
+      // parameter writes allows, and a stall there could wait on the magnitude forever.
+      assign carrier_recip_busy = !carrier_ready;
       assign carrier_inverse = carrier_held_inverse;
       assign mag_recip_busy = mag_request || (mag_hold && divider_busy);
       assign mag_inverse = divider_quotient;
-      assign timing_recip_busy = !timing_current;
+      assign timing_recip_busy = !timing_ready;
       assign timing_inverse = timing_held_inverse;
       assign job_recip_busy = mag_recip_busy;
     end else begin : g_own_recip

@@ -257,8 +257,10 @@ Open, with the figures above:
   the repairs.
 - Limits of the repairs: three strobes within 8 cycles leave the symbols
   of those bursts unspecified, because at most two switches can be in
-  flight; an AHB write of CARRIER_R or TIMING_R within about 34 cycles
-  before a block's result can delay that update beyond the guard; the
+  flight; an update takes the sum's reciprocal last computed, which can
+  hold an R written less than 34 cycles before it, and no bench case
+  writes R that close to an update (V26 and V27 of
+  `doc/design_review.rst`); the
   buffers learn of a burst ended by an ignored strobe from a fixed delay
   of 32 cycles, not from a tag that travels with the symbols; and the
   mutant `queued_rate[2]` stuck at 0 in the timing accumulator's queue
