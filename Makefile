@@ -151,6 +151,10 @@ context-switch-fault: $(CSWITCH_DIR)/obj_dir/context_switch_tb
 	grep -q '^BENCH FAIL: .* took more than 16 cycles' $(CSWITCH_DIR)/fault.log
 
 MARGIN_DIR ?= build/margin
+# The bench's main process compiles to one function of about 260,000 lines,
+# which takes the C++ compiler 16 minutes at -Os and 2 at -O0, while the
+# scan-window case runs in 1 and 5 seconds.
+BENCH_COMPILE = -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 BENCH_RUNS := $(shell python3 -c 'import json; print(*[run.split("=")[1] for run in json.load(open("design.json"))["bench"]["plusargs"]])')
 
 # The bench may not reach inside the dut, so a top that wraps it checks the
@@ -164,7 +168,7 @@ $(MARGIN_DIR)/obj_dir/ptrk_margin_tb: tb/ptrk_margin_tb.sv tb/ptrk_tb.sv $(wildc
 	for macro in sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8; do \
 	  sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(SRAM_VERILOG)/$$macro.v > $(MARGIN_DIR)/kit/$$macro.v; \
 	done
-	cd $(MARGIN_DIR) && verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	cd $(MARGIN_DIR) && verilator --binary --timing -j 4 $(BENCH_COMPILE) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module ptrk_margin_tb -o ptrk_margin_tb \
 	  $(CURDIR)/tb/ptrk_margin_tb.sv $(CURDIR)/tb/ptrk_tb.sv $(addprefix $(CURDIR)/,$(wildcard rtl/*.v)) kit/*.v > build.log 2>&1
 
@@ -183,7 +187,7 @@ correction-margin-fault: $(MARGIN_DIR)/obj_dir/ptrk_margin_tb
 	grep -q '^BENCH FAIL: timing correction taken [0-9]* cycles after its post, fewer than 40' $(MARGIN_DIR)/fault.log
 
 WINDOW_DIR ?= build/window
-WINDOW_VERILATOR = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module ptrk_window_tb -o ptrk_window_tb
+WINDOW_VERILATOR = verilator --binary --timing -j 4 $(BENCH_COMPILE) -Wno-fatal -Wno-lint -Wno-style --top-module ptrk_window_tb -o ptrk_window_tb
 
 $(WINDOW_DIR)/kit/cells.v:
 	mkdir -p $(WINDOW_DIR)/kit
