@@ -18,12 +18,18 @@ proc port_in {name} {
 }
 
 # buffer became ready before its header correction was known
+# A buffer's burst has ended when the other buffer is live, or when an ignored
+# strobe ends the live burst (burst_end from the input stage).
+set burst_end [[ord::get_db_block] findNet burst_end]
+if {$burst_end eq "NULL"} {
+  utl::error FLW 981 "no net burst_end"
+}
 set not_live [new_net eco2_net_not_live]
 new_cell inv_1 eco2_not_live [list A [q u_burst_buf.live] Y $not_live]
 set events {}
 foreach {buffer live} [list 0 [q u_burst_buf.live] 1 $not_live] {
   set ready_now [new_net eco2_net_ready_now_$buffer]
-  new_cell o31a_1 eco2_ready_now_$buffer [list A1 [q u_burst_buf.refined_seen $buffer] A2 [q u_burst_buf.fill$buffer 9] A3 $live B1 [q u_burst_buf.occupied $buffer] X $ready_now]
+  new_cell o41a_1 eco2_ready_now_$buffer [list A1 [q u_burst_buf.refined_seen $buffer] A2 [q u_burst_buf.fill$buffer 9] A3 $live A4 $burst_end B1 [q u_burst_buf.occupied $buffer] X $ready_now]
   set event [new_net eco2_net_late_$buffer]
   new_cell nor3b_1 eco2_late_$buffer [list A [q u_burst_buf.ready $buffer] B [q u_burst_buf.residual_known $buffer] C_N $ready_now Y $event]
   lappend events $event
