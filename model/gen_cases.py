@@ -451,6 +451,50 @@ def case_switch_short():
     return stim, config, 0
 
 
+def queue_beams():
+    return {
+        24: Beam(24, Fraction(2, 100000), Fraction(1, 18), ppm=60, first_offset=Fraction(17, 20)),
+        25: Beam(25, Fraction(-1, 100000), Fraction(-1, 14), ppm=-60, first_offset=Fraction(4, 5)),
+    }
+
+
+def case_switch_queue():
+    beams = queue_beams()
+    config = configuration(beams)
+
+    # The queued burst must start from a rate with bit 2 set, and the first burst's
+    # length decides that bit through the noise.
+    for first_words in range(1200, 1264):
+        trial = Stimulus("switch_queue")
+        trial.burst(queue_beams()[24], 1000, first_words)
+        if trial.run(config, model_variant="base")["states"][24]["rate"] & 4:
+            break
+    else:
+        raise RuntimeError("no first burst of beam 24 leaves bit 2 of its rate set")
+
+    stim = Stimulus("switch_queue")
+    time = stim.burst(beams[24], 1000, first_words)
+    time = guard_then(stim, time)
+    time = stim.burst(beams[25], time, 600)
+
+    # A one-word burst of beam 25 puts the strobe of beam 24 one word behind its own, so
+    # the restored psi and r of beam 24 wait in the queue until that word is loaded.
+    # The guard before it is long enough for the readout to finish the 600-word burst
+    # before beam 24 takes its buffer.
+    time = guard_then(stim, time, 300)
+    time = choose_start(stim, config, beams[24], time + 1)
+    time = stim.burst(beams[25], time - 1, 1)
+    time = stim.burst(beams[24], time, 2000)
+    time = guard_then(stim, time)
+
+    # The written-back rate is restored after 600,000 words of dark time, where a rate
+    # error of 4 moves the predicted psi by about 70 steps of mu.
+    time = choose_start(stim, config, beams[24], time + 600000)
+    time = stim.burst(beams[24], time, 600)
+    time = guard_then(stim, time)
+    return stim, config, 0
+
+
 def case_protocol():
     beams = {
         5: Beam(5, Fraction(2, 100000), Fraction(1, 15), first_offset=Fraction(17, 20)),
@@ -908,6 +952,7 @@ CASES = {
     "switch": case_switch,
     "switch_tight": case_switch_tight,
     "switch_short": case_switch_short,
+    "switch_queue": case_switch_queue,
     "protocol": case_protocol,
     "ignored_end": case_ignored_end,
     "ignored_ends": case_ignored_ends,

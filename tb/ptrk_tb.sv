@@ -1914,6 +1914,7 @@ module ptrk_tb;
       run_case("switch");
       check_parameter_effects;
       run_case("switch_short");
+      run_case("switch_queue");
     end else if (test_name == "protocol") begin
       run_case("protocol");
       run_case("ignored_end");
