@@ -549,8 +549,10 @@ and the flow runs are recorded in runs/.
 +------------------------+------------------+----------------------------------------------------------------+
 | switch                 | bench run        | back-to-back bursts of different beams and of one beam, symbol |
 |                        |                  | by symbol across the switch, read-back of the written state    |
-|                        |                  | through a later burst, and bursts of 1 to 12 words ended by    |
-|                        |                  | the next beam's strobe (case switch_short)                     |
+|                        |                  | through a later burst, bursts of 1 to 12 words ended by the    |
+|                        |                  | next beam's strobe (case switch_short), and a restore queued   |
+|                        |                  | behind a one-word burst with bit 2 of its rate set, written    |
+|                        |                  | back and restored after 600,000 words (case switch_queue)      |
 +------------------------+------------------+----------------------------------------------------------------+
 | protocol               | bench run        | bursts that break the length or guard rule, their counts and   |
 |                        |                  | the dropped write-back, bursts ended by an ignored strobe      |

@@ -55,6 +55,21 @@ saturation bound, the status side's quiet count, ``u_timing_nco.due`` and the
 configuration side's idle check. ``u_state4.read1_pending`` no longer exists,
 since the wrappers have no port-1 logic.
 
+On the repaired RTL of synth-11 (two context switches in flight and the
+other repairs of rows R20 to R24), the same command caught 26 of 30 and 19
+of 20 control mutants. The new survivor was ``u_timing_nco.queued_rate[2]``
+stuck at 0, in the second entry that holds a switch's restored psi and rate
+while the switch before it is still loading. Every restore that passed
+through that entry in case switch_short had bit 2 of its rate clear, so the
+mutant changed no symbol. Case switch_queue in run switch queues a restore
+of beam 24, whose rate is 370,900 after a first burst of 1,201 words, behind
+a one-word burst of beam 25, runs it for 2,000 words, and restores the
+written-back rate after 600,000 words of dark time. With the mutation made
+by hand the run fails at symbol 1,415 of the queued burst. The command then
+caught 27 of 30 (90%) and 19 of 20 control mutants (95%). The survivors are
+the carrier accumulator's saturation bound, two in the status side's quiet
+count and ``u_timing_nco.due``.
+
 The first draw, before those bench changes, caught 25 of 30 and failed the
 bar of 85%. Two survivors then had an effect at the ports and now fail a run.
 A beam-enable word whose set bit was stuck (``u_context.u_beams``, word 5)

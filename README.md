@@ -61,7 +61,7 @@ figures are in `runs/`.
 | utilization at the start | 48% | 47.83% at the freeze, 46.87% for HEAD's synthesis (473,435 um2), 42.51% in route-19, in the frozen outline | synth-8, synth-11, route-19 |
 | die area | 2,793,074 um2 at most (outline of the freeze) | 2,793,074 um2 | route-5, route-7 |
 | aspect ratio | at most 1.4 | 1.04 | frozen outline |
-| mutants caught (all, control logic) | 85%, 70% | 87% (26 of 30), 95% (19 of 20) at HEAD; 90%, 95% for route-19's RTL | HEAD's RTL, route-19's RTL (`runs/mutants.rst`) |
+| mutants caught (all, control logic) | 85%, 70% | 90% (27 of 30), 95% (19 of 20) at HEAD and for route-19's RTL | HEAD's RTL, route-19's RTL (`runs/mutants.rst`) |
 | line and branch coverage | 90% | passes at HEAD; 97.4%, 96.3% for route-19's RTL | HEAD's RTL, route-19's RTL |
 | global routing overflow | none | 2,454 after the tree, 1,497 of the listed overflow in channel A (route-19); 5,882 (route-9b to route-17), 7,277 in route-12, 9,698 in route-8, 27,743 in route-7, 47,194 in route-5 | route-19, route-9b, route-12, route-8, route-7, route-5 |
 | detailed routing | no violation | 193 violations after twenty passes and 191 markers in sign-off's check (route-19); eco1 1,284 and eco12 965 markers (eco-6); 1,970 markers (route-17); 7,485 after five passes (route-10, release 1.0) | route-19, eco-6, route-17, release-3 |
@@ -260,13 +260,9 @@ Open, with the figures above:
   flight; an update takes the sum's reciprocal last computed, which can
   hold an R written less than 34 cycles before it, and no bench case
   writes R that close to an update (V26 and V27 of
-  `doc/design_review.rst`); the
-  buffers learn of a burst ended by an ignored strobe from a fixed delay
-  of 32 cycles, not from a tag that travels with the symbols; and the
-  mutant `queued_rate[2]` stuck at 0 in the timing accumulator's queue
-  survives, because no bench burst that passes through the queue's second
-  entry is written back with that rate bit set and restored after a long
-  enough dark time.
+  `doc/design_review.rst`); and the buffers learn of a burst ended by an
+  ignored strobe from a fixed delay of 32 cycles, not from a tag that
+  travels with the symbols.
 - The scan enable is timed in shift mode since run scan-1, where it met
   its budget at placement. Route-19 and the ECO databases were built
   before, so no routed database has been signed off with it, and the
@@ -328,9 +324,9 @@ Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK at
                                   # build/flow/repair (repair-2); the base
                                   # flow does not take it
 
-`make test` took 16 minutes (984 s) on a clean clone of commit "README:
-synth-10's size, utilization and checks", with an empty home directory, as
-CI runs it. CI places
+`make test` took 20 minutes (1,220 s) on a clean clone of commit "Scan-window
+and correction-margin benches compiled at -O0" (0f9c1ea), with an empty
+home directory, as CI runs it. CI places
 without the timing-driven mode, which took 18 of the 36 minutes before,
 because none of its checks depends on it, so the slack in CI's placement
 report is no timing figure. Build results go to `build/`. The documents are in
