@@ -219,9 +219,10 @@ module ptrk_context #(
 
   // accepted switches by cycle, two of which can be in flight
   // Each switch keeps its own flags, bank and time, so that a strobe a few cycles later
-  // does not change the restore or predict of the switch before it.
+  // does not change the restore or predict of the switch before it. Cycle 2 of an
+  // accepted switch is strobe_accept itself.
   reg       bank_next;
-  reg [6:2] in_flight;
+  reg [6:3] in_flight;
   reg [6:2] flight_bank;
   reg [5:2] flight_forward;
   reg [3:2] flight_memory;
@@ -229,14 +230,14 @@ module ptrk_context #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_next <= 1'b0;
-      in_flight <= 5'd0;
+      in_flight <= 4'd0;
       flight_bank <= 5'd0;
       flight_forward <= 4'd0;
       flight_memory <= 2'd0;
     end else begin
       if (accept_now)
         bank_next <= !bank_next;
-      in_flight <= {in_flight[5:2], accept_now};
+      in_flight <= {in_flight[5:3], strobe_accept};
       flight_bank <= {flight_bank[5:2], bank_next};
       flight_forward <= {flight_forward[4:2], forward_now};
       flight_memory <= {flight_memory[2], strobe_state_valid};
@@ -412,7 +413,7 @@ module ptrk_context #(
   reg [31:0] switch_time;
 
   always @(posedge clk) begin
-    if (in_flight[2])
+    if (strobe_accept)
       switch_time <= latest_time;
   end
 
@@ -713,7 +714,7 @@ module ptrk_context #(
 
   generate
     for (bank = 0; bank < 2; bank = bank + 1) begin : g_waits
-      wire psi_set = in_flight[2] && flight_bank[2] == bank;
+      wire psi_set = strobe_accept && flight_bank[2] == bank;
       wire carrier_set = in_flight[4] && flight_bank[4] == bank;
       wire psi_taken = psi_go && psi_bank == bank;
       wire carrier_taken = carrier_go && carrier_bank_next == bank;
