@@ -35,8 +35,9 @@ The databases above, and every layout figure in these notes, are of the RTL
 before five repairs of the function: the covariance range, the update
 schedule inside the guard, a disable in the strobe's cycle, a burst ended by
 an ignored strobe, and two context switches in flight (PTRK design review,
-rows R20 to R24). The repaired RTL has not been laid out yet. Its ports and
-pins are unchanged, and its synthesized area is about 6.5% larger.
+rows R20 to R24). The first layout of the repaired RTL (run route-21) has
+not reached a routed database yet. Its ports and pins are unchanged, and
+its synthesized area is about 6.5% larger.
 
 Clocks
 ======

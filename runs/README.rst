@@ -85,4 +85,6 @@ eco-6      sign-off            -3.98      -819        -0.29     2,454       1,28
 release-7  sign-off            -2.59      -692        -0.29     2,454       191      532,872     ``release-7.rst``, ``release-7/``, make global-route and make gds from a clean checkout of b6f07df, route-19's databases byte for byte, router counts equal in all twenty passes, base SIGNOFF OPEN with record passing
 scan-1     placement           -7.70      -1,010      --        --          --       511,149     ``scan-1.rst``, route-19's RTL placed with ``scan_en`` timed in shift mode, its paths +14.14 ns setup at ss and +0.13 ns hold at ff with ideal clocks
 synth-11   synthesis           --         --          --        --          --       473,435     ``synth-11.rst``, the five repairs of the function, 67,537 cells against 63,568 for route-19's RTL with the same Yosys, not laid out yet
+route-21   detailed route      -3.74      -1,832      -0.05     5,776       --       577,461     ``route-21.rst``, the repaired RTL (synth-11) in route-19's floorplan and flow, slack after the repair at global route, 17,936 router violations after five passes, stopped when run eco-7 showed that the RTL had to change
+eco-7      ECO, netlist only   --         --          --        --          --       --          ``eco-7.rst``, both ECO scripts rewritten for the repaired RTL and run on route-21's global placement without routing, equiv passes for eco1 and eco12, gatesim passes for eco1, rtl fails on 697 registers of ``u_context`` in base and eco1 and passes once ``in_flight[2]``, a duplicate of ``strobe_accept``, leaves the RTL
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================

@@ -22,15 +22,21 @@ output stage.
 
 The block is not signed off. Every miss is listed in `signoff/pending`
 with its figure and cause, and global routing closure has been missed by
-six attempts: routes 3 to 6, route-7, route-8, route-9b, routes 11 to 13
-and route-19.
+seven attempts: routes 3 to 6, route-7, route-8, route-9b, routes 11 to 13,
+route-19 and, for the repaired RTL, route-21.
 
 The RTL at HEAD carries five repairs of the function and times the scan
-enable in shift mode (RTL freeze and changes after it). It has not been
-laid out yet. Route-19, release-7 and eco-6 are of the RTL of commit
-3c554c1, and every layout figure below is theirs. The ECO scripts
-(`flow/eco1.tcl`, `flow/eco2.tcl`) ran on route-19 at that commit and will
-run on the next layout.
+enable in shift mode (RTL freeze and changes after it). Its first layout,
+run route-21, overflows by 5,776 in its global route, against route-19's
+2,454, and was stopped after five detailed-routing passes at 17,936
+router violations, when the `rtl` check on its placement showed a register
+that duplicated another (run eco-7). The RTL without it has not been laid
+out yet, so no routed database of the repaired RTL exists
+(`runs/route-21.rst`). Route-19, release-7 and
+eco-6 are of the RTL of commit 3c554c1, and every layout figure below is
+theirs unless it names route-21. The ECO scripts (`flow/eco1.tcl`,
+`flow/eco2.tcl`) were rewritten for the repaired RTL, and their netlists
+pass `equiv` against their patched RTL on route-21's placement (run eco-7).
 
 The base is route-19: the RTL of commit 3c554c1, whose expiry scan reads through
 port 0 of the state macros, in route-8's floorplan, with the slew and
@@ -53,7 +59,7 @@ figures are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -2.59 ns at sign-off, 791 endpoints, met at tt (route-19, release-7); eco1 -3.98 ns and eco12 -3.98 ns, 844 endpoints, on ECO 1's comparison (eco-6); -3.54 ns (route-17); -6.38 ns in release 1.0 (release-3); -0.97 ns after the tree, -7.70 ns placed (route-19) | route-19, release-7, eco-6, route-17, release-3 |
+| clk_core setup, ss_100C_1v60 | met at sign-off; WNS no worse than -0.6 ns placed | -2.59 ns at sign-off, 791 endpoints, met at tt (route-19, release-7); eco1 -3.98 ns and eco12 -3.98 ns, 844 endpoints, on ECO 1's comparison (eco-6); -3.54 ns (route-17); -6.38 ns in release 1.0 (release-3); -0.97 ns after the tree, -7.70 ns placed (route-19); for the repaired RTL -3.74 ns after the repair at global route, -1.63 ns after the tree, -8.96 ns placed (route-21) | route-19, release-7, eco-6, route-17, release-3, route-21 |
 | hold, every corner | no violation | -0.294 ns at ss, -0.155 ns at tt, -0.111 ns at ff at sign-off (route-19); -0.251, -0.165 and -0.086 ns (route-17); eco1 -0.290 ns and eco12 -0.289 ns at ss (eco-6); +0.037 ns after the tree's repair (route-19) | route-19, route-17, eco-6 |
 | symbols per cycle, workload run | 1.0 | 1.0 in every variant | route-19, eco-6 |
 | context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst, in every variant | context-switch probe, route-19, eco-6 |
@@ -63,7 +69,7 @@ figures are in `runs/`.
 | aspect ratio | at most 1.4 | 1.04 | frozen outline |
 | mutants caught (all, control logic) | 85%, 70% | 90% (27 of 30), 95% (19 of 20) at HEAD and for route-19's RTL | HEAD's RTL, route-19's RTL (`runs/mutants.rst`) |
 | line and branch coverage | 90% | passes at HEAD; 97.4%, 96.3% for route-19's RTL | HEAD's RTL, route-19's RTL |
-| global routing overflow | none | 2,454 after the tree, 1,497 of the listed overflow in channel A (route-19); 5,882 (route-9b to route-17), 7,277 in route-12, 9,698 in route-8, 27,743 in route-7, 47,194 in route-5 | route-19, route-9b, route-12, route-8, route-7, route-5 |
+| global routing overflow | none | 5,776 for the repaired RTL, 2,859 of the listed overflow in channel A (route-21); 2,454 after the tree, 1,497 of the listed overflow in channel A (route-19); 5,882 (route-9b to route-17), 7,277 in route-12, 9,698 in route-8, 27,743 in route-7, 47,194 in route-5 | route-21, route-19, route-9b, route-12, route-8, route-7, route-5 |
 | detailed routing | no violation | 193 violations after twenty passes and 191 markers in sign-off's check (route-19); eco1 1,284 and eco12 965 markers (eco-6); 1,970 markers (route-17); 7,485 after five passes (route-10, release 1.0) | route-19, eco-6, route-17, release-3 |
 | antennas | no violation | 579 nets (route-19); eco1 594, eco12 601 (eco-6); 684 (route-17), not repaired (repair after global routing failed while it overflows, antenna-1); 74 after a repair on the routed database, which left 26,971 router violations (antenna-2) | route-19, eco-6, route-17, antenna-1, antenna-2 |
 | port registers' skew | 0.5 ns | clk_core 0.638 ns at ss at sign-off, 13 of 507 registers (route-19); 0.638 ns in eco1 and eco12 (eco-6); 0.548 ns (route-17); clk_core 0.363 ns and clk_fabric 0.167 ns from their mean at ss with placement parasitics (route-9b) | route-19, eco-6, route-17, route-9b |
@@ -122,7 +128,10 @@ write in the strobe's cycle taken after the strobe in every decision; a
 burst ended by an ignored strobe read out like any other; and two context
 switches in flight, so that a burst of a few words keeps its own restore
 and predict (rows R20 to R24 of `doc/design_review.rst`). The ECO 1 patch
-carries the new covariance widths. Synthesis on this machine gives 67,537
+carries the new covariance widths. Cycle 2 of a switch is then taken from
+`strobe_accept`, because a second register that held the same value was
+merged into it by synthesis and sign-off's `rtl` check failed on the pair
+(run eco-7). Synthesis on this machine gives 67,537
 cells and 473,435 um2 against 63,568 and 444,719 for the RTL before them,
 and the context switch stays at 23 cycles at worst.
 
@@ -147,7 +156,14 @@ Each ECO is a script on the routed database (`flow/eco1.tcl`,
 `flow/eco2.tcl`, run by `flow/eco.tcl` through `make eco-db`), which inserts
 its cells in free sites with every existing cell locked, hangs new flops on
 a neighbour's clock leaf and scan chain, routes the changed nets in five
-incremental passes and extracts the result. On route-19 ECO 1 added 162
+incremental passes and extracts the result. The scripts follow the
+repaired RTL since run eco-7: ECO 1 decodes the dark time of both restore
+banks, resets the 22-bit covariance entries and yields to a restore of
+the other switch in flight, and ECO 2 counts a burst ended by `burst_end`
+as ready. On route-21's placement ECO 1 adds 197 cells and ECO 2 26, both
+netlists pass `equiv`, and gate-level simulation of the ECO 1 netlist
+passes every bench run (run eco-7). The figures below are of the earlier
+scripts. On route-19 ECO 1 added 162
 cells and ECO 2 26 more, and neither moved an existing cell (run eco-6).
 Both variants passed `equiv` against their patched RTL, `rtl` against it,
 and `frozen` against the base, and came to SIGNOFF OPEN with the base's
@@ -251,10 +267,20 @@ Open, with the figures above:
   keeps the rules always has its correction before its buffer is ready
   (PTRK block specification, Late changes).
 - The cell count is 1.7 times the planned 38,000 (`runs/synthesis.rst`).
-- The repaired RTL has no layout. The next base layout, ECO 1 and ECO 2
-  on it and their sign-off replace route-19 and eco-6. Until then every
-  layout figure in this file and in `signoff/pending` is of the RTL before
-  the repairs.
+- The repaired RTL has no routed layout. Route-21 overflows by 5,776 in
+  its global route (2,859 in channel A, against 1,497 in route-19),
+  setup at ss is -3.74 ns after the repair there, and its detailed route
+  stood at 25,553 violations after four passes, against 11,829 in
+  route-19, and at 17,936 after five, when it was stopped because the
+  RTL had to change (run eco-7). The repaired `u_context`, with its two
+  restore banks, 22-bit covariance entries and background reciprocals,
+  takes more wire for each um2 in channel A's crowded stretch at
+  x = 700 to 1,200 um, and placement put the derotator's output registers
+  in channel C, so twelve of its nets cross `u_state4`
+  (`runs/route-21.rst`). A layout of HEAD's RTL, ECO 1 and ECO 2 on it
+  and their sign-off replace route-19 and eco-6. Until then every layout
+  figure in this file and in `signoff/pending` is of the RTL before the
+  repairs.
 - Limits of the repairs: three strobes within 8 cycles leave the symbols
   of those bursts unspecified, because at most two switches can be in
   flight; an update takes the sum's reciprocal last computed, which can
