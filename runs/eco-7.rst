@@ -89,5 +89,24 @@ context switch stays at 23 cycles, both ECO patches apply (one line of
 offset), and its synthesis is compared with route-21's in
 ``runs/route-21.rst``.
 
+On route-22's global placement (HEAD's RTL, ``runs/route-21.rst``) ECO 1
+adds 183 cells and ECO 2 26, both variants pass ``equiv``, and eco1 passes
+``rtl``::
+
+  PASS  rtl          7 of 7 items passed, 688 s
+          note: not a full proof: 240 of 23159 compare points rest on 20000 random cycles (u_context.bank_timing_phase[10], ...
+
+Base's ``rtl`` on the same placement, with a configuration that differs
+from ``signoff/ptrk.toml`` only in the database, ended in an error::
+
+  ERROR rtl          0 of 1 items passed, 675 s
+          error run: nothing behind [[retimed]] changed in the random cycles (u_context.corr_index[7]); check the design's clocks and each reset's level
+
+``block_apply_index[7]``, which ``[[retimed]]`` lists, is loaded with 1 in
+both of its cases (192 for the header, and 176 in the low nine bits of every
+later block), so ``corr_index[7]`` behind it can change only once, from its
+start value. Base's sign-off on a final database will show whether the error
+stands.
+
 Not run: legalization, routing and extraction of the changes, and every
-layout check. These follow on route-21's routed database.
+layout check. These follow on a routed database of HEAD's RTL.
