@@ -130,3 +130,30 @@ the next layout starts from the new netlist.
 
 Not run on route-21: the rest of detailed routing, the final report, the
 GDS, sign-off and the own checks on a final database.
+
+Route-22
+--------
+
+Route-22 is ``make global-route`` on HEAD's RTL, without ``in_flight[2]``,
+with the same flow and four threads. It came out close to route-21 and no
+better:
+
+======================================================  ======================  ======================
+figure                                                  route-21                route-22
+======================================================  ======================  ======================
+placed setup at ss, before the tree                     -8.96 ns, -1,664 ns     -9.64 ns, -1,482 ns
+setup at ss after the tree, WNS and TNS                 -1.63 ns, -596 ns       -1.38 ns, -172 ns
+hold after the tree                                     +0.03 ns                +0.05 ns
+global routing overflow                                 5,776                   6,315
+overflow on met1, met2, met3, met4                      1,341, 1,975, 1,688,    1,524, 2,071, 1,871,
+                                                        772                     849
+listed overflow in channel A                            2,859                   2,937
+listed overflow over row 1, over row 2                  696, 1,446              1,246, 1,367
+buffers and larger cells of the repair at global route  145 and 221             155 and 236
+setup at ss after that repair                           -3.74 ns, -1,832 ns     -3.13 ns, -1,293 ns
+hold at ss after that repair                            -0.05 ns                -0.09 ns
+======================================================  ======================  ======================
+
+Its congestion map is ``route-21/congestion-route-22.png``. Its detailed
+route has not been started, and its global route overflows by more than
+route-21's, so the causes above stand for it.

@@ -30,9 +30,10 @@ enable in shift mode (RTL freeze and changes after it). Its first layout,
 run route-21, overflows by 5,776 in its global route, against route-19's
 2,454, and was stopped after five detailed-routing passes at 17,936
 router violations, when the `rtl` check on its placement showed a register
-that duplicated another (run eco-7). The RTL without it has not been laid
-out yet, so no routed database of the repaired RTL exists
-(`runs/route-21.rst`). Route-19, release-7 and
+that duplicated another (run eco-7). Route-22 placed the RTL without it
+and overflows by 6,315 in its global route, with setup at -3.13 ns after
+the repair there. It has not been routed in detail, so no routed database
+of the repaired RTL exists (`runs/route-21.rst`). Route-19, release-7 and
 eco-6 are of the RTL of commit 3c554c1, and every layout figure below is
 theirs unless it names route-21. The ECO scripts (`flow/eco1.tcl`,
 `flow/eco2.tcl`) were rewritten for the repaired RTL, and their netlists
