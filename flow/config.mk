@@ -95,12 +95,16 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # took setup from -5.85 to -3.22 ns with 185 buffers and 259 larger cells,
 # and the detailed route converged as route-14's did (run route-16).
 export POST_GLOBAL_ROUTE_TCL = flow/repair_global.tcl
-# Detailed routing stops after twenty passes (indices 0 to 19). Over a
-# global route that overflows by 5,882, ten passes left 3,603 violations and
-# twenty left 1,871, with sign-off's LVS shorts down from 77 to 8, for 169
-# more minutes at eight threads (run route-17). A second detailed route on
-# the routed database first adds about 2,200 violations (run passes-1), and
-# a repair of antennas after detailed routing starts the router again over
-# the whole block (run antenna-2).
-export DETAILED_ROUTE_END_ITERATION = 19
+# Detailed routing stops after ten passes (indices 0 to 9). Over route-22's
+# global route, which overflows by 6,315, those ten took 202 minutes at
+# fourteen threads and left 7,068 violations. The eleventh took 58 minutes
+# for 4,921, with fewer than four threads busy on average while a few clips
+# finished. At that pace twenty passes take nine to ten hours, which the
+# flow does not spend on a global route that overflows (run route-22).
+# Over route-17's global route ten passes left 3,603 and twenty 1,871 (run
+# route-17). A second detailed route on the routed database first adds
+# about 2,200 violations (run passes-1), and a repair of antennas after
+# detailed routing starts the router again over the whole block (run
+# antenna-2).
+export DETAILED_ROUTE_END_ITERATION = 9
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
