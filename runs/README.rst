@@ -87,5 +87,5 @@ scan-1     placement           -7.70      -1,010      --        --          --  
 synth-11   synthesis           --         --          --        --          --       473,435     ``synth-11.rst``, the five repairs of the function, 67,537 cells against 63,568 for route-19's RTL with the same Yosys, not laid out yet
 route-21   detailed route      -3.74      -1,832      -0.05     5,776       --       577,461     ``route-21.rst``, the repaired RTL (synth-11) in route-19's floorplan and flow, slack after the repair at global route, 17,936 router violations after five passes, stopped when run eco-7 showed that the RTL had to change
 eco-7      ECO, netlist only   --         --          --        --          --       --          ``eco-7.rst``, both ECO scripts rewritten for the repaired RTL and run on route-21's global placement without routing, equiv passes for eco1 and eco12, gatesim passes for eco1, rtl fails on 697 registers of ``u_context`` in base and eco1 and passes once ``in_flight[2]``, a duplicate of ``strobe_accept``, leaves the RTL
-route-22   global route        -3.13      -1,293      -0.09     6,315       --       --          ``route-21.rst``, HEAD's RTL without the duplicate ``in_flight[2]``, route-21's flow, slack after the repair at global route, not routed further yet
+route-22   detailed route      -3.13      -1,293      -0.09     6,315       --       --          ``route-22.rst``, ``route-21.rst``, the RTL of b3da7b7 without the duplicate ``in_flight[2]``, route-21's flow, slack after the repair at global route, 7,068 router violations after ten passes and 4,921 after eleven, stopped in pass 11 since twenty would take nine to ten hours, after which the flow stops after ten passes
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================

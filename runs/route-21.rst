@@ -154,6 +154,7 @@ setup at ss after that repair                           -3.74 ns, -1,832 ns     
 hold at ss after that repair                            -0.05 ns                -0.09 ns
 ======================================================  ======================  ======================
 
-Its congestion map is ``route-21/congestion-route-22.png``. Its detailed
-route has not been started, and its global route overflows by more than
-route-21's, so the causes above stand for it.
+Its congestion map is ``route-21/congestion-route-22.png``, and its
+detailed route is recorded in ``route-22.rst``. No attribution by net was
+made for route-22. Its map shows the same crowded stretch of channel A,
+the same crossings of row 2 and more wires over row 1 than route-21's.
