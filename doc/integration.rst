@@ -35,9 +35,10 @@ The databases above, and every layout figure in these notes, are of the RTL
 before five repairs of the function: the covariance range, the update
 schedule inside the guard, a disable in the strobe's cycle, a burst ended by
 an ignored strobe, and two context switches in flight (PTRK design review,
-rows R20 to R24). The first layout of the repaired RTL (run route-21) has
-not reached a routed database yet. Its ports and pins are unchanged, and
-its synthesized area is about 6.5% larger.
+rows R20 to R24). No layout of the repaired RTL has reached a routed
+database yet (runs route-21 and route-22). Its ports are unchanged, the
+pins of route-22's placement have the edges, counts and spans given below,
+and its synthesized area is about 6.5% larger.
 
 Clocks
 ======

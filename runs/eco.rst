@@ -11,6 +11,27 @@ sign-off runs of both variants are recorded in ``eco-1.rst``,
 Bench, coverage and mutants
 ---------------------------
 
+On the current RTL (commit b3da7b7, with the five repairs), ``signoff run
+signoff/ptrk.toml -D variant=VARIANT --only lock,design,bench,coverage,mutants
+-j 2`` gave (``eco-7/signoff-function.txt``):
+
+========  ======  ====================  ===============  ===============
+variant   bench   bench                 lines, branches  mutants (all,
+          items                                          control)
+========  ======  ====================  ===============  ===============
+eco1      16      pass, 1.0 symbol per  97.6%, 96.4%     90%, 95%
+                  cycle
+eco12     16      pass, 1.0 symbol per  98.3%, 97.1%     90%, 95%
+                  cycle
+========  ======  ====================  ===============  ===============
+
+Both variants leave the same four survivors: the carrier accumulator's
+saturation bound, the status side's quiet count, ``u_timing_nco.due`` never
+reset and the configuration side's idle check, all explained in
+``mutants.rst``.
+
+For the frozen RTL:
+
 Each variant was judged by ``signoff run signoff/ptrk.toml -D variant=VARIANT
 --only lock,design,bench,coverage,mutants -j 3``, and base by the same command
 with ``--only lock,design,bench`` after the sign-off configuration was split.
