@@ -164,7 +164,10 @@ Every accepted burst starts from its own restore and predict, however few
 words it has. At most two context switches can be in flight, so a strobe
 must come at least 8 cycles after the strobe before the previous one. If it
 comes sooner, the symbols of the three bursts that these strobes start are
-not specified.
+not specified. The limit follows from the engine, which issues one of a
+switch's three predict passes per cycle against deadlines fixed by the
+context-switch bound. Three strobes one cycle apart would need nine passes
+in seven cycles, so more restore banks alone would not remove it.
 
 Pilot format
 ------------

@@ -168,7 +168,12 @@ and ECO 2 26, and neither has been legalized or routed there (run eco-7).
   cycles (run eco-7).
 - Limits of the repairs: three strobes within 8 cycles leave the symbols
   of those bursts unspecified, because at most two switches can be in
-  flight; an update takes the sum's reciprocal last computed, which can
+  flight. The one engine issues one of a switch's three predict passes per
+  cycle, so no number of banks would serve every spacing, and a run of
+  strobes one cycle apart asks three passes per cycle. Serving one switch
+  per cycle would take two more predict multipliers and state for about
+  fourteen switches in flight, about 130,000 um2 in an outline that
+  synthesis already fills to 46.9%. An update takes the sum's reciprocal last computed, which can
   hold an R written less than 34 cycles before it, and no bench case
   writes R that close to an update (V26 and V27); and the buffers learn of
   a burst ended by an ignored strobe from a fixed delay of 32 cycles, not
