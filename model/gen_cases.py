@@ -3,6 +3,7 @@
 import argparse
 import bisect
 import filecmp
+import itertools
 import os
 import random
 import sys
@@ -11,7 +12,8 @@ from fractions import Fraction
 
 from calibrate import DEFAULT_REGISTERS, slips, true_errors
 from ptrk_model import (BEAM_ENABLE_BASE, DARK_RESET_WORDS, GUARD_CYCLES, MIN_BURST_WORDS, REGISTERS,
-                        STATUS_NAMES, VARIANTS, PtrkModel, output_word, restore_predict, run_burst, wrap)
+                        STATUS_NAMES, VARIANTS, PtrkModel, block_last, output_word, restore_predict, run_burst,
+                        wrap)
 from waveform import Beam, pack_words
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -43,6 +45,7 @@ class Stimulus:
         self.notes = []
         self.placed = {}
         self.steers = []
+        self.choices = []
 
     def emit(self, valid, strobe, data):
         self.lines.append((self.field_time << 58) | (self.field_beam << 50) | (strobe << 49)
@@ -79,18 +82,31 @@ class Stimulus:
             self.emit(1, 1 if number == 0 else 0, word)
         return start_time + words
 
-    def write(self, address, data, cycle):
-        """configuration write that the bench issues at a stim cycle"""
+    def write(self, address, data, cycle, updates=None):
+        """configuration write that the bench issues at a stim cycle
+
+        An R write may give the updates (burst, block) from which its value
+        can be used. The case then keeps expectations for every choice.
+        """
         self.midwrites.append((cycle, address, data))
+        if updates:
+            self.choices.append(((cycle, address), updates))
+
+    def outcomes(self):
+        """deferred R writes of every allowed outcome, the expectation's first"""
+        keys = [key for key, _ in self.choices]
+        return [dict(zip(keys, choice)) for choice in itertools.product(*[updates for _, updates in self.choices])]
 
     def steer(self, beam, offset):
         """the next line is a strobe that a wrapping bench holds until its write-back of beam
         falls offset cycles after the expiry scan asks for the beam's read"""
         self.steers.append((len(self.lines), beam.beam_id, offset))
 
-    def run(self, config, mode=0, model_variant=None, writes=None):
+    def run(self, config, mode=0, model_variant=None, writes=None, deferred=None):
         chosen = variant if model_variant is None else model_variant
-        return PtrkModel(config, chosen).run(self.lines, mode, self.midwrites if writes is None else writes)
+        if deferred is None and self.choices:
+            deferred = self.outcomes()[0]
+        return PtrkModel(config, chosen).run(self.lines, mode, self.midwrites if writes is None else writes, deferred)
 
 
 def configuration(enabled, **changes):
@@ -737,6 +753,104 @@ def case_guard_update():
     return stim, config, 0
 
 
+# An R write reaches the core WRITE_LATENCY cycles after its line once the bench has aligned the
+# fabric clock, and an update starts UPDATE_LATENCY cycles after the word that gives its block's
+# last symbol.
+WRITE_LATENCY = 7
+UPDATE_LATENCY = 40
+
+
+def update_line(stim, config, beam, start, words, block):
+    """line of the word that gives a block's last symbol in a restored burst placed at the next line"""
+    run = stim.run(config, model_variant="base")
+    symbols = restored_burst(stim, run, beam, start, words)["symbols"]
+    last = block_last(block)
+    return len(stim.lines) + symbols[last]["word"]
+
+
+def case_r_write_update():
+    beams = {
+        33: Beam(33, Fraction(2, 100000), Fraction(1, 16), first_offset=Fraction(17, 20), snr_db=30.0),
+        34: Beam(34, Fraction(-3, 100000), Fraction(-1, 20), first_offset=Fraction(9, 10)),
+    }
+    stim = Stimulus("r_write_update")
+    config = configuration(beams)
+    time = 1000
+    time = stim.burst(beams[33], time, 600)
+    time = guard_then(stim, time, 150)
+
+    # CARRIER_R reaches the core in the cycle after block 1's update starts, so that update
+    # keeps the earlier value or takes the new one, and block 2's takes the new one
+    time = choose_start(stim, config, beams[33], time)
+    words = 1300
+    line = update_line(stim, config, beams[33], time, words, 1) + UPDATE_LATENCY + 1 - WRITE_LATENCY
+    stim.write(0x018, 0x0200, line, updates=[(1, 1), (1, 2)])
+    time = stim.burst(beams[33], time, words)
+    time = guard_then(stim, time)
+
+    # the state that the write left is forwarded, then restored from the memory
+    time = choose_start(stim, config, beams[33], time)
+    time = stim.burst(beams[33], time, 600)
+    time = guard_then(stim, time)
+    time = stim.burst(beams[34], time, 300)
+    time = guard_then(stim, time)
+    time = choose_start(stim, config, beams[33], time)
+    time = stim.burst(beams[33], time, 600)
+    time = guard_then(stim, time)
+
+    for deferred in stim.outcomes():
+        bursts = stim.run(config, deferred=deferred)["bursts"]
+        assert [burst["source"] for burst in bursts] == ["acquisition", "outgoing", "outgoing", "acquisition", "memory"]
+        assert all(block["lock"] for block in bursts[1]["blocks"][:3])
+    return stim, config, 0
+
+
+def case_r_write_guard():
+    beams = {
+        35: Beam(35, Fraction(2, 10000), Fraction(1, 10), first_offset=Fraction(17, 20), snr_db=30.0),
+        36: Beam(36, Fraction(-3, 100000), Fraction(-1, 20), first_offset=Fraction(9, 10)),
+    }
+    stim = Stimulus("r_write_guard")
+    config = configuration(beams)
+    time = 1000
+    time = stim.burst(beams[35], time, 600)
+    time = guard_then(stim, time, 150)
+
+    # Pilot block 1 ends on the burst's last word, and the next strobe follows the shortest guard.
+    # TIMING_R reaches the core 1 cycle before that block's update, so that the magnitude's divide
+    # waits for the timing sum's. Then CARRIER_R reaches it 2 cycles before, and TIMING_R follows
+    # as the next transfer while the magnitude waits for the carrier sum.
+    for writes, ahead in ((((0x024, 0x0C00),), 1), (((0x018, 0x0200), (0x024, 0x0300)), 2)):
+        first = stim.bursts
+        time = choose_start(stim, config, beams[35], time)
+        words = guard_length(stim, config, beams[35], time)
+        line = update_line(stim, config, beams[35], time, words, 1) + UPDATE_LATENCY - ahead - WRITE_LATENCY
+        for address, value in writes:
+            stim.write(address, value, line, updates=[(first, 1), (first + 1, 0)])
+        time = stim.burst(beams[35], time, words)
+        stim.idle(GUARD_CYCLES)
+        time += GUARD_CYCLES
+
+        # forwarded at once, then restored from the memory after another beam's burst
+        time = choose_start(stim, config, beams[35], time)
+        time = stim.burst(beams[35], time, 600)
+        time = guard_then(stim, time)
+        time = stim.burst(beams[36], time, 300)
+        time = guard_then(stim, time, 150)
+        time = choose_start(stim, config, beams[35], time)
+        time = stim.burst(beams[35], time, 600)
+        time = guard_then(stim, time, 150)
+
+    for deferred in stim.outcomes():
+        bursts = stim.run(config, deferred=deferred)["bursts"]
+        sources = [burst["source"] for burst in bursts]
+        assert sources[1:5] == ["outgoing", "outgoing", "acquisition", "memory"]
+        assert sources[5:] == ["outgoing", "outgoing", "memory", "memory"]
+        assert [burst["guard"] for burst in bursts[1:9:4]] == [GUARD_CYCLES] * 2
+        assert all(burst["blocks"][-1]["block"] == 1 and burst["blocks"][-1]["lock"] for burst in bursts[1:9:4])
+    return stim, config, 0
+
+
 def case_drain():
     beams = {
         9: Beam(9, Fraction(2, 100000), Fraction(1, 18), first_offset=Fraction(17, 20)),
@@ -961,6 +1075,8 @@ CASES = {
     "prediction": case_prediction,
     "covariance_range": case_covariance_range,
     "guard_update": case_guard_update,
+    "r_write_update": case_r_write_update,
+    "r_write_guard": case_r_write_guard,
     "drain": case_drain,
     "expiry": case_expiry,
     "scan_window": case_scan_window,
@@ -996,6 +1112,8 @@ def write_case(directory, stim, config, mode, result):
     write_expectation(directory, "", stim, mode, result)
     if stim.before_writes is not None:
         write_expectation(directory, "_before", stim, mode, stim.run(config, mode, writes=stim.before_writes))
+    for number, deferred in enumerate(stim.outcomes()[1:], 1):
+        write_expectation(directory, "_%d" % number, stim, mode, stim.run(config, mode, deferred=deferred))
     if stim.midwrites:
         triples = []
         for cycle, address, data in stim.midwrites:

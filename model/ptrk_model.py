@@ -426,14 +426,17 @@ def unpack_word(data):
             (to_signed(data >> 24, 12), to_signed(data >> 36, 12)))
 
 
-def run_burst(words, history, start, config):
+def run_burst(words, history, start, config, changes=()):
     """interpolate, derotate and track one burst
 
     words are the 48-bit sample words of the burst, history the samples
-    (I and Q lists of six) of the three words before it. Returns the burst
-    record: derotated symbols with tags, pilot block results, header
-    residual, final live state and the new history.
+    (I and Q lists of six) of the three words before it. changes holds
+    (block, name, value) register values that take effect from the first
+    update of that block or a later one. Returns the burst record: derotated
+    symbols with tags, pilot block results, header residual, final live state
+    and the new history.
     """
+    config = dict(config)
     theta, freq = start["theta"], start["freq"]
     psi, rate = start["psi"], start["rate"]
     carrier_cov, timing_cov = start["carrier_cov"], start["timing_cov"]
@@ -505,6 +508,9 @@ def run_burst(words, history, start, config):
             record = {"block": block, "c_i": c_i, "c_q": c_q, "d_i": d_i, "d_q": d_q, "ted": ted,
                       "eps": eps, "mag": magnitude, "lock": magnitude >= config["LOCK_LEVEL"]}
             if record["lock"]:
+                for first_block, name, value in changes:
+                    if first_block <= block:
+                        config[name] = value
                 eps_t = timing_error(ted, magnitude, config["TIMING_GAIN"])
                 carrier_cov, c_apply, c_rate = kalman_update(carrier_cov, eps, config["CARRIER_R"])
                 timing_cov, t_apply, t_rate = kalman_update(timing_cov, eps_t, config["TIMING_R"])
@@ -673,10 +679,17 @@ class PtrkModel:
                     if self.live is not None and self.live["beam"] == beam:
                         self.live["disabled"] = True
 
-    def run(self, stim, mode=0, midwrites=()):
-        """process stim lines (82-bit integers); returns the result record"""
+    def run(self, stim, mode=0, midwrites=(), deferred=None):
+        """process stim lines (82-bit integers); returns the result record
+
+        deferred maps the (cycle, address) of a CARRIER_R or TIMING_R write
+        to the update (burst, block) from which its value is used. Until then
+        the updates keep the value from before the write.
+        """
         counters = {name: 0 for name in STATUS_NAMES}
         pending_writes = sorted(midwrites, key=lambda item: item[0])
+        deferred = dict(deferred or {})
+        held = []
         history = ([0] * HISTORY_SAMPLES, [0] * HISTORY_SAMPLES)
         previous_time = 0
         wraps = 0
@@ -689,7 +702,11 @@ class PtrkModel:
 
         def finish(burst, ending_cycle):
             nonlocal history
-            result = run_burst(burst["words"], history, burst["start"], self.config)
+            number = len(bursts)
+            changes = [change[1:] for change in held if change[0] == number]
+            result = run_burst(burst["words"], history, burst["start"], self.config, changes)
+            for _, name, value in changes:
+                self.config[name] = value
             history = result["history"]
             burst.update(result)
             burst["last_time"] = wrap(burst["time"] + len(burst["words"]) - 1, 32)
@@ -698,8 +715,18 @@ class PtrkModel:
 
         for cycle, line in enumerate(stim):
             while pending_writes and pending_writes[0][0] <= cycle:
-                _, address, data = pending_writes.pop(0)
-                self.write_register(address, data)
+                when, address, data = pending_writes.pop(0)
+                if (when, address) in deferred:
+                    name, bits, _ = REGISTERS[address]
+                    if name not in ("CARRIER_R", "TIMING_R"):
+                        raise ValueError("only an R write can be deferred to an update")
+                    burst_number, block = deferred.pop((when, address))
+                    if burst_number < len(bursts):
+                        raise ValueError("write at cycle %d deferred to burst %d, which has ended"
+                                         % (when, burst_number))
+                    held.append((burst_number, block, name, wrap(data, bits)))
+                else:
+                    self.write_register(address, data)
 
             valid = (line >> 48) & 1
             if not valid:
@@ -766,6 +793,8 @@ class PtrkModel:
                 if age >= (1 << 31):
                     self.memory[other] = word | (1 << 156)
 
+        if deferred:
+            raise ValueError("deferred writes %s are not in the stimulus" % sorted(deferred))
         states = {beam: unpack_state(self.memory[beam]) for beam in range(256) if self.valid[beam]}
         live = self.live
         if live is not None:

@@ -6,6 +6,8 @@ module ptrk_tb;
   localparam integer EXPECT_DEPTH = 524288;
   localparam integer CONFIG_DEPTH = 4096;
   localparam integer OP_DEPTH = 256;
+  localparam integer OUTCOME_LIMIT = 8;
+  localparam integer OUTCOME_DEPTH = 65536;
   localparam integer WAIT_LIMIT = 4000;
   localparam [31:0] ID_VALUE = 32'h5054_524B;
   localparam real DRIVE_DELAY = 1.0;
@@ -128,6 +130,13 @@ module ptrk_tb;
   reg [31:0] expected_before [0:EXPECT_DEPTH-1];
   reg [31:0] meta_before [0:7];
   integer expected_before_count;
+  reg [31:0] outcome_expected [0:OUTCOME_LIMIT-1][0:OUTCOME_DEPTH-1];
+  reg [31:0] outcome_meta [0:OUTCOME_LIMIT-1][0:7];
+  integer outcome_length [0:OUTCOME_LIMIT-1];
+  integer outcome_miss [0:OUTCOME_LIMIT-1];
+  reg [31:0] outcome_miss_word [0:OUTCOME_LIMIT-1];
+  integer outcome_count;
+  integer outcome_slot;
   integer arrival [0:EXPECT_DEPTH-1];
   integer stimulus_count;
   integer expected_count;
@@ -306,6 +315,16 @@ module ptrk_tb;
               if (count >= 8)
                 fail($sformatf("%s holds more than 8 lines", path));
               meta_before[count] = value[31:0];
+            end
+            7: begin
+              if (count >= OUTCOME_DEPTH)
+                fail($sformatf("%s holds more than %0d lines", path, OUTCOME_DEPTH));
+              outcome_expected[outcome_slot][count] = value[31:0];
+            end
+            8: begin
+              if (count >= 8)
+                fail($sformatf("%s holds more than 8 lines", path));
+              outcome_meta[outcome_slot][count] = value[31:0];
             end
             default: begin
               if (count >= 8)
@@ -832,6 +851,7 @@ module ptrk_tb;
   always @(posedge clk_core) begin : decoder
     reg [1:0] governing;
     reg [1:0] code;
+    integer outcome;
     core_cycle = core_cycle + 1;
     core_edge_time = $realtime;
     if (core_cycle > watchdog_limit)
@@ -880,6 +900,14 @@ module ptrk_tb;
         if (compare_mode == 3) begin
           if (received >= expected_count || {dec_flags, dec_sym} !== expected[received])
             differences = differences + 1;
+          received = received + 1;
+        end
+        if (compare_mode == 5) begin
+          for (outcome = 0; outcome < outcome_count; outcome = outcome + 1)
+            if (outcome_miss[outcome] < 0 && (received >= outcome_length[outcome] || {dec_flags, dec_sym} !== outcome_expected[outcome][received])) begin
+              outcome_miss[outcome] = received;
+              outcome_miss_word[outcome] = {dec_flags, dec_sym};
+            end
           received = received + 1;
         end
         if (compare_mode == 4) begin
@@ -1515,6 +1543,134 @@ module ptrk_tb;
     symbol_text = $sformatf("flags %02x sym %06x", word[31:24], word[23:0]);
   endfunction
 
+  realtime fabric_edge_time;
+
+  always @(posedge clk_fabric)
+    fabric_edge_time = $realtime;
+
+  // Before the strobe of each burst that holds one of the case's writes, the stimulus waits on its
+  // idle line until the first fabric edge after the write's line will fall 2 to 3 ns after a core
+  // edge. The write then reaches the core a fixed number of cycles after its line, whatever the
+  // phase of the clocks before.
+  task automatic play_aligned(input integer first, input integer last);
+    integer line;
+    integer index;
+    integer strobe_line;
+    integer aligned;
+    real core_step;
+    real fabric_step;
+    real phase;
+    begin
+      line = first;
+      aligned = -1;
+      for (index = 0; index < midwrite_count; index = index + 1) begin
+        strobe_line = midwrites[3 * index];
+        while (strobe_line > 0 && stimulus[strobe_line][49:48] != 2'b11)
+          strobe_line = strobe_line - 1;
+        if (strobe_line > aligned && strobe_line >= line) begin
+          if (stimulus[strobe_line - 1][48])
+            fail($sformatf("case %s: line %0d before the strobe of a write is not idle", case_name, strobe_line - 1));
+          play(line, strobe_line);
+
+          // clock periods as simulated
+          @(posedge clk_fabric);
+          fabric_step = $realtime;
+          @(posedge clk_fabric);
+          fabric_step = $realtime - fabric_step;
+          @(posedge clk_core);
+          core_step = $realtime;
+          @(posedge clk_core);
+          core_step = $realtime - core_step;
+
+          // the write's line is driven just after the core edge (lines + 1) edges on
+          phase = 0.0;
+          while (phase < 2.0 || phase >= 3.0) begin
+            @(posedge clk_core);
+            phase = fabric_edge_time - $realtime - (midwrites[3 * index] - strobe_line + 1) * core_step;
+            phase = phase - fabric_step * $floor(phase / fabric_step);
+          end
+          line = strobe_line;
+          aligned = strobe_line;
+        end
+      end
+      play(line, last);
+    end
+  endtask
+
+  // The case's R writes meet updates, and each may be used from either of two updates. The case
+  // keeps one expectation for every combination (expect.hex, then expect_1.hex and on), and its
+  // symbols and counters must match one of them exactly.
+  task automatic run_outcome_case(input string name);
+    integer count;
+    integer handle;
+    integer index;
+    integer outcome;
+    integer matched;
+    integer quiet_cycles;
+    integer seen;
+    reg counters_match;
+    string suffix;
+    begin
+      reset_both;
+      load_case(name);
+      outcome_count = 0;
+      for (outcome = 0; outcome < OUTCOME_LIMIT; outcome = outcome + 1) begin
+        suffix = (outcome == 0) ? "" : $sformatf("_%0d", outcome);
+        handle = $fopen({"tests/cases/", name, "/expect", suffix, ".hex"}, "r");
+        if (handle != 0) begin
+          $fclose(handle);
+          outcome_slot = outcome;
+          load_file({"tests/cases/", name, "/expect", suffix, ".hex"}, 8, 7, outcome_length[outcome]);
+          load_file({"tests/cases/", name, "/meta", suffix, ".hex"}, 8, 8, count);
+          if (count != 8 || outcome_meta[outcome][1] != outcome_length[outcome])
+            fail($sformatf("case %s: meta%s.hex does not match expect%s.hex", name, suffix, suffix));
+          outcome_count = outcome + 1;
+        end else if (outcome < 2) begin
+          fail($sformatf("case %s has no expect%s.hex", name, suffix));
+        end
+      end
+      configure_case;
+      start_case;
+      compare_mode = 5;
+      for (outcome = 0; outcome < outcome_count; outcome = outcome + 1)
+        outcome_miss[outcome] = -1;
+      fork
+        play_aligned(0, stimulus_count);
+        issue_midwrites(0, stimulus_count);
+      join
+
+      quiet_cycles = 0;
+      seen = received;
+      while (quiet_cycles < 400) begin
+        @(posedge clk_core);
+        quiet_cycles = (received == seen) ? quiet_cycles + 1 : 0;
+        seen = received;
+      end
+      read_counters;
+
+      matched = -1;
+      for (outcome = outcome_count - 1; outcome >= 0; outcome = outcome - 1) begin
+        counters_match = 1'b1;
+        for (index = 0; index < 5; index = index + 1)
+          if (counter_read[index] !== {16'h0, outcome_meta[outcome][2 + index][15:0]})
+            counters_match = 1'b0;
+        if (outcome_miss[outcome] < 0 && received == outcome_length[outcome] && counters_match)
+          matched = outcome;
+      end
+      if (matched < 0) begin
+        for (outcome = 0; outcome < outcome_count; outcome = outcome + 1)
+          $display("%s: case %s, outcome %0d: %0d of %0d symbols, first miss %0d (%s, expected %s)", test_name, name,
+                   outcome, received, outcome_length[outcome], outcome_miss[outcome],
+                   outcome_miss[outcome] < 0 ? "none" : symbol_text(outcome_miss_word[outcome]),
+                   (outcome_miss[outcome] >= 0 && outcome_miss[outcome] < outcome_length[outcome]) ?
+                   symbol_text(outcome_expected[outcome][outcome_miss[outcome]]) : "none");
+        fail($sformatf("case %s: the symbols and counters match none of its %0d outcomes", name, outcome_count));
+      end
+      $display("%s: case %s matches outcome %0d of %0d", test_name, name, matched, outcome_count);
+      compared_total = compared_total + received;
+    end
+  endtask
+
   // The case's first write disables the beam of the strobe on the line before it, and is swept
   // across that strobe one clk_core cycle at a time. The strobe must be accepted with its burst
   // disabled, or ignored, whichever the order in which the two reach the core, and once ignored
@@ -1925,6 +2081,8 @@ module ptrk_tb;
       run_case("prediction");
       run_case("covariance_range");
       run_case("guard_update");
+      run_outcome_case("r_write_update");
+      run_outcome_case("r_write_guard");
     end else if (test_name == "drain") begin
       run_case("drain");
     end else if (test_name == "resets") begin
