@@ -494,24 +494,28 @@ fixed.
 +========+================================================+============+================================================+================================+
 | V26    | One engine, both sum reciprocals current, a    | high       | An update takes the last reciprocal computed,  | bench prediction (case         |
 |        | locked block result. The update job starts and |            | so no gain step waits for a background divide. | guard_update, R writes 70 to   |
-|        | the magnitude's divide takes the divider. A    |            | An R write less than 34 cycles before an       | 98 cycles after the strobe).   |
-|        | CARRIER_R write with a new value is seen in    |            | update can leave the reciprocal on the earlier | No bench case writes R in the  |
-|        | the next cycle. The carrier loop's gain step   |            | R, which the order-free rule for parameter     | cycle after an update starts.  |
-|        | stalled on its stale reciprocal, whose divide  |            | writes allows and the interface now states.    |                                |
-|        | waited for the magnitude, which the timing     |            |                                                |                                |
+|        | the magnitude's divide takes the divider. A    |            | An R write less than 34 cycles before an       | 98 cycles after the strobe,    |
+|        | CARRIER_R write with a new value is seen in    |            | update can leave the reciprocal on the earlier | and case r_write_update,       |
+|        | the next cycle. The carrier loop's gain step   |            | R, which the order-free rule for parameter     | CARRIER_R seen in the cycle    |
+|        | stalled on its stale reciprocal, whose divide  |            | writes allows and the interface now states.    | after block 1's update         |
+|        | waited for the magnitude, which the timing     |            |                                                | starts).                       |
 |        | loop reads only after the carrier loop. The    |            |                                                |                                |
 |        | engine stayed busy until the next strobe, and  |            |                                                |                                |
 |        | the burst lost its header correction and every |            |                                                |                                |
 |        | later update.                                  |            |                                                |                                |
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
-| V27    | A burst that keeps the rules, its last pilot   | medium     | The same fix. The magnitude's divide can still | Update schedule in the         |
-|        | block ending on its last word, and CARRIER_R   |            | wait for one background divide, so the state   | specification, by reasoning.   |
-|        | and TIMING_R written 1 to 2 cycles before that |            | is final at most 96 cycles after the last      | No bench case.                 |
-|        | block's update. The stalls for two background  |            | word.                                          |                                |
-|        | divides took the timing loop's post to 108     |            |                                                |                                |
-|        | cycles after the last word, 112 with a full    |            |                                                |                                |
-|        | input FIFO, past the 96-cycle guard, and the   |            |                                                |                                |
-|        | strobe dropped that update.                    |            |                                                |                                |
+| V27    | A burst that keeps the rules, its last pilot   | medium     | The same fix. The magnitude's divide can still | bench prediction (case         |
+|        | block ending on its last word, and CARRIER_R   |            | wait for one background divide, so the state   | r_write_guard, 96-cycle        |
+|        | and TIMING_R written 1 to 2 cycles before that |            | is final at most 96 cycles after the last      | guard). TIMING_R is seen 1     |
+|        | block's update. The stalls for two background  |            | word.                                          | cycle before the update, and   |
+|        | divides took the timing loop's post to 108     |            |                                                | in a second burst CARRIER_R 2  |
+|        | cycles after the last word, 112 with a full    |            |                                                | cycles before and TIMING_R 13  |
+|        | input FIFO, past the 96-cycle guard, and the   |            |                                                | cycles after. TIMING_R seen 1  |
+|        | strobe dropped that update.                    |            |                                                | cycle before and CARRIER_R     |
+|        |                                                |            |                                                | during its divide still delay  |
+|        |                                                |            |                                                | the timing loop's post past    |
+|        |                                                |            |                                                | the guard, and no case covers  |
+|        |                                                |            |                                                | that order.                    |
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
 | V28    | A disable of beam b seen in cycle 2 or 3 of a  | medium     | The row states that a forwarding which the     | bench protocol                 |
 |        | switch that forwards b's ended burst. Both the |            | strobe chose for its own burst stands, since   | (disable_at_own_strobe, the    |
@@ -563,9 +567,12 @@ and the flow runs are recorded in runs/.
 | prediction             | bench run        | dark times from zero to beyond 2^24 words with nonzero rates,  |
 |                        |                  | a 30 degree prediction error around the header update,         |
 |                        |                  | covariance entry 11 over its old 14-bit range and at           |
-|                        |                  | saturation (case covariance_range), and pilot block 1 ending   |
-|                        |                  | on a burst's last word 96 to 101 cycles before the next strobe |
-|                        |                  | (case guard_update)                                            |
+|                        |                  | saturation (case covariance_range), pilot block 1 ending on a  |
+|                        |                  | burst's last word 96 to 101 cycles before the next strobe      |
+|                        |                  | (case guard_update), and R writes seen in the cycle after an   |
+|                        |                  | update starts or 1 to 2 cycles before the last block's update, |
+|                        |                  | matched against every allowed outcome (cases r_write_update    |
+|                        |                  | and r_write_guard)                                             |
 +------------------------+------------------+----------------------------------------------------------------+
 | drain                  | bench run        | a long burst, a minimum-length burst and a long burst with the |
 |                        |                  | decoder held at stop, against the model and the counters       |

@@ -105,9 +105,15 @@ carrier accumulator's saturation bound one        Equivalent, but the proof did 
 lower (``freq_sum > 524286``)                     within the tool's minute. At a sum of exactly
                                                   524,287 the saturated and the unsaturated next
                                                   phase are the same value.
-carrier reciprocal reloads its divisor on every   Shows only if CARRIER_R changes during the
-cycle                                             16-cycle division, and no case has model
-                                                  outputs for a CARRIER_R change at that moment.
+carrier reciprocal reloads its divisor on every   The loops now share one divider. Made by hand
+cycle                                             there, the reload puts the timing sum into
+                                                  every divide and fails case prediction at
+                                                  symbol 1. Made to follow the carrier sum only
+                                                  while that sum is divided, it survives every
+                                                  run. A sum change makes the divide run again,
+                                                  so a gain step reads the wrong inverse only if
+                                                  the sum changes twice within 34 cycles before
+                                                  it, which takes two CARRIER_R writes.
 ================================================  ==============================================
 
 The unreachable pending state of the configuration source is a fault of the
