@@ -6,11 +6,11 @@ module ptrk_tb;
   localparam integer EXPECT_DEPTH = 524288;
   localparam integer CONFIG_DEPTH = 4096;
   localparam integer OP_DEPTH = 256;
-  localparam integer OUTCOME_LIMIT = 8;
-  localparam integer OUTCOME_DEPTH = 65536;
   localparam integer WAIT_LIMIT = 4000;
   localparam [31:0] ID_VALUE = 32'h5054_524B;
   localparam real DRIVE_DELAY = 1.0;
+  localparam integer OUTCOME_LIMIT = 8;
+  localparam integer OUTCOME_DEPTH = 65536;
 
   localparam [1:0] GO = 2'd0;
   localparam [1:0] ONE_MORE = 2'd1;
