@@ -1557,6 +1557,7 @@ module ptrk_tb;
     integer index;
     integer strobe_line;
     integer aligned;
+    integer held;
     real core_step;
     real fabric_step;
     real phase;
@@ -1582,12 +1583,17 @@ module ptrk_tb;
           @(posedge clk_core);
           core_step = $realtime - core_step;
 
-          // the write's line is driven just after the core edge (lines + 1) edges on
+          // the write's line is driven just after the core edge that comes line - strobe + 1 edges on
           phase = 0.0;
+          held = 0;
           while (phase < 2.0 || phase >= 3.0) begin
             @(posedge clk_core);
             phase = fabric_edge_time - $realtime - (midwrites[3 * index] - strobe_line + 1) * core_step;
             phase = phase - fabric_step * $floor(phase / fabric_step);
+            held = held + 1;
+            if (held > 1000)
+              fail($sformatf("case %s: no core edge within 1000 lets the write at line %0d meet the fabric clock 2 to 3 ns late",
+                             case_name, midwrites[3 * index]));
           end
           line = strobe_line;
           aligned = strobe_line;
