@@ -805,6 +805,44 @@ def case_r_write_update():
     return stim, config, 0
 
 
+def guard_writes(stim, config, beam, other, time, writes, ahead):
+    """burst whose pilot block 1 ends on its last word, the shortest guard, and the bursts that
+    carry the state on; returns the time after them
+
+    The writes go out from one line, and the first reaches the core ahead cycles before that
+    block's update. Each can be used from that update or from the next burst's first.
+    """
+    first = stim.bursts
+    time = choose_start(stim, config, beam, time)
+    words = guard_length(stim, config, beam, time)
+    line = update_line(stim, config, beam, time, words, 1) + UPDATE_LATENCY - ahead - WRITE_LATENCY
+    for address, value in writes:
+        stim.write(address, value, line, updates=[(first, 1), (first + 1, 0)])
+    time = stim.burst(beam, time, words)
+    stim.idle(GUARD_CYCLES)
+    time += GUARD_CYCLES
+
+    # forwarded at once, then restored from the memory after another beam's burst
+    time = choose_start(stim, config, beam, time)
+    time = stim.burst(beam, time, 600)
+    time = guard_then(stim, time)
+    time = stim.burst(other, time, 300)
+    time = guard_then(stim, time, 150)
+    time = choose_start(stim, config, beam, time)
+    time = stim.burst(beam, time, 600)
+    return guard_then(stim, time, 150)
+
+
+def check_guard_outcomes(stim, config, groups):
+    for deferred in stim.outcomes():
+        bursts = stim.run(config, deferred=deferred)["bursts"]
+        sources = [burst["source"] for burst in bursts]
+        assert sources[1:5] == ["outgoing", "outgoing", "acquisition", "memory"]
+        assert sources[5:] == ["outgoing", "outgoing", "memory", "memory"] * (groups - 1)
+        assert [burst["guard"] for burst in bursts[1::4]] == [GUARD_CYCLES] * groups
+        assert all(burst["blocks"][-1]["block"] == 1 and burst["blocks"][-1]["lock"] for burst in bursts[1::4])
+
+
 def case_r_write_guard():
     beams = {
         35: Beam(35, Fraction(2, 10000), Fraction(1, 10), first_offset=Fraction(17, 20), snr_db=30.0),
@@ -816,38 +854,31 @@ def case_r_write_guard():
     time = stim.burst(beams[35], time, 600)
     time = guard_then(stim, time, 150)
 
-    # Pilot block 1 ends on the burst's last word, and the next strobe follows the shortest guard.
-    # TIMING_R reaches the core 1 cycle before that block's update, so that the magnitude's divide
-    # waits for the timing sum's. Then CARRIER_R reaches it 2 cycles before, and TIMING_R follows
-    # as the next transfer while the magnitude waits for the carrier sum.
-    for writes, ahead in ((((0x024, 0x0C00),), 1), (((0x018, 0x0200), (0x024, 0x0300)), 2)):
-        first = stim.bursts
-        time = choose_start(stim, config, beams[35], time)
-        words = guard_length(stim, config, beams[35], time)
-        line = update_line(stim, config, beams[35], time, words, 1) + UPDATE_LATENCY - ahead - WRITE_LATENCY
-        for address, value in writes:
-            stim.write(address, value, line, updates=[(first, 1), (first + 1, 0)])
-        time = stim.burst(beams[35], time, words)
-        stim.idle(GUARD_CYCLES)
-        time += GUARD_CYCLES
+    # TIMING_R reaches the core 1 cycle before the update, so that the magnitude's divide waits
+    # for the timing sum's. Then CARRIER_R reaches it 2 cycles before, and TIMING_R follows as
+    # the next transfer while the magnitude waits for the carrier sum.
+    time = guard_writes(stim, config, beams[35], beams[36], time, ((0x024, 0x0C00),), 1)
+    time = guard_writes(stim, config, beams[35], beams[36], time, ((0x018, 0x0200), (0x024, 0x0300)), 2)
+    check_guard_outcomes(stim, config, 2)
+    return stim, config, 0
 
-        # forwarded at once, then restored from the memory after another beam's burst
-        time = choose_start(stim, config, beams[35], time)
-        time = stim.burst(beams[35], time, 600)
-        time = guard_then(stim, time)
-        time = stim.burst(beams[36], time, 300)
-        time = guard_then(stim, time, 150)
-        time = choose_start(stim, config, beams[35], time)
-        time = stim.burst(beams[35], time, 600)
-        time = guard_then(stim, time, 150)
 
-    for deferred in stim.outcomes():
-        bursts = stim.run(config, deferred=deferred)["bursts"]
-        sources = [burst["source"] for burst in bursts]
-        assert sources[1:5] == ["outgoing", "outgoing", "acquisition", "memory"]
-        assert sources[5:] == ["outgoing", "outgoing", "memory", "memory"]
-        assert [burst["guard"] for burst in bursts[1:9:4]] == [GUARD_CYCLES] * 2
-        assert all(burst["blocks"][-1]["block"] == 1 and burst["blocks"][-1]["lock"] for burst in bursts[1:9:4])
+def case_r_write_order():
+    beams = {
+        37: Beam(37, Fraction(2, 10000), Fraction(1, 10), first_offset=Fraction(17, 20), snr_db=30.0),
+        38: Beam(38, Fraction(-3, 100000), Fraction(-1, 20), first_offset=Fraction(9, 10)),
+    }
+    stim = Stimulus("r_write_order")
+    config = configuration(beams)
+    time = 1000
+    time = stim.burst(beams[37], time, 600)
+    time = guard_then(stim, time, 150)
+
+    # TIMING_R reaches the core 1 cycle before the update, and CARRIER_R follows as the next
+    # transfer while the timing sum's divide runs. The carrier sum then takes the divider ahead
+    # of the magnitude, so the magnitude's divide waits for both sums.
+    time = guard_writes(stim, config, beams[37], beams[38], time, ((0x024, 0x0C00), (0x018, 0x0200)), 1)
+    check_guard_outcomes(stim, config, 1)
     return stim, config, 0
 
 
@@ -1077,6 +1108,7 @@ CASES = {
     "guard_update": case_guard_update,
     "r_write_update": case_r_write_update,
     "r_write_guard": case_r_write_guard,
+    "r_write_order": case_r_write_order,
     "drain": case_drain,
     "expiry": case_expiry,
     "scan_window": case_scan_window,
