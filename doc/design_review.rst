@@ -487,7 +487,7 @@ flight, R writes near an update, entries at the stored form's exponent
 boundaries and ECO 1's dark-time reset, partly with a bench of the engine
 alone. No fault was found in the two switches in flight, the stored form's
 encoding, the saturation rule or ECO 1's patch. The findings below were
-fixed.
+fixed, except V30, which was found later on the frozen RTL.
 
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
 | id     | failing case                                   | severity   | fix                                            | covered by                     |
@@ -510,12 +510,10 @@ fixed.
 |        | block's update. The stalls for two background  |            | word.                                          | cycle before the update, and   |
 |        | divides took the timing loop's post to 108     |            |                                                | in a second burst CARRIER_R 2  |
 |        | cycles after the last word, 112 with a full    |            |                                                | cycles before and TIMING_R 13  |
-|        | input FIFO, past the 96-cycle guard, and the   |            |                                                | cycles after. TIMING_R seen 1  |
-|        | strobe dropped that update.                    |            |                                                | cycle before and CARRIER_R     |
-|        |                                                |            |                                                | during its divide still delay  |
-|        |                                                |            |                                                | the timing loop's post past    |
-|        |                                                |            |                                                | the guard, and no case covers  |
-|        |                                                |            |                                                | that order.                    |
+|        | input FIFO, past the 96-cycle guard, and the   |            |                                                | cycles after. The reverse of   |
+|        | strobe dropped that update.                    |            |                                                | that order still drops the     |
+|        |                                                |            |                                                | update (V30, case              |
+|        |                                                |            |                                                | r_write_order).                |
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
 | V28    | A disable of beam b seen in cycle 2 or 3 of a  | medium     | The row states that a forwarding which the     | bench protocol                 |
 |        | switch that forwards b's ended burst. Both the |            | strobe chose for its own burst stands, since   | (disable_at_own_strobe, the    |
@@ -528,6 +526,19 @@ fixed.
 |        | 256 and read back as 1,048,576, an error of    |            | entry 11 and one part in 256 for entry 12.     |                                |
 |        | about one part in 256, while the specification |            |                                                |                                |
 |        | promised less than one part in 512.            |            |                                                |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V30    | A burst that keeps the rules, its last pilot   | medium     | No fix yet, because the RTL is frozen for the  | make r-write-order (case       |
+|        | block ending on its last word. U is the start  |            | current layout. The divider serves the carrier | r_write_order), which fails on |
+|        | of that block's update. TIMING_R is seen at    |            | sum, the magnitude and the timing sum in that  | the current RTL                |
+|        | U-1 and CARRIER_R, the next transfer, at U+14, |            | order of priority, so the magnitude's divide   |                                |
+|        | while the timing sum's divide runs. The        |            | can wait for two background divides, not one.  |                                |
+|        | carrier sum takes the divider ahead of the     |            |                                                |                                |
+|        | magnitude, so the magnitude's divide starts at |            |                                                |                                |
+|        | U+33 and the timing loop's gain step comes at  |            |                                                |                                |
+|        | U+52. The strobe at the end of the guard       |            |                                                |                                |
+|        | (U+57) aborts the engine, the timing update is |            |                                                |                                |
+|        | dropped, and the forwarded state matches none  |            |                                                |                                |
+|        | of the four allowed outcomes.                  |            |                                                |                                |
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
 
 Tests and runs
@@ -597,6 +608,12 @@ and the flow runs are recorded in runs/.
 |                        |                  | after the scan asks for the beam's read, from the refused read |
 |                        |                  | to the flag write's own cycle, and a flag write after a        |
 |                        |                  | write-back of its beam in that window fails the run            |
++------------------------+------------------+----------------------------------------------------------------+
+| r-write-order          | own check, fails | case r_write_order on the testbench, outside the sign-off      |
+|                        |                  | runs. TIMING_R is seen 1 cycle before the last block's update  |
+|                        |                  | and CARRIER_R as the next transfer, the shortest guard         |
+|                        |                  | follows, and the result is matched against every allowed       |
+|                        |                  | outcome (V30)                                                  |
 +------------------------+------------------+----------------------------------------------------------------+
 | config_order           | bench run        | configuration writes in successive bus cycles, among them a    |
 |                        |                  | disable and an enable of one beam                              |
