@@ -487,7 +487,7 @@ flight, R writes near an update, entries at the stored form's exponent
 boundaries and ECO 1's dark-time reset, partly with a bench of the engine
 alone. No fault was found in the two switches in flight, the stored form's
 encoding, the saturation rule or ECO 1's patch. The findings below were
-fixed, except V30, which was found later on the frozen RTL.
+fixed. V30 was found later on the frozen RTL.
 
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
 | id     | failing case                                   | severity   | fix                                            | covered by                     |
@@ -506,14 +506,13 @@ fixed, except V30, which was found later on the frozen RTL.
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
 | V27    | A burst that keeps the rules, its last pilot   | medium     | The same fix. The magnitude's divide can still | bench prediction (case         |
 |        | block ending on its last word, and CARRIER_R   |            | wait for one background divide, so the state   | r_write_guard, 96-cycle        |
-|        | and TIMING_R written 1 to 2 cycles before that |            | is final at most 96 cycles after the last      | guard). TIMING_R is seen 1     |
-|        | block's update. The stalls for two background  |            | word.                                          | cycle before the update, and   |
+|        | and TIMING_R written 1 to 2 cycles before that |            | is final at most 95 cycles after the last word | guard). TIMING_R is seen 1     |
+|        | block's update. The stalls for two background  |            | (V30 gives the magnitude the divider first).   | cycle before the update, and   |
 |        | divides took the timing loop's post to 108     |            |                                                | in a second burst CARRIER_R 2  |
 |        | cycles after the last word, 112 with a full    |            |                                                | cycles before and TIMING_R 13  |
-|        | input FIFO, past the 96-cycle guard, and the   |            |                                                | cycles after. The reverse of   |
-|        | strobe dropped that update.                    |            |                                                | that order still drops the     |
-|        |                                                |            |                                                | update (V30, case              |
-|        |                                                |            |                                                | r_write_order).                |
+|        | input FIFO, past the 96-cycle guard, and the   |            |                                                | cycles after. Case             |
+|        | strobe dropped that update.                    |            |                                                | r_write_order covers the       |
+|        |                                                |            |                                                | reverse of that order (V30).   |
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
 | V28    | A disable of beam b seen in cycle 2 or 3 of a  | medium     | The row states that a forwarding which the     | bench protocol                 |
 |        | switch that forwards b's ended burst. Both the |            | strobe chose for its own burst stands, since   | (disable_at_own_strobe, the    |
@@ -527,16 +526,16 @@ fixed, except V30, which was found later on the frozen RTL.
 |        | about one part in 256, while the specification |            |                                                |                                |
 |        | promised less than one part in 512.            |            |                                                |                                |
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
-| V30    | A burst that keeps the rules, its last pilot   | medium     | No fix yet, because the RTL is frozen for the  | make r-write-order (case       |
-|        | block ending on its last word. U is the start  |            | current layout. The divider serves the carrier | r_write_order), which fails on |
-|        | of that block's update. TIMING_R is seen at    |            | sum, the magnitude and the timing sum in that  | the current RTL                |
-|        | U-1 and CARRIER_R, the next transfer, at U+14, |            | order of priority, so the magnitude's divide   |                                |
-|        | while the timing sum's divide runs. The        |            | can wait for two background divides, not one.  |                                |
-|        | carrier sum takes the divider ahead of the     |            |                                                |                                |
-|        | magnitude, so the magnitude's divide starts at |            |                                                |                                |
-|        | U+33 and the timing loop's gain step comes at  |            |                                                |                                |
-|        | U+52. The strobe at the end of the guard       |            |                                                |                                |
-|        | (U+57) aborts the engine, the timing update is |            |                                                |                                |
+| V30    | A burst that keeps the rules, its last pilot   | medium     | The divider serves the magnitude first, then   | bench prediction (case         |
+|        | block ending on its last word. U is the start  |            | the carrier sum, then the timing sum, so the   | r_write_order, which matches   |
+|        | of that block's update. TIMING_R is seen at    |            | magnitude's divide waits for the divide in     | the outcome with the new       |
+|        | U-1 and CARRIER_R, the next transfer, at U+14, |            | progress only. In the failing case it starts   | TIMING_R at that update and    |
+|        | while the timing sum's divide runs. The        |            | at U+16, and the timing loop's post comes at   | the new CARRIER_R from the     |
+|        | carrier sum takes the divider ahead of the     |            | U+51, 91 cycles after the last word. A sum     | next burst)                    |
+|        | magnitude, so the magnitude's divide starts at |            | that changes 34 cycles before an update is     |                                |
+|        | U+33 and the timing loop's gain step comes at  |            | still divided before it, since it waits for    |                                |
+|        | U+52. The strobe at the end of the guard       |            | the divide in progress and the carrier sum's   |                                |
+|        | (U+57) aborts the engine, the timing update is |            | at most.                                       |                                |
 |        | dropped, and the forwarded state matches none  |            |                                                |                                |
 |        | of the four allowed outcomes.                  |            |                                                |                                |
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
@@ -582,8 +581,9 @@ and the flow runs are recorded in runs/.
 |                        |                  | burst's last word 96 to 101 cycles before the next strobe      |
 |                        |                  | (case guard_update), and R writes seen in the cycle after an   |
 |                        |                  | update starts or 1 to 2 cycles before the last block's update, |
-|                        |                  | matched against every allowed outcome (cases r_write_update    |
-|                        |                  | and r_write_guard)                                             |
+|                        |                  | and TIMING_R 1 cycle before it with CARRIER_R as the next      |
+|                        |                  | transfer, matched against every allowed outcome (cases         |
+|                        |                  | r_write_update, r_write_guard and r_write_order)               |
 +------------------------+------------------+----------------------------------------------------------------+
 | drain                  | bench run        | a long burst, a minimum-length burst and a long burst with the |
 |                        |                  | decoder held at stop, against the model and the counters       |
@@ -608,12 +608,6 @@ and the flow runs are recorded in runs/.
 |                        |                  | after the scan asks for the beam's read, from the refused read |
 |                        |                  | to the flag write's own cycle, and a flag write after a        |
 |                        |                  | write-back of its beam in that window fails the run            |
-+------------------------+------------------+----------------------------------------------------------------+
-| r-write-order          | own check, fails | case r_write_order on the testbench, outside the sign-off      |
-|                        |                  | runs. TIMING_R is seen 1 cycle before the last block's update  |
-|                        |                  | and CARRIER_R as the next transfer, the shortest guard         |
-|                        |                  | follows, and the result is matched against every allowed       |
-|                        |                  | outcome (V30)                                                  |
 +------------------------+------------------+----------------------------------------------------------------+
 | config_order           | bench run        | configuration writes in successive bus cycles, among them a    |
 |                        |                  | disable and an enable of one beam                              |

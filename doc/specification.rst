@@ -419,18 +419,31 @@ Update schedule
 With one engine the two loops are updated in turn, the carrier loop first.
 The reciprocals of both loops' S are computed in the background whenever P11
 or R changes, and an update takes the last one computed, so it waits only
-for ``recip(M)``. The shared divider takes 17 cycles for a reciprocal, and
-P11 changes only at a restore, a covariance job or an update, each at least
-60 cycles before the next update, so the reciprocal belongs to the current
+for ``recip(M)``. The shared divider starts a reciprocal at most every 17
+cycles, and the result is ready 17 cycles after the start. It serves the
+magnitude first, then the carrier sum, then the timing sum. The magnitude's
+divide therefore waits only for a divide in progress, at most 16 cycles.
+
+A sum that changes 34 cycles or more before an update waits at most for the
+divide in progress and for the carrier sum's, so its own divide starts
+before the update and both loops' gain steps read the new reciprocal. P11
+changes only at a restore, a covariance job or an update, each at least 60
+cycles before the next update, so the reciprocal belongs to the current
 P11. A write of ``CARRIER_R`` or ``TIMING_R`` less than 34 cycles before an
 update can leave it on the earlier R, which the order-free rule for
-parameter writes allows (PTRK interface, Requests that meet). A block's
-result reaches the engine 39 cycles after the word that gives the block's
-last symbol, the carrier loop's correction and covariance are posted 17
-cycles later and the timing loop's 36 cycles later, up to 17 cycles later
-still when the magnitude's divide waits for a background one. The outgoing
-state is therefore final 75 cycles after that word, or 96 at most with four
-words waiting in the interpolator's input FIFO, within the guard.
+parameter writes allows (PTRK interface, Requests that meet). These figures
+assume that ``CARRIER_R`` does not take a new value in every 17 cycles,
+because such writes would keep the carrier sum ahead of the timing sum for
+as long as they last.
+
+A block's result reaches the engine 39 cycles after the word that gives the
+block's last symbol. The carrier loop's correction and covariance are
+posted 17 cycles later and the timing loop's 36 cycles later, or 52 when the
+magnitude's divide waits. The outgoing state is therefore final 75 cycles
+after that word, 91 at most, and 95 at most with four words waiting in the
+interpolator's input FIFO. The guard puts the next strobe's word at least
+97 cycles after the burst's last word, so the state is final two cycles
+before it.
 
 Context engine
 ==============

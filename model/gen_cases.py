@@ -875,8 +875,8 @@ def case_r_write_order():
     time = guard_then(stim, time, 150)
 
     # TIMING_R reaches the core 1 cycle before the update, and CARRIER_R follows as the next
-    # transfer while the timing sum's divide runs. The carrier sum then takes the divider ahead
-    # of the magnitude, so the magnitude's divide waits for both sums.
+    # transfer while the timing sum's divide runs, so that the magnitude's divide is due while
+    # both sums are stale.
     time = guard_writes(stim, config, beams[37], beams[38], time, ((0x024, 0x0C00), (0x018, 0x0200)), 1)
     check_guard_outcomes(stim, config, 1)
     return stim, config, 0

@@ -143,9 +143,10 @@ module ptrk_engine #(
       // One divider serves both loops. Each sum reciprocal is kept with the sum
       // it was computed for and redone in the background whenever the loop's
       // P11 or R changes, so an update waits only for the magnitude's divide.
-      // The divider takes the carrier sum, the magnitude and the timing sum in
-      // that order of priority, and the magnitude's quotient stays in the
-      // divider until the ratio steps have read it.
+      // The magnitude goes ahead of both sums, so that it waits for the divide
+      // in progress at most, and its quotient stays in the divider until the
+      // ratio steps have read it. The carrier sum goes ahead of the timing sum,
+      // because the carrier loop reads its reciprocal first.
       reg         carrier_valid;
       reg         timing_valid;
       reg         carrier_dividing;
@@ -167,9 +168,9 @@ module ptrk_engine #(
       wire timing_stale = !timing_current && !timing_dividing;
       wire mag_wanted = mag_request || recip_start;
       wire divider_free = !divider_busy && !mag_hold;
-      wire carrier_start = divider_free && carrier_stale;
-      wire mag_start = divider_free && !carrier_stale && mag_wanted;
-      wire timing_start = divider_free && !carrier_stale && !mag_wanted && timing_stale;
+      wire mag_start = divider_free && mag_wanted;
+      wire carrier_start = divider_free && !mag_wanted && carrier_stale;
+      wire timing_start = divider_free && !mag_wanted && !carrier_stale && timing_stale;
       wire carrier_done = carrier_dividing && !divider_busy;
       wire timing_done = timing_dividing && !divider_busy;
       wire ratio_read = issue && step == S_RATIO_HIGH;

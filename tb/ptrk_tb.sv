@@ -2089,7 +2089,6 @@ module ptrk_tb;
       run_case("guard_update");
       run_outcome_case("r_write_update");
       run_outcome_case("r_write_guard");
-    end else if (test_name == "r_write_order") begin
       run_outcome_case("r_write_order");
     end else if (test_name == "drain") begin
       run_case("drain");

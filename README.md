@@ -177,11 +177,6 @@ and ECO 2 26, and neither has been legalized or routed there (run eco-7).
   hold an R written less than 34 cycles before it (V26 and V27), and the
   buffers learn of a burst ended by an ignored strobe from a fixed delay of
   32 cycles, not from a tag that travels with the symbols.
-- TIMING_R seen 1 cycle before a burst's last update and CARRIER_R as the
-  next transfer make the magnitude's divide wait for both sums, so the
-  strobe after the 96-cycle guard drops the timing loop's update (design
-  review, row V30). The frozen RTL keeps this fault, and
-  `make r-write-order` fails on it.
 - The two-engine build is only checked by lint. It does not meet its
   context-switch bound of 18 cycles, and a strobe that breaks the guard
   drops the old burst's waiting corrections early (R17 and R18).
@@ -243,8 +238,6 @@ Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK at
                                   # bench run (also in make signoff)
     make scan-window              # write-backs steered into the expiry
                                   # scan's window (also in make signoff)
-    make r-write-order            # case r_write_order, which fails on the
-                                  # frozen RTL (design review, row V30)
     make range-check              # synth-10's narrowed stages at their bounds
     make compact-timing           # channel A's units placed on their own,
                                   # placed against unplaced delay (compact-1)
