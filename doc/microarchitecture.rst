@@ -213,12 +213,15 @@ block_header         1     out    block 0
 block_eps            16    out    carrier phase error
 block_mag            22    out    M
 block_ted            23    out    D (the turned detector U)
-block_apply_index    26    out    192 for the header, 512 j + 176 for block j
+block_number         17    out    j for block j, 0 for the header
 ==================== ===== ====== =====================================================
 
 A block that a start tag interrupts is discarded. ``block_header`` and
-``block_apply_index`` take their values at the block's last pilot symbol,
+``block_number`` take their values at the block's last pilot symbol,
 before ``block_valid``, and hold them until the next block's last symbol.
+The context engine registers both with the block's result and builds
+``corr_index`` from them (192 for the header, 512 j + 176 for block j), so
+that no flip-flop holds a bit of the apply index that never changes.
 
 Context engine
 --------------

@@ -257,7 +257,7 @@ module ptrk #(
   wire [15:0] block_eps;
   wire [21:0] block_mag;
   wire [22:0] block_ted;
-  wire [25:0] block_apply_index;
+  wire [16:0] block_number;
 
   ptrk_pilot_corr u_pilot_corr (
     .clk               (clk_core),
@@ -273,7 +273,7 @@ module ptrk #(
     .block_eps         (block_eps),
     .block_mag         (block_mag),
     .block_ted         (block_ted),
-    .block_apply_index (block_apply_index)
+    .block_number      (block_number)
   );
 
   // configuration copy in the core
@@ -352,7 +352,7 @@ module ptrk #(
     .block_eps              (block_eps),
     .block_mag              (block_mag),
     .block_ted              (block_ted),
-    .block_apply_index      (block_apply_index),
+    .block_number           (block_number),
     .state_addr0            (state_addr0),
     .state_cs0              (state_cs0),
     .state_we0              (state_we0),

@@ -57,7 +57,7 @@ module ptrk_context #(
   input  wire [15:0]  block_eps,
   input  wire [21:0]  block_mag,
   input  wire [22:0]  block_ted,
-  input  wire [25:0]  block_apply_index,
+  input  wire [16:0]  block_number,
 
   // burst buffer
   output reg          residual_valid,
@@ -656,7 +656,7 @@ module ptrk_context #(
   reg [15:0] block_eps_q;
   reg [21:0] block_mag_q;
   reg [22:0] block_ted_q;
-  reg [25:0] block_index_q;
+  reg [16:0] block_number_q;
 
   assign block_accept = block_valid && burst_live && switch_cycle[6] && !strobe_valid;
   assign block_locked_now = block_mag >= {6'd0, config_lock_level};
@@ -676,10 +676,11 @@ module ptrk_context #(
     block_eps_q <= block_eps;
     block_mag_q <= block_mag;
     block_ted_q <= block_ted;
-    block_index_q <= block_apply_index;
+    block_number_q <= block_number;
   end
 
-  assign corr_index = block_index_q;
+  // apply index, 192 for the header and 512 j + 176 for block j
+  assign corr_index = {block_number_q, 2'b01, block_header_q, !block_header_q, !block_header_q, 4'd0};
 
   // engine jobs
   localparam CONVERT_ENGINE = NUM_ENGINES - 1;

@@ -14,7 +14,7 @@ module ptrk_pilot_corr (
   output wire [15:0] block_eps,
   output wire [21:0] block_mag,
   output wire [22:0] block_ted,
-  output reg  [25:0] block_apply_index
+  output reg  [16:0] block_number
 );
 
   // pilot positions from the symbol index
@@ -181,7 +181,7 @@ module ptrk_pilot_corr (
 
   always @(posedge result_clk) begin
     block_header <= in_header;
-    block_apply_index <= in_header ? 26'd192 : {der_index[25:9], 9'd176};
+    block_number <= der_index[25:9];
   end
 
   // phase, magnitude and turned detector

@@ -68,5 +68,5 @@ name = ["u_state*.u_sram/addr0*", "u_state*.u_sram/addr1*", "u_state*.u_sram/wma
 reason = "the kit characterizes the macros' address and mask inputs only up to 0.04 ns of slew, which no cell meets, so the SDC's maximum transition of 1.5 ns holds these pins"
 
 [[retimed]]
-registers = ["block_apply_index[7]", "u_farrow.sixth_low[8]"]
-reason = "synthesis merges each into another register that always holds the same value, so neither keeps a partner of its own in the netlist"
+registers = ["u_farrow.sixth_low[8]"]
+reason = "synthesis merges it into another register that always holds the same value, so it keeps no partner of its own in the netlist"

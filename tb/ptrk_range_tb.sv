@@ -386,7 +386,7 @@ module ptrk_range_tb;
   wire [15:0] block_eps;
   wire [21:0] block_mag;
   wire [22:0] block_ted;
-  wire [25:0] block_apply_index;
+  wire [16:0] block_number;
 
   ptrk_pilot_corr u_pilot_corr (
     .clk               (clk),
@@ -402,7 +402,7 @@ module ptrk_range_tb;
     .block_eps         (block_eps),
     .block_mag         (block_mag),
     .block_ted         (block_ted),
-    .block_apply_index (block_apply_index)
+    .block_number      (block_number)
   );
 
   longint pilot_peak = 0;

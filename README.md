@@ -162,10 +162,6 @@ and ECO 2 26, and neither has been legalized or routed there (run eco-7).
   both restart the router over the whole block and raise its count
   (repair-2, antenna-2), so the flow takes only the slew and capacitance
   repair at global route.
-- The `rtl` check of the base on route-22's placement ended in an error:
-  `block_apply_index[7]`, which `[[retimed]]` lists, is loaded with 1 in
-  both of its cases, so nothing behind it changes in the check's random
-  cycles (run eco-7).
 - Limits of the repairs: three strobes within 8 cycles leave the symbols
   of those bursts unspecified, because at most two switches can be in
   flight. The one engine issues one of a switch's three predict passes per
