@@ -487,7 +487,8 @@ flight, R writes near an update, entries at the stored form's exponent
 boundaries and ECO 1's dark-time reset, partly with a bench of the engine
 alone. No fault was found in the two switches in flight, the stored form's
 encoding, the saturation rule or ECO 1's patch. The findings below were
-fixed. V30 was found later on the frozen RTL.
+fixed. V30 was found later on the frozen RTL, and V31 while V30 was
+fixed.
 
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
 | id     | failing case                                   | severity   | fix                                            | covered by                     |
@@ -538,6 +539,18 @@ fixed. V30 was found later on the frozen RTL.
 |        | (U+57) aborts the engine, the timing update is |            | at most.                                       |                                |
 |        | dropped, and the forwarded state matches none  |            |                                                |                                |
 |        | of the four allowed outcomes.                  |            |                                                |                                |
++--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
+| V31    | One engine. U is the start of an update with a | medium     | None yet. A carrier result that lands during   | none. A probe of case          |
+|        | locked block. CARRIER_R is seen at U-16 with   |            | the carrier loop's gain steps would have to be | r_write_order's stimulus with  |
+|        | the divider free, so the carrier sum's divide  |            | dropped and the sum divided again after the    | CARRIER_R alone at U-16 showed |
+|        | starts at once and its result is loaded at the |            | magnitude.                                     | the split read (sums 55 and    |
+|        | end of U+1. The carrier loop's gain steps run  |            |                                                | 551), which left the symbols   |
+|        | from U+1 to U+4 and read the reciprocal in a   |            |                                                | unchanged                      |
+|        | low and a high pass, so K1 takes its low bits  |            |                                                |                                |
+|        | from the earlier reciprocal and its high bits  |            |                                                |                                |
+|        | from the new one. A divide that starts at U-15 |            |                                                |                                |
+|        | gives K1 and K2 different reciprocals, and one |            |                                                |                                |
+|        | at U-14 splits K2.                             |            |                                                |                                |
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
 
 Tests and runs
