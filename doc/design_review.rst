@@ -488,7 +488,7 @@ boundaries and ECO 1's dark-time reset, partly with a bench of the engine
 alone. No fault was found in the two switches in flight, the stored form's
 encoding, the saturation rule or ECO 1's patch. The findings below were
 fixed. V30 was found later on the frozen RTL, and V31 while V30 was
-fixed.
+being fixed.
 
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
 | id     | failing case                                   | severity   | fix                                            | covered by                     |
@@ -540,12 +540,12 @@ fixed.
 |        | dropped, and the forwarded state matches none  |            |                                                |                                |
 |        | of the four allowed outcomes.                  |            |                                                |                                |
 +--------+------------------------------------------------+------------+------------------------------------------------+--------------------------------+
-| V31    | One engine. U is the start of an update with a | medium     | None yet. A carrier result that lands during   | none. A probe of case          |
-|        | locked block. CARRIER_R is seen at U-16 with   |            | the carrier loop's gain steps would have to be | r_write_order's stimulus with  |
-|        | the divider free, so the carrier sum's divide  |            | dropped and the sum divided again after the    | CARRIER_R alone at U-16 showed |
-|        | starts at once and its result is loaded at the |            | magnitude.                                     | the split read (sums 55 and    |
-|        | end of U+1. The carrier loop's gain steps run  |            |                                                | 551), which left the symbols   |
-|        | from U+1 to U+4 and read the reciprocal in a   |            |                                                | unchanged                      |
+| V31    | One engine. U is the start of an update with a | medium     | A carrier result that would be loaded between  | bench prediction (case         |
+|        | locked block. CARRIER_R is seen at U-16 with   |            | the carrier loop's first and last gain step is | r_write_split, CARRIER_R from  |
+|        | the divider free, so the carrier sum's divide  |            | dropped, and the sum is divided again after    | 2,048 to 256 seen at U-16 with |
+|        | starts at once and its result is loaded at the |            | the magnitude. The update keeps the earlier R, | entry 11 near 3,800, so the    |
+|        | end of U+1. The carrier loop's gain steps run  |            | as the 34-cycle rule allows.                   | two reciprocals lie on either  |
+|        | from U+1 to U+4 and read the reciprocal in a   |            |                                                | side of 2^20)                  |
 |        | low and a high pass, so K1 takes its low bits  |            |                                                |                                |
 |        | from the earlier reciprocal and its high bits  |            |                                                |                                |
 |        | from the new one. A divide that starts at U-15 |            |                                                |                                |
@@ -595,8 +595,9 @@ and the flow runs are recorded in runs/.
 |                        |                  | (case guard_update), and R writes seen in the cycle after an   |
 |                        |                  | update starts or 1 to 2 cycles before the last block's update, |
 |                        |                  | and TIMING_R 1 cycle before it with CARRIER_R as the next      |
-|                        |                  | transfer, matched against every allowed outcome (cases         |
-|                        |                  | r_write_update, r_write_guard and r_write_order)               |
+|                        |                  | transfer, and CARRIER_R 16 cycles before it, matched against   |
+|                        |                  | every allowed outcome (cases r_write_update, r_write_guard,    |
+|                        |                  | r_write_order and r_write_split)                               |
 +------------------------+------------------+----------------------------------------------------------------+
 | drain                  | bench run        | a long burst, a minimum-length burst and a long burst with the |
 |                        |                  | decoder held at stop, against the model and the counters       |

@@ -422,7 +422,10 @@ or R changes, and an update takes the last one computed, so it waits only
 for ``recip(M)``. The shared divider starts a reciprocal at most every 17
 cycles, and the result is ready 17 cycles after the start. It serves the
 magnitude first, then the carrier sum, then the timing sum. The magnitude's
-divide therefore waits only for a divide in progress, at most 16 cycles.
+divide therefore waits only for a divide in progress, at most 16 cycles. A
+carrier result that would be loaded between the carrier loop's first and
+last gain step is dropped and the sum divided again, so that K1 and K2 of
+an update come from one reciprocal.
 
 A sum that changes 34 cycles or more before an update waits at most for the
 divide in progress and for the carrier sum's, so its own divide starts

@@ -882,6 +882,25 @@ def case_r_write_order():
     return stim, config, 0
 
 
+def case_r_write_split():
+    beams = {
+        37: Beam(37, Fraction(2, 10000), Fraction(1, 10), first_offset=Fraction(17, 20), snr_db=30.0),
+        38: Beam(38, Fraction(-3, 100000), Fraction(-1, 20), first_offset=Fraction(9, 10)),
+    }
+    stim = Stimulus("r_write_split")
+    config = configuration(beams, CARRIER_R=0x0800)
+
+    # CARRIER_R reaches the core 16 cycles before the update, so that the carrier sum's divide
+    # ends between the two passes of the carrier loop's K1. With this R the entry 11 of about
+    # 3,800 gives reciprocals on both sides of 2^20, whose halves make a third K1.
+    time = 1000
+    time = stim.burst(beams[37], time, 600)
+    time = guard_then(stim, time, 150)
+    time = guard_writes(stim, config, beams[37], beams[38], time, ((0x018, 0x0100),), 16)
+    check_guard_outcomes(stim, config, 1)
+    return stim, config, 0
+
+
 def case_drain():
     beams = {
         9: Beam(9, Fraction(2, 100000), Fraction(1, 18), first_offset=Fraction(17, 20)),
@@ -1109,6 +1128,7 @@ CASES = {
     "r_write_update": case_r_write_update,
     "r_write_guard": case_r_write_guard,
     "r_write_order": case_r_write_order,
+    "r_write_split": case_r_write_split,
     "drain": case_drain,
     "expiry": case_expiry,
     "scan_window": case_scan_window,

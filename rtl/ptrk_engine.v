@@ -175,6 +175,12 @@ module ptrk_engine #(
       wire timing_done = timing_dividing && !divider_busy;
       wire ratio_read = issue && step == S_RATIO_HIGH;
 
+      // A carrier result that lands between the carrier loop's first and last gain step is
+      // dropped and the sum divided again, because K1 and K2 read the reciprocal in two passes
+      // each and must not take them from two different reciprocals.
+      wire carrier_reading = step_valid && !loop && ((step == S_GAIN1_LOW && issue) || step == S_GAIN1_HIGH || step == S_GAIN2_LOW);
+      wire carrier_kept = carrier_done && !carrier_reading;
+
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           carrier_valid <= 1'b0;
@@ -186,7 +192,7 @@ module ptrk_engine #(
           carrier_ready <= 1'b0;
           timing_ready <= 1'b0;
         end else begin
-          if (carrier_done)
+          if (carrier_kept)
             carrier_ready <= 1'b1;
 
           if (timing_done)
@@ -194,7 +200,7 @@ module ptrk_engine #(
 
           if (carrier_start)
             carrier_valid <= 1'b0;
-          else if (carrier_done)
+          else if (carrier_kept)
             carrier_valid <= 1'b1;
 
           if (timing_start)
@@ -230,7 +236,7 @@ module ptrk_engine #(
 
       ptrk_clock_gate u_carrier_held_gate (
         .clk         (clk),
-        .enable      (carrier_start || carrier_done),
+        .enable      (carrier_start || carrier_kept),
         .test_enable (scan_en),
         .gated_clk   (carrier_held_clk)
       );
@@ -251,7 +257,7 @@ module ptrk_engine #(
       end
 
       always @(posedge carrier_held_clk) begin
-        if (carrier_done)
+        if (carrier_kept)
           carrier_held_inverse <= divider_quotient;
       end
 

@@ -2090,6 +2090,7 @@ module ptrk_tb;
       run_outcome_case("r_write_update");
       run_outcome_case("r_write_guard");
       run_outcome_case("r_write_order");
+      run_outcome_case("r_write_split");
     end else if (test_name == "drain") begin
       run_case("drain");
     end else if (test_name == "resets") begin

@@ -173,11 +173,9 @@ and ECO 2 26, and neither has been legalized or routed there (run eco-7).
   hold an R written less than 34 cycles before it (V26 and V27), and the
   buffers learn of a burst ended by an ignored strobe from a fixed delay of
   32 cycles, not from a tag that travels with the symbols.
-- A carrier sum reciprocal that completes during the carrier loop's gain
-  steps, from a CARRIER_R write seen 14 to 16 cycles before an update, is
-  read half from the earlier reciprocal and half from the new one (design
-  review, row V31). No bench case shows it yet. CARRIER_R written with a
-  new value in every 17 cycles keeps the timing sum off the divider.
+- CARRIER_R written with a new value in every 17 cycles keeps the timing
+  sum off the shared divider for as long as the writes last, so the timing
+  loop's reciprocal can then hold an old P11 or R.
 - The two-engine build is only checked by lint. It does not meet its
   context-switch bound of 18 cycles, and a strobe that breaks the guard
   drops the old burst's waiting corrections early (R17 and R18).
