@@ -35,7 +35,8 @@ active-low reset (``rst_core_n``, ``rst_fabric_n``). A reset is asserted
 asynchronously and released through a two-stage synchronizer of its own
 domain, so the logic leaves reset two rising edges after the port rises. In
 scan mode (``scan_mode`` = 1) the synchronizers are bypassed and the reset
-ports reach every flip-flop directly.
+ports reach every flip-flop directly, so both must be held high while the
+chains shift.
 
 Every clock-gated register group uses one integrated clock gate
 (sky130_fd_sc_hd__sdlclkp) whose test-enable pin is ``scan_en``, so every gate

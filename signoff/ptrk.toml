@@ -63,6 +63,12 @@ scheme = "reset"
 from = ["u_cdc_status.in_reset_reg"]
 reason = "the core's reset state, synchronized on the fabric side before it gates core-side accesses (PTRK specification, Configuration and status)"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "scan_mode selects each reset synchronizer's bypass in shift mode, so the reset ports reach every flop of their domain directly; the tester holds both resets inactive while the chains shift (PTRK specification, Clocks and resets)"
+
 [[timing.macro_pin]]
 name = ["u_state*.u_sram/addr0*", "u_state*.u_sram/addr1*", "u_state*.u_sram/wmask0*", "u_buf*.u_sram/addr0*", "u_buf*.u_sram/addr1*", "u_buf*.u_sram/wmask0*"]
 reason = "the kit characterizes the macros' address and mask inputs only up to 0.04 ns of slew, which no cell meets, so the SDC's maximum transition of 1.5 ns holds these pins"
