@@ -88,4 +88,6 @@ synth-11   synthesis           --         --          --        --          --  
 route-21   detailed route      -3.74      -1,832      -0.05     5,776       --       577,461     ``route-21.rst``, the repaired RTL (synth-11) in route-19's floorplan and flow, slack after the repair at global route, 17,936 router violations after five passes, stopped when run eco-7 showed that the RTL had to change
 eco-7      ECO, netlist only   --         --          --        --          --       --          ``eco-7.rst``, both ECO scripts rewritten for the repaired RTL and run on route-21's global placement without routing, equiv passes for eco1 and eco12, gatesim passes for eco1, rtl fails on 697 registers of ``u_context`` in base and eco1 and passes once ``in_flight[2]``, a duplicate of ``strobe_accept``, leaves the RTL
 route-22   detailed route      -3.13      -1,293      -0.09     6,315       --       --          ``route-22.rst``, ``route-21.rst``, the RTL of b3da7b7 without the duplicate ``in_flight[2]``, route-21's flow, slack after the repair at global route, 7,068 router violations after ten passes and 4,921 after eleven, stopped in pass 11 since twenty would take nine to ten hours, after which the flow stops after ten passes
+route-22b  sign-off            -3.37      -1,071      -0.17     6,315       6,838    570,032     ``route-22.rst``, ``route-22/``, route-22's global route continued with the flow's ten passes, which repeated the router's counts to 7,068, DRC 2,303, LVS 228 shorts, shift-mode reset bypass listed as a crossing, sign-off's figures, SIGNOFF OPEN
+route-23   global route        -3.40      -1,246      -0.12     6,253       --       --          ``route-23.rst``, the RTL of 89fc5dc with the divider's new order, the dropped carrier reciprocal and the apply index's constant bits, route-22's flow, slack after the repair at global route, saved for detailed routing
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================

@@ -12,54 +12,59 @@ the end of the burst. The block is built in sky130 (sky130_fd_sc_hd) at
 
 ![layout](runs/layout.png)
 
-Run route-19 after detailed routing, with the signal wires drawn
+Run route-22 after detailed routing, with the signal wires drawn
 (`scripts/layout_image.tcl`, as `make image` runs it). Channel A holds the
 engines and the whole sample path between the two state rows, the mirrored
 state row stands above the burst buffers with channel B between them, and
-the register file runs along the south edge. Route-19 is of the RTL before
-the repairs described below.
+the register file runs along the south edge.
 
 ## Status
 
-The block is not signed off, and no routed database of the current RTL
-exists yet. Every miss is listed in `signoff/pending` with its figure and
-cause.
+The block is not signed off. Every miss is listed in `signoff/pending` with
+its figure and cause.
 
-The current RTL carries five repairs of the function and times the scan
-enable in shift mode. Its layout, run route-22, overflows by 6,315 in its
-global route, and setup at ss is -3.13 ns after the repair there. Its
-detailed route stood at 7,068 violations after ten passes (202 minutes)
-and 4,921 after eleven (260 minutes), and was stopped, because twenty
-passes would have taken nine to ten hours. The flow now stops after ten
-passes, and no final database of the current RTL has been built yet
-(`runs/route-22.rst`). On route-22's global placement the ECO 1 and ECO 2
-scripts pass `equiv` against their patched RTL, and ECO 1 passes `rtl`
-(run eco-7).
+Run route-22 is the latest routed database, of the RTL of commit bc4dcae:
+five repairs of the function and the scan enable timed in shift mode. Its
+global route overflows by 6,315, the flow's ten detailed-routing passes
+leave 7,068 router violations, and sign-off gives SIGNOFF OPEN with 23
+checks passed: setup -3.37 ns at ss and met at tt, hold -0.17 ns, 6,838
+routing markers, 2,303 DRC violations and 228 LVS shorts
+(`runs/route-22.rst`). The bench, gate simulation, equivalence, the `rtl`
+check, coverage and mutants pass on it.
+
+The current RTL changes route-22's in three places. The shared divider
+serves the magnitude ahead of both background reciprocals, a carrier
+reciprocal that lands between the carrier loop's gain steps is dropped
+and divided again (design review, rows V30 and V31), and the pilot
+correlator registers only the bits of the apply index that vary. Its
+bench, coverage and mutants pass, and its synthesis has 21 cells fewer.
+Its layout, run route-23, stands at its global route, which overflows by
+6,253 with setup at -3.40 ns after the repair there (`runs/route-23.rst`).
+ECO 1 and ECO 2 have not run to the end on a routed database of either
+repaired RTL.
 
 Global routing closure has been missed by eight attempts: routes 3 to 6,
-route-7, route-8, route-9b, routes 11 to 13, route-19 and, for the current
+route-7, route-8, route-9b, routes 11 to 13, route-19 and, for the repaired
 RTL, routes 21 and 22. In route-21, whose congestion map route-22's
 resembles, channel A's overflow was `u_context`'s own wiring at x = 700 to
 1,260 um, where the two restore banks, the 22-bit covariance entries and
-the reciprocals sit, and the overflow over the macros came from nets that
-placement sent across them (`runs/route-21.rst`).
+the reciprocals sit. Route-22's sign-off finds 5,777 of its 6,838 routing
+markers in channel A.
 
-The best routed and signed-off database is route-19, of the RTL before the
-repairs (commit 3c554c1): SIGNOFF OPEN with 22 checks passed, 191 routing
-markers, 333 DRC violations, 13 LVS shorts and setup at -2.59 ns at ss. A
-clean checkout rebuilt it, byte for byte through the global route and
-with the same router counts in all twenty passes (run release-7), and ECO
-1 and ECO 2 ran on it with the scripts of that RTL (run eco-6). Those databases and
-their views serve floorplanning and early chip timing, not the current
-function.
+Route-19, of the RTL before the repairs (commit 3c554c1), remains the
+best routed database: SIGNOFF OPEN with 22 checks passed, 191 routing
+markers, 333 DRC violations and 13 LVS shorts. A clean checkout rebuilt it
+byte for byte (run release-7), and ECO 1 and ECO 2 ran on it with the
+scripts of that RTL (run eco-6). Those databases and their views serve
+floorplanning and early chip timing, not the current function.
 
 ## Targets and results
 
-| target | specification | current RTL | RTL before the repairs (route-19, eco-6) |
+| target | specification | route-22 (sign-off) | route-19 (sign-off), eco-6 |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60 | met at sign-off; -0.6 ns placed | -3.13 ns after the repair at global route, -1.38 ns after the tree, -9.64 ns placed (route-22) | -2.59 ns at sign-off, 791 endpoints, met at tt; eco1 and eco12 -3.98 ns |
-| hold, every corner | no violation | -0.09 ns after the repair at global route (route-22) | -0.294 ns at ss, -0.155 ns at tt, -0.111 ns at ff at sign-off |
-| symbols per cycle, workload run | 1.0 | 1.0 (bench) | 1.0 in every variant |
+| clk_core setup, ss_100C_1v60 | met at sign-off; -0.6 ns placed | -3.37 ns, 1,079 endpoints, met at tt (+0.09 ns) | -2.59 ns, 791 endpoints, met at tt; eco1 and eco12 -3.98 ns |
+| hold, every corner | no violation | -0.174 ns at ss, -0.114 ns at tt, -0.079 ns at ff | -0.294 ns at ss, -0.155 ns at tt, -0.111 ns at ff |
+| symbols per cycle, workload run | 1.0 | 1.0 | 1.0 in every variant |
 | context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst (context-switch probe) | 23 at worst |
 | standard cells | about 38,000 | 67,606 synthesized, 473,354 um2 | 61,552 synthesized |
 | utilization at the start | 48% | 46.87% in the frozen outline (47.83% at the freeze) | 42.51% |
@@ -67,31 +72,29 @@ function.
 | aspect ratio | at most 1.4 | 1.04 | 1.04 |
 | mutants caught (all, control logic) | 85%, 70% | 90% (27 of 30), 95% (19 of 20) | 90%, 95% |
 | line and branch coverage | 90% | 97.6%, 96.4% | 97.4%, 96.3% |
-| global routing overflow | none | 6,315, 2,937 of the listed overflow in channel A (route-22) | 2,454 |
-| detailed routing | no violation | 7,068 violations after ten passes, 4,921 after eleven, not finished (route-22) | 191 markers in sign-off; eco1 1,284, eco12 965 |
-| antennas | no violation | not measured | 579 nets; eco1 594, eco12 601 |
-| port registers' skew | 0.5 ns | not measured | clk_core 0.638 ns at ss |
-| clock slew | 150 ps at tt | not measured | 179 ps |
-| slew and capacitance | Liberty's and the SDC's limits | not measured | 751 and 169 pins over at ss |
-| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | not measured | 4 of 10 beyond 0.3 ns at ss, the burst buffers' |
-| cell area by band after the tree | channel A 72%, west strip 60%, channels B and C 40% | not measured | 74.7%, 58.1%, 23.3% |
-| `scan_en` in shift mode, setup and hold | 10 ns outside | +14.14 ns setup at ss, +0.13 ns hold at ff, placed with ideal clocks (scan-1, route-19's RTL) | not timed in the signed-off constraints of that RTL |
-| scan flush, all nine chains | no lost or stuck bit | not run on a final database | passes in every variant |
+| global routing overflow | none | 6,315, 2,937 of the listed overflow in channel A | 2,454 |
+| detailed routing | no violation | 6,838 markers (7,068 in the router's count after ten passes) | 191 markers; eco1 1,284, eco12 965 |
+| antennas | no violation | 617 nets | 579 nets; eco1 594, eco12 601 |
+| port registers' skew | 0.5 ns | clk_core 0.643 ns at ss | clk_core 0.638 ns at ss |
+| clock slew | 150 ps at tt | 177 ps | 179 ps |
+| slew and capacitance | Liberty's and the SDC's limits | 954 and 233 pins over at ss | 751 and 169 pins over at ss |
+| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 2 of 10 beyond 0.3 ns at ss, `u_buf1`'s | 4 of 10 beyond 0.3 ns at ss, the burst buffers' |
+| cell area by band after the tree | channel A 72%, west strip 60%, channels B and C 40% | 79.7%, 61.8%, 24.7% | 74.7%, 58.1%, 23.3% |
+| `scan_en` in shift mode, setup and hold | 10 ns outside | setup +7.47 ns at ss on its bound; shift mode fails hold on the same endpoints as mode func | not timed in the signed-off constraints of that RTL |
+| scan flush, all nine chains | no lost or stuck bit | passes | passes in every variant |
 | four-state reset simulation | no control output unknown | passes | passes |
-| static IR drop | 3% per rail | not measured | 0.20% |
-| power, workload run | (none) | not measured | 105.8 mW |
-| LVS | clean | not measured | 13 shorts, VDD with VSS among them |
-| DRC | no violation | not measured | 333 violations, nearly all met1 spacing |
+| static IR drop | 3% per rail | 0.18% | 0.20% |
+| power, workload run | (none) | 106.6 mW | 105.8 mW |
+| LVS | clean | 228 shorts, VDD with VSS among them, and 3,477 wires on the 1 kbyte macros' inner met1 | 13 shorts, VDD with VSS among them |
+| DRC | no violation | 2,303 violations, 1,539 of them met1 spacing | 333 violations, nearly all met1 spacing |
 
-The current RTL's figures come from the bench, the project's own checks and
-the flow's reports of route-22, those of the earlier RTL from the sign-off
-command's runs of route-19 and eco-6. Figures from synthesis, placement and
-the tree use the SRAMs' typical-only timing view with a 10% derate, so the
-macro paths are estimates. Placed figures come from the flow's estimated
-parasitics with ideal clocks, and the tree figures from placement
-parasitics with propagated clocks. `runs/README.rst` holds the table of
-all runs and the record of each, and `runs/signoff.csv` the figures that
-sign-off recorded for route-19.
+Both columns come from the sign-off command's runs and the project's own
+checks on the final databases (`runs/route-22.rst`, `runs/route-19.rst`,
+`runs/eco-6.rst`). Figures from synthesis and placement use the SRAMs'
+typical-only timing view with a 10% derate, so the macro paths there are
+estimates. `runs/README.rst` holds the table of all runs and the record of
+each, and `runs/signoff.csv` the figures that sign-off recorded for
+route-22.
 
 ## Design changes after the RTL freeze
 
@@ -148,10 +151,10 @@ and ECO 2 26, and neither has been legalized or routed there (run eco-7).
 
 ## Open items
 
-- A routed database of the current RTL, its sign-off in all three
-  variants, and the views built from it. Route-22's detailed route did not
-  finish (Status).
-- Routing closure, missed by eight attempts (Status). A density cap over
+- A routed database of the current RTL (route-23), ECO 1 and ECO 2 on it,
+  the sign-off of all three variants, and the views built from them.
+- Routing closure, missed by eight attempts (Status), and the detailed
+  route's shorts, DRC and LVS faults that follow from it. A density cap over
   the crowded stretch of channel A raised the overflow (route-20), and
   channel A already takes all the height that the state rows leave.
 - Setup at ss misses in every layout. Held together in channel A, the
@@ -169,10 +172,11 @@ and ECO 2 26, and neither has been legalized or routed there (run eco-7).
   strobes one cycle apart asks three passes per cycle. Serving one switch
   per cycle would take two more predict multipliers and state for about
   fourteen switches in flight, about 130,000 um2 in an outline that
-  synthesis already fills to 46.9%. An update takes the sum's reciprocal last computed, which can
-  hold an R written less than 34 cycles before it (V26 and V27), and the
-  buffers learn of a burst ended by an ignored strobe from a fixed delay of
-  32 cycles, not from a tag that travels with the symbols.
+  synthesis already fills to 46.9%. An update takes the sum's reciprocal
+  last computed, which can hold an R written less than 34 cycles before it
+  (V26 and V27), and the buffers learn of a burst ended by an ignored
+  strobe from a fixed delay of 32 cycles, not from a tag that travels with
+  the symbols.
 - CARRIER_R written with a new value in every 17 cycles keeps the timing
   sum off the shared divider for as long as the writes last, so the timing
   loop's reciprocal can then hold an old P11 or R.
@@ -182,10 +186,6 @@ and ECO 2 26, and neither has been legalized or routed there (run eco-7).
 - ECO 2's flag can only be set by a burst that ends before its header
   correction, which breaks the minimum burst length (PTRK block
   specification, Late changes).
-- Sign-off has not judged `scan_en` in shift mode on a routed database.
-  The next whole run will count more timed and excepted endpoints and one
-  exception fewer than `runs/signoff.csv`, which the record rows of
-  `signoff/pending` hold until a run records them (run scan-1).
 - The cell count is 1.8 times the planned 38,000 (`runs/synthesis.rst`).
 - Mutants that survive: the carrier accumulator's saturation bound, two in
   the status side's quiet count and `u_timing_nco.due` never reset
