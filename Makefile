@@ -387,8 +387,8 @@ clock-tree-fault: $(FINAL_ODB)
 ECO_BASE ?= $(FLOW_RESULTS)
 ECO_DB = build/eco/$(VARIANT)
 # Each ECO's routing passes repeat exactly only at one thread count, the
-# eight of run eco-6.
-ECO_CORES ?= 8
+# ten of the ECOs on route-23.
+ECO_CORES ?= 10
 
 define eco_run
 	mkdir -p $(3)
