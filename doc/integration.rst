@@ -35,13 +35,13 @@ The databases above, and every layout figure in these notes, are of the RTL
 before five repairs of the function: the covariance range, the update
 schedule inside the guard, a disable in the strobe's cycle, a burst ended by
 an ignored strobe, and two context switches in flight (PTRK design review,
-rows R20 to R24). Run route-22 routed the repaired RTL (commit bc4dcae),
-and sign-off of its base gave SIGNOFF OPEN with 6,838 routing markers,
-2,303 DRC violations, 228 LVS shorts and setup at -3.37 ns at ss. Neither
-ECO nor the views have been built on it. The current RTL also changes the shared
-divider's order and the apply index's registers (rows V30 and V31), and
-its layout, run route-23, has not been routed. The ports are unchanged,
-the pins of route-22's placement have the edges, counts and spans given below, and the
+rows R20 to R24). Run route-23 routed the current RTL (commit 89fc5dc),
+which also changes the shared divider's order and the apply index's
+registers (rows V30 and V31). Sign-off of its base gave SIGNOFF OPEN with
+6,210 routing markers, 2,112 DRC violations, 296 LVS shorts and setup at
+-3.68 ns at ss. Neither ECO nor the views have been signed off on it. The
+ports are unchanged, the pins of route-23's placement have the edges,
+counts and spans given below, and the
 repaired RTL's synthesized area is about 6.5% larger.
 
 Clocks

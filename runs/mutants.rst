@@ -117,5 +117,5 @@ cycle                                             there, the reload puts the tim
 ================================================  ==============================================
 
 The unreachable pending state of the configuration source is a fault of the
-RTL against the rule that every cell serves the function. It is left in until
-the RTL changes for another reason, since it changes no output.
+RTL against the rule that every cell serves the function. It changes no
+output, and it is still in the RTL of route-23.

@@ -1,19 +1,19 @@
 name,figure,value
 ptrk-base,bench_cycles,20622
 ptrk-base,bench_symbols_per_cycle,1
-ptrk-base,cell_area_um2,570032
+ptrk-base,cell_area_um2,567524
 ptrk-base,core_area_um2,2.72336e+06
 ptrk-base,die_area_um2,2.79307e+06
-ptrk-base,excepted_endpoints,19634
+ptrk-base,excepted_endpoints,19614
 ptrk-base,exceptions,10
-ptrk-base,hold_slack_ns,-0.17384
+ptrk-base,hold_slack_ns,-0.45143
 ptrk-base,max_delays_ns,72.121
 ptrk-base,period_ns,12.121
-ptrk-base,power_mw,106.586
-ptrk-base,setup_slack_ns,-3.36718
-ptrk-base,synth_cells,65950
-ptrk-base,timed_endpoints,42543
-ptrk-base,wire_length_um,2.82348e+06
+ptrk-base,power_mw,106.335
+ptrk-base,setup_slack_ns,-3.68372
+ptrk-base,synth_cells,65973
+ptrk-base,timed_endpoints,42505
+ptrk-base,wire_length_um,2.82843e+06
 ptrk-eco1,bench_cycles,20622
 ptrk-eco1,bench_symbols_per_cycle,1
 ptrk-eco1,cell_area_um2,534256

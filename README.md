@@ -12,7 +12,7 @@ the end of the burst. The block is built in sky130 (sky130_fd_sc_hd) at
 
 ![layout](runs/layout.png)
 
-Run route-22 after detailed routing, with the signal wires drawn
+Run route-23 after detailed routing, with the signal wires drawn
 (`scripts/layout_image.tcl`, as `make image` runs it). Channel A holds the
 engines and the whole sample path between the two state rows, the mirrored
 state row stands above the burst buffers with channel B between them, and
@@ -23,32 +23,30 @@ the register file runs along the south edge.
 The block is not signed off. Every miss is listed in `signoff/pending` with
 its figure and cause.
 
-Run route-22 is the latest routed database, of the RTL of commit bc4dcae:
-five repairs of the function and the scan enable timed in shift mode. Its
-global route overflows by 6,315, the flow's ten detailed-routing passes
-leave 7,068 router violations, and sign-off gives SIGNOFF OPEN with 23
-checks passed: setup -3.37 ns at ss and met at tt, hold -0.17 ns, 6,838
-routing markers, 2,303 DRC violations and 228 LVS shorts
-(`runs/route-22.rst`). The bench, gate simulation, equivalence, the `rtl`
+Run route-23 is the latest routed database, of the current RTL (commit
+89fc5dc). Its global route overflows by 6,253, the flow's ten
+detailed-routing passes leave 6,488 router violations, and sign-off gives
+SIGNOFF OPEN with 22 checks passed: setup -3.68 ns at ss, one scan input
+0.32 ns short at tt, hold -0.45 ns at a state macro's address pins, 6,210
+routing markers, 2,112 DRC violations and 296 LVS shorts
+(`runs/route-23.rst`). The bench, gate simulation, equivalence, the `rtl`
 check, coverage and mutants pass on it.
 
-The current RTL changes route-22's in three places. The shared divider
-serves the magnitude ahead of both background reciprocals, a carrier
-reciprocal that lands between the carrier loop's gain steps is dropped
-and divided again (design review, rows V30 and V31), and the pilot
-correlator registers only the bits of the apply index that vary. Its
-bench, coverage and mutants pass, and its synthesis has 21 cells fewer.
-Its layout, run route-23, stands at its global route, which overflows by
-6,253 with setup at -3.40 ns after the repair there (`runs/route-23.rst`).
-ECO 1 and ECO 2 have not run to the end on a routed database of either
-repaired RTL.
+Route-22 (commit bc4dcae) differs from the current RTL in the shared
+divider's order, the carrier reciprocal that lands between the carrier
+loop's gain steps (design review, rows V30 and V31) and the apply index's
+registers. Its sign-off gave SIGNOFF OPEN with 23 checks passed, setup
+-3.37 ns, 6,838 routing markers, 2,303 DRC violations and 228 LVS shorts
+(`runs/route-22.rst`). ECO 1 and ECO 2 have not been signed off on a routed
+database of either repaired RTL.
 
 Global routing closure has been missed by eight attempts: routes 3 to 6,
 route-7, route-8, route-9b, routes 11 to 13, route-19 and, for the repaired
-RTL, routes 21 and 22. In route-21, whose congestion map route-22's
+RTL, routes 21 and 22. Route-23, of the current RTL, overflows like
+route-22. In route-21, whose congestion map route-22's
 resembles, channel A's overflow was `u_context`'s own wiring at x = 700 to
 1,260 um, where the two restore banks, the 22-bit covariance entries and
-the reciprocals sit. Route-22's sign-off finds 5,777 of its 6,838 routing
+the reciprocals sit. Route-23's sign-off finds 5,186 of its 6,210 routing
 markers in channel A.
 
 Route-19, of the RTL before the repairs (commit 3c554c1), remains the
@@ -60,41 +58,41 @@ floorplanning and early chip timing, not the current function.
 
 ## Targets and results
 
-| target | specification | route-22 (sign-off) | route-19 (sign-off), eco-6 |
+| target | specification | route-23 (sign-off) | route-19 (sign-off), eco-6 |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60 | met at sign-off; -0.6 ns placed | -3.37 ns, 1,079 endpoints, met at tt (+0.09 ns) | -2.59 ns, 791 endpoints, met at tt; eco1 and eco12 -3.98 ns |
-| hold, every corner | no violation | -0.174 ns at ss, -0.114 ns at tt, -0.079 ns at ff | -0.294 ns at ss, -0.155 ns at tt, -0.111 ns at ff |
+| clk_core setup, ss_100C_1v60 | met at sign-off; -0.6 ns placed | -3.68 ns, 1,097 endpoints; at tt one endpoint, from `scan_in[1]`, -0.32 ns | -2.59 ns, 791 endpoints, met at tt; eco1 and eco12 -3.98 ns |
+| hold, every corner | no violation | -0.451 ns at ss, -0.275 ns at tt, -0.143 ns at ff, at `u_state5`'s address pins (typical-only macro view, estimate) | -0.294 ns at ss, -0.155 ns at tt, -0.111 ns at ff |
 | symbols per cycle, workload run | 1.0 | 1.0 | 1.0 in every variant |
 | context switch, strobe to first derotated symbol | 24 cycles (one engine) | 23 at worst (context-switch probe) | 23 at worst |
-| standard cells | about 38,000 | 67,606 synthesized, 473,354 um2 | 61,552 synthesized |
-| utilization at the start | 48% | 46.87% in the frozen outline (47.83% at the freeze) | 42.51% |
+| standard cells | about 38,000 | 67,585 synthesized, 473,036 um2 | 61,552 synthesized |
+| utilization at the start | 48% | 46.84% in the frozen outline (47.83% at the freeze) | 42.51% |
 | die area | 2,793,074 um2 at most (outline of the freeze) | 2,793,074 um2 | 2,793,074 um2 |
 | aspect ratio | at most 1.4 | 1.04 | 1.04 |
 | mutants caught (all, control logic) | 85%, 70% | 90% (27 of 30), 95% (19 of 20) | 90%, 95% |
 | line and branch coverage | 90% | 97.6%, 96.4% | 97.4%, 96.3% |
-| global routing overflow | none | 6,315, 2,937 of the listed overflow in channel A | 2,454 |
-| detailed routing | no violation | 6,838 markers (7,068 in the router's count after ten passes) | 191 markers; eco1 1,284, eco12 965 |
-| antennas | no violation | 617 nets | 579 nets; eco1 594, eco12 601 |
-| port registers' skew | 0.5 ns | clk_core 0.643 ns at ss | clk_core 0.638 ns at ss |
-| clock slew | 150 ps at tt | 177 ps | 179 ps |
-| slew and capacitance | Liberty's and the SDC's limits | 954 and 233 pins over at ss | 751 and 169 pins over at ss |
-| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 2 of 10 beyond 0.3 ns at ss, `u_buf1`'s | 4 of 10 beyond 0.3 ns at ss, the burst buffers' |
-| cell area by band after the tree | channel A 72%, west strip 60%, channels B and C 40% | 79.7%, 61.8%, 24.7% | 74.7%, 58.1%, 23.3% |
-| `scan_en` in shift mode, setup and hold | 10 ns outside | setup +7.47 ns at ss on its bound; shift mode fails hold on the same endpoints as mode func | not timed in the signed-off constraints of that RTL |
+| global routing overflow | none | 6,253 | 2,454 |
+| detailed routing | no violation | 6,210 markers (6,488 in the router's count after ten passes) | 191 markers; eco1 1,284, eco12 965 |
+| antennas | no violation | 604 nets | 579 nets; eco1 594, eco12 601 |
+| port registers' skew | 0.5 ns | clk_core 0.549 ns at ss | clk_core 0.638 ns at ss |
+| clock slew | 150 ps at tt | 166 ps | 179 ps |
+| slew and capacitance | Liberty's and the SDC's limits | 1,113 and 249 pins over at ss | 751 and 169 pins over at ss |
+| macro clock pins against their wrapper's registers | balanced (own bound 0.3 ns) | 3 of 10 beyond 0.3 ns at ss, the burst buffers' | 4 of 10 beyond 0.3 ns at ss, the burst buffers' |
+| cell area by band after the tree | channel A 72%, west strip 60%, channels B and C 40% | 79.5%, 61.3%, 24.5% | 74.7%, 58.1%, 23.3% |
+| `scan_en` in shift mode, setup and hold | 10 ns outside | setup +10.35 ns at ss on its bound; shift mode fails hold on the same endpoints as mode func | not timed in the signed-off constraints of that RTL |
 | scan flush, all nine chains | no lost or stuck bit | passes | passes in every variant |
 | four-state reset simulation | no control output unknown | passes | passes |
-| static IR drop | 3% per rail | 0.18% | 0.20% |
-| power, workload run | (none) | 106.6 mW | 105.8 mW |
-| LVS | clean | 228 shorts, VDD with VSS among them, and 3,477 wires on the 1 kbyte macros' inner met1 | 13 shorts, VDD with VSS among them |
-| DRC | no violation | 2,303 violations, 1,539 of them met1 spacing | 333 violations, nearly all met1 spacing |
+| static IR drop | 3% per rail | 0.19% on VDD, 0.24% on VSS | 0.20% |
+| power, workload run | (none) | 106.3 mW | 105.8 mW |
+| LVS | clean | 296 shorts, VDD with VSS among them, and 3,855 wires on the macros' inner met1 | 13 shorts, VDD with VSS among them |
+| DRC | no violation | 2,112 violations, 1,510 of them met1 spacing | 333 violations, nearly all met1 spacing |
 
 Both columns come from the sign-off command's runs and the project's own
-checks on the final databases (`runs/route-22.rst`, `runs/route-19.rst`,
+checks on the final databases (`runs/route-23.rst`, `runs/route-19.rst`,
 `runs/eco-6.rst`). Figures from synthesis and placement use the SRAMs'
 typical-only timing view with a 10% derate, so the macro paths there are
 estimates. `runs/README.rst` holds the table of all runs and the record of
 each, and `runs/signoff.csv` the figures that sign-off recorded for
-route-22.
+route-23.
 
 ## Design changes after the RTL freeze
 
@@ -151,12 +149,16 @@ and ECO 2 26, and neither has been legalized or routed there (run eco-7).
 
 ## Open items
 
-- A routed database of the current RTL (route-23), ECO 1 and ECO 2 on it,
-  the sign-off of all three variants, and the views built from them.
+- ECO 1 and ECO 2 on route-23, the sign-off of both ECO variants, and the
+  views of all three databases.
 - Routing closure, missed by eight attempts (Status), and the detailed
   route's shorts, DRC and LVS faults that follow from it. A density cap over
   the crowded stretch of channel A raised the overflow (route-20), and
   channel A already takes all the height that the state rows leave.
+- Mode func times the paths from the `scan_in` ports into the scan data
+  inputs of the first flops with the ports' 10 ns input delay, although
+  `scan_en` holds every scan multiplexer on its functional input. On
+  route-23 one of them misses setup at tt by 0.32 ns.
 - Setup at ss misses in every layout. Held together in channel A, the
   units' placed paths still take 1.18 to 1.93 times their unplaced delay
   (run compact-1), and the smallest changes found for them cost the one
@@ -190,6 +192,8 @@ and ECO 2 26, and neither has been legalized or routed there (run eco-7).
 - Mutants that survive: the carrier accumulator's saturation bound, two in
   the status side's quiet count and `u_timing_nco.due` never reset
   (`runs/mutants.rst`).
+- The configuration side of `ptrk_cdc_source` has a pending state that it
+  can never enter, so its logic serves no function (`runs/mutants.rst`).
 
 Release 1.1 is commit 1a3d07c (route-16 and both ECOs on it, run release-5)
 and release 1.0 is commit 88c1249 (route-10, run release-3).
