@@ -88,5 +88,9 @@ check misses four bands as on route-22 (channel A 79.5%). The clock-tree
 script fails three burst-buffer clock pins at ss (0.35 to 0.42 ns) and
 passes at ff (0.153 ns at most).
 
-ECO 1 and ECO 2 on this database and the views built from it have not
-been signed off.
+ECO 1 ran on this database (``make eco-db VARIANT=eco1``, ten threads)
+beside the sign-off. Its router stopped on no pin this time, and its count
+went 17,658, 15,355, 15,038 and 13,710 in the first four of its five passes
+(route-22's first pass: 44,947). The run was stopped in the fifth pass, so
+ECO 1 and ECO 2 on this database, their sign-off and the views are still
+to come.
