@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ptrk.toml
 VARIANT ?= base
 
-.PHONY: all test ci lock bench cases cases-check dark-evm early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault correction-margin correction-margin-fault scan-window scan-window-fault range-check range-check-fault pin-order pin-check pin-check-fault views image scan-flush scan-flush-fault eco-rtl eco-synth eco-cases eco-cases-check eco-dark-base eco-dark-base-fault eco-late-fault eco-db eco-scan-flush eco-checks eco-clock-tree eco-reset-x eco-context-switch signoff-base signoff-eco1 signoff-eco12 checks-base checks-eco1 checks-eco12
+.PHONY: all test ci lock bench cases cases-check dark-evm early signoff power-sources final-checks check-final scan-flush-final clock-tree clock-tree-fault clean reset-x reset-x-fault context-switch context-switch-fault correction-margin correction-margin-fault scan-window scan-window-fault range-check range-check-fault pin-order pin-check pin-check-fault views image scan-flush scan-flush-fault eco-rtl eco-synth eco-cases eco-cases-check eco-dark-base eco-dark-base-fault eco-late-fault eco-db eco-scan-flush eco-checks eco-clock-tree eco-reset-x eco-context-switch signoff-base signoff-eco1 signoff-eco12 checks-base checks-eco1 checks-eco12 macro-drc macro-drc-fault
 
 all: place
 
@@ -12,7 +12,7 @@ all: place
 
 test: ci
 
-ci: lock cases-check dark-evm bench reset-x reset-x-fault context-switch context-switch-fault scan-window global-place early check-floorplan check-floorplan-fault
+ci: lock cases-check dark-evm bench reset-x reset-x-fault context-switch context-switch-fault scan-window macro-drc-fault global-place early check-floorplan check-floorplan-fault
 
 # Timing-driven global placement takes about 18 minutes, and none of the
 # checks that CI makes on the placed database depends on it.
@@ -350,10 +350,26 @@ signoff-base: gds $(PIN_ORDER)
 signoff-eco1 signoff-eco12: signoff-%: build/eco/%/6_final.gds build/eco/%/synth/ptrk.v $(PIN_ORDER)
 	$(SIGNOFF) run $(CONFIG) -D variant=$* -j $(SIGNOFF_JOBS)
 
-checks-base: final-checks reset-x context-switch correction-margin scan-window range-check
+checks-base: final-checks reset-x context-switch correction-margin scan-window range-check macro-drc
 
 checks-eco1 checks-eco12: checks-%: build/eco/%/6_final.gds build/eco/%/synth/ptrk.v $(PIN_ORDER)
-	$(MAKE) eco-checks VARIANT=$*
+	$(MAKE) eco-checks macro-drc VARIANT=$*
+
+# Sign-off's drc holds the kit's macros as black boxes, so it reads no cut of
+# theirs against the wiring over them. The kit's deck runs here on windows of
+# the GDS around every macro, with pin and fill shapes counted as metal.
+MACRO_DRC_GDS = $(if $(filter base,$(VARIANT)),$(FINAL_GDS),build/eco/$(VARIANT)/6_final.gds)
+MACRO_DRC_DIR = build/macro_drc/$(VARIANT)
+
+macro-drc:
+	python3 scripts/macro_drc.py --gds $(MACRO_DRC_GDS) --out $(MACRO_DRC_DIR)
+
+# The check must fail on a macro with one via1 cut drawn 50 nm off its own.
+macro-drc-fault:
+	mkdir -p build/macro_drc/fault
+	python3 tests/cases/macro_via_fault.py build/macro_drc/fault/fault.gds
+	! python3 scripts/macro_drc.py --gds build/macro_drc/fault/fault.gds --out build/macro_drc/fault > build/macro_drc/fault/check.log 2>&1
+	grep -E "^  via.1a +1$$" build/macro_drc/fault/check.log
 
 # The feed points follow the outline, which is fixed, so the generated table
 # is committed and included by the sign-off configuration.
@@ -398,10 +414,10 @@ define eco_run
 	grep '^eco' $(3)/eco.log
 endef
 
-build/eco/eco1/6_final.odb: $(ECO_BASE)/6_final.odb flow/eco.tcl flow/eco1.tcl | $(KIT_VIEWS)
+build/eco/eco1/6_final.odb: $(ECO_BASE)/6_final.odb flow/eco.tcl flow/eco_antennas.tcl flow/eco1.tcl | $(KIT_VIEWS)
 	$(call eco_run,$(ECO_BASE),flow/eco1.tcl,build/eco/eco1)
 
-build/eco/eco12/6_final.odb: build/eco/eco1/6_final.odb flow/eco.tcl flow/eco2.tcl | $(KIT_VIEWS)
+build/eco/eco12/6_final.odb: build/eco/eco1/6_final.odb flow/eco.tcl flow/eco_antennas.tcl flow/eco2.tcl | $(KIT_VIEWS)
 	$(call eco_run,build/eco/eco1,flow/eco2.tcl,build/eco/eco12)
 
 build/eco/%/6_final.gds: build/eco/%/6_final.odb
