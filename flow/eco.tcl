@@ -404,21 +404,27 @@ foreach inst [concat $locked $added] {
 set_placement_padding -instances [get_cells -quiet [lmap inst $added {$inst getName}]] -left 0 -right 0
 check_placement -verbose
 
-set moved 0
-dict for {name location} $before {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 978 "$name was removed"
-  }
-  if {[$inst getLocation] ne $location} {
-    incr moved
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        dict set touched [[$iterm getNet] getName] 1
+# existing cells away from their place before the change, whose nets are
+# then routed again
+proc count_moved {} {
+  set moved 0
+  dict for {name location} $::before {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 978 "$name was removed"
+    }
+    if {[$inst getLocation] ne $location} {
+      incr moved
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set ::touched [[$iterm getNet] getName] 1
+        }
       }
     }
   }
+  return $moved
 }
+set moved [count_moved]
 global_connect
 
 # routing of the changed nets only
@@ -441,36 +447,42 @@ dict for {name _} $touched {
 # A pin that the change left without an access point stops the router
 # (DRT-1231), though its net was not touched. That net loses its wires too,
 # and the route starts again.
-set cleared_pins {}
-while {[catch {detailed_route -droute_end_iter 4 -output_drc $out/route_drc.rpt -verbose 1} message]} {
-  set pin ""
-  if {[info exists ::env(ECO_LOG)] && [file exists $::env(ECO_LOG)]} {
-    set listing [open $::env(ECO_LOG)]
-    foreach {- found} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $listing]] {
-      set pin $found
+proc route_changed {} {
+  global out rerouted
+  set cleared_pins {}
+  while {[catch {detailed_route -droute_end_iter 4 -output_drc $out/route_drc.rpt -verbose 1} message]} {
+    set pin ""
+    if {[info exists ::env(ECO_LOG)] && [file exists $::env(ECO_LOG)]} {
+      set listing [open $::env(ECO_LOG)]
+      foreach {- found} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $listing]] {
+        set pin $found
+      }
+      close $listing
     }
-    close $listing
+    if {$pin eq "" || $pin in $cleared_pins || [llength $cleared_pins] >= 5} {
+      error $message
+    }
+    lappend cleared_pins $pin
+    set split [string last / $pin]
+    set inst [inst_named [string range $pin 0 [expr {$split - 1}]]]
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error $message
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {![dict exists $::touched [$net getName]]} {
+      dict set ::touched [$net getName] 1
+      incr rerouted
+    }
+    puts "eco: wires taken off [$net getName] for $pin, which had no access point"
   }
-  if {$pin eq "" || $pin in $cleared_pins || [llength $cleared_pins] >= 5} {
-    error $message
-  }
-  lappend cleared_pins $pin
-  set split [string last / $pin]
-  set inst [inst_named [string range $pin 0 [expr {$split - 1}]]]
-  set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error $message
-  }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  if {![dict exists $touched [$net getName]]} {
-    dict set touched [$net getName] 1
-    incr rerouted
-  }
-  puts "eco: wires taken off [$net getName] for $pin, which had no access point"
 }
+route_changed
+
+source flow/eco_antennas.tcl
 
 filler_placement -prefix [string toupper [file rootname [file tail $::env(ECO_CHANGE)]]]_FILLER_ {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 check_placement

@@ -23,7 +23,7 @@ SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT_VIEWS := $(foreach macro,$(SRAMS),$(PTRK_KIT_DIR)/$(macro).lef $(PTRK_KIT_DIR)/$(macro)_TT_1p8V_25C.lib $(PTRK_KIT_DIR)/$(macro)_TT_1p8V_25C_fast.lib)
 # The ECO scripts and the side stages start from the base's databases, so an
 # edit to them must not start the base afresh.
-SIDE_SCRIPTS := flow/eco.tcl flow/eco1.tcl flow/eco2.tcl flow/antennas.tcl flow/repair_routed.tcl \
+SIDE_SCRIPTS := flow/eco.tcl flow/eco_antennas.tcl flow/eco1.tcl flow/eco2.tcl flow/antennas.tcl flow/repair_routed.tcl \
                 flow/route_passes.tcl flow/extract.tcl flow/congestion.tcl
 FLOW_INPUTS := flow/config.mk $(filter-out $(SIDE_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard constraints/*.sdc constraints/*.tcl)
 
