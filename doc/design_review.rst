@@ -645,6 +645,11 @@ and the flow runs are recorded in runs/.
 | utilization script     | own check        | standard-cell area over core area minus macro area, for the    |
 |                        |                  | core and for each channel                                      |
 +------------------------+------------------+----------------------------------------------------------------+
+| macro check            | own check, fault | the kit's back-end rules on windows of the GDS around every    |
+|                        | case in CI       | macro, with pin and fill shapes as metal, counting markers     |
+|                        |                  | inside the macros, whose cuts sign-off's drc does not read;    |
+|                        |                  | it fails on a macro with one via1 cut drawn 50 nm off its own  |
++------------------------+------------------+----------------------------------------------------------------+
 | placement, global      | flow runs        | placement density and routing congestion for each channel and  |
 | route                  |                  | corridor, per-cell demand of met2 and met4 in the corridors of |
 |                        |                  | row 2, recorded in runs/                                       |

@@ -727,6 +727,25 @@ from 693 to 74, but the router then starts again from its first pass over
 the whole block and leaves 26,971 violations after five passes against
 7,533 without the diodes (antenna-2).
 
+The kit's SRAM LEFs give their input pins no gate area, so the antenna
+checker would pass any net into a macro. The flow and sign-off read
+run-time copies in which every macro input has a gate area of 0.06 um2
+(``flow/kit_views.sh``). An ECO checks every net that it changed once the
+net is routed. A net that breaks the rule gets a diode beside each of its
+input pins, the macros' among them, and is routed again, for up to three
+rounds (``flow/eco_antennas.tcl``). While the base keeps its markers, each
+round is another detailed route over the whole block and costs about as
+much as the ECO's first one.
+
+Wires that detailed routing leaves over a macro also meet the macro's own
+cuts. There the kit's deck finds a via1 cut merged with the macro's into a
+shape that is not a rectangle or is longer than 0.15 um, and via3 cuts
+closer than 0.2 um. Sign-off's drc holds the kit's macros as black boxes
+and does not read their cuts, so the macro check runs the kit's back-end
+rules on windows of the GDS around every macro, with pin and fill shapes
+counted as metal, and counts the markers inside the macros
+(``scripts/macro_drc.py``, ``make macro-drc``).
+
 Over an overflowing global route, timing is set by the detours. The tree
 stage's repair leaves -1.03 ns with placement parasitics, while the routed
 base misses by 6.37 ns at sign-off, behind single-strength gates that drive

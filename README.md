@@ -202,14 +202,15 @@ and release 1.0 is commit 88c1249 (route-10, run release-3).
 
 The tools needed are the `signoff` command (the project's sign-off, which
 judges every check), OpenROAD with OpenROAD-flow-scripts at `$FLOW_HOME`,
-Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK at
-`$PDK_ROOT` with its SRAM macros.
+Yosys, Verilator, Icarus Verilog, KLayout with its Python module, Python 3
+with NumPy, and the sky130A PDK at `$PDK_ROOT` with its SRAM macros.
 
     make test          # what CI runs: lock, case check, bench, coverage and
                        # mutants, dark-time EVM check, reset simulation,
                        # context-switch probe,
-                       # expiry scan's window, synthesis, global placement,
-                       # signoff --early, floorplan check
+                       # expiry scan's window, the macro check's fault case,
+                       # synthesis, global placement, signoff --early,
+                       # floorplan check
     make place         # on through buffering, sizing and detailed placement
     make tree          # clock tree, constraints read again, repair
     make route         # global and detailed routing
@@ -242,6 +243,10 @@ Yosys, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A PDK at
     make scan-window              # write-backs steered into the expiry
                                   # scan's window (also in make signoff)
     make range-check              # synth-10's narrowed stages at their bounds
+    make macro-drc VARIANT=eco1   # the kit's back-end rules over the macros
+                                  # of the variant's GDS (also in make
+                                  # signoff), since sign-off's drc holds
+                                  # them as black boxes
     make compact-timing           # channel A's units placed on their own,
                                   # placed against unplaced delay (compact-1)
     make repair-routed            # the repair stage on the routed base, in
