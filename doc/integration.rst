@@ -39,7 +39,10 @@ rows R20 to R24). Run route-23 routed the current RTL (commit 89fc5dc),
 which also changes the shared divider's order and the apply index's
 registers (rows V30 and V31). Sign-off of its base gave SIGNOFF OPEN with
 6,210 routing markers, 2,112 DRC violations, 296 LVS shorts and setup at
--3.68 ns at ss. Neither ECO nor the views have been signed off on it. The
+-3.68 ns at ss. Inside the macros, which sign-off's drc holds as black
+boxes, the kit's back-end rules find 738 faults in its GDS, 12 of them on
+cuts, at wires that detailed routing left over the macros (run macros-1).
+Neither ECO nor the views have been signed off on it. The
 ports are unchanged, the pins of route-23's placement have the edges,
 counts and spans given below, and the
 repaired RTL's synthesized area is about 6.5% larger.

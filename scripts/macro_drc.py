@@ -137,6 +137,8 @@ def main():
     print(f"macro_drc: {len(boxes)} macros of {top.name}, {args.margin} um windows, rules of {os.path.basename(args.deck)} (back end)")
     for rule in sorted(counts):
         print(f"  {rule:<12} {counts[rule]}")
+    # cut rules first, since the black boxes hide them from sign-off
+    places.sort(key=lambda place: (not place[0].startswith("via"), place[0]))
     for rule, macro, centre in places[:args.list]:
         print(f"  {rule:<12} {macro} ({centre.x:.3f}, {centre.y:.3f})")
     total = sum(counts.values())

@@ -32,6 +32,14 @@ routing markers, 2,112 DRC violations and 296 LVS shorts
 (`runs/route-23.rst`). The bench, gate simulation, equivalence, the `rtl`
 check, coverage and mutants pass on it.
 
+Inside the macros, the kit's back-end rules find 738 faults in route-23's
+GDS, 12 of them on cut rules (via.1a, via.1a_b and via3.2), where detailed
+routing left wires over the macros (run macros-1, the build rebuilt on a
+new machine with the same router counts). Sign-off's drc holds the kit's
+macros as black boxes and reads none of their cuts. The macro check
+(`make macro-drc`) stands in for it there, and its row in `signoff/pending`
+gives that limit of the tool as its reason.
+
 Route-22 (commit bc4dcae) differs from the current RTL in the shared
 divider's order, the carrier reciprocal that lands between the carrier
 loop's gain steps (design review, rows V30 and V31) and the apply index's
@@ -84,7 +92,7 @@ floorplanning and early chip timing, not the current function.
 | static IR drop | 3% per rail | 0.19% on VDD, 0.24% on VSS | 0.20% |
 | power, workload run | (none) | 106.3 mW | 105.8 mW |
 | LVS | clean | 296 shorts, VDD with VSS among them, and 3,855 wires on the macros' inner met1 | 13 shorts, VDD with VSS among them |
-| DRC | no violation | 2,112 violations, 1,510 of them met1 spacing | 333 violations, nearly all met1 spacing |
+| DRC | no violation | 2,112 violations, 1,510 of them met1 spacing; inside the macros, which sign-off does not read, 738 markers, 12 on cuts (macro check, macros-1) | 333 violations, nearly all met1 spacing |
 
 Both columns come from the sign-off command's runs and the project's own
 checks on the final databases (`runs/route-23.rst`, `runs/route-19.rst`,
@@ -150,9 +158,12 @@ and ECO 2 26, and neither has been legalized or routed there (run eco-7).
 ## Open items
 
 - ECO 1 and ECO 2 on route-23, the sign-off of both ECO variants, and the
-  views of all three databases.
+  views of all three databases. The ECOs' antenna rounds, which give every
+  changed net that fails the check a diode at each input pin, have not run
+  on a routed database.
 - Routing closure, missed by eight attempts (Status), and the detailed
-  route's shorts, DRC and LVS faults that follow from it. A density cap over
+  route's shorts, DRC and LVS faults that follow from it, the cut faults
+  inside the macros among them. A density cap over
   the crowded stretch of channel A raised the overflow (route-20), and
   channel A already takes all the height that the state rows leave.
 - Mode func times the paths from the `scan_in` ports into the scan data
