@@ -1160,9 +1160,13 @@ synthesis. ``flow/eco.tcl`` then does the physical work in the order below.
 |                   | the chain listing is written again for the scan flush       |
 +-------------------+-------------------------------------------------------------+
 | routing           | incremental global route of the changed nets, their old     |
-|                   | wires taken off, and three detailed-routing passes in the   |
+|                   | wires taken off, and five detailed-routing passes in the    |
 |                   | router's incremental mode, which keeps every net that still |
 |                   | has its wires and routes only the others again              |
++-------------------+-------------------------------------------------------------+
+| antennas          | every changed net checked once routed, and one that fails   |
+|                   | given a diode beside each input pin in the nearest free     |
+|                   | span and routed again, for up to three rounds               |
 +-------------------+-------------------------------------------------------------+
 | fill and views    | filler placed again under the change's own prefix and       |
 |                   | joined to the supply nets, openRCX with the flow's rules,   |

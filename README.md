@@ -149,7 +149,9 @@ Each ECO is a script on the routed database (`flow/eco1.tcl`,
 `flow/eco2.tcl`, run by `flow/eco.tcl` through `make eco-db`). It inserts
 its cells in free sites with every existing cell locked, hangs new flops on
 a neighbour's clock leaf and scan chain, routes the changed nets in five
-incremental passes and extracts the result. ECO 1 decodes the dark time of
+incremental passes, gives each changed net that then fails the antenna
+check a diode beside every input pin and routes again (up to three
+rounds), and extracts the result. ECO 1 decodes the dark time of
 both restore banks, resets the 22-bit covariance entries and yields to a
 restore of the other switch in flight. ECO 2 counts a burst ended by
 `burst_end` as ready. On route-22's global placement ECO 1 adds 183 cells
