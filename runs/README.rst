@@ -90,6 +90,6 @@ eco-7      ECO, netlist only   --         --          --        --          --  
 route-22   detailed route      -3.13      -1,293      -0.09     6,315       --       --          ``route-22.rst``, ``route-21.rst``, the RTL of b3da7b7 without the duplicate ``in_flight[2]``, route-21's flow, slack after the repair at global route, 7,068 router violations after ten passes and 4,921 after eleven, stopped in pass 11 since twenty would take nine to ten hours, after which the flow stops after ten passes
 route-22b  sign-off            -3.37      -1,071      -0.17     6,315       6,838    570,032     ``route-22.rst``, ``route-22/``, route-22's global route continued with the flow's ten passes, which repeated the router's counts to 7,068, DRC 2,303, LVS 228 shorts, shift-mode reset bypass listed as a crossing, sign-off's figures, SIGNOFF OPEN
 route-23   global route        -3.40      -1,246      -0.12     6,253       --       --          ``route-23.rst``, the RTL of 89fc5dc with the divider's new order, the dropped carrier reciprocal and the apply index's constant bits, route-22's flow, slack after the repair at global route, saved for detailed routing
-route-23b  sign-off            -3.68      -1,163      -0.45     6,253       6,210    567,520     ``route-23.rst``, ``route-23/``, route-23's global route continued with the flow's ten passes to 6,488 router violations in 224 minutes, DRC 2,112, LVS 296 shorts, setup -0.32 ns at tt on a scan input, hold misses at ``u_state5``'s address pins, SIGNOFF OPEN with 22 passed
-macros-1   GDS                 -3.40      -1,246      -0.12     6,253       --       --          ``macros-1.rst``, ``macros-1/``, route-23 rebuilt on a new machine with router counts equal in all ten passes, slack after the repair at global route; the kit's back-end rules on windows around the macros find 738 markers inside them, 12 on cut rules (via.1a, via.1a_b, via3.2) where the router left wires; sign-off's antenna check with the macros' LEF copies 604 nets
+route-23b  sign-off            -3.68      -1,163      -0.45     6,253       6,210    567,524     ``route-23.rst``, ``route-23/``, route-23's global route continued with the flow's ten passes to 6,488 router violations in 224 minutes, DRC 2,112, LVS 296 shorts, setup -0.32 ns at tt on a scan input, hold misses at ``u_state5``'s address pins, SIGNOFF OPEN with 22 passed
+macros-1   sign-off            -3.68      -1,163      -0.45     6,253       6,210    567,524     ``macros-1.rst``, ``macros-1/``, route-23 rebuilt on a new machine with router counts equal in all ten passes, SIGNOFF OPEN with 23 passed and record passing; the kit's back-end rules on windows around the macros find 738 markers inside them, 12 on cut rules (via.1a, via.1a_b, via3.2) where the router left wires; antenna 604 nets with the macros' LEF copies
 =========  ==================  =========  ==========  ========  ==========  =======  ==========  ==========================================

@@ -90,9 +90,19 @@ changed nets and the routing left out. ``check_antennas -net`` returned 1
 for each, five diodes took free spans, no cell moved and the placement
 check passed. ECO 1 and ECO 2 have not run on route-23 with it.
 
+A whole sign-off run on the rebuilt database (``signoff run
+signoff/ptrk.toml -D variant=base -j 8``, 16 minutes) gave SIGNOFF OPEN
+with 23 checks passed, ``macros`` among them with the LEF copies. All 15
+figures that sign-off recorded for route-23 in ``runs/signoff.csv`` came
+out the same, and ``record`` passed. The
+open checks and their figures are route-23's: routing (6,210 markers),
+antenna, drc (2,112), lvs, slack (-3.68 ns at ss), clocks and electrical
+(``macros-1/signoff-base.txt``)::
+
+  SIGNOFF OPEN ptrk-base (not signed off): 23 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
 Not run
 -------
 
 The ECO databases of route-23 were not built, so the macro check and the
-ECOs' antenna rounds have no figures on them, and the base's sign-off ran
-only its antenna check.
+ECOs' antenna rounds have no figures on them.

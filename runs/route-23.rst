@@ -67,7 +67,7 @@ slew, capacitance pins at ss    954, 233        1,113, 249
 port registers' skew at ss      0.643 ns        0.549 ns
 clock slew at tt                176.8 ps        165.8 ps
 power, workload run             106.6 mW        106.3 mW
-cell area                       570,032 um2     567,520 um2
+cell area                       570,032 um2     567,524 um2
 ==============================  ==============  ==============
 
 The worst setup path at ss runs from ``u_context.restore_forward_reg`` into
